@@ -1,0 +1,325 @@
+.. ============================================================================
+.. interface.rst : Veszprem-XEI ports, registers and outcomes
+.. ============================================================================
+
+===========================================
+Veszprem-XEI Interface Specification
+===========================================
+
+1. Overview
+===========
+
+Veszprem-XEI (level ``xei``) is the echo and crosstalk channel identifier of
+one port of the multi-gig copper PHY. It takes a 2,048-symbol training capture
+from the receive DSP, correlates it, and sends 16-bit coefficient seeds to the
+cancellers. Software controls it over an AXI4-Lite slave. This document gives
+everything that is seen at the ports and in the registers. The arithmetic and
+the internal pipeline are in the design specification.
+
+All times in this document are in cycles of ``clk`` (941 ps) unless they are
+named as ``axi_clk`` cycles (1,882 ps).
+
+2. Ports
+========
+
+The ports of ``xei`` are listed below. Every port is synchronous to ``clk``
+except the AXI4-Lite ports, which are synchronous to ``axi_clk``, and the two
+reset inputs, which are asserted asynchronously.
+
+=====================  ====  =====  =====  ========================================
+Port                   Dir   Width  Edge   Function
+=====================  ====  =====  =====  ========================================
+``clk``                in    1      south  Core clock, 1.0625 GHz
+``rst_n``              in    1      south  Core reset, active low
+``axi_rst_n``          in    1      north  AXI reset, active low
+``axi_phase``          out   1      north  High in the core cycle that ends on a
+                                           rising edge of ``axi_clk``
+``cap_valid``          in    1      west   Capture beat valid
+``cap_tx``             in    16     west   Transmit codes, pair p in bits 4p+3:4p
+``cap_rx``             in    64     west   Receive samples, pair p in bits
+                                           16p+15:16p
+``seed_valid``         out   1      east   Seed beat valid
+``seed_ready``         in    1      east   Seed beat ready
+``seed_data``          out   64     east   Four coefficients, lowest tap in 15:0
+``seed_pair``          out   2      east   Victim pair
+``seed_resp``          out   2      east   Response index
+``seed_tap``           out   8      east   Tap of the coefficient in bits 15:0
+``seed_last``          out   1      east   Last beat of a victim
+``s_axi_awvalid``      in    1      north  Write address valid
+``s_axi_awready``      out   1      north  Write address ready
+``s_axi_awaddr``       in    16     north  Write byte address
+``s_axi_wvalid``       in    1      north  Write data valid
+``s_axi_wready``       out   1      north  Write data ready
+``s_axi_wdata``        in    32     north  Write data
+``s_axi_wstrb``        in    4      north  Write byte strobes
+``s_axi_bvalid``       out   1      north  Write response valid
+``s_axi_bready``       in    1      north  Write response ready
+``s_axi_bresp``        out   2      north  Write response
+``s_axi_arvalid``      in    1      north  Read address valid
+``s_axi_arready``      out   1      north  Read address ready
+``s_axi_araddr``       in    16     north  Read byte address
+``s_axi_rvalid``       out   1      north  Read data valid
+``s_axi_rready``       in    1      north  Read data ready
+``s_axi_rdata``        out   32     north  Read data
+``s_axi_rresp``        out   2      north  Read response
+``scan_en``            in    1      south  Scan shift enable
+``scan_mode``          in    1      south  Scan mode, selects ``clk`` for the
+                                           divided clock
+``scan_in``            in    8      south  Scan chain inputs
+``scan_out``           out   8      south  Scan chain outputs
+=====================  ====  =====  =====  ========================================
+
+In functional operation ``scan_en`` and ``scan_mode`` must be held low.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+``axi_clk`` is ``clk`` divided by two inside the block. Its rising edges
+coincide with every second rising edge of ``clk``. ``axi_phase`` marks the core
+cycle that ends on an ``axi_clk`` rising edge, so a neighbour on ``clk`` can
+sample the AXI port without a synchronizer. The two clocks are synchronous and
+every path between them is a single-cycle path of ``clk``.
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. The effect of each reset alone is given below.
+
+===============================  ===============================  ===============================
+Item                             ``rst_n`` low (core reset)       ``axi_rst_n`` low (AXI reset)
+===============================  ===============================  ===============================
+Identification or replay         Aborted, STATUS returns to idle  Runs to its end with the
+                                                                  configuration it latched
+Counters (PASS_CYCLES and on)    Cleared                          Kept
+CONFIG                           Kept                             Returns to its default
+Seed link                        ``seed_valid`` low, queue        Runs normally, a beat on offer
+                                 emptied                          stays on offer
+Capture beats                    Ignored                          Taken normally
+AXI transfers                    None accepted (ready outputs     None accepted, every
+                                 low)                             transaction in progress is
+                                                                  dropped without a response
+Window read already accepted     Ends with SLVERR (section 6.4)   Dropped, late core data is
+                                                                  ignored
+Coefficient SRAM contents        Kept                             Kept
+===============================  ===============================  ===============================
+
+The first cycle after a reset ends is the first ``clk`` (core reset) or
+``axi_clk`` (AXI reset) rising edge at which the synchronizer output is high.
+A transfer offered in that cycle is accepted normally. While the core reset is
+active ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
+they rise no later than 4 ``axi_clk`` cycles after ``rst_n`` is released.
+
+4. Capture stream
+=================
+
+A capture beat is taken on a rising edge of ``clk`` with ``cap_valid`` high.
+There is no ready signal. One beat is one symbol time n and carries the four
+transmit codes and the four receive samples of that symbol time.
+
+============  =========  ======================================================
+Field         Bits       Meaning
+============  =========  ======================================================
+``cap_tx``    4p+3:4p    PAM16 code k of pair p, line level 2k-15
+``cap_rx``    16p+15:16p Receive sample of pair p, two's complement
+============  =========  ======================================================
+
+A START command arms the capture. The capture is armed within 4 ``clk`` cycles
+after ``s_axi_bvalid`` of the START write rises, and ``STATUS.capturing`` is
+then high. The armed capture takes the next 2,048 valid beats as symbols 0 to
+2,047. Beats before arming and after the 2,048th are not taken. Gaps of any
+length are allowed and only stretch the capture. In an identification of all
+four victims the capture is armed again for each victim after the previous
+victim's last pass has drained, which ``STATUS.capturing`` shows.
+
+5. Seed link
+============
+
+5.1 Beat
+--------
+
+A seed beat is transferred on a rising edge of ``clk`` with ``seed_valid`` and
+``seed_ready`` both high. Once ``seed_valid`` is high, it and every other
+``seed_`` output hold their values until the beat is taken. Only the core
+reset ends an offered beat.
+
+===============  =======  =================================================
+Field            Bits     Meaning
+===============  =======  =================================================
+``seed_data``    16j+15:  Coefficient of tap ``seed_tap`` + j, j = 0 to 3,
+                 16j      16-bit two's complement
+``seed_pair``    1:0      Victim pair v
+``seed_resp``    1:0      Response r: 0 echo, 1 to 3 NEXT from pair (v+r) mod 4
+``seed_tap``     7:0      Tap of the coefficient in bits 15:0, a multiple of 4
+``seed_last``    0        High on the last beat of a victim
+===============  =======  =================================================
+
+5.2 Order
+---------
+
+An identification of victim v sends 256 beats, one for every group of four taps
+of every response, in the order of its 16 passes. Pass q (0 to 15) covers
+response r = q div 4 and taps b = 64 (q mod 4) to b+63. Within a pass the beats
+come in descending tap order, taps b+60 first and taps b last. ``seed_last``
+is high on the beat of response 3 and tap 192.
+
+A replay of victim v sends the same 256 words from the coefficient SRAM in
+ascending order of SRAM address: response 0 taps 0 to 3 first, response 3 taps
+252 to 255 last. ``seed_last`` is high on that last beat.
+
+An identification of all four victims sends victims 0 to 3 in turn, each as
+above.
+
+5.3 Flow control
+----------------
+
+``seed_ready`` may be low for any number of cycles. No beat is lost or
+repeated. Backpressure can stretch the drain of a pass, never the streaming
+part of a pass.
+
+6. AXI4-Lite slave
+==================
+
+6.1 Transfers
+-------------
+
+The slave takes one write and one read at a time. A write is accepted when
+both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and
+``s_axi_wready`` are then high together for that one ``axi_clk`` cycle. The
+next write is accepted only after its response has been taken. A read is
+accepted when ``s_axi_arvalid`` is high and no read response is pending. When
+a write and a read are accepted on the same edge, the write takes effect first.
+
+Register reads return their data in the ``axi_clk`` cycle after acceptance.
+Coefficient window reads return within 8 ``axi_clk`` cycles. Writes respond in
+the ``axi_clk`` cycle after acceptance.
+
+6.2 Responses
+-------------
+
+Every access gets OKAY (0) or SLVERR (2). SLVERR is returned, with read data
+zero and no effect, for the cases below:
+
+* an address with bits 1:0 not zero;
+* an address that no register or window word decodes;
+* a write to a read-only register or to the coefficient window;
+* a START or REPLAY write while busy, or with both bits set;
+* a coefficient window read while busy.
+
+6.3 Register map
+----------------
+
+The registers are listed below. Addresses are byte addresses.
+
+==============  ============  ====  ===================================================
+Address         Name          Type  Fields
+==============  ============  ====  ===================================================
+0x0000          ID            RO    31:0 constant 0x5845_4901
+0x0004          CAPS          RO    7:0 LANES, 15:8 passes per victim (16)
+0x0008          CONFIG        RW    1:0 victim, 2 all victims, 11:8 shift
+0x000C          COMMAND       WO    0 START, 1 REPLAY, 2 ABORT (reads as zero)
+0x0010          STATUS        RO    see below
+0x0014          PASS_CYCLES   RO    15:0 cycles of the last pass, 31:16 largest
+                                    since START
+0x0018          STALL_CYCLES  RO    31:0 stall cycles since START, saturating
+0x001C          PASS_COUNT    RO    31:0 passes completed since START
+0x2000-0x3FFF   COEF          RO    coefficient window (section 6.5)
+==============  ============  ====  ===================================================
+
+CONFIG resets to zero. Its writes follow ``s_axi_wstrb`` byte by byte, and
+bits not listed read as zero. CONFIG may be written at any time. A command
+latches CONFIG when it is accepted, and a change afterwards does not reach a
+running command.
+
+The fields of STATUS are listed below. After a core reset every field is zero.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+0        busy        A command is accepted and has not ended
+1        capturing   The capture is armed and has taken fewer than 2,048 beats
+2        replaying   A replay is running
+3        done        The last command ended normally
+4        aborted     The last command ended by ABORT
+9:8      victim      Victim of the running or last command
+13:10    pass        Pass of the running or last identification, 0 to 15
+=======  ==========  ========================================================
+
+``done`` and ``aborted`` are cleared when the next START or REPLAY is accepted.
+
+6.4 Commands
+------------
+
+A write to COMMAND with ``s_axi_wstrb[0]`` low, or with bits 2:0 zero, has no
+effect and responds OKAY. Otherwise the bits act as follows.
+
+=====================  =======================  ===========================================
+Bits 2:0 written       Block idle               Block busy
+=====================  =======================  ===========================================
+ABORT (any other bit)  No effect, OKAY          Abort, OKAY
+START                  Identification starts,   SLVERR, no effect
+                       OKAY
+REPLAY                 Replay starts, OKAY      SLVERR, no effect
+START and REPLAY       SLVERR, no effect        SLVERR, no effect
+=====================  =======================  ===========================================
+
+``busy`` reads as one from the ``axi_clk`` cycle after a START or REPLAY write
+is accepted. It falls when the last seed beat of the command has been taken.
+
+START identifies victim CONFIG.victim, or all four victims in turn when
+CONFIG.all is set, with the normalizer shift CONFIG.shift. Each identified
+victim's 256 words are written to its coefficient SRAM as they are sent.
+
+REPLAY sends the 256 stored words of victim CONFIG.victim. CONFIG.all is
+ignored. A replay of a victim that was never identified since power-up sends
+undefined data.
+
+ABORT stops the running command. A beat on offer stays on offer until it is
+taken, no further beat is offered, and ``busy`` falls once that beat is taken
+and the pipeline is empty (within 64 cycles of ``seed_valid`` falling). The
+coefficient SRAM of an aborted victim then holds an undefined mix of old and
+new words.
+
+6.5 Coefficient window
+----------------------
+
+The window serves reads of the four coefficient SRAMs while the block is idle.
+Address bits are decoded as listed below.
+
+=========  ===========================================================
+Bits       Meaning
+=========  ===========================================================
+12:11      Victim v
+10:3       SRAM word, 64r + t/4 for response r and taps t to t+3
+2          Half: 0 gives taps t (15:0) and t+1 (31:16), 1 gives t+2 and t+3
+=========  ===========================================================
+
+6.6 Requests that meet
+----------------------
+
+The outcome of every case where two requests meet on one address or resource
+is given below.
+
+============================================  ==========================================
+Case                                          Outcome
+============================================  ==========================================
+Write and read accepted on the same edge      The write takes effect first
+START or REPLAY write and window read on the  The read gets SLVERR
+same edge
+START or REPLAY write accepted one ``axi_clk``  The read is served with the stored word
+cycle after a window read                     (OKAY)
+Window read while busy                        SLVERR
+START or REPLAY while busy                    SLVERR, the running command is unchanged
+ABORT and a beat on offer                     The beat completes, nothing more is sent
+Window read pending when ``rst_n`` falls      SLVERR with read data zero, within 8
+                                              ``axi_clk`` cycles after ``rst_n`` rises
+Window read pending when ``axi_rst_n`` falls  Dropped, no response
+Core reset during an identification           Aborted, ``seed_valid`` low from the first
+                                              ``clk`` edge after ``rst_n`` falls
+AXI reset during an identification            The identification finishes normally
+Transfer in the first cycle after a reset     Accepted normally (section 3.2)
+CONFIG write during a command                 Takes effect at the next command
+============================================  ==========================================

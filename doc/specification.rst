@@ -1,0 +1,261 @@
+.. ============================================================================
+.. specification.rst : Veszprem-XEI design specification
+.. ============================================================================
+
+======================================
+Veszprem-XEI Design Specification
+======================================
+
+1. Design
+=========
+
+Veszprem-XEI identifies the echo response and the three near-end crosstalk
+(NEXT) responses of one victim pair of a four-pair multi-gig copper PHY. During
+link training it captures 2,048 symbol times. It then cross-correlates each
+transmit pair's PAM16 symbols with the victim's 16-bit receive samples, 256
+taps for each response, normalizes the sums to 16 bits, stores them and sends
+them to the cancellers as seeds. The PHY has four ports with one instance
+each.
+
+The block is one flat level, ``xei``, in the ASAP7 kit at 1.0625 GHz (941 ps)
+at the SS corner (0.63 V, 100 C) with 5% on-chip variation. It holds eight
+256 x 64 SRAMs. Its ports, registers and the outcome of every conflict are
+given in the interface specification. This document gives the function, the
+internal pipeline and the physical plan.
+
+2. Function
+===========
+
+2.1 Arithmetic
+--------------
+
+Code k (0 to 15) of a transmit pair stands for the line level 2k-15, so levels
+run from -15 to +15 in odd steps. The coefficient for victim v, disturber pair
+d and tap t is
+
+.. code-block:: text
+
+   c[v][d][t] = sum over n = t .. 2047 of level(x_d[n-t]) * r_v[n]
+
+where x_d[n] is pair d's code and r_v[n] the victim's sample at symbol time n.
+Symbols before the capture start count as zero. Response r of victim v uses
+disturber pair d = (v + r) mod 4, so response 0 is the echo.
+
+The widths follow from the extremes below.
+
+=====================  ===========================  ============
+Quantity               Extreme                      Width
+=====================  ===========================  ============
+Level                  +-15                         5 bits
+Product                15 x -32,768 = -491,520      20 bits
+Sum of 2,048 products  2,048 x 491,520 = 1.007e9    31 bits
+Accumulator            below 2^31 = 2.147e9         32 bits
+=====================  ===========================  ============
+
+2.2 Normalizer
+--------------
+
+Each sum s is shifted right by CONFIG.shift (0 to 15), rounded half away from
+zero and saturated to 16 bits:
+
+.. code-block:: text
+
+   h = 2^(shift-1) if shift > 0, else 0
+   y = (s + h) >> shift          for s >= 0
+   y = (s + h - 1) >> shift      for s < 0   (arithmetic shift)
+   out = min(max(y, -32768), 32767)
+
+Worked extremes are listed below.
+
+=================  =====  ========  ==============================
+s                  shift  out       Note
+=================  =====  ========  ==============================
+5                  1      3         2.5 rounds up
+-5                 1      -3        -2.5 rounds down
+-3                 2      -1        -0.75
+1,006,632,960      15     30,720    largest sum, no saturation
+1,006,632,960      14     32,767    saturates high
+-1,006,632,960     14     -32,768   saturates low
+-32,768            0      -32,768   passes unchanged
+32,768             0      32,767    saturates high
+-1                 15     0         -0.00003 rounds to zero
+-16,384            15     -1        -0.5 rounds away from zero
+=================  =====  ========  ==============================
+
+2.3 Passes
+----------
+
+LANES correlator lanes work in parallel. A pass computes LANES consecutive
+taps b to b+LANES-1 of one response, b a multiple of LANES. LANES is 64, so a
+response takes four passes, a victim 16, and an identification of all four
+victims 64 passes and four captures. Pass q (0 to 15) of a victim covers
+response q div 4 and base b = 64 (q mod 4).
+
+Pass 0 of each victim is the live pass. It runs on the capture stream while
+the capture writer fills the transmit and receive SRAMs. Passes 1 to 15 are
+stored passes and read the SRAMs, which are then only read, so no SRAM is read
+and written in the same cycle. A stored pass streams samples n = b to 2,047
+against transmit symbols 0 to 2,047-b, so the transmit address starts at zero
+and never wraps. The live pass streams n = 0 to 2,047.
+
+2.4 Memories
+------------
+
+The eight SRAMs are 1RW, 256 words of 64 bits. Their contents are listed
+below.
+
+===============  ======================================  ==============================
+Instance         Contents                                Word w, bits 16j+15:16j
+===============  ======================================  ==============================
+``u_tx0/1``      transmit codes, symbols 0-1,023 and     symbol 4w+j (+1,024 in
+                 1,024-2,047                             ``u_tx1``), pair p in 4p+3:4p
+``u_rx0/1``      victim samples, the same halves         sample 4w+j (+1,024)
+``u_coef0-3``    coefficients of victim 0 to 3           response w div 64, tap
+                                                         4 (w mod 64) + j
+===============  ======================================  ==============================
+
+3. Pass pipeline
+================
+
+3.1 Stream
+----------
+
+The pipeline of a stored pass is listed below, one row a cycle. The path from
+the receive read address to the accumulator update is six cycles, within the
+seven that the architecture allows.
+
+=====  ==============================================  =========================================
+Cycle  Receive path                                    Transmit path
+=====  ==============================================  =========================================
+1      address register, SRAM read                     same, word (n-b)/4
+2      SRAM output register in the wrapper             same
+3      4:1 select of the sample to the broadcast root  4:1 select of pair d's code to the
+                                                       delay-line head
+4      root to the sample copy of every lane cluster   head into stage 0, every stage shifts
+5      product register in every lane
+6      accumulator update
+=====  ==============================================  =========================================
+
+Each SRAM word holds four symbol times, so the address registers advance every
+fourth stream step and the SRAM is read once in four cycles. In the live pass
+the capture input register and the second capture register take the place of
+cycles 1 and 2 with the same depth, so lane taps line up with the delay line
+in both kinds of pass.
+
+At stream step k the root holds r[b+k] and the head x[k]. Stage i then holds
+x[k-i], so lane i adds x[k-i] r[b+k] and computes tap b+i. Every delay stage
+carries a symbol-valid bit, cleared at pass start. While it is clear the
+lane's product is zero, which gives the zero symbols before the capture start.
+After the last sample the root loads zero with its valid bit clear, so the
+flush adds nothing.
+
+3.2 Stall
+---------
+
+The stall freezes the pipeline from the broadcast root and the delay-line head
+onward: the root, the head, the sample copies, the delay line, the product
+registers and the accumulators. Every frozen stage holds for the same cycle,
+so no bubble enters the pipeline and every product is added exactly once. The
+capture input register and the second capture register are never frozen,
+because the stream has no ready: a beat that arrives during a stall moves
+into the second register and the root takes it when the stall ends.
+
+The stall has two causes:
+
+* a capture gap: the live pass has taken fewer than 2,048 beats and the
+  capture input register holds no valid beat;
+* backpressure: a pass is draining and the output queue has no room for the
+  words in flight (section 4.2).
+
+After the 2,048th beat the live pass flushes unstalled. A stored pass never
+stalls while it streams. The stall is computed one cycle ahead from registered
+causes (the capture input register's valid bit and the queue's registered fill
+level) and registered in one copy per lane cluster, one at the root and one
+beside the delay-line head. The copies are kept through synthesis. Each copy
+drives only the enables of nearby clock gates.
+
+The frozen flops per lane are the 4-bit code and its valid bit, the 20-bit
+product and the 32-bit accumulator, 57 in all, so the registered stall reaches
+LANES x 57 = 3,648 flops through at most 32 gate enables per cluster copy.
+
+4. Drain and output
+===================
+
+4.1 Drain
+---------
+
+At the end of a pass the accumulators drain as a shift register toward the
+east end of the array, four lanes a cycle, into the normalizer. Lanes
+LANES-4 to LANES-1 leave first, so the beats of a pass come in descending tap
+order. The drain takes LANES/4 = 16 cycles when not stalled. The next pass
+starts its reads when the drain is done. An accumulator is cleared in the
+first stream cycle of the next pass.
+
+The normalizer handles four sums a cycle in two pipeline stages. It and the
+streamer's input register carry valid bits and stall with the drain, and the
+normalizer loads only on a drain cycle that is not stalled.
+
+4.2 Output queue
+----------------
+
+The seed streamer writes each normalized word into the victim's coefficient
+SRAM and pushes it into the output queue, whose head drives the seed link.
+The queue's depth and stall threshold follow from the loop latency, derived in
+section 4.3.
+
+4.3 Queue depth
+---------------
+
+(Derived with the RTL.)
+
+5. Control
+==========
+
+5.1 Sequencer
+-------------
+
+The pass sequencer takes commands from the AXI register file, latches CONFIG
+at acceptance, arms the capture, runs the passes in order, starts each drain,
+loops over the victims, and handles abort. Its status and counters are read
+through the register file.
+
+5.2 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously at its pin and
+released through a two-stage synchronizer (``xei_reset_sync``). All other
+flops use a synchronous reset from the synchronizer output, because no ASAP7
+scan flop has an asynchronous reset. Lane accumulators, products, delay-line
+codes and the SRAM data path carry no reset. The effect of each reset alone is
+given in the interface specification, section 3.2.
+
+5.3 Clock domain boundary
+-------------------------
+
+``axi_clk`` is ``clk`` divided by two, so paths between the domains are timed
+as single-cycle paths of ``clk`` and need no synchronizer. A signal from the
+AXI register file is held for two core cycles, so the core takes it only in
+the cycle marked by the divider's phase, once. A pulse from the core to the
+register file is issued in that same cycle, so exactly one ``axi_clk`` edge
+sees it.
+
+6. Clocks and modes
+===================
+
+The clocks are listed below.
+
+==========  ================================  ========  ===========  ======
+SDC name    Source                            Period    Insertion    Mode
+==========  ================================  ========  ===========  ======
+``clk``     port ``clk``                      941 ps    350 ps max   func
+``axi_clk`` divider register, generated on    1,882 ps  420 ps max   func
+            the buffer after it
+``clk``     port ``clk``                      5 ns      not judged   shift
+==========  ================================  ========  ===========  ======
+
+Skew is at most 80 ps within each clock. In shift mode ``scan_mode`` selects
+``clk`` in place of the divided clock, so every scan flop shifts on one clock
+and no lockup latch is needed. ``scan_mode`` and ``scan_en`` are held by case
+analysis in both modes. Scan replaces every flop except the reset
+synchronizers with SDFH cells, which have only QN, so the chains invert. There
+are eight chains, stitched by placement.
