@@ -1,0 +1,80 @@
+# ==============================================================================
+# tools.mk : commands of synthesis, router, simulator and equivalence
+# ==============================================================================
+# The project's Makefile names only the variables below.
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+SYNTHESIS      = gatesyn
+SYNTH_SCRIPT   = tools/synth.tcl
+
+# SYNTHESIZE OUT_DIR SDC RTL_FILES..
+SYNTHESIZE     = $(SYNTHESIS) $(SYNTH_SCRIPT)
+
+# ==============================================================================
+# Router
+# ==============================================================================
+
+ROUTER         = /usr/local/bin/laypnr
+
+# The stock flow on the router. Without -o on the synthesis results the
+# stock Makefile would run its own synthesis again.
+ROUTER_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 OPENROAD_EXE=$(ROUTER) \
+                 -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
+                 -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# ROUTER_RUN SCRIPT, with arguments in the environment
+ROUTER_RUN     = $(ROUTER) -exit -no_init -threads $(THREADS)
+
+# ==============================================================================
+# Simulator
+# ==============================================================================
+
+SIMULATOR      = poppy
+
+# SIMULATE FILELIST TOP SEED
+SIMULATE       = $(SIMULATOR) sim
+
+# ==============================================================================
+# Equivalence checker
+# ==============================================================================
+
+EQUIVALENCE    = eqcheck
+
+EQUIV_LIBS     = $(filter-out %SRAM%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+                                            $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)) \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# REFERENCE -o FILE RTL_FILES: the RTL as word-level cells, without the
+# scan outputs, which the RTL ties low and the layout drives.
+REFERENCE      = $(SYNTHESIS) ref --top xei --remove-port scan_out $(EQUIV_LIBS:%=--lib %)
+
+# The job compares in/netlist.v with in/ref.v, guided by the stages of
+# synthesis, with scan held off. The checker refuses paths through a link
+# and inputs in its own folder: run it in the real folder above in/.
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: 'xei'
+verilog_design2_top: 'xei'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS:%='%'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+control_rule: off
+clock_gates: as_enables
+hints: ['in/stages']
+budget_wall_s: 900
+report_json: 'report.json'
+endef
+comma := ,
+export EQUIV_JOB
+
+# PROVE JOB_FILE
+PROVE          = $(EQUIVALENCE) --config
