@@ -161,10 +161,13 @@ Field            Bits     Meaning
 ---------
 
 An identification of victim v sends 256 beats, one for every group of four taps
-of every response, in the order of its 16 passes. Pass q (0 to 15) covers
-response r = q div 4 and taps b = 64 (q mod 4) to b+63. Within a pass the beats
-come in descending tap order, taps b+60 first and taps b last. ``seed_last``
-is high on the beat of response 3 and tap 192.
+of every response, in the order of its 16 passes. The block has 80 lanes
+(CAPS.lanes). Pass q (0 to 15) covers response r = q div 4 and taps b = 80 (q
+mod 4) to b+79, of which taps above 255 are not sent. So passes 0 to 2 of a
+response send 20 beats each and pass 3 sends 4 (taps 240 to 255). Within a pass
+the beats come in descending tap order: the highest group first (taps b+76, or
+252 in pass 3) and taps b last. ``seed_last`` is high on the beat of response 3
+and tap 240, the last beat of pass 15.
 
 A replay of victim v sends the same 256 words from the coefficient SRAM in
 ascending order of SRAM address: response 0 taps 0 to 3 first, response 3 taps

@@ -86,10 +86,14 @@ s                  shift  out       Note
 ----------
 
 LANES correlator lanes work in parallel. A pass computes LANES consecutive
-taps b to b+LANES-1 of one response, b a multiple of LANES. LANES is 64, so a
-response takes four passes, a victim 16, and an identification of all four
-victims 64 passes and four captures. Pass q (0 to 15) of a victim covers
-response q div 4 and base b = 64 (q mod 4).
+taps b to b+LANES-1 of one response, b a multiple of LANES. A response takes
+ceil(256/LANES) passes, so LANES of 64 to 80 give four passes a response, 16 a
+victim and 64 for an identification of all four victims, with four captures.
+Fewer than 64 lanes would need 80 passes or more. LANES is 80 (section 2.4), so
+pass q (0 to 15) of a victim covers response q div 4 and base b = 80 (q mod 4).
+In pass 3 of a response (b = 240), lanes 16 to 79 would compute taps 256 to
+319. They do not accumulate but still drain, because the drain shifts through
+them, and their words are dropped before the SRAM write and the link.
 
 Pass 0 of each victim is the live pass. It runs on the capture stream while
 the capture writer fills the transmit and receive SRAMs. Passes 1 to 15 are
@@ -98,7 +102,28 @@ and written in the same cycle. A stored pass streams samples n = b to 2,047
 against transmit symbols 0 to 2,047-b, so the transmit address starts at zero
 and never wraps. The live pass streams n = 0 to 2,047.
 
-2.4 Memories
+2.4 Lane count
+--------------
+
+The lane count was chosen from trial runs of synthesis and placement at each
+accepted size, with the rule that the placed cell count should come nearest
+to the planned 50,000. The placed count excludes taps and the clock tree. The
+figures are listed below.
+
+=====  ==============  =====  ==============  ============
+LANES  Synthesis       Flops  Placed          Final (est.)
+=====  ==============  =====  ==============  ============
+64     33,249          5,588  34,857          39,646
+72     36,339          6,066  38,066          about 43,000
+80     40,752          6,544  42,620          about 48,000
+=====  ==============  =====  ==============  ============
+
+The final count at 64 lanes is the routed figure, and the others add the same
+5,000 cells of clock tree and hold repair. With 80 lanes the drain takes 20
+cycles and the pass budget grows by four cycles, so the choice costs no
+throughput that matters.
+
+2.5 Memories
 ------------
 
 The eight SRAMs are 1RW, 256 words of 64 bits. Their contents are listed
@@ -176,7 +201,7 @@ drives only the enables of nearby clock gates.
 
 The frozen flops per lane are the 4-bit code and its valid bit, the 20-bit
 product and the 32-bit accumulator, 57 in all, so the registered stall reaches
-LANES x 57 = 3,648 flops through at most 32 gate enables per cluster copy.
+LANES x 57 = 4,560 flops through at most 32 gate enables per cluster copy.
 
 4. Drain and output
 ===================
@@ -187,7 +212,7 @@ LANES x 57 = 3,648 flops through at most 32 gate enables per cluster copy.
 At the end of a pass the accumulators drain as a shift register toward the
 east end of the array, four lanes a cycle, into the normalizer. Lanes
 LANES-4 to LANES-1 leave first, so the beats of a pass come in descending tap
-order. The drain takes LANES/4 = 16 cycles when not stalled. The next pass
+order. The drain takes LANES/4 = 20 cycles when not stalled. The next pass
 starts its reads when the drain is done. An accumulator is cleared in the
 first stream cycle of the next pass.
 

@@ -1,0 +1,150 @@
+# ==============================================================================
+# Makefile : synthesis, layout and checks of xei
+# ==============================================================================
+# Each stage keeps its database under build/flow and is run again only when
+# its input or its own scripts change. The tool commands are in tools/.
+
+include tools/tools.mk
+
+SHELL          = /bin/bash
+.SHELLFLAGS    = -o pipefail -c
+
+THREADS        = 8
+FLOW_BUILD     = $(CURDIR)/build/flow
+FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/xei/base
+SYNTH_DIR      = $(FLOW_BUILD)/synth
+FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
+VIEWS_DIR      = $(FLOW_BUILD)/views
+VIEWS_RESULTS  = $(FLOW_BUILD)/results/asap7/xei/views
+EQUIV_DIR      = $(realpath build)/flow/equiv
+
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC       = constraints/xei_func.sdc
+SHIFT_SDC      = constraints/xei_shift.sdc
+
+FLOW           = $(ROUTER_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(THREADS)
+
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: all synth floorplan global-place place cts route finish gds views placed-def \
+        ci-flow check-floorplan equiv clean-flow
+
+all: gds
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_DIR)/synth.v flow/config.mk flow/parasitics.tcl
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/synth.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+# ==============================================================================
+# Layout stages
+# ==============================================================================
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/synth.v flow/floorplan.py
+	mkdir -p $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py $(SYNTH_DIR)/synth.v $(FLOORPLAN_DIR) $(LEFS) | tee $(FLOORPLAN_DIR)/floorplan.log
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.mk \
+                                 flow/scan_replace.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+	$(FLOW) do-floorplan
+
+global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_build.tcl flow/cts_repair.tcl
+	$(FLOW) do-cts
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW) do-route
+
+finish: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW) do-gds
+
+# Hand-off views. Each corner's timing model is written in a session of its
+# own, from an SDC without the port driver, which would count into every arc.
+views: $(VIEWS_DIR)/xei.lef
+
+$(VIEWS_DIR)/xei.lef: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_RESULTS) $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
+	grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	for corner in slow typical fast; do \
+	    $(FLOW) FLOW_VARIANT=views CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	cp $(VIEWS_RESULTS)/xei_*.lib $(VIEWS_DIR)/
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
+	   $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
+	cp $(VIEWS_RESULTS)/xei.lef $@
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# DEF of the placed design, which sign-off and the floorplan check read
+placed-def: $(FLOW_BUILD)/placed.def
+
+$(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
+	DESIGN_DB=$< DEF_OUT=$@ $(ROUTER_RUN) flow/write_def.tcl
+
+# Through placement, then the checks that CI holds the placed design to
+ci-flow: $(FLOW_BUILD)/placed.def
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl CI_STAGE=3_place CI_SDC=$(CURDIR)/$$sdc \
+	        RUN_LOG_NAME_STEM=ci_checks_$$(basename $$sdc .sdc) || exit 1; \
+	done
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+	signoff run signoff/xei.toml --early $(FLOW_BUILD)/placed.def
+	$(MAKE) equiv
+
+# The placed netlist, scan included, against the RTL with scan_en held low
+equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/synth.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	DESIGN_DB=$(FLOW_RESULTS)/3_place.odb VERILOG_OUT=$(EQUIV_DIR)/in/layout.v $(ROUTER_RUN) flow/write_verilog.tcl
+	sed -e '0,/^ *scan_out,$$/{/^ *scan_out,$$/d}' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	    $(EQUIV_DIR)/in/layout.v > $(EQUIV_DIR)/in/netlist.v
+	$(REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(PROVE) job.yaml
+
+check-floorplan: $(FLOW_BUILD)/placed.def
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)

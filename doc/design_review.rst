@@ -1,0 +1,125 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ============================================================================
+
+=================================
+Veszprem-XEI Design Review Record
+=================================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each worked concrete cases through it and reported
+the faults that a case could show. A second reading of the plan found four
+more cases (R11 to R14). The plan and the specification were changed as
+listed, and every finding has a test or run that covers it.
+
+2. Findings
+===========
+
+The findings are listed below with their severity, the fix and the cover.
+A cover marked open has not run on the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A level is always odd, so a 4-bit stage has no zero. At pass start the
+       stages hold the last pass's codes and lane i adds i stale products. A
+       stored pass with b = 64 read transmit word -16, which wraps.
+     - high
+     - Symbol-valid bit per stage, cleared at pass start, product zero while
+       clear. Stored passes stream n = b to 2,047 from transmit address 0.
+     - open
+   * - R2
+     - The live pass stalls on the missing beat after beat 2,047 and freezes
+       with r[2045] to r[2047] inside; with valid held high, later beats are
+       accumulated.
+     - high
+     - The capture gap stalls only while fewer than 2,048 beats are taken.
+       Later beats are not taken and the pipeline flushes.
+     - open
+   * - R3
+     - The delay-line head was outside the stall, so it loaded junk during a
+       gap and x[n-1] never entered the delay line.
+     - high
+     - The stall covers the root, the head, the sample copies, the delay
+       line, the products and the accumulators. The head has its own copy.
+     - open
+   * - R4
+     - Backpressure reaches the array two edges late while the normalizer
+       keeps moving, so three or four words overflow a two-entry skid buffer.
+     - high
+     - Normalizer and streamer input stall with the drain, the queue depth
+       and threshold follow from the loop latency.
+     - open
+   * - R5
+     - At 72 or 80 lanes the last pass of a response gates off lanes that
+       must still drain, and taps above 255 wrap the SRAM address.
+     - high at 72 or 80 lanes
+     - Those lanes stop accumulating but drain, and their words are dropped.
+     - open
+   * - R6
+     - An AXI reset alone dropped ``seed_valid`` with a beat on offer.
+     - medium
+     - Only the core reset clears the seed link. An abort completes the beat
+       on offer and sends no more.
+     - open
+   * - R7
+     - A replay command and a window read of the same victim in one
+       ``axi_clk`` cycle both use the one-port SRAM on the next core edge.
+     - medium
+     - Busy is set when a command is accepted, the write is taken first and
+       the read gets SLVERR.
+     - open
+   * - R8
+     - Ungated SRAM clocks cost 2.86 mW each and break the power and IR-drop
+       budget.
+     - high, estimate
+     - Each SRAM clock is gated by its access in the wrapper. Wider M8 and M9
+       straps over the SRAM groups.
+     - open
+   * - R9
+     - Up to 24 gates per cluster at 19 or more flops each break the 60 ps
+       clock-pin slew and add gated-branch skew.
+     - medium
+     - Each gate drives at most 16 flops and is ICGx2 or larger, one gate
+       level everywhere, gated nets listed to the tree builder.
+     - open
+   * - R10
+     - The east SRAM columns abutted, so the outer column's pins touched the
+       inner column's obstruction.
+     - medium
+     - A 10 um channel kept free of cells between the columns of both groups.
+     - open
+   * - R11
+     - Free-running product registers lose one product and add the next
+       twice at every stall.
+     - high
+     - Products are stalled too (LANES x 57 frozen flops).
+     - open
+   * - R12
+     - Freezing the second capture register drops the first beat after a gap
+       (stream A, gap, B, C).
+     - high
+     - Both capture registers run during a stall; the freeze starts at the
+       root and the head.
+     - open
+   * - R13
+     - The plan gave two behaviours of the seed link during an AXI reset.
+     - medium
+     - Only the core reset forces ``seed_valid`` low.
+     - open
+   * - R14
+     - A core reset alone left an accepted window read without a response.
+     - medium
+     - A window read pending at a core reset ends with SLVERR and late data
+       is ignored.
+     - open

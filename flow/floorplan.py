@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# floorplan.py : core outline and SRAM placement of xei
+# ==============================================================================
+"""Size the core from the synthesized netlist and place the eight SRAMs.
+
+Usage: floorplan.py NETLIST OUT_DIR LEF..
+
+Writes OUT_DIR/floorplan.mk (DIE_AREA, CORE_AREA) and OUT_DIR/macros.tcl
+(place_macro and channel blockages), and prints the derivation.
+"""
+
+import math
+import re
+import sys
+from pathlib import Path
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+
+UTILIZATION = 0.54       # cells, scan flops and SRAMs over the core
+ASPECT = 1.4             # core width over core height
+CHANNEL = 10.0           # um between the two columns of an SRAM group
+ROW_GAP = 2.16           # um between the two SRAMs of a column
+MARGIN = 2.16            # um from die to core on every side
+
+ROW = 0.27               # ASAP7 row height
+SITE = 0.054             # ASAP7 site width
+M4_PITCH = 0.048         # SRAM pins lie on M4 tracks
+GROUP_GRID = 2.16        # common multiple of ROW and M4_PITCH, for SRAM rows
+WIDTH_GRID = 0.432       # common multiple of SITE and M4_PITCH
+
+SRAM_CELL = "fakeram_256x64"
+
+# Wrapper instance, group, column (0 flush with the core edge) and row (0 south).
+SRAM_SLOTS = {
+    "u_rx1": ("west", 0, 0),
+    "u_tx1": ("west", 0, 1),
+    "u_rx0": ("west", 1, 0),
+    "u_tx0": ("west", 1, 1),
+    "u_coef3": ("east", 0, 0),
+    "u_coef2": ("east", 0, 1),
+    "u_coef1": ("east", 1, 0),
+    "u_coef0": ("east", 1, 1),
+}
+
+
+def snap(value, grid):
+    return round(value / grid) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(round(value / grid, 6)) * grid
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def read_instances(netlist):
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
+    return [(cell, name.lstrip("\\")) for cell, name in pattern.findall(Path(netlist).read_text())]
+
+
+def main():
+    netlist, out_dir = sys.argv[1], Path(sys.argv[2])
+    sizes = read_lef_sizes(sys.argv[3:])
+    instances = [(cell, name) for cell, name in read_instances(netlist) if cell in sizes]
+
+    # ==========================================================================
+    # Measured area
+    # ==========================================================================
+
+    cell_area = 0.0
+    scan_area = 0.0
+    srams = {}
+    for cell, name in instances:
+        width, height = sizes[cell]
+        if cell == SRAM_CELL:
+            srams[name.split(".")[0]] = name
+            continue
+        cell_area += width * height
+        match = re.match(r"DFFHQNx(\d)_(ASAP7_75t_\w+)$", cell)
+        if match and "reset_sync" not in name:
+            scan_width, scan_height = sizes[f"SDFHx{match.group(1)}_{match.group(2)}"]
+            scan_area += scan_width * scan_height - width * height
+
+    if sorted(srams) != sorted(SRAM_SLOTS):
+        sys.exit(f"floorplan.py: SRAM wrappers {sorted(srams)} differ from {sorted(SRAM_SLOTS)}")
+
+    sram_width, sram_height = sizes[SRAM_CELL]
+    sram_area = len(srams) * sram_width * sram_height
+
+    # ==========================================================================
+    # Core and die
+    # ==========================================================================
+
+    core_target = (cell_area + scan_area + sram_area) / UTILIZATION
+    core_height = snap(math.sqrt(core_target / ASPECT), ROW)
+    core_width = snap(ASPECT * core_height, WIDTH_GRID)
+    group_height = 2 * sram_height + ROW_GAP
+    group_width = 2 * sram_width + CHANNEL
+    if core_height < group_height + 2 * 14.0 or core_width < 2 * group_width + 40.0:
+        sys.exit("floorplan.py: the core is too small for the SRAM groups")
+
+    core_x, core_y = MARGIN, MARGIN
+    die_width = core_width + 2 * MARGIN
+    die_height = core_height + 2 * MARGIN
+
+    # ==========================================================================
+    # SRAM groups
+    # ==========================================================================
+
+    group_y = core_y + snap_down((core_height - group_height) / 2, GROUP_GRID)
+    column_x = {
+        ("west", 0): core_x,
+        ("west", 1): core_x + sram_width + CHANNEL,
+        ("east", 0): core_x + core_width - sram_width,
+        ("east", 1): core_x + core_width - 2 * sram_width - CHANNEL,
+    }
+    # West pins face east (mirrored), east pins face west (as drawn).
+    orientation = {"west": "MY", "east": "R0"}
+    channel_x = {
+        "west": core_x + sram_width,
+        "east": core_x + core_width - sram_width - CHANNEL,
+    }
+
+    out_dir.mkdir(parents=True, exist_ok=True)
+    (out_dir / "floorplan.mk").write_text(
+        f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n"
+        f"export CORE_AREA = {core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}\n"
+    )
+
+    lines = []
+    for wrapper, (group, column, row) in sorted(SRAM_SLOTS.items()):
+        x = column_x[(group, column)]
+        y = group_y + row * (sram_height + ROW_GAP)
+        lines.append(f"place_macro -macro_name {{{srams[wrapper]}}} -location {{{x:.3f} {y:.3f}}} "
+                     f"-orientation {orientation[group]}")
+    lines.append("")
+    for group in ("west", "east"):
+        x = channel_x[group]
+        lines.append(f"create_blockage -region {{{x:.3f} {group_y:.3f} {x + CHANNEL:.3f} "
+                     f"{group_y + group_height:.3f}}}")
+    (out_dir / "macros.tcl").write_text("\n".join(lines) + "\n")
+
+    print(f"cells      {cell_area:10.1f} um2")
+    print(f"scan swap  {scan_area:10.1f} um2")
+    print(f"SRAMs      {sram_area:10.1f} um2")
+    print(f"core       {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2 "
+          f"(target {core_target:.1f}, utilization {(cell_area + scan_area + sram_area) / (core_width * core_height):.3f})")
+    print(f"die        {die_width:.3f} x {die_height:.3f} um")
+
+
+if __name__ == "__main__":
+    main()

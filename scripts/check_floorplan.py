@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py : placed xei against its floorplan and scan targets
+# ==============================================================================
+"""Usage: check_floorplan.py PLACED.def CONFIG.mk LEF..
+
+Prints one line for each rule and exits with 1 if any fails.
+"""
+
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+
+ASPECT = 1.4
+UTILIZATION_LEAST = 0.53     # the start of 54%, less rounding of the outline
+UTILIZATION_MOST = 0.60      # room left for the clock tree and hold repair
+CHANNEL = 10.0               # um between the columns of an SRAM group
+ROW_GAP = 2.0                # least um between the SRAMs of a column
+HALO = 2.0                   # um of rows cut round every SRAM
+CHAINS = 8
+CHAIN_SPREAD = 0.05          # longest chain over shortest, less one
+CLOCK_CORNER = 10.0          # um from the southwest corner to clk
+PIN_LAYERS = ("M4", "M5", "M6", "M7")
+SIGNAL_TOP_LAYER = "M7"
+SUPPLY_LAYERS = ("M8", "M9")
+M4_TRACK = (0.012, 0.048)    # offset and pitch of the SRAM pin tracks
+SRAM_PIN_Y = 0.060           # centre of the lowest SRAM pin over its edge
+ROW = 0.27                   # ASAP7 row height
+EDGE = 0.1                   # um from the die edge to a pin's centre
+
+SRAM_GROUPS = {
+    "west": ["u_tx0", "u_tx1", "u_rx0", "u_rx1"],
+    "east": ["u_coef0", "u_coef1", "u_coef2", "u_coef3"],
+}
+PIN_EDGES = [
+    (r"cap_", "west"),
+    (r"seed_", "east"),
+    (r"s_axi_|axi_phase$|axi_rst_n$", "north"),
+    (r"clk$|rst_n$|scan_", "south"),
+]
+SYNCHRONIZERS = re.compile(r"^u_\w*reset\w*_sync\.")
+DIVIDER_BUFFER = "u_clock_divider.u_clock_buffer"
+
+failures = []
+
+
+def report(rule, ok, detail=""):
+    print(f"{'PASS' if ok else 'FAIL'}  {rule}{'  ' + detail if detail else ''}")
+    if not ok:
+        failures.append(rule)
+
+
+# ==============================================================================
+# Readers
+# ==============================================================================
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def sections(text):
+    found = {}
+    pattern = r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\b[^\n]*\n(.*?)^END \1\b"
+    for match in re.finditer(pattern, text, re.MULTILINE | re.DOTALL):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def read_def(path):
+    text = Path(path).read_text().replace("\\", "")
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / scale for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.MULTILINE):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        rows.append((x / scale, y / scale, (x + count_x * step_x) / scale, y / scale + ROW))
+    parts = sections(text)
+
+    components = {}
+    for entry in parts.get("COMPONENTS", "").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.DOTALL)
+        if match:
+            name, cell, status, x, y, orient = match.groups()
+            components[name] = (cell, status, int(x) / scale, int(y) / scale, orient)
+
+    pins = {}
+    for entry in parts.get("PINS", "").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        layer = re.search(r"LAYER (\S+)", entry)
+        place = re.search(r"(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if match and layer and place:
+            pins[match.group(1)] = (match.group(2), layer.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale)
+
+    blockages = []
+    for match in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", parts.get("BLOCKAGES", "")):
+        blockages.append(tuple(int(value) / scale for value in match.groups()))
+
+    nets = {}
+    for entry in parts.get("NETS", "").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.DOTALL)
+        if match:
+            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+
+    supply_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", parts.get("SPECIALNETS", "")))
+    return die, rows, components, pins, blockages, nets, supply_layers
+
+
+def reach(net, nets, pin_net, components):
+    """Nets that carry net through buffers and inverter pairs, with their polarity."""
+    found = {net: 0}
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for instance, pin in nets.get(current, []):
+            cell = components.get(instance, ("",))[0]
+            output = pin_net.get((instance, "Y"))
+            if pin == "A" and output and output not in found and re.match(r"(BUF|INV|HB)", cell):
+                found[output] = found[current] ^ cell.startswith("INV")
+                frontier.append(output)
+    return found
+
+
+def box(x, y, width, height):
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def near(a, b):
+    return abs(a - b) < 0.0015
+
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+def main():
+    def_path, config_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    sizes = read_lef_sizes(lef_paths)
+    config = read_config(config_path)
+    die, rows, components, pins, blockages, nets, supply_layers = read_def(def_path)
+
+    def footprint(name):
+        cell, _, x, y, orient = components[name]
+        width, height = sizes[cell]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return box(x, y, width, height)
+
+    macros = {name: value for name, value in components.items() if value[0].startswith("fakeram")}
+    cells = [name for name, value in components.items() if not value[0].startswith("fakeram")]
+
+    # ==========================================================================
+    # Outline and utilization
+    # ==========================================================================
+
+    extents = [footprint(name) for name in macros] + rows
+    core = (min(e[0] for e in extents), min(e[1] for e in extents),
+            max(e[2] for e in extents), max(e[3] for e in extents))
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    report("core aspect 1.4", abs(core_width / core_height - ASPECT) < 0.01,
+           f"{core_width:.3f} x {core_height:.3f} um")
+
+    used = sum((f[2] - f[0]) * (f[3] - f[1]) for f in map(footprint, components))
+    utilization = used / (core_width * core_height)
+    report("utilization", UTILIZATION_LEAST <= utilization <= UTILIZATION_MOST,
+           f"{100 * utilization:.1f}% (cells, taps and SRAMs over the core)")
+
+    # ==========================================================================
+    # SRAM groups
+    # ==========================================================================
+
+    placed = {}
+    for group, wrappers in SRAM_GROUPS.items():
+        for wrapper in wrappers:
+            name = f"{wrapper}.u_macro"
+            if name not in macros:
+                report(f"{name} present", False)
+                continue
+            placed[name] = group
+            cell, status, x, y, orient = macros[name]
+            facing = {"FN": "east", "N": "west"}.get(orient, "other")
+            wanted = "east" if group == "west" else "west"
+            report(f"{name} pins face {wanted}", facing == wanted, f"orientation {orient}")
+            report(f"{name} fixed", status == "FIXED")
+            track_offset = (y + SRAM_PIN_Y - M4_TRACK[0]) / M4_TRACK[1]
+            report(f"{name} pins on M4 tracks", near(track_offset, round(track_offset)))
+
+    for group, wrappers in SRAM_GROUPS.items():
+        boxes = [footprint(f"{wrapper}.u_macro") for wrapper in wrappers if f"{wrapper}.u_macro" in macros]
+        if len(boxes) != 4:
+            continue
+        columns = sorted({round(b[0], 3) for b in boxes})
+        lows = sorted({round(b[1], 3) for b in boxes})
+        report(f"{group} group is 2 x 2", len(columns) == 2 and len(lows) == 2)
+        if len(columns) != 2:
+            continue
+        width = boxes[0][2] - boxes[0][0]
+        gap = columns[1] - columns[0] - width
+        report(f"{group} channel {CHANNEL:g} um", near(gap, CHANNEL), f"{gap:.3f} um")
+        height = boxes[0][3] - boxes[0][1]
+        row_gap = lows[-1] - lows[0] - height
+        report(f"{group} SRAMs {ROW_GAP:g} um apart in a column", row_gap >= ROW_GAP - 0.0015, f"{row_gap:.3f} um")
+        edge = core[0] if group == "west" else core[2]
+        flush = near(columns[0], edge) if group == "west" else near(columns[1] + width, edge)
+        report(f"{group} group flush with the core edge", flush)
+        channel = (columns[0] + width, min(b[1] for b in boxes), columns[1], max(b[3] for b in boxes))
+        blocked = any(b[0] <= channel[0] + 0.0015 and b[2] >= channel[2] - 0.0015 and
+                      b[1] <= channel[1] + 0.0015 and b[3] >= channel[3] - 0.0015 for b in blockages)
+        report(f"{group} channel has a placement blockage", blocked)
+        report(f"{group} channel has no rows", not any(overlaps(row, channel) for row in rows))
+        inside = [name for name in cells if overlaps(footprint(name), channel)]
+        report(f"{group} channel free of cells", not inside, ", ".join(inside[:3]))
+
+    # A 10 um channel in front of each pin edge, free of other SRAMs
+    for name in placed:
+        footprint_box = footprint(name)
+        if macros[name][4] == "FN":
+            front = (footprint_box[2], footprint_box[1], footprint_box[2] + CHANNEL, footprint_box[3])
+        else:
+            front = (footprint_box[0] - CHANNEL, footprint_box[1], footprint_box[0], footprint_box[3])
+        blocked = [other for other in macros if other != name and overlaps(front, footprint(other))]
+        inside_core = front[0] >= core[0] - 0.0015 and front[2] <= core[2] + 0.0015
+        report(f"{name} has a channel in front of its pins", not blocked and inside_core, ", ".join(blocked))
+
+    # Halo: no row closer than the halo to an SRAM
+    close_rows = 0
+    for name in macros:
+        b = footprint(name)
+        halo = (b[0] - HALO + 0.0015, b[1] - HALO + 0.0015, b[2] + HALO - 0.0015, b[3] + HALO - 0.0015)
+        close_rows += sum(1 for row in rows if overlaps(row, halo))
+    report(f"rows keep {HALO:g} um from every SRAM", close_rows == 0, f"{close_rows} rows")
+
+    # ==========================================================================
+    # Pins
+    # ==========================================================================
+
+    for port, (net, layer, x, y) in sorted(pins.items()):
+        if net in ("VDD", "VSS"):
+            continue
+        for pattern, edge in PIN_EDGES:
+            if re.match(pattern, port):
+                side = ("west" if x < die[0] + EDGE else "east" if x > die[2] - EDGE else
+                        "south" if y < die[1] + EDGE else "north" if y > die[3] - EDGE else "inside")
+                if side != edge:
+                    report(f"pin {port} on the {edge} edge", False, f"found {side}")
+                break
+        else:
+            report(f"pin {port} has an edge", False)
+        if layer not in PIN_LAYERS:
+            report(f"pin {port} on M4 to M7", False, layer)
+        if re.match(r"cap_|seed_", port) and layer != "M6":
+            report(f"pin {port} on M6", False, layer)
+    report("every pin on its edge and layer", not any(f.startswith("pin ") for f in failures))
+
+    if "clk" in pins:
+        _, _, x, y = pins["clk"]
+        distance = (x - die[0]) + (y - die[1])
+        report("clk beside the southwest corner", distance <= CLOCK_CORNER, f"{distance:.2f} um")
+
+    # ==========================================================================
+    # Scan
+    # ==========================================================================
+
+    pin_net = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+
+    # The divider register, which drives the AXI clock through the scan mux,
+    # stays plain like the synchronizers: its output is a clock.
+    flops = {name for name, value in components.items() if re.match(r"(SDF|DFF)", value[0])}
+    divider = set()
+    clock_select = pin_net.get((DIVIDER_BUFFER, "A"))
+    for mux, _ in nets.get(clock_select, []):
+        for mux_input, _ in [(n, p) for (i, p), n in pin_net.items() if i == mux and n != clock_select]:
+            for driver, pin in nets.get(mux_input, []):
+                if driver in flops and pin.startswith("Q"):
+                    divider.add(driver)
+                elif pin == "Y" and (driver, "A") in pin_net:
+                    divider |= {d for d, q in nets.get(pin_net[(driver, "A")], []) if d in flops and q.startswith("Q")}
+    exempt = {name for name in flops if SYNCHRONIZERS.match(name)} | divider
+
+    plain = sorted(name for name in flops - exempt if not components[name][0].startswith("SDFH"))
+    report("every flop but the synchronizers and divider has a scan twin", not plain, ", ".join(plain[:3]))
+    scanned = sorted(name for name in exempt if components[name][0].startswith("SDF"))
+    report("no synchronizer or divider flop is a scan flop", not scanned, ", ".join(scanned[:3]))
+
+    net_loads = defaultdict(list)
+    for net, connections in nets.items():
+        net_loads[net] = connections
+
+    # Repair puts buffers and inverter pairs into the chains and the enable.
+    scan_flops = {name for name in flops if components[name][0].startswith("SDFH")}
+    chained = set()
+    lengths = []
+    for chain in range(CHAINS):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        length = 0
+        ended = False
+        while net:
+            carried = reach(net, net_loads, pin_net, components)
+            loads = [instance for link in carried for instance, pin in net_loads[link]
+                     if pin == "SI" and instance in scan_flops]
+            if any(("PIN", f"scan_out[{chain}]") in net_loads[link] for link in carried) and not loads:
+                ended = True
+                break
+            if len(loads) != 1 or loads[0] in chained:
+                break
+            chained.add(loads[0])
+            length += 1
+            net = pin_net.get((loads[0], "QN"))
+        report(f"chain {chain} runs from scan_in to scan_out", ended, f"{length} flops")
+        lengths.append(length)
+    report("every scan flop in one chain", chained == scan_flops, f"{len(scan_flops - chained)} left out")
+    if lengths and min(lengths) > 0:
+        report("chains balanced", max(lengths) / min(lengths) - 1 <= CHAIN_SPREAD, f"{min(lengths)} to {max(lengths)}")
+
+    enable = reach(pin_net.get(("PIN", "scan_en")), net_loads, pin_net, components)
+    gates = [name for name, value in components.items() if value[0].startswith("ICG")]
+    loose = [name for name in gates if enable.get(pin_net.get((name, "SE"))) != 0]
+    report("every clock gate test enable on scan_en", not loose, ", ".join(loose[:3]))
+
+    # ==========================================================================
+    # Routing layers
+    # ==========================================================================
+
+    report("signal layers M2 to M7", config.get("MIN_ROUTING_LAYER") == "M2" and
+           config.get("MAX_ROUTING_LAYER") == SIGNAL_TOP_LAYER,
+           f"{config.get('MIN_ROUTING_LAYER')} to {config.get('MAX_ROUTING_LAYER')}")
+    supply_pins = {layer for net, layer, _, _ in pins.values() if net in ("VDD", "VSS")}
+    report("supply pins on M9", supply_pins == {"M9"}, " ".join(sorted(supply_pins)))
+    report("supply mesh on M8 and M9", set(SUPPLY_LAYERS) <= supply_layers | supply_pins)
+
+    print(f"floorplan check: {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
