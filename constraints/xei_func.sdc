@@ -19,11 +19,10 @@ set core_period 941
 
 create_clock -name clk -period $core_period [get_ports clk]
 
-# The AXI clock is clk divided by two in u_clock_divider. It is defined on the
-# buffer after the divider register and its scan mux, because the tree builder
-# fails on a generated clock on the register's own output.
-create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
-    [get_pins u_clock_divider.u_clock_buffer/Y]
+# The AXI clock is clk passed by the clock gate of u_clock_divider in every
+# second cycle, so it is high for half a clk period out of two.
+create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
+    [get_pins u_clock_divider.u_phase_gate.u_cell/GCLK]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -32,7 +31,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ==============================================================================
 
-# Functional mode holds the scan mux of u_clock_divider on the divided clock.
+# Functional mode divides the AXI clock and keeps the clock gates' test enables
+# off where scan_en does not reach them.
 set_case_analysis 0 [get_ports scan_mode]
 
 # Scan shift is off in functional mode. The flow sets SCAN_ENABLE_FREE to leave

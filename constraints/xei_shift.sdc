@@ -17,8 +17,8 @@ if {![info exists ::clock_tree_built]} {
 
 set shift_period 5000
 
-# In shift mode u_clock_divider passes clk to the AXI registers, so every scan
-# register shifts on this one clock.
+# With scan_mode high u_clock_divider passes clk to the AXI registers, so every
+# scan register shifts and captures on this one clock.
 create_clock -name clk -period $shift_period [get_ports clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -28,11 +28,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ==============================================================================
 
-# Shift mode selects clk in place of the divided clock in u_clock_divider.
+# Scan mode passes clk through the AXI clock gate in u_clock_divider.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Shift mode holds every scan register on its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the capture cycle (scan_en low) is checked
+# for setup and hold at the tester clock together with the shift paths.
 
 # ==============================================================================
 # On-chip variation
