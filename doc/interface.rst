@@ -63,8 +63,8 @@ Port                   Dir   Width  Edge   Function
 ``s_axi_rdata``        out   32     north  Read data
 ``s_axi_rresp``        out   2      north  Read response
 ``scan_en``            in    1      south  Scan shift enable
-``scan_mode``          in    1      south  Scan mode, selects ``clk`` for the
-                                           divided clock
+``scan_mode``          in    1      south  Scan mode, clocks the AXI registers
+                                           on every edge of ``clk``
 ``scan_in``            in    8      south  Scan chain inputs
 ``scan_out``           out   8      south  Scan chain outputs
 =====================  ====  =====  =====  ========================================

@@ -231,7 +231,43 @@ section 4.3.
 4.3 Queue depth
 ---------------
 
-(Derived with the RTL.)
+A drain step in cycle t puts a word on the east exit of the array. The
+normalizer registers it at the end of cycles t and t+1, and the word enters
+the queue at the end of cycle t+2, so the queue count shows it from cycle
+t+3. The stall is computed from the count and registered before it reaches
+the drain, so a count seen in cycle k stops the drain step of cycle k+1.
+
+The loop latency is listed below, from the drain step to the drain step that
+a full queue can still stop.
+
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+Normalizer stage 1 register                            1
+Normalizer stage 2 register                            1
+Queue write                                            1
+Stall register in the sequencer and in every cluster   1
+=====================================================  ======
+
+With the seed link taking a beat every cycle, a word is popped in the cycle
+after its push, so the count stays at one during a drain. A threshold of two
+therefore never stalls a drain at full rate. When ``seed_ready`` falls, the
+count reaches the threshold while three words are still in the normalizer
+and the queue input, and the registered stall lets no further step through.
+The depth is the threshold plus those three words:
+
+===============  =====  ======================================
+Item             Value  Reason
+===============  =====  ======================================
+Threshold        2      above the count of one at full rate
+Words in flight  3      drain steps t-2 to t, not yet counted
+Depth            5      threshold plus words in flight
+===============  =====  ======================================
+
+From an empty queue with no beat taken, drain steps 0 to 4 pass and step 5
+is stalled, which fills the five entries exactly. A replay issues a read only
+while the count and the reads in flight are below the depth. An assertion in
+``xei_seed_streamer`` fails on a push into a full queue.
 
 5. Control
 ==========
@@ -269,18 +305,25 @@ sees it.
 
 The clocks are listed below.
 
-==========  ================================  ========  ===========  ======
-SDC name    Source                            Period    Insertion    Mode
-==========  ================================  ========  ===========  ======
-``clk``     port ``clk``                      941 ps    350 ps max   func
-``axi_clk`` divider register, generated on    1,882 ps  420 ps max   func
-            the buffer after it
-``clk``     port ``clk``                      5 ns      not judged   shift
-==========  ================================  ========  ===========  ======
+===========  ==================================  ========  ==========  ======
+SDC name     Source                              Period    Insertion   Mode
+===========  ==================================  ========  ==========  ======
+``clk``      port ``clk``                        941 ps    350 ps max  func
+``axi_clk``  clock gate of the divider, passing  1,882 ps  420 ps max  func
+             every second edge of ``clk``
+``clk``      port ``clk``                        5 ns      not judged  shift
+===========  ==================================  ========  ==========  ======
 
-Skew is at most 80 ps within each clock. In shift mode ``scan_mode`` selects
-``clk`` in place of the divided clock, so every scan flop shifts on one clock
-and no lockup latch is needed. ``scan_mode`` and ``scan_en`` are held by case
-analysis in both modes. Scan replaces every flop except the reset
-synchronizers with SDFH cells, which have only QN, so the chains invert. There
-are eight chains, stitched by placement.
+Skew is at most 80 ps within each clock. ``axi_clk`` is the output of one
+clock gate (``u_clock_divider.u_phase_gate``) whose enable is the divider's
+phase register. It is high for half a ``clk`` period in every second cycle,
+so the SDC defines it with edges 1, 2 and 5 of ``clk``. In scan mode the
+gate's test enable is ``scan_mode``, so the gate passes every edge of ``clk``
+and every scan flop shifts and captures on one clock through the same cells
+as in functional mode. No lockup latch is needed, and the clock arrival at
+the AXI registers is the same in every mode. The functional mode holds
+``scan_mode`` and ``scan_en`` at 0 by case analysis. The shift mode holds
+``scan_mode`` at 1 and leaves ``scan_en`` free, so that the capture cycle of
+a scan test is timed for setup and hold with the shift paths. Scan replaces
+every flop except the reset synchronizers with SDFH cells, which have only
+QN, so the chains invert. There are eight chains, stitched by placement.
