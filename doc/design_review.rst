@@ -11,8 +11,8 @@ Veszprem-XEI Design Review Record
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each worked concrete cases through it and reported
-the faults that a case could show. A second reading of the plan found four
-more cases (R11 to R14). The plan and the specification were changed as
+the faults that a case could show. A second reading of the plan found five
+more cases (R11 to R15). The plan and the specification were changed as
 listed, and every finding has a test or run that covers it.
 
 2. Findings
@@ -122,4 +122,14 @@ A cover marked open has not run on the design yet.
      - medium
      - A window read pending at a core reset ends with SLVERR and late data
        is ignored.
+     - open
+   * - R15
+     - Scan capture (``scan_mode`` high, ``scan_en`` low) was timed in no
+       mode. The AXI registers were clocked through a bypass mux without the
+       divider's delay, so a hold path met in functional mode could fail on
+       the tester.
+     - medium
+     - One clock gate builds ``axi_clk`` in every mode, with ``scan_mode`` on
+       its test enable, so the clock path is the same in capture. The shift
+       mode leaves ``scan_en`` free, so capture paths are timed at 5 ns.
      - open

@@ -284,10 +284,14 @@ through the register file.
 ----------
 
 Each clock domain has its own reset, asserted asynchronously at its pin and
-released through a two-stage synchronizer (``xei_reset_sync``). All other
+released through a two-stage synchronizer (``xei_reset_sync``). Control
 flops use a synchronous reset from the synchronizer output, because no ASAP7
-scan flop has an asynchronous reset. Lane accumulators, products, delay-line
-codes and the SRAM data path carry no reset. The effect of each reset alone is
+scan flop has an asynchronous reset. Data registers that a valid bit
+qualifies carry no reset: the capture registers, the root sample, lane
+products and accumulators, delay-line codes, the SRAM output registers, the
+normalizer data, the queue entries and ``seed_data``. The tag fields of the
+seed link (``seed_last``, ``seed_pair``, ``seed_resp`` and ``seed_tap``) are
+reset, so that no control output is unknown after reset. The effect of each reset alone is
 given in the interface specification, section 3.2.
 
 5.3 Clock domain boundary

@@ -160,13 +160,24 @@ module xei_seed_streamer (
     end
   end
 
-  // Data follow the queue head while nothing is on offer
+  // Beat fields follow the queue head while nothing is on offer. The tag
+  // fields are reset so that no control output is unknown after reset; the
+  // coefficients are data and need none.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (!rst_n) begin
+      seed_last    <= 1'b0;
+      seed_pair    <= 2'd0;
+      seed_address <= 8'd0;
+    end else if (advance) begin
       seed_last    <= head[74];
       seed_pair    <= head[73:72];
       seed_address <= head[71:64];
-      seed_data    <= head[63:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      seed_data <= head[63:0];
     end
   end
 
