@@ -83,6 +83,7 @@ module xei_axi_regs #(
   logic        pending;
   logic [1:0]  pending_victim;
   logic        pending_replay;
+  logic        pending_start;
   logic [31:0] status;
   logic        read_aligned;
   logic        read_window;
@@ -121,6 +122,10 @@ module xei_axi_regs #(
   assign pending        = start | replay | starting;
   assign pending_replay = starting ? s_axi_wdata[1] : replay;
 
+  // The core clears its counters when it takes a START, one axi_clk cycle
+  // after acceptance, so until then they read as cleared.
+  assign pending_start  = pending & !pending_replay;
+
   always_comb begin
     if (starting) begin
       pending_victim = (command_start & config_all) ? 2'd0 : config_victim;
@@ -132,9 +137,10 @@ module xei_axi_regs #(
   always_comb begin
     status = 32'd0;
     if (pending) begin
-      status[0]   = 1'b1;
-      status[2]   = pending_replay;
-      status[9:8] = pending_victim;
+      status[0]     = 1'b1;
+      status[2]     = pending_replay;
+      status[9:8]   = pending_victim;
+      status[13:10] = pending_replay ? pass : 4'd0;
     end else begin
       status[0]     = core_busy;
       status[1]     = capturing;
@@ -165,9 +171,9 @@ module xei_axi_regs #(
       end
       16'h000C: read_value = 32'd0;
       16'h0010: read_value = status;
-      16'h0014: read_value = {longest_pass_cycles, last_pass_cycles};
-      16'h0018: read_value = stall_cycles;
-      16'h001C: read_value = pass_count;
+      16'h0014: read_value = pending_start ? 32'd0 : {longest_pass_cycles, last_pass_cycles};
+      16'h0018: read_value = pending_start ? 32'd0 : stall_cycles;
+      16'h001C: read_value = pending_start ? 32'd0 : pass_count;
       default:  read_known = 1'b0;
     endcase
   end
