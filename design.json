@@ -42,7 +42,8 @@
       "+test=axi_access",
       "+test=abort",
       "+test=normalizer",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=command_edges"
     ]
   },
   "spec": "doc/specification.rst",
