@@ -160,15 +160,15 @@ module xei_seed_streamer (
     end
   end
 
-  // Beat fields follow the queue head while nothing is on offer. The tag
-  // fields are reset so that no control output is unknown after reset; the
-  // coefficients are data and need none.
+  // The tag fields are reset and load only with a beat, so that no control
+  // output is unknown after reset while the queue's storage is. The
+  // coefficients are data and follow the queue head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seed_last    <= 1'b0;
       seed_pair    <= 2'd0;
       seed_address <= 8'd0;
-    end else if (advance) begin
+    end else if (pop) begin
       seed_last    <= head[74];
       seed_pair    <= head[73:72];
       seed_address <= head[71:64];
