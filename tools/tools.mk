@@ -38,6 +38,13 @@ SIMULATOR      = poppy
 # SIMULATE FILELIST TOP SEED
 SIMULATE       = $(SIMULATOR) sim
 
+# $(call SIMULATE_NETLIST,FILELIST,TOP): a netlist with the kit's cell models,
+# without delays, on four threads. Registers start from a seeded random state:
+# started from unknowns, the synthesized netlist never answered an AXI read
+# in the workload run, which passes on the RTL.
+SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads 4 \
+                   --stop-after-errors 5 -initreg random:1 -f $(1) --top $(2)
+
 # ==============================================================================
 # Equivalence checker
 # ==============================================================================
