@@ -5,6 +5,7 @@
 # its input or its own scripts change. The tool commands are in tools/.
 
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL          = /bin/bash
 .SHELLFLAGS    = -o pipefail -c
@@ -30,8 +31,8 @@ LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: all synth floorplan global-place place cts route finish gds views placed-def \
-        ci-flow check-floorplan equiv clean-flow
+.PHONY: all synth floorplan global-place place cts route eco finish gds views placed-def \
+        ci ci-flow check-floorplan equiv clean-flow stage-timing images signoff
 
 all: gds
 
@@ -82,8 +83,24 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_build.tcl flow/c
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl
 	$(FLOW) do-route
+	$(MAKE) eco
+
+# Timing repair of the routed design on extracted wires, once for each mode,
+# from the routed and filled database that the stock route stage leaves. The
+# shift mode goes first: its hold buffers on the AXI inputs can share a gate
+# with a port-to-port path whose setup only the functional mode sees.
+ECO_HOLD_MARGIN  = 10
+ECO_SETUP_MARGIN = 5
+
+eco:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco_shift \
+	    ECO_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 \
+	    RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_route \
+	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    RUN_LOG_NAME_STEM=5_4_eco_func
 
 finish: $(FLOW_RESULTS)/6_final.odb
 
@@ -96,19 +113,27 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW) do-gds
 
 # Hand-off views. Each corner's timing model is written in a session of its
-# own, from an SDC without the port driver, which would count into every arc.
+# own, from the functional SDC without the port driver, which would count
+# into every arc, and with scan_en held as sign-off holds it.
 views: $(VIEWS_DIR)/xei.lef
 
-$(VIEWS_DIR)/xei.lef: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/xei.lef: $(FLOW_RESULTS)/6_final.gds $(FUNC_SDC)
 	mkdir -p $(VIEWS_RESULTS) $(VIEWS_DIR)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
-	grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_RESULTS)/xei_views.sdc
+	printf '%s\n' 'unset -nocomplain ::env(SCAN_ENABLE_FREE)' 'set ::clock_tree_built 1' \
+	    'source $(VIEWS_RESULTS)/xei_views.sdc' > $(VIEWS_RESULTS)/6_final.sdc
 	for corner in slow typical fast; do \
 	    $(FLOW) FLOW_VARIANT=views CORNERS=$$corner do-generate_abstract || exit 1; \
+	    cp $(FLOW_BUILD)/logs/asap7/xei/views/generate_abstract.log $(VIEWS_DIR)/generate_abstract_$$corner.log; \
 	done
-	cp $(VIEWS_RESULTS)/xei_*.lib $(VIEWS_DIR)/
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-	   $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
+	cp $(VIEWS_RESULTS)/xei_slow.lib $(VIEWS_DIR)/xei_ss.lib
+	cp $(VIEWS_RESULTS)/xei_typical.lib $(VIEWS_DIR)/xei_tt.lib
+	cp $(VIEWS_RESULTS)/xei_fast.lib $(VIEWS_DIR)/xei_ff.lib
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/xei.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/xei.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/xei.spef
+	cp $(FUNC_SDC) $(VIEWS_DIR)/xei.sdc
 	cp $(VIEWS_RESULTS)/xei.lef $@
 
 clean-flow:
@@ -123,6 +148,15 @@ placed-def: $(FLOW_BUILD)/placed.def
 
 $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 	DESIGN_DB=$< DEF_OUT=$@ $(ROUTER_RUN) flow/write_def.tcl
+
+# Continuous integration: the testbench, its mutants and coverage in sign-off,
+# the four-state reset check, then the flow through placement and its checks
+CI_CHECKS = lock,design,bench,mutants,coverage
+
+ci:
+	signoff run signoff/xei.toml --only $(CI_CHECKS) --out build/signoff_ci
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory ci-flow
 
 # Through placement, then the checks that CI holds the placed design to
 ci-flow: $(FLOW_BUILD)/placed.def
@@ -148,3 +182,43 @@ equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/synth.v
 
 check-floorplan: $(FLOW_BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+
+# Setup and hold of one stage in both modes at one corner, one session each:
+# make stage-timing STAGE=4_cts TIMING_CORNER=fast
+STAGE         ?= 3_place
+TIMING_CORNER ?= slow
+
+stage-timing:
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=$(STAGE) TIMING_SDC=$(CURDIR)/$$sdc \
+	        CORNERS=$(TIMING_CORNER) RUN_LOG_NAME_STEM=timing_$(STAGE)_$$(basename $$sdc .sdc)_$(TIMING_CORNER) \
+	        | grep '^timing ' || exit 1; \
+	done
+
+# Pictures of the placed and the routed layout
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
+
+images: $(FLOW_BUILD)/placed.def $(FLOW_RESULTS)/6_final.def
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_WIDTH=1000 IMAGE_OUT=runs/xei_placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_WIDTH=1000 IMAGE_OUT=doc/xei_layout.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The layout from the sources to GDS and its views, the sign-off command, and
+# the project's own checks, which cover what sign-off does not measure. Every
+# check runs, and the target fails if any of them failed.
+OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams
+
+signoff: gds views placed-def
+	status=0; \
+	signoff run signoff/xei.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+-include scripts/checks.mk

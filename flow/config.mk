@@ -100,6 +100,7 @@ export MAX_ROUTING_LAYER       = M7
 # Reports
 # ==============================================================================
 
-# scan_mode selects the clock in u_clock_divider ahead of the reference pin of
-# the port delays, and the stock per-stage reports never end on such a clock.
+# scan_mode gates the AXI clock at the divider's phase gate, ahead of the
+# reference pin of the port delays, and the stock per-stage reports never end
+# on such a clock.
 export SKIP_REPORT_METRICS     = 1

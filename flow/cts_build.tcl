@@ -3,7 +3,6 @@
 # ==============================================================================
 
 set block      [ord::get_db_block]
-set axi_buffer [$block findInst u_clock_divider.u_clock_buffer]
 
 # ==============================================================================
 # SRAM clock pins
@@ -30,22 +29,39 @@ foreach macro [$block getInsts] {
 }
 puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
-# ==============================================================================
-# Divider register
-# ==============================================================================
-
-# The divider register is clocked from the root, not from a leaf, so that its
-# clk to Q, the scan mux and the buffer come ahead of the AXI tree and not on
-# top of a whole clk tree. It is taken off here and put on the root after.
-set ::divider_clock_pin {}
-foreach cell [get_fanin -to [get_pins u_clock_divider.u_clock_buffer/A] -startpoints_only -only_cells] {
-    set register [$block findInst [get_name $cell]]
-    if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
-        set ::divider_clock_pin [list [$register getName] CLK]
-        [$register findITerm CLK] disconnect
+# Each SRAM's clock gate is moved to the core side of its group, level with
+# the SRAM's clock pin, so that the wire to the pin is as short as the channel
+# allows. Placed by its enable alone, the gate of an outer SRAM lay 57 um from
+# the pin, and the pin's slew was 61 ps at the typical corner. The pin takes
+# 25 fF at the end of up to 35 um of wire, so the gate is made ICGx5.
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set core_centre [[$block getCoreArea] xCenter]
+set west_edge   [[$block getCoreArea] xMin]
+set east_edge   [[$block getCoreArea] xMax]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        if {[$box xCenter] < $core_centre} {
+            set west_edge [expr {max($west_edge, [$box xMax])}]
+        } else {
+            set east_edge [expr {min($east_edge, [$box xMin])}]
+        }
     }
 }
-puts "clock: divider register [lindex $::divider_clock_pin 0] taken off the tree"
+# Rows end 2 um from every SRAM.
+set halo [ord::microns_to_dbu 2.5]
+foreach entry $::sram_clock_pins {
+    lassign $entry macro pin net
+    set pin_box [[[$block findInst $macro] findITerm $pin] getBBox]
+    set gate [[[$block findNet $net] getFirstOutput] getInst]
+    $gate swapMaster $strong_gate
+    if {[$pin_box xCenter] < $core_centre} {
+        set x [expr {$west_edge + $halo}]
+    } else {
+        set x [expr {$east_edge - $halo - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $x [$pin_box yCenter]
+}
 
 # ==============================================================================
 # Tree

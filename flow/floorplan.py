@@ -19,11 +19,13 @@ from pathlib import Path
 # Targets
 # ==============================================================================
 
-UTILIZATION = 0.54       # cells, scan flops and SRAMs over the core
+UTILIZATION = 0.54       # cells, scan flops and taps over the core less SRAMs and halos
 ASPECT = 1.4             # core width over core height
 CHANNEL = 10.0           # um between the two columns of an SRAM group
 ROW_GAP = 2.16           # um between the two SRAMs of a column
+HALO = 2.0               # um round every SRAM, as MACRO_PLACE_HALO
 MARGIN = 2.16            # um from die to core on every side
+TAP_PITCH = 25.0         # um between taps, as tapcell.tcl
 
 ROW = 0.27               # ASAP7 row height
 SITE = 0.054             # ASAP7 site width
@@ -32,6 +34,7 @@ GROUP_GRID = 2.16        # common multiple of ROW and M4_PITCH, for SRAM rows
 WIDTH_GRID = 0.432       # common multiple of SITE and M4_PITCH
 
 SRAM_CELL = "fakeram_256x64"
+TAP_CELL = "TAPCELL_ASAP7_75t_L"
 
 # Wrapper instance, group, column (0 flush with the core edge) and row (0 south).
 SRAM_SLOTS = {
@@ -106,11 +109,30 @@ def main():
     # Core and die
     # ==========================================================================
 
-    core_target = (cell_area + scan_area + sram_area) / UTILIZATION
-    core_height = snap(math.sqrt(core_target / ASPECT), ROW)
-    core_width = snap(ASPECT * core_height, WIDTH_GRID)
+    # Each group blocks its SRAMs and their halos. The two SRAMs of a column
+    # stand closer than two halos, so their halos merge, and the outer
+    # column's halo ends at the core edge.
     group_height = 2 * sram_height + ROW_GAP
     group_width = 2 * sram_width + CHANNEL
+    blocked_height = group_height + 2 * HALO
+    blocked_area = 2 * blocked_height * ((sram_width + HALO) + (sram_width + 2 * HALO))
+
+    # Taps depend on the rows, so the outline is found in a few rounds. The
+    # tap rule gives an end cap at each end of a row and, by the rows of the
+    # earlier layouts, a tap every TAP_PITCH on every other row.
+    tap_width, tap_height = sizes[TAP_CELL]
+    tap_area = 0.0
+    for _ in range(4):
+        free_target = (cell_area + scan_area + tap_area) / UTILIZATION
+        core_target = free_target + blocked_area
+        core_height = snap(math.sqrt(core_target / ASPECT), ROW)
+        core_width = snap(ASPECT * core_height, WIDTH_GRID)
+        rows = int(round(core_height / ROW))
+        row_length = rows * core_width - blocked_area / ROW
+        taps = 2 * rows + row_length / (2 * TAP_PITCH)
+        tap_area = taps * tap_width * tap_height
+    free_area = core_width * core_height - blocked_area
+
     if core_height < group_height + 2 * 14.0 or core_width < 2 * group_width + 40.0:
         sys.exit("floorplan.py: the core is too small for the SRAM groups")
 
@@ -155,12 +177,16 @@ def main():
                      f"{group_y + group_height:.3f}}}")
     (out_dir / "macros.tcl").write_text("\n".join(lines) + "\n")
 
+    used_area = cell_area + scan_area + tap_area
     print(f"cells      {cell_area:10.1f} um2")
     print(f"scan swap  {scan_area:10.1f} um2")
+    print(f"taps       {tap_area:10.1f} um2 (estimate)")
     print(f"SRAMs      {sram_area:10.1f} um2")
+    print(f"halos      {blocked_area - sram_area:10.1f} um2")
     print(f"core       {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2 "
-          f"(target {core_target:.1f}, utilization {(cell_area + scan_area + sram_area) / (core_width * core_height):.3f})")
-    print(f"die        {die_width:.3f} x {die_height:.3f} um")
+          f"(target {core_target:.1f})")
+    print(f"free       {free_area:10.1f} um2, utilization {used_area / free_area:.3f}")
+    print(f"die        {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2")
 
 
 if __name__ == "__main__":

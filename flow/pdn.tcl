@@ -54,6 +54,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # M2     horizontal   0.018  rails           rows
 # M5     vertical     0.120  0.072     5.4   everywhere
 # M6     horizontal   0.288  0.096     5.4   everywhere
+# M7     vertical     0.544  4.856    10.8   everywhere
 # M8     horizontal   1.600  8.400    20.0   everywhere
 # M9     vertical     2.400  2.600    10.0   over the SRAM groups
 # M9     vertical     1.600  8.400    20.0   between the groups
@@ -61,6 +62,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 7.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch $core_pitch -offset 5.000
 add_pdn_stripe -grid core -layer M9 -width 2.400 -spacing 2.600 -pitch $sram_pitch \
     -offset 1.000 -number_of_straps $west_sets
@@ -73,10 +75,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Vias above M6 get a wider cut pitch than pdngen draws by default. Its V6
-# cuts stand too close for the deck, and its V8 arrays break the GDS wires.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# Above M6 every layer has straps and is joined only to its neighbours. A
+# stacked via from M5 or M6 to M8 or M9 leaves landing pads on M6 and M7 as
+# wide as the strap above, over the deck's 0.64 um maximum width. The vias get
+# a wider cut pitch than pdngen draws by default: its V6 cuts stand 34 nm
+# apart where the deck wants 45, and its V8 arrays break the GDS wires.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ==============================================================================

@@ -6,13 +6,6 @@ set db          [ord::get_db]
 set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# The divider register drives the AXI clock through the scan mux. A chain on
-# its output would load a clock net, and shift mode bypasses it anyway.
-set divider {}
-foreach cell [get_fanin -to [get_pins u_clock_divider.u_clock_buffer/A] -startpoints_only -only_cells] {
-    lappend divider [get_name $cell]
-}
-
 # ==============================================================================
 # Flops
 # ==============================================================================
@@ -26,8 +19,8 @@ foreach flop [$block getInsts] {
         continue
     }
 
-    # The reset synchronizers never shift, so they stay plain, as does the divider.
-    if {[regexp {^u_\w*reset\w*_sync\.} $name] || $name in $divider} {
+    # The reset synchronizers never shift, so they stay plain.
+    if {[regexp {^u_\w*reset\w*_sync\.} $name]} {
         continue
     }
 
@@ -50,18 +43,24 @@ foreach flop [$block getInsts] {
 # ==============================================================================
 
 # Gates that synthesis inferred have their test enable tied low. In shift mode
-# every gate must pass the clock, so all test enables go to scan_en.
+# they must pass the clock, so those test enables go to scan_en. The divider's
+# phase gate keeps scan_mode on its test enable, as the RTL connects it.
 set gates 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
     set test_enable [$gate findITerm SE]
-    if {[$test_enable getNet] ne $scan_enable} {
-        $test_enable disconnect
-        $test_enable connect $scan_enable
-        incr gates
+    set net [$test_enable getNet]
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
     }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
 }
 
 # Tie cells that drove only those test enables

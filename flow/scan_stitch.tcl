@@ -4,13 +4,14 @@
 
 set block      [ord::get_db_block]
 set chains     8
-set axi_buffer [$block findInst u_clock_divider.u_clock_buffer]
-set axi_root   [[$axi_buffer findITerm Y] getNet]
+set phase_gate [$block findInst u_clock_divider.u_phase_gate.u_cell]
+set ::axi_root [[$phase_gate findITerm GCLK] getNet]
 
-# Follows a register's clock up through clock gates to its root net.
+# Follows a register's clock up through clock gates to its root net, which
+# is the port's net or the AXI clock.
 proc clock_root {pin} {
     set net [$pin getNet]
-    while {$net ne "NULL"} {
+    while {$net ne "NULL" && $net ne $::axi_root} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
             return $net
@@ -67,15 +68,16 @@ proc remove_dead_net {net} {
 # Chain order
 # ==============================================================================
 
-# AXI registers come last in each chain. In shift mode their clock skips the
-# divider register, so a link from them to a core register would lose hold.
+# AXI registers sit at the turn of each chain. Their clock comes through the
+# phase gate, later than most core registers, so only the link into them needs
+# hold repair and the link out of them has hold to spare.
 set core_flops {}
 set axi_flops  {}
 foreach flop [$block getInsts] {
     if {![string match SDFH* [[$flop getMaster] getName]]} {
         continue
     }
-    if {[clock_root [$flop findITerm CLK]] eq $axi_root} {
+    if {[clock_root [$flop findITerm CLK]] eq $::axi_root} {
         lappend axi_flops $flop
     } else {
         lappend core_flops $flop
@@ -83,15 +85,16 @@ foreach flop [$block getInsts] {
 }
 
 # Each chain takes a vertical stripe of the core: north along its western
-# half and back south along its eastern half, to end beside its scan pins.
+# half, through its share of the AXI registers near the north edge, and back
+# south along its eastern half, to end beside its scan pins.
 set stripes  [split_even [lsort -command by_x $core_flops] $chains]
 set axi_runs [split_even [lsort -command by_x $axi_flops] $chains]
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [split_even [lindex $stripes $chain] 2] north_leg south_leg
     lappend order [concat [lsort -command by_y $north_leg] \
-                          [lsort -decreasing -command by_y $south_leg] \
-                          [lindex $axi_runs $chain]]
+                          [lindex $axi_runs $chain] \
+                          [lsort -decreasing -command by_y $south_leg]]
 }
 
 # ==============================================================================

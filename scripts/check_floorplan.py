@@ -18,7 +18,7 @@ from pathlib import Path
 
 ASPECT = 1.4
 UTILIZATION_LEAST = 0.53     # the start of 54%, less rounding of the outline
-UTILIZATION_MOST = 0.60      # room left for the clock tree and hold repair
+UTILIZATION_MOST = 0.57      # the start of 54%, with the buffers of placement
 CHANNEL = 10.0               # um between the columns of an SRAM group
 ROW_GAP = 2.0                # least um between the SRAMs of a column
 HALO = 2.0                   # um of rows cut round every SRAM
@@ -44,7 +44,7 @@ PIN_EDGES = [
     (r"clk$|rst_n$|scan_", "south"),
 ]
 SYNCHRONIZERS = re.compile(r"^u_\w*reset\w*_sync\.")
-DIVIDER_BUFFER = "u_clock_divider.u_clock_buffer"
+PHASE_GATE = "u_clock_divider.u_phase_gate.u_cell"
 
 failures = []
 
@@ -153,6 +153,17 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def union_area(boxes):
+    xs = sorted({value for b in boxes for value in (b[0], b[2])})
+    ys = sorted({value for b in boxes for value in (b[1], b[3])})
+    area = 0.0
+    for x_low, x_high in zip(xs, xs[1:]):
+        for y_low, y_high in zip(ys, ys[1:]):
+            if any(b[0] <= x_low and x_high <= b[2] and b[1] <= y_low and y_high <= b[3] for b in boxes):
+                area += (x_high - x_low) * (y_high - y_low)
+    return area
+
+
 def near(a, b):
     return abs(a - b) < 0.0015
 
@@ -188,10 +199,12 @@ def main():
     report("core aspect 1.4", abs(core_width / core_height - ASPECT) < 0.01,
            f"{core_width:.3f} x {core_height:.3f} um")
 
-    used = sum((f[2] - f[0]) * (f[3] - f[1]) for f in map(footprint, components))
-    utilization = used / (core_width * core_height)
+    used = sum((f[2] - f[0]) * (f[3] - f[1]) for f in map(footprint, cells))
+    halos = [(max(b[0] - HALO, core[0]), max(b[1] - HALO, core[1]), min(b[2] + HALO, core[2]), min(b[3] + HALO, core[3]))
+             for b in map(footprint, macros)]
+    utilization = used / (core_width * core_height - union_area(halos))
     report("utilization", UTILIZATION_LEAST <= utilization <= UTILIZATION_MOST,
-           f"{100 * utilization:.1f}% (cells, taps and SRAMs over the core)")
+           f"{100 * utilization:.1f}% (cells and taps over the core less SRAMs and halos)")
 
     # ==========================================================================
     # SRAM groups
@@ -294,24 +307,13 @@ def main():
         for instance, pin in connections:
             pin_net[(instance, pin)] = net
 
-    # The divider register, which drives the AXI clock through the scan mux,
-    # stays plain like the synchronizers: its output is a clock.
     flops = {name for name, value in components.items() if re.match(r"(SDF|DFF)", value[0])}
-    divider = set()
-    clock_select = pin_net.get((DIVIDER_BUFFER, "A"))
-    for mux, _ in nets.get(clock_select, []):
-        for mux_input, _ in [(n, p) for (i, p), n in pin_net.items() if i == mux and n != clock_select]:
-            for driver, pin in nets.get(mux_input, []):
-                if driver in flops and pin.startswith("Q"):
-                    divider.add(driver)
-                elif pin == "Y" and (driver, "A") in pin_net:
-                    divider |= {d for d, q in nets.get(pin_net[(driver, "A")], []) if d in flops and q.startswith("Q")}
-    exempt = {name for name in flops if SYNCHRONIZERS.match(name)} | divider
+    exempt = {name for name in flops if SYNCHRONIZERS.match(name)}
 
     plain = sorted(name for name in flops - exempt if not components[name][0].startswith("SDFH"))
-    report("every flop but the synchronizers and divider has a scan twin", not plain, ", ".join(plain[:3]))
+    report("every flop but the synchronizers has a scan twin", not plain, ", ".join(plain[:3]))
     scanned = sorted(name for name in exempt if components[name][0].startswith("SDF"))
-    report("no synchronizer or divider flop is a scan flop", not scanned, ", ".join(scanned[:3]))
+    report("no synchronizer flop is a scan flop", not scanned, ", ".join(scanned[:3]))
 
     net_loads = defaultdict(list)
     for net, connections in nets.items():
@@ -344,9 +346,14 @@ def main():
         report("chains balanced", max(lengths) / min(lengths) - 1 <= CHAIN_SPREAD, f"{min(lengths)} to {max(lengths)}")
 
     enable = reach(pin_net.get(("PIN", "scan_en")), net_loads, pin_net, components)
-    gates = [name for name, value in components.items() if value[0].startswith("ICG")]
+    gates = [name for name, value in components.items() if value[0].startswith("ICG") and name != PHASE_GATE]
     loose = [name for name in gates if enable.get(pin_net.get((name, "SE"))) != 0]
     report("every clock gate test enable on scan_en", not loose, ", ".join(loose[:3]))
+
+    # The phase gate passes every clk edge to the AXI registers in scan mode.
+    mode = reach(pin_net.get(("PIN", "scan_mode")), net_loads, pin_net, components)
+    report("phase gate test enable on scan_mode", PHASE_GATE in components and
+           mode.get(pin_net.get((PHASE_GATE, "SE"))) == 0)
 
     # ==========================================================================
     # Routing layers
