@@ -1,0 +1,203 @@
+# ==============================================================================
+# checks.mk : the project's own checks of clocks, cells, scan and SRAM power
+# ==============================================================================
+# Included by the Makefile. Each check reads the flow's results, never builds
+# them, and fails on a missing input. Outputs go to build/checks.
+
+CHECKS_DIR       = build/checks
+CHECK_THREADS    = 4
+
+# Inputs: the routed and filled layout, the placed layout, the synthesized netlist.
+# A layout without SPEF is read with CHECK_SPEF= CHECK_PARASITICS=placement.
+CHECK_DB         = $(FLOW_RESULTS)/6_final.odb
+CHECK_SPEF       = $(FLOW_RESULTS)/6_final.spef
+CHECK_PARASITICS =
+CHECK_DEF        = $(FLOW_RESULTS)/6_final.def
+CHECK_PLACED_DB  = $(FLOW_RESULTS)/3_place.odb
+CHECK_NETLIST    = $(FLOW_RESULTS)/1_2_yosys.v
+
+# Limits
+CLOCK_LIMITS     = clk 350 axi_clk 420
+SKEW_LIMIT       = 80
+SLVT_LIMIT       = 32
+SCAN_CHAINS      = 8
+
+# Each SRAM is held to the power that the sign-off limits give it for IR drop.
+SRAM_LIMIT_MW    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/xei.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_256x64"])')
+
+# Bad inputs of tests/cases, given on the command line to see a check fail
+CLOCK_PATCH     ?=
+FLAT_EXTRA_SDC  ?=
+SCAN_PATCH      ?=
+SRAM_ACTIVITY   ?=
+
+.PHONY: checks check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams
+
+checks: check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams
+
+check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams: THREADS = $(CHECK_THREADS)
+
+# ==============================================================================
+# Shared
+# ==============================================================================
+
+CHECK_LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
+
+# Liberty of one corner (SS, TT, FF): LVT first, since the first sets the
+# units, then SLVT, the RVT buffer of the port driver and the SRAM.
+check_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                 $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+             $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*) \
+             $(CHECK_LIB_DIR)/fakeram_256x64.lib
+
+# $(call require,FILES): fails on the first that is missing or empty
+require = for file in $(1); do test -s $$file || { echo "FAIL  missing input $$file"; exit 1; }; done
+
+# $(call stamp,LABEL,FILE): names the input that a figure comes from
+stamp = echo "$(1) $(2), written $$(date -r $(2) '+%Y-%m-%d %H:%M')"
+
+# One corner of a layout in the timer, as timing_session.tcl reads it
+timing_env = CORNER=$(1) LIB_FILES="$(strip $(call check_libs,$(1)))" DESIGN_DB=$(CHECK_DB) \
+             SDC_FILE=$(FUNC_SDC) SPEF=$(CHECK_SPEF) PARASITICS=$(CHECK_PARASITICS) \
+             PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=$(CURDIR)/flow/parasitics.tcl
+
+# Run-time copies of the kit's cell models, renamed for each flavour, and of
+# the SRAM model, whose write ORs the old word in and which warns on every
+# unknown access
+CHECK_MODELS_DIR = $(CHECKS_DIR)/models
+CHECK_STDCELL    = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CHECK_MODELS     = $(foreach flavour,L SL,$(CHECK_STDCELL:$(PLATFORM_DIR)/verilog/stdcell/%=$(CHECK_MODELS_DIR)/$(flavour)_%)) \
+                   $(CHECK_MODELS_DIR)/fakeram_256x64.v
+
+$(CHECK_MODELS_DIR)/L_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECK_MODELS_DIR)/SL_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+$(CHECK_MODELS_DIR)/fakeram_256x64.v: $(PLATFORM_DIR)/verilog/fakeram_256x64.v
+	mkdir -p $(@D)
+	sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+	    -e '/\$$display("warning: ce_in=1/d' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+# ==============================================================================
+# Clock insertion and skew, SS, TT and FF
+# ==============================================================================
+
+check-clocks:
+	@$(call require,$(CHECK_DB) $(if $(CHECK_PARASITICS),,$(CHECK_SPEF)))
+	mkdir -p $(CHECKS_DIR)/clocks
+	failed=0; \
+	$(foreach corner,SS TT FF, \
+	    $(call timing_env,$(corner)) CLOCK_LIMITS="$(CLOCK_LIMITS)" SKEW_LIMIT=$(SKEW_LIMIT) \
+	    DESIGN_PATCH=$(CLOCK_PATCH) $(ROUTER_RUN) scripts/clock_report.tcl \
+	        > $(CHECKS_DIR)/clocks/$(corner).log 2>&1 || failed=1; \
+	    sed -n '/^database/,$$p;/^FAIL/p' $(CHECKS_DIR)/clocks/$(corner).log | uniq; \
+	    grep -q "^clock report $(corner): 0 failed" $(CHECKS_DIR)/clocks/$(corner).log || failed=1;) \
+	exit $$failed
+
+# ==============================================================================
+# SLVT share of the final layout
+# ==============================================================================
+
+check-slvt:
+	@$(call require,$(CHECK_DEF))
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/slvt_share.py $(CHECK_DEF) $(SLVT_LIMIT) $(LEFS) | tee $(CHECKS_DIR)/slvt.log
+
+# ==============================================================================
+# Utilization of the floorplan, placed and final layouts
+# ==============================================================================
+
+# The floorplan and placed DEFs are written here from their databases, so
+# that neither can be older than its database, unless CHECK_FLOORPLAN_DEF and
+# CHECK_PLACED_DEF name them.
+CHECK_FLOORPLAN_DB = $(FLOW_RESULTS)/2_floorplan.odb
+CHECK_FLOORPLAN_DEF ?=
+CHECK_PLACED_DEF   ?=
+
+check-utilization:
+	@$(call require,$(or $(CHECK_FLOORPLAN_DEF),$(CHECK_FLOORPLAN_DB)) $(or $(CHECK_PLACED_DEF),$(CHECK_PLACED_DB)) $(CHECK_DEF))
+	@$(call stamp,floorplan from,$(or $(CHECK_FLOORPLAN_DEF),$(CHECK_FLOORPLAN_DB)))
+	@$(call stamp,placed from,$(or $(CHECK_PLACED_DEF),$(CHECK_PLACED_DB)))
+	mkdir -p $(CHECKS_DIR)
+	$(if $(CHECK_FLOORPLAN_DEF),,DESIGN_DB=$(CHECK_FLOORPLAN_DB) DEF_OUT=$(CHECKS_DIR)/floorplan.def \
+	    $(ROUTER_RUN) flow/write_def.tcl > $(CHECKS_DIR)/floorplan_def.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/floorplan_def.log; exit 1; })
+	$(if $(CHECK_PLACED_DEF),,DESIGN_DB=$(CHECK_PLACED_DB) DEF_OUT=$(CHECKS_DIR)/placed.def \
+	    $(ROUTER_RUN) flow/write_def.tcl > $(CHECKS_DIR)/placed_def.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/placed_def.log; exit 1; })
+	python3 scripts/utilization.py flow/config.mk $(or $(CHECK_FLOORPLAN_DEF),$(CHECKS_DIR)/floorplan.def) \
+	    $(or $(CHECK_PLACED_DEF),$(CHECKS_DIR)/placed.def) $(CHECK_DEF) $(LEFS) | tee $(CHECKS_DIR)/utilization.log
+
+# ==============================================================================
+# Stall copies and broadcast root to the lanes, SS and FF
+# ==============================================================================
+
+check-flat-timing:
+	@$(call require,$(CHECK_DB) $(if $(CHECK_PARASITICS),,$(CHECK_SPEF)))
+	mkdir -p $(CHECKS_DIR)/flat_timing
+	failed=0; \
+	$(foreach corner,SS FF, \
+	    $(call timing_env,$(corner)) EXTRA_SDC=$(FLAT_EXTRA_SDC) $(ROUTER_RUN) scripts/flat_timing.tcl \
+	        > $(CHECKS_DIR)/flat_timing/$(corner).log 2>&1 || failed=1; \
+	    sed -n '/^database/,$$p;/^FAIL/p' $(CHECKS_DIR)/flat_timing/$(corner).log | uniq; \
+	    grep -q "^flat timing $(corner): 0 failed" $(CHECKS_DIR)/flat_timing/$(corner).log || failed=1;) \
+	exit $$failed
+
+# ==============================================================================
+# Scan shift through every chain of the routed netlist
+# ==============================================================================
+
+CHECK_SCAN_DIR   = $(CHECKS_DIR)/scan
+
+check-scan-shift: $(CHECK_MODELS)
+	@$(call require,$(CHECK_DB))
+	@$(call stamp,netlist from,$(CHECK_DB))
+	mkdir -p $(CHECK_SCAN_DIR)
+	DESIGN_DB=$(CHECK_DB) VERILOG_OUT=$(CHECK_SCAN_DIR)/routed.v $(ROUTER_RUN) flow/write_verilog.tcl \
+	    > $(CHECK_SCAN_DIR)/write_verilog.log 2>&1 || { tail -5 $(CHECK_SCAN_DIR)/write_verilog.log; exit 1; }
+	if [ -n "$(SCAN_PATCH)" ]; then \
+	    sed -f $(SCAN_PATCH) $(CHECK_SCAN_DIR)/routed.v > $(CHECK_SCAN_DIR)/netlist.v; \
+	    ! cmp -s $(CHECK_SCAN_DIR)/routed.v $(CHECK_SCAN_DIR)/netlist.v || { echo "FAIL  $(SCAN_PATCH) changed nothing"; exit 1; }; \
+	else \
+	    cp $(CHECK_SCAN_DIR)/routed.v $(CHECK_SCAN_DIR)/netlist.v; \
+	fi
+	python3 scripts/scan_chains.py $(CHECK_SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(CHECK_SCAN_DIR)/chains.args \
+	    | tee $(CHECK_SCAN_DIR)/chains.log
+	printf '%s\n' $(abspath tb/scan_shift_tb.sv $(CHECK_SCAN_DIR)/netlist.v $(CHECK_MODELS)) \
+	    > $(CHECK_SCAN_DIR)/files.f
+	timeout 600 $(call SIMULATE_NETLIST,$(CHECK_SCAN_DIR)/files.f,scan_shift_tb) -f $(CHECK_SCAN_DIR)/chains.args \
+	    > $(CHECK_SCAN_DIR)/shift.log 2>&1; \
+	status=$$?; tail -n 12 $(CHECK_SCAN_DIR)/shift.log; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(CHECK_SCAN_DIR)/shift.log
+
+# ==============================================================================
+# SRAM power under the sustained workload, typical corner
+# ==============================================================================
+
+# The testbench runs on the synthesized netlist inside a wrapper that dumps
+# the SRAM pins. The activity counts only if the workload run passes.
+CHECK_POWER_DIR  = $(CHECKS_DIR)/power
+CHECK_PERIOD_NS  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CHECK_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+power-srams: $(CHECK_MODELS)
+	@$(call require,$(CHECK_NETLIST))
+	mkdir -p $(CHECK_POWER_DIR)
+	if [ -z "$(SRAM_ACTIVITY)" ]; then \
+	    printf '%s\n' $(abspath $(CHECK_BENCH) tb/workload_activity.sv $(CHECK_NETLIST) $(CHECK_MODELS)) \
+	        > $(CHECK_POWER_DIR)/files.f; \
+	    timeout 900 $(call SIMULATE_NETLIST,$(CHECK_POWER_DIR)/files.f,workload_activity) \
+	        +test=workload +period_ns=$(CHECK_PERIOD_NS) +activity=$(CHECK_POWER_DIR)/workload.vcd \
+	        > $(CHECK_POWER_DIR)/workload.log 2>&1; \
+	    status=$$?; grep -E '^(RUN|FIGURE|BENCH)' $(CHECK_POWER_DIR)/workload.log; \
+	    [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CHECK_POWER_DIR)/workload.log || { echo "FAIL  workload run"; exit 1; }; \
+	fi
+	LIB_FILES="$(strip $(call check_libs,TT))" NETLIST=$(CHECK_NETLIST) SDC_FILE=$(FUNC_SDC) \
+	ACTIVITY=$(or $(SRAM_ACTIVITY),$(CHECK_POWER_DIR)/workload.vcd) ACTIVITY_SCOPE=workload_activity/bench/dut \
+	SRAM_LIMIT_MW=$(SRAM_LIMIT_MW) $(ROUTER_RUN) scripts/sram_power.tcl > $(CHECK_POWER_DIR)/power.log 2>&1; \
+	status=$$?; sed -n '/^netlist/,$$p;/^FAIL/p' $(CHECK_POWER_DIR)/power.log | uniq; exit $$status
