@@ -139,8 +139,8 @@ def reach(net, nets, pin_net, components):
         for instance, pin in nets.get(current, []):
             cell = components.get(instance, ("",))[0]
             output = pin_net.get((instance, "Y"))
-            if pin == "A" and output and output not in found and re.match(r"(BUF|INV|HB)", cell):
-                found[output] = found[current] ^ cell.startswith("INV")
+            if pin == "A" and output and output not in found and re.match(r"(BUF|INV|CKINV|HB)", cell):
+                found[output] = found[current] ^ cell.startswith(("INV", "CKINV"))
                 frontier.append(output)
     return found
 
