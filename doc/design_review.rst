@@ -9,17 +9,16 @@ Veszprem-XEI Design Review Record
 1. Scope
 ========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each worked concrete cases through it and reported
-the faults that a case could show. A second reading of the plan found five
-more cases (R11 to R15). The plan and the specification were changed as
+The plan was reviewed before design work, by working concrete cases through
+it. A second reading of the plan found five more cases (R11 to R15). The plan and the specification were changed as
 listed, and every finding has a test or run that covers it.
 
 2. Findings
 ===========
 
 The findings are listed below with their severity, the fix and the cover.
-A cover marked open has not run on the design yet.
+The runs of the testbench are those of ``make sim``, and the layout runs are
+recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +36,9 @@ A cover marked open has not run on the design yet.
      - high
      - Symbol-valid bit per stage, cleared at pass start, product zero while
        clear. Stored passes stream n = b to 2,047 from transmit address 0.
-     - open
+     - Bench runs ``back_to_back`` (codes of 15 fill the delay line before
+       each pass) and ``all_victims`` (64 passes against the model). Both
+       pass.
    * - R2
      - The live pass stalls on the missing beat after beat 2,047 and freezes
        with r[2045] to r[2047] inside; with valid held high, later beats are
@@ -45,84 +46,96 @@ A cover marked open has not run on the design yet.
      - high
      - The capture gap stalls only while fewer than 2,048 beats are taken.
        Later beats are not taken and the pipeline flushes.
-     - open
+     - Bench run ``capture_gaps``: valid beats go on for 300 cycles after the
+       capture and must not be taken. Passes.
    * - R3
      - The delay-line head was outside the stall, so it loaded junk during a
        gap and x[n-1] never entered the delay line.
      - high
      - The stall covers the root, the head, the sample copies, the delay
        line, the products and the accumulators. The head has its own copy.
-     - open
+     - Bench run ``capture_gaps``: the live pass with gaps, echo taps 0 to 79
+       against the model. Passes.
    * - R4
      - Backpressure reaches the array two edges late while the normalizer
        keeps moving, so three or four words overflow a two-entry skid buffer.
      - high
      - Normalizer and streamer input stall with the drain, the queue depth
        and threshold follow from the loop latency.
-     - open
+     - Bench runs ``backpressure`` and ``all_victims`` (replays under random
+       backpressure), every word exactly once. Both pass.
    * - R5
      - At 72 or 80 lanes the last pass of a response gates off lanes that
        must still drain, and taps above 255 wrap the SRAM address.
      - high at 72 or 80 lanes
      - Those lanes stop accumulating but drain, and their words are dropped.
-     - open
+     - Bench run ``all_victims`` at 80 lanes: every response exactly once, 64
+       groups of four taps. Passes.
    * - R6
      - An AXI reset alone dropped ``seed_valid`` with a beat on offer.
      - medium
      - Only the core reset clears the seed link. An abort completes the beat
        on offer and sends no more.
-     - open
+     - Bench runs ``axi_reset`` (a beat waits on the link while the AXI reset
+       pulses) and ``abort``. Both pass.
    * - R7
      - A replay command and a window read of the same victim in one
        ``axi_clk`` cycle both use the one-port SRAM on the next core edge.
      - medium
      - Busy is set when a command is accepted, the write is taken first and
        the read gets SLVERR.
-     - open
+     - Bench runs ``axi_access`` (window read against START and REPLAY in
+       three orders) and ``command_edges``. Both pass.
    * - R8
      - Ungated SRAM clocks cost 2.86 mW each and break the power and IR-drop
        budget.
      - high, estimate
      - Each SRAM clock is gated by its access in the wrapper. Wider M8 and M9
        straps over the SRAM groups.
-     - open
+     - ``make power-srams`` (SRAM power under the workload, run 08) and
+       sign-off power and IR drop on run 09.
    * - R9
      - Up to 24 gates per cluster at 19 or more flops each break the 60 ps
        clock-pin slew and add gated-branch skew.
      - medium
      - Each gate drives at most 16 flops and is ICGx2 or larger, one gate
        level everywhere, gated nets listed to the tree builder.
-     - open
+     - ``make check-clocks`` (insertion, skew and clock-pin slew at SS, TT and
+       FF) and sign-off clocks and electrical, run 09.
    * - R10
      - The east SRAM columns abutted, so the outer column's pins touched the
        inner column's obstruction.
      - medium
      - A 10 um channel kept free of cells between the columns of both groups.
-     - open
+     - ``make check-floorplan`` (channels and halos) and sign-off routing, run
+       09: no overflow, no router marker, every SRAM pin reached.
    * - R11
      - Free-running product registers lose one product and add the next
        twice at every stall.
      - high
      - Products are stalled too (LANES x 57 frozen flops).
-     - open
+     - Bench run ``capture_gaps``: the live pass with one-cycle gaps against
+       the model. Passes.
    * - R12
      - Freezing the second capture register drops the first beat after a gap
        (stream A, gap, B, C).
      - high
      - Both capture registers run during a stall; the freeze starts at the
        root and the head.
-     - open
+     - Bench run ``capture_gaps`` (stream with single gaps) against the model.
+       Passes.
    * - R13
      - The plan gave two behaviours of the seed link during an AXI reset.
      - medium
      - Only the core reset forces ``seed_valid`` low.
-     - open
+     - Bench run ``axi_reset``. Passes.
    * - R14
      - A core reset alone left an accepted window read without a response.
      - medium
      - A window read pending at a core reset ends with SLVERR and late data
        is ignored.
-     - open
+     - Bench run ``core_reset``: the reset 0 to 2 ``axi_clk`` cycles after a
+       window read is accepted. Passes.
    * - R15
      - Scan capture (``scan_mode`` high, ``scan_en`` low) was timed in no
        mode. The AXI registers were clocked through a bypass mux without the
@@ -132,4 +145,5 @@ A cover marked open has not run on the design yet.
      - One clock gate builds ``axi_clk`` in every mode, with ``scan_mode`` on
        its test enable, so the clock path is the same in capture. The shift
        mode leaves ``scan_en`` free, so capture paths are timed at 5 ns.
-     - open
+     - Sign-off slack in the shift mode, run 09, with ``scan_en`` free so that
+       capture paths are timed.

@@ -2,9 +2,9 @@
 .. interface.rst : Veszprem-XEI ports, registers and outcomes
 .. ============================================================================
 
-===========================================
+====================================
 Veszprem-XEI Interface Specification
-===========================================
+====================================
 
 1. Overview
 ===========
@@ -120,12 +120,12 @@ A capture beat is taken on a rising edge of ``clk`` with ``cap_valid`` high.
 There is no ready signal. One beat is one symbol time n and carries the four
 transmit codes and the four receive samples of that symbol time.
 
-============  =========  ======================================================
-Field         Bits       Meaning
-============  =========  ======================================================
-``cap_tx``    4p+3:4p    PAM16 code k of pair p, line level 2k-15
-``cap_rx``    16p+15:16p Receive sample of pair p, two's complement
-============  =========  ======================================================
+============  ===========  ====================================================
+Field         Bits         Meaning
+============  ===========  ====================================================
+``cap_tx``    4p+3:4p      PAM16 code k of pair p, line level 2k-15
+``cap_rx``    16p+15:16p   Receive sample of pair p, two's complement
+============  ===========  ====================================================
 
 A START command arms the capture. The capture is armed within 4 ``clk`` cycles
 after ``s_axi_bvalid`` of the START write rises, and ``STATUS.capturing`` is
@@ -306,23 +306,23 @@ Bits       Meaning
 The outcome of every case where two requests meet on one address or resource
 is given below.
 
-============================================  ==========================================
-Case                                          Outcome
-============================================  ==========================================
-Write and read accepted on the same edge      The write takes effect first
-START or REPLAY write and window read on the  The read gets SLVERR
+==============================================  ==========================================
+Case                                            Outcome
+==============================================  ==========================================
+Write and read accepted on the same edge        The write takes effect first
+START or REPLAY write and window read on the    The read gets SLVERR
 same edge
 START or REPLAY write accepted one ``axi_clk``  The read is served with the stored word
-cycle after a window read                     (OKAY)
-Window read while busy                        SLVERR
-START or REPLAY while busy                    SLVERR, the running command is unchanged
-ABORT and a beat on offer                     The beat completes, nothing more is sent
-Window read pending when ``rst_n`` falls      SLVERR with read data zero, within 8
-                                              ``axi_clk`` cycles after ``rst_n`` rises
-Window read pending when ``axi_rst_n`` falls  Dropped, no response
-Core reset during an identification           Aborted, ``seed_valid`` low from the first
-                                              ``clk`` edge after ``rst_n`` falls
-AXI reset during an identification            The identification finishes normally
-Transfer in the first cycle after a reset     Accepted normally (section 3.2)
-CONFIG write during a command                 Takes effect at the next command
-============================================  ==========================================
+cycle after a window read                       (OKAY)
+Window read while busy                          SLVERR
+START or REPLAY while busy                      SLVERR, the running command is unchanged
+ABORT and a beat on offer                       The beat completes, nothing more is sent
+Window read pending when ``rst_n`` falls        SLVERR with read data zero, within 8
+                                                ``axi_clk`` cycles after ``rst_n`` rises
+Window read pending when ``axi_rst_n`` falls    Dropped, no response
+Core reset during an identification             Aborted, ``seed_valid`` low from the first
+                                                ``clk`` edge after ``rst_n`` falls
+AXI reset during an identification              The identification finishes normally
+Transfer in the first cycle after a reset       Accepted normally (section 3.2)
+CONFIG write during a command                   Takes effect at the next command
+==============================================  ==========================================

@@ -2,9 +2,9 @@
 .. specification.rst : Veszprem-XEI design specification
 .. ============================================================================
 
-======================================
+=================================
 Veszprem-XEI Design Specification
-======================================
+=================================
 
 1. Design
 =========
@@ -91,8 +91,8 @@ ceil(256/LANES) passes, so LANES of 64 to 80 give four passes a response, 16 a
 victim and 64 for an identification of all four victims, with four captures.
 Fewer than 64 lanes would need 80 passes or more. LANES is 80 (section 2.4), so
 pass q (0 to 15) of a victim covers response q div 4 and base b = 80 (q mod 4).
-In pass 3 of a response (b = 240), lanes 16 to 79 would compute taps 256 to
-319. They do not accumulate but still drain, because the drain shifts through
+In pass 3 of a response (b = 240), lanes 16 to 79 would compute taps 256
+to 319. They do not accumulate but still drain, because the drain shifts through
 them, and their words are dropped before the SRAM write and the link.
 
 Pass 0 of each victim is the live pass. It runs on the capture stream while
@@ -331,3 +331,140 @@ the AXI registers is the same in every mode. The functional mode holds
 a scan test is timed for setup and hold with the shift paths. Scan replaces
 every flop except the reset synchronizers with SDFH cells, which have only
 QN, so the chains invert. There are eight chains, stitched by placement.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The core is sized from the synthesized netlist by ``flow/floorplan.py`` for a
+starting utilization of 54% and a width 1.4 times the height. Utilization is
+counted over the area where cells can be placed: the standard cells, the area
+that the scan flops add when they replace plain flops, and the taps, over the
+core less the SRAMs and their 2 um halos. The SRAMs themselves are not
+counted, so the figure is the density that the placer starts from. The
+figures of the 80-lane design are listed below.
+
+===========================  ===========================
+Item                         Value
+===========================  ===========================
+Standard cells (synthesis)   5,935.2 um2
+Scan flop swap               473.8 um2
+Taps (estimate)              51.0 um2
+SRAMs, eight                 5,617.9 um2
+SRAM halos                   1,493.9 um2
+Free area                    11,935.0 um2
+Core                         163.296 x 116.640 um
+Core area                    19,046.8 um2
+Die (2.16 um margin)         167.616 x 120.960 um
+Die area                     20,274.8 um2
+===========================  ===========================
+
+The core height is a multiple of the 0.27 um row and the width a multiple of
+0.432 um, the common grid of the site and the SRAM pin tracks.
+
+7.2 SRAM groups
+---------------
+
+The data flows from west to east, and the SRAMs stand in two groups of two
+columns, each group centred on the core height. The transmit and receive SRAMs
+are flush with the west core edge, mirrored (MY) so that their pins on M4 face
+east toward the capture writer and the read pipeline. The coefficient SRAMs
+are flush with the east core edge, as drawn (R0), with their pins facing west
+toward the seed streamer. A 10 um channel between the two columns of a group
+is blocked for cells, so that the outer column's pins can be reached past the
+inner column. The two SRAMs of a column are 2.16 um apart.
+
+7.3 Pins
+--------
+
+The pins are placed by edge and layer as listed below. Each group is centred on
+its edge with a pitch of several tracks.
+
+=================================================  =====  =====  ======
+Ports                                              Edge   Layer  Tracks
+=================================================  =====  =====  ======
+``cap_valid``, ``cap_tx``, ``cap_rx``              west   M6     8
+``seed_*``                                         east   M6     8
+``s_axi_*``, ``axi_rst_n``, ``axi_phase``          north  M5     10
+``clk``, 4 um from the southwest corner            south  M7     1
+``rst_n``, ``scan_en``, ``scan_mode``, ``scan_*``  south  M5     spread
+=================================================  =====  =====  ======
+
+8. Clock tree
+=============
+
+The clock enters at the southwest corner. The tree builder starts at ``clk``
+with a BUFx16f root and BUFx12f buffers and builds through every clock gate,
+so that every gated net gets its own subtree balanced against the free
+branches, with skew bounded at 50 ps. Every register group in and around the
+lane array sits behind one clock gate level, and no gate drives more than 16
+flops. The clock gate of ``u_clock_divider`` is a sink of the ``clk`` tree like
+the others, and the AXI registers are the leaves of its subtree.
+
+The SRAM clock pins would get a macro tree of their own, clocked well before
+the registers. They are taken off before the tree is built and hung on their
+wrapper gates after it, with each gate moved to the core side of its group
+level with its SRAM's clock pin, sized to ICGx5 and clocked one tree level up.
+The wire to the pin is routed at double width and spacing. After the tree the
+SDC is read again, so that the port budgets count from the clock arrival at
+the registers, and timing is repaired at the slow and fast corners.
+
+9. Power grid
+=============
+
+The grid runs from M1 and M2 rails to a mesh of M8 and M9, whose straps are the
+block's supply pins. Every layer above M6 is joined only to its neighbours,
+with vias at a wider cut pitch than the default, because the ASAP7 rules limit
+the width of M6 and M7 landing pads and the spacing of V6 cuts. The layers
+are listed below.
+
+=====  ==========  ========  ========  =====  ========================
+Layer  Direction   Width     Spacing   Pitch  Where
+=====  ==========  ========  ========  =====  ========================
+M1     horizontal  0.018 um  rails            every row
+M2     horizontal  0.018 um  rails            every row
+M5     vertical    0.120 um  0.072 um  5.4    everywhere, and across
+                                              every SRAM's M4 stripes
+M6     horizontal  0.288 um  0.096 um  5.4    everywhere
+M7     vertical    0.544 um  4.856 um  10.8   everywhere
+M8     horizontal  1.600 um  8.400 um  20.0   everywhere
+M9     vertical    2.400 um  2.600 um  10.0   over the SRAM groups
+M9     vertical    1.600 um  8.400 um  20.0   between the groups
+=====  ==========  ========  ========  =====  ========================
+
+The SRAM groups draw about twice the power density of the lane array, so the
+M9 straps are wider and denser over them. The IR-drop sources of sign-off are
+points on the M9 straps at a 40 um pitch for each rail, in place of the
+PHY's supply bumps. Each point stands where an M9 strap of its rail crosses an
+M8 strap of the same rail, over the M8 to M9 via array, as a bump's via stack
+would land.
+
+10. Sizes and margins
+=====================
+
+The main budgets are listed below.
+
+=============================  ====================================  ============
+Budget                         Derivation                            Value
+=============================  ====================================  ============
+Register to register           941 ps less 28 ps of uncertainty      913 ps
+Capture input to first flop    941 - 375 - 28 ps                     538 ps
+Last flop to seed output       941 - 470 - 28 ps                     443 ps
+AXI input to AXI output        1,882 - 850 - 850 - 28 ps             154 ps
+Static IR drop per rail        3% of 0.7 V at the typical corner     21 mV
+Stall endpoints                LANES x 57                            4,560
+Output queue                   threshold 2 plus 3 words in flight    5 entries
+=============================  ====================================  ============
+
+The write readies of the AXI port follow both write valid inputs through one
+gate, so the path from ``s_axi_awvalid`` to ``s_axi_wready`` is the tightest
+of the port budgets.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 93d20fc, with LANES at 80 and the outline of
+section 7.1. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and the outline is fixed.

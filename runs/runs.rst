@@ -1,0 +1,146 @@
+.. ============================================================================
+.. runs.rst : layout runs of xei at 80 lanes
+.. ============================================================================
+
+========================
+Veszprem-XEI Layout Runs
+========================
+
+1. Runs
+=======
+
+Every layout run of the 80-lane design is listed below, newest last. A run is
+named by the commit of the files it used. Setup is the worst slack at the slow
+corner and hold the worst at the fast corner, both in the functional mode
+unless the record says otherwise. Placed figures use the placement estimate
+with ideal clocks, routed figures the extracted wires with propagated clocks,
+each corner in a session of its own (``make stage-timing``). Figures of paths
+through an SRAM rest on its typical-only view and are estimates. Overflow is
+that of global routing and DRC the count of the detailed router's markers.
+Area is the core area and cells are standard cells without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 9 9 9 8 6 9 8
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - 01 ci-flow
+     - 8911fdd with uncommitted changes to the flow scripts
+     - placed
+     - -20.2
+     - not read
+     - not read
+     - not run
+     - not run
+     - 22,176.5
+     - 42,936
+   * - 02 cts
+     - 8911fdd with the flow changes of run 01
+     - tree
+     - +16.3
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - 22,279
+     - not read
+   * - 03 route
+     - 8911fdd with the changes of runs 01 and 02
+     - routed
+     - void
+     - void
+     - void
+     - 0
+     - 0
+     - 22,279
+     - not read
+   * - 04 gds
+     - 96ca6b3 with the changes of runs 01 and 02
+     - GDS
+     - void
+     - void
+     - void
+     - 0
+     - 0
+     - 22,279
+     - not read
+   * - 05 routed timing
+     - 96ca6b3 with the changes of runs 01 to 04
+     - routed
+     - +16.3
+     - not read
+     - +9.1
+     - 0
+     - 0
+     - 22,279
+     - not read
+   * - 06 eco
+     - 96ca6b3 with the changes of runs 01 to 05
+     - ECO
+     - +5.6
+     - not read
+     - +14.7
+     - 0
+     - 0
+     - 22,279
+     - not read
+   * - 07 sign-off
+     - 351ee71 with the changes of runs 01 to 06
+     - sign-off
+     - +13.3
+     - not read
+     - +13.8
+     - 0
+     - 0
+     - 22,279
+     - 47,502
+   * - 08 outline
+     - 351ee71 with the changes of run 07
+     - sign-off
+     - +7.0
+     - not read
+     - +14.3
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 09 sign-off pass
+     - 1735580
+     - sign-off
+     - +15.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 19,046.8
+     - 47,618
+
+Runs 03 and 04 read timing with a script that saw no wires, so their timing
+figures are void. Run 09 gives hold in the shift mode at FF, its worst. The
+records are listed below.
+
+==========================  ===================================================
+Record                      Subject
+==========================  ===================================================
+``01_ci_flow.rst``          First placement at 80 lanes
+``02_sram_clock.rst``       SRAM clock pins and the shift mode's reset bound
+``03_route.rst``            First routing
+``04_sram_gate_place.rst``  Placement of the SRAM clock gates
+``05_routed_timing.rst``    Routed timing and the first sign-off of slack
+``06_eco.rst``              ECO stage on the routed database
+``07_first_signoff.rst``    First whole sign-off run
+``08_outline.rst``          Outline from the placeable area, IR drop
+``09_signoff_pass.rst``     Frozen RTL to GDS and a passing sign-off
+==========================  ===================================================
+
+``signoff.csv`` holds the figures that the last ``signoff run --record``
+wrote, and ``xei_placed.png`` is the placed layout of run 09.
