@@ -77,6 +77,24 @@ The project's own checks passed on the same layout.
     SCAN PASS: 8 chains, 256 bits each after the chain length
     PASS  every SRAM at most 1.8 mW (0 over)
 
+The placed design, read with ``make stage-timing STAGE=3_place`` on the
+placement estimate with ideal clocks, had a setup WNS of -4.2 ps at SS in the
+functional mode (TNS -4.2 ps), well within 5% of the period, and shift-mode
+hold of -7.8 ps, which the repair after the tree removes. The worst placed
+path runs from a delay-line code to a lane's product register.
+
+.. code-block:: text
+
+    Startpoint: u_delay_line.g_group[6].g_code[1].code_half[8]$_DFF_P_
+    Endpoint: g_cluster[6].u_cluster.g_lane[6].u_lane.product_high[3]$_DFF_P_
+        19   28.2  148.3  134.9  134.9 v u_delay_line...code_half[8]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+        26   14.1  107.5   69.9  204.8 ^ _60251_/Y (INVx2_ASAP7_75t_SL)
+         1    1.5   58.9   69.1  334.3 v _60286_/SN (FAx1_ASAP7_75t_L)
+         ...
+         1    0.6   26.3   11.4  886.1 ^ _60445_/Y (NOR2x1_ASAP7_75t_L)
+                          -31.1  881.9   library setup time
+                                  -4.2   slack (VIOLATED)
+
 4. Open
 =======
 
