@@ -123,9 +123,23 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 47,618
+   * - 10 clean make signoff
+     - 97c2d03, from a clean checkout
+     - sign-off
+     - +15.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 19,046.8
+     - 47,618
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
-figures are void. Run 09 gives hold in the shift mode at FF, its worst. The
+figures are void. Runs 09 and 10 give hold in the shift mode at FF, the worst.
+Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
+the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
+project's own checks (all passed) in 19.5 minutes, with every figure equal to
+run 09's. The
 records are listed below.
 
 ==========================  ===================================================
