@@ -201,7 +201,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
 images: $(FLOW_BUILD)/placed.def $(FLOW_RESULTS)/6_final.def
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_WIDTH=1000 IMAGE_OUT=runs/xei_placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
-	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_WIDTH=1000 IMAGE_OUT=doc/xei_layout.png \
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_WIDTH=640 IMAGE_OUT=doc/xei_layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
 
 # ==============================================================================
