@@ -14,7 +14,7 @@ top_supply_layer = "M9"        # M8 and M9 carry power
 macro_mw.fakeram_256x64 = 1.8  # each SRAM, for static IR drop
 
 [timing]
-max_delay_ns = 0.941           # asynchronous reset inputs to their synchronisers
+max_delay_ns = 0.941           # asynchronous reset inputs to their synchronizers
 
 # core clock, 1.0625 GHz
 [[timing.clock]]
@@ -85,3 +85,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2200
+
+# outline fixed at RTL freeze: 54% starting utilization, width 1.4 times the height
+# (core 163.296 x 116.640 um, die 167.616 x 120.960 um)
+[[goal]]
+figure = "die_area_um2"
+max = 20275
