@@ -32,7 +32,7 @@ LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: all synth floorplan global-place place cts route eco finish gds views placed-def \
-        ci ci-flow check-floorplan equiv clean-flow stage-timing images signoff
+        ci ci-flow check-floorplan equiv clean-flow stage-timing images unit-image signoff
 
 all: gds
 
@@ -203,6 +203,13 @@ images: $(FLOW_BUILD)/placed.def $(FLOW_RESULTS)/6_final.def
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_WIDTH=640 IMAGE_OUT=doc/xei_layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
+
+# Cells of the final layout coloured by unit, with each unit's extent printed.
+# The Python must have the klayout module.
+PYTHON_EXE ?= python3
+
+unit-image: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON_EXE) scripts/unit_image.py $(FLOW_RESULTS)/6_final.def doc/xei_units.png 1000 $(LEFS)
 
 # ==============================================================================
 # Sign-off
