@@ -32,7 +32,7 @@ LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: all synth floorplan global-place place cts route eco finish gds views placed-def \
-        ci ci-flow check-floorplan equiv clean-flow stage-timing images unit-image signoff
+        ci ci-flow check-floorplan equiv clean-flow stage-timing images unit-image signoff ir-shifted
 
 all: gds
 
@@ -227,5 +227,15 @@ signoff: gds views placed-def
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# IR drop with the bump array moved by one strap pitch of its rail in x and y,
+# as a sign-off run with other sources: make ir-shifted IR_SHIFT="8 8"
+IR_SHIFT ?= 8 8
+IR_SHIFT_DIR = build/ir_shifted
+
+ir-shifted: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(IR_SHIFT_DIR)
+	python3 scripts/power_sources.py $< $(IR_SHIFT) --into signoff/xei.toml > $(IR_SHIFT_DIR)/xei.toml
+	signoff run $(IR_SHIFT_DIR)/xei.toml --only ir --out build/signoff_ir_shifted
 
 -include scripts/checks.mk

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# power_sources.py : supply feed points on the M9 straps
+# power_sources.py : supply feed points from the bump array
 # ==============================================================================
-"""Usage: power_sources.py FINAL.def [PITCH_UM]
+"""Usage: power_sources.py FINAL.def [SHIFT_X_UM SHIFT_Y_UM] [--into CONFIG]
 
-Prints the [power] sources of signoff/xei.toml: a grid of feed points for each
-rail at PITCH_UM (40 by default), VSS offset by half a pitch in x from VDD.
-Each point is moved onto the crossing of the nearest M9 and M8 straps of its
-rail, where a bump's via stack would land on the M8-M9 via array.
+Prints the [power] sources of signoff/xei.toml for the bump array of the
+specification (section 9), moved by SHIFT_X_UM and SHIFT_Y_UM if given. With
+--into, prints the whole of CONFIG with these sources in its [power] table. Each
+bump feeds the M9 straps of its rail whose centre lines lie under its pad, at
+points 2 um apart along each strap. The script fails if a bump centre is not
+on a crossing of an M9 and an M8 strap of its rail.
 """
 
 import re
@@ -16,7 +18,11 @@ from pathlib import Path
 
 LAYER = "M9"
 LOWER = "M8"
-RAILS = {"VDD": 0.5, "VSS": 1.0}     # x offset of the first column, in pitches
+PITCH = 40.0                                   # each rail, in x and in y
+PAD = 14.0                                     # square pad
+STEP = 2.0                                     # feed points along a strap
+ORIGINS = {"VDD": (24.0, 24.0), "VSS": (44.0, 44.0)}
+TOLERANCE = 0.001
 
 
 def read_straps(text):
@@ -28,13 +34,15 @@ def read_straps(text):
         sys.exit("power_sources.py: the DEF has no SPECIALNETS")
 
     straps, rungs = {}, {}
-    for rail in RAILS:
+    for rail in ORIGINS:
         net = re.search(rf"^\s*- {rail}\b(.*?);\s*$", special.group(0), re.MULTILINE | re.DOTALL)
         if not net:
             sys.exit(f"power_sources.py: no special net {rail}")
+
+        # Vertical M9 straps: x, y_low, y_high
         pattern = rf"(?:ROUTED|NEW) {LAYER} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
         found = []
-        for width, x, y_low, x_end, y_high in re.findall(pattern, net.group(1)):
+        for _width, x, y_low, x_end, y_high in re.findall(pattern, net.group(1)):
             if x_end != "*" and x_end != x:
                 sys.exit(f"power_sources.py: {rail} has a {LAYER} strap that is not vertical")
             found.append((int(x) / scale, int(y_low) / scale, int(y_high) / scale))
@@ -42,6 +50,7 @@ def read_straps(text):
             sys.exit(f"power_sources.py: {rail} has no {LAYER} strap")
         straps[rail] = found
 
+        # Horizontal M8 straps: y, x_low, x_high
         pattern = rf"(?:ROUTED|NEW) {LOWER} [1-9]\d* \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
         found = []
         for x_low, y, x_high, y_end in re.findall(pattern, net.group(1)):
@@ -54,31 +63,71 @@ def read_straps(text):
     return die, straps, rungs
 
 
-def main():
-    text = Path(sys.argv[1]).read_text()
-    pitch = float(sys.argv[2]) if len(sys.argv) > 2 else 40.0
-    die, straps, rungs = read_straps(text)
-    width, height = die[2] - die[0], die[3] - die[1]
+def array(origin, low, high):
+    first = origin - PITCH * ((origin - low + PAD / 2) // PITCH)
+    values = []
+    value = first
+    while value - PAD / 2 < high:
+        if value + PAD / 2 > low:
+            values.append(value)
+        value += PITCH
+    return values
 
-    rows = [die[1] + pitch / 2 + index * pitch for index in range(int(height // pitch))]
+
+def on_crossing(x, y, straps, rungs):
+    vertical = any(abs(strap[0] - x) < TOLERANCE and strap[1] <= y <= strap[2] for strap in straps)
+    horizontal = any(abs(rung[0] - y) < TOLERANCE and rung[1] <= x <= rung[2] for rung in rungs)
+    return vertical and horizontal
+
+
+def splice(config, table):
+    lines = Path(config).read_text().splitlines()
+    if "[power]" not in lines:
+        sys.exit(f"power_sources.py: {config} has no [power] table")
+    start = lines.index("[power]")
+    end = start + 1
+    while end < len(lines) and not re.match(r"\[|# -", lines[end]):
+        end += 1
+    return "\n".join(lines[:start] + table + [""] + lines[end:])
+
+
+def main():
+    arguments = sys.argv[1:]
+    config = None
+    if "--into" in arguments:
+        at = arguments.index("--into")
+        config = arguments[at + 1]
+        del arguments[at:at + 2]
+    text = Path(arguments[0]).read_text()
+    shift_x = float(arguments[1]) if len(arguments) > 1 else 0.0
+    shift_y = float(arguments[2]) if len(arguments) > 2 else 0.0
+    die, straps, rungs = read_straps(text)
+
     lines = ["[power]"]
-    for rail, offset in RAILS.items():
-        columns = []
-        x = die[0] + offset * pitch
-        while x < die[2]:
-            columns.append(x)
-            x += pitch
+    for rail, (origin_x, origin_y) in ORIGINS.items():
+        bumps = [(x, y) for x in array(origin_x + shift_x, die[0], die[2])
+                 for y in array(origin_y + shift_y, die[1], die[3])]
         points = []
-        for column in columns:
-            strap_x, y_low, y_high = min(straps[rail], key=lambda strap: abs(strap[0] - column))
-            for row in rows:
-                rung_y, x_low, x_high = min(rungs[rail], key=lambda rung: abs(rung[0] - row))
-                if y_low <= rung_y <= y_high and x_low <= strap_x <= x_high:
-                    points.append(f'["{LAYER}", {strap_x:.3f}, {rung_y:.3f}]')
+        for bump_x, bump_y in bumps:
+            inside = die[0] <= bump_x <= die[2] and die[1] <= bump_y <= die[3]
+            if inside and not on_crossing(bump_x, bump_y, straps[rail], rungs[rail]):
+                sys.exit(f"power_sources.py: {rail} bump at ({bump_x:.3f}, {bump_y:.3f}) "
+                         f"is not on a crossing of its rail's {LAYER} and {LOWER} straps")
+            for strap_x, y_low, y_high in straps[rail]:
+                if abs(strap_x - bump_x) > PAD / 2 + TOLERANCE:
+                    continue
+                count = int(round(PAD / STEP))
+                for index in range(count + 1):
+                    y = bump_y - PAD / 2 + index * STEP
+                    if y_low <= y <= y_high:
+                        points.append(f'["{LAYER}", {strap_x:.3f}, {y:.3f}]')
+        if not points:
+            sys.exit(f"power_sources.py: no {rail} bump lands on the block")
+        lines.append(f"# {rail}: {len(bumps)} bumps, {len(points)} points")
         lines.append(f"sources.{rail} = [")
         lines.extend(f"    {point}," for point in points)
         lines.append("]")
-    print("\n".join(lines))
+    print(splice(config, lines) if config else "\n".join(lines))
 
 
 if __name__ == "__main__":
