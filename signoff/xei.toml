@@ -291,3 +291,73 @@ sources.VSS = [
     ["M9", 164.000, 91.000],
     ["M9", 164.000, 117.000],
 ]
+
+# ----------------------------------------------------------------------------
+# Own checks, each on its bad input of tests/cases
+# ----------------------------------------------------------------------------
+[[fault]]
+name    = "floorplan_abutting_east"
+build   = "cp tests/cases/floorplan_abutting_east.def build/flow/placed.def"
+command = "make check-floorplan THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  east channel 10 um"
+needs   = [
+    "build/flow/placed.def",
+    "build/flow/synth/synth.v",
+    "build/flow/results/asap7/xei/base/1_synth.odb",
+    "build/flow/results/asap7/xei/base/2_floorplan.odb",
+    "build/flow/results/asap7/xei/base/3_3_place_gp.odb",
+    "build/flow/results/asap7/xei/base/3_place.odb",
+]
+
+[[fault]]
+name    = "clock_net_cut"
+patch   = "tests/faults/clock_net_cut.patch"
+command = "make check-clocks THREADS=4 CHECK_THREADS=4"
+says    = "registers without a clock from a port"
+needs   = ["build/flow/results/asap7/xei/base/6_final.odb", "build/flow/results/asap7/xei/base/6_final.spef"]
+
+[[fault]]
+name    = "slvt_over_limit"
+build   = "cp tests/cases/slvt_over_limit.def build/flow/results/asap7/xei/base/6_final.def"
+command = "make check-slvt THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  SLVT share of the cell count"
+needs   = ["build/flow/results/asap7/xei/base/6_final.def"]
+
+[[fault]]
+name    = "utilization_sparse"
+patch   = "tests/faults/utilization_sparse.patch"
+command = "make check-utilization THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  starting utilization of the floorplan"
+needs   = [
+    "build/flow/results/asap7/xei/base/2_floorplan.odb",
+    "build/flow/results/asap7/xei/base/3_place.odb",
+    "build/flow/results/asap7/xei/base/6_final.def",
+]
+
+[[fault]]
+name    = "flat_timing_tight"
+patch   = "tests/faults/flat_timing_tight.patch"
+command = "make check-flat-timing THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  SS worst setup"
+needs   = ["build/flow/results/asap7/xei/base/6_final.odb", "build/flow/results/asap7/xei/base/6_final.spef"]
+
+[[fault]]
+name    = "scan_chain_broken"
+patch   = "tests/faults/scan_chain_broken.patch"
+command = "make check-scan-shift THREADS=4 CHECK_THREADS=4"
+says    = "SCAN FAIL: 1 of 8 chains"
+needs   = ["build/flow/results/asap7/xei/base/6_final.odb"]
+
+# The reset-free file list is added to the one that the check builds.
+[[fault]]
+name    = "xcheck_no_reset"
+build   = "make build/sim/xcheck.f && cat tests/cases/xcheck_no_reset.f >> build/sim/xcheck.f"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "sram_activity_one_sram"
+patch   = "tests/faults/sram_activity_one_sram.patch"
+command = "make power-srams THREADS=4 CHECK_THREADS=4"
+says    = "u_coef0.u_macro/clk has no activity"
+needs   = ["build/flow/results/asap7/xei/base/1_2_yosys.v"]
