@@ -201,3 +201,42 @@ power-srams: $(CHECK_MODELS)
 	ACTIVITY=$(or $(SRAM_ACTIVITY),$(CHECK_POWER_DIR)/workload.vcd) ACTIVITY_SCOPE=workload_activity/bench/dut \
 	SRAM_LIMIT_MW=$(SRAM_LIMIT_MW) $(ROUTER_RUN) scripts/sram_power.tcl > $(CHECK_POWER_DIR)/power.log 2>&1; \
 	status=$$?; sed -n '/^netlist/,$$p;/^FAIL/p' $(CHECK_POWER_DIR)/power.log | uniq; exit $$status
+
+# ==============================================================================
+# Standalone hand-off SDCs in a fresh timer session, SS and FF
+# ==============================================================================
+
+# Each SDC of the views is read in sta on the routed netlist and the SPEF of
+# the views, or with the parasitics that sign-off extracted if HANDOFF_SPEF is
+# given empty. Its worst slack must lie within HANDOFF_TOLERANCE_PS of the
+# figures of that sign-off run.
+HANDOFF_SIGNOFF      ?= build/signoff/xei
+HANDOFF_REFERENCE     = $(HANDOFF_SIGNOFF)/report.json
+HANDOFF_SPEF         ?= $(VIEWS_DIR)/xei.spef
+HANDOFF_SDC_DIR      ?= $(VIEWS_DIR)
+HANDOFF_EXTRA_SDC    ?=
+HANDOFF_TOLERANCE_PS  = 1
+
+# $(call handoff_spef,CORNER)
+handoff_spef = $(or $(HANDOFF_SPEF),$(HANDOFF_SIGNOFF)/parasitics/$(1).spef)
+
+# $(call signoff_slack,KIND,MODE,CORNER): a figure of the sign-off report, in ps
+signoff_slack = python3 -c 'import json; print(round(1000 * json.load(open("$(HANDOFF_REFERENCE)"))["figures"]["$(1)_slack_$(2)_$(3)_ns"], 4))'
+
+.PHONY: check-handoff-sdc
+
+check-handoff-sdc: $(HANDOFF_GATES)
+	@$(call require,$(VIEWS_DIR)/xei.v $(call handoff_spef,SS) $(call handoff_spef,FF) $(HANDOFF_SDC_DIR)/xei_func.sdc $(HANDOFF_SDC_DIR)/xei_shift.sdc $(HANDOFF_REFERENCE) $(HANDOFF_EXTRA_SDC))
+	mkdir -p $(CHECKS_DIR)/handoff_sdc
+	failed=0; \
+	$(foreach mode,func shift,$(foreach corner,SS FF, \
+	    setup=$$($(call signoff_slack,setup,$(mode),$(corner))) && hold=$$($(call signoff_slack,hold,$(mode),$(corner))) \
+	        || { echo "FAIL  no $(mode) $(corner) slack in $(HANDOFF_REFERENCE)"; exit 1; }; \
+	    MODE=$(mode) CORNER=$(corner) LIB_FILES="$(strip $(call handoff_libs,$(corner)))" NETLIST=$(VIEWS_DIR)/xei.v \
+	    SPEF=$(call handoff_spef,$(corner)) SDC_FILE=$(HANDOFF_SDC_DIR)/xei_$(mode).sdc EXTRA_SDC=$(HANDOFF_EXTRA_SDC) \
+	    REFERENCE_SETUP_PS=$$setup REFERENCE_HOLD_PS=$$hold TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	    timeout 900 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_sdc_check.tcl \
+	        > $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|constrained)' $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log; \
+	    grep -q "^handoff sdc $(mode) $(corner): 0 failed" $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log || failed=1;)) \
+	exit $$failed

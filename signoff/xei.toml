@@ -361,3 +361,30 @@ patch   = "tests/faults/sram_activity_one_sram.patch"
 command = "make power-srams THREADS=4 CHECK_THREADS=4"
 says    = "u_coef0.u_macro/clk has no activity"
 needs   = ["build/flow/results/asap7/xei/base/1_2_yosys.v"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views, written by make views and copied by make handoff
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/xei.lef"
+built     = "build/flow/views/xei.lef"
+
+[[rebuilt]]
+committed = "handoff/xei_ss.lib"
+built     = "build/flow/views/xei_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_tt.lib"
+built     = "build/flow/views/xei_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_ff.lib"
+built     = "build/flow/views/xei_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_func.sdc"
+built     = "build/flow/views/xei_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/xei_shift.sdc"
+built     = "build/flow/views/xei_shift.sdc"
