@@ -14,28 +14,56 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` at
 941 ps and makes its AXI clock inside by dividing ``clk`` by two. Signals are
 routed on M2 to M7 inside the block, and the supply mesh is on M8 and M9. The
 ports and their timing are specified in the Interface Specification, and the
-figures below are those of run 09 (``runs/09_signoff_pass.rst``).
+figures below are those of run 11 (``runs/11_bump_grid.rst``), whose layout
+the views of release 1.0 come from.
 
 2. Hand-off views
 =================
 
-``make views`` writes the views below into ``build/flow/views``. Each Liberty
-view is written in a session of its own with only that corner loaded, from
-the functional SDC without the port driving cell, so that the clock port's
-driver is not counted into every arc.
+Release 1.0 of the block is handed off as the views below. ``make views``
+writes them into ``build/flow/views``, and ``make handoff`` copies the
+abstract, the timing models and the two SDCs into ``handoff/``, where they are
+committed. Each committed view starts with a line that names ``make views`` as
+its writer, and sign-off's ``rebuilt`` check confirms that a rebuild gives the
+committed files again.
 
-==================  ==========================================================
-File                Content
-==================  ==========================================================
-``xei.gds``         Layout, SRAMs as their abstracts
-``xei.lef``         Abstract: outline, pins, obstructions on M1 to M7
-``xei_ss.lib``      Timing model at the slow corner
-``xei_tt.lib``      Timing model at the typical corner
-``xei_ff.lib``      Timing model at the fast corner
-``xei.v``           Routed netlist, scan included
-``xei.spef``        Parasitics of the routed nets
-``xei.sdc``         Functional constraints of the block
-==================  ==========================================================
+===================  ==========================================  ==========================================
+File                 Content                                     Checked by
+===================  ==========================================  ==========================================
+``xei.gds``          Layout, SRAMs as their abstracts            Sign-off DRC, LVS and routing checks
+``xei.lef``          Abstract: outline, pins, obstructions on    Sign-off ``rebuilt`` against
+                     M1 to M7, supply pins on M9                 ``handoff/xei.lef``
+``xei_ss.lib``       Timing model at the slow corner             Sign-off ``rebuilt``, 1% or 0.5 ps
+``xei_tt.lib``       Timing model at the typical corner          Sign-off ``rebuilt``, 1% or 0.5 ps
+``xei_ff.lib``       Timing model at the fast corner             Sign-off ``rebuilt``, 1% or 0.5 ps
+``xei.v``            Routed netlist, scan included               Sign-off equivalence and gate-level
+                                                                 simulation of the same netlist
+``xei.spef``         Parasitics of the routed nets               ``make check-handoff-sdc``, slack equal
+                                                                 to sign-off's within 1 ps
+``xei_func.sdc``     Functional constraints, standalone          ``make check-handoff-sdc`` and sign-off
+                                                                 ``rebuilt``
+``xei_shift.sdc``    Scan shift constraints, standalone          ``make check-handoff-sdc`` and sign-off
+                                                                 ``rebuilt``
+===================  ==========================================  ==========================================
+
+Each Liberty view is written in a session of its own with only that corner
+loaded, from the functional SDC without the port driving cell, so that the
+clock port's driver is not counted into every arc. The SPEF is extracted by
+OpenROAD with the kit's rules and via resistances, as sign-off extracts it.
+The timing models are not compared with the standalone SDCs, and the TT
+figures of the SDCs are not compared with sign-off's.
+
+The two SDCs are plain SDC. They source no file and branch on nothing, and
+every port delay is written against the clock pin of one named register, the
+one nearest the mean clock arrival at SS, TT and FF. ``make
+check-handoff-sdc`` reads each in a fresh OpenSTA session on ``xei.v`` and
+``xei.spef``. It fails on a warning, on any item of ``check_setup`` and on a
+worst slack more than 1 ps from sign-off's (``runs/12_handoff.rst``). In the
+shift mode every clock gate's test enable is held at 1, and OpenSTA passes no
+clock edge through the conditional clock arcs of the kit's ICG views then, so
+109 endpoints (the AXI registers and outputs) stay untimed. The check reads
+copies of the kit's SEQ views without those conditions, as a top that times
+the block in OpenSTA in the shift mode must do too.
 
 Paths through the SRAMs in these views rest on the SRAM's typical-only timing
 view and are estimates.
@@ -57,20 +85,48 @@ Ports                                              Edge   Layer
 =================================================  =====  =====
 
 The supply pins are the M9 straps of VDD and VSS, which run the full height of
-the block. The top's bumps or grid must meet them where an M9 strap crosses an
-M8 strap of the same rail. With feed points there at a 40 um pitch for each
-rail the block's own static drop is 1.52% on VDD and 1.73% on VSS at 47.3 mW
-(typical corner, sustained workload). Of the 3% that the whole supply path may
-drop, the top's grid and bumps therefore keep 1.27% for themselves.
+the block on one 8 um grid for each rail. The M8 straps run its full width on
+the same grid. The centre lines of VSS straps are at 4 + 8k um and those of
+VDD at 8 + 8k um from the block origin, in x (M9) and y (M8). The block is
+signed off with the bump rule below (Specification, section 9.2).
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Rails                       VDD and VSS, checkerboard
+Bump pitch, each rail       40 um in x and in y
+VDD bumps                   (24 + 40i, 24 + 40j) um from the block origin
+VSS bumps                   (44 + 40i, 44 + 40j) um from the block origin
+Pad                         14 x 14 um, joined to the M9 straps of its
+                            rail under it
+==========================  ==========================================
+
+Every bump of such an array lands on a crossing of an M9 and an M8 strap of
+its rail, and so does the array moved by any multiple of 8 um in x and y. The
+block's own static drop is listed below at 47.5 mW (typical corner, sustained
+workload), from sign-off runs of run 12 with the array as stated and moved by
+one strap pitch.
+
+==============================  ==========  ==========
+Bump array                      VDD drop    VSS drop
+==============================  ==========  ==========
+As stated                       0.70%       0.70%
+Moved by (8, 8) um              0.94%       0.83%
+==============================  ==========  ==========
+
+At these two positions the top's grid and bumps keep 2.06% or more of the 3%
+that the whole supply path may drop. The array can stand at 25 positions on
+the 8 um grid within one bump pitch, and the other 23 were not analysed. An
+array off that grid lands between the straps and was not analysed either.
 
 4. Clocks
 =========
 
 ``clk`` drives the block's tree from its pin at the southwest corner. The
-mean clock arrival at the registers is 191.6 ps at SS, 144.4 ps at TT and
-118.8 ps at FF, and the timing models carry it. A top that balances its own
+mean clock arrival at the registers is 195.7 ps at SS, 148.0 ps at TT and
+121.9 ps at FF, and the timing models carry it. A top that balances its own
 tree to the block should use these arrivals. ``axi_clk`` arrives at the AXI
-registers 191.3 ps after ``clk`` at SS.
+registers 197.3 ps after the ``clk`` edge at the pin at SS.
 
 The AXI port runs on ``axi_clk``, whose rising edges are every second rising
 edge of ``clk``. ``axi_phase`` is high in the ``clk`` cycle that ends on an

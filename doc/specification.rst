@@ -119,9 +119,19 @@ LANES  Synthesis       Flops  Placed          Final (est.)
 =====  ==============  =====  ==============  ============
 
 The final count at 64 lanes is the routed figure, and the others add the same
-5,000 cells of clock tree and hold repair. With 80 lanes the drain takes 20
-cycles and the pass budget grows by four cycles, so the choice costs no
-throughput that matters.
+5,000 cells of clock tree and hold repair. LANES was set by this sizing rule
+alone, not by throughput.
+
+The lanes beyond 64 gain no throughput. Any LANES from 64 to 85 needs four
+passes a response, so an identification takes 64 passes at 80 lanes as it
+would at 64. In the fourth pass of every response, lanes 16 to 79 compute taps
+256 to 319, which are dropped, so 64 of the 320 lane passes of a response do
+no useful work. With 80 lanes the drain takes 20 cycles instead of 16, and each
+pass takes four cycles more. Two of the ten lane clusters hold about 1,040 um2
+of the 6,954 um2 of placed cells (section 7.4), and by the same share they
+draw an estimated fifth of the lane array's power. The area and power figures
+of the README are therefore those of an 80-lane block, about 15% of whose cell
+area buys no throughput over a 64-lane block.
 
 2.5 Memories
 ------------
@@ -392,6 +402,45 @@ Ports                                              Edge   Layer  Tracks
 ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_*``  south  M5     spread
 =================================================  =====  =====  ======
 
+7.4 Placement
+-------------
+
+The placer is left free inside the core, apart from the SRAMs and the blocked
+channels, and the units land as shown in ``doc/xei_units.png``. The picture
+is drawn from the final DEF by ``make unit-image`` (``scripts/unit_image.py``),
+with each unit's cells coloured, the SRAMs outlined and a 50 um scale. Cells
+that synthesis named only by number join the unit of the registers they
+drive. The placement of the run 11 layout is listed below (centroids in um
+from the die origin).
+
+=========================  ========  ========  ===============
+Unit                       Cells     Area um2  Centroid x, y
+=========================  ========  ========  ===============
+Capture writer             644       129.3     50.8, 59.5
+Delay line head            103       14.9      59.9, 68.8
+Lane clusters 0 to 9       3,402 to  515.8 to  see the picture
+                           3,481     523.2
+Normalizer                 1,059     148.2     112.1, 40.6
+Seed streamer              1,901     313.1     106.8, 62.8
+Pass sequencer             1,074     153.9     87.9, 59.4
+AXI register file          543       75.5      100.8, 68.3
+=========================  ========  ========  ===============
+
+The transmit and receive SRAMs are flush with the west edge, with the capture
+writer and the delay-line head on their core side, and the coefficient SRAMs
+are flush with the east edge, with the seed streamer and the normalizer
+against their west face. The data thus flows west to east as planned. The ten
+clusters are not placed as a straight serpentine of columns but as a U around
+the core centre. The chain runs from cluster 0 in the northeast corner west
+along the north edge to cluster 3, down the west side through clusters 4 and
+5, and back east along the south edge to cluster 9 in the southeast corner.
+Each cluster's delay-line stage sits inside it. The pass sequencer and the
+AXI register file are placed near the core centre, about 50 um below the north
+edge that holds the AXI pins, rather than in a strip under that edge. The
+delay-line head, at about (60, 69) um, is about 75 um of wire from stage 0 in
+cluster 0, a path of one cycle. These paths and the AXI port paths meet their
+budgets in run 11 (sections 8 and 10, and ``runs/11_bump_grid.rst``).
+
 8. Clock tree
 =============
 
@@ -414,32 +463,67 @@ the registers, and timing is repaired at the slow and fast corners.
 9. Power grid
 =============
 
+9.1 Layers
+----------
+
 The grid runs from M1 and M2 rails to a mesh of M8 and M9, whose straps are the
 block's supply pins. Every layer above M6 is joined only to its neighbours,
 with vias at a wider cut pitch than the default, because the ASAP7 rules limit
 the width of M6 and M7 landing pads and the spacing of V6 cuts. The layers
-are listed below.
+are listed below. The pitch is that of one rail.
 
-=====  ==========  ========  ========  =====  ========================
-Layer  Direction   Width     Spacing   Pitch  Where
-=====  ==========  ========  ========  =====  ========================
-M1     horizontal  0.018 um  rails            every row
-M2     horizontal  0.018 um  rails            every row
-M5     vertical    0.120 um  0.072 um  5.4    everywhere, and across
-                                              every SRAM's M4 stripes
-M6     horizontal  0.288 um  0.096 um  5.4    everywhere
-M7     vertical    0.544 um  4.856 um  10.8   everywhere
-M8     horizontal  1.600 um  8.400 um  20.0   everywhere
-M9     vertical    2.400 um  2.600 um  10.0   over the SRAM groups
-M9     vertical    1.600 um  8.400 um  20.0   between the groups
-=====  ==========  ========  ========  =====  ========================
+=====  ==========  ========  ========  =======  ==========================
+Layer  Direction   Width     Spacing   Pitch    Where
+=====  ==========  ========  ========  =======  ==========================
+M1     horizontal  0.018 um  rails              every row
+M2     horizontal  0.018 um  rails              every row
+M5     vertical    0.120 um  0.072 um  5.4 um   everywhere, and across
+                                                every SRAM's M4 stripes
+M6     horizontal  0.288 um  0.096 um  5.4 um   everywhere
+M7     vertical    0.544 um  4.856 um  10.8 um  everywhere
+M8     horizontal  1.600 um  2.400 um  8.0 um   everywhere
+M9     vertical    2.400 um  1.600 um  8.0 um   everywhere
+=====  ==========  ========  ========  =======  ==========================
 
-The SRAM groups draw about twice the power density of the lane array, so the
-M9 straps are wider and denser over them. The IR-drop sources of sign-off are
-points on the M9 straps at a 40 um pitch for each rail, in place of the
-PHY's supply bumps. Each point stands where an M9 strap of its rail crosses an
-M8 strap of the same rail, over the M8 to M9 via array, as a bump's via stack
-would land.
+The M8 and M9 straps stand on one grid over the whole block. Their centre
+lines are at 4 um + 8k um (VSS) and 8 um + 8k um (VDD) from the die origin in
+both x and y, so every crossing of two straps of one rail is a landing place
+for a bump of that rail. The SRAM groups draw about twice the power density of
+the lane array, and the uniform grid is denser over them than the grid of run
+09, which had 2.4 um M9 straps at a 10 um pitch there and 1.6 um straps at a
+20 um pitch elsewhere.
+
+9.2 Supply bumps
+----------------
+
+The block is fed from the PHY's bump array, in which each rail has bumps at a
+pitch of 40 um in x and in y, the pitch of the plan. VDD and VSS alternate in
+a checkerboard, so the nearest bumps of the other rail are 28.3 um away on the
+diagonal. The pad is taken as a 14 um square, half that spacing, which leaves
+14 um between the pads of the two rails. The bump pitch is five strap pitches,
+an odd number, so a VSS bump half a bump pitch from a VDD bump in x and y also
+lands on a crossing of its own rail. The rule that the block is signed off
+with is listed below.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Bump pitch, each rail       40 um in x and in y
+VDD bumps                   (24 + 40i, 24 + 40j) um from the die origin
+VSS bumps                   (44 + 40i, 44 + 40j) um from the die origin
+Pad                         14 x 14 um, centred on the bump
+Landing                     crossing of an M9 and an M8 strap of the
+                            bump's rail
+Allowed shift of the array  any multiple of 8 um in x and in y
+==========================  ==========================================
+
+Each bump is modelled for sign-off as feed points on every M9 strap of its
+rail whose centre line lies under its pad, 2 um apart along the strap, since
+the pad joins M9 over its whole width and a single point would overstate the
+drop in the thin M9 straps. Bumps whose pad only partly covers the block feed
+the straps under the covered part. ``scripts/power_sources.py`` writes the
+points from the final DEF and fails if a bump centre does not land on a
+crossing of its rail.
 
 10. Sizes and margins
 =====================

@@ -133,9 +133,31 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 47,618
+   * - 11 bump grid
+     - 5d2e54a
+     - sign-off
+     - +15.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,046.8
+     - 47,308
+   * - 12 hand-off views
+     - 2a57acf, layout of run 11
+     - views
+     - +15.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 19,046.8
+     - 47,308
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
-figures are void. Runs 09 and 10 give hold in the shift mode at FF, the worst.
+figures are void. Runs 09 to 12 give hold in the shift mode at FF, the worst.
+Run 12 gives the slack of the standalone hand-off SDCs in a fresh timer
+session on the same layout.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -154,7 +176,9 @@ Record                      Subject
 ``07_first_signoff.rst``    First whole sign-off run
 ``08_outline.rst``          Outline from the placeable area, IR drop
 ``09_signoff_pass.rst``     Frozen RTL to GDS and a passing sign-off
+``11_bump_grid.rst``        Supply grid for a regular bump array
+``12_handoff.rst``          Standalone hand-off SDCs and committed views
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
-wrote, and ``xei_placed.png`` is the placed layout of run 09.
+wrote, and ``xei_placed.png`` is the placed layout of run 11.
