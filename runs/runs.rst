@@ -153,9 +153,29 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 47,308
+   * - 13 release sign-off
+     - 77d92d6 (release 1.0)
+     - sign-off
+     - +15.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,046.8
+     - 47,308
+   * - 14 clean make signoff
+     - 77d92d6, from a clean checkout
+     - sign-off
+     - +15.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 19,046.8
+     - 47,308
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
-figures are void. Runs 09 to 12 give hold in the shift mode at FF, the worst.
+figures are void. Runs 09 to 14 give hold in the shift mode at FF, the worst.
 Run 12 gives the slack of the standalone hand-off SDCs in a fresh timer
 session on the same layout.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
@@ -178,6 +198,8 @@ Record                      Subject
 ``09_signoff_pass.rst``     Frozen RTL to GDS and a passing sign-off
 ``11_bump_grid.rst``        Supply grid for a regular bump array
 ``12_handoff.rst``          Standalone hand-off SDCs and committed views
+``13_release.rst``          Release 1.0: sign-off with the release bars and a
+                            clean rebuild (runs 13 and 14)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
