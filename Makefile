@@ -32,7 +32,7 @@ LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: all synth floorplan global-place place cts route eco finish gds views placed-def \
-        ci ci-flow check-floorplan equiv clean-flow stage-timing images unit-image signoff ir-shifted
+        ci ci-flow check-floorplan equiv clean-flow stage-timing images unit-image signoff ir-shifted ir-positions ir-table
 
 all: gds
 
@@ -294,12 +294,28 @@ signoff: gds views placed-def
 
 # IR drop with the bump array moved by one strap pitch of its rail in x and y,
 # as a sign-off run with other sources: make ir-shifted IR_SHIFT="8 8"
-IR_SHIFT ?= 8 8
-IR_SHIFT_DIR = build/ir_shifted
+IR_SHIFT      ?= 8 8
+IR_SHIFT_NAME  = $(subst $(eval) ,_,$(strip $(IR_SHIFT)))
+IR_SHIFT_DIR   = build/ir_shifted/$(IR_SHIFT_NAME)
 
 ir-shifted: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(IR_SHIFT_DIR)
 	python3 scripts/power_sources.py $< $(IR_SHIFT) --into signoff/xei.toml > $(IR_SHIFT_DIR)/xei.toml
-	signoff run $(IR_SHIFT_DIR)/xei.toml --only ir --out build/signoff_ir_shifted
+	signoff run $(IR_SHIFT_DIR)/xei.toml --only ir --out build/signoff_ir_shifted_$(IR_SHIFT_NAME)
+
+# Every position of the array on the 8 um grid within one bump pitch, four
+# runs at a time: make -j4 ir-positions, then make ir-table
+IR_STEPS       = 0 8 16 24 32
+IR_POSITIONS   = $(filter-out 0_0,$(foreach x,$(IR_STEPS),$(foreach y,$(IR_STEPS),$(x)_$(y))))
+
+ir-positions: $(IR_POSITIONS:%=build/signoff_ir_shifted_%/report.json)
+
+build/signoff_ir_shifted_%/report.json: $(FLOW_RESULTS)/6_final.def signoff/xei.toml scripts/power_sources.py
+	$(MAKE) --no-print-directory ir-shifted IR_SHIFT="$(subst _, ,$*)" > build/ir_shifted_$*.log 2>&1 \
+	    || { tail -5 build/ir_shifted_$*.log; exit 1; }
+	test -s $@
+
+ir-table:
+	python3 scripts/ir_table.py build/signoff/xei $(IR_POSITIONS:%=build/signoff_ir_shifted_%)
 
 -include scripts/checks.mk

@@ -107,9 +107,15 @@ def main():
     for rail, (origin_x, origin_y) in ORIGINS.items():
         bumps = [(x, y) for x in array(origin_x + shift_x, die[0], die[2])
                  for y in array(origin_y + shift_y, die[1], die[3])]
+        # A bump whose centre lies beyond the outermost straps of its rail
+        # stands at the block's edge and feeds only the straps under its pad.
+        low_x = min(strap[0] for strap in straps[rail]) - TOLERANCE
+        high_x = max(strap[0] for strap in straps[rail]) + TOLERANCE
+        low_y = min(rung[0] for rung in rungs[rail]) - TOLERANCE
+        high_y = max(rung[0] for rung in rungs[rail]) + TOLERANCE
         points = []
         for bump_x, bump_y in bumps:
-            inside = die[0] <= bump_x <= die[2] and die[1] <= bump_y <= die[3]
+            inside = low_x <= bump_x <= high_x and low_y <= bump_y <= high_y
             if inside and not on_crossing(bump_x, bump_y, straps[rail], rungs[rail]):
                 sys.exit(f"power_sources.py: {rail} bump at ({bump_x:.3f}, {bump_y:.3f}) "
                          f"is not on a crossing of its rail's {LAYER} and {LOWER} straps")
