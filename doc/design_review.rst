@@ -90,10 +90,12 @@ recorded in ``runs/``.
      - Ungated SRAM clocks cost 2.86 mW each and break the power and IR-drop
        budget.
      - high, estimate
-     - Each SRAM clock is gated by its access in the wrapper. Wider M8 and M9
-       straps over the SRAM groups.
+     - Each SRAM clock is gated by its access in the wrapper. M8 and M9
+       straps on one 8 um grid over the whole block, denser over the SRAM
+       groups than the first grid's wider straps.
      - ``make power-srams`` (SRAM power under the workload, run 08) and
-       sign-off power and IR drop on run 09.
+       sign-off power and IR drop on run 09, and on runs 11 and 13 with the
+       grid and bump array of the Specification, section 9.
    * - R9
      - Up to 24 gates per cluster at 19 or more flops each break the 60 ps
        clock-pin slew and add gated-branch skew.

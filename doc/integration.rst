@@ -103,21 +103,23 @@ Pad                         14 x 14 um, joined to the M9 straps of its
 
 Every bump of such an array lands on a crossing of an M9 and an M8 strap of
 its rail, and so does the array moved by any multiple of 8 um in x and y. The
-block's own static drop is listed below at 47.5 mW (typical corner, sustained
-workload), from sign-off runs of run 12 with the array as stated and moved by
-one strap pitch.
+block's own static drop at 47.5 mW (typical corner, sustained workload) was
+measured by sign-off at all 25 positions that the array can take on the 8 um
+grid within one bump pitch (``runs/15_ir_positions.rst``). The extremes are
+listed below.
 
-==============================  ==========  ==========
-Bump array                      VDD drop    VSS drop
-==============================  ==========  ==========
-As stated                       0.70%       0.70%
-Moved by (8, 8) um              0.94%       0.83%
-==============================  ==========  ==========
+================================  ==========  ==========
+Bump array                        VDD drop    VSS drop
+================================  ==========  ==========
+As stated                         0.70%       0.70%
+Moved by (8, 8) um                0.94%       0.83%
+Moved by (16, 24) um, worst VDD   1.14%       0.71%
+Moved by (32, 8) um, worst VSS    0.78%       0.94%
+================================  ==========  ==========
 
-At these two positions the top's grid and bumps keep 2.06% or more of the 3%
-that the whole supply path may drop. The array can stand at 25 positions on
-the 8 um grid within one bump pitch, and the other 23 were not analysed. An
-array off that grid lands between the straps and was not analysed either.
+Wherever the array stands on the 8 um grid, the top's grid and bumps keep
+1.86% or more of the 3% that the whole supply path may drop. An array off
+that grid lands between the straps and was not analysed.
 
 4. Clocks
 =========

@@ -104,6 +104,6 @@ estimate.
 5. Unchecked
 ============
 
-Only two positions of the bump array were analysed. It can stand at 25
-positions on the 8 um grid within one bump pitch, and the other 23 were not
-run. An array off the 8 um grid was not analysed.
+Only two positions of the bump array were analysed in this run. It can stand
+at 25 positions on the 8 um grid within one bump pitch, and run 15 measured
+the other 23. An array off the 8 um grid was not analysed.

@@ -88,5 +88,6 @@ Mutants caught, all / control              96.7% / 90.0%
 
 ``frozen`` is not applicable, since the configuration freezes no layer or
 block, ``antenna`` has no rules in the kit, and ``levels`` has no hardened
-block to compare. The IR drop was analysed at two of the 25 positions that
-the bump array can take on the 8 um grid (run 11).
+block to compare. These runs analysed the IR drop with the bump array as
+stated only. Run 15 measured it afterwards at every position of the array on
+the 8 um grid.

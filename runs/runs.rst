@@ -173,6 +173,16 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 47,308
+   * - 15 IR positions
+     - 77d92d6 layout, scripts of the next commit
+     - IR only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 19,046.8
+     - 47,308
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 09 to 14 give hold in the shift mode at FF, the worst.
@@ -200,6 +210,7 @@ Record                      Subject
 ``12_handoff.rst``          Standalone hand-off SDCs and committed views
 ``13_release.rst``          Release 1.0: sign-off with the release bars and a
                             clean rebuild (runs 13 and 14)
+``15_ir_positions.rst``     IR drop at every position of the bump array
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
