@@ -85,6 +85,17 @@ buffer in the southwest corner at 6 of the 25 positions. Of the
 3% that the whole supply path may drop, the top keeps 1.86% or more at every
 position on the 8 um grid.
 
+``signoff run signoff/xei.toml --release`` on commit 5c2061b, which holds
+these scripts and this record, passed again with 31 checks, the committed
+views and the recorded figures unchanged, and CI passed in a fresh clone of
+it in 585 s.
+
+.. code-block:: text
+
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xei: 31 passed; not applicable: frozen, antenna, levels
+
 4. Unchecked
 ============
 
