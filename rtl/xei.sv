@@ -425,6 +425,14 @@ module xei #(
     );
   end
 
+  // A cluster whose taps all lie beyond 255 takes no shift clock while its
+  // pass streams. The pass number gives the base independently of the
+  // cluster's own active copy.
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_tail_check
+    assert property (@(posedge clk) disable iff (!core_rst_n)
+      run && !clear && (LANES * int'(pass[1:0]) + 8 * c > 255) |-> !shift_enable[c]);
+  end
+
   // Normalizer
   xei_normalizer u_normalizer (
     .clk          (clk),

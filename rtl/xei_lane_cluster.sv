@@ -24,6 +24,7 @@ module xei_lane_cluster (
 
   logic        stall_clk;
   logic        stall_copy;
+  logic        active_copy;
   logic        sum_enable;
   logic        copy_clk;
   logic        flag_clk;
@@ -54,9 +55,12 @@ module xei_lane_cluster (
     end
   end
 
-  // Gate enables
-  assign shift_enable = clear | (run & !stall_copy);
-  assign sum_enable   = !stall_copy & ((run & product_valid & active) | drain);
+  // Gate enables. A cluster whose taps all lie beyond 255 takes no clock
+  // while its pass streams, so its sample copy, products and delay stages
+  // hold still. Its product_valid stays clear from the clear cycle on, so
+  // its sums take only the drain steps.
+  assign shift_enable = clear | (run & !stall_copy & active_copy);
+  assign sum_enable   = !stall_copy & ((run & product_valid) | drain);
 
   // Sample copy
   xei_clock_gate u_copy_gate (
@@ -80,6 +84,7 @@ module xei_lane_cluster (
 
   always_ff @(posedge flag_clk) begin
     if (clear) begin
+      active_copy   <= active;
       copy_valid    <= 1'b0;
       copy_first    <= 1'b0;
       product_valid <= 1'b0;

@@ -170,7 +170,6 @@ module xei_pass_sequencer #(
       live         <= 1'b0;
       arm          <= 1'b0;
       replay_start <= 1'b0;
-      active       <= '0;
       rx_index     <= 11'd0;
       tx_index     <= 11'd0;
       flush_count  <= 3'd0;
@@ -218,9 +217,6 @@ module xei_pass_sequencer #(
           end
 
           SETUP: begin
-            for (int c = 0; c < CLUSTERS; c++) begin
-              active[c] <= 9'(base) + 9'(8 * c) < 9'd256;
-            end
             run      <= 1'b1;
             rx_index <= 11'(base);
             tx_index <= 11'd0;
@@ -303,6 +299,11 @@ module xei_pass_sequencer #(
         endcase
       end
     end
+  end
+
+  // Clusters with a tap below 256, taken by each cluster while clear is high
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_active
+    assign active[c] = 9'(base) + 9'(8 * c) < 9'd256;
   end
 
   // Stored pass reads, one word every fourth step
