@@ -10,10 +10,11 @@ source [file join [file dirname [info script]] timing_session.tcl]
 # ==============================================================================
 
 # Register names follow the RTL: stall_copy in every lane cluster, in the
-# capture writer (root) and in the delay line (head), and sample,
-# sample_valid and sample_first at the broadcast root. The sequencer's own
-# stall copy paces the drain and drives no lane.
+# capture writer (root) and in the delay line (head), active_copy in every
+# lane cluster, and sample, sample_valid and sample_first at the broadcast
+# root. The sequencer's own stall copy paces the drain and drives no lane.
 set stall_pattern {^(g_cluster\[\d+\]\.u_cluster|u_capture_writer|u_delay_line)\.stall_copy\M}
+set active_pattern {^(g_cluster\[\d+\]\.u_cluster)\.active_copy\M}
 set root_pattern  {^u_capture_writer\.sample(_valid|_first)?\M}
 set lane_pattern  {^(g_cluster\[\d+\]\.u_cluster\.|u_delay_line\.|u_capture_writer\.u_root_\w+_gate\.)}
 
@@ -28,6 +29,8 @@ foreach instance [[ord::get_db_block] getInsts] {
     set flop [regexp {^(SDFH|DFFH)} $master]
     if {$flop && [regexp $stall_pattern $name whole prefix]} {
         dict lappend groups "stall copy $prefix" $pattern
+    } elseif {$flop && [regexp $active_pattern $name whole prefix]} {
+        dict lappend groups "active copy $prefix" $pattern
     } elseif {$flop && [regexp $root_pattern $name]} {
         dict lappend groups "broadcast root" $pattern
     }
@@ -36,15 +39,19 @@ foreach instance [[ord::get_db_block] getInsts] {
     }
 }
 
-set clusters [llength [lsearch -all -regexp [dict keys $groups] {g_cluster}]]
+set clusters [llength [lsearch -all -regexp [dict keys $groups] {^stall copy g_cluster}]]
+set active_copies [llength [lsearch -all -regexp [dict keys $groups] {^active copy g_cluster}]]
 set lane_clusters [lsort -unique [lmap cell [dict keys $lane_cells] {
     expr {[regexp {^g_cluster\[(\d+)\]} $cell whole index] ? $index : "none"}}]]
 set lane_clusters [lsearch -all -inline -not -exact $lane_clusters none]
 if {[llength $lane_clusters] != $clusters} {
     fail "[llength $lane_clusters] clusters hold lane registers, $clusters have a stall copy"
 }
-puts "found      $clusters cluster stall copies, [dict size $groups] groups of startpoints,\
-      [dict size $lane_cells] lane registers and gates"
+if {$active_copies != $clusters} {
+    fail "$active_copies clusters have an active copy, $clusters have a stall copy"
+}
+puts "found      $clusters cluster stall copies, $active_copies active copies,\
+      [dict size $groups] groups of startpoints, [dict size $lane_cells] lane registers and gates"
 foreach required {u_capture_writer u_delay_line} {
     if {![dict exists $groups "stall copy $required"]} {
         fail "no stall copy in $required"
