@@ -240,3 +240,44 @@ check-handoff-sdc: $(HANDOFF_GATES)
 	    grep -E '^(PASS|FAIL|constrained)' $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log; \
 	    grep -q "^handoff sdc $(mode) $(corner): 0 failed" $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log || failed=1;)) \
 	exit $$failed
+
+# ==============================================================================
+# Power by unit and by window of the workload, typical corner
+# ==============================================================================
+
+# The windows are the first three passes of the response with the set-up
+# before them, the fourth pass, whose lanes 16 to 79 compute dropped taps,
+# and the ABORT after it. Their bounds come from the RTL run of the workload.
+# Sign-off's power check runs once for each window, on the final layout, and
+# the whole run is taken from the last full sign-off run.
+POWER_DIR        = build/power_split
+POWER_WINDOWS    = before pass3 after
+POWER_WHOLE      = build/signoff/xei
+POWER_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: power-windows power-split
+
+$(POWER_DIR)/windows.log: $(POWER_RTL) $(CHECK_BENCH) tb/pass_windows.sv $(CHECK_MODELS_DIR)/fakeram_256x64.v
+	mkdir -p $(POWER_DIR)
+	printf '%s\n' $(abspath $(CHECK_BENCH) tb/pass_windows.sv $(CHECK_MODELS_DIR)/fakeram_256x64.v tb/cell_models.sv $(POWER_RTL)) \
+	    > $(POWER_DIR)/windows.f
+	timeout 300 $(SIMULATE) -f $(POWER_DIR)/windows.f --timescale 1ns/1ps --top pass_windows \
+	    +test=workload +period_ns=$(CHECK_PERIOD_NS) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	grep -q '^BENCH PASS' $@.run || { echo "FAIL  workload run"; exit 1; }
+	grep '^WINDOW' $@.run > $@
+
+$(POWER_DIR)/%.toml: $(POWER_DIR)/windows.log signoff/xei.toml scripts/power_split.py
+	python3 scripts/power_split.py --config signoff/xei.toml $< $* > $@
+
+power-windows: $(POWER_WINDOWS:%=$(POWER_DIR)/%/report.json)
+
+$(POWER_DIR)/%/report.json: $(POWER_DIR)/%.toml $(CHECK_DEF)
+	signoff run $< --only power --out $(POWER_DIR)/$* > $(POWER_DIR)/$*.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
+	test -s $@
+
+power-split: power-windows
+	@$(call require,$(CHECK_DEF) $(POWER_WHOLE)/report.json)
+	python3 scripts/power_split.py $(CHECK_DEF) signoff/xei.limits.toml $(POWER_WHOLE) \
+	    $(foreach window,$(POWER_WINDOWS),$(window)=$(POWER_DIR)/$(window)) --lef $(LEFS) \
+	    | tee $(POWER_DIR)/split.log

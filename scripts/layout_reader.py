@@ -112,6 +112,76 @@ def parse_component(words, path):
     return name, master, status, x, y, orientation
 
 
+def read_directions(paths):
+    """Master name -> {pin: direction} from every LEF given."""
+    directions = {}
+    for path in paths:
+        master, pin = None, None
+        for number, line in enumerate(open_text(path).splitlines(), 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                master = words[1]
+                directions[master] = {}
+            elif master and words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+            elif master and pin and words[0] == "DIRECTION":
+                if len(words) != 3 or words[2] != ";":
+                    raise LayoutError(f"{path}:{number}: unparsed DIRECTION: {line.strip()}")
+                directions[master][pin] = words[1]
+            elif master and pin and words == ["END", pin]:
+                pin = None
+            elif master and words == ["END", master]:
+                master = None
+    if not directions:
+        raise LayoutError(f"no MACRO in {' '.join(map(str, paths))}")
+    return directions
+
+
+def read_nets(path):
+    """Signal and clock nets of a DEF: name -> (use, [(instance or PIN, pin)])."""
+    text = open_text(path)
+    declared, body = section(text, "NETS", path)
+    nets = {}
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        if not statement.startswith("- "):
+            raise LayoutError(f"{path}: unparsed net: {statement[:80]}")
+        head, _, rest = statement[2:].partition(" + ")
+        words = head.split()
+        name = words[0].replace("\\", "")
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        if len(pins) * 4 != len(words) - 1:
+            raise LayoutError(f"{path}: unparsed connections of net {name}")
+        use = re.search(r"\bUSE\s+(\w+)", rest)
+        nets[name] = (use.group(1) if use else "SIGNAL",
+                      [(instance.replace("\\", ""), pin) for instance, pin in pins])
+    if len(nets) != declared:
+        raise LayoutError(f"{path}: NETS {declared} declared, {len(nets)} read")
+    return nets
+
+
+def read_ports(path):
+    """Port name -> direction, from the PINS section of a DEF."""
+    text = open_text(path)
+    declared, body = section(text, "PINS", path)
+    ports = {}
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        match = re.match(r"-\s+(\S+)\s.*?\+\s+DIRECTION\s+(\w+)", statement, re.DOTALL)
+        if not match:
+            raise LayoutError(f"{path}: unparsed pin: {statement[:80]}")
+        ports[match.group(1).replace("\\", "")] = match.group(2)
+    if len(ports) != declared:
+        raise LayoutError(f"{path}: PINS {declared} declared, {len(ports)} read")
+    return ports
+
+
 def read_def(path):
     """Units, die box, rows and components of a DEF, in um."""
     text = open_text(path)
