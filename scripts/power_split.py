@@ -279,15 +279,27 @@ def main():
     print(f"{'sign-off power_mw':26s}" + "".join(f"{run['power_mw']:14.3f}" for _, run in runs))
 
     # Summary by group
-    groups = {
-        "lane clusters": [f"cluster {c}" for c in range(CLUSTERS)],
-        "delay line": [f"delay line group {c}" for c in range(CLUSTERS)] + ["delay line head"],
-        "SRAM macros and allowance": ["SRAM macros", "SRAM allowance"],
-        "logic": [unit for unit in UNITS if unit not in ("SRAM macros", "SRAM allowance")],
-    }
+    live = [f"cluster {c}" for c in range(DEAD_FIRST)]
+    dead = [f"cluster {c}" for c in range(DEAD_FIRST, CLUSTERS)]
+    groups = [
+        (f"lane clusters 0 to {DEAD_FIRST - 1}", live),
+        (f"lane clusters {DEAD_FIRST} to {CLUSTERS - 1}", dead),
+        ("delay line", [f"delay line group {c}" for c in range(CLUSTERS)] + ["delay line head"]),
+    ]
+    groups += [(unit, [unit]) for unit in UNITS[2 * CLUSTERS + 1:]
+               if unit not in ("SRAM macros", "SRAM allowance", "ports", "fill and taps")]
+    groups += [
+        ("logic", [unit for unit in UNITS if unit not in ("SRAM macros", "SRAM allowance")]),
+        ("SRAMs, Liberty", ["SRAM macros"]),
+        ("SRAMs, allowance", ["SRAM allowance"]),
+        ("sign-off power_mw", None),
+    ]
     print()
     print(f"{'group':26s}" + "".join(f"{label:>14s}" for label, _ in runs))
-    for group, members in groups.items():
+    for group, members in groups:
+        if members is None:
+            print(f"{group:26s}" + "".join(f"{run['power_mw']:14.3f}" for _, run in runs))
+            continue
         print(f"{group:26s}" + "".join(f"{sum(run['split'].get(u, 0.0) for u in members):14.3f}"
                                        for _, run in runs))
 
