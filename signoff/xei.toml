@@ -20,6 +20,16 @@ gds   = "build/flow/results/asap7/xei/base/6_final.gds"
 name = "fakeram_256x64"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# Power at TT on the workload run, SRAMs counted as the limits count them.
+# Release 1.0 drew 47.47 mW, of which lanes 16 to 79 spent part on taps
+# that the fourth pass of every response drops (Specification, section 2.4).
+[[goal]]
+figure = "power_mw"
+max    = 45.0
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
@@ -347,6 +357,13 @@ patch   = "tests/faults/scan_chain_broken.patch"
 command = "make check-scan-shift THREADS=4 CHECK_THREADS=4"
 says    = "SCAN FAIL: 1 of 8 chains"
 needs   = ["build/flow/results/asap7/xei/base/6_final.odb"]
+
+# The dead clusters of the fourth pass keep their shift clock.
+[[fault]]
+name    = "tail_gating_off"
+patch   = "tests/faults/tail_gating_off.patch"
+command = "make sim-workload"
+says    = "Assertion failed in xei_tb.dut.g_tail_check"
 
 # The reset-free file list is added to the one that the check builds.
 [[fault]]
