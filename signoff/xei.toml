@@ -41,6 +41,15 @@ name = "shift"
 sdc  = ["constraints/xei_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Testbench of pass 3 and the passes around it
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "xei_tail_tb"
+files    = ["tb/xei_tb_pkg.sv", "tb/xei_tb_axi.sv", "tb/xei_tb_capture.sv", "tb/xei_tb_seed.sv",
+            "tb/xei_tail_tb.sv"]
+plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 [[crossing]]
