@@ -1,8 +1,9 @@
 # ==============================================================================
 # sim.mk : testbench runs, case files and the four-state check
 # ==============================================================================
-# Targets: sim (every run in Verilator), sim-RUN (one run), sim-4state and
-# sim-4state-RUN (the same in poppy), cases, xcheck and xcheck-bad.
+# Targets: sim (every run in Verilator), sim-RUN (one run), sim-tail (the
+# extra testbench), sim-4state and sim-4state-RUN (the same in poppy), cases,
+# xcheck and xcheck-bad.
 
 SIM_DIR        = build/sim
 SIM_THREADS    = 4
@@ -53,6 +54,31 @@ sim: $(SIM_BINARY)
 	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	grep -h '^FIGURE' $(SIM_DIR)/workload.log || true; \
+	exit $$failed
+
+# Extra testbench of the fourth pass, with the files and runs that sign-off
+# takes from signoff/xei.toml
+TAIL_FIELD     = python3 -c 'import sys, tomllib; b = [e for e in tomllib.load(open("signoff/xei.toml", "rb"))["extra_bench"] if e["top"] == "xei_tail_tb"][0]; print(eval(sys.argv[1], {}, {"b": b}))'
+SIM_TAIL_BENCH := $(shell $(TAIL_FIELD) '" ".join(b["files"])')
+SIM_TAIL_RUNS  := $(shell $(TAIL_FIELD) '" ".join(a.split("=", 1)[1] for a in b["plusargs"])')
+SIM_TAIL       = $(SIM_DIR)/obj_tail/Vxei_tail_tb
+
+.PHONY: sim-tail
+
+$(SIM_TAIL): $(SIM_RTL) $(SIM_TAIL_BENCH) $(SIM_MODELS)
+	$(SIM_VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -j $(SIM_THREADS) --top-module xei_tail_tb -Mdir $(SIM_DIR)/obj_tail -o Vxei_tail_tb \
+	    $(SIM_TAIL_BENCH) $(SIM_MODELS) $(SIM_RTL) > $(SIM_DIR)/build_tail.log 2>&1 \
+	    || (tail -40 $(SIM_DIR)/build_tail.log; exit 1)
+
+sim-tail: $(SIM_TAIL)
+	@failed=0; \
+	for run in $(SIM_TAIL_RUNS); do \
+	    timeout $(SIM_TIMEOUT) $(SIM_TAIL) +test=$$run +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/tail_$$run.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/tail_$$run.log | tail -1); \
+	    printf '%-16s %s\n' $$run "$${verdict:-NO VERDICT}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
 	exit $$failed
 
 sim-%: $(SIM_BINARY)
