@@ -13,6 +13,15 @@ The plan was reviewed before design work, by working concrete cases through
 it. A second reading of the plan found five more cases (R11 to R15). The plan and the specification were changed as
 listed, and every finding has a test or run that covers it.
 
+The change of release 1.1, which stops the lanes whose taps are dropped in
+the fourth pass of a response (Specification, section 3.3), was reviewed in
+the same way before its RTL was committed. The cases worked through were
+every pass of a response and the pass after a fourth pass, ABORT in each
+state of the fourth pass followed by START, backpressure in its drain, a
+core reset in its clear cycle, an AXI reset alone, REPLAY, scan shift, and
+the timing, clock tree, IR and verification budgets. They gave no functional
+fault and three findings about checking the change (R16 to R18).
+
 2. Findings
 ===========
 
@@ -149,3 +158,33 @@ recorded in ``runs/``.
        mode leaves ``scan_en`` free, so capture paths are timed at 5 ns.
      - Sign-off slack in the shift mode, run 09, with ``scan_en`` free so that
        capture paths are timed.
+   * - R16
+     - Nothing checks that the lanes of the fourth pass stop. A mutant that
+       restores the shift enable of release 1.0 passes every testbench run,
+       since the ports see no difference, so the saving could be lost
+       unnoticed.
+     - medium
+     - An assertion in ``xei`` (``g_tail_check``) requires, from the pass
+       number alone, that a cluster whose taps lie beyond 255 takes no shift
+       clock while its pass streams.
+     - Sign-off fault ``tail_gating_off`` plants that mutant, and the
+       workload run fails on the assertion. Power split of run 18: clusters
+       2 to 9 draw 0.5 mW in the fourth pass, against 15.3 mW in run 16.
+   * - R17
+     - The active term of the sum enable can never matter. A cluster whose
+       flag is clear clears ``product_valid`` in the clear cycle and never
+       clocks it again before the next clear.
+     - low
+     - The term is dropped and the specification states why the sums still
+       take only the drain steps.
+     - Every testbench run, and the extra testbench ``xei_tail_tb`` (ABORT,
+       resets, backpressure and REPLAY around the fourth pass), against the
+       model.
+   * - R18
+     - The project's flat timing check times the stall copies and the
+       broadcast root only, not the new active copies, which drive the same
+       gate enables in every cluster.
+     - low
+     - ``scripts/flat_timing.tcl`` times the active copy of every cluster to
+       the lane gates and fails if a cluster has none.
+     - ``make check-flat-timing`` at SS and FF on the layout of run 18.

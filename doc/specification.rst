@@ -124,14 +124,20 @@ alone, not by throughput.
 
 The lanes beyond 64 gain no throughput. Any LANES from 64 to 85 needs four
 passes a response, so an identification takes 64 passes at 80 lanes as it
-would at 64. In the fourth pass of every response, lanes 16 to 79 compute taps
-256 to 319, which are dropped, so 64 of the 320 lane passes of a response do
-no useful work. With 80 lanes the drain takes 20 cycles instead of 16, and each
-pass takes four cycles more. Two of the ten lane clusters hold about 1,040 um2
-of the 6,954 um2 of placed cells (section 7.4), and by the same share they
-draw an estimated fifth of the lane array's power. The area and power figures
-of the README are therefore those of an 80-lane block, about 15% of whose cell
-area buys no throughput over a 64-lane block.
+would at 64. In the fourth pass of every response, lanes 16 to 79 would
+compute taps 256 to 319, which are dropped, so 64 of the 320 lane passes of a
+response do no useful work. With 80 lanes the drain takes 20 cycles instead of
+16, and each pass takes four cycles more. Two of the ten lane clusters hold
+about 1,030 um2 of the 6,907 um2 of placed cells (section 7.4), so about 15%
+of the cell area buys no throughput over a 64-lane block.
+
+In release 1.0 those lanes still loaded the broadcast sample, formed products
+and shifted their delay stages in the fourth pass, although their sums took
+no clock. Clusters 2 to 9 then drew 16.6 mW during that pass, 3.8 mW of the
+block's 47.5 mW averaged over the workload. Since release 1.1 a cluster whose
+taps all lie beyond 255 takes no clock while its pass streams (section 3.3).
+The same clusters draw 0.5 mW in the fourth pass, and the block 43.5 mW
+(section 9.3).
 
 2.5 Memories
 ------------
@@ -207,11 +213,60 @@ stalls while it streams. The stall is computed one cycle ahead from registered
 causes (the capture input register's valid bit and the queue's registered fill
 level) and registered in one copy per lane cluster, one at the root and one
 beside the delay-line head. The copies are kept through synthesis. Each copy
-drives only the enables of nearby clock gates.
+drives only the enables of nearby clock gates. The active flag of each
+cluster (section 3.3) drives the same enables and sits beside them too.
 
 The frozen flops per lane are the 4-bit code and its valid bit, the 20-bit
 product and the 32-bit accumulator, 57 in all, so the registered stall reaches
 LANES x 57 = 4,560 flops through at most 32 gate enables per cluster copy.
+
+3.3 Fourth pass
+---------------
+
+In the fourth pass of a response (b = 240) the taps of clusters 2 to 9 all
+lie beyond 255. Each cluster registers an active flag (``active_copy``) in
+the clear cycle at the start of every pass. The sequencer gives it the
+compare of the new pass base with the cluster's first tap, b + 8c < 256,
+which is valid in that cycle because the base is registered on the edge that
+raises ``clear``. The flag joins the cluster's shift enable:
+
+.. code-block:: text
+
+   shift_enable = clear | (run & !stall_copy & active_copy)
+   sum_enable   = !stall_copy & ((run & product_valid) | drain)
+
+The shift enable drives the clock gates of the cluster's sample copy, step
+flags and product registers and of its group of delay-line stages. The
+cycles of a pass are listed below for a cluster whose flag is clear.
+
+===================  =========================================================
+Cycle                Cluster with active_copy clear
+===================  =========================================================
+Clear (SETUP)        Every gate opens once: the flag loads, the valid bits,
+                     ``product_valid`` and ``product_first`` clear
+Stream and flush     No clock. Sample copy, products and delay stages hold,
+                     so neither the product nor the sum adders toggle
+Drain step           The accumulators shift, because the drain carries lanes
+                     0 to 15 through the cluster to the east exit. Their own
+                     words carry taps above 255 and are dropped
+Next clear           The flag loads again for the next pass
+===================  =========================================================
+
+Because ``product_valid`` stays clear, such a cluster never accumulates, and
+the sum enable needs no term of its own for it. Clusters 0 and 1 and every
+cluster of the first three passes work as in section 3.1. The delay stages
+that stay frozen feed only frozen lanes, since stage i feeds lane i and
+stage i+1, and the frozen clusters are the last eight of the chain.
+
+An ABORT leaves the flags as they are, and the clear cycle of the next pass
+loads them again. A core reset holds ``clear`` high with the base at zero,
+so every flag is set before the first pass. In scan shift ``scan_en`` opens
+every gate and the flags are scan flops like the others. The first pass after
+the reset that ends a test loads them again. The flag is registered next to
+the cluster's gates like the stall copy, and the path from the sequencer's
+base register to it is a full cycle that ends at a flop. An assertion in
+``xei`` checks, from the pass number alone, that no cluster whose taps lie
+beyond 255 takes the shift clock while its pass streams.
 
 4. Drain and output
 ===================
@@ -287,7 +342,9 @@ while the count and the reads in flight are below the depth. An assertion in
 
 The pass sequencer takes commands from the AXI register file, latches CONFIG
 at acceptance, arms the capture, runs the passes in order, starts each drain,
-loops over the victims, and handles abort. Its status and counters are read
+loops over the victims, and handles abort. It gives each lane cluster the
+compare of the pass base with the cluster's first tap, which the cluster
+registers in the clear cycle (section 3.3). Its status and counters are read
 through the register file.
 
 5.2 Resets
@@ -410,36 +467,35 @@ channels, and the units land as shown in ``doc/xei_units.png``. The picture
 is drawn from the final DEF by ``make unit-image`` (``scripts/unit_image.py``),
 with each unit's cells coloured, the SRAMs outlined and a 50 um scale. Cells
 that synthesis named only by number join the unit of the registers they
-drive. The placement of the run 11 layout is listed below (centroids in um
+drive. The placement of the run 18 layout is listed below (centroids in um
 from the die origin).
 
 =========================  ========  ========  ===============
 Unit                       Cells     Area um2  Centroid x, y
 =========================  ========  ========  ===============
-Capture writer             644       129.3     50.8, 59.5
-Delay line head            103       14.9      59.9, 68.8
-Lane clusters 0 to 9       3,402 to  515.8 to  see the picture
-                           3,481     523.2
-Normalizer                 1,059     148.2     112.1, 40.6
-Seed streamer              1,901     313.1     106.8, 62.8
-Pass sequencer             1,074     153.9     87.9, 59.4
-AXI register file          543       75.5      100.8, 68.3
+Capture writer             638       128.9     47.4, 62.3
+Delay line head            101       14.7      59.2, 70.4
+Lane clusters 0 to 9       3,367 to  510.6 to  see the picture
+                           3,421     519.9
+Normalizer                 1,023     145.0     108.6, 49.2
+Seed streamer              1,933     316.3     106.6, 69.0
+Pass sequencer             1,036     146.6     84.7, 63.8
+AXI register file          537       75.5      99.8, 74.2
 =========================  ========  ========  ===============
 
 The transmit and receive SRAMs are flush with the west edge, with the capture
 writer and the delay-line head on their core side, and the coefficient SRAMs
 are flush with the east edge, with the seed streamer and the normalizer
 against their west face. The data thus flows west to east as planned. The ten
-clusters are not placed as a straight serpentine of columns but as a U around
-the core centre. The chain runs from cluster 0 in the northeast corner west
-along the north edge to cluster 3, down the west side through clusters 4 and
-5, and back east along the south edge to cluster 9 in the southeast corner.
-Each cluster's delay-line stage sits inside it. The pass sequencer and the
-AXI register file are placed near the core centre, about 50 um below the north
-edge that holds the AXI pins, rather than in a strip under that edge. The
-delay-line head, at about (60, 69) um, is about 75 um of wire from stage 0 in
-cluster 0, a path of one cycle. These paths and the AXI port paths meet their
-budgets in run 11 (sections 8 and 10, and ``runs/11_bump_grid.rst``).
+clusters are not placed as a straight serpentine of columns but around the
+core centre. The chain runs from cluster 0 in the northeast corner west along
+the north edge to cluster 3, down the west side through clusters 4 and 5,
+and back east along the south edge through clusters 6 to 8, with cluster 9
+between cluster 8 and the core centre. Each cluster's delay-line stage sits
+inside it. The pass sequencer and the AXI register file are placed near the
+core centre, about 45 um below the north edge that holds the AXI pins, rather
+than in a strip under that edge. These paths and the AXI port paths meet their
+budgets in run 18 (sections 8 and 10, and ``runs/18_tail_gating.rst``).
 
 8. Clock tree
 =============
@@ -450,7 +506,10 @@ so that every gated net gets its own subtree balanced against the free
 branches, with skew bounded at 50 ps. Every register group in and around the
 lane array sits behind one clock gate level, and no gate drives more than 16
 flops. The clock gate of ``u_clock_divider`` is a sink of the ``clk`` tree like
-the others, and the AXI registers are the leaves of its subtree.
+the others, and the AXI registers are the leaves of its subtree. The gating
+of the fourth pass (section 3.3) adds no clock gate and no gate level. It
+enters the enables of the cluster and delay-line gates that the stall already
+drives, and the flag gate of a cluster clocks five flops instead of four.
 
 The SRAM clock pins would get a macro tree of their own, clocked well before
 the registers. They are taken off before the tree is built and hung on their
@@ -460,11 +519,11 @@ The wire to the pin is routed at double width and spacing. After the tree the
 SDC is read again, so that the port budgets count from the clock arrival at
 the registers, and timing is repaired at the slow and fast corners.
 
-9. Power grid
-=============
+9. Power
+========
 
-9.1 Layers
-----------
+9.1 Grid layers
+---------------
 
 The grid runs from M1 and M2 rails to a mesh of M8 and M9, whose straps are the
 block's supply pins. Every layer above M6 is joined only to its neighbours,
@@ -525,6 +584,52 @@ the straps under the covered part. ``scripts/power_sources.py`` writes the
 points from the final DEF and fails if a bump centre does not land on a
 crossing of its rail.
 
+9.3 Consumption
+---------------
+
+Sign-off computes the power at the typical corner from the activity of the
+testbench's workload run, one response with the live pass and three stored
+passes, then an ABORT. Its figure counts three parts: the standard cells with
+their wires, the SRAMs by their typical Liberty view with the workload's
+activity, and 1.8 mW more for each of the eight SRAMs, which the
+specification adds for static IR drop. The IR drop of section 9.2 counts the
+SRAMs the same way. ``make power-srams`` reports only the Liberty part of
+each SRAM, 0.50 mW at most, which is not the SRAM part of sign-off's figure.
+The parts are listed below for releases 1.0 (run 16) and 1.1 (run 18).
+
+=========================================  ===========  ===========
+Part                                       Release 1.0  Release 1.1
+=========================================  ===========  ===========
+Standard cells                             30.51 mW     26.52 mW
+SRAMs, typical Liberty view                2.56 mW      2.56 mW
+SRAMs, 1.8 mW each                         14.40 mW     14.40 mW
+Sign-off figure                            47.47 mW     43.48 mW
+=========================================  ===========  ===========
+
+``make power-split`` (``scripts/power_split.py``) divides the figure among
+the units, and runs sign-off's power check again for three windows of the
+workload: the set-up and the first three passes, the fourth pass, and the
+ABORT after it. Cells that synthesis named only by number join the units of
+the registers they feed, and clock buffers form the clock tree. The main
+groups are listed below, for the whole run and for the fourth pass.
+
+=========================  ==========  ==========  ==========  ==========
+Group                      Whole run   Whole run   Pass 3      Pass 3
+                           1.0         1.1         1.0         1.1
+=========================  ==========  ==========  ==========  ==========
+Lane clusters 0 and 1      5.33 mW     5.31 mW     5.40 mW     5.38 mW
+Lane clusters 2 to 9       19.85 mW    16.47 mW    15.33 mW    0.51 mW
+Delay line                 1.61 mW     1.38 mW     1.64 mW     0.43 mW
+Clock tree                 2.13 mW     1.77 mW     2.01 mW     1.65 mW
+Other logic                1.59 mW     1.60 mW     1.40 mW     1.41 mW
+=========================  ==========  ==========  ==========  ==========
+
+The lane array draws most of the standard cells' power, and the gating of
+section 3.3 takes clusters 2 to 9 from 15.3 mW to 0.5 mW in the fourth pass,
+which is 3.7 mW of the workload's average. The clock tree gives up 0.35 mW
+more, because the gated branches stop. Every SRAM figure rests on the
+typical-only view and is an estimate.
+
 10. Sizes and margins
 =====================
 
@@ -552,3 +657,9 @@ of the port budgets.
 The RTL is frozen at commit 93d20fc, with LANES at 80 and the outline of
 section 7.1. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, and the outline is fixed.
+
+Release 1.1 changes the RTL once after the freeze (commit 37f046d), for the
+reason of section 2.4: the lanes whose taps are dropped in the fourth pass
+drew 3.8 mW. The change is the active flag of section 3.3. It was reviewed
+before it was written (Design Review Record, findings R16 to R18), and it
+leaves the ports, the pass length, the outline and the clocks as they were.

@@ -183,9 +183,41 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 47,308
+   * - 16 power baseline
+     - 77d92d6 layout, scripts of 3337b94
+     - power only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 19,046.8
+     - 47,308
+   * - 17 trial of the gating
+     - 45f63d4 with an uncommitted first form of 37f046d
+     - GDS
+     - +6.8 (router)
+     - not read
+     - +14.3 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 18 gated fourth pass
+     - 37f046d layout, sign-off of 2c1d550
+     - sign-off
+     - +11.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 19,046.8
+     - 46,641
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
-figures are void. Runs 09 to 14 give hold in the shift mode at FF, the worst.
+figures are void. Runs 09 to 14 and 18 give hold in the shift mode at FF, the
+worst. Run 17 gives the router's own figures after its routed ECO, with its
+own parasitics, and was not signed off.
 Run 12 gives the slack of the standalone hand-off SDCs in a fresh timer
 session on the same layout.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
@@ -211,6 +243,8 @@ Record                      Subject
 ``13_release.rst``          Release 1.0: sign-off with the release bars and a
                             clean rebuild (runs 13 and 14)
 ``15_ir_positions.rst``     IR drop at every position of the bump array
+``16_power_baseline.rst``   Power of release 1.0 by unit and by pass
+``18_tail_gating.rst``      Lanes of the fourth pass stopped (runs 17 and 18)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
