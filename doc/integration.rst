@@ -14,13 +14,32 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` at
 941 ps and makes its AXI clock inside by dividing ``clk`` by two. Signals are
 routed on M2 to M7 inside the block, and the supply mesh is on M8 and M9. The
 ports and their timing are specified in the Interface Specification, and the
-figures below are those of run 11 (``runs/11_bump_grid.rst``), whose layout
-the views of release 1.0 come from.
+figures below are those of run 18 (``runs/18_tail_gating.rst``), whose layout
+the views of release 1.1 come from.
+
+Release 1.1 changes no port, pin, outline, clock or budget of release 1.0.
+Its lane clusters whose taps are dropped in the fourth pass of a response
+take no clock in that pass, so the block draws 43.5 mW instead of 47.5 mW on
+the sustained workload (section 4). The figures that changed are listed
+below.
+
+=============================  ===========  ===========
+Figure                         Release 1.0  Release 1.1
+=============================  ===========  ===========
+Power, TT, workload            47.47 mW     43.48 mW
+Static IR drop, worst rail     0.70%        0.61%
+Mean clk arrival, SS           195.7 ps     204.0 ps
+Mean clk arrival, TT           148.0 ps     154.2 ps
+Mean clk arrival, FF           121.9 ps     126.4 ps
+axi_clk arrival, SS            197.3 ps     204.0 ps
+Setup slack, SS                +15.1 ps     +11.4 ps
+Hold slack, FF                 +10.7 ps     +12.3 ps
+=============================  ===========  ===========
 
 2. Hand-off views
 =================
 
-Release 1.0 of the block is handed off as the views below. ``make views``
+Release 1.1 of the block is handed off as the views below. ``make views``
 writes them into ``build/flow/views``, and ``make handoff`` copies the
 abstract, the timing models and the two SDCs into ``handoff/``, where they are
 committed. Each committed view starts with a line that names ``make views`` as
@@ -54,8 +73,24 @@ The timing models are not compared with the standalone SDCs, and the TT
 figures of the SDCs are not compared with sign-off's.
 
 The two SDCs are plain SDC. They source no file and branch on nothing, and
-every port delay is written against the clock pin of one named register, the
-one nearest the mean clock arrival at SS, TT and FF. ``make
+every port delay is written against the clock pin of one named register of
+each clock, because the port budgets count from the mean clock arrival at the
+block's registers.
+
+The reference register is chosen by ``make views`` from the routed layout.
+Every register of the clock, SRAM pins aside, has its clock arrival measured
+at SS, TT and FF, and the register whose largest distance from the mean over
+the three corners is least is taken. Its name is the RTL register with the
+suffix that synthesis adds, and it is chosen again for every layout, so it
+changes from release to release. Release 1.0 used
+``u_coef0.g_output[0].output_part[1]$_DFF_P_/CLK`` for ``clk``, and release
+1.1 uses ``g_cluster[6].u_cluster.g_lane[5].u_lane.sum_low[2]$_DFF_P_/CLK``
+for ``clk`` and ``u_axi_regs.command_shift[1]$_DFFE_PP_/CLK`` for
+``axi_clk``, each within 0.1 ps of the mean at every corner. An integrator
+uses each SDC only with the netlist and SPEF of the same release, and takes
+the SDCs of a new release with its netlist rather than editing the names.
+A top that times the block through its Liberty views needs no reference pin,
+since the views carry the mean arrival. ``make
 check-handoff-sdc`` reads each in a fresh OpenSTA session on ``xei.v`` and
 ``xei.spef``. It fails on a warning, on any item of ``check_setup`` and on a
 worst slack more than 1 ps from sign-off's (``runs/12_handoff.rst``). In the
@@ -102,33 +137,66 @@ Pad                         14 x 14 um, joined to the M9 straps of its
 ==========================  ==========================================
 
 Every bump of such an array lands on a crossing of an M9 and an M8 strap of
-its rail, and so does the array moved by any multiple of 8 um in x and y. The
-block's own static drop at 47.5 mW (typical corner, sustained workload) was
-measured by sign-off at all 25 positions that the array can take on the 8 um
-grid within one bump pitch (``runs/15_ir_positions.rst``). The extremes are
-listed below.
+its rail, and so does the array moved by any multiple of 8 um in x and y.
+Sign-off measures the block's own static drop at the typical corner on the
+sustained workload, with each SRAM counted at its Liberty power plus the 1.8
+mW of the specification. Release 1.1 drops 0.61% on VDD and 0.61% on VSS
+with the array as stated (run 18). The drop of release 1.0, at 47.5 mW, was
+measured at all 25 positions that the array can take on the 8 um grid within
+one bump pitch (``runs/15_ir_positions.rst``). Release 1.1 was measured again
+at the array as stated and at the two worst positions of that run, as listed
+below.
 
-================================  ==========  ==========
-Bump array                        VDD drop    VSS drop
-================================  ==========  ==========
-As stated                         0.70%       0.70%
-Moved by (8, 8) um                0.94%       0.83%
-Moved by (16, 24) um, worst VDD   1.14%       0.71%
-Moved by (32, 8) um, worst VSS    0.78%       0.94%
-================================  ==========  ==========
+================================  =========  =========  =========  =========
+Bump array                        VDD, 1.0   VSS, 1.0   VDD, 1.1   VSS, 1.1
+================================  =========  =========  =========  =========
+As stated                         0.70%      0.70%      0.61%      0.61%
+Moved by (8, 8) um                0.94%      0.83%      not run    not run
+Moved by (16, 24) um, worst VDD   1.14%      0.71%      0.98%      0.62%
+Moved by (32, 8) um, worst VSS    0.78%      0.94%      0.69%      0.68%
+================================  =========  =========  =========  =========
 
-Wherever the array stands on the 8 um grid, the top's grid and bumps keep
-1.86% or more of the 3% that the whole supply path may drop. An array off
-that grid lands between the straps and was not analysed.
+The other 21 positions were measured on release 1.0 only, at its higher
+power, and none dropped more than 1.14%. Wherever the array stands on the 8
+um grid, the top's grid and bumps therefore keep 1.86% or more of the 3% that
+the whole supply path may drop. An array off that grid lands between the
+straps and was not analysed.
 
-4. Clocks
+4. Power
+========
+
+Sign-off gives the block 43.48 mW at the typical corner on the sustained
+workload (run 18), against 47.47 mW in release 1.0. The figure has three
+parts, listed below. The SRAMs' part is mostly the allowance of the
+specification, which sign-off adds to each SRAM for static IR drop on top of
+what its typical Liberty view gives with the workload's activity.
+
+===========================================  ===========  ===========
+Part                                         Release 1.0  Release 1.1
+===========================================  ===========  ===========
+Standard cells and their wires               30.51 mW     26.52 mW
+Eight SRAMs, typical Liberty view            2.56 mW      2.56 mW
+Eight SRAMs, 1.8 mW each (specification)     14.40 mW     14.40 mW
+Total                                        47.47 mW     43.48 mW
+===========================================  ===========  ===========
+
+``make power-srams`` reports each SRAM's Liberty power alone, 0.50 mW at most,
+and holds it to the 1.8 mW of the specification. It is not the SRAM part of
+the total above. The IR drop of section 3 counts each SRAM at its Liberty
+power plus 1.8 mW, as the total does. A top that sums its blocks should take
+the total, or the standard cells plus its own figure for the SRAMs, but not
+both SRAM figures. Every SRAM figure rests on the typical-only view and is an
+estimate. The split of the total by unit and by pass is given in the
+Specification, section 9.3.
+
+5. Clocks
 =========
 
 ``clk`` drives the block's tree from its pin at the southwest corner. The
-mean clock arrival at the registers is 195.7 ps at SS, 148.0 ps at TT and
-121.9 ps at FF, and the timing models carry it. A top that balances its own
+mean clock arrival at the registers is 204.0 ps at SS, 154.2 ps at TT and
+126.4 ps at FF, and the timing models carry it. A top that balances its own
 tree to the block should use these arrivals. ``axi_clk`` arrives at the AXI
-registers 197.3 ps after the ``clk`` edge at the pin at SS.
+registers 204.0 ps after the ``clk`` edge at the pin at SS.
 
 The AXI port runs on ``axi_clk``, whose rising edges are every second rising
 edge of ``clk``. ``axi_phase`` is high in the ``clk`` cycle that ends on an
@@ -137,7 +205,7 @@ edge of ``clk``. ``axi_phase`` is high in the ``clk`` cycle that ends on an
 Its inputs must arrive within 850 ps of the ``axi_clk`` edge and it receives
 the block's outputs 850 ps before the next one, as the port budgets state.
 
-5. Port budgets
+6. Port budgets
 ===============
 
 Every budget counts from the mean clock arrival at the block's registers, as
@@ -157,7 +225,7 @@ their synchronizers and have no hold requirement. Either may be asserted at
 any time. The outcome of each reset alone is given in section 3.2 of the
 Interface Specification.
 
-6. Test
+7. Test
 =======
 
 Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 811 to 813
