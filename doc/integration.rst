@@ -90,9 +90,10 @@ for ``clk`` and ``u_axi_regs.command_shift[1]$_DFFE_PP_/CLK`` for
 uses each SDC only with the netlist and SPEF of the same release, and takes
 the SDCs of a new release with its netlist rather than editing the names.
 A top that times the block through its Liberty views needs no reference pin,
-since the views carry the mean arrival. ``make
-check-handoff-sdc`` reads each in a fresh OpenSTA session on ``xei.v`` and
-``xei.spef``. It fails on a warning, on any item of ``check_setup`` and on a
+since the arcs of the views include the block's clock tree.
+
+``make check-handoff-sdc`` reads each SDC in a fresh OpenSTA session on
+``xei.v`` and ``xei.spef``. It fails on a warning, on any item of ``check_setup`` and on a
 worst slack more than 1 ps from sign-off's (``runs/12_handoff.rst``). In the
 shift mode every clock gate's test enable is held at 1, and OpenSTA passes no
 clock edge through the conditional clock arcs of the kit's ICG views then, so
@@ -143,24 +144,23 @@ sustained workload, with each SRAM counted at its Liberty power plus the 1.8
 mW of the specification. Release 1.1 drops 0.61% on VDD and 0.61% on VSS
 with the array as stated (run 18). The drop of release 1.0, at 47.5 mW, was
 measured at all 25 positions that the array can take on the 8 um grid within
-one bump pitch (``runs/15_ir_positions.rst``). Release 1.1 was measured again
-at the array as stated and at the two worst positions of that run, as listed
-below.
+one bump pitch (``runs/15_ir_positions.rst``), and so was release 1.1 (run 20,
+``runs/19_checks.rst``). The extremes are listed below.
 
 ================================  =========  =========  =========  =========
 Bump array                        VDD, 1.0   VSS, 1.0   VDD, 1.1   VSS, 1.1
 ================================  =========  =========  =========  =========
 As stated                         0.70%      0.70%      0.61%      0.61%
-Moved by (8, 8) um                0.94%      0.83%      not run    not run
-Moved by (16, 24) um, worst VDD   1.14%      0.71%      0.98%      0.62%
-Moved by (32, 8) um, worst VSS    0.78%      0.94%      0.69%      0.68%
+Moved by (8, 8) um                0.94%      0.83%      0.83%      0.76%
+Moved by (16, 8) um               1.11%      0.76%      0.98%      0.67%
+Moved by (16, 24) um              1.14%      0.71%      0.98%      0.62%
+Moved by (32, 8) um               0.78%      0.94%      0.69%      0.68%
 ================================  =========  =========  =========  =========
 
-The other 21 positions were measured on release 1.0 only, at its higher
-power, and none dropped more than 1.14%. Wherever the array stands on the 8
-um grid, the top's grid and bumps therefore keep 1.86% or more of the 3% that
-the whole supply path may drop. An array off that grid lands between the
-straps and was not analysed.
+Wherever the array stands on the 8 um grid, the top's grid and bumps keep
+2.02% or more of the 3% that the whole supply path may drop with release 1.1,
+and 1.86% with release 1.0. An array off that grid lands between the straps
+and was not analysed.
 
 4. Power
 ========

@@ -87,7 +87,8 @@ Mutants, all and control            96.7%, 90.0%  96.7%, 90.0%
 The flat timing check now also times the active copy of each cluster, which
 reaches 16 gate enables in its cluster and its delay-line group, at +569.5
 ps or more at SS. The coverage and mutant figures of this run come from the
-released testbench alone; the extra testbench was added afterwards (run 19).
+released testbench alone. The extra testbench was added afterwards (run 19,
+``runs/19_checks.rst``).
 
 4. Power by unit
 ================
@@ -151,6 +152,5 @@ Timing was not repaired or changed by hand for this run. Its setup slack
 fell from +15.1 to +11.4 ps with the new placement, on the same path as in
 release 1.0, from ``s_axi_awvalid`` to ``s_axi_wready`` through the AXI
 port's write readies (Specification, section 10). The IR drop at the other positions of the bump array was
-measured only at the two worst positions of run 15 (section 3 of the
-Integration Notes). Every SRAM figure rests on the typical-only view and is
+measured afterwards, in run 20 (``runs/19_checks.rst``). Every SRAM figure rests on the typical-only view and is
 an estimate.

@@ -213,6 +213,26 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 46,641
+   * - 19 extra testbench
+     - 9e1dad5, layout of run 18
+     - function
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19,046.8
+     - 46,641
+   * - 20 IR positions
+     - 25b7897, layout of run 18
+     - IR only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 19,046.8
+     - 46,641
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 09 to 14 and 18 give hold in the shift mode at FF, the
@@ -245,6 +265,8 @@ Record                      Subject
 ``15_ir_positions.rst``     IR drop at every position of the bump array
 ``16_power_baseline.rst``   Power of release 1.0 by unit and by pass
 ``18_tail_gating.rst``      Lanes of the fourth pass stopped (runs 17 and 18)
+``19_checks.rst``           Extra testbench, CI and IR drop at every position
+                            of the bump array (runs 19 and 20)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
