@@ -233,10 +233,30 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 46,641
+   * - 21 release sign-off
+     - 98b8f1d (release 1.1)
+     - sign-off
+     - +11.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 19,046.8
+     - 46,641
+   * - 22 clean make signoff
+     - 98b8f1d, from a clean checkout
+     - sign-off
+     - +11.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 19,046.8
+     - 46,641
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
-figures are void. Runs 09 to 14 and 18 give hold in the shift mode at FF, the
-worst. Run 17 gives the router's own figures after its routed ECO, with its
+figures are void. Runs 09 to 14, 18, 21 and 22 give hold in the shift mode
+at FF, the worst. Run 17 gives the router's own figures after its routed ECO, with its
 own parasitics, and was not signed off.
 Run 12 gives the slack of the standalone hand-off SDCs in a fresh timer
 session on the same layout.
@@ -267,6 +287,8 @@ Record                      Subject
 ``18_tail_gating.rst``      Lanes of the fourth pass stopped (runs 17 and 18)
 ``19_checks.rst``           Extra testbench, CI and IR drop at every position
                             of the bump array (runs 19 and 20)
+``21_release.rst``          Release 1.1: sign-off with the release bars and a
+                            clean rebuild (runs 21 and 22)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
