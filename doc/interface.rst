@@ -111,7 +111,11 @@ The first cycle after a reset ends is the first ``clk`` (core reset) or
 ``axi_clk`` (AXI reset) rising edge at which the synchronizer output is high.
 A transfer offered in that cycle is accepted normally. While the core reset is
 active ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
-they rise no later than 4 ``axi_clk`` cycles after ``rst_n`` is released.
+they rise no later than 4 ``axi_clk`` cycles after ``rst_n`` is released,
+except the ready of a write channel that the slave still holds (section 6.1).
+A write channel taken before a core reset is kept through it, and its write
+is accepted when the other channel is taken after the reset. A write channel
+taken before an AXI reset is dropped with the rest of its write.
 
 4. Capture stream
 =================
@@ -189,16 +193,54 @@ part of a pass.
 6.1 Transfers
 -------------
 
-The slave takes one write and one read at a time. A write is accepted when
-both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and
-``s_axi_wready`` are then high together for that one ``axi_clk`` cycle. The
-next write is accepted only after its response has been taken. A read is
-accepted when ``s_axi_arvalid`` is high and no read response is pending. When
-a write and a read are accepted on the same edge, the write takes effect first.
+Every AXI output is driven by a register. The ready outputs are registers
+gated only by the outputs of the two reset synchronizers (section 3.2), so no
+AXI input moves an AXI output before the next ``axi_clk`` edge, and the
+timing views of the block have no arc from an input port to an output port.
+
+The slave takes one write and one read at a time. The write address and the
+write data are taken apart. While no write is in progress ``s_axi_awready``
+and ``s_axi_wready`` are both high, so each channel is taken on the first
+edge at which its valid is high. A channel taken before the other is held in
+the slave, and its ready stays low until the write has ended. A write is
+accepted on the edge that takes its second channel, or both channels
+together, and it takes effect on that edge. Both readies are low from the
+edge that accepts a write until the edge that takes its response, and they
+are high again in the cycle after that edge.
+
+A read is accepted on an edge with ``s_axi_arvalid`` and ``s_axi_arready``
+high. ``s_axi_arready`` is high while no read response is pending and no
+window read waits for the core. When a write and a read are accepted on the
+same edge, the write takes effect first.
 
 Register reads return their data in the ``axi_clk`` cycle after acceptance.
 Coefficient window reads return within 8 ``axi_clk`` cycles. Writes respond in
 the ``axi_clk`` cycle after acceptance.
+
+The cycles of each transfer, as a master that keeps ``s_axi_bready`` and
+``s_axi_rready`` high sees them, are listed below. Edge 0 is the first
+``axi_clk`` edge at which the master offers the transfer, or the first at
+which the other channel of a split write is offered.
+
+===========================================  ===============  ================  ===========
+Transfer                                     Channels taken   Accepted          Response
+                                                                                taken
+===========================================  ===============  ================  ===========
+Write, address and data offered together     edge 0           edge 0            edge 1
+Write, one channel offered k edges before    edge -k and 0    edge 0            edge 1
+the other
+Next write, offered at once                  edge 2           edge 2            edge 3
+Register read                                edge 0           edge 0            edge 1
+Next read, offered at once                   edge 2           edge 2            edge 3
+Coefficient window read                      edge 0           edge 0            edge 8 at the
+                                                                                latest
+===========================================  ===============  ================  ===========
+
+No transfer waits for the slave, so a write or a register read takes two
+``axi_clk`` cycles from offer to offer, as in release 1.1. Release 1.1 took the
+address and the data only together, with readies that followed both write
+valid inputs through a gate. Its acceptance edges were those of the table,
+but the first channel of a split write waited for the second.
 
 6.2 Responses
 -------------
@@ -324,5 +366,9 @@ Core reset during an identification             Aborted, ``seed_valid`` low from
                                                 ``clk`` edge after ``rst_n`` falls
 AXI reset during an identification              The identification finishes normally
 Transfer in the first cycle after a reset       Accepted normally (section 3.2)
+One write channel taken and the other not yet,  The channel is kept, and the write is
+when ``rst_n`` falls                            accepted with the other after the reset
+One write channel taken and the other not yet,  The channel is dropped, no response
+when ``axi_rst_n`` falls
 CONFIG write during a command                   Takes effect at the next command
 ==============================================  ==========================================

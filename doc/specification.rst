@@ -371,6 +371,29 @@ the cycle marked by the divider's phase, once. A pulse from the core to the
 register file is issued in that same cycle, so exactly one ``axi_clk`` edge
 sees it.
 
+5.4 AXI slave
+-------------
+
+The AXI register file answers the AXI4-Lite port with no combinational path
+from an input to an output, as the AMBA AXI protocol specification requires
+of a slave (section A3.1.1). Its ready outputs are registers, each ANDed with
+the two reset synchronizer outputs so that no transfer is taken while either
+domain is in reset. A reset is the only input that reaches a ready without a
+clock edge, and it only lowers it.
+
+The readies are high while the slave is idle, and the write address and the
+write data are taken apart. The channel that arrives first is held in the
+register file, as a decoded address (CONFIG or COMMAND) or as the data bits
+and strobes that the register map uses, and the write takes effect on the
+edge that takes the second channel. The next state of each ready is computed
+from the valid inputs, the held channels and the response handshake. A ready
+falls on the edge that takes its channel and rises in the cycle after the
+write's response is taken. Release 1.1 held the readies low in the same
+cycles, so the acceptance and response cycles of every transfer are those of
+release 1.1 (Interface Specification, section 6.1). Readies registered from
+the valid inputs of the cycle before would have cost a wait state on every
+write, and were not chosen for that reason. The held channel costs 15 flops.
+
 6. Clocks and modes
 ===================
 
@@ -641,15 +664,17 @@ Budget                         Derivation                            Value
 Register to register           941 ps less 28 ps of uncertainty      913 ps
 Capture input to first flop    941 - 375 - 28 ps                     538 ps
 Last flop to seed output       941 - 470 - 28 ps                     443 ps
-AXI input to AXI output        1,882 - 850 - 850 - 28 ps             154 ps
+AXI input to register          1,882 - 850 - 28 ps                   1,004 ps
+Register to AXI output         1,882 - 850 - 28 ps                   1,004 ps
 Static IR drop per rail        3% of 0.7 V at the typical corner     21 mV
 Stall endpoints                LANES x 57                            4,560
 Output queue                   threshold 2 plus 3 words in flight    5 entries
 =============================  ====================================  ============
 
-The write readies of the AXI port follow both write valid inputs through one
-gate, so the path from ``s_axi_awvalid`` to ``s_axi_wready`` is the tightest
-of the port budgets.
+No AXI input reaches an AXI output within a cycle (section 5.4), so each
+AXI path crosses one budget and keeps about a cycle of ``clk`` for its logic.
+Up to release 1.1 the write readies followed both write valid inputs through
+one gate, and that path kept 154 ps between two budgets.
 
 11. RTL freeze
 ==============
