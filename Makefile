@@ -282,7 +282,7 @@ unit-image: $(FLOW_RESULTS)/6_final.def
 # the project's own checks, which cover what sign-off does not measure. Every
 # check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams \
-             check-handoff-sdc check-floorplan xcheck
+             check-handoff-sdc check-liberty-arcs check-floorplan xcheck
 
 signoff: gds views placed-def
 	status=0; \

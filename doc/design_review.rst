@@ -22,6 +22,19 @@ core reset in its clear cycle, an AXI reset alone, REPLAY, scan shift, and
 the timing, clock tree, IR and verification budgets. They gave no functional
 fault and three findings about checking the change (R16 to R18).
 
+The change of release 1.2 makes every AXI output come from a register
+(Specification, section 5.4). Its reason is R19. It was reviewed before its
+RTL was written, on the plan of the readies and the held channel. The cases
+worked through were a write with its response held, split writes in both
+orders with lags of one and several edges, a write and a read offered
+together, back-to-back transfers, a CONFIG read on the edge that completes a
+split CONFIG write, each reset in the held state and on the accepting edge,
+ABORT, START and REPLAY while busy, a split START or REPLAY against a window
+read, a window read waiting on the SRAM, scan shift, and the port and hold
+budgets. A cycle model of the write channels gave the acceptance and
+response edges of release 1.1 for 3,000 random masters. The review found the
+faults R20 to R23.
+
 2. Findings
 ===========
 
@@ -188,3 +201,57 @@ recorded in ``runs/``.
      - ``scripts/flat_timing.tcl`` times the active copy of every cluster to
        the lane gates and fails if a cluster has none.
      - ``make check-flat-timing`` at SS and FF on the layout of run 18.
+   * - R19
+     - The write readies followed ``s_axi_awvalid`` and ``s_axi_wvalid``
+       through one gate. The timing views held eight combinational arcs from
+       the valids to the readies, against the rule of the AMBA AXI protocol
+       specification (section A3.1.1) that a slave has no path from an input
+       to an output. The path was the block's worst setup path, +11.4 ps at
+       SS in run 18, with 154 ps left between the two 850 ps budgets.
+     - high
+     - The readies are registers, high while idle, and the write channels are
+       taken apart (Specification, section 5.4). Every transfer keeps its
+       acceptance and response edges.
+     - Own check ``make check-liberty-arcs`` on every built and committed
+       timing model, with sign-off fault ``liberty_release_1_1`` on the SS
+       view of release 1.1. Testbench check that no AXI output moves between
+       ``axi_clk`` edges while the inputs change (run ``axi_access``).
+   * - R20
+     - A write channel held through a core reset is kept. A master reset by
+       ``rst_n`` alone offers its next write anew, its data pairs with the
+       kept address (a COMMAND address with CONFIG data starts an
+       identification), and every later write pairs with the next one.
+     - medium
+     - The channel is kept, since dropping it would hang a master that runs
+       on. The Interface Specification (section 3.2) and the Integration
+       Notes require the master to be reset with ``axi_rst_n``.
+     - Testbench group of a core reset with the address held and with the
+       data held, master running: one write, accepted after the reset.
+   * - R21
+     - With both channels held, a state that no function reaches but scan
+       shift can leave, the write was accepted with no handshake, also during
+       a core reset, and started a command.
+     - low
+     - A write is accepted only on an edge that takes a channel, so the state
+       writes nothing and clears in one cycle. Both resets are applied after a
+       scan test.
+     - No test reaches the state, which only scan shift leaves. The term is in
+       the RTL, and the equivalence checks carry it into the netlists.
+   * - R22
+     - The new interface text said that no AXI input moves an output, which a
+       reset does; that release 1.1 held the readies low in the same cycles,
+       which it did only around a response; that readies rise after a core
+       reset with only a held channel excepted; and judged busy and the order
+       against a read on the edge that a split write no longer has.
+     - low
+     - Wording of the Interface Specification (sections 3.2, 6.1, 6.2 and
+       6.6) and of the Specification (section 5.4) corrected. A write is
+       judged on the edge that accepts it.
+     - The testbench checks of the acceptance edge, the same-edge order and
+       busy, which follow the corrected text.
+   * - R23
+     - The new flops join the scan chains, so the chain lengths and the list
+       of inverting chains in the Integration Notes and the README go stale.
+     - low
+     - Both are written again from the layout of release 1.2.
+     - ``make check-scan-shift`` on that layout.

@@ -112,10 +112,14 @@ The first cycle after a reset ends is the first ``clk`` (core reset) or
 A transfer offered in that cycle is accepted normally. While the core reset is
 active ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
 they rise no later than 4 ``axi_clk`` cycles after ``rst_n`` is released,
-except the ready of a write channel that the slave still holds (section 6.1).
+except the ready of a write channel that the slave still holds and a ready
+that a pending response or a waiting window read keeps low (section 6.1).
 A write channel taken before a core reset is kept through it, and its write
 is accepted when the other channel is taken after the reset. A write channel
-taken before an AXI reset is dropped with the rest of its write.
+taken before an AXI reset is dropped with the rest of its write. The AXI
+master must therefore be reset with ``axi_rst_n``, as the AXI protocol resets
+both ends of an interface together. A master reset by ``rst_n`` alone would
+have its next write paired with the channel that the slave kept.
 
 4. Capture stream
 =================
@@ -194,9 +198,10 @@ part of a pass.
 -------------
 
 Every AXI output is driven by a register. The ready outputs are registers
-gated only by the outputs of the two reset synchronizers (section 3.2), so no
-AXI input moves an AXI output before the next ``axi_clk`` edge, and the
-timing views of the block have no arc from an input port to an output port.
+ANDed with the outputs of the two reset synchronizers (section 3.2), so a
+reset asserted at its pin lowers them at once. No other AXI input moves an
+AXI output before the next ``axi_clk`` edge, and the timing views of the block
+have no arc from an input port to an output port.
 
 The slave takes one write and one read at a time. The write address and the
 write data are taken apart. While no write is in progress ``s_axi_awready``
@@ -211,7 +216,9 @@ are high again in the cycle after that edge.
 A read is accepted on an edge with ``s_axi_arvalid`` and ``s_axi_arready``
 high. ``s_axi_arready`` is high while no read response is pending and no
 window read waits for the core. When a write and a read are accepted on the
-same edge, the write takes effect first.
+same edge, the write takes effect first. A write is judged on the edge that
+accepts it, so busy (section 6.4) and the order against a read (section 6.6)
+are those of that edge, whenever its first channel was taken.
 
 Register reads return their data in the ``axi_clk`` cycle after acceptance.
 Coefficient window reads return within 8 ``axi_clk`` cycles. Writes respond in
@@ -251,7 +258,7 @@ zero and no effect, for the cases below:
 * an address with bits 1:0 not zero;
 * an address that no register or window word decodes;
 * a write to a read-only register or to the coefficient window;
-* a START or REPLAY write while busy, or with both bits set;
+* a START or REPLAY write accepted while busy, or with both bits set;
 * a coefficient window read while busy.
 
 6.3 Register map
@@ -352,8 +359,8 @@ is given below.
 Case                                            Outcome
 ==============================================  ==========================================
 Write and read accepted on the same edge        The write takes effect first
-START or REPLAY write and window read on the    The read gets SLVERR
-same edge
+START or REPLAY write and window read           The read gets SLVERR
+accepted on the same edge
 START or REPLAY write accepted one ``axi_clk``  The read is served with the stored word
 cycle after a window read                       (OKAY)
 Window read while busy                          SLVERR

@@ -388,9 +388,12 @@ and strobes that the register map uses, and the write takes effect on the
 edge that takes the second channel. The next state of each ready is computed
 from the valid inputs, the held channels and the response handshake. A ready
 falls on the edge that takes its channel and rises in the cycle after the
-write's response is taken. Release 1.1 held the readies low in the same
-cycles, so the acceptance and response cycles of every transfer are those of
-release 1.1 (Interface Specification, section 6.1). Readies registered from
+write's response is taken. Every transfer is accepted and answered on the
+same edges as in release 1.1 (Interface Specification, section 6.1). Only the
+first channel of a split write is taken earlier, on its own first edge.
+A write is accepted only on an edge that takes a channel, so that a state
+with both channels held, which scan shift can leave, writes nothing and
+clears in one cycle. Readies registered from
 the valid inputs of the cycle before would have cost a wait state on every
 write, and were not chosen for that reason. The held channel costs 15 flops.
 

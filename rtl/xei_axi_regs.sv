@@ -61,6 +61,25 @@ module xei_axi_regs #(
   localparam logic [31:0] ID     = 32'h5845_4901;
 
   logic        ready_gate;
+  logic        address_ready;
+  logic        data_ready;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
+  logic        address_have;
+  logic        data_have;
+  logic        address_wait;
+  logic        data_wait;
+  logic        held_config;
+  logic        held_command;
+  logic [2:0]  held_low;
+  logic [3:0]  held_shift;
+  logic [1:0]  held_strobe;
+  logic        write_response_next;
+  logic [2:0]  data_low;
+  logic [3:0]  data_shift;
+  logic [1:0]  data_strobe;
   logic        write_accept;
   logic        read_accept;
   logic        window_wait;
@@ -90,37 +109,84 @@ module xei_axi_regs #(
   logic        read_known;
   logic [31:0] read_value;
 
-  // Transfers are taken without wait states. Both write channels are taken
-  // together, so their readies follow both valid inputs through one gate.
-  // No transfer is accepted while either domain is in reset.
+  // Every ready is a register, gated only by the reset synchronizers, so no
+  // AXI input reaches an AXI output. No transfer is accepted while either
+  // domain is in reset.
   assign ready_gate    = axi_rst_n & core_rst_n;
-  assign s_axi_awready = s_axi_awvalid & s_axi_wvalid & !s_axi_bvalid & ready_gate;
-  assign s_axi_wready  = s_axi_awready;
+  assign s_axi_awready = address_ready & ready_gate;
+  assign s_axi_wready  = data_ready & ready_gate;
   assign s_axi_arready = !s_axi_rvalid & !window_wait & ready_gate;
-  assign write_accept  = s_axi_awready;
   assign read_accept   = s_axi_arvalid & s_axi_arready;
+
+  // Write channels, taken apart. The first one taken is held until the other
+  // arrives, and the write is accepted on the edge that takes the second.
+  // Acceptance also needs a take on its own edge, so that both channels held
+  // at once, which scan shift can leave, write nothing and clear.
+  assign address_take = s_axi_awvalid & s_axi_awready;
+  assign data_take    = s_axi_wvalid & s_axi_wready;
+  assign address_have = address_held | address_take;
+  assign data_have    = data_held | data_take;
+  assign write_accept = (address_take | data_take) & address_have & data_have;
+  assign address_wait = address_have & !data_have;
+  assign data_wait    = data_have & !address_have;
+
+  assign write_response_next = write_accept | (s_axi_bvalid & !s_axi_bready);
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      address_held  <= 1'b0;
+      data_held     <= 1'b0;
+      address_ready <= 1'b1;
+      data_ready    <= 1'b1;
+    end else begin
+      address_held  <= address_wait;
+      data_held     <= data_wait;
+      address_ready <= !address_wait & !write_response_next;
+      data_ready    <= !data_wait & !write_response_next;
+    end
+  end
+
+  // Held channel contents
+  always_ff @(posedge axi_clk) begin
+    if (address_take) begin
+      held_config  <= s_axi_awaddr == 16'h0008;
+      held_command <= s_axi_awaddr == 16'h000C;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (data_take) begin
+      held_low    <= s_axi_wdata[2:0];
+      held_shift  <= s_axi_wdata[11:8];
+      held_strobe <= s_axi_wstrb[1:0];
+    end
+  end
+
+  assign data_low    = data_held ? held_low : s_axi_wdata[2:0];
+  assign data_shift  = data_held ? held_shift : s_axi_wdata[11:8];
+  assign data_strobe = data_held ? held_strobe : s_axi_wstrb[1:0];
 
   // Busy from acceptance of a command until the core ends it
   assign busy = core_busy | start | replay;
 
   // Write decode
-  assign write_config   = s_axi_awaddr == 16'h0008;
-  assign write_command  = s_axi_awaddr == 16'h000C;
-  assign command_active = s_axi_wstrb[0] & (s_axi_wdata[2:0] != 3'b000);
-  assign command_abort  = command_active & s_axi_wdata[2];
-  assign command_error  = command_active & !s_axi_wdata[2] & ((s_axi_wdata[1:0] == 2'b11) | busy);
-  assign command_start  = command_active & !s_axi_wdata[2] & !command_error & s_axi_wdata[0];
-  assign command_replay = command_active & !s_axi_wdata[2] & !command_error & s_axi_wdata[1];
+  assign write_config   = address_held ? held_config : s_axi_awaddr == 16'h0008;
+  assign write_command  = address_held ? held_command : s_axi_awaddr == 16'h000C;
+  assign command_active = data_strobe[0] & (data_low != 3'b000);
+  assign command_abort  = command_active & data_low[2];
+  assign command_error  = command_active & !data_low[2] & ((data_low[1:0] == 2'b11) | busy);
+  assign command_start  = command_active & !data_low[2] & !command_error & data_low[0];
+  assign command_replay = command_active & !data_low[2] & !command_error & data_low[1];
   assign write_okay     = write_config | (write_command & !command_error);
 
-  assign config_victim_next = s_axi_wstrb[0] ? s_axi_wdata[1:0] : config_victim;
-  assign config_all_next    = s_axi_wstrb[0] ? s_axi_wdata[2] : config_all;
-  assign config_shift_next  = s_axi_wstrb[1] ? s_axi_wdata[11:8] : config_shift;
+  assign config_victim_next = data_strobe[0] ? data_low[1:0] : config_victim;
+  assign config_all_next    = data_strobe[0] ? data_low[2] : config_all;
+  assign config_shift_next  = data_strobe[1] ? data_shift : config_shift;
 
   // A write accepted on the same edge as a read takes effect first
   assign starting       = write_accept & write_command & (command_start | command_replay);
   assign pending        = start | replay | starting;
-  assign pending_replay = starting ? s_axi_wdata[1] : replay;
+  assign pending_replay = starting ? data_low[1] : replay;
 
   // The core clears its counters when it takes a START, one axi_clk cycle
   // after acceptance, so until then they read as cleared.

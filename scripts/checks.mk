@@ -242,6 +242,21 @@ check-handoff-sdc: $(HANDOFF_GATES)
 	exit $$failed
 
 # ==============================================================================
+# Port-to-port arcs of the timing models
+# ==============================================================================
+
+# Every AXI output comes from a register, so no timing model of the block may
+# hold an arc from one port to another that no clock edge starts. Both the
+# views just built and the committed ones are read.
+LIBERTY_VIEWS    = $(foreach corner,ss tt ff,$(VIEWS_DIR)/xei_$(corner).lib handoff/xei_$(corner).lib)
+
+.PHONY: check-liberty-arcs
+
+check-liberty-arcs:
+	@$(call require,$(LIBERTY_VIEWS))
+	python3 scripts/check_liberty_arcs.py $(LIBERTY_VIEWS)
+
+# ==============================================================================
 # Power by unit and by window of the workload, typical corner
 # ==============================================================================
 
