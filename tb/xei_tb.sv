@@ -263,8 +263,32 @@ module xei_tb;
       u_axi.write_expect(ADDR_CONFIG, config_value(victim, all, shift), 4'hF, OKAY);
     endtask
 
+    // A split write that an idle slave takes in the cycles of Interface
+    // Specification, section 6.1: its first channel at edge -lag, the write
+    // at edge 0, where the second channel is first offered
+    task split_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, int lag, bit data_first,
+                      logic [1:0] expected, string what);
+      logic [1:0] resp;
+      longint     accepted;
+      u_axi.write_split(address, data, strobe, lag, data_first, resp, accepted);
+      check(resp == expected && accepted >= 0 && accepted == u_axi.split_offer_tick &&
+            u_axi.split_taken_tick == accepted - lag,
+            $sformatf("%s: %08h/%h to %04h, %s first by %0d edges: response %0d, first channel at edge %0d, accepted at edge %0d, expected response %0d at edges -%0d and 0",
+                      what, data, strobe, address, channel_name(data_first), lag, resp,
+                      u_axi.split_taken_tick - u_axi.split_offer_tick, accepted - u_axi.split_offer_tick,
+                      expected, lag));
+    endtask
+
+    // Commands go as split writes while command_lag is not zero, with the
+    // data first for a negative lag
+    int command_lag = 0;
+
     task command(logic [31:0] bits, logic [1:0] expected);
-      u_axi.write_expect(ADDR_COMMAND, bits, 4'hF, expected);
+      if (command_lag == 0)
+        u_axi.write_expect(ADDR_COMMAND, bits, 4'hF, expected);
+      else
+        split_expect(ADDR_COMMAND, bits, 4'hF, command_lag > 0 ? command_lag : -command_lag, command_lag < 0,
+                     expected, "command");
     endtask
 
     task read_status(output logic [31:0] status);
@@ -685,6 +709,7 @@ module xei_tb;
     task run_core_reset();
       logic [31:0] data;
       logic [31:0] status;
+      logic [31:0] value;
       logic [1:0]  resp;
       longint      accepted;
       int          word;
@@ -789,6 +814,42 @@ module xei_tb;
       command(CMD_REPLAY, OKAY);
       wait_command_end(4 * BEATS, "replay after the core reset");
       end_group();
+
+      // The held channel is kept through the reset. Its partner comes after
+      // the reset, or during it and is then taken within 4 axi_clk cycles of
+      // its end.
+      begin_group("core reset with a write channel held");
+      for (int data_first = 0; data_first < 2; data_first++) begin
+        value = config_value(data_first ? 3 : 1, data_first, 5 + data_first);
+        fork
+          u_axi.write_split(ADDR_CONFIG, value, 4'hF, 12, data_first, resp, accepted);
+          begin
+            u_axi.wait_ticks(2);
+            core_reset_pulse(8);
+          end
+        join
+        check(resp == OKAY && u_axi.split_taken_tick >= 0 && u_axi.split_taken_tick < release_tick &&
+              accepted == u_axi.split_offer_tick,
+              $sformatf("%s held through the core reset: response %0d, taken %0d and accepted %0d axi_clk cycles after the reset, offered at %0d",
+                        channel_name(data_first), resp, u_axi.split_taken_tick - release_tick,
+                        accepted - release_tick, u_axi.split_offer_tick - release_tick));
+        u_axi.read_expect(ADDR_CONFIG, value, OKAY);
+
+        value = config_value(data_first ? 0 : 2, !data_first, 12 - data_first);
+        fork
+          u_axi.write_split(ADDR_CONFIG, value, 4'hF, 3, data_first, resp, accepted);
+          begin
+            u_axi.wait_ticks(2);
+            core_reset_pulse(12);
+          end
+        join
+        check(resp == OKAY && u_axi.split_taken_tick >= 0 && u_axi.split_offer_tick < release_tick &&
+              accepted > release_tick && accepted - release_tick <= 4,
+              $sformatf("%s held, the other channel offered during the core reset: response %0d, accepted %0d axi_clk cycles after the reset",
+                        channel_name(data_first), resp, accepted - release_tick));
+        u_axi.read_expect(ADDR_CONFIG, value, OKAY);
+      end
+      end_group();
     endtask
 
     // ------------------------------------------------------------------------
@@ -800,8 +861,11 @@ module xei_tb;
     task run_axi_reset();
       logic [31:0] data;
       logic [31:0] status;
+      logic [31:0] value;
       logic [1:0]  resp;
       longint      accepted;
+      longint      mark;
+      int          beats;
       int          word;
 
       begin_group("AXI reset during an identification");
@@ -871,7 +935,7 @@ module xei_tb;
         begin
           do
             @(u_axi.axi_tick);
-          while (!u_axi.aw_fire);
+          while (!u_axi.write_fire);
           u_axi.wait_ticks(2);
           set_axi_rst_n(0);
           step(6);
@@ -883,6 +947,32 @@ module xei_tb;
       u_axi.read_expect(ADDR_CONFIG, 0, OKAY);
       u_axi.write_expect(ADDR_CONFIG, config_value(3, 0, 10), 4'hF, OKAY);
       u_axi.read_expect(ADDR_CONFIG, config_value(3, 0, 10), OKAY);
+      end_group();
+
+      // A COMMAND address or CONFIG data is held when the AXI reset comes
+      // and must not pair with the next write, which the slave takes at once.
+      // The next write's bits 2:0 are zero, so it could not start a command.
+      begin_group("AXI reset with a write channel held");
+      beats = u_seed.taken_total;
+      for (int data_first = 0; data_first < 2; data_first++) begin
+        mark = u_axi.bvalid_rise_cycle;
+        u_axi.write_channel(data_first, data_first ? ADDR_CONFIG : ADDR_COMMAND, CONFIG_MASK, 4'hF, accepted);
+        u_axi.wait_ticks(1 + data_first);
+        axi_reset_pulse(4 + 2 * data_first);
+        u_axi.wait_ticks(6);
+        check(u_axi.bvalid_rise_cycle == mark,
+              $sformatf("write response to a %s channel held through the AXI reset", channel_name(data_first)));
+        u_axi.read_expect(ADDR_CONFIG, 0, OKAY);
+        value = config_value(0, 0, 9 - 4 * data_first);
+        u_axi.strict_accept = 1;
+        u_axi.write_expect(ADDR_CONFIG, value, 4'hF, OKAY);
+        u_axi.strict_accept = 0;
+        u_axi.read_expect(ADDR_CONFIG, value, OKAY);
+      end
+      read_status(status);
+      check(!status[ST_BUSY] && u_seed.taken_total == beats,
+            $sformatf("STATUS %s and %0d seed beats after the AXI resets with a write channel held",
+                      status_text(status), u_seed.taken_total - beats));
       end_group();
     endtask
 
@@ -996,6 +1086,7 @@ module xei_tb;
       logic [1:0]  second_resp;
       longint      accepted;
       longint      second_accepted;
+      int          beats;
       logic [15:0] undecoded [0:9] = '{16'h0002, 16'h0009, 16'h0020, 16'h0100, 16'h1FFC,
                                        16'h4000, 16'h8000, 16'hFFFC, 16'h2001, 16'h3FFE};
       logic [15:0] read_only [0:5] = '{ADDR_ID, ADDR_CAPS, ADDR_STATUS, ADDR_PASS_CYCLES,
@@ -1085,7 +1176,7 @@ module xei_tb;
       end_group();
 
       begin_group("handshake order");
-      u_axi.write_split(ADDR_CONFIG, config_value(1, 0, 2), 3, resp, accepted);
+      u_axi.write_split(ADDR_CONFIG, config_value(1, 0, 2), 4'hF, 3, 0, resp, accepted);
       u_axi.read_expect(ADDR_CONFIG, config_value(1, 0, 2), OKAY);
       u_axi.bready_hold = 1;
       fork
@@ -1093,13 +1184,13 @@ module xei_tb;
         begin
           do
             @(u_axi.axi_tick);
-          while (!u_axi.aw_fire);
+          while (!u_axi.write_fire);
           u_axi.write(ADDR_CONFIG, config_value(3, 0, 12), 4'hF, second_resp, second_accepted);
         end
         begin
           do
             @(u_axi.axi_tick);
-          while (!u_axi.aw_fire);
+          while (!u_axi.write_fire);
           u_axi.wait_ticks(8);
           u_axi.bready_hold = 0;
         end
@@ -1127,6 +1218,73 @@ module xei_tb;
       check(data == config_value(3, 0, 12) && status == ID_VALUE && second_accepted > accepted + 8,
             $sformatf("reads with a held response: %08h, %08h, accepted %0d cycles apart", data, status,
                       second_accepted - accepted));
+      end_group();
+
+      // Each field bit and both strobes reach CONFIG from held data as one
+      // and as zero, and from a held address
+      begin_group("split writes of CONFIG");
+      u_axi.strict_accept = 1;
+      split_expect(ADDR_CONFIG, 32'hFFFF_FFFF, 4'hF, 1, 1, OKAY, "data first");
+      u_axi.read_expect(ADDR_CONFIG, CONFIG_MASK, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0000, 4'h3, 2, 1, OKAY, "data first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0000, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0A05, 4'h2, 5, 1, OKAY, "data first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0A00, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0506, 4'h1, 1, 1, OKAY, "data first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0A06, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0F07, 4'h0, 3, 1, OKAY, "data first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0A06, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0501, 4'h3, 4, 1, OKAY, "data first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0501, OKAY);
+      split_expect(ADDR_CONFIG, 32'hFFFF_F0F8, 4'hF, 1, 0, OKAY, "address first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0000, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0F07, 4'h3, 3, 0, OKAY, "address first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0F07, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0A02, 4'h1, 6, 0, OKAY, "address first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0F02, OKAY);
+      split_expect(ADDR_CONFIG, 32'h0000_0501, 4'h2, 2, 0, OKAY, "address first");
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0502, OKAY);
+      end_group();
+
+      begin_group("split writes to other addresses");
+      split_expect(16'h0020, 32'h0000_0103, 4'hF, 2, 0, SLVERR, "undecoded");
+      split_expect(16'h000A, 32'h0000_0F07, 4'hF, 1, 0, SLVERR, "CONFIG not aligned");
+      split_expect(ADDR_CONFIG | 16'h0100, 32'h0000_0F07, 4'hF, 2, 1, SLVERR, "next to CONFIG");
+      split_expect(ADDR_ID, 32'h0000_0001, 4'hF, 1, 0, SLVERR, "ID");
+      split_expect(ADDR_STATUS, 32'h0000_0001, 4'hF, 3, 1, SLVERR, "STATUS");
+      split_expect(window_address(1, 7, 0), 32'h1234_5678, 4'hF, 3, 0, SLVERR, "window");
+      split_expect(ADDR_COMMAND | 16'h0040, CMD_START, 4'hF, 1, 1, SLVERR, "next to COMMAND");
+      split_expect(ADDR_COMMAND, CMD_START | CMD_REPLAY, 4'hF, 2, 1, SLVERR, "START and REPLAY");
+      split_expect(ADDR_COMMAND, CMD_START, 4'hE, 1, 1, OKAY, "START without its strobe");
+      split_expect(ADDR_COMMAND, CMD_ABORT, 4'hF, 2, 0, OKAY, "ABORT while idle");
+      u_axi.strict_accept = 0;
+      u_axi.read_expect(ADDR_CONFIG, 32'h0000_0502, OKAY);
+      step(8);
+      check_counters_clear("after split writes with no effect");
+      check(u_seed.taken_total == 0, "seed beats after split writes with no effect");
+      end_group();
+
+      // The read is offered on the edge that offers the second channel
+      begin_group("read on the edge that completes a split write");
+      for (int data_first = 0; data_first < 2; data_first++) begin
+        for (int lag = 1; lag < 4; lag += 2) begin
+          fork
+            u_axi.write_split(ADDR_CONFIG, config_value(lag, data_first, 9 - lag), 4'hF, lag, data_first, resp,
+                              accepted);
+            begin
+              u_axi.wait_ticks(lag);
+              u_axi.read(ADDR_CONFIG, data, second_resp, second_accepted);
+            end
+          join
+          check(accepted == second_accepted && accepted == u_axi.split_offer_tick,
+                $sformatf("split write and read accepted %0d cycles apart, the write %0d edges after its second channel was offered",
+                          second_accepted - accepted, accepted - u_axi.split_offer_tick));
+          check(resp == OKAY && second_resp == OKAY && data == config_value(lag, data_first, 9 - lag),
+                $sformatf("read on the edge of a split write with lag %0d gave CONFIG %08h, expected %08h", lag,
+                          data, config_value(lag, data_first, 9 - lag)));
+        end
+      end
+      write_config(3, 0, 12);
       end_group();
 
       begin_group("requests while an identification runs");
@@ -1162,6 +1320,41 @@ module xei_tb;
       for (int index = 0; index < 64; index++)
         u_axi.read_expect(window_address(3, (index * 37) % 256, index % 2),
                           32'(u_seed.shadow[3][(index * 37) % 256] >> (32 * (index % 2))), OKAY);
+      end_group();
+
+      // Inputs move at random between the edges and are put back before each
+      // edge, while the slave is idle, holds a write channel, holds a
+      // response or waits for the window
+      begin_group("AXI outputs steady while the inputs move between edges");
+      fork
+        u_axi.wiggle(60);
+        begin
+          u_axi.read_expect(ADDR_ID, ID_VALUE, OKAY);
+          u_axi.wait_ticks(2);
+          u_axi.bready_hold = 1;
+          fork
+            u_axi.write(ADDR_CONFIG, config_value(2, 1, 6), 4'hF, resp, accepted);
+            begin
+              u_axi.wait_ticks(5);
+              u_axi.bready_hold = 0;
+            end
+          join
+          u_axi.rready_hold = 1;
+          fork
+            u_axi.read(ADDR_CONFIG, data, second_resp, second_accepted);
+            begin
+              u_axi.wait_ticks(5);
+              u_axi.rready_hold = 0;
+            end
+          join
+          check(resp == OKAY && second_resp == OKAY && data == config_value(2, 1, 6),
+                $sformatf("CONFIG %08h with held responses %0d and %0d", data, resp, second_resp));
+          split_expect(ADDR_CONFIG, config_value(1, 0, 3), 4'hF, 4, 0, OKAY, "inputs moving");
+          split_expect(ADDR_CONFIG, config_value(3, 1, 8), 4'hF, 4, 1, OKAY, "inputs moving");
+          u_axi.read_expect(ADDR_CONFIG, config_value(3, 1, 8), OKAY);
+          u_axi.read_expect(window_address(3, 77, 1), 32'(u_seed.shadow[3][77] >> 32), OKAY);
+        end
+      join
       end_group();
 
       begin_group("replay of the stored victim");
@@ -1231,6 +1424,32 @@ module xei_tb;
       check(!status[ST_ABORTED] && !status[ST_DONE] && status[ST_BUSY],
             $sformatf("STATUS %s after the next REPLAY", status_text(status)));
       wait_command_end(4 * BEATS, "replay after abort");
+      end_group();
+
+      // START and ABORT with the data held, then with the address held
+      begin_group("commands by split writes");
+      set_feeds("rand0", GAP_NONE);
+      command_lag = -3;
+      identify(1, 0, 11, 1, "START and ABORT with held data");
+      beats       = u_seed.taken_total;
+      command_lag = 1;
+      write_config(2, 0, 11);
+      command(CMD_START, OKAY);
+      read_status(status);
+      check((status & STATUS_MASK) == ((32'h1 << ST_BUSY) | (32'h1 << ST_CAPTURING) | (32'd2 << 8)),
+            $sformatf("STATUS %s after a START with its address held", status_text(status)));
+      command_lag = 2;
+      command(CMD_START, SLVERR);
+      command_lag = -4;
+      command(CMD_REPLAY, SLVERR);
+      command_lag = 5;
+      command(CMD_ABORT, OKAY);
+      wait_status(32'h1 << ST_BUSY, 0, 200, "ABORT with its address held", status);
+      check((status & STATUS_MASK) == ((32'h1 << ST_ABORTED) | (32'd2 << 8)),
+            $sformatf("STATUS %s after ABORT with its address held", status_text(status)));
+      command_lag = 0;
+      check(u_seed.taken_total == beats,
+            $sformatf("%0d seed beats after ABORT in the capture", u_seed.taken_total - beats));
       end_group();
     endtask
 

@@ -163,6 +163,12 @@ package xei_tb_pkg;
                      status_pass(status));
   endfunction
 
+  function automatic string channel_name(bit data);
+    if (data)
+      return "data";
+    return "address";
+  endfunction
+
   // Window byte address of victim v, SRAM word w, half h
   function automatic logic [15:0] window_address(int victim, int word, int half);
     return ADDR_WINDOW | 16'(victim << 11) | 16'(word << 3) | 16'(half << 2);
