@@ -244,9 +244,11 @@ if {[dict size $references] == 0} {
 # Register clock arrivals of this corner
 # ==============================================================================
 
-# Arrivals are the sign-off helper's own, midway between early and late, so
-# that a register is ranked as sign-off ranks it. Sign-off leaves the SRAMs
-# out of the mean, and so does this script.
+# The registers are the sign-off helper's sinks of each clock, SRAMs left out
+# as sign-off leaves them out of the mean. Each register's early and late
+# arrivals are kept apart, because setup reads a port budget from the late
+# arrival of the reference pin and hold from its early one. Two registers at
+# the same midway arrival differed by 1.1 ps in their late arrival at SS.
 if {[info commands ::clock_arrival::sinks] eq ""} {
     fail "the sign-off helper gives no register arrivals in this tool"
 }
@@ -263,22 +265,35 @@ foreach clock [dict keys $references] {
     if {[dict size $found] != 1} {
         fail "$clock has no arrival at the registers of $corner"
     }
+    set scene [lindex $found 0]
+    set head "($clock ^) r "
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
     set registers {}
     dict for {pin arrival} [lindex $found 1] {
         set name [get_full_name $pin]
-        if {![dict exists $macros [file dirname $name]]} {
-            dict set registers $name $arrival
+        if {[dict exists $macros [file dirname $name]]} {
+            continue
         }
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+            fail "no early and late arrival of $name at $corner"
+        }
+        dict set registers $name [list [expr {$early - $rise}] [expr {$late - $rise}]]
     }
     if {[dict size $registers] == 0} {
         fail "$clock reaches no register at $corner"
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
-    puts $output [list mean $clock $corner [format %.4f $mean]]
-    dict for {name arrival} $registers {
-        puts $output [list pin $clock $corner [format %.4f $arrival] $name]
+    set count [dict size $registers]
+    set mean_early [expr {[tcl::mathop::+ {*}[lmap pair [dict values $registers] {lindex $pair 0}]] / $count}]
+    set mean_late [expr {[tcl::mathop::+ {*}[lmap pair [dict values $registers] {lindex $pair 1}]] / $count}]
+    puts $output [list mean $clock $corner [format %.4f $mean_early] [format %.4f $mean_late]]
+    dict for {name pair} $registers {
+        lassign $pair early late
+        puts $output [list pin $clock $corner [format %.4f $early] [format %.4f $late] $name]
     }
-    puts [format "arrivals   %-8s %d registers, mean %.2f ps at %s" $clock [dict size $registers] $mean $corner]
+    puts [format "arrivals   %-8s %d registers, mean early %.2f ps and late %.2f ps at %s" \
+              $clock $count $mean_early $mean_late $corner]
 }
 close $output
 
@@ -301,15 +316,15 @@ foreach arrival_file [concat $::env(ARRIVAL_FILES) [list $::env(ARRIVALS_OUT)]] 
     foreach line [split [string trim [read $file]] \n] {
         switch -- [lindex $line 0] {
             mean {
-                lassign $line kind clock file_corner value
-                dict set means $clock $file_corner $value
+                lassign $line kind clock file_corner early late
+                dict set means $clock $file_corner [list $early $late]
                 if {$file_corner ni $corners} {
                     lappend corners $file_corner
                 }
             }
             pin {
-                lassign $line kind clock file_corner value name
-                dict set arrivals $clock $name $file_corner $value
+                lassign $line kind clock file_corner early late name
+                dict set arrivals $clock $name $file_corner [list $early $late]
             }
             default {
                 fail "unparsed line of $arrival_file: $line"
@@ -319,7 +334,8 @@ foreach arrival_file [concat $::env(ARRIVAL_FILES) [list $::env(ARRIVALS_OUT)]] 
     close $file
 }
 
-# The register whose largest distance from the mean over the corners is least
+# The register whose largest distance from the mean, early or late, over the
+# corners is least
 set chosen {}
 foreach clock [dict keys $references] {
     set ranked {}
@@ -328,8 +344,10 @@ foreach clock [dict keys $references] {
             continue
         }
         set distance 0
-        dict for {file_corner value} $by_corner {
-            set distance [expr {max($distance, abs($value - [dict get $means $clock $file_corner]))}]
+        dict for {file_corner pair} $by_corner {
+            foreach value $pair mean [dict get $means $clock $file_corner] {
+                set distance [expr {max($distance, abs($value - $mean))}]
+            }
         }
         lappend ranked [list $distance $name]
     }
@@ -341,7 +359,8 @@ foreach clock [dict keys $references] {
         fail "the reference pin $name of $clock can't be found by its name"
     }
     dict set chosen $clock $name
-    puts [format "reference  %-8s %s, %.3f ps from the mean at %s at most" $clock $name $distance [join $corners ", "]]
+    puts [format "reference  %-8s %s, %.3f ps from the mean early and late arrival at %s at most" \
+              $clock $name $distance [join $corners ", "]]
 }
 
 # ==============================================================================

@@ -388,6 +388,15 @@ command = "make power-srams THREADS=4 CHECK_THREADS=4"
 says    = "u_coef0.u_macro/clk has no activity"
 needs   = ["build/flow/results/asap7/xei/base/1_2_yosys.v"]
 
+# The SS timing model of release 1.1, whose write readies followed the write
+# valids through a gate, stands in for the one just built.
+[[fault]]
+name    = "liberty_release_1_1"
+build   = "git show 98b8f1d:handoff/xei_ss.lib > build/flow/views/xei_ss.lib"
+command = "make check-liberty-arcs"
+says    = "8 arcs between two ports without a clock edge"
+needs   = ["build/flow/views/xei_ss.lib", "build/flow/views/xei_tt.lib", "build/flow/views/xei_ff.lib"]
+
 # ----------------------------------------------------------------------------
 # Hand-off views, written by make views and copied by make handoff
 # ----------------------------------------------------------------------------
