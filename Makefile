@@ -213,12 +213,14 @@ $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 	DESIGN_DB=$< DEF_OUT=$@ $(ROUTER_RUN) flow/write_def.tcl
 
 # Continuous integration: the testbench, its mutants and coverage in sign-off,
-# the four-state reset check, then the flow through placement and its checks
+# the four-state reset check, the committed timing models' arcs, then the flow
+# through placement and its checks
 CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/xei.toml --only $(CI_CHECKS) --out build/signoff_ci
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory check-liberty-arcs LIBERTY_VIEWS="$(foreach corner,ss tt ff,$(HANDOFF_DIR)/xei_$(corner).lib)"
 	$(MAKE) --no-print-directory ci-flow
 
 # Through placement, then the checks that CI holds the placed design to
