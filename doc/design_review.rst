@@ -33,7 +33,8 @@ ABORT, START and REPLAY while busy, a split START or REPLAY against a window
 read, a window read waiting on the SRAM, scan shift, and the port and hold
 budgets. A cycle model of the write channels gave the acceptance and
 response edges of release 1.1 for 3,000 random masters. The review found the
-faults R20 to R23.
+faults R20 to R23. Every one but R21 has a test or run, since only scan shift
+reaches the state of R21.
 
 2. Findings
 ===========
@@ -214,8 +215,9 @@ recorded in ``runs/``.
        acceptance and response edges.
      - Own check ``make check-liberty-arcs`` on every built and committed
        timing model, with sign-off fault ``liberty_release_1_1`` on the SS
-       view of release 1.1. Testbench check that no AXI output moves between
-       ``axi_clk`` edges while the inputs change (run ``axi_access``).
+       view of release 1.1. The testbench's output monitor in every run, and
+       the group "AXI outputs steady while the inputs move between edges" of
+       run ``axi_access``. Every run fails on the RTL of release 1.1.
    * - R20
      - A write channel held through a core reset is kept. A master reset by
        ``rst_n`` alone offers its next write anew, its data pairs with the
@@ -225,8 +227,10 @@ recorded in ``runs/``.
      - The channel is kept, since dropping it would hang a master that runs
        on. The Interface Specification (section 3.2) and the Integration
        Notes require the master to be reset with ``axi_rst_n``.
-     - Testbench group of a core reset with the address held and with the
-       data held, master running: one write, accepted after the reset.
+     - Group "core reset with a write channel held" of run ``core_reset``,
+       with the address held and with the data held, master running: one
+       write, accepted after the reset. Group "AXI reset with a write channel
+       held" of run ``axi_reset``: the channel is dropped.
    * - R21
      - With both channels held, a state that no function reaches but scan
        shift can leave, the write was accepted with no handshake, also during
@@ -247,11 +251,58 @@ recorded in ``runs/``.
      - Wording of the Interface Specification (sections 3.2, 6.1, 6.2 and
        6.6) and of the Specification (section 5.4) corrected. A write is
        judged on the edge that accepts it.
-     - The testbench checks of the acceptance edge, the same-edge order and
-       busy, which follow the corrected text.
+     - The changed checks of section 3, and the groups "read on the edge that
+       completes a split write" and "commands by split writes" of run
+       ``axi_access``.
    * - R23
      - The new flops join the scan chains, so the chain lengths and the list
        of inverting chains in the Integration Notes and the README go stale.
      - low
      - Both are written again from the layout of release 1.2.
      - ``make check-scan-shift`` on that layout.
+
+3. Testbench checks of release 1.2
+==================================
+
+The testbench changed only where it checks the edge on which a write is
+accepted. The checks that moved are listed below with their expectation in
+release 1.1 and in release 1.2. The checks of the write and read offered on
+the same edge and of a command against a window read kept their
+expectations, because a write offered with both channels together is still
+accepted on the edge that offers it. Both pass on either RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - Transfers accepted without wait states (``strict_accept``)
+     - A write offered with both valids and no response pending is accepted
+       on that edge.
+     - With no write in progress both write readies are high on every edge,
+       except the ready of a held channel, so each channel is taken on the
+       edge that first offers it. The read part is unchanged.
+   * - Write address and data accepted together
+     - Both handshakes are on one edge.
+     - They may come apart. A channel is never taken while one of its own
+       kind is held, and the ready of a held channel is low.
+   * - No write before the previous response
+     - No address handshake while a response is pending.
+     - No handshake on either channel, and both write readies low, while a
+       response is pending.
+   * - Acceptance edge of the monitor (response in the next cycle, trace)
+     - The edge of the address handshake.
+     - The edge that takes the second channel, or both together. An AXI reset
+       drops a held channel, a core reset keeps it.
+   * - Split write (``write_split``)
+     - No handshake on either channel until the data is offered.
+     - The first channel is taken on the edge that offers it, and the write
+       is not accepted before its second channel is offered. Both orders and
+       every strobe are driven.
+   * - Acceptance of ``write`` and of the groups that waited for the address
+       handshake (handshake order, AXI reset with a response pending)
+     - The address handshake.
+     - The write's acceptance edge. Each valid falls after its own
+       handshake. The expectations of these groups are unchanged.

@@ -197,9 +197,9 @@ part of a pass.
 6.1 Transfers
 -------------
 
-Every AXI output is driven by a register. The ready outputs are registers
-ANDed with the outputs of the two reset synchronizers (section 3.2), so a
-reset asserted at its pin lowers them at once. No other AXI input moves an
+Every AXI output comes from a register. The ready registers pass through one
+AND with the outputs of the two reset synchronizers (section 3.2), so a reset
+asserted at its pin lowers the readies at once. No other AXI input moves an
 AXI output before the next ``axi_clk`` edge, and the timing views of the block
 have no arc from an input port to an output port.
 
@@ -243,8 +243,8 @@ Coefficient window read                      edge 0           edge 0            
                                                                                 latest
 ===========================================  ===============  ================  ===========
 
-No transfer waits for the slave, so a write or a register read takes two
-``axi_clk`` cycles from offer to offer, as in release 1.1. Release 1.1 took the
+A master that is always ready meets no wait state, so a write or a register
+read takes two ``axi_clk`` cycles from offer to offer, as in release 1.1. Release 1.1 took the
 address and the data only together, with readies that followed both write
 valid inputs through a gate. Its acceptance edges were those of the table,
 but the first channel of a split write waited for the second.

@@ -253,11 +253,42 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 46,641
+   * - 23 trial of the readies
+     - 10712a1 with an uncommitted first form of 2c61907
+     - GDS
+     - +17.2 (router)
+     - not read
+     - +14.6 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 24 registered readies
+     - 2c61907 layout, sign-off without the testbench checks
+     - sign-off
+     - +28.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 19,046.8
+     - 48,140
+   * - 25 registered readies
+     - 2c61907 layout, sign-off of 949a855
+     - sign-off
+     - +28.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 19,046.8
+     - 48,140
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 09 to 14, 18, 21 and 22 give hold in the shift mode
-at FF, the worst. Run 17 gives the router's own figures after its routed ECO, with its
-own parasitics, and was not signed off.
+at FF, the worst, and runs 24 and 25 the same figure, met in both modes. Runs
+17 and 23 give the router's own figures after its routed ECO, with its own
+parasitics, and were not signed off.
 Run 12 gives the slack of the standalone hand-off SDCs in a fresh timer
 session on the same layout.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
@@ -289,7 +320,8 @@ Record                      Subject
                             of the bump array (runs 19 and 20)
 ``21_release.rst``          Release 1.1: sign-off with the release bars and a
                             clean rebuild (runs 21 and 22)
+``23_axi_registers.rst``    AXI slave with registered readies (runs 23 to 25)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
-wrote, and ``xei_placed.png`` is the placed layout of run 11.
+wrote, and ``xei_placed.png`` is the placed layout of run 25.
