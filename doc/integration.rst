@@ -13,38 +13,46 @@ Veszprem-XEI Integration Notes
 ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` at
 941 ps and makes its AXI clock inside by dividing ``clk`` by two. Signals are
 routed on M2 to M7 inside the block, and the supply mesh is on M8 and M9. The
-ports and their timing are specified in the Interface Specification, and the
-figures below are those of run 18 (``runs/18_tail_gating.rst``), whose layout
-the views of release 1.1 come from.
+ports and their timing are specified in the Interface Specification. This is
+version 1.2 of the notes, for release 1.2 of the block, and the figures below
+are those of run 25 (``runs/23_axi_registers.rst``), whose layout the views of
+release 1.2 come from.
 
-Release 1.1 changes no port, pin, outline, clock or budget of release 1.0.
-Its lane clusters whose taps are dropped in the fourth pass of a response
-take no clock in that pass, so the block draws 43.5 mW instead of 47.5 mW on
-the sustained workload (section 4). The figures that changed are listed
-below.
+Release 1.2 changes no port, pin, outline, clock or budget of release 1.1.
+Its AXI slave drives every output from a register, so the timing models have
+no arc from an input port to an output port, as the AMBA AXI protocol
+specification requires of a slave (section A3.1.1). Release 1.1 had eight
+such arcs, from ``s_axi_awvalid`` and ``s_axi_wvalid`` to ``s_axi_awready``
+and ``s_axi_wready``. Every AXI transfer is accepted and answered on the same
+``axi_clk`` edges as before (section 5). Release 1.1 stopped the lanes whose
+taps are dropped in the fourth pass of a response, which cut the power from
+47.5 to 43.5 mW. The figures that changed are listed below.
 
-=============================  ===========  ===========
-Figure                         Release 1.0  Release 1.1
-=============================  ===========  ===========
-Power, TT, workload            47.47 mW     43.48 mW
-Static IR drop, worst rail     0.70%        0.61%
-Mean clk arrival, SS           195.7 ps     204.0 ps
-Mean clk arrival, TT           148.0 ps     154.2 ps
-Mean clk arrival, FF           121.9 ps     126.4 ps
-axi_clk arrival, SS            197.3 ps     204.0 ps
-Setup slack, SS                +15.1 ps     +11.4 ps
-Hold slack, FF                 +10.7 ps     +12.3 ps
-=============================  ===========  ===========
+=============================  ===========  ===========  ===========
+Figure                         Release 1.0  Release 1.1  Release 1.2
+=============================  ===========  ===========  ===========
+Power, TT, workload            47.47 mW     43.48 mW     44.08 mW
+Static IR drop, worst rail     0.70%        0.61%        0.73%
+Mean clk arrival, SS           195.7 ps     204.0 ps     207.0 ps
+Mean clk arrival, TT           148.0 ps     154.2 ps     156.0 ps
+Mean clk arrival, FF           121.9 ps     126.4 ps     127.9 ps
+axi_clk arrival, SS            197.3 ps     204.0 ps     210.3 ps
+Setup slack, SS                +15.1 ps     +11.4 ps     +28.2 ps
+Hold slack, FF                 +10.7 ps     +12.3 ps     +13.9 ps
+Port-to-port arcs per view     8            8            0
+=============================  ===========  ===========  ===========
 
 2. Hand-off views
 =================
 
-Release 1.1 of the block is handed off as the views below. ``make views``
+Release 1.2 of the block is handed off as the views below. ``make views``
 writes them into ``build/flow/views``, and ``make handoff`` copies the
 abstract, the timing models and the two SDCs into ``handoff/``, where they are
 committed. Each committed view starts with a line that names ``make views`` as
 its writer, and sign-off's ``rebuilt`` check confirms that a rebuild gives the
-committed files again.
+committed files again. ``make check-liberty-arcs`` fails on any arc between
+two ports that no clock edge starts, in the views just built and in the
+committed ones.
 
 ===================  ==========================================  ==========================================
 File                 Content                                     Checked by
@@ -78,15 +86,19 @@ each clock, because the port budgets count from the mean clock arrival at the
 block's registers.
 
 The reference register is chosen by ``make views`` from the routed layout.
-Every register of the clock, SRAM pins aside, has its clock arrival measured
-at SS, TT and FF, and the register whose largest distance from the mean over
-the three corners is least is taken. Its name is the RTL register with the
-suffix that synthesis adds, and it is chosen again for every layout, so it
-changes from release to release. Release 1.0 used
-``u_coef0.g_output[0].output_part[1]$_DFF_P_/CLK`` for ``clk``, and release
-1.1 uses ``g_cluster[6].u_cluster.g_lane[5].u_lane.sum_low[2]$_DFF_P_/CLK``
-for ``clk`` and ``u_axi_regs.command_shift[1]$_DFFE_PP_/CLK`` for
-``axi_clk``, each within 0.1 ps of the mean at every corner. An integrator
+Every register of the clock, SRAM pins aside, has its early and its late
+clock arrival measured at SS, TT and FF, and the register whose largest
+distance from the mean early and the mean late arrival over the three corners
+is least is taken. The late arrival counts for setup and the early one for
+hold, and two registers at the same midway arrival can differ by a picosecond
+in each. Release 1.1 chose by the midway arrival alone. The name is the RTL
+register with the suffix that synthesis adds, and it is chosen again for
+every layout, so it changes from release to release. Release 1.2 uses
+``g_cluster[7].u_cluster.g_lane[6].u_lane.sum_low[7]$_DFF_P_/CLK`` for
+``clk`` and ``u_axi_regs.command_victim[0]$_DFFE_PP_/CLK`` for ``axi_clk``
+in the functional SDC, and
+``g_cluster[7].u_cluster.g_lane[6].u_lane.sum_low[8]$_DFF_P_/CLK`` in the
+shift SDC, each within 0.21 ps of the means at every corner. An integrator
 uses each SDC only with the netlist and SPEF of the same release, and takes
 the SDCs of a new release with its netlist rather than editing the names.
 A top that times the block through its Liberty views needs no reference pin,
@@ -94,7 +106,10 @@ since the arcs of the views include the block's clock tree.
 
 ``make check-handoff-sdc`` reads each SDC in a fresh OpenSTA session on
 ``xei.v`` and ``xei.spef``. It fails on a warning, on any item of ``check_setup`` and on a
-worst slack more than 1 ps from sign-off's (``runs/12_handoff.rst``). In the
+worst slack more than 1 ps from sign-off's (``runs/12_handoff.rst``). With
+release 1.2 the largest difference is 0.90 ps, in the setup slack of the
+shift mode at SS, where sign-off times the ports against a register whose
+late arrival is 0.9 ps before the mean. In the
 shift mode every clock gate's test enable is held at 1, and OpenSTA passes no
 clock edge through the conditional clock arcs of the kit's ICG views then, so
 109 endpoints (the AXI registers and outputs) stay untimed. The check reads
@@ -141,44 +156,45 @@ Every bump of such an array lands on a crossing of an M9 and an M8 strap of
 its rail, and so does the array moved by any multiple of 8 um in x and y.
 Sign-off measures the block's own static drop at the typical corner on the
 sustained workload, with each SRAM counted at its Liberty power plus the 1.8
-mW of the specification. Release 1.1 drops 0.61% on VDD and 0.61% on VSS
-with the array as stated (run 18). The drop of release 1.0, at 47.5 mW, was
-measured at all 25 positions that the array can take on the 8 um grid within
-one bump pitch (``runs/15_ir_positions.rst``), and so was release 1.1 (run 20,
-``runs/19_checks.rst``). The extremes are listed below.
+mW of the specification. Release 1.2 drops 0.73% on VDD and 0.60% on VSS
+with the array as stated (run 25). The drop of each release was measured at
+all 25 positions that the array can take on the 8 um grid within one bump
+pitch (``runs/15_ir_positions.rst``, ``runs/19_checks.rst`` and
+``runs/26_checks.rst``). The extremes are listed below.
 
-================================  =========  =========  =========  =========
-Bump array                        VDD, 1.0   VSS, 1.0   VDD, 1.1   VSS, 1.1
-================================  =========  =========  =========  =========
-As stated                         0.70%      0.70%      0.61%      0.61%
-Moved by (8, 8) um                0.94%      0.83%      0.83%      0.76%
-Moved by (16, 8) um               1.11%      0.76%      0.98%      0.67%
-Moved by (16, 24) um              1.14%      0.71%      0.98%      0.62%
-Moved by (32, 8) um               0.78%      0.94%      0.69%      0.68%
-================================  =========  =========  =========  =========
+================================  =========  =========  =========  =========  =========  =========
+Bump array                        VDD, 1.0   VSS, 1.0   VDD, 1.1   VSS, 1.1   VDD, 1.2   VSS, 1.2
+================================  =========  =========  =========  =========  =========  =========
+As stated                         0.70%      0.70%      0.61%      0.61%      0.73%      0.60%
+Moved by (8, 8) um                0.94%      0.83%      0.83%      0.76%      0.86%      0.66%
+Moved by (16, 8) um               1.11%      0.76%      0.98%      0.67%      1.06%      0.67%
+Moved by (16, 24) um              1.14%      0.71%      0.98%      0.62%      1.17%      0.67%
+Moved by (32, 8) um               0.78%      0.94%      0.69%      0.68%      0.74%      0.86%
+================================  =========  =========  =========  =========  =========  =========
 
 Wherever the array stands on the 8 um grid, the top's grid and bumps keep
-2.02% or more of the 3% that the whole supply path may drop with release 1.1,
-and 1.86% with release 1.0. An array off that grid lands between the straps
-and was not analysed.
+1.83% or more of the 3% that the whole supply path may drop with release 1.2,
+2.02% with release 1.1 and 1.86% with release 1.0. An array off that grid
+lands between the straps and was not analysed.
 
 4. Power
 ========
 
-Sign-off gives the block 43.48 mW at the typical corner on the sustained
-workload (run 18), against 47.47 mW in release 1.0. The figure has three
+Sign-off gives the block 44.08 mW at the typical corner on the sustained
+workload (run 25), against 43.48 mW in release 1.1 and 47.47 mW in release
+1.0. The figure has three
 parts, listed below. The SRAMs' part is mostly the allowance of the
 specification, which sign-off adds to each SRAM for static IR drop on top of
 what its typical Liberty view gives with the workload's activity.
 
-===========================================  ===========  ===========
-Part                                         Release 1.0  Release 1.1
-===========================================  ===========  ===========
-Standard cells and their wires               30.51 mW     26.52 mW
-Eight SRAMs, typical Liberty view            2.56 mW      2.56 mW
-Eight SRAMs, 1.8 mW each (specification)     14.40 mW     14.40 mW
-Total                                        47.47 mW     43.48 mW
-===========================================  ===========  ===========
+===========================================  ===========  ===========  ===========
+Part                                         Release 1.0  Release 1.1  Release 1.2
+===========================================  ===========  ===========  ===========
+Standard cells and their wires               30.51 mW     26.52 mW     27.10 mW
+Eight SRAMs, typical Liberty view            2.56 mW      2.56 mW      2.58 mW
+Eight SRAMs, 1.8 mW each (specification)     14.40 mW     14.40 mW     14.40 mW
+Total                                        47.47 mW     43.48 mW     44.08 mW
+===========================================  ===========  ===========  ===========
 
 ``make power-srams`` reports each SRAM's Liberty power alone, 0.50 mW at most,
 and holds it to the 1.8 mW of the specification. It is not the SRAM part of
@@ -189,14 +205,14 @@ both SRAM figures. Every SRAM figure rests on the typical-only view and is an
 estimate. The split of the total by unit and by pass is given in the
 Specification, section 9.3.
 
-5. Clocks
-=========
+5. Clocks and AXI transfers
+===========================
 
 ``clk`` drives the block's tree from its pin at the southwest corner. The
-mean clock arrival at the registers is 204.0 ps at SS, 154.2 ps at TT and
-126.4 ps at FF, and the timing models carry it. A top that balances its own
+mean clock arrival at the registers is 207.0 ps at SS, 156.0 ps at TT and
+127.9 ps at FF, and the timing models carry it. A top that balances its own
 tree to the block should use these arrivals. ``axi_clk`` arrives at the AXI
-registers 204.0 ps after the ``clk`` edge at the pin at SS.
+registers 210.3 ps after the ``clk`` edge at the pin at SS.
 
 The AXI port runs on ``axi_clk``, whose rising edges are every second rising
 edge of ``clk``. ``axi_phase`` is high in the ``clk`` cycle that ends on an
@@ -204,6 +220,34 @@ edge of ``clk``. ``axi_phase`` is high in the ``clk`` cycle that ends on an
 ``axi_phase`` as its clock enable, or be clocked by a divider in step with it.
 Its inputs must arrive within 850 ps of the ``axi_clk`` edge and it receives
 the block's outputs 850 ps before the next one, as the port budgets state.
+Every AXI output comes from a register, so the master may pass a ready or a
+valid through its own logic without a register and still meet one budget.
+
+The slave holds ``s_axi_awready`` and ``s_axi_wready`` high while no write is
+in progress, takes the write address and data apart, and accepts a write on
+the edge that takes its second channel (Interface Specification, section
+6.1). The cycles of each transfer as a master sees them, with ``s_axi_bready``
+and ``s_axi_rready`` high, are listed below in ``axi_clk`` cycles. Edge 0 is
+the first edge at which the transfer is offered, or at which the second
+channel of a split write is offered. They equal release 1.1's, except that
+the first channel of a split write is taken on its own first edge, where
+release 1.1 waited for the second.
+
+===========================================  ===============  ==========  ===========
+Transfer                                     Channels taken   Accepted    Response
+                                                                          taken
+===========================================  ===============  ==========  ===========
+Write, address and data together             edge 0           edge 0      edge 1
+Write, one channel k edges before the other  edge -k and 0    edge 0      edge 1
+Next write, offered at once                  edge 2           edge 2      edge 3
+Register read                                edge 0           edge 0      edge 1
+Next read, offered at once                   edge 2           edge 2      edge 3
+Coefficient window read                      edge 0           edge 0      edge 8 at
+                                                                          the latest
+===========================================  ===============  ==========  ===========
+
+A write or a register read therefore takes two ``axi_clk`` cycles from offer
+to offer when the master is always ready.
 
 6. Port budgets
 ===============
@@ -223,16 +267,20 @@ Others          ``clk``    470 ps        470 ps         5 fF
 ``rst_n`` and ``axi_rst_n`` are asynchronous. They are bounded at 941 ps to
 their synchronizers and have no hold requirement. Either may be asserted at
 any time. The outcome of each reset alone is given in section 3.2 of the
-Interface Specification.
+Interface Specification. A write channel that the slave has taken is kept
+through a core reset and dropped by an AXI reset, so the AXI master must be
+reset together with ``axi_rst_n``, never by ``rst_n`` alone.
 
 7. Test
 =======
 
-Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 811 to 813
+Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 813 to 815
 flops each, with every register but the reset synchronizers in a chain. The
 chains shift at 5 ns with ``scan_mode`` and ``scan_en`` high. The scan flops
 have only an inverting output, so a chain of an odd number of flops delivers
-its pattern inverted. Chains 0, 1, 3, 5 and 7 (811 or 813 flops) invert, and
-chains 2, 4 and 6 (812 flops) do not. In capture (``scan_mode`` high,
+its pattern inverted. Chains 0, 2, 5 and 7 (813 or 815 flops) invert, and
+chains 1, 3, 4 and 6 (814 flops) do not. In capture (``scan_mode`` high,
 ``scan_en`` low) the AXI registers are clocked through the same clock gate as
 in functional mode, and capture is timed at 5 ns in the shift mode's SDC.
+Both resets must be applied after a scan test, because the shifted state can
+leave a write channel held in the AXI slave.

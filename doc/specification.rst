@@ -493,35 +493,36 @@ channels, and the units land as shown in ``doc/xei_units.png``. The picture
 is drawn from the final DEF by ``make unit-image`` (``scripts/unit_image.py``),
 with each unit's cells coloured, the SRAMs outlined and a 50 um scale. Cells
 that synthesis named only by number join the unit of the registers they
-drive. The placement of the run 18 layout is listed below (centroids in um
-from the die origin).
+drive. The placement of the release 1.2 layout (run 25) is listed below
+(centroids in um from the die origin).
 
 =========================  ========  ========  ===============
 Unit                       Cells     Area um2  Centroid x, y
 =========================  ========  ========  ===============
-Capture writer             638       128.9     47.4, 62.3
-Delay line head            101       14.7      59.2, 70.4
-Lane clusters 0 to 9       3,367 to  510.6 to  see the picture
-                           3,421     519.9
-Normalizer                 1,023     145.0     108.6, 49.2
-Seed streamer              1,933     316.3     106.6, 69.0
-Pass sequencer             1,036     146.6     84.7, 63.8
-AXI register file          537       75.5      99.8, 74.2
+Capture writer             638       128.6     48.7, 60.4
+Delay line head            103       14.9      52.7, 72.2
+Lane clusters 0 to 9       3,371 to  509.7 to  see the picture
+                           3,427     517.2
+Normalizer                 1,024     146.0     112.1, 38.2
+Seed streamer              1,896     314.3     132.1, 86.2
+Pass sequencer             1,019     145.5     93.0, 57.0
+AXI register file          605       85.1      103.8, 73.2
 =========================  ========  ========  ===============
 
 The transmit and receive SRAMs are flush with the west edge, with the capture
 writer and the delay-line head on their core side, and the coefficient SRAMs
 are flush with the east edge, with the seed streamer and the normalizer
 against their west face. The data thus flows west to east as planned. The ten
-clusters are not placed as a straight serpentine of columns but around the
-core centre. The chain runs from cluster 0 in the northeast corner west along
-the north edge to cluster 3, down the west side through clusters 4 and 5,
-and back east along the south edge through clusters 6 to 8, with cluster 9
-between cluster 8 and the core centre. Each cluster's delay-line stage sits
-inside it. The pass sequencer and the AXI register file are placed near the
-core centre, about 45 um below the north edge that holds the AXI pins, rather
-than in a strip under that edge. These paths and the AXI port paths meet their
-budgets in run 18 (sections 8 and 10, and ``runs/18_tail_gating.rst``).
+clusters are not placed as a straight serpentine of columns. The chain runs
+from cluster 0 in the northwest east along the north edge to cluster 2, down
+through the core centre by clusters 3 to 6, and east along the south edge
+from cluster 7 in the southwest through clusters 8 and 9. Each cluster's
+delay-line stage sits inside it. The pass sequencer and the AXI register file
+are placed near the core centre, about 45 um below the north edge that holds
+the AXI pins, rather than in a strip under that edge. These paths and the AXI
+port paths meet their budgets in run 25 (sections 8 and 10, and
+``runs/23_axi_registers.rst``). The layout of release 1.1 (run 18) placed the
+chain around the core centre from the northeast instead.
 
 8. Clock tree
 =============
@@ -621,16 +622,17 @@ activity, and 1.8 mW more for each of the eight SRAMs, which the
 specification adds for static IR drop. The IR drop of section 9.2 counts the
 SRAMs the same way. ``make power-srams`` reports only the Liberty part of
 each SRAM, 0.50 mW at most, which is not the SRAM part of sign-off's figure.
-The parts are listed below for releases 1.0 (run 16) and 1.1 (run 18).
+The parts are listed below for releases 1.0 (run 16), 1.1 (run 18) and 1.2
+(run 27).
 
-=========================================  ===========  ===========
-Part                                       Release 1.0  Release 1.1
-=========================================  ===========  ===========
-Standard cells                             30.51 mW     26.52 mW
-SRAMs, typical Liberty view                2.56 mW      2.56 mW
-SRAMs, 1.8 mW each                         14.40 mW     14.40 mW
-Sign-off figure                            47.47 mW     43.48 mW
-=========================================  ===========  ===========
+=========================================  ===========  ===========  ===========
+Part                                       Release 1.0  Release 1.1  Release 1.2
+=========================================  ===========  ===========  ===========
+Standard cells                             30.51 mW     26.52 mW     27.10 mW
+SRAMs, typical Liberty view                2.56 mW      2.56 mW      2.58 mW
+SRAMs, 1.8 mW each                         14.40 mW     14.40 mW     14.40 mW
+Sign-off figure                            47.47 mW     43.48 mW     44.08 mW
+=========================================  ===========  ===========  ===========
 
 ``make power-split`` (``scripts/power_split.py``) divides the figure among
 the units, and runs sign-off's power check again for three windows of the
@@ -639,21 +641,24 @@ ABORT after it. Cells that synthesis named only by number join the units of
 the registers they feed, and clock buffers form the clock tree. The main
 groups are listed below, for the whole run and for the fourth pass.
 
-=========================  ==========  ==========  ==========  ==========
-Group                      Whole run   Whole run   Pass 3      Pass 3
-                           1.0         1.1         1.0         1.1
-=========================  ==========  ==========  ==========  ==========
-Lane clusters 0 and 1      5.33 mW     5.31 mW     5.40 mW     5.38 mW
-Lane clusters 2 to 9       19.85 mW    16.47 mW    15.33 mW    0.51 mW
-Delay line                 1.61 mW     1.38 mW     1.64 mW     0.43 mW
-Clock tree                 2.13 mW     1.77 mW     2.01 mW     1.65 mW
-Other logic                1.59 mW     1.60 mW     1.40 mW     1.41 mW
-=========================  ==========  ==========  ==========  ==========
+=========================  =========  =========  =========  =========  =========  =========
+Group                      Whole run  Whole run  Whole run  Pass 3     Pass 3     Pass 3
+                           1.0        1.1        1.2        1.0        1.1        1.2
+=========================  =========  =========  =========  =========  =========  =========
+Lane clusters 0 and 1      5.33 mW    5.31 mW    5.37 mW    5.40 mW    5.38 mW    5.44 mW
+Lane clusters 2 to 9       19.85 mW   16.47 mW   16.56 mW   15.33 mW   0.51 mW    0.56 mW
+Delay line                 1.61 mW    1.38 mW    1.43 mW    1.64 mW    0.43 mW    0.42 mW
+Clock tree                 2.13 mW    1.77 mW    2.13 mW    2.01 mW    1.65 mW    1.89 mW
+Other logic                1.59 mW    1.60 mW    1.62 mW    1.40 mW    1.41 mW    1.40 mW
+=========================  =========  =========  =========  =========  =========  =========
 
 The lane array draws most of the standard cells' power, and the gating of
 section 3.3 takes clusters 2 to 9 from 15.3 mW to 0.5 mW in the fourth pass,
 which is 3.7 mW of the workload's average. The clock tree gives up 0.35 mW
-more, because the gated branches stop. Every SRAM figure rests on the
+more, because the gated branches stop. Release 1.2 draws 0.60 mW more than
+release 1.1. Its AXI register file draws 0.06 mW as before, and the clock
+tree, which reaches further in the layout of release 1.2, takes 0.36 mW of
+the difference. Every SRAM figure rests on the
 typical-only view and is an estimate.
 
 10. Sizes and margins
@@ -691,3 +696,11 @@ reason of section 2.4: the lanes whose taps are dropped in the fourth pass
 drew 3.8 mW. The change is the active flag of section 3.3. It was reviewed
 before it was written (Design Review Record, findings R16 to R18), and it
 leaves the ports, the pass length, the outline and the clocks as they were.
+
+Release 1.2 changes the RTL a second time (commit 2c61907), for the reasons of
+finding R19: the timing views had combinational arcs from the write valids to
+the write readies, against the rule of the AMBA AXI protocol specification
+(section A3.1.1), and that path was the block's worst. The change is the AXI
+slave of section 5.4. It was reviewed before it was written (findings R20 to
+R23), and it keeps the ports, the register map, every acceptance and
+response edge, the pass length, the outline and the clocks.

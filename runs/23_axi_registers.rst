@@ -181,11 +181,12 @@ inserted 5,151 buffers against 3,895 in release 1.1, spread over the lane
 clusters and the SRAM wrappers rather than the register file. The placer put
 the cluster chain on another path through the core (Specification, section
 7.4), so the clock tree and the scan chains changed with it and the clock
-tree reached further (insertion +14.7 ps, skew +11.6 ps at SS). The added
-buffers and the tree account for most of the 0.60 mW more power (clock power
-+0.30 mW, combinational +0.29 mW). Every figure stays within its target. No
-attempt was made to win the cells back, since the change is not the cause
-and the power goal holds.
+tree reached further (insertion +14.7 ps, skew +11.6 ps at SS). The power
+split of run 27 (``runs/26_checks.rst``) puts 0.36 mW of the 0.60 mW more
+power in the clock tree and 0.19 mW in the lanes and the delay line, which
+carry most of the added hold buffers. The AXI register file draws 0.06 mW as
+before. Every figure stays within its target. No attempt was made to win the
+cells back, since the change is not the cause and the power goal holds.
 
 6. Not run or not checked
 =========================

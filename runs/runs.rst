@@ -283,6 +283,36 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 48,140
+   * - 26 IR positions
+     - 2c61907 layout, scripts of fce2344
+     - IR only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 19,046.8
+     - 48,140
+   * - 27 power by unit
+     - 2c61907 layout, scripts of fce2344
+     - power only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 19,046.8
+     - 48,140
+   * - 28 CI
+     - 0cd6e38, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 09 to 14, 18, 21 and 22 give hold in the shift mode
@@ -321,6 +351,8 @@ Record                      Subject
 ``21_release.rst``          Release 1.1: sign-off with the release bars and a
                             clean rebuild (runs 21 and 22)
 ``23_axi_registers.rst``    AXI slave with registered readies (runs 23 to 25)
+``26_checks.rst``           IR drop at every position of the bump array, power
+                            by unit and CI of release 1.2 (runs 26 to 28)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
