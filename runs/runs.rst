@@ -313,10 +313,31 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - not read
+   * - 29 release sign-off
+     - f875228 (release 1.2)
+     - sign-off
+     - +28.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 19,046.8
+     - 48,140
+   * - 30 clean make signoff
+     - f875228, from a clean checkout
+     - sign-off
+     - +28.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 19,046.8
+     - 48,140
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 09 to 14, 18, 21 and 22 give hold in the shift mode
-at FF, the worst, and runs 24 and 25 the same figure, met in both modes. Runs
+at FF, the worst, and runs 24, 25, 29 and 30 the same figure, met in both
+modes. Runs
 17 and 23 give the router's own figures after its routed ECO, with its own
 parasitics, and were not signed off.
 Run 12 gives the slack of the standalone hand-off SDCs in a fresh timer
@@ -353,6 +374,8 @@ Record                      Subject
 ``23_axi_registers.rst``    AXI slave with registered readies (runs 23 to 25)
 ``26_checks.rst``           IR drop at every position of the bump array, power
                             by unit and CI of release 1.2 (runs 26 to 28)
+``29_release.rst``          Release 1.2: sign-off with the release bars and a
+                            clean rebuild (runs 29 and 30)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
