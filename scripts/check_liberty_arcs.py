@@ -148,7 +148,7 @@ def main():
         summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
         if faults:
             failed = True
-            print(f"FAIL  {path}: {len(faults)} arcs between two ports without a clock edge")
+            print(f"FAIL  {path}: {len(faults)} arc{'' if len(faults) == 1 else 's'} between two ports without a clock edge")
             for fault in faults:
                 print(f"        {fault}")
         else:

@@ -388,13 +388,15 @@ command = "make power-srams THREADS=4 CHECK_THREADS=4"
 says    = "u_coef0.u_macro/clk has no activity"
 needs   = ["build/flow/results/asap7/xei/base/1_2_yosys.v"]
 
-# The SS timing model of release 1.1, whose write readies followed the write
-# valids through a gate, stands in for the one just built.
+# An excerpt of release 1.1's SS timing model stands in for the one just
+# built. It holds one of the eight arcs from a write valid to a write ready,
+# cut from git show 98b8f1d:handoff/xei_ss.lib, so that a clone without that
+# commit can plant it too.
 [[fault]]
 name    = "liberty_release_1_1"
-build   = "git show 98b8f1d:handoff/xei_ss.lib > build/flow/views/xei_ss.lib"
+build   = "cp tests/cases/liberty_release_1_1_arc.lib build/flow/views/xei_ss.lib"
 command = "make check-liberty-arcs"
-says    = "8 arcs between two ports without a clock edge"
+says    = "1 arc between two ports without a clock edge"
 needs   = ["build/flow/views/xei_ss.lib", "build/flow/views/xei_tt.lib", "build/flow/views/xei_ff.lib"]
 
 # ----------------------------------------------------------------------------
