@@ -296,3 +296,53 @@ power-split: power-windows
 	python3 scripts/power_split.py $(CHECK_DEF) signoff/xei.limits.toml $(POWER_WHOLE) \
 	    $(foreach window,$(POWER_WINDOWS),$(window)=$(POWER_DIR)/$(window)) --lef $(LEFS) \
 	    | tee $(POWER_DIR)/split.log
+
+# ==============================================================================
+# Hold repair cells by class
+# ==============================================================================
+
+# The routed layout is read with sign-off's parasitics and compared with its
+# worst hold slack in every session, or with HOLD_SPEF alone. An earlier
+# stage is read with wires estimated from placement:
+# make hold-report HOLD_STAGE=4_cts
+HOLD_STAGE       = 6_final
+HOLD_SPEF        =
+HOLD_STAGES      = 2_1_floorplan 3_3_place_gp 4_cts 5_1_grt 5_4_eco_shift 5_route 6_final
+HOLD_SIGNOFF     = build/signoff/xei
+HOLD_DIR         = $(CHECKS_DIR)/hold_$(HOLD_STAGE)
+HOLD_TITLE       = hold repair cells of $(HOLD_STAGE)
+HOLD_IMAGE       = $(HOLD_DIR)/hold_cells.png
+HOLD_SESSIONS    = func:FF shift:FF func:SS shift:SS
+HOLD_LOG_DIR     = $(FLOW_BUILD)/logs/asap7/xei/base
+
+hold_routed      = $(filter 6_final,$(HOLD_STAGE))
+hold_signoff     = $(if $(hold_routed),$(if $(HOLD_SPEF),,yes))
+hold_parasitics  = $(if $(hold_routed),SPEF=$(or $(HOLD_SPEF),$(HOLD_SIGNOFF)/parasitics/$(1).spef),\
+                       PARASITICS=placement LAYER_PARASITICS_FILE=$(CURDIR)/flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR))
+
+.PHONY: hold-report
+
+hold-report: THREADS = $(CHECK_THREADS)
+hold-report:
+	@$(call require,$(FLOW_RESULTS)/$(HOLD_STAGE).odb $(if $(hold_routed),$(or $(HOLD_SPEF),$(HOLD_SIGNOFF)/parasitics/FF.spef $(HOLD_SIGNOFF)/parasitics/SS.spef)))
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	@echo "hold report of $(FLOW_RESULTS)/$(HOLD_STAGE).odb in $(HOLD_DIR)"
+	@for stage in $(HOLD_STAGES); do \
+	    DESIGN_DB=$(FLOW_RESULTS)/$$stage.odb $(ROUTER_RUN) scripts/hold_cells.tcl > $(HOLD_DIR)/count_$$stage.log 2>&1 \
+	        || { tail -3 $(HOLD_DIR)/count_$$stage.log; exit 1; }; \
+	    grep '^stage_cells' $(HOLD_DIR)/count_$$stage.log >> $(HOLD_DIR)/stages.tsv || exit 1; \
+	    test $$stage != $(HOLD_STAGE) || break; \
+	done
+	@$(foreach session,$(HOLD_SESSIONS), \
+	    MODE=$(word 1,$(subst :, ,$(session))) CORNER=$(word 2,$(subst :, ,$(session))) \
+	    LIB_FILES="$(strip $(call check_libs,$(word 2,$(subst :, ,$(session)))))" \
+	    DESIGN_DB=$(FLOW_RESULTS)/$(HOLD_STAGE).odb SDC_FILE=constraints/xei_$(word 1,$(subst :, ,$(session))).sdc \
+	    $(call hold_parasitics,$(word 2,$(subst :, ,$(session)))) HOLD_OUT=$(HOLD_DIR)/$(subst :,_,$(session)).tsv \
+	    $(ROUTER_RUN) scripts/hold_report.tcl > $(HOLD_DIR)/$(subst :,_,$(session)).log 2>&1 \
+	        || { tail -3 $(HOLD_DIR)/$(subst :,_,$(session)).log; exit 1; }; \
+	    grep -E '^(worst|cells without)' $(HOLD_DIR)/$(subst :,_,$(session)).log | sed 's/^/$(session) /';)
+	$(PYTHON_EXE) scripts/hold_report.py --image $(HOLD_IMAGE) --title "$(HOLD_TITLE)" \
+	    $(if $(hold_signoff),--signoff $(HOLD_SIGNOFF)) \
+	    $(HOLD_DIR)/hold_report.rst $(HOLD_DIR)/stages.tsv $(HOLD_LOG_DIR) \
+	    $(foreach session,$(HOLD_SESSIONS),$(HOLD_DIR)/$(subst :,_,$(session)).tsv)

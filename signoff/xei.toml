@@ -399,6 +399,24 @@ command = "make check-liberty-arcs"
 says    = "1 arc between two ports without a clock edge"
 needs   = ["build/flow/views/xei_ss.lib", "build/flow/views/xei_tt.lib", "build/flow/views/xei_ff.lib"]
 
+# Parasitics of one net stand in for the routed layout's, so that the hold
+# report reads a layout it cannot time.
+[[fault]]
+name    = "hold_report_one_net"
+build   = "cp tests/cases/hold_report_one_net.spef build/flow/results/asap7/xei/base/6_final.spef"
+command = "make hold-report HOLD_SPEF=build/flow/results/asap7/xei/base/6_final.spef HOLD_SESSIONS=func:FF CHECK_THREADS=4"
+says    = "loaded nets without parasitics"
+needs   = [
+    "build/flow/results/asap7/xei/base/2_1_floorplan.odb",
+    "build/flow/results/asap7/xei/base/3_3_place_gp.odb",
+    "build/flow/results/asap7/xei/base/4_cts.odb",
+    "build/flow/results/asap7/xei/base/5_1_grt.odb",
+    "build/flow/results/asap7/xei/base/5_4_eco_shift.odb",
+    "build/flow/results/asap7/xei/base/5_route.odb",
+    "build/flow/results/asap7/xei/base/6_final.odb",
+    "build/flow/results/asap7/xei/base/6_final.spef",
+]
+
 # ----------------------------------------------------------------------------
 # Hand-off views, written by make views and copied by make handoff
 # ----------------------------------------------------------------------------
