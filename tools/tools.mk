@@ -26,6 +26,12 @@ ROUTER_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
                  -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
+# Options of laypnr's repair_timing in the routed ECO. With a hold margin
+# above 0 it also pads endpoints that already meet it (RSZ-9495), which
+# added 281 cells after the last miss in one ECO of run 37.
+# -hold_missed_only leaves such endpoints as they are.
+ECO_HOLD_OPTIONS = -hold_missed_only
+
 # ROUTER_RUN SCRIPT, with arguments in the environment
 ROUTER_RUN     = $(ROUTER) -exit -no_init -threads $(THREADS)
 
