@@ -302,7 +302,9 @@ power-split: power-windows
 # ==============================================================================
 
 # The routed layout is read with sign-off's parasitics and compared with its
-# worst hold slack in every session, or with HOLD_SPEF alone. An earlier
+# worst hold slack in every session, or with HOLD_SPEF alone. The routed
+# ECO times the router's extraction, so the largest difference in hold slack
+# at one endpoint between that and sign-off's must stay under its margin. An earlier
 # stage is read with wires estimated from placement:
 # make hold-report HOLD_STAGE=4_cts
 HOLD_STAGE       = 6_final
@@ -339,10 +341,17 @@ hold-report:
 	    LIB_FILES="$(strip $(call check_libs,$(word 2,$(subst :, ,$(session)))))" \
 	    DESIGN_DB=$(FLOW_RESULTS)/$(HOLD_STAGE).odb SDC_FILE=constraints/xei_$(word 1,$(subst :, ,$(session))).sdc \
 	    $(call hold_parasitics,$(word 2,$(subst :, ,$(session)))) HOLD_OUT=$(HOLD_DIR)/$(subst :,_,$(session)).tsv \
+	    HOLD_ENDPOINTS=$(HOLD_DIR)/$(subst :,_,$(session)).ends \
 	    $(ROUTER_RUN) scripts/hold_report.tcl > $(HOLD_DIR)/$(subst :,_,$(session)).log 2>&1 \
 	        || { tail -3 $(HOLD_DIR)/$(subst :,_,$(session)).log; exit 1; }; \
 	    grep -E '^(worst|cells without)' $(HOLD_DIR)/$(subst :,_,$(session)).log | sed 's/^/$(session) /';)
+	$(if $(hold_signoff),@LIB_FILES="$(strip $(call check_libs,FF))" MODE=func CORNER=FF SDC_FILE=$(FUNC_SDC) \
+	    DESIGN_DB=$(FLOW_RESULTS)/$(HOLD_STAGE).odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    HOLD_OUT=$(HOLD_DIR)/router_func_FF.tsv HOLD_ENDPOINTS=$(HOLD_DIR)/router_func_FF.ends \
+	    $(ROUTER_RUN) scripts/hold_report.tcl > $(HOLD_DIR)/router_func_FF.log 2>&1 \
+	        || { tail -3 $(HOLD_DIR)/router_func_FF.log; exit 1; })
 	$(PYTHON_EXE) scripts/hold_report.py --image $(HOLD_IMAGE) --title "$(HOLD_TITLE)" \
-	    $(if $(hold_signoff),--signoff $(HOLD_SIGNOFF)) \
+	    $(if $(hold_signoff),--signoff $(HOLD_SIGNOFF) --router $(HOLD_DIR)/router_func_FF.ends \
+	        --eco-margin $(ECO_HOLD_MARGIN)) \
 	    $(HOLD_DIR)/hold_report.rst $(HOLD_DIR)/stages.tsv $(HOLD_LOG_DIR) \
 	    $(foreach session,$(HOLD_SESSIONS),$(HOLD_DIR)/$(subst :,_,$(session)).tsv)

@@ -240,6 +240,19 @@ dict for {name instance} $hold_cells {
 close $out
 
 # ==============================================================================
+# Endpoints
+# ==============================================================================
+
+# Hold slack of every endpoint within 50 ps, to compare two extractions
+if {[optional HOLD_ENDPOINTS]} {
+    set endpoints [open $::env(HOLD_ENDPOINTS) w]
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 50] {
+        puts $endpoints [join [list [get_full_name [$end pin]] [ps [$end slack]]] \t]
+    }
+    close $endpoints
+}
+
+# ==============================================================================
 # Design figures
 # ==============================================================================
 
