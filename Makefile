@@ -32,7 +32,7 @@ LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: all synth floorplan global-place place cts route eco finish gds views placed-def \
-        ci ci-flow check-floorplan equiv clean-flow stage-timing images unit-image signoff ir-shifted ir-positions ir-table
+        ci ci-flow check-floorplan check-chains-cts equiv clean-flow stage-timing images unit-image signoff ir-shifted ir-positions ir-table
 
 all: gds
 
@@ -70,7 +70,7 @@ global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -78,7 +78,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_build.tcl flow/cts_repair.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_build.tcl flow/cts_repair.tcl flow/scan_order.tcl \
+                           flow/scan_procs.tcl
 	$(FLOW) do-cts
 
 route: $(FLOW_RESULTS)/5_route.odb
@@ -90,17 +91,20 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl
 # Timing repair of the routed design on extracted wires, once for each mode,
 # from the routed and filled database that the stock route stage leaves. The
 # shift mode goes first: its hold buffers on the AXI inputs can share a gate
-# with a port-to-port path whose setup only the functional mode sees.
-ECO_HOLD_MARGIN  = 10
+# with a port-to-port path whose setup only the functional mode sees. The
+# ECO times the router's extraction, which read hold up to 5.0 ps better
+# than sign-off's at one endpoint (an output port), so it repairs to 6 ps.
+# make hold-report fails if the difference reaches the margin.
+ECO_HOLD_MARGIN  = 6
 ECO_SETUP_MARGIN = 5
 
 eco:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco_shift \
 	    ECO_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 \
-	    RUN_LOG_NAME_STEM=5_4_eco_shift
+	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_route \
 	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    RUN_LOG_NAME_STEM=5_4_eco_func
+	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
 
 finish: $(FLOW_RESULTS)/6_final.odb
 
@@ -232,6 +236,15 @@ ci-flow: $(FLOW_BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
 	signoff run signoff/xei.toml --early $(FLOW_BUILD)/placed.def
 	$(MAKE) equiv
+	$(MAKE) check-chains-cts
+
+# The tree stage stitches the chains again by clock arrival. Each is followed
+# from its scan input to its scan output in that stage's netlist, and every
+# scan flop must lie on exactly one.
+check-chains-cts: $(FLOW_RESULTS)/4_cts.odb
+	DESIGN_DB=$< VERILOG_OUT=$(FLOW_BUILD)/cts.v $(ROUTER_RUN) flow/write_verilog.tcl > $(FLOW_BUILD)/cts_verilog.log 2>&1 \
+	    || { tail -3 $(FLOW_BUILD)/cts_verilog.log; exit 1; }
+	python3 scripts/scan_chains.py $(FLOW_BUILD)/cts.v 8 $(FLOW_BUILD)/cts_chains.plusargs
 
 # The placed netlist, scan included, against the RTL with scan_en held low
 equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/synth.v

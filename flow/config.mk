@@ -84,9 +84,11 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # SDC_FILE is unset by the time POST_CTS_TCL runs.
 export XEI_SDC_FILE            = $(SDC_FILE)
 
-# Hold is repaired to 15 ps at both corners, to cover the change from the
-# estimated wires of the repair to extraction, and flat timing at the top.
-export HOLD_SLACK_MARGIN       = 15
+# Hold is closed in the routed ECO on extracted wires. Here it is repaired on
+# estimates only to just under 0 ps, which also keeps the router from padding
+# endpoints that meet hold narrowly. A margin of 15 ps left 3,101 hold
+# buffers that no sign-off check needed.
+export HOLD_SLACK_MARGIN       = -0.01
 export SETUP_SLACK_MARGIN      = 0
 
 # ==============================================================================

@@ -125,7 +125,9 @@ puts "eco: $added port buffers added"
 # Timing
 # ==============================================================================
 
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Options of the router's own, from the tool layer
+set options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options -verbose
 detailed_placement
 check_placement -verbose
 

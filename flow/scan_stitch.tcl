@@ -2,6 +2,8 @@
 # scan_stitch.tcl : eight scan chains stitched by placement
 # ==============================================================================
 
+source [file join [file dirname [info script]] scan_procs.tcl]
+
 set block      [ord::get_db_block]
 set chains     8
 set phase_gate [$block findInst u_clock_divider.u_phase_gate.u_cell]
@@ -36,41 +38,12 @@ proc split_even {items count} {
     return $runs
 }
 
-proc output_net {flop} {
-    set output [$flop findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_out"]
-    }
-    return [$output getNet]
-}
-
-# Removes a net that drives nothing, with the buffers and tie cells before it.
-proc remove_dead_net {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
-        set driver [$net getFirstOutput]
-        odb::dbNet_destroy $net
-        set net NULL
-        if {$driver ne "NULL"} {
-            set cell [$driver getInst]
-            if {[regexp {^(BUF|TIE)} [[$cell getMaster] getName]]} {
-                foreach pin [$cell getITerms] {
-                    if {[$pin isInputSignal]} {
-                        set net [$pin getNet]
-                    }
-                }
-                odb::dbInst_destroy $cell
-            }
-        }
-    }
-}
-
 # ==============================================================================
 # Chain order
 # ==============================================================================
 
-# AXI registers sit at the turn of each chain. Their clock comes through the
-# phase gate, later than most core registers, so only the link into them needs
-# hold repair and the link out of them has hold to spare.
+# The tree stage keeps the flops of every chain and orders them again by
+# clock arrival (scan_order.tcl), so this order only serves placement.
 set core_flops {}
 set axi_flops  {}
 foreach flop [$block getInsts] {

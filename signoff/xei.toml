@@ -399,6 +399,21 @@ command = "make check-liberty-arcs"
 says    = "1 arc between two ports without a clock edge"
 needs   = ["build/flow/views/xei_ss.lib", "build/flow/views/xei_tt.lib", "build/flow/views/xei_ff.lib"]
 
+# The tree stage leaves the first flop of chain 0 off the chain.
+[[fault]]
+name    = "scan_order_drops_flop"
+patch   = "tests/faults/scan_order_drops_flop.patch"
+command = "make check-chains-cts THREADS=4"
+says    = "scan flops in no chain"
+needs   = [
+    "build/flow/synth/synth.v",
+    "build/flow/results/asap7/xei/base/1_synth.odb",
+    "build/flow/results/asap7/xei/base/2_floorplan.odb",
+    "build/flow/results/asap7/xei/base/3_3_place_gp.odb",
+    "build/flow/results/asap7/xei/base/3_place.odb",
+    "build/flow/results/asap7/xei/base/4_cts.odb",
+]
+
 # Parasitics of one net stand in for the routed layout's, so that the hold
 # report reads a layout it cannot time.
 [[fault]]
