@@ -20,14 +20,18 @@ gds   = "build/flow/results/asap7/xei/base/6_final.gds"
 name = "fakeram_256x64"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals of release 1.3
 # ----------------------------------------------------------------------------
-# Power at TT on the workload run, SRAMs counted as the limits count them.
-# Release 1.0 drew 47.47 mW, of which lanes 16 to 79 spent part on taps
-# that the fourth pass of every response drops (Specification, section 2.4).
+# Release 1.3 repairs hold at its causes and must not cost power or area
+# against release 1.2, which drew 44.08 mW at TT on the workload, SRAMs
+# counted as the limits count them, on 7,019.15 um2 of cells.
 [[goal]]
 figure = "power_mw"
-max    = 45.0
+max    = 44.1
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7019
 
 # ----------------------------------------------------------------------------
 # Modes
