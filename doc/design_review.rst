@@ -36,6 +36,17 @@ response edges of release 1.1 for 3,000 random masters. The review found the
 faults R20 to R23. Every one but R21 has a test or run, since only scan shift
 reaches the state of R21.
 
+Release 1.3 changes no RTL. It repairs hold at its causes, with a clock
+branch for the SRAMs, scan chains ordered again after the clock tree and
+new hold margins (Specification, sections 6 and 8). The plan of fixes was
+reviewed before the flow was changed, against a trial layout with all three
+fixes. The cases worked through were scan shift at FF after the reorder
+(lengths, polarity, repeaters, ends, scan ports), SRAM hold at FF and setup
+at SS into and out of the SRAMs, port hold at FF and the sign-off check of
+registers at ports, the routed ECO in both modes with the new margins, and
+insertion and skew at SS, TT and FF with the SRAM branch. No limit failed on
+the trial. The review found R24 to R28.
+
 2. Findings
 ===========
 
@@ -260,6 +271,54 @@ recorded in ``runs/``.
      - low
      - Both are written again from the layout of release 1.2.
      - ``make check-scan-shift`` on that layout.
+   * - R24
+     - The routed ECO repairs hold on the router's extraction to its margin,
+       and 3 ps was taken from a difference in worst slack of 2.7 ps. At
+       single endpoints sign-off's extraction read hold up to 3.5 ps worse
+       at registers and 5.0 ps worse at an output port (``scan_out[3]``), so
+       an endpoint closed to +3.0 ps could fail sign-off by 2 ps.
+     - medium
+     - The ECO repairs to 6 ps. The basis of the margin is measured on every
+       layout.
+     - ``make hold-report`` times the functional mode at FF on both
+       extractions and fails if any endpoint differs by the margin or more.
+   * - R25
+     - The routed ECO still padded endpoints that met its margin: 281 cells
+       in the shift mode after the last miss, and 73 in the functional mode
+       with no miss at all, so 339 of the trial's 603 hold cells served no
+       check.
+     - low
+     - The ECO's repair keeps nothing in hand at endpoints that meet its
+       margin (``tools/tools.mk``).
+     - ``make hold-report``, margin-only classes (run 38).
+   * - R26
+     - CI checked the chains and the equivalence on the placed design, before
+       the tree stage stitches the chains again. A flop dropped by the
+       reorder would first show after routing.
+     - medium
+     - CI builds the tree stage and follows every chain in its netlist
+       (``make check-chains-cts``).
+     - Fault ``scan_order_drops_flop``, caught as "1 of 6514 scan flops in
+       no chain".
+   * - R27
+     - Ordered by clock arrival alone, the chains crossed their stripes:
+       4,618 to 5,322 um of hops against 1,632 to 1,993 um, chain ends 75 to
+       133 um from their pins, and ``g_cluster[0].u_cluster.stall_copy`` at
+       the end of chain 1 with 15 fF on its QN, upsized to SDFHx3.
+     - low
+     - Leaves within 10 ps of arrival are taken by position, nearest first,
+       and the last group is walked back from the scan output.
+     - Run 38: 1,606 to 2,071 um of hops, longest 105 um; ``make
+       check-scan-shift`` and sign-off on that layout.
+   * - R28
+     - Records and comments: a sum in the analysis double-counted 49
+       margin-only port cells, the specification still described the old
+       SRAM clocks and chains, comments cited the specification and gave an
+       SRAM lead of 30 ps where 50 to 60 ps were measured at SS.
+     - low
+     - Corrected in the analysis, the specification and the scripts.
+     - Reading of ``runs/31_hold_analysis.rst``, Specification sections 6
+       and 8, ``flow/cts_repair.tcl``.
 
 3. Testbench checks of release 1.2
 ==================================

@@ -14,38 +14,45 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` at
 941 ps and makes its AXI clock inside by dividing ``clk`` by two. Signals are
 routed on M2 to M7 inside the block, and the supply mesh is on M8 and M9. The
 ports and their timing are specified in the Interface Specification. This is
-version 1.2 of the notes, for release 1.2 of the block, and the figures below
-are those of run 25 (``runs/23_axi_registers.rst``), whose layout the views of
-release 1.2 come from.
+version 1.3 of the notes, for release 1.3 of the block, and the figures below
+are those of run 39 (``runs/32_hold_fixes.rst``), whose layout the views of
+release 1.3 come from.
 
-Release 1.2 changes no port, pin, outline, clock or budget of release 1.1.
-Its AXI slave drives every output from a register, so the timing models have
-no arc from an input port to an output port, as the AMBA AXI protocol
-specification requires of a slave (section A3.1.1). Release 1.1 had eight
-such arcs, from ``s_axi_awvalid`` and ``s_axi_wvalid`` to ``s_axi_awready``
-and ``s_axi_wready``. Every AXI transfer is accepted and answered on the same
-``axi_clk`` edges as before (section 5). Release 1.1 stopped the lanes whose
-taps are dropped in the fourth pass of a response, which cut the power from
-47.5 to 43.5 mW. The figures that changed are listed below.
+Release 1.3 changes no port, pin, outline, clock, budget or function of
+release 1.2. Inside the block, hold is repaired at its causes. The SRAMs are
+clocked from a branch of their own ahead of the registers that launch into
+them, the scan chains are ordered by clock arrival after the tree, and the
+flow's hold margins were cut to what sign-off needs. The block holds 298
+hold buffers where release 1.2 held 5,087. Release 1.2 drove every output of
+the AXI slave from a register, so the timing models have no arc from an
+input port to an output port, as the AMBA AXI protocol specification
+requires of a slave (section A3.1.1). Release 1.1 stopped the lanes whose
+taps are dropped in the fourth pass of a response. The figures that changed
+are listed below.
 
-=============================  ===========  ===========  ===========
-Figure                         Release 1.0  Release 1.1  Release 1.2
-=============================  ===========  ===========  ===========
-Power, TT, workload            47.47 mW     43.48 mW     44.08 mW
-Static IR drop, worst rail     0.70%        0.61%        0.73%
-Mean clk arrival, SS           195.7 ps     204.0 ps     207.0 ps
-Mean clk arrival, TT           148.0 ps     154.2 ps     156.0 ps
-Mean clk arrival, FF           121.9 ps     126.4 ps     127.9 ps
-axi_clk arrival, SS            197.3 ps     204.0 ps     210.3 ps
-Setup slack, SS                +15.1 ps     +11.4 ps     +28.2 ps
-Hold slack, FF                 +10.7 ps     +12.3 ps     +13.9 ps
-Port-to-port arcs per view     8            8            0
-=============================  ===========  ===========  ===========
+=============================  ===========  ===========  ===========  ===========
+Figure                         Release 1.0  Release 1.1  Release 1.2  Release 1.3
+=============================  ===========  ===========  ===========  ===========
+Power, TT, workload            47.47 mW     43.48 mW     44.08 mW     43.34 mW
+Static IR drop, worst rail     0.70%        0.61%        0.73%        0.86%
+Mean clk arrival, SS           195.7 ps     204.0 ps     207.0 ps     213.4 ps
+Mean clk arrival, TT           148.0 ps     154.2 ps     156.0 ps     160.2 ps
+Mean clk arrival, FF           121.9 ps     126.4 ps     127.9 ps     130.9 ps
+axi_clk arrival, SS            197.3 ps     204.0 ps     210.3 ps     216.3 ps
+Setup slack, SS                +15.1 ps     +11.4 ps     +28.2 ps     +24.4 ps
+Hold slack, FF                 +10.7 ps     +12.3 ps     +13.9 ps     +5.4 ps
+Port-to-port arcs per view     8            8            0            0
+=============================  ===========  ===========  ===========  ===========
+
+The hold slack inside the block is now repaired to what sign-off needs, no
+longer to 15 ps over it. A top that times the block through its timing views
+sees none of the internal paths. The SRAMs are clocked 60 ps ahead of the
+mean register arrival at SS, inside the block only.
 
 2. Hand-off views
 =================
 
-Release 1.2 of the block is handed off as the views below. ``make views``
+Release 1.3 of the block is handed off as the views below. ``make views``
 writes them into ``build/flow/views``, and ``make handoff`` copies the
 abstract, the timing models and the two SDCs into ``handoff/``, where they are
 committed. Each committed view starts with a line that names ``make views`` as
@@ -93,12 +100,12 @@ is least is taken. The late arrival counts for setup and the early one for
 hold, and two registers at the same midway arrival can differ by a picosecond
 in each. Release 1.1 chose by the midway arrival alone. The name is the RTL
 register with the suffix that synthesis adds, and it is chosen again for
-every layout, so it changes from release to release. Release 1.2 uses
-``g_cluster[7].u_cluster.g_lane[6].u_lane.sum_low[7]$_DFF_P_/CLK`` for
-``clk`` and ``u_axi_regs.command_victim[0]$_DFFE_PP_/CLK`` for ``axi_clk``
-in the functional SDC, and
-``g_cluster[7].u_cluster.g_lane[6].u_lane.sum_low[8]$_DFF_P_/CLK`` in the
-shift SDC, each within 0.21 ps of the means at every corner. An integrator
+every layout, so it changes from release to release. Release 1.3 uses
+``g_cluster[5].u_cluster.g_lane[0].u_lane.sum_high[9]$_DFF_P_/CLK`` for
+``clk`` and ``u_axi_regs.s_axi_rdata[1]$_DFFE_PP_/CLK`` for ``axi_clk`` in
+the functional SDC, and
+``g_cluster[5].u_cluster.g_lane[0].u_lane.sum_high[11]$_DFF_P_/CLK`` in the
+shift SDC, each within 0.18 ps of the means at every corner. An integrator
 uses each SDC only with the netlist and SPEF of the same release, and takes
 the SDCs of a new release with its netlist rather than editing the names.
 A top that times the block through its Liberty views needs no reference pin,
@@ -107,9 +114,8 @@ since the arcs of the views include the block's clock tree.
 ``make check-handoff-sdc`` reads each SDC in a fresh OpenSTA session on
 ``xei.v`` and ``xei.spef``. It fails on a warning, on any item of ``check_setup`` and on a
 worst slack more than 1 ps from sign-off's (``runs/12_handoff.rst``). With
-release 1.2 the largest difference is 0.90 ps, in the setup slack of the
-shift mode at SS, where sign-off times the ports against a register whose
-late arrival is 0.9 ps before the mean. In the
+release 1.3 the largest difference is 0.20 ps, in the setup slack of the
+shift mode at SS. In the
 shift mode every clock gate's test enable is held at 1, and OpenSTA passes no
 clock edge through the conditional clock arcs of the kit's ICG views then, so
 109 endpoints (the AXI registers and outputs) stay untimed. The check reads
@@ -156,10 +162,11 @@ Every bump of such an array lands on a crossing of an M9 and an M8 strap of
 its rail, and so does the array moved by any multiple of 8 um in x and y.
 Sign-off measures the block's own static drop at the typical corner on the
 sustained workload, with each SRAM counted at its Liberty power plus the 1.8
-mW of the specification. Release 1.2 drops 0.73% on VDD and 0.60% on VSS
-with the array as stated (run 25). The drop of each release was measured at
-all 25 positions that the array can take on the 8 um grid within one bump
-pitch (``runs/15_ir_positions.rst``, ``runs/19_checks.rst`` and
+mW of the specification. Release 1.3 drops 0.86% on VDD and 0.85% on VSS
+with the array as stated (run 39), against 0.73% and 0.60% for release 1.2.
+The drop of releases 1.0 to 1.2 was measured at all 25 positions that the
+array can take on the 8 um grid within one bump pitch
+(``runs/15_ir_positions.rst``, ``runs/19_checks.rst`` and
 ``runs/26_checks.rst``). The extremes are listed below.
 
 ================================  =========  =========  =========  =========  =========  =========
@@ -174,27 +181,30 @@ Moved by (32, 8) um               0.78%      0.94%      0.69%      0.68%      0.
 
 Wherever the array stands on the 8 um grid, the top's grid and bumps keep
 1.83% or more of the 3% that the whole supply path may drop with release 1.2,
-2.02% with release 1.1 and 1.86% with release 1.0. An array off that grid
+2.02% with release 1.1 and 1.86% with release 1.0. Release 1.3 was measured
+with the array as stated only, so the top keeps 2.14% there, and less at
+other positions by an amount not yet measured. An array off that grid
 lands between the straps and was not analysed.
 
 4. Power
 ========
 
-Sign-off gives the block 44.08 mW at the typical corner on the sustained
-workload (run 25), against 43.48 mW in release 1.1 and 47.47 mW in release
+Sign-off gives the block 43.34 mW at the typical corner on the sustained
+workload (run 39), against 44.08 mW in release 1.2, 43.48 mW in release 1.1
+and 47.47 mW in release
 1.0. The figure has three
 parts, listed below. The SRAMs' part is mostly the allowance of the
 specification, which sign-off adds to each SRAM for static IR drop on top of
 what its typical Liberty view gives with the workload's activity.
 
-===========================================  ===========  ===========  ===========
-Part                                         Release 1.0  Release 1.1  Release 1.2
-===========================================  ===========  ===========  ===========
-Standard cells and their wires               30.51 mW     26.52 mW     27.10 mW
-Eight SRAMs, typical Liberty view            2.56 mW      2.56 mW      2.58 mW
-Eight SRAMs, 1.8 mW each (specification)     14.40 mW     14.40 mW     14.40 mW
-Total                                        47.47 mW     43.48 mW     44.08 mW
-===========================================  ===========  ===========  ===========
+===========================================  ===========  ===========  ===========  ===========
+Part                                         Release 1.0  Release 1.1  Release 1.2  Release 1.3
+===========================================  ===========  ===========  ===========  ===========
+Standard cells and their wires               30.51 mW     26.52 mW     27.10 mW     26.47 mW
+Eight SRAMs, typical Liberty view            2.56 mW      2.56 mW      2.58 mW      2.47 mW
+Eight SRAMs, 1.8 mW each (specification)     14.40 mW     14.40 mW     14.40 mW     14.40 mW
+Total                                        47.47 mW     43.48 mW     44.08 mW     43.34 mW
+===========================================  ===========  ===========  ===========  ===========
 
 ``make power-srams`` reports each SRAM's Liberty power alone, 0.50 mW at most,
 and holds it to the 1.8 mW of the specification. It is not the SRAM part of
@@ -283,4 +293,7 @@ chains 1, 3, 4 and 6 (814 flops) do not. In capture (``scan_mode`` high,
 ``scan_en`` low) the AXI registers are clocked through the same clock gate as
 in functional mode, and capture is timed at 5 ns in the shift mode's SDC.
 Both resets must be applied after a scan test, because the shifted state can
-leave a write channel held in the AXI slave.
+leave a write channel held in the AXI slave. Since release 1.3 each chain is
+ordered by clock arrival once the tree is built, so a chain holds the same
+flops as in release 1.2 in another order. Scan patterns are made from the
+netlist of the release that they test.

@@ -423,7 +423,8 @@ the AXI registers is the same in every mode. The functional mode holds
 ``scan_mode`` at 1 and leaves ``scan_en`` free, so that the capture cycle of
 a scan test is timed for setup and hold with the shift paths. Scan replaces
 every flop except the reset synchronizers with SDFH cells, which have only
-QN, so the chains invert. There are eight chains, stitched by placement.
+QN, so the chains invert. There are eight chains, stitched by placement and
+ordered again by clock arrival after the tree (section 8.1).
 
 7. Floorplan
 ============
@@ -493,20 +494,20 @@ channels, and the units land as shown in ``doc/xei_units.png``. The picture
 is drawn from the final DEF by ``make unit-image`` (``scripts/unit_image.py``),
 with each unit's cells coloured, the SRAMs outlined and a 50 um scale. Cells
 that synthesis named only by number join the unit of the registers they
-drive. The placement of the release 1.2 layout (run 25) is listed below
+drive. The placement of the release 1.3 layout (run 38) is listed below
 (centroids in um from the die origin).
 
 =========================  ========  ========  ===============
 Unit                       Cells     Area um2  Centroid x, y
 =========================  ========  ========  ===============
-Capture writer             638       128.6     48.7, 60.4
-Delay line head            103       14.9      52.7, 72.2
-Lane clusters 0 to 9       3,371 to  509.7 to  see the picture
-                           3,427     517.2
-Normalizer                 1,024     146.0     112.1, 38.2
-Seed streamer              1,896     314.3     132.1, 86.2
-Pass sequencer             1,019     145.5     93.0, 57.0
-AXI register file          605       85.1      103.8, 73.2
+Capture writer             638       128.6     48.4, 60.4
+Delay line head            103       14.9      52.6, 72.2
+Lane clusters 0 to 9       3,371 to  509.5 to  see the picture
+                           3,429     517.3
+Normalizer                 1,023     146.1     112.1, 38.2
+Seed streamer              1,900     313.8     132.0, 86.2
+Pass sequencer             1,021     145.9     93.1, 57.1
+AXI register file          603       85.6      103.8, 73.3
 =========================  ========  ========  ===============
 
 The transmit and receive SRAMs are flush with the west edge, with the capture
@@ -520,9 +521,10 @@ from cluster 7 in the southwest through clusters 8 and 9. Each cluster's
 delay-line stage sits inside it. The pass sequencer and the AXI register file
 are placed near the core centre, about 45 um below the north edge that holds
 the AXI pins, rather than in a strip under that edge. These paths and the AXI
-port paths meet their budgets in run 25 (sections 8 and 10, and
-``runs/23_axi_registers.rst``). The layout of release 1.1 (run 18) placed the
-chain around the core centre from the northeast instead.
+port paths meet their budgets in run 39 (sections 8 and 10, and
+``runs/32_hold_fixes.rst``). Release 1.3 places the cells as release 1.2
+did, since its changes begin at the clock tree. The layout of release 1.1
+(run 18) placed the chain around the core centre from the northeast instead.
 
 8. Clock tree
 =============
@@ -541,10 +543,47 @@ drives, and the flag gate of a cluster clocks five flops instead of four.
 The SRAM clock pins would get a macro tree of their own, clocked well before
 the registers. They are taken off before the tree is built and hung on their
 wrapper gates after it, with each gate moved to the core side of its group
-level with its SRAM's clock pin, sized to ICGx5 and clocked one tree level up.
-The wire to the pin is routed at double width and spacing. After the tree the
-SDC is read again, so that the port budgets count from the clock arrival at
-the registers, and timing is repaired at the slow and fast corners.
+level with its SRAM's clock pin and sized to ICGx5. The wire to the pin is
+routed at double width and spacing. The four gates of each group are fed by
+a BUFx12f of their own, placed among them and driven from the first branch
+point of the tree, the net of the level-1 buffer near the core centre. After
+the tree the SDC is read again, so that the port budgets count from the
+clock arrival at the registers, and timing is repaired at the slow and fast
+corners.
+
+The SRAM branch sets the SRAMs against the registers that launch into them.
+An SRAM input needs 50 ps of hold, and a launch register gives about 40 ps
+at FF from its clock pin (clock to QN and the wire). With the 8 ps
+uncertainty and 5% OCV on both clocks, the SRAM clock must arrive at least
+about 20 ps before the launch register's at FF. The branch clocks the SRAMs
+30 ps ahead of the mean register arrival at FF and 60 ps at SS, so the SRAM
+inputs need almost no hold repair. The skew limit of 80 ps counts the SRAMs
+among the registers, so the branch cannot start higher in the tree: at SS
+the SRAMs arrive from 172 ps and the latest register at 245 ps (run 38).
+Clocked from a leaf, as up to release 1.2, the SRAMs arrived 40 to 53 ps
+after their launch registers at FF and took 1,338 hold buffers.
+
+8.1 Scan chains and hold
+------------------------
+
+The eight chains are stitched after global placement, each in a stripe of
+the core, and ordered again once the tree is built. Each chain keeps its
+flops and takes them leaf net by leaf net from the latest clock arrival to
+the earliest, so that no hop runs into a register clocked much later than
+the one that launches it. A hop from QN to SI gives about 30 ps at FF, of
+which the hold time and the uncertainty take 14 ps, so a hop may run into
+a register clocked up to about 16 ps later. Leaves within 10 ps of arrival
+at the slow corner (about 5 ps at FF) are therefore taken by position,
+nearest first, and the last of them is walked back from the scan output.
+The scan inputs drive the latest flops of their chains.
+
+Hold is repaired to just under 0 ps at the tree and at global route, on
+estimated wires, and closed in the routed ECO on extracted wires to 6 ps in
+each mode. The ECO's margin covers the largest difference between the
+router's extraction and sign-off's at one endpoint, 5.0 ps at an output port
+and 3.5 ps at registers. Up to release 1.2 the tree and global route
+repaired to 15 ps and the ECO to 10 ps, and 3,101 of the 5,087 hold buffers
+served no sign-off check.
 
 9. Power
 ========
@@ -622,24 +661,25 @@ activity, and 1.8 mW more for each of the eight SRAMs, which the
 specification adds for static IR drop. The IR drop of section 9.2 counts the
 SRAMs the same way. ``make power-srams`` reports only the Liberty part of
 each SRAM, 0.50 mW at most, which is not the SRAM part of sign-off's figure.
-The parts are listed below for releases 1.0 (run 16), 1.1 (run 18) and 1.2
-(run 27).
+The parts are listed below for releases 1.0 (run 16), 1.1 (run 18), 1.2
+(run 27) and 1.3 (run 39).
 
-=========================================  ===========  ===========  ===========
-Part                                       Release 1.0  Release 1.1  Release 1.2
-=========================================  ===========  ===========  ===========
-Standard cells                             30.51 mW     26.52 mW     27.10 mW
-SRAMs, typical Liberty view                2.56 mW      2.56 mW      2.58 mW
-SRAMs, 1.8 mW each                         14.40 mW     14.40 mW     14.40 mW
-Sign-off figure                            47.47 mW     43.48 mW     44.08 mW
-=========================================  ===========  ===========  ===========
+=========================================  ===========  ===========  ===========  ===========
+Part                                       Release 1.0  Release 1.1  Release 1.2  Release 1.3
+=========================================  ===========  ===========  ===========  ===========
+Standard cells                             30.51 mW     26.52 mW     27.10 mW     26.47 mW
+SRAMs, typical Liberty view                2.56 mW      2.56 mW      2.58 mW      2.47 mW
+SRAMs, 1.8 mW each                         14.40 mW     14.40 mW     14.40 mW     14.40 mW
+Sign-off figure                            47.47 mW     43.48 mW     44.08 mW     43.34 mW
+=========================================  ===========  ===========  ===========  ===========
 
 ``make power-split`` (``scripts/power_split.py``) divides the figure among
 the units, and runs sign-off's power check again for three windows of the
 workload: the set-up and the first three passes, the fourth pass, and the
 ABORT after it. Cells that synthesis named only by number join the units of
 the registers they feed, and clock buffers form the clock tree. The main
-groups are listed below, for the whole run and for the fourth pass.
+groups are listed below, for the whole run and for the fourth pass. The
+split was not made again for release 1.3.
 
 =========================  =========  =========  =========  =========  =========  =========
 Group                      Whole run  Whole run  Whole run  Pass 3     Pass 3     Pass 3
@@ -677,6 +717,10 @@ Register to AXI output         1,882 - 850 - 28 ps                   1,004 ps
 Static IR drop per rail        3% of 0.7 V at the typical corner     21 mV
 Stall endpoints                LANES x 57                            4,560
 Output queue                   threshold 2 plus 3 words in flight    5 entries
+SRAM clock lead at FF          50 ps hold + 8 - 40 ps from a launch  20 ps or more
+                               register, before OCV
+Hold margin, routed ECO        largest extraction difference 5.0 ps  6 ps
+Hold margin, tree and route    closed later in the routed ECO        -0.01 ps
 =============================  ====================================  ============
 
 No AXI input reaches an AXI output within a cycle (section 5.4), so each
@@ -704,3 +748,6 @@ the write readies, against the rule of the AMBA AXI protocol specification
 slave of section 5.4. It was reviewed before it was written (findings R20 to
 R23), and it keeps the ports, the register map, every acceptance and
 response edge, the pass length, the outline and the clocks.
+
+Release 1.3 changes no RTL. It repairs hold at its causes in the flow
+(sections 8 and 8.1), after a review of the plan (findings R24 to R28).

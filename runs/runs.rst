@@ -333,9 +333,103 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 48,140
+   * - 31 hold analysis
+     - dda13b7, rebuilt from a clean build folder
+     - routed
+     - +20.3 (router)
+     - not read
+     - +10.3 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - 48,140
+   * - 32 trial: margins 2 and 3 ps
+     - 66e4451 with uncommitted flow changes
+     - routed
+     - +21.0 (router)
+     - not read
+     - +5.0 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 33 trial: margins -0.01 and 3 ps
+     - 66e4451 with uncommitted flow changes
+     - routed
+     - +21.3 (router)
+     - not read
+     - +6.7 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 34 trial: SRAM branch at the root
+     - 66e4451 with uncommitted flow changes
+     - routed
+     - +19.4 (router)
+     - not read
+     - +8.2 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 35 trial: as 34, margin -0.01 ps
+     - 66e4451 with uncommitted flow changes
+     - routed
+     - +16.8 (router)
+     - not read
+     - +8.2 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 36 trial: as 35, chain order
+     - 66e4451 with uncommitted flow changes
+     - routed
+     - +14.1 (router)
+     - not read
+     - +9.4 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 37 trial: SRAM branch at the first branch point
+     - 66e4451 with uncommitted flow changes
+     - sign-off, slack and clocks only
+     - +27.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 19,046.8
+     - not read
+   * - 38 reviewed flow
+     - c925549
+     - routed
+     - +18.8 (router)
+     - not read
+     - +5.1 (router)
+     - 0
+     - 0
+     - 19,046.8
+     - 43,605
+   * - 39 sign-off
+     - c925549, layout of run 38
+     - sign-off
+     - +24.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,605
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
-figures are void. Runs 09 to 14, 18, 21 and 22 give hold in the shift mode
+figures are void. Runs 31 to 36 and 38 give the router's own slack after its
+routed ECO, hold the lesser of the two modes, and were not signed off. Run 37
+was timed by sign-off's slack, clocks and electrical checks alone, and
+run 39 failed only the ``rebuilt`` check, since the views of release 1.2
+were still committed. Runs 09 to 14, 18, 21 and 22 give hold in the shift mode
 at FF, the worst, and runs 24, 25, 29 and 30 the same figure, met in both
 modes. Runs
 17 and 23 give the router's own figures after its routed ECO, with its own
@@ -376,7 +470,14 @@ Record                      Subject
                             by unit and CI of release 1.2 (runs 26 to 28)
 ``29_release.rst``          Release 1.2: sign-off with the release bars and a
                             clean rebuild (runs 29 and 30)
+``31_hold_analysis.rst``    Hold repair of release 1.2 by class, and the plan
+                            of fixes (run 31)
+``32_hold_fixes.rst``       Hold repair at its causes: trials, review and the
+                            layout of release 1.3 (runs 32 to 39)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``
-wrote, and ``xei_placed.png`` is the placed layout of run 25.
+wrote (run 39), and ``xei_placed.png`` is the placed layout of run 25, which
+runs 31 to 39 place alike. ``hold_release_1_2.rst`` and
+``hold_release_1_3.rst`` are the hold reports of runs 31 and 39, each with
+its picture.
