@@ -164,26 +164,26 @@ Sign-off measures the block's own static drop at the typical corner on the
 sustained workload, with each SRAM counted at its Liberty power plus the 1.8
 mW of the specification. Release 1.3 drops 0.86% on VDD and 0.85% on VSS
 with the array as stated (run 39), against 0.73% and 0.60% for release 1.2.
-The drop of releases 1.0 to 1.2 was measured at all 25 positions that the
-array can take on the 8 um grid within one bump pitch
-(``runs/15_ir_positions.rst``, ``runs/19_checks.rst`` and
-``runs/26_checks.rst``). The extremes are listed below.
+The drop of each release was measured at all 25 positions that the array can
+take on the 8 um grid within one bump pitch (``runs/15_ir_positions.rst``,
+``runs/19_checks.rst``, ``runs/26_checks.rst`` and ``runs/40_release.rst``).
+The extremes are listed below. VSS of release 1.3 drops most, 0.94%, with
+the array moved by (8, 24) um.
 
-================================  =========  =========  =========  =========  =========  =========
-Bump array                        VDD, 1.0   VSS, 1.0   VDD, 1.1   VSS, 1.1   VDD, 1.2   VSS, 1.2
-================================  =========  =========  =========  =========  =========  =========
-As stated                         0.70%      0.70%      0.61%      0.61%      0.73%      0.60%
-Moved by (8, 8) um                0.94%      0.83%      0.83%      0.76%      0.86%      0.66%
-Moved by (16, 8) um               1.11%      0.76%      0.98%      0.67%      1.06%      0.67%
-Moved by (16, 24) um              1.14%      0.71%      0.98%      0.62%      1.17%      0.67%
-Moved by (32, 8) um               0.78%      0.94%      0.69%      0.68%      0.74%      0.86%
-================================  =========  =========  =========  =========  =========  =========
+==================  ========  ========  ========  ========  ========  ========  ========  ========
+Bump array          VDD, 1.0  VSS, 1.0  VDD, 1.1  VSS, 1.1  VDD, 1.2  VSS, 1.2  VDD, 1.3  VSS, 1.3
+==================  ========  ========  ========  ========  ========  ========  ========  ========
+As stated           0.70%     0.70%     0.61%     0.61%     0.73%     0.60%     0.86%     0.85%
+Moved by (8, 8)     0.94%     0.83%     0.83%     0.76%     0.86%     0.66%     0.89%     0.87%
+Moved by (16, 8)    1.11%     0.76%     0.98%     0.67%     1.06%     0.67%     1.02%     0.85%
+Moved by (16, 24)   1.14%     0.71%     0.98%     0.62%     1.17%     0.67%     1.13%     0.91%
+Moved by (32, 8)    0.78%     0.94%     0.69%     0.68%     0.74%     0.86%     0.96%     0.83%
+==================  ========  ========  ========  ========  ========  ========  ========  ========
 
 Wherever the array stands on the 8 um grid, the top's grid and bumps keep
 1.83% or more of the 3% that the whole supply path may drop with release 1.2,
-2.02% with release 1.1 and 1.86% with release 1.0. Release 1.3 was measured
-with the array as stated only, so the top keeps 2.14% there, and less at
-other positions by an amount not yet measured. An array off that grid
+2.02% with release 1.1 and 1.86% with release 1.0. With release 1.3 it keeps
+1.87% or more. An array off that grid
 lands between the straps and was not analysed.
 
 4. Power

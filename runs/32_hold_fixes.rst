@@ -15,28 +15,21 @@ its own, with the flow files of commit 66e4451 changed as listed and the
 margins given on make's command line. The hold cells below are those of the
 final database, and the slacks are the router's own after its routed ECO,
 setup in the functional mode and hold the lesser of the two modes.
-Runs 32 to 36 were judged on the hold report at the tree and at global
-route, and runs 36 and 37 on the clock check as well.
+Run 34 was judged on the hold report at the tree and at global route, the
+others on the cells of each stage and the hold report of the routed layout,
+and runs 36 and 37 on the clock check as well.
 
-===  ===========================================  =========  ==========  =====  =====
-Run  Change                                       Hold       Tree, GR,   Setup  Hold
-                                                  cells      ECOs        ps     ps
-===  ===========================================  =========  ==========  =====  =====
-31   release 1.2 (margins 15, 15 and 10 ps)       5,087      3,631, 671, +20.3  +10.3
-                                                             706, 79
-32   margins 2 ps, ECO 3 ps                       3,072      1,960, 785, +21.0  +5.0
-                                                             308, 19
-33   margins -0.01 ps, ECO 3 ps                   2,784      1,906, 250, +21.3  +6.7
-                                                             562, 66
-34   SRAM branch from the root, margins 3 ps      1,901      851, 897,   +19.4  +8.2
-                                                             142, 11
-35   SRAM branch from the root, margins -0.01 ps  1,601      422, 241,   +16.8  +8.2
-                                                             837, 101
-36   as 35, chains ordered by clock arrival       495        179, 34,    +14.1  +9.4
-                                                             236, 46
-37   as 36, SRAM branch from the first branch     603        108, 73,    +20.8  +6.9
-     point                                                   349, 73
-===  ===========================================  =========  ==========  =====  =====
+===  ==============================================  ==========  ===================  ========  =======
+Run  Change                                          Hold cells  Tree, GR, ECOs       Setup ps  Hold ps
+===  ==============================================  ==========  ===================  ========  =======
+31   release 1.2 (margins 15, 15 and 10 ps)          5,087       3,631, 671, 706, 79  +20.3     +10.3
+32   margins 2 ps, ECO 3 ps                          3,072       1,960, 785, 308, 19  +21.0     +5.0
+33   margins -0.01 ps, ECO 3 ps                      2,784       1,906, 250, 562, 66  +21.3     +6.7
+34   SRAM branch from the root, margins 3 ps         1,901       851, 897, 142, 11    +19.4     +8.2
+35   SRAM branch from the root, margins -0.01 ps     1,601       422, 241, 837, 101   +16.8     +8.2
+36   as 35, chains ordered by clock arrival          495         179, 34, 236, 46     +14.1     +9.4
+37   as 36, SRAM branch from the first branch point  603         108, 73, 349, 73     +20.8     +6.9
+===  ==============================================  ==========  ===================  ========  =======
 
 Lowering the margins alone (runs 32 and 33) left the 1,338 SRAM cells and
 most scan hops, because those paths fail sign-off without repair. With a
@@ -100,7 +93,25 @@ SRAM gates on the first branch point and ordered the chains again.
     eco xei_func before: setup WNS 18.8 ps, hold WNS 6.1 ps
 
 The chains hold 1,606 to 2,071 um of hops, against 1,632 to 1,993 um as
-stitched after placement. Run 39 was the whole ``signoff run
+stitched after placement. The hold report at the tree and at global route
+(``make hold-report HOLD_STAGE=4_cts``, on estimated wires) is listed below
+with that of the routed layout on sign-off's parasitics.
+
+=======================  ==========  ============  ==========
+Cells needed in          Tree        Global route  Routed
+=======================  ==========  ============  ==========
+func and shift, FF       41          58            39
+func and shift, FF, SS   64          77            140
+shift alone              8           17            16
+no mode or corner        63          106           103
+Total                    176         258           298
+Worst hold, func FF      +3.0 ps     +4.1 ps       +5.4 ps
+Worst hold, shift FF     -3.0 ps     -2.1 ps       +5.4 ps
+=======================  ==========  ============  ==========
+
+The tree and global-route stages repair with the functional SDC, in which
+``scan_en`` is left free, and the shift mode still misses hold by 3 ps
+there. The routed ECO closes it in the shift mode with 40 cells. Run 39 was the whole ``signoff run
 signoff/xei.toml --record`` on that layout. Every check passed but
 ``rebuilt``, because the hand-off views of release 1.2 were still committed
 when it started. The views were then copied with ``make handoff``.
@@ -237,8 +248,8 @@ although the power fell, and its cause was not traced.
 6. Not run or not checked
 =========================
 
-The IR drop of release 1.3 was measured with the bump array as stated, not
-at the other 24 positions of the grid. The chain order changed, so scan
+The IR drop at the other 24 positions of the bump array was measured after
+the release (run 43, ``runs/40_release.rst``). The chain order changed, so scan
 patterns made for release 1.2's netlist do not apply to release 1.3's. The
 hold margin of a top that would time the block flat, rather than through
 its timing views, was not studied.

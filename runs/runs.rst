@@ -423,6 +423,46 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 43,605
+   * - 40 release sign-off
+     - 1d223a6 (release 1.3)
+     - sign-off
+     - +24.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,605
+   * - 41 clean make signoff
+     - 1d223a6, from a clean checkout
+     - sign-off
+     - +24.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,605
+   * - 42 CI
+     - see the note below
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
+   * - 43 IR positions
+     - 1d223a6 layout of run 38
+     - IR only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 19,046.8
+     - 43,605
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -474,6 +514,9 @@ Record                      Subject
                             of fixes (run 31)
 ``32_hold_fixes.rst``       Hold repair at its causes: trials, review and the
                             layout of release 1.3 (runs 32 to 39)
+``40_release.rst``          Release 1.3: sign-off with the release bars, a
+                            clean rebuild and IR drop at every position of
+                            the bump array (runs 40 to 43)
 ==========================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record``

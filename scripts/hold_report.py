@@ -394,7 +394,8 @@ def report(args, stage_rows, sessions, classes, extraction):
 
     lines += ["Each class's three worst repaired paths follow. Slack is the hold slack in ps with the hold "
               "cells and without them (their delay taken off), launch and capture are the early launch and "
-              "late capture clock arrivals, and CRPR is the pessimism credit.", ""]
+              "late capture clock arrivals, and CRPR is the part of their difference that early and late "
+              "OCV make on the stretch of clock path the two share, which the timer credits back.", ""]
     for number, key in enumerate(order, start=1):
         names = groups[key]
         lines += [f"Class {number}: {key[1]}, {key[2]}, needed in {key[0]} ({len(names):,} cells).", ""]
