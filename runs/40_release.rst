@@ -58,7 +58,21 @@ views`` wrote the six committed views of ``handoff/`` again, byte for byte.
 3. CI (run 42)
 ==============
 
-CI is recorded in ``runs/runs.rst``.
+``.ci/run`` passed in a fresh clone of commit 85cf9d9, whose sources equal
+the release's, with an empty home and build folder, in 7.9 minutes. It ran
+sign-off's function checks (4 passed, the lock not applicable in a clone),
+the four-state reset check, the arcs of the committed views, the flow
+through placement with its checks and the early sign-off, the equivalence
+of the placed netlist (EQUIVALENT, exit 0) and, new in this release, the
+tree stage with every chain followed in its netlist.
+
+.. code-block:: text
+
+    SIGNOFF PARTIAL xei (not signed off): 4 passed; not applicable: lock
+    XCHECK PASS: no unknown control output in 400 cycles after a reset of 8 cycles
+    LIBERTY ARCS PASS
+    6514 scan flops in 8 chains
+    real    7m51.571s
 
 4. IR drop at every position of the bump array (run 43)
 =======================================================

@@ -444,7 +444,7 @@ Area is the core area and cells are standard cells without taps and fill.
      - 19,046.8
      - 43,605
    * - 42 CI
-     - see the note below
+     - 85cf9d9, from a clean checkout
      - placed
      - not read
      - not read
