@@ -11,7 +11,7 @@ SIM_VERILATOR  = verilator
 SIM_POPPY      = poppy
 SIM_TIMEOUT    = 300
 
-DESIGN_FIELD   = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1], {}, {"d": d}))'
+DESIGN_FIELD   = python3 -c 'import json, sys; d = json.load(open("$(DESIGN_FILE)")); print(eval(sys.argv[1], {}, {"d": d}))'
 
 SIM_RTL       := $(shell $(DESIGN_FIELD) '" ".join(d["files"])')
 SIM_BENCH     := $(shell $(DESIGN_FIELD) '" ".join(d["bench"]["files"])')
@@ -89,11 +89,11 @@ sim-%: $(SIM_BINARY)
 # Four-state simulator
 # ==============================================================================
 
-$(SIM_DIR)/bench.f: design.json
+$(SIM_DIR)/bench.f: $(DESIGN_FILE)
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' $(SIM_BENCH) $(SIM_MODELS) $(SIM_RTL) > $@
 
-$(SIM_DIR)/xcheck.f: design.json
+$(SIM_DIR)/xcheck.f: $(DESIGN_FILE)
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' tb/xcheck_tb.sv $(SIM_MODELS) $(SIM_RTL) > $@
 
