@@ -15,7 +15,19 @@ if {![info exists ::clock_tree_built]} {
 # Clocks
 # ==============================================================================
 
-set core_period 941
+# XEI_GRADE=1250 in the environment selects the faster grade, whose port
+# budgets keep their share of the shorter core period.
+if {[info exists ::env(XEI_GRADE)] && $::env(XEI_GRADE) eq "1250"} {
+    set core_period   800
+    set capture_delay 320
+    set core_delay    400
+    set axi_delay     720
+} else {
+    set core_period   941
+    set capture_delay 375
+    set core_delay    470
+    set axi_delay     850
+}
 
 create_clock -name clk -period $core_period [get_ports clk]
 
@@ -74,27 +86,27 @@ set axi_arrival  [at_mean_arrival axi_clk]
 # ==============================================================================
 
 # Capture stream, west edge
-set_input_delay {*}$core_arrival -max 375 [get_ports cap_*]
+set_input_delay {*}$core_arrival -max $capture_delay [get_ports cap_*]
 set_input_delay {*}$core_arrival -min 0   [get_ports cap_*]
 
 # Seed link, east edge
-set_input_delay  {*}$core_arrival -max 470 [get_ports seed_ready]
+set_input_delay  {*}$core_arrival -max $core_delay [get_ports seed_ready]
 set_input_delay  {*}$core_arrival -min 0   [get_ports seed_ready]
-set_output_delay {*}$core_arrival -max 470 [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last}]
+set_output_delay {*}$core_arrival -max $core_delay [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last}]
 set_output_delay {*}$core_arrival -min 0   [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last}]
 
 # AXI clock phase, north edge
-set_output_delay {*}$core_arrival -max 470 [get_ports axi_phase]
+set_output_delay {*}$core_arrival -max $core_delay [get_ports axi_phase]
 set_output_delay {*}$core_arrival -min 0   [get_ports axi_phase]
 
 # Scan ports, held or idle in this mode
-set_input_delay  {*}$core_arrival -max 470 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$core_arrival -max $core_delay [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay  {*}$core_arrival -min 0   [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core_arrival -max 470 [get_ports scan_out[*]]
+set_output_delay {*}$core_arrival -max $core_delay [get_ports scan_out[*]]
 set_output_delay {*}$core_arrival -min 0   [get_ports scan_out[*]]
 
 # Core reset
-set_input_delay {*}$core_arrival -max 470 [get_ports rst_n]
+set_input_delay {*}$core_arrival -max $core_delay [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0   [get_ports rst_n]
 
 # rst_n is asserted asynchronously and released through u_core_reset_sync.
@@ -107,13 +119,13 @@ set_false_path -hold -from [get_ports rst_n]
 # ==============================================================================
 
 # AXI4-Lite slave, north edge
-set_input_delay  {*}$axi_arrival -max 850 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay  {*}$axi_arrival -max $axi_delay [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set_input_delay  {*}$axi_arrival -min 0   [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_output_delay {*}$axi_arrival -max 850 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay {*}$axi_arrival -max $axi_delay [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 set_output_delay {*}$axi_arrival -min 0   [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
 # AXI reset
-set_input_delay {*}$axi_arrival -max 470 [get_ports axi_rst_n]
+set_input_delay {*}$axi_arrival -max $core_delay [get_ports axi_rst_n]
 set_input_delay {*}$axi_arrival -min 0   [get_ports axi_rst_n]
 
 # axi_rst_n is asserted asynchronously and released through u_axi_reset_sync.

@@ -17,6 +17,15 @@ if {![info exists ::clock_tree_built]} {
 
 set shift_period 5000
 
+# XEI_GRADE=1250 selects the reset bound and delay of the faster grade.
+if {[info exists ::env(XEI_GRADE)] && $::env(XEI_GRADE) eq "1250"} {
+    set reset_bound 800
+    set reset_delay 400
+} else {
+    set reset_bound 941
+    set reset_delay 470
+}
+
 # With scan_mode high u_clock_divider passes clk to the AXI registers, so every
 # scan register shifts and captures on this one clock.
 create_clock -name clk -period $shift_period [get_ports clk]
@@ -76,8 +85,8 @@ set_output_delay {*}$shift_arrival -min 0    [get_ports {seed_valid seed_data[*]
 # Both resets are asserted asynchronously and released through their
 # synchronizers. Their paths get a bound in place of recovery and removal.
 # The bound is the functional one, so the resets keep their functional input
-# delay too. The tester's 1500 ps would exceed the 941 ps bound by itself.
-set_input_delay {*}$shift_arrival -max 470 [get_ports {rst_n axi_rst_n}]
+# delay too. The tester's 1500 ps would exceed the bound by itself.
+set_input_delay {*}$shift_arrival -max $reset_delay [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}$shift_arrival -min 0   [get_ports {rst_n axi_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -4,9 +4,10 @@
 # ==============================================================================
 """Size the core from the synthesized netlist and place the eight SRAMs.
 
-Usage: floorplan.py NETLIST OUT_DIR LEF..
+Usage: floorplan.py [--core WIDTH HEIGHT] NETLIST OUT_DIR LEF..
 
-Writes OUT_DIR/floorplan.mk (DIE_AREA, CORE_AREA) and OUT_DIR/macros.tcl
+With --core the outline is given, as for a speed grade that must fit the
+frozen outline of another, and the utilization follows from it. Writes OUT_DIR/floorplan.mk (DIE_AREA, CORE_AREA) and OUT_DIR/macros.tcl
 (place_macro and channel blockages), and prints the derivation.
 """
 
@@ -77,8 +78,13 @@ def read_instances(netlist):
 
 
 def main():
-    netlist, out_dir = sys.argv[1], Path(sys.argv[2])
-    sizes = read_lef_sizes(sys.argv[3:])
+    arguments = sys.argv[1:]
+    fixed_core = None
+    if arguments[:1] == ["--core"]:
+        fixed_core = (float(arguments[1]), float(arguments[2]))
+        arguments = arguments[3:]
+    netlist, out_dir = arguments[0], Path(arguments[1])
+    sizes = read_lef_sizes(arguments[2:])
     instances = [(cell, name) for cell, name in read_instances(netlist) if cell in sizes]
 
     # ==========================================================================
@@ -131,6 +137,15 @@ def main():
         row_length = rows * core_width - blocked_area / ROW
         taps = 2 * rows + row_length / (2 * TAP_PITCH)
         tap_area = taps * tap_width * tap_height
+
+    # Frozen outline
+    if fixed_core:
+        core_width, core_height = fixed_core
+        rows = int(round(core_height / ROW))
+        row_length = rows * core_width - blocked_area / ROW
+        tap_area = (2 * rows + row_length / (2 * TAP_PITCH)) * tap_width * tap_height
+        if abs(core_height - snap(core_height, ROW)) > 1e-6 or abs(core_width - snap(core_width, WIDTH_GRID)) > 1e-6:
+            sys.exit(f"floorplan.py: core {core_width} x {core_height} um is off the row or SRAM pin grid")
     free_area = core_width * core_height - blocked_area
 
     if core_height < group_height + 2 * 14.0 or core_width < 2 * group_width + 40.0:
@@ -184,7 +199,7 @@ def main():
     print(f"SRAMs      {sram_area:10.1f} um2")
     print(f"halos      {blocked_area - sram_area:10.1f} um2")
     print(f"core       {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2 "
-          f"(target {core_target:.1f})")
+          f"({'fixed' if fixed_core else 'target'} {core_target:.1f})")
     print(f"free       {free_area:10.1f} um2, utilization {used_area / free_area:.3f}")
     print(f"die        {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2")
 

@@ -57,3 +57,8 @@ if {$::clock_tree_built} {
         report_clock_latency -clock $clock -digits 1 >> $report
     }
 }
+
+# Every failing endpoint with its worst path, for the classes of the analysis
+if {[info exists ::env(ENDPOINTS_OUT)] && $::env(ENDPOINTS_OUT) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] .. scripts endpoint_paths.tcl]
+}

@@ -4,7 +4,6 @@
 # Included by the Makefile. Each check reads the flow's results, never builds
 # them, and fails on a missing input. Outputs go to build/checks.
 
-CHECKS_DIR       = build/checks
 CHECK_THREADS    = 4
 
 # Inputs: the routed and filled layout, the placed layout, the synthesized netlist.
@@ -23,7 +22,7 @@ SLVT_LIMIT       = 32
 SCAN_CHAINS      = 8
 
 # Each SRAM is held to the power that the sign-off limits give it for IR drop.
-SRAM_LIMIT_MW    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/xei.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_256x64"])')
+SRAM_LIMIT_MW    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_LIMITS)", "rb"))["power"]["macro_mw"]["fakeram_256x64"])')
 
 # Bad inputs of tests/cases, given on the command line to see a check fail
 CLOCK_PATCH     ?=
@@ -182,8 +181,8 @@ check-scan-shift: $(CHECK_MODELS)
 # The testbench runs on the synthesized netlist inside a wrapper that dumps
 # the SRAM pins. The activity counts only if the workload run passes.
 CHECK_POWER_DIR  = $(CHECKS_DIR)/power
-CHECK_PERIOD_NS  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-CHECK_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_PERIOD_NS  = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+CHECK_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 
 power-srams: $(CHECK_MODELS)
 	@$(call require,$(CHECK_NETLIST))
@@ -210,9 +209,9 @@ power-srams: $(CHECK_MODELS)
 # the views, or with the parasitics that sign-off extracted if HANDOFF_SPEF is
 # given empty. Its worst slack must lie within HANDOFF_TOLERANCE_PS of the
 # figures of that sign-off run.
-HANDOFF_SIGNOFF      ?= build/signoff/xei
+HANDOFF_SIGNOFF      ?= $(SIGNOFF_OUT)
 HANDOFF_REFERENCE     = $(HANDOFF_SIGNOFF)/report.json
-HANDOFF_SPEF         ?= $(VIEWS_DIR)/xei.spef
+HANDOFF_SPEF         ?= $(VIEWS_DIR)/$(VIEW).spef
 HANDOFF_SDC_DIR      ?= $(VIEWS_DIR)
 HANDOFF_EXTRA_SDC    ?=
 HANDOFF_TOLERANCE_PS  = 1
@@ -226,14 +225,14 @@ signoff_slack = python3 -c 'import json; print(round(1000 * json.load(open("$(HA
 .PHONY: check-handoff-sdc
 
 check-handoff-sdc: $(HANDOFF_GATES)
-	@$(call require,$(VIEWS_DIR)/xei.v $(call handoff_spef,SS) $(call handoff_spef,FF) $(HANDOFF_SDC_DIR)/xei_func.sdc $(HANDOFF_SDC_DIR)/xei_shift.sdc $(HANDOFF_REFERENCE) $(HANDOFF_EXTRA_SDC))
+	@$(call require,$(VIEWS_DIR)/$(VIEW).v $(call handoff_spef,SS) $(call handoff_spef,FF) $(HANDOFF_SDC_DIR)/$(VIEW)_func.sdc $(HANDOFF_SDC_DIR)/$(VIEW)_shift.sdc $(HANDOFF_REFERENCE) $(HANDOFF_EXTRA_SDC))
 	mkdir -p $(CHECKS_DIR)/handoff_sdc
 	failed=0; \
 	$(foreach mode,func shift,$(foreach corner,SS FF, \
 	    setup=$$($(call signoff_slack,setup,$(mode),$(corner))) && hold=$$($(call signoff_slack,hold,$(mode),$(corner))) \
 	        || { echo "FAIL  no $(mode) $(corner) slack in $(HANDOFF_REFERENCE)"; exit 1; }; \
-	    MODE=$(mode) CORNER=$(corner) LIB_FILES="$(strip $(call handoff_libs,$(corner)))" NETLIST=$(VIEWS_DIR)/xei.v \
-	    SPEF=$(call handoff_spef,$(corner)) SDC_FILE=$(HANDOFF_SDC_DIR)/xei_$(mode).sdc EXTRA_SDC=$(HANDOFF_EXTRA_SDC) \
+	    MODE=$(mode) CORNER=$(corner) LIB_FILES="$(strip $(call handoff_libs,$(corner)))" NETLIST=$(VIEWS_DIR)/$(VIEW).v \
+	    SPEF=$(call handoff_spef,$(corner)) SDC_FILE=$(HANDOFF_SDC_DIR)/$(VIEW)_$(mode).sdc EXTRA_SDC=$(HANDOFF_EXTRA_SDC) \
 	    REFERENCE_SETUP_PS=$$setup REFERENCE_HOLD_PS=$$hold TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	    timeout 900 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_sdc_check.tcl \
 	        > $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log 2>&1 || failed=1; \
@@ -248,7 +247,7 @@ check-handoff-sdc: $(HANDOFF_GATES)
 # Every AXI output comes from a register, so no timing model of the block may
 # hold an arc from one port to another that no clock edge starts. Both the
 # views just built and the committed ones are read.
-LIBERTY_VIEWS    = $(foreach corner,ss tt ff,$(VIEWS_DIR)/xei_$(corner).lib handoff/xei_$(corner).lib)
+LIBERTY_VIEWS    = $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(VIEW)_$(corner).lib handoff/$(VIEW)_$(corner).lib)
 
 .PHONY: check-liberty-arcs
 
@@ -265,10 +264,10 @@ check-liberty-arcs:
 # and the ABORT after it. Their bounds come from the RTL run of the workload.
 # Sign-off's power check runs once for each window, on the final layout, and
 # the whole run is taken from the last full sign-off run.
-POWER_DIR        = build/power_split
+POWER_DIR        = build/power_split$(GRADE:xei%=%)
 POWER_WINDOWS    = before pass3 after
-POWER_WHOLE      = build/signoff/xei
-POWER_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POWER_WHOLE      = $(SIGNOFF_OUT)
+POWER_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 .PHONY: power-windows power-split
 
@@ -281,8 +280,8 @@ $(POWER_DIR)/windows.log: $(POWER_RTL) $(CHECK_BENCH) tb/pass_windows.sv $(CHECK
 	grep -q '^BENCH PASS' $@.run || { echo "FAIL  workload run"; exit 1; }
 	grep '^WINDOW' $@.run > $@
 
-$(POWER_DIR)/%.toml: $(POWER_DIR)/windows.log signoff/xei.toml scripts/power_split.py
-	python3 scripts/power_split.py --config signoff/xei.toml $< $* > $@
+$(POWER_DIR)/%.toml: $(POWER_DIR)/windows.log $(SIGNOFF_CONFIG) scripts/power_split.py
+	python3 scripts/power_split.py --config $(SIGNOFF_CONFIG) $< $* > $@
 
 power-windows: $(POWER_WINDOWS:%=$(POWER_DIR)/%/report.json)
 
@@ -293,7 +292,7 @@ $(POWER_DIR)/%/report.json: $(POWER_DIR)/%.toml $(CHECK_DEF)
 
 power-split: power-windows
 	@$(call require,$(CHECK_DEF) $(POWER_WHOLE)/report.json)
-	python3 scripts/power_split.py $(CHECK_DEF) signoff/xei.limits.toml $(POWER_WHOLE) \
+	python3 scripts/power_split.py $(CHECK_DEF) $(SIGNOFF_LIMITS) $(POWER_WHOLE) \
 	    $(foreach window,$(POWER_WINDOWS),$(window)=$(POWER_DIR)/$(window)) --lef $(LEFS) \
 	    | tee $(POWER_DIR)/split.log
 
@@ -310,12 +309,12 @@ power-split: power-windows
 HOLD_STAGE       = 6_final
 HOLD_SPEF        =
 HOLD_STAGES      = 2_1_floorplan 3_3_place_gp 4_cts 5_1_grt 5_4_eco_shift 5_route 6_final
-HOLD_SIGNOFF     = build/signoff/xei
+HOLD_SIGNOFF     = $(SIGNOFF_OUT)
 HOLD_DIR         = $(CHECKS_DIR)/hold_$(HOLD_STAGE)
 HOLD_TITLE       = hold repair cells of $(HOLD_STAGE)
 HOLD_IMAGE       = $(HOLD_DIR)/hold_cells.png
 HOLD_SESSIONS    = func:FF shift:FF func:SS shift:SS
-HOLD_LOG_DIR     = $(FLOW_BUILD)/logs/asap7/xei/base
+HOLD_LOG_DIR     = $(FLOW_BUILD)/logs/asap7/xei/$(FLOW_VARIANT)
 
 hold_routed      = $(filter 6_final,$(HOLD_STAGE))
 hold_signoff     = $(if $(hold_routed),$(if $(HOLD_SPEF),,yes))

@@ -1,0 +1,315 @@
+# ============================================================================
+# xei_1250.toml : sign-off configuration of the 1.25 GHz grade
+# ============================================================================
+
+include = "signoff/xei_1250.limits.toml"
+design  = "design_1250.json"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow_1250/results/asap7/xei/g1250/1_2_yosys.v"
+def   = "build/flow_1250/results/asap7/xei/g1250/6_final.def"
+gds   = "build/flow_1250/results/asap7/xei/g1250/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Goals of the 1.25 GHz grade
+# ----------------------------------------------------------------------------
+# Release 1.3 drew 43.34 mW at 1.0625 GHz on the workload, 16.87 mW of it
+# SRAMs. Its logic scaled to 1.25 GHz and the SRAMs at 2.12 mW each come to
+# about 51.0 mW; the goal adds 10% for the repair and pipeline cells that
+# the faster grade needs.
+[[goal]]
+figure = "power_mw"
+max    = 56.0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xei_func.sdc"]
+vars = { XEI_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xei_shift.sdc"]
+vars = { XEI_GRADE = "1250" }
+
+# ----------------------------------------------------------------------------
+# Testbench of pass 3 and the passes around it
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "xei_tail_tb"
+files    = ["tb/xei_tb_pkg.sv", "tb/xei_tb_axi.sv", "tb/xei_tb_capture.sv", "tb/xei_tb_seed.sv",
+            "tb/xei_tail_tb.sv"]
+plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+reason = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock"
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Writes reach only CONFIG bits 2:0 and 11:8 and COMMAND bits 2:0, in the two
+# low byte lanes, so the other data bits and strobes are never read.
+[[allow]]
+what   = "unread_input"
+reason = "write data bits and strobes outside the fields of the register map (Interface Specification, section 6.3)"
+names  = [
+    "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+    "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+    "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+    "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
+
+# The tap index of a seed beat is a multiple of four.
+[[allow]]
+what   = "constant_output"
+reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient is a multiple of 4 (Interface Specification, section 5.1)"
+names  = ["seed_tap[0]", "seed_tap[1]"]
+
+# ----------------------------------------------------------------------------
+# Supply feed points, written by scripts/power_sources.py from the final DEF
+# ----------------------------------------------------------------------------
+# The bump array of specification section 9: 40 um apart for each rail in x
+# and y, VDD from (24, 24) um and VSS from (44, 44) um of the die origin, with
+# 14 um square pads. Each bump feeds the M9 straps of its rail under its pad
+# at points 2 um apart. One point for each bump read 4.6% of drop on VDD when
+# it stood 2.8 um off an M8 strap of its rail, against 1.4% on the crossing.
+[power]
+# VDD: 12 bumps, 96 points
+sources.VDD = [
+    ["M9", 24.000, 17.000],
+    ["M9", 24.000, 19.000],
+    ["M9", 24.000, 21.000],
+    ["M9", 24.000, 23.000],
+    ["M9", 24.000, 25.000],
+    ["M9", 24.000, 27.000],
+    ["M9", 24.000, 29.000],
+    ["M9", 24.000, 31.000],
+    ["M9", 24.000, 57.000],
+    ["M9", 24.000, 59.000],
+    ["M9", 24.000, 61.000],
+    ["M9", 24.000, 63.000],
+    ["M9", 24.000, 65.000],
+    ["M9", 24.000, 67.000],
+    ["M9", 24.000, 69.000],
+    ["M9", 24.000, 71.000],
+    ["M9", 24.000, 97.000],
+    ["M9", 24.000, 99.000],
+    ["M9", 24.000, 101.000],
+    ["M9", 24.000, 103.000],
+    ["M9", 24.000, 105.000],
+    ["M9", 24.000, 107.000],
+    ["M9", 24.000, 109.000],
+    ["M9", 24.000, 111.000],
+    ["M9", 64.000, 17.000],
+    ["M9", 64.000, 19.000],
+    ["M9", 64.000, 21.000],
+    ["M9", 64.000, 23.000],
+    ["M9", 64.000, 25.000],
+    ["M9", 64.000, 27.000],
+    ["M9", 64.000, 29.000],
+    ["M9", 64.000, 31.000],
+    ["M9", 64.000, 57.000],
+    ["M9", 64.000, 59.000],
+    ["M9", 64.000, 61.000],
+    ["M9", 64.000, 63.000],
+    ["M9", 64.000, 65.000],
+    ["M9", 64.000, 67.000],
+    ["M9", 64.000, 69.000],
+    ["M9", 64.000, 71.000],
+    ["M9", 64.000, 97.000],
+    ["M9", 64.000, 99.000],
+    ["M9", 64.000, 101.000],
+    ["M9", 64.000, 103.000],
+    ["M9", 64.000, 105.000],
+    ["M9", 64.000, 107.000],
+    ["M9", 64.000, 109.000],
+    ["M9", 64.000, 111.000],
+    ["M9", 104.000, 17.000],
+    ["M9", 104.000, 19.000],
+    ["M9", 104.000, 21.000],
+    ["M9", 104.000, 23.000],
+    ["M9", 104.000, 25.000],
+    ["M9", 104.000, 27.000],
+    ["M9", 104.000, 29.000],
+    ["M9", 104.000, 31.000],
+    ["M9", 104.000, 57.000],
+    ["M9", 104.000, 59.000],
+    ["M9", 104.000, 61.000],
+    ["M9", 104.000, 63.000],
+    ["M9", 104.000, 65.000],
+    ["M9", 104.000, 67.000],
+    ["M9", 104.000, 69.000],
+    ["M9", 104.000, 71.000],
+    ["M9", 104.000, 97.000],
+    ["M9", 104.000, 99.000],
+    ["M9", 104.000, 101.000],
+    ["M9", 104.000, 103.000],
+    ["M9", 104.000, 105.000],
+    ["M9", 104.000, 107.000],
+    ["M9", 104.000, 109.000],
+    ["M9", 104.000, 111.000],
+    ["M9", 144.000, 17.000],
+    ["M9", 144.000, 19.000],
+    ["M9", 144.000, 21.000],
+    ["M9", 144.000, 23.000],
+    ["M9", 144.000, 25.000],
+    ["M9", 144.000, 27.000],
+    ["M9", 144.000, 29.000],
+    ["M9", 144.000, 31.000],
+    ["M9", 144.000, 57.000],
+    ["M9", 144.000, 59.000],
+    ["M9", 144.000, 61.000],
+    ["M9", 144.000, 63.000],
+    ["M9", 144.000, 65.000],
+    ["M9", 144.000, 67.000],
+    ["M9", 144.000, 69.000],
+    ["M9", 144.000, 71.000],
+    ["M9", 144.000, 97.000],
+    ["M9", 144.000, 99.000],
+    ["M9", 144.000, 101.000],
+    ["M9", 144.000, 103.000],
+    ["M9", 144.000, 105.000],
+    ["M9", 144.000, 107.000],
+    ["M9", 144.000, 109.000],
+    ["M9", 144.000, 111.000],
+]
+# VSS: 20 bumps, 110 points
+sources.VSS = [
+    ["M9", 4.000, 3.000],
+    ["M9", 4.000, 5.000],
+    ["M9", 4.000, 7.000],
+    ["M9", 4.000, 9.000],
+    ["M9", 4.000, 11.000],
+    ["M9", 4.000, 37.000],
+    ["M9", 4.000, 39.000],
+    ["M9", 4.000, 41.000],
+    ["M9", 4.000, 43.000],
+    ["M9", 4.000, 45.000],
+    ["M9", 4.000, 47.000],
+    ["M9", 4.000, 49.000],
+    ["M9", 4.000, 51.000],
+    ["M9", 4.000, 77.000],
+    ["M9", 4.000, 79.000],
+    ["M9", 4.000, 81.000],
+    ["M9", 4.000, 83.000],
+    ["M9", 4.000, 85.000],
+    ["M9", 4.000, 87.000],
+    ["M9", 4.000, 89.000],
+    ["M9", 4.000, 91.000],
+    ["M9", 4.000, 117.000],
+    ["M9", 44.000, 3.000],
+    ["M9", 44.000, 5.000],
+    ["M9", 44.000, 7.000],
+    ["M9", 44.000, 9.000],
+    ["M9", 44.000, 11.000],
+    ["M9", 44.000, 37.000],
+    ["M9", 44.000, 39.000],
+    ["M9", 44.000, 41.000],
+    ["M9", 44.000, 43.000],
+    ["M9", 44.000, 45.000],
+    ["M9", 44.000, 47.000],
+    ["M9", 44.000, 49.000],
+    ["M9", 44.000, 51.000],
+    ["M9", 44.000, 77.000],
+    ["M9", 44.000, 79.000],
+    ["M9", 44.000, 81.000],
+    ["M9", 44.000, 83.000],
+    ["M9", 44.000, 85.000],
+    ["M9", 44.000, 87.000],
+    ["M9", 44.000, 89.000],
+    ["M9", 44.000, 91.000],
+    ["M9", 44.000, 117.000],
+    ["M9", 84.000, 3.000],
+    ["M9", 84.000, 5.000],
+    ["M9", 84.000, 7.000],
+    ["M9", 84.000, 9.000],
+    ["M9", 84.000, 11.000],
+    ["M9", 84.000, 37.000],
+    ["M9", 84.000, 39.000],
+    ["M9", 84.000, 41.000],
+    ["M9", 84.000, 43.000],
+    ["M9", 84.000, 45.000],
+    ["M9", 84.000, 47.000],
+    ["M9", 84.000, 49.000],
+    ["M9", 84.000, 51.000],
+    ["M9", 84.000, 77.000],
+    ["M9", 84.000, 79.000],
+    ["M9", 84.000, 81.000],
+    ["M9", 84.000, 83.000],
+    ["M9", 84.000, 85.000],
+    ["M9", 84.000, 87.000],
+    ["M9", 84.000, 89.000],
+    ["M9", 84.000, 91.000],
+    ["M9", 84.000, 117.000],
+    ["M9", 124.000, 3.000],
+    ["M9", 124.000, 5.000],
+    ["M9", 124.000, 7.000],
+    ["M9", 124.000, 9.000],
+    ["M9", 124.000, 11.000],
+    ["M9", 124.000, 37.000],
+    ["M9", 124.000, 39.000],
+    ["M9", 124.000, 41.000],
+    ["M9", 124.000, 43.000],
+    ["M9", 124.000, 45.000],
+    ["M9", 124.000, 47.000],
+    ["M9", 124.000, 49.000],
+    ["M9", 124.000, 51.000],
+    ["M9", 124.000, 77.000],
+    ["M9", 124.000, 79.000],
+    ["M9", 124.000, 81.000],
+    ["M9", 124.000, 83.000],
+    ["M9", 124.000, 85.000],
+    ["M9", 124.000, 87.000],
+    ["M9", 124.000, 89.000],
+    ["M9", 124.000, 91.000],
+    ["M9", 124.000, 117.000],
+    ["M9", 164.000, 3.000],
+    ["M9", 164.000, 5.000],
+    ["M9", 164.000, 7.000],
+    ["M9", 164.000, 9.000],
+    ["M9", 164.000, 11.000],
+    ["M9", 164.000, 37.000],
+    ["M9", 164.000, 39.000],
+    ["M9", 164.000, 41.000],
+    ["M9", 164.000, 43.000],
+    ["M9", 164.000, 45.000],
+    ["M9", 164.000, 47.000],
+    ["M9", 164.000, 49.000],
+    ["M9", 164.000, 51.000],
+    ["M9", 164.000, 77.000],
+    ["M9", 164.000, 79.000],
+    ["M9", 164.000, 81.000],
+    ["M9", 164.000, 83.000],
+    ["M9", 164.000, 85.000],
+    ["M9", 164.000, 87.000],
+    ["M9", 164.000, 89.000],
+    ["M9", 164.000, 91.000],
+    ["M9", 164.000, 117.000],
+]
