@@ -19,6 +19,7 @@ FLOW_VARIANT   = base
 DESIGN_FILE    = design.json
 CHECKS_DIR     = build/checks
 FLOORPLAN_CORE =
+unexport XEI_GRADE
 else ifeq ($(GRADE),xei_1250)
 FLOW_BUILD     = $(CURDIR)/build/flow_1250
 FLOW_VARIANT   = g1250
@@ -248,8 +249,9 @@ $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 	DESIGN_DB=$< DEF_OUT=$@ $(ROUTER_RUN) flow/write_def.tcl
 
 # Continuous integration: the testbench, its mutants and coverage in sign-off,
-# the four-state reset check, the committed timing models' arcs, then the flow
-# through placement and its checks
+# the testbench at the 1.25 GHz grade's clock, the four-state reset check,
+# the committed timing models' arcs, then the flow of each grade through
+# placement and its checks
 CI_CHECKS      = lock,design,bench,mutants,coverage
 CI_CHECKS_1250 = lock,design,bench
 
@@ -257,8 +259,10 @@ ci:
 	signoff run signoff/xei.toml --only $(CI_CHECKS) --out build/signoff_ci
 	signoff run signoff/xei_1250.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory check-liberty-arcs LIBERTY_VIEWS="$(foreach corner,ss tt ff,$(HANDOFF_DIR)/xei_$(corner).lib)"
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory check-liberty-arcs \
+	    LIBERTY_VIEWS="$(foreach view,xei xei_1250,$(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(view)_$(corner).lib))"
+	$(MAKE) --no-print-directory ci-flow GRADE=xei
+	$(MAKE) --no-print-directory ci-flow GRADE=xei_1250
 
 # Through placement, then the checks that CI holds the placed design to
 ci-flow: $(FLOW_BUILD)/placed.def
@@ -266,7 +270,7 @@ ci-flow: $(FLOW_BUILD)/placed.def
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl CI_STAGE=3_place CI_SDC=$(CURDIR)/$$sdc \
 	        RUN_LOG_NAME_STEM=ci_checks_$$(basename $$sdc .sdc) || exit 1; \
 	done
-	python3 scripts/check_floorplan.py $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)_early
 	$(MAKE) equiv
 	$(MAKE) check-chains-cts
@@ -291,8 +295,12 @@ equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/synth.v
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PROVE) job.yaml
 
+# Both grades keep the die and pins of the released abstract of the
+# 1.0625 GHz grade, so that either fits the same place in the PHY.
+FLOORPLAN_REFERENCE = handoff/xei.lef
+
 check-floorplan: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_floorplan.py $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
 
 # Setup and hold of one stage in both modes at one corner, one session each:
 # make stage-timing STAGE=4_cts TIMING_CORNER=fast

@@ -70,7 +70,7 @@ set_output_delay -clock clk -reference_pin [get_pins {g_cluster[5].u_cluster.g_l
 # Both resets are asserted asynchronously and released through their
 # synchronizers. Their paths get a bound in place of recovery and removal.
 # The bound is the functional one, so the resets keep their functional input
-# delay too. The tester's 1500 ps would exceed the 941 ps bound by itself.
+# delay too. The tester's 1500 ps would exceed the bound by itself.
 set_input_delay -clock clk -reference_pin [get_pins {g_cluster[5].u_cluster.g_lane[0].u_lane.sum_high[11]$_DFF_P_/CLK}] -max 470 [get_ports {rst_n axi_rst_n}]
 set_input_delay -clock clk -reference_pin [get_pins {g_cluster[5].u_cluster.g_lane[0].u_lane.sum_high[11]$_DFF_P_/CLK}] -min 0   [get_ports {rst_n axi_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]

@@ -2,7 +2,10 @@
 # ==============================================================================
 # check_floorplan.py : placed xei against its floorplan and scan targets
 # ==============================================================================
-"""Usage: check_floorplan.py PLACED.def CONFIG.mk LEF..
+"""Usage: check_floorplan.py [--reference ABSTRACT.lef] PLACED.def CONFIG.mk LEF..
+
+With --reference the die and every pin must equal those of a released
+abstract, so that another build or grade fits the same place.
 
 Prints one line for each rule and exits with 1 if any fails.
 """
@@ -47,6 +50,7 @@ SYNCHRONIZERS = re.compile(r"^u_\w*reset\w*_sync\.")
 PHASE_GATE = "u_clock_divider.u_phase_gate.u_cell"
 
 failures = []
+pin_shapes = {}
 
 
 def report(rule, ok, detail=""):
@@ -115,6 +119,11 @@ def read_def(path):
         place = re.search(r"(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if match and layer and place:
             pins[match.group(1)] = (match.group(2), layer.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale)
+            shape = re.search(r"LAYER \S+ \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if shape:
+                x1, y1, x2, y2 = (int(value) / scale for value in shape.groups())
+                pin_shapes[match.group(1)] = (layer.group(1), pins[match.group(1)][2] + x1, pins[match.group(1)][3] + y1,
+                                              pins[match.group(1)][2] + x2, pins[match.group(1)][3] + y2)
 
     blockages = []
     for match in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", parts.get("BLOCKAGES", "")):
@@ -128,6 +137,22 @@ def read_def(path):
 
     supply_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", parts.get("SPECIALNETS", "")))
     return die, rows, components, pins, blockages, nets, supply_layers
+
+
+def read_abstract(path):
+    """Die size and pin shapes (layer, box) of an abstract."""
+    text = Path(path).read_text()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.MULTILINE)
+    if not size:
+        sys.exit(f"check_floorplan.py: no SIZE in {path}")
+    shapes = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+        layer = re.search(r"LAYER\s+(\S+)\s*;", match.group(2))
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", match.group(2))
+        if not (layer and rect):
+            sys.exit(f"check_floorplan.py: unparsed pin {match.group(1)} in {path}")
+        shapes[match.group(1)] = (layer.group(1), *(float(value) for value in rect.groups()))
+    return (float(size.group(1)), float(size.group(2))), shapes
 
 
 def reach(net, nets, pin_net, components):
@@ -173,7 +198,11 @@ def near(a, b):
 # ==============================================================================
 
 def main():
-    def_path, config_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    reference = None
+    if arguments[:1] == ["--reference"]:
+        reference, arguments = arguments[1], arguments[2:]
+    def_path, config_path, lef_paths = arguments[0], arguments[1], arguments[2:]
     sizes = read_lef_sizes(lef_paths)
     config = read_config(config_path)
     die, rows, components, pins, blockages, nets, supply_layers = read_def(def_path)
@@ -297,6 +326,18 @@ def main():
         _, _, x, y = pins["clk"]
         distance = (x - die[0]) + (y - die[1])
         report("clk beside the southwest corner", distance <= CLOCK_CORNER, f"{distance:.2f} um")
+
+    # Released outline and pins
+    if reference:
+        size, shapes = read_abstract(reference)
+        report(f"die equals {reference}", near(die[2] - die[0], size[0]) and near(die[3] - die[1], size[1]),
+               f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+        missing = sorted(set(shapes) ^ set(pin_shapes))
+        moved = sorted(name for name in set(shapes) & set(pin_shapes)
+                       if shapes[name][0] != pin_shapes[name][0]
+                       or not all(near(a, b) for a, b in zip(shapes[name][1:], pin_shapes[name][1:])))
+        report(f"pins equal {reference}", not missing and not moved and len(shapes) == len(pins),
+               f"{len(shapes)} pins, {len(missing)} not in both, {len(moved)} moved {', '.join((missing + moved)[:3])}")
 
     # ==========================================================================
     # Scan

@@ -313,3 +313,31 @@ sources.VSS = [
     ["M9", 164.000, 91.000],
     ["M9", 164.000, 117.000],
 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views, written by make GRADE=xei_1250 views and copied by
+# make GRADE=xei_1250 handoff
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/xei_1250.lef"
+built     = "build/flow_1250/views/xei_1250.lef"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_ss.lib"
+built     = "build/flow_1250/views/xei_1250_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_tt.lib"
+built     = "build/flow_1250/views/xei_1250_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_ff.lib"
+built     = "build/flow_1250/views/xei_1250_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_func.sdc"
+built     = "build/flow_1250/views/xei_1250_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_shift.sdc"
+built     = "build/flow_1250/views/xei_1250_shift.sdc"
