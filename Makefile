@@ -270,7 +270,7 @@ ci-flow: $(FLOW_BUILD)/placed.def
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl CI_STAGE=3_place CI_SDC=$(CURDIR)/$$sdc \
 	        RUN_LOG_NAME_STEM=ci_checks_$$(basename $$sdc .sdc) || exit 1; \
 	done
-	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(if $(FLOORPLAN_CORE),--outline-given) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)_early
 	$(MAKE) equiv
 	$(MAKE) check-chains-cts
@@ -300,7 +300,7 @@ equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/synth.v
 FLOORPLAN_REFERENCE = handoff/xei.lef
 
 check-floorplan: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(if $(FLOORPLAN_CORE),--outline-given) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
 
 # Setup and hold of one stage in both modes at one corner, one session each:
 # make stage-timing STAGE=4_cts TIMING_CORNER=fast

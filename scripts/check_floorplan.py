@@ -2,10 +2,12 @@
 # ==============================================================================
 # check_floorplan.py : placed xei against its floorplan and scan targets
 # ==============================================================================
-"""Usage: check_floorplan.py [--reference ABSTRACT.lef] PLACED.def CONFIG.mk LEF..
+"""Usage: check_floorplan.py [--reference ABSTRACT.lef [--outline-given]] PLACED.def CONFIG.mk LEF..
 
 With --reference the die and every pin must equal those of a released
-abstract, so that another build or grade fits the same place.
+abstract, so that another build or grade fits the same place. With
+--outline-given as well, the utilization is that of a grade placed in that
+outline, and is recorded instead of held to the band of the sized grade.
 
 Prints one line for each rule and exits with 1 if any fails.
 """
@@ -200,8 +202,11 @@ def near(a, b):
 def main():
     arguments = sys.argv[1:]
     reference = None
+    outline_given = False
     if arguments[:1] == ["--reference"]:
         reference, arguments = arguments[1], arguments[2:]
+        if arguments[:1] == ["--outline-given"]:
+            outline_given, arguments = True, arguments[1:]
     def_path, config_path, lef_paths = arguments[0], arguments[1], arguments[2:]
     sizes = read_lef_sizes(lef_paths)
     config = read_config(config_path)
@@ -232,8 +237,11 @@ def main():
     halos = [(max(b[0] - HALO, core[0]), max(b[1] - HALO, core[1]), min(b[2] + HALO, core[2]), min(b[3] + HALO, core[3]))
              for b in map(footprint, macros)]
     utilization = used / (core_width * core_height - union_area(halos))
-    report("utilization", UTILIZATION_LEAST <= utilization <= UTILIZATION_MOST,
-           f"{100 * utilization:.1f}% (cells and taps over the core less SRAMs and halos)")
+    if outline_given:
+        print(f"INFO  utilization  {100 * utilization:.1f}% (recorded, outline given by {reference})")
+    else:
+        report("utilization", UTILIZATION_LEAST <= utilization <= UTILIZATION_MOST,
+               f"{100 * utilization:.1f}% (cells and taps over the core less SRAMs and halos)")
 
     # ==========================================================================
     # SRAM groups

@@ -2,12 +2,14 @@
 # ==============================================================================
 # utilization.py : core utilization of the placed and final layouts
 # ==============================================================================
-"""Usage: utilization.py CONFIG.mk FLOORPLAN.def PLACED.def FINAL.def LEF..
+"""Usage: utilization.py [--outline WIDTH HEIGHT] CONFIG.mk FLOORPLAN.def PLACED.def FINAL.def LEF..
 
 Utilization is the standard-cell area (taps included, fill and decap cells
 left out) over the core area less the SRAMs and their halos. The floorplan,
 with the scan flops swapped in and the taps inserted, must start within a
-point of 54%. The placed and final figures are printed.
+point of 54%. The placed and final figures are printed. With --outline the
+core is given, as for a speed grade placed in the frozen outline of another:
+every stage must then have that core, and the start is only recorded.
 """
 
 import re
@@ -98,10 +100,15 @@ def measure(def_path, masters, halo, unplaced_cells=False):
 
 
 def main():
-    if len(sys.argv) < 6:
+    arguments = sys.argv[1:]
+    outline = None
+    if arguments[:1] == ["--outline"]:
+        outline = (float(arguments[1]), float(arguments[2]))
+        arguments = arguments[3:]
+    if len(arguments) < 5:
         sys.exit(__doc__.strip())
-    config_path, floorplan_path, placed_path, final_path = sys.argv[1:5]
-    masters = read_masters(sys.argv[5:])
+    config_path, floorplan_path, placed_path, final_path = arguments[:4]
+    masters = read_masters(arguments[4:])
     halo = read_halo(config_path)
 
     # Standard cells are not placed yet in the floorplan.
@@ -129,9 +136,17 @@ def main():
         print(f"{label:24}" + "".join(f"{figures[stage][key]:12.{digits}f}" for stage in stages))
 
     start = figures["floorplan"]["utilization"]
-    passed = abs(start - TARGET) <= TOLERANCE
-    print(f"{'PASS' if passed else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "
-          f"({TARGET:g}% within {TOLERANCE:g} point)")
+    if outline:
+        core = figures["floorplan"]["core"]
+        width, height = core[2] - core[0], core[3] - core[1]
+        passed = abs(width - outline[0]) < 0.0015 and abs(height - outline[1]) < 0.0015
+        print(f"{'PASS' if passed else 'FAIL'}  core of every stage {width:.3f} x {height:.3f} um "
+              f"(given outline {outline[0]:.3f} x {outline[1]:.3f} um)")
+        print(f"INFO  starting utilization of the floorplan {start:.2f}% (recorded, outline given)")
+    else:
+        passed = abs(start - TARGET) <= TOLERANCE
+        print(f"{'PASS' if passed else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "
+              f"({TARGET:g}% within {TOLERANCE:g} point)")
     print(f"INFO  placed utilization {figures['placed']['utilization']:.2f}%")
     print(f"INFO  final utilization {figures['final']['utilization']:.2f}%")
     return 0 if passed else 1
