@@ -5,90 +5,18 @@
 # LAYER_PARASITICS_FILE), and writes HOLD_OUT, a tab-separated table that
 # scripts/hold_report.py reads. MODE and CORNER label the rows.
 
-proc fail {message} {
-    puts "FAIL  $message"
-    exit 1
-}
+source [file join [file dirname [info script]] session_setup.tcl]
 
-proc optional {name} {
-    return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-}
-
-foreach name {MODE CORNER LIB_FILES DESIGN_DB SDC_FILE HOLD_OUT} {
-    if {![optional $name]} {
-        fail "$name is not set"
-    }
-}
+require {MODE CORNER LIB_FILES DESIGN_DB SDC_FILE HOLD_OUT}
 
 # ==============================================================================
 # Libraries, layout and constraints
 # ==============================================================================
 
-foreach library $::env(LIB_FILES) {
-    if {![file readable $library]} {
-        fail "no Liberty file $library"
-    }
-    read_liberty $library
-}
-if {![file readable $::env(DESIGN_DB)]} {
-    fail "no database $::env(DESIGN_DB)"
-}
-if {[catch {read_db $::env(DESIGN_DB)} message]} {
-    fail "database $::env(DESIGN_DB) not read: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    fail "no block in $::env(DESIGN_DB)"
-}
-
-# A driver without parasitics is allowed only where its net has no load, as
-# on unread ports and the unused carry outputs of adders.
-proc check_annotation {} {
-    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
-    set missing {}
-    foreach line [split $listing "\n"] {
-        set name [string trim $line]
-        if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] == 0} {
-            set pin [get_ports -quiet $name]
-        }
-        if {[llength $pin] != 1} {
-            fail "unparsed line of the annotation report: $line"
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
-            lappend missing $name
-        }
-    }
-    if {[llength $missing] > 0} {
-        fail "[llength $missing] loaded nets without parasitics in $::env(SPEF): [lrange $missing 0 4]"
-    }
-}
+set block [read_layout]
 
 # Sign-off reads the parasitics before and after the SDC, since the arrival
 # queries of the SDC fix each net's reduced model.
-proc read_parasitics {} {
-    if {[optional SPEF]} {
-        if {![file readable $::env(SPEF)]} {
-            fail "no parasitics $::env(SPEF)"
-        }
-        if {[catch {read_spef $::env(SPEF)} message]} {
-            fail "parasitics $::env(SPEF) not read: $message"
-        }
-        check_annotation
-        return $::env(SPEF)
-    }
-    if {[optional PARASITICS] && $::env(PARASITICS) eq "placement"} {
-        source $::env(LAYER_PARASITICS_FILE)
-        estimate_parasitics -placement
-        return "estimated from placement"
-    }
-    fail "neither SPEF nor PARASITICS=placement is set"
-}
-
 read_parasitics
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {

@@ -5,10 +5,7 @@
 # with PARASITICS=placement, wires estimated from placement. DESIGN_PATCH and
 # EXTRA_SDC, where set, are sourced after the database and the SDC.
 
-proc fail {message} {
-    puts "FAIL  $message"
-    exit 1
-}
+source [file join [file dirname [info script]] session_setup.tcl]
 
 proc number {value what} {
     if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -17,30 +14,13 @@ proc number {value what} {
     return $value
 }
 
-proc optional {name} {
-    return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-}
-
-foreach name {CORNER LIB_FILES DESIGN_DB SDC_FILE} {
-    if {![optional $name]} {
-        fail "$name is not set"
-    }
-}
+require {CORNER LIB_FILES DESIGN_DB SDC_FILE}
 
 # ==============================================================================
 # Libraries and layout
 # ==============================================================================
 
-foreach library $::env(LIB_FILES) {
-    if {![file readable $library]} {
-        fail "no Liberty file $library"
-    }
-    read_liberty $library
-}
-if {![file readable $::env(DESIGN_DB)]} {
-    fail "no database $::env(DESIGN_DB)"
-}
-read_db $::env(DESIGN_DB)
+set block [read_layout]
 
 if {[optional DESIGN_PATCH]} {
     puts "patch      $::env(DESIGN_PATCH)"
@@ -65,40 +45,7 @@ set_propagated_clock [all_clocks]
 # ==============================================================================
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-if {[optional SPEF]} {
-    if {![file readable $::env(SPEF)]} {
-        fail "no parasitics $::env(SPEF)"
-    }
-    read_spef $::env(SPEF)
-    set parasitics $::env(SPEF)
-
-    # A driver without parasitics is allowed only where its net has no load,
-    # as on the unused carry outputs of adders.
-    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
-    set missing {}
-    foreach line [split $listing "\n"] {
-        if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] || [string trim $line] eq ""} {
-            continue
-        }
-        set pin [get_pins -quiet [string trim $line]]
-        if {[llength $pin] != 1} {
-            fail "unparsed line of the annotation report: $line"
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
-            lappend missing [get_full_name $pin]
-        }
-    }
-    if {[llength $missing] > 0} {
-        fail "[llength $missing] loaded nets without parasitics in $::env(SPEF): [lrange $missing 0 4]"
-    }
-} elseif {[optional PARASITICS] && $::env(PARASITICS) eq "placement"} {
-    source $::env(LAYER_PARASITICS_FILE)
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-} else {
-    fail "neither SPEF nor PARASITICS=placement is set"
-}
+set parasitics [read_parasitics]
 
 proc written {file} {
     return [clock format [file mtime $file] -format "%Y-%m-%d %H:%M"]
