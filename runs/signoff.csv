@@ -14,3 +14,18 @@ xei,setup_slack_ns,0.024371
 xei,synth_cells,41111
 xei,timed_endpoints,35211
 xei,wire_length_um,247179
+xei_1250,bench_cycles,7825
+xei_1250,bench_pass_cycles,2072
+xei_1250,cell_area_um2,6924.46
+xei_1250,core_area_um2,19046.8
+xei_1250,die_area_um2,20274.8
+xei_1250,excepted_endpoints,24
+xei_1250,exceptions,9
+xei_1250,hold_slack_ns,0.006243
+xei_1250,max_delays_ns,0.8
+xei_1250,period_ns,0.8
+xei_1250,power_mw,51.3953
+xei_1250,setup_slack_ns,0.019453
+xei_1250,synth_cells,43055
+xei_1250,timed_endpoints,35211
+xei_1250,wire_length_um,256680
