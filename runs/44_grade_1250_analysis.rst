@@ -48,7 +48,7 @@ Sample or stall broadcast       730        +262.0              +257.6
 Capture ports                   81         +294.4              +283.6
 Register file                   85 / 88    +297.8              +295.3
 SRAM outputs                    512        +491.8              +493.5
-All failing                                367 / -8,214.2      16 / -107.9
+All failing                                367 / -8,214.5      16 / -107.9
 ==============================  =========  ==================  ==================
 
 The worst path of each failing class was:
@@ -75,8 +75,9 @@ of the sample and the stall, the delay line, the SRAM paths and the other
 ports keep 60 ps or more. Synthesis reads the clock of the grade, and for
 800 ps it builds faster adders and takes more SLVT cells. Its netlist has
 43,063 cells and 11,567 um2 against 41,119 cells and 11,421 um2 (SRAMs
-included), and its own estimate met 800 ps by 4 ps where the netlist of
-release 1.3 missed by 113 ps.
+included). By synthesis's own estimate of the layout, each netlist meets the
+clock it was built for with a few picoseconds to spare (+3.5 ps at 800 ps,
++0.45 ps at 941 ps). The netlist of release 1.3 was not estimated at 800 ps.
 
 The RTL structures named as possible causes were looked at against these
 figures. Synthesis already builds the four terms and the correction of each
@@ -120,7 +121,11 @@ own clock. The plan for the rest of the grade is listed below.
 * The floorplan, SRAM places, pins, power grid, clock tree and hold repair
   of release 1.3 are kept, at the frozen outline.
 * The expected gain was about 70 ps on the lane product, 60 ps on the
-  accumulate loop and 55 ps at ``seed_ready``, for about 1.5% more cell area.
+  accumulate loop and 55 ps at ``seed_ready``, for about 2.5% more standard
+  cell area (5,913.4 to 6,059.3 um2 in synthesis).
+* The outline is frozen, so the larger netlist starts placement at 55.18%
+  instead of 54%. Its utilization is recorded and bounded (Specification,
+  section 7.1), not held to the 54% for which the outline was sized.
   Should sign-off's setup fail, SLVT on the product and accumulate cones is
   the next step (10% of 32% used).
 * The grade is signed off with every own check, the hold report, the IR drop

@@ -7,7 +7,9 @@
 With --reference the die and every pin must equal those of a released
 abstract, so that another build or grade fits the same place. With
 --outline-given as well, the utilization is that of a grade placed in that
-outline, and is recorded instead of held to the band of the sized grade.
+outline, and is held only to an upper bound: a start of up to 57%, the
+placed bound of the sized grade, with the 3 points of placement buffers that
+the sized grade is allowed.
 
 Prints one line for each rule and exits with 1 if any fails.
 """
@@ -24,6 +26,7 @@ from pathlib import Path
 ASPECT = 1.4
 UTILIZATION_LEAST = 0.53     # the start of 54%, less rounding of the outline
 UTILIZATION_MOST = 0.57      # the start of 54%, with the buffers of placement
+GIVEN_MOST = 0.60            # a start of up to 57% in a given outline, with the same 3 points
 CHANNEL = 10.0               # um between the columns of an SRAM group
 ROW_GAP = 2.0                # least um between the SRAMs of a column
 HALO = 2.0                   # um of rows cut round every SRAM
@@ -238,7 +241,8 @@ def main():
              for b in map(footprint, macros)]
     utilization = used / (core_width * core_height - union_area(halos))
     if outline_given:
-        print(f"INFO  utilization  {100 * utilization:.1f}% (recorded, outline given by {reference})")
+        report("utilization", utilization <= GIVEN_MOST,
+               f"{100 * utilization:.1f}% (outline given by {reference}, at most {100 * GIVEN_MOST:g}%)")
     else:
         report("utilization", UTILIZATION_LEAST <= utilization <= UTILIZATION_MOST,
                f"{100 * utilization:.1f}% (cells and taps over the core less SRAMs and halos)")

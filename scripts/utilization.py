@@ -9,7 +9,8 @@ left out) over the core area less the SRAMs and their halos. The floorplan,
 with the scan flops swapped in and the taps inserted, must start within a
 point of 54%. The placed and final figures are printed. With --outline the
 core is given, as for a speed grade placed in the frozen outline of another:
-every stage must then have that core, and the start is only recorded.
+every stage must then have that core, and the start may lie anywhere up to
+57%, the most that the sized grade may reach once placed.
 """
 
 import re
@@ -20,6 +21,7 @@ from layout_reader import LayoutError, read_def, read_masters, written
 
 TARGET = 54.0            # percent, utilization at the start of placement
 TOLERANCE = 1.0          # percentage points
+GIVEN_MOST = 57.0        # percent, start in a given outline: the placed bound of the sized grade
 
 
 def read_halo(config_path):
@@ -139,10 +141,12 @@ def main():
     if outline:
         core = figures["floorplan"]["core"]
         width, height = core[2] - core[0], core[3] - core[1]
-        passed = abs(width - outline[0]) < 0.0015 and abs(height - outline[1]) < 0.0015
-        print(f"{'PASS' if passed else 'FAIL'}  core of every stage {width:.3f} x {height:.3f} um "
+        same_core = abs(width - outline[0]) < 0.0015 and abs(height - outline[1]) < 0.0015
+        print(f"{'PASS' if same_core else 'FAIL'}  core of every stage {width:.3f} x {height:.3f} um "
               f"(given outline {outline[0]:.3f} x {outline[1]:.3f} um)")
-        print(f"INFO  starting utilization of the floorplan {start:.2f}% (recorded, outline given)")
+        print(f"{'PASS' if start <= GIVEN_MOST else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "
+              f"(outline given, at most {GIVEN_MOST:g}%)")
+        passed = same_core and start <= GIVEN_MOST
     else:
         passed = abs(start - TARGET) <= TOLERANCE
         print(f"{'PASS' if passed else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "

@@ -22,10 +22,11 @@ name = "fakeram_256x64"
 # ----------------------------------------------------------------------------
 # Goals of the 1.25 GHz grade
 # ----------------------------------------------------------------------------
-# Release 1.3 drew 43.34 mW at 1.0625 GHz on the workload, 16.87 mW of it
-# SRAMs. Its logic scaled to 1.25 GHz and the SRAMs at 2.12 mW each come to
-# about 51.0 mW; the goal adds 10% for the repair and pipeline cells that
-# the faster grade needs.
+# Release 1.3 drew 43.34 mW at 1.0625 GHz on the workload: 26.47 mW of
+# standard cells, 2.47 mW of SRAM Liberty power and 8 x 1.8 mW for the SRAMs.
+# Scaled to 1.25 GHz, with 2.12 mW for each SRAM, that is 31.14 + 2.91 +
+# 16.96 = 51.0 mW. The goal leaves about 10% for the faster adders, buffers
+# and hold repair that the faster grade adds.
 [[goal]]
 figure = "power_mw"
 max    = 56.0
