@@ -312,15 +312,20 @@ stage-timing:
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=$(STAGE) TIMING_SDC=$(CURDIR)/$$sdc \
 	        CORNERS=$(TIMING_CORNER) RUN_LOG_NAME_STEM=timing_$(STAGE)_$$(basename $$sdc .sdc)_$(TIMING_CORNER) \
 	        ENDPOINTS_OUT=$(if $(ENDPOINTS),$(FLOW_BUILD)/endpoints_$(STAGE)_$$(basename $$sdc .sdc)_$(TIMING_CORNER).tsv) \
+	        ENDPOINT_POINTS_OUT=$(if $(ENDPOINTS),$(FLOW_BUILD)/endpoint_points_$(STAGE)_$$(basename $$sdc .sdc)_$(TIMING_CORNER).tsv) \
 	        | grep -E '^(timing|endpoints) ' || exit 1; \
 	done
 
-# Failing setup endpoints of one stage by class, functional mode:
-# make endpoint-classes STAGE=3_place
+# Setup endpoints of one stage by class, functional mode, with a picture of
+# the worst path of each class (ENDPOINT_SLACK_PS=100000 takes every
+# endpoint): make endpoint-classes STAGE=6_final
 endpoint-classes:
 	$(MAKE) --no-print-directory stage-timing ENDPOINTS=1
-	python3 scripts/endpoint_classes.py $(FLOW_BUILD)/endpoints_$(STAGE)_xei_func_$(TIMING_CORNER).tsv \
-	    --rst $(FLOW_BUILD)/endpoint_classes_$(STAGE)_$(TIMING_CORNER).txt
+	$(PYTHON_EXE) scripts/endpoint_classes.py $(FLOW_BUILD)/endpoints_$(STAGE)_xei_func_$(TIMING_CORNER).tsv \
+	    --rst $(FLOW_BUILD)/endpoint_classes_$(STAGE)_$(TIMING_CORNER).txt \
+	    --image $(FLOW_BUILD)/endpoint_paths_$(STAGE)_$(TIMING_CORNER).png \
+	        $(FLOW_BUILD)/endpoint_points_$(STAGE)_xei_func_$(TIMING_CORNER).tsv \
+	        "worst setup path of each class, $(VIEW), $(STAGE), $(TIMING_CORNER)"
 
 # Pictures of the placed and the routed layout
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
