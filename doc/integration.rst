@@ -10,13 +10,36 @@ Veszprem-XEI Integration Notes
 ========
 
 ``xei`` is a flat, hard block of 167.616 x 120.960 um (20,274.8 um2) in the
-ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` at
-941 ps and makes its AXI clock inside by dividing ``clk`` by two. Signals are
-routed on M2 to M7 inside the block, and the supply mesh is on M8 and M9. The
-ports and their timing are specified in the Interface Specification. This is
-version 1.3 of the notes, for release 1.3 of the block, and the figures below
-are those of run 39 (``runs/32_hold_fixes.rst``), whose layout the views of
-release 1.3 come from.
+ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
+makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
+M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
+their timing are specified in the Interface Specification. This is version
+1.4 of the notes, for release 1.4 of the block.
+
+The block comes in two speed grades, listed below. Both have the same
+function, ports, pin positions, outline, supply pins and bump rule, so
+either drops into the same place of the PHY's floorplan, and the macro of
+both abstracts is named ``xei``. They differ in the clock, the port budgets
+(section 6) and the netlist, and each has views of its own (section 2). A
+top uses the views and constraints of one grade only.
+
+=========================  ============================  ============================
+Grade                      ``xei``                       ``xei_1250``
+=========================  ============================  ============================
+``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
+``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
+Views                      ``handoff/xei*``              ``handoff/xei_1250*``
+Layout of the views        run 38 (release 1.3)          run 47 (release 1.4)
+Setup slack, SS            +24.4 ps                      +19.5 ps
+Hold slack, FF             +5.4 ps                       +6.2 ps
+Power, TT, workload        43.34 mW                      51.40 mW
+=========================  ============================  ============================
+
+Release 1.4 adds the 1.25 GHz grade and leaves the 1.0625 GHz grade's
+netlist and layout as in release 1.3. Its views are those of release 1.3,
+but for one comment line of ``xei_shift.sdc``. The figures of this section
+for releases 1.0 to 1.3 are those of the 1.0625 GHz grade, from run 39
+(``runs/32_hold_fixes.rst``) for release 1.3.
 
 Release 1.3 changes no port, pin, outline, clock, budget or function of
 release 1.2. Inside the block, hold is repaired at its causes. The SRAMs are
@@ -52,10 +75,12 @@ mean register arrival at SS, inside the block only.
 2. Hand-off views
 =================
 
-Release 1.3 of the block is handed off as the views below. ``make views``
-writes them into ``build/flow/views``, and ``make handoff`` copies the
-abstract, the timing models and the two SDCs into ``handoff/``, where they are
-committed. Each committed view starts with a line that names ``make views`` as
+Each grade is handed off as the views below. ``make views`` writes those of
+the 1.0625 GHz grade into ``build/flow/views``, and ``make GRADE=xei_1250
+views`` those of the 1.25 GHz grade into ``build/flow_1250/views``, with
+``xei_1250`` in place of ``xei`` in every file name. ``make handoff`` (with the
+same ``GRADE``) copies the abstract, the timing models and the two SDCs into
+``handoff/``, where they are committed. Each committed view starts with a line that names ``make views`` as
 its writer, and sign-off's ``rebuilt`` check confirms that a rebuild gives the
 committed files again. ``make check-liberty-arcs`` fails on any arc between
 two ports that no clock edge starts, in the views just built and in the
@@ -105,7 +130,11 @@ every layout, so it changes from release to release. Release 1.3 uses
 ``clk`` and ``u_axi_regs.s_axi_rdata[1]$_DFFE_PP_/CLK`` for ``axi_clk`` in
 the functional SDC, and
 ``g_cluster[5].u_cluster.g_lane[0].u_lane.sum_high[11]$_DFF_P_/CLK`` in the
-shift SDC, each within 0.18 ps of the means at every corner. An integrator
+shift SDC, each within 0.18 ps of the means at every corner. The 1.25 GHz
+grade uses ``u_rx0.g_output[0].output_part[12]$_DFF_P_/CLK`` for ``clk`` and
+``u_axi_regs.s_axi_rdata[4]$_DFFE_PP_/CLK`` for ``axi_clk`` in the functional
+SDC, and ``u_rx0.g_output[0].output_part[8]$_DFF_P_/CLK`` in the shift SDC,
+each within 0.5 ps of the means at every corner. An integrator
 uses each SDC only with the netlist and SPEF of the same release, and takes
 the SDCs of a new release with its netlist rather than editing the names.
 A top that times the block through its Liberty views needs no reference pin,
@@ -115,7 +144,8 @@ since the arcs of the views include the block's clock tree.
 ``xei.v`` and ``xei.spef``. It fails on a warning, on any item of ``check_setup`` and on a
 worst slack more than 1 ps from sign-off's (``runs/12_handoff.rst``). With
 release 1.3 the largest difference is 0.20 ps, in the setup slack of the
-shift mode at SS. In the
+shift mode at SS, and with the 1.25 GHz grade 0.25 ps, in the setup slack of
+the functional mode at FF (run 47). In the
 shift mode every clock gate's test enable is held at 1, and OpenSTA passes no
 clock edge through the conditional clock arcs of the kit's ICG views then, so
 109 endpoints (the AXI registers and outputs) stay untimed. The check reads
@@ -189,25 +219,25 @@ lands between the straps and was not analysed.
 4. Power
 ========
 
-Sign-off gives the block 43.34 mW at the typical corner on the sustained
-workload (run 39), against 44.08 mW in release 1.2, 43.48 mW in release 1.1
-and 47.47 mW in release
-1.0. The figure has three
-parts, listed below. The SRAMs' part is mostly the allowance of the
+Sign-off gives the 1.0625 GHz grade 43.34 mW at the typical corner on the
+sustained workload (run 39), against 44.08 mW in release 1.2, 43.48 mW in
+release 1.1 and 47.47 mW in release 1.0, and the 1.25 GHz grade 51.40 mW
+(run 47). The figure has three parts, listed below. The SRAMs' part is mostly the allowance of the
 specification, which sign-off adds to each SRAM for static IR drop on top of
 what its typical Liberty view gives with the workload's activity.
 
-===========================================  ===========  ===========  ===========  ===========
-Part                                         Release 1.0  Release 1.1  Release 1.2  Release 1.3
-===========================================  ===========  ===========  ===========  ===========
-Standard cells and their wires               30.51 mW     26.52 mW     27.10 mW     26.47 mW
-Eight SRAMs, typical Liberty view            2.56 mW      2.56 mW      2.58 mW      2.47 mW
-Eight SRAMs, 1.8 mW each (specification)     14.40 mW     14.40 mW     14.40 mW     14.40 mW
-Total                                        47.47 mW     43.48 mW     44.08 mW     43.34 mW
-===========================================  ===========  ===========  ===========  ===========
+===========================================  ===========  ===========  ===========  ===========  ============
+Part                                         Release 1.0  Release 1.1  Release 1.2  Release 1.3  ``xei_1250``
+===========================================  ===========  ===========  ===========  ===========  ============
+Standard cells and their wires               30.51 mW     26.52 mW     27.10 mW     26.47 mW     31.71 mW
+Eight SRAMs, typical Liberty view            2.56 mW      2.56 mW      2.58 mW      2.47 mW      2.73 mW
+Eight SRAMs, 1.8 or 2.12 mW each             14.40 mW     14.40 mW     14.40 mW     14.40 mW     16.96 mW
+Total                                        47.47 mW     43.48 mW     44.08 mW     43.34 mW     51.40 mW
+===========================================  ===========  ===========  ===========  ===========  ============
 
-``make power-srams`` reports each SRAM's Liberty power alone, 0.50 mW at most,
-and holds it to the 1.8 mW of the specification. It is not the SRAM part of
+``make power-srams`` reports each SRAM's Liberty power alone, 0.50 mW at most
+(0.57 mW in the 1.25 GHz grade), and holds it to the 1.8 mW of the
+specification (2.12 mW in the 1.25 GHz grade). It is not the SRAM part of
 the total above. The IR drop of section 3 counts each SRAM at its Liberty
 power plus 1.8 mW, as the total does. A top that sums its blocks should take
 the total, or the standard cells plus its own figure for the SRAMs, but not
@@ -219,17 +249,28 @@ Specification, section 9.3.
 ===========================
 
 ``clk`` drives the block's tree from its pin at the southwest corner. The
-mean clock arrival at the registers is 207.0 ps at SS, 156.0 ps at TT and
-127.9 ps at FF, and the timing models carry it. A top that balances its own
-tree to the block should use these arrivals. ``axi_clk`` arrives at the AXI
-registers 210.3 ps after the ``clk`` edge at the pin at SS.
+mean clock arrival at the registers is listed below for each grade, and the
+timing models carry it. A top that balances its own tree to the block should
+use the arrivals of the grade it places. ``axi_clk`` is given at the AXI
+registers, after the ``clk`` edge at the pin.
+
+======================  ====================  ====================
+Mean arrival            ``xei`` (run 39)      ``xei_1250`` (run 47)
+======================  ====================  ====================
+``clk``, SS             213.4 ps              229.2 ps
+``clk``, TT             160.2 ps              171.4 ps
+``clk``, FF             130.9 ps              139.6 ps
+``axi_clk``, SS         216.3 ps              234.4 ps
+======================  ====================  ====================
+
 
 The AXI port runs on ``axi_clk``, whose rising edges are every second rising
 edge of ``clk``. ``axi_phase`` is high in the ``clk`` cycle that ends on an
 ``axi_clk`` edge. The AXI master must run on the same ``clk`` and use
 ``axi_phase`` as its clock enable, or be clocked by a divider in step with it.
-Its inputs must arrive within 850 ps of the ``axi_clk`` edge and it receives
-the block's outputs 850 ps before the next one, as the port budgets state.
+Its inputs must arrive within 850 ps of the ``axi_clk`` edge (720 ps in the
+1.25 GHz grade) and it receives the block's outputs 850 ps (720 ps) before
+the next one, as the port budgets state.
 Every AXI output comes from a register, so the master may pass a ready or a
 valid through its own logic without a register and still meet one budget.
 
@@ -263,19 +304,22 @@ to offer when the master is always ready.
 ===============
 
 Every budget counts from the mean clock arrival at the block's registers, as
-listed below. Inputs are driven by a BUFx4 of the RVT library.
+listed below for each grade. Each keeps its share of the period in both.
+Inputs are driven by a BUFx4 of the RVT library.
 
-==============  =========  ============  =============  ===========
-Ports           Clock      Input delay   Output delay   Load
-==============  =========  ============  =============  ===========
-``cap_*``       ``clk``    375 ps        none           2 fF
-``seed_*``      ``clk``    470 ps        470 ps         10 fF
-``s_axi_*``     axi_clk    850 ps        850 ps         5 fF
-Others          ``clk``    470 ps        470 ps         5 fF
-==============  =========  ============  =============  ===========
+==============  =========  ==================  ==================  ===========
+Ports           Clock      Input delay         Output delay        Load
+                           ``xei``, 1250       ``xei``, 1250
+==============  =========  ==================  ==================  ===========
+``cap_*``       ``clk``    375 ps, 320 ps      none                2 fF
+``seed_*``      ``clk``    470 ps, 400 ps      470 ps, 400 ps      10 fF
+``s_axi_*``     axi_clk    850 ps, 720 ps      850 ps, 720 ps      5 fF
+Others          ``clk``    470 ps, 400 ps      470 ps, 400 ps      5 fF
+==============  =========  ==================  ==================  ===========
 
-``rst_n`` and ``axi_rst_n`` are asynchronous. They are bounded at 941 ps to
-their synchronizers and have no hold requirement. Either may be asserted at
+``rst_n`` and ``axi_rst_n`` are asynchronous. They are bounded at one
+``clk`` period to their synchronizers (941 ps, or 800 ps in the 1.25 GHz
+grade) and have no hold requirement. Either may be asserted at
 any time. The outcome of each reset alone is given in section 3.2 of the
 Interface Specification. A write channel that the slave has taken is kept
 through a core reset and dropped by an AXI reset, so the AXI master must be
@@ -295,5 +339,7 @@ in functional mode, and capture is timed at 5 ns in the shift mode's SDC.
 Both resets must be applied after a scan test, because the shifted state can
 leave a write channel held in the AXI slave. Since release 1.3 each chain is
 ordered by clock arrival once the tree is built, so a chain holds the same
-flops as in release 1.2 in another order. Scan patterns are made from the
-netlist of the release that they test.
+flops as in release 1.2 in another order. The 1.25 GHz grade has the same
+chains, ports and polarities, with 813 to 815 flops each, in the order of
+its own layout. Scan patterns are made from the netlist of the release and
+grade that they test.

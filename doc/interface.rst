@@ -16,8 +16,11 @@ cancellers. Software controls it over an AXI4-Lite slave. This document gives
 everything that is seen at the ports and in the registers. The arithmetic and
 the internal pipeline are in the design specification.
 
-All times in this document are in cycles of ``clk`` (941 ps) unless they are
-named as ``axi_clk`` cycles (1,882 ps).
+All times in this document are in cycles of ``clk`` unless they are named as
+``axi_clk`` cycles. The block comes in two speed grades with the same ports,
+registers and cycles: ``xei`` with ``clk`` at 941 ps and ``axi_clk`` at
+1,882 ps, and ``xei_1250`` with 800 ps and 1,600 ps. The port budgets of each
+grade are given in the Integration Notes, section 6.
 
 2. Ports
 ========
@@ -29,7 +32,8 @@ reset inputs, which are asserted asynchronously.
 =====================  ====  =====  =====  ========================================
 Port                   Dir   Width  Edge   Function
 =====================  ====  =====  =====  ========================================
-``clk``                in    1      south  Core clock, 1.0625 GHz
+``clk``                in    1      south  Core clock, 1.0625 GHz, or
+                                           1.25 GHz in ``xei_1250``
 ``rst_n``              in    1      south  Core reset, active low
 ``axi_rst_n``          in    1      north  AXI reset, active low
 ``axi_phase``          out   1      north  High in the core cycle that ends on a

@@ -19,7 +19,8 @@ each.
 
 The block is one flat level, ``xei``, in the ASAP7 kit at 1.0625 GHz (941 ps)
 at the SS corner (0.63 V, 100 C) with 5% on-chip variation. It holds eight
-256 x 64 SRAMs. Its ports, registers and the outcome of every conflict are
+256 x 64 SRAMs. A second speed grade, ``xei_1250``, runs the same RTL at
+1.25 GHz (800 ps) in the same outline with the same pins (section 6.1). Its ports, registers and the outcome of every conflict are
 given in the interface specification. This document gives the function, the
 internal pipeline and the physical plan.
 
@@ -163,7 +164,7 @@ Instance         Contents                                Word w, bits 16j+15:16j
 
 The pipeline of a stored pass is listed below, one row a cycle. The path from
 the receive read address to the accumulator update is six cycles, within the
-seven that the architecture allows.
+seven that the architecture allows. Both speed grades have this pipeline.
 
 =====  ==============================================  =========================================
 Cycle  Receive path                                    Transmit path
@@ -426,6 +427,37 @@ every flop except the reset synchronizers with SDFH cells, which have only
 QN, so the chains invert. There are eight chains, stitched by placement and
 ordered again by clock arrival after the tree (section 8.1).
 
+6.1 Speed grades
+----------------
+
+The block is built in two grades from the same RTL, pins and outline, so that
+either fits the same place in the PHY. Each grade is synthesized for its own
+clock, and the faster grade owes its speed to that alone: for 800 ps
+synthesis builds faster adders in the lanes and takes more SLVT cells
+(``runs/44_grade_1250_analysis.rst``). The grades differ in the figures
+below. Uncertainty, OCV, the insertion and skew limits and the scan shift
+clock of 5 ns are the same in both.
+
+=========================  =================  =================
+Figure                     ``xei``            ``xei_1250``
+=========================  =================  =================
+``clk`` period             941 ps             800 ps
+``axi_clk`` period         1,882 ps           1,600 ps
+Capture input delay        375 ps (40%)       320 ps (40%)
+Seed link and other ports  470 ps (50%)       400 ps (50%)
+AXI4-Lite ports            850 ps (45%)       720 ps (45%)
+Reset bound                941 ps             800 ps
+SRAM power for IR drop     1.8 mW each        2.12 mW each
+Synthesized cells          41,119, 5,913 um2  43,055, 6,059 um2
+Design file                ``design.json``    ``design_1250.json``
+Sign-off configuration     ``xei.toml``       ``xei_1250.toml``
+Build                      ``make``           ``make GRADE=xei_1250``
+=========================  =================  =================
+
+The SDCs take the grade from ``XEI_GRADE``, which the build and the sign-off
+configuration of the faster grade set to 1250. Each grade builds in a folder
+of its own (``build/flow`` and ``build/flow_1250``).
+
 7. Floorplan
 ============
 
@@ -457,6 +489,14 @@ Die area                     20,274.8 um2
 
 The core height is a multiple of the 0.27 um row and the width a multiple of
 0.432 um, the common grid of the site and the SRAM pin tracks.
+
+The 1.25 GHz grade takes this outline as given (``floorplan.py --core``). Its
+netlist has 146 um2 more standard cells, so it starts placement at 55.18%
+and is placed at 57.47% (run 47). The outline is frozen, so its utilization
+is recorded and bounded rather than held to 54%: the start may reach 57%,
+the placed bound of the sized grade, and the placed design 60%, with the same
+3 points for placement buffers. The floorplan check holds the die and every
+pin of both grades to the released abstract of the 1.0625 GHz grade.
 
 7.2 SRAM groups
 ---------------
@@ -662,16 +702,25 @@ specification adds for static IR drop. The IR drop of section 9.2 counts the
 SRAMs the same way. ``make power-srams`` reports only the Liberty part of
 each SRAM, 0.50 mW at most, which is not the SRAM part of sign-off's figure.
 The parts are listed below for releases 1.0 (run 16), 1.1 (run 18), 1.2
-(run 27) and 1.3 (run 39).
+(run 27) and 1.3 (run 39), and for the 1.25 GHz grade (run 47), whose
+limits count each SRAM at 2.12 mW, the 1.8 mW scaled to its clock. Release
+1.4 leaves the 1.0625 GHz grade as in release 1.3.
 
-=========================================  ===========  ===========  ===========  ===========
-Part                                       Release 1.0  Release 1.1  Release 1.2  Release 1.3
-=========================================  ===========  ===========  ===========  ===========
-Standard cells                             30.51 mW     26.52 mW     27.10 mW     26.47 mW
-SRAMs, typical Liberty view                2.56 mW      2.56 mW      2.58 mW      2.47 mW
-SRAMs, 1.8 mW each                         14.40 mW     14.40 mW     14.40 mW     14.40 mW
-Sign-off figure                            47.47 mW     43.48 mW     44.08 mW     43.34 mW
-=========================================  ===========  ===========  ===========  ===========
+=========================================  ===========  ===========  ===========  ===========  ============
+Part                                       Release 1.0  Release 1.1  Release 1.2  Release 1.3  ``xei_1250``
+=========================================  ===========  ===========  ===========  ===========  ============
+Standard cells                             30.51 mW     26.52 mW     27.10 mW     26.47 mW     31.71 mW
+SRAMs, typical Liberty view                2.56 mW      2.56 mW      2.58 mW      2.47 mW      2.73 mW
+SRAMs, 1.8 or 2.12 mW each                 14.40 mW     14.40 mW     14.40 mW     14.40 mW     16.96 mW
+Sign-off figure                            47.47 mW     43.48 mW     44.08 mW     43.34 mW     51.40 mW
+=========================================  ===========  ===========  ===========  ===========  ============
+
+The workload's passes take 2,072 cycles at most in both grades, so a pass
+of the 1.25 GHz grade lasts 1.66 us against 1.95 us. At the average power of
+the workload a pass costs 85.2 nJ in the 1.25 GHz grade and 84.5 nJ in the
+1.0625 GHz grade. The faster grade's standard cells draw 5.24 mW more, 0.6 mW
+more than the clock ratio alone gives, for its 4.1% more cell area (6,924.5
+against 6,648.5 um2 placed).
 
 ``make power-split`` (``scripts/power_split.py``) divides the figure among
 the units, and runs sign-off's power check again for three windows of the
@@ -723,6 +772,19 @@ Hold margin, routed ECO        largest extraction difference 5.0 ps  6 ps
 Hold margin, tree and route    closed later in the routed ECO        -0.01 ps
 =============================  ====================================  ============
 
+The budgets of the 1.25 GHz grade are listed below. The others are as in
+the 1.0625 GHz grade.
+
+=============================  ====================================  ============
+Budget                         Derivation                            Value
+=============================  ====================================  ============
+Register to register           800 ps less 28 ps of uncertainty      772 ps
+Capture input to first flop    800 - 320 - 28 ps                     452 ps
+Last flop to seed output       800 - 400 - 28 ps                     372 ps
+AXI input to register          1,600 - 720 - 28 ps                   852 ps
+Register to AXI output         1,600 - 720 - 28 ps                   852 ps
+=============================  ====================================  ============
+
 No AXI input reaches an AXI output within a cycle (section 5.4), so each
 AXI path crosses one budget and keeps about a cycle of ``clk`` for its logic.
 Up to release 1.1 the write readies followed both write valid inputs through
@@ -751,3 +813,8 @@ response edge, the pass length, the outline and the clocks.
 
 Release 1.3 changes no RTL. It repairs hold at its causes in the flow
 (sections 8 and 8.1), after a review of the plan (findings R24 to R28).
+
+Release 1.4 changes no RTL either. It adds the 1.25 GHz grade of section 6.1,
+whose failing paths at 800 ps all closed once synthesis built the netlist for
+that clock, after a review of the plan (findings R29 to R32). The synthesized
+netlist of the 1.0625 GHz grade is that of release 1.3, byte for byte.
