@@ -48,7 +48,7 @@ SYNTH_DIR      = $(FLOW_BUILD)/synth
 FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
 VIEWS_DIR      = $(FLOW_BUILD)/views
 VIEWS_RESULTS  = $(FLOW_BUILD)/results/asap7/xei/views
-EQUIV_DIR      = $(realpath build)/flow/equiv
+EQUIV_DIR      = $(realpath build)/$(notdir $(FLOW_BUILD))/equiv
 
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 FUNC_SDC       = constraints/xei_func.sdc

@@ -198,7 +198,9 @@ The drop of each release was measured at all 25 positions that the array can
 take on the 8 um grid within one bump pitch (``runs/15_ir_positions.rst``,
 ``runs/19_checks.rst``, ``runs/26_checks.rst`` and ``runs/40_release.rst``).
 The extremes are listed below. VSS of release 1.3 drops most, 0.94%, with
-the array moved by (8, 24) um.
+the array moved by (8, 24) um. The 1.25 GHz grade, with each SRAM at
+2.12 mW, drops 0.72% on VDD and 1.02% on VSS as stated and 1.16% at worst,
+on VDD with the array moved by (16, 8) um (runs 47 and 49).
 
 ==================  ========  ========  ========  ========  ========  ========  ========  ========
 Bump array          VDD, 1.0  VSS, 1.0  VDD, 1.1  VSS, 1.1  VDD, 1.2  VSS, 1.2  VDD, 1.3  VSS, 1.3
@@ -213,7 +215,8 @@ Moved by (32, 8)    0.78%     0.94%     0.69%     0.68%     0.74%     0.86%     
 Wherever the array stands on the 8 um grid, the top's grid and bumps keep
 1.83% or more of the 3% that the whole supply path may drop with release 1.2,
 2.02% with release 1.1 and 1.86% with release 1.0. With release 1.3 it keeps
-1.87% or more. An array off that grid
+1.87% or more, and with the 1.25 GHz grade 1.84% or more. An array off
+that grid
 lands between the straps and was not analysed.
 
 4. Power
@@ -249,18 +252,19 @@ Specification, section 9.3.
 ===========================
 
 ``clk`` drives the block's tree from its pin at the southwest corner. The
-mean clock arrival at the registers is listed below for each grade, and the
-timing models carry it. A top that balances its own tree to the block should
+mean clock arrival at the registers, halfway between the mean early and the
+mean late arrival, is listed below for each grade, and the timing models
+carry it. A top that balances its own tree to the block should
 use the arrivals of the grade it places. ``axi_clk`` is given at the AXI
 registers, after the ``clk`` edge at the pin.
 
 ======================  ====================  ====================
 Mean arrival            ``xei`` (run 39)      ``xei_1250`` (run 47)
 ======================  ====================  ====================
-``clk``, SS             213.4 ps              229.2 ps
-``clk``, TT             160.2 ps              171.4 ps
-``clk``, FF             130.9 ps              139.6 ps
-``axi_clk``, SS         216.3 ps              234.4 ps
+``clk``, SS             213.4 ps              210.4 ps
+``clk``, TT             160.2 ps              158.0 ps
+``clk``, FF             130.9 ps              129.2 ps
+``axi_clk``, SS         216.3 ps              217.6 ps
 ======================  ====================  ====================
 
 

@@ -104,3 +104,22 @@ The worst drop with the bump array as stated is 1.02% on VSS (7.16 mV, at
 ``clkbuf_leaf_32_clk``, (119.39, 80.46) um) and 0.72% on VDD, with each SRAM
 at 2.12 mW. Like the rise of release 1.3 (run 46), it sits where a clock leaf
 buffer stands at the end of a row beside an SRAM halo, fed from one side.
+
+Run 49 moved the bump array to every position on the 8 um grid within one
+bump pitch (``make GRADE=xei_1250 -j3 ir-positions``, then ``ir-table``),
+each a sign-off IR check with other sources. Every position passed. The
+extremes are listed below.
+
+=================  ======  ======
+Bump array         VDD     VSS
+=================  ======  ======
+As stated          0.72%   1.02%
+Moved by (8, 8)    0.98%   1.10%
+Moved by (16, 8)   1.16%   1.06%
+Moved by (24, 24)  1.15%   1.00%
+Moved by (32, 0)   0.77%   0.94%
+=================  ======  ======
+
+The worst of the 25 positions is 1.16% on VDD, against 1.13% for release
+1.3 (run 43), so the top keeps 1.84% or more of the 3% that the whole supply
+path may drop.

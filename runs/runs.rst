@@ -463,6 +463,66 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 43,605
+   * - 44 release 1.3 netlist at 800 ps
+     - 699fae0, netlist of release 1.3
+     - placed
+     - -70.6
+     - -8,214.5
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
+   * - 45 grade 1250, synthesized for 800 ps
+     - 699fae0
+     - sign-off timing only
+     - +19.5
+     - 0
+     - +6.2
+     - 2
+     - 0
+     - 19,046.8
+     - 47,642
+   * - 46 IR rise of release 1.3
+     - f875228 rebuilt, and run 39
+     - IR only
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - 19,046.8
+     - 48,140
+   * - 47 grade 1250 sign-off
+     - 7704c51, layout of run 45 rebuilt
+     - sign-off
+     - +19.5
+     - 0
+     - +6.2
+     - 2
+     - 0
+     - 19,046.8
+     - 47,642
+   * - 48 grade 1062 make signoff
+     - 8599e26
+     - sign-off
+     - +24.4
+     - 0
+     - +5.4
+     - 6
+     - 0
+     - 19,046.8
+     - 43,605
+   * - 49 grade 1250 IR positions
+     - 7704c51, layout of run 47
+     - IR only
+     - not run
+     - not run
+     - not run
+     - 2
+     - 0
+     - 19,046.8
+     - 47,642
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -476,51 +536,69 @@ modes. Runs
 parasitics, and were not signed off.
 Run 12 gives the slack of the standalone hand-off SDCs in a fresh timer
 session on the same layout.
+Runs 44 to 49 build the 1.25 GHz grade in ``build/flow_1250`` (``make
+GRADE=xei_1250``), but for run 46, which rebuilt release 1.2, and run 48,
+which is ``make signoff`` of the 1.0625 GHz grade with every own check and
+gives run 39's figures again from the same layout. Run 44 gives placed
+figures with ideal clocks at SS. Run 45 is sign-off's slack, clocks,
+electrical and sdc checks alone. The overflow of runs 45, 47 and 48 is that
+left after global routing's last round, which the detailed router cleared
+(0 violations). Runs 38 to 43 were recorded with 0 there, but global routing
+of that layout ends with 6 tracks over, as run 48 shows. Run 49 is the IR
+check at every position of the bump array on the layout of run 47.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
 run 09's. The
 records are listed below.
 
-==========================  ===================================================
-Record                      Subject
-==========================  ===================================================
-``01_ci_flow.rst``          First placement at 80 lanes
-``02_sram_clock.rst``       SRAM clock pins and the shift mode's reset bound
-``03_route.rst``            First routing
-``04_sram_gate_place.rst``  Placement of the SRAM clock gates
-``05_routed_timing.rst``    Routed timing and the first sign-off of slack
-``06_eco.rst``              ECO stage on the routed database
-``07_first_signoff.rst``    First whole sign-off run
-``08_outline.rst``          Outline from the placeable area, IR drop
-``09_signoff_pass.rst``     Frozen RTL to GDS and a passing sign-off
-``11_bump_grid.rst``        Supply grid for a regular bump array
-``12_handoff.rst``          Standalone hand-off SDCs and committed views
-``13_release.rst``          Release 1.0: sign-off with the release bars and a
-                            clean rebuild (runs 13 and 14)
-``15_ir_positions.rst``     IR drop at every position of the bump array
-``16_power_baseline.rst``   Power of release 1.0 by unit and by pass
-``18_tail_gating.rst``      Lanes of the fourth pass stopped (runs 17 and 18)
-``19_checks.rst``           Extra testbench, CI and IR drop at every position
-                            of the bump array (runs 19 and 20)
-``21_release.rst``          Release 1.1: sign-off with the release bars and a
-                            clean rebuild (runs 21 and 22)
-``23_axi_registers.rst``    AXI slave with registered readies (runs 23 to 25)
-``26_checks.rst``           IR drop at every position of the bump array, power
-                            by unit and CI of release 1.2 (runs 26 to 28)
-``29_release.rst``          Release 1.2: sign-off with the release bars and a
-                            clean rebuild (runs 29 and 30)
-``31_hold_analysis.rst``    Hold repair of release 1.2 by class, and the plan
-                            of fixes (run 31)
-``32_hold_fixes.rst``       Hold repair at its causes: trials, review and the
-                            layout of release 1.3 (runs 32 to 39)
-``40_release.rst``          Release 1.3: sign-off with the release bars, a
-                            clean rebuild and IR drop at every position of
-                            the bump array (runs 40 to 43)
-==========================  ===================================================
+================================  ===================================================
+Record                            Subject
+================================  ===================================================
+``01_ci_flow.rst``                First placement at 80 lanes
+``02_sram_clock.rst``             SRAM clock pins and the shift mode's reset bound
+``03_route.rst``                  First routing
+``04_sram_gate_place.rst``        Placement of the SRAM clock gates
+``05_routed_timing.rst``          Routed timing and the first sign-off of slack
+``06_eco.rst``                    ECO stage on the routed database
+``07_first_signoff.rst``          First whole sign-off run
+``08_outline.rst``                Outline from the placeable area, IR drop
+``09_signoff_pass.rst``           Frozen RTL to GDS and a passing sign-off
+``11_bump_grid.rst``              Supply grid for a regular bump array
+``12_handoff.rst``                Standalone hand-off SDCs and committed views
+``13_release.rst``                Release 1.0: sign-off with the release bars and a
+                                  clean rebuild (runs 13 and 14)
+``15_ir_positions.rst``           IR drop at every position of the bump array
+``16_power_baseline.rst``         Power of release 1.0 by unit and by pass
+``18_tail_gating.rst``            Lanes of the fourth pass stopped (runs 17 and 18)
+``19_checks.rst``                 Extra testbench, CI and IR drop at every position
+                                  of the bump array (runs 19 and 20)
+``21_release.rst``                Release 1.1: sign-off with the release bars and a
+                                  clean rebuild (runs 21 and 22)
+``23_axi_registers.rst``          AXI slave with registered readies (runs 23 to 25)
+``26_checks.rst``                 IR drop at every position of the bump array, power
+                                  by unit and CI of release 1.2 (runs 26 to 28)
+``29_release.rst``                Release 1.2: sign-off with the release bars and a
+                                  clean rebuild (runs 29 and 30)
+``31_hold_analysis.rst``          Hold repair of release 1.2 by class, and the plan
+                                  of fixes (run 31)
+``32_hold_fixes.rst``             Hold repair at its causes: trials, review and the
+                                  layout of release 1.3 (runs 32 to 39)
+``40_release.rst``                Release 1.3: sign-off with the release bars, a
+                                  clean rebuild and IR drop at every position of
+                                  the bump array (runs 40 to 43)
+``44_grade_1250_analysis.rst``    Release 1.3 at 800 ps: endpoints by class and
+                                  the plan of the 1.25 GHz grade (runs 44 and 45)
+``46_ir_rise.rst``                Cause of release 1.3's IR drop rise (run 46)
+``47_grade_1250_signoff.rst``     Sign-off of the 1.25 GHz grade and its own
+                                  checks (runs 47 to 49)
+================================  ===================================================
 
-``signoff.csv`` holds the figures that the last ``signoff run --record``
-wrote (run 39), and ``xei_placed.png`` is the placed layout of run 25, which
-runs 31 to 39 place alike. ``hold_release_1_2.rst`` and
-``hold_release_1_3.rst`` are the hold reports of runs 31 and 39, each with
-its picture.
+``signoff.csv`` holds the figures that the last ``signoff run --record`` of
+each grade wrote (run 39 for ``xei`` and run 47 for ``xei_1250``), and
+``xei_placed.png`` is the placed layout of run 25, which runs 31 to 39 place
+alike. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
+reports of runs 31 and 39, each with its picture, and
+``hold_grade_1250.rst`` that of run 47. ``xei_1250_placed.png`` is the placed
+layout of run 47 and ``xei_1250_worst_paths.png`` the worst setup path of
+each class on its routed layout.
