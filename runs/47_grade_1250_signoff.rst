@@ -86,6 +86,16 @@ STAGE=6_final``) the worst path of each class is drawn in
     normalizer        +73.4  u_pass_sequencer.shift[3] -> u_normalizer.increment[1]
     SRAM input       +132.7  u_pass_sequencer.state[0] -> u_coef0.u_macro/addr_in[5]
 
+The worst hold path of each mode is the same at the start (run 45) and now
+(run 47), a scan hop into the SI pin of an output register of ``u_tx0``. The worst setup
+path of the shift mode is the reset bound of ``rst_n`` (+151.3 ps at SS).
+
+.. code-block:: text
+
+    func, shift  FF  +6.2   u_tx0.g_output[1].output_part[1] -> u_tx0.g_output[0].output_part[6]
+    func, shift  SS  +19.8  g_cluster[5].u_cluster.g_lane[6].u_lane.product_high[0]
+                            -> g_cluster[5].u_cluster.g_lane[7].u_lane.product_low[4]
+
 The worst hold path of both modes is +6.2 ps at FF, and the 6 ps margin of
 the routed ECO still covers the difference between the two extractions:
 4.45 ps at ``s_axi_rdata[9]``, the largest of the 11,450 endpoints within
