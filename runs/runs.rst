@@ -523,6 +523,56 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 47,642
+   * - 50 release sign-off, 1062
+     - 363f2fa (release 1.4)
+     - sign-off
+     - +24.4
+     - 0
+     - +5.4
+     - 6
+     - 0
+     - 19,046.8
+     - 43,605
+   * - 51 release sign-off, 1250
+     - 363f2fa (release 1.4)
+     - sign-off
+     - +19.5
+     - 0
+     - +6.2
+     - 2
+     - 0
+     - 19,046.8
+     - 47,642
+   * - 52 clean make signoff, 1062
+     - 363f2fa, from a clean checkout
+     - sign-off
+     - +24.4
+     - 0
+     - +5.4
+     - 6
+     - 0
+     - 19,046.8
+     - 43,605
+   * - 53 clean make signoff, 1250
+     - 363f2fa, from a clean checkout
+     - sign-off
+     - +19.5
+     - 0
+     - +6.2
+     - 2
+     - 0
+     - 19,046.8
+     - 47,642
+   * - 54 CI
+     - 363f2fa, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -545,7 +595,8 @@ electrical and sdc checks alone. The overflow of runs 45, 47 and 48 is that
 left after global routing's last round, which the detailed router cleared
 (0 violations). Runs 38 to 43 were recorded with 0 there, but global routing
 of that layout ends with 6 tracks over, as run 48 shows. Run 49 is the IR
-check at every position of the bump array on the layout of run 47.
+check at every position of the bump array on the layout of run 47, and
+runs 50 to 54 release both grades.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -592,6 +643,9 @@ Record                            Subject
 ``46_ir_rise.rst``                Cause of release 1.3's IR drop rise (run 46)
 ``47_grade_1250_signoff.rst``     Sign-off of the 1.25 GHz grade and its own
                                   checks (runs 47 to 49)
+``50_release.rst``                Release 1.4: sign-off of both grades with the
+                                  release bars, clean rebuilds and CI (runs 50
+                                  to 54)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
