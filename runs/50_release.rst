@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================
-Runs 50 to 54: Release 1.4
+Runs 50 to 55: Release 1.4
 =======================================
 
 1. Release sign-off (runs 50 and 51)
@@ -71,7 +71,8 @@ testbench checks of the 1.25 GHz grade at 0.800 ns, the four-state reset
 check, the arcs of both grades' committed timing models, and for each grade
 the flow through placement, its checks, the floorplan check against the
 released abstract, the early sign-off, the equivalence proof of the placed
-netlist (EQUIVALENT, exit 0) and the chains of the tree stage. It took 7.9
-minutes for one grade in release 1.3, and the second grade's flow and the
-sign-off run beside it account for the rest. Alone it would stay further
-from the 20 minutes that CI aims at, but this was not measured.
+netlist (EQUIVALENT, exit 0) and the chains of the tree stage.
+
+Run 55 ran ``.ci/run`` again, alone on the machine, in a fresh clone of
+commit 6767dff, which adds only these records to the release. It passed in
+9.9 minutes (exit 0), against 7.9 minutes for one grade in release 1.3.

@@ -573,6 +573,16 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - not read
+   * - 55 CI
+     - 6767dff, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -596,7 +606,7 @@ left after global routing's last round, which the detailed router cleared
 (0 violations). Runs 38 to 43 were recorded with 0 there, but global routing
 of that layout ends with 6 tracks over, as run 48 shows. Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
-runs 50 to 54 release both grades.
+runs 50 to 55 release both grades.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -645,7 +655,7 @@ Record                            Subject
                                   checks (runs 47 to 49)
 ``50_release.rst``                Release 1.4: sign-off of both grades with the
                                   release bars, clean rebuilds and CI (runs 50
-                                  to 54)
+                                  to 55)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
