@@ -35,6 +35,30 @@ SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_LIMITS = signoff/$(GRADE).limits.toml
 SIGNOFF_OUT    = build/signoff/$(GRADE)
 VIEW           = $(GRADE)
+VIEWS_VARIANT  = views
+BASE_VARIANT  := $(FLOW_VARIANT)
+
+# ==============================================================================
+# Engineering change
+# ==============================================================================
+
+# ECO=eco1 points the views, checks and sign-off at the ECO's layout of the
+# grade, which eco/eco.mk builds from the frozen routed database. The frozen
+# layout's stages stay as they are.
+ECO           ?=
+
+ifneq ($(ECO),)
+FLOW_VARIANT  := $(BASE_VARIANT)_$(ECO)
+SIGNOFF_CONFIG = signoff/$(GRADE)_$(ECO).toml
+SIGNOFF_OUT    = build/signoff/$(GRADE)_$(ECO)
+VIEW           = $(GRADE)_$(ECO)
+VIEWS_VARIANT  = views_$(ECO)
+DESIGN_FILE    = eco/$(GRADE)_$(ECO).json
+CHECKS_DIR    := $(CHECKS_DIR)_$(ECO)
+FLOORPLAN_DEF  = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/6_final.def
+EQUIV_DB       = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/6_final.odb
+EQUIV_SYNTH    = $(FLOW_BUILD)/$(ECO)/synth
+endif
 
 include tools/tools.mk
 include tools/sim.mk
@@ -46,8 +70,9 @@ THREADS        = 8
 FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)
 SYNTH_DIR      = $(FLOW_BUILD)/synth
 FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
-VIEWS_DIR      = $(FLOW_BUILD)/views
-VIEWS_RESULTS  = $(FLOW_BUILD)/results/asap7/xei/views
+VIEWS_DIR      = $(FLOW_BUILD)/$(VIEWS_VARIANT)
+VIEWS_RESULTS  = $(FLOW_BUILD)/results/asap7/xei/$(VIEWS_VARIANT)
+BASE_RESULTS   = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)
 EQUIV_DIR      = $(realpath build)/$(notdir $(FLOW_BUILD))/equiv
 
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -63,7 +88,7 @@ LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: all synth floorplan global-place place cts route eco finish gds views placed-def \
+.PHONY: all synth floorplan global-place place cts route route-eco eco eco-sources finish gds views placed-def \
         ci ci-flow check-floorplan check-chains-cts equiv clean-flow stage-timing endpoint-classes images unit-image signoff ir-shifted ir-positions ir-table
 
 all: gds
@@ -116,9 +141,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_build.tcl flow/c
 
 route: $(FLOW_RESULTS)/5_route.odb
 
+ifeq ($(ECO),)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl
 	$(FLOW) do-route
-	$(MAKE) eco
+	$(MAKE) route-eco
+endif
 
 # Timing repair of the routed design on extracted wires, once for each mode,
 # from the routed and filled database that the stock route stage leaves. The
@@ -130,7 +157,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl
 ECO_HOLD_MARGIN  = 6
 ECO_SETUP_MARGIN = 5
 
-eco:
+route-eco:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco_shift \
 	    ECO_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_shift
@@ -177,8 +204,8 @@ $(VIEWS_DIR)/$(VIEW).lef: $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEW).spef 
 	printf '%s\n' 'unset -nocomplain ::env(SCAN_ENABLE_FREE)' 'set ::clock_tree_built 1' \
 	    'source $(VIEWS_RESULTS)/xei_views.sdc' > $(VIEWS_RESULTS)/6_final.sdc
 	for corner in slow typical fast; do \
-	    $(FLOW) FLOW_VARIANT=views CORNERS=$$corner do-generate_abstract || exit 1; \
-	    cp $(FLOW_BUILD)/logs/asap7/xei/views/generate_abstract.log $(VIEWS_DIR)/generate_abstract_$$corner.log; \
+	    $(FLOW) FLOW_VARIANT=$(VIEWS_VARIANT) CORNERS=$$corner do-generate_abstract || exit 1; \
+	    cp $(FLOW_BUILD)/logs/asap7/xei/$(VIEWS_VARIANT)/generate_abstract.log $(VIEWS_DIR)/generate_abstract_$$corner.log; \
 	done
 	for pair in slow:ss typical:tt fast:ff; do \
 	    { echo '/* $(GENERATED) */'; sed '1{/generated-by/d}' $(VIEWS_RESULTS)/xei_$${pair%:*}.lib; } \
@@ -284,14 +311,17 @@ check-chains-cts: $(FLOW_RESULTS)/4_cts.odb
 	python3 scripts/scan_chains.py $(FLOW_BUILD)/cts.v 8 $(FLOW_BUILD)/cts_chains.plusargs
 
 # The placed netlist, scan included, against the RTL with scan_en held low
-equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/synth.v
+EQUIV_DB      ?= $(FLOW_RESULTS)/3_place.odb
+EQUIV_SYNTH   ?= $(SYNTH_DIR)
+
+equiv: $(EQUIV_DB) $(EQUIV_SYNTH)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	DESIGN_DB=$(FLOW_RESULTS)/3_place.odb VERILOG_OUT=$(EQUIV_DIR)/in/layout.v $(ROUTER_RUN) flow/write_verilog.tcl
+	DESIGN_DB=$(EQUIV_DB) VERILOG_OUT=$(EQUIV_DIR)/in/layout.v $(ROUTER_RUN) flow/write_verilog.tcl
 	sed -e '0,/^ *scan_out,$$/{/^ *scan_out,$$/d}' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
 	    $(EQUIV_DIR)/in/layout.v > $(EQUIV_DIR)/in/netlist.v
 	$(REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PROVE) job.yaml
 
@@ -299,8 +329,10 @@ equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/synth.v
 # 1.0625 GHz grade, so that either fits the same place in the PHY.
 FLOORPLAN_REFERENCE = handoff/xei.lef
 
-check-floorplan: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(if $(FLOORPLAN_CORE),--outline-given) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/placed.def
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(if $(FLOORPLAN_CORE),--outline-given) $(FLOORPLAN_DEF) flow/config.mk $(LEFS)
 
 # Setup and hold of one stage in both modes at one corner, one session each:
 # make stage-timing STAGE=4_cts TIMING_CORNER=fast
@@ -353,12 +385,18 @@ unit-image: $(FLOW_RESULTS)/6_final.def
 OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams \
              check-handoff-sdc check-liberty-arcs check-floorplan xcheck
 
-signoff: gds views placed-def
+# Without ECO= the frozen layout of the grade is signed off first, then its
+# ECO. SIGNOFF_FLAGS=--release passes the release bars to the command.
+SIGNOFF_FLAGS ?=
+
+signoff: gds views $(if $(ECO),,placed-def)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(if $(ECO),,$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory ECO=$(ECO_NAME) signoff || status=1;) \
 	exit $$status
 
 # IR drop with the bump array moved by one strap pitch of its rail in x and y,
@@ -389,3 +427,4 @@ ir-table:
 	python3 scripts/ir_table.py $(SIGNOFF_OUT) $(IR_POSITIONS:%=$(IR_SHIFT_OUT)_%)
 
 -include scripts/checks.mk
+-include eco/eco.mk

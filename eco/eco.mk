@@ -1,0 +1,97 @@
+# ==============================================================================
+# eco.mk : engineering change 1 on the routed database of each grade
+# ==============================================================================
+
+ECO_NAME        = eco1
+ECO_SOURCES     = build/$(ECO_NAME)
+ECO_PATCHES     = $(wildcard eco/$(ECO_NAME)_rtl.patch eco/$(ECO_NAME)_tb.patch)
+ECO_STAMP       = $(ECO_SOURCES)/patched
+ECO_SYNTH_DIR   = $(FLOW_BUILD)/$(ECO_NAME)/synth
+ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_NAME)
+
+.PHONY: eco eco-sources eco-synth eco-signoff
+
+# ==============================================================================
+# Patched sources
+# ==============================================================================
+
+# The frozen RTL and testbench, copied and patched. The copy is made anew
+# whenever a patch or a frozen source changes.
+$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_STAMP)
+
+# ==============================================================================
+# Synthesis of the patched RTL
+# ==============================================================================
+
+ECO_RTL         = $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMP) $(SYNTH_SCRIPT) $(FUNC_SDC)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTHESIZE) $(ECO_SYNTH_DIR) $(FUNC_SDC) $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	head -4 $(ECO_SYNTH_DIR)/synth_results.txt
+
+# ==============================================================================
+# Layout
+# ==============================================================================
+
+# make eco builds the frozen layout of the grade if needed, then the ECO's
+# stages, GDS and views in a flow variant of their own.
+eco: gds
+	$(MAKE) --no-print-directory ECO=$(ECO_NAME) gds views placed-def
+
+ifneq ($(ECO),)
+
+ECO_LIBS        = $(call check_libs,SS)
+
+# Cells and connections that the change needs, from the frozen routed
+# netlist and the patched synthesized one
+$(FLOW_RESULTS)/eco_patch.tcl: $(ECO_SYNTH_DIR)/synth.v $(BASE_RESULTS)/6_final.v flow/eco_cones.py
+	mkdir -p $(FLOW_RESULTS)
+	python3 flow/eco_cones.py $(BASE_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBS:%=--lib %) \
+	    --prefix $(ECO) -o $@ | tee $(FLOW_RESULTS)/eco_cones.log
+
+# New cells placed beside their nets with every start cell held, routed
+# incrementally and filled
+$(FLOW_RESULTS)/5_1_eco.odb: $(FLOW_RESULTS)/eco_patch.tcl $(BASE_RESULTS)/6_final.odb flow/eco_apply.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl ECO_START=$(BASE_RESULTS)/6_final.odb \
+	    ECO_PATCH=$(FLOW_RESULTS)/eco_patch.tcl ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_OUTPUT=5_1_eco \
+	    ECO_REPORT=$(FLOW_RESULTS)/eco_changes.txt RUN_LOG_NAME_STEM=5_1_eco
+
+# Timing repair of the routed ECO as the frozen flow repairs its routed
+# database, shift mode first
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_eco.odb flow/eco.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_1_eco ECO_OUTPUT=5_4_eco_shift \
+	    ECO_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 \
+	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_route \
+	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
+	cp $(BASE_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc
+
+endif
+
+# ==============================================================================
+# Checks of the ECO's layout
+# ==============================================================================
+
+# The ECO keeps the frozen floorplan and placement, so the utilization of
+# those stages is the frozen layout's. The final layout, its netlist and
+# views are the ECO's, and the proof of its netlist against the patched RTL
+# joins the project's own checks.
+ifneq ($(ECO),)
+CHECK_FLOORPLAN_DB = $(BASE_RESULTS)/2_floorplan.odb
+CHECK_PLACED_DB    = $(BASE_RESULTS)/3_place.odb
+CHECK_NETLIST      = $(ECO_SYNTH_DIR)/synth.v
+EQUIV_DIR          = $(realpath build)/$(notdir $(FLOW_BUILD))/equiv_$(ECO)
+OWN_CHECKS        += equiv
+endif
