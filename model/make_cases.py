@@ -73,6 +73,36 @@ def impulse_capture():
     return codes, samples
 
 
+def clip_capture(sample, pair, tap, code=9):
+    """One sample on every pair at the last symbol and codes 8 (level 1).
+
+    Every coefficient is then that sample, except tap t of the response that
+    takes pair p, whose code is 9 (level 3) unless given, so that coefficient
+    alone can clip. Victim v finds it in response (p - v) mod 4.
+    """
+    codes = np.full((model.PAIRS, model.SYMBOLS), 8, dtype=np.int64)
+    codes[pair][model.SYMBOLS - 1 - tap] = code
+    samples = np.zeros((model.PAIRS, model.SYMBOLS), dtype=np.int64)
+    samples[:, model.SYMBOLS - 1] = sample
+    return codes, samples
+
+
+def exact_capture():
+    """Coefficients of exactly 32,767 and -32,768 at shift 0, none clipped.
+
+    Samples -1 at symbol 150 and 32,767 at symbol 250, codes 8 (level 1) on
+    symbols 0 to 99 and 7 (level -1) from 100 on, on every pair. Taps 151 to
+    250 give 32,767, taps 51 to 150 give -1 - 32,767 and taps 0 to 50 give
+    1 - 32,767.
+    """
+    codes = np.full((model.PAIRS, model.SYMBOLS), 7, dtype=np.int64)
+    codes[:, :100] = 8
+    samples = np.zeros((model.PAIRS, model.SYMBOLS), dtype=np.int64)
+    samples[:, 150] = -1
+    samples[:, 250] = 32767
+    return codes, samples
+
+
 CAPTURES = {
     "chan0": lambda: channel_capture(100),
     "chan1": lambda: channel_capture(101),
@@ -83,6 +113,13 @@ CAPTURES = {
     "sat_neg": lambda: constant_capture(15, -32768),
     "sat_pos": lambda: constant_capture(0, -32768),
     "impulse": impulse_capture,
+    "clip_above": lambda: clip_capture(32767, 1, 37),
+    "clip_below": lambda: clip_capture(-32768, 2, 123),
+    "clip_round": lambda: clip_capture(21845, 2, 250),
+    "clip_exact": exact_capture,
+    # 13 x -20,165 = -262,145, which is -32,769 at shift 3 before the
+    # rounding and -32,768 after it
+    "clip_band": lambda: clip_capture(-20165, 2, 123, 14),
 }
 
 # ----------------------------------------------------------------------------
@@ -100,6 +137,21 @@ CASES = [
     ("impulse", 1, 2, ""),
     ("impulse", 2, 15, ""),
     ("impulse", 3, 0, ""),
+    ("clip_above", 0, 0, ""), ("clip_above", 1, 0, ""),
+    ("clip_below", 2, 0, ""),
+    ("clip_round", 3, 1, ""),
+    ("clip_exact", 0, 0, ""), ("clip_exact", 2, 0, ""), ("clip_exact", 3, 0, ""),
+    ("clip_band", 2, 3, ""),
+]
+
+# Saturation cases: clipped coefficients and whether exact limits occur
+# (32,767 and -32,768 with no clip), from the captures above
+CLIP_CASES = [
+    ("clip_above", 0, 0, 1, False), ("clip_above", 1, 0, 1, False),
+    ("clip_below", 2, 0, 1, False),
+    ("clip_round", 3, 1, 1, False),
+    ("clip_exact", 0, 0, 0, True), ("clip_exact", 2, 0, 0, True), ("clip_exact", 3, 0, 0, True),
+    ("clip_band", 2, 3, 1, False),
 ]
 
 # Worked normalizer extremes that the cases must reach: sum, shift, output
@@ -145,6 +197,17 @@ def reached_extremes(captures):
     return reached
 
 
+def check_clip_cases(captures):
+    for capture, victim, shift, count, exact in CLIP_CASES:
+        codes, samples = captures[capture]
+        coefs = model.coefficients(codes, samples, victim, shift)
+        seen = int(np.sum(model.clips(codes, samples, victim, shift)))
+        if seen != count:
+            raise SystemExit(f"{case_name(capture, victim, shift)}: {seen} clipped coefficients, expected {count}")
+        if exact and not (np.any(coefs == 32767) and np.any(coefs == -32768)):
+            raise SystemExit(f"{case_name(capture, victim, shift)}: no coefficient of exactly 32767 and -32768")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("folder", nargs="?", default="tests/cases")
@@ -163,10 +226,13 @@ def main(argv=None):
     for capture, victim, shift, extra in CASES:
         codes, samples = captures[capture]
         coefs = model.coefficients(codes, samples, victim, shift)
+        clip_flags = model.clips(codes, samples, victim, shift)
         words = model.coef_words(coefs)
         name = case_name(capture, victim, shift)
         write_lines(os.path.join(arguments.folder, f"seed_{name}.hex"),
                     model.identification_beats(words, victim), 20)
+        write_lines(os.path.join(arguments.folder, f"flag_{name}.hex"),
+                    model.identification_clips(clip_flags), 1)
         if "r" in extra:
             write_lines(os.path.join(arguments.folder, f"rep_{name}.hex"),
                         model.replay_beats(words, victim), 20)
@@ -174,7 +240,10 @@ def main(argv=None):
             write_lines(os.path.join(arguments.folder, f"win_{name}.hex"),
                         model.window_words(words), 8)
         saturated = int(np.sum(np.abs(coefs) >= 32767))
-        print(f"{name:16s} largest {int(np.max(np.abs(coefs))):6d}  saturated {saturated:4d} of 1024")
+        print(f"{name:16s} largest {int(np.max(np.abs(coefs))):6d}  saturated {saturated:4d} of 1024"
+              f"  clipped {int(np.sum(clip_flags)):4d}")
+
+    check_clip_cases(captures)
 
     reached = reached_extremes(captures)
     missing = [(total, shift) for total, shift, _ in EXTREMES if (total, shift) not in reached]

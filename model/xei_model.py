@@ -86,20 +86,34 @@ def sums(codes, samples, victim):
     return result
 
 
-def normalize(total, shift):
-    """Shift right, round half away from zero, saturate to 16 bits.
+def rounded(total, shift):
+    """Shift right and round half away from zero, before the saturation.
 
     At shift 0 the sum passes unchanged. The form (s + h - 1) >> shift for a
     negative sum holds only for shift > 0, since it would give s - 1 there.
     """
     total = int(total)
     if shift == 0:
-        rounded = total
-    elif total >= 0:
-        rounded = (total + (1 << (shift - 1))) >> shift
-    else:
-        rounded = (total + (1 << (shift - 1)) - 1) >> shift
-    return min(max(rounded, -32768), 32767)
+        return total
+    if total >= 0:
+        return (total + (1 << (shift - 1))) >> shift
+    return (total + (1 << (shift - 1)) - 1) >> shift
+
+
+def normalize(total, shift):
+    """Shift right, round half away from zero, saturate to 16 bits."""
+    return min(max(rounded(total, shift), -32768), 32767)
+
+
+def clipped(total, shift):
+    """True when the normalizer clips the sum, as STATUS.saturated counts it.
+
+    The range is tested on the sum shifted right before the rounding
+    increment, and at 32,767 once more with it. A shifted sum of -32,769 that
+    rounds to -32,768 is taken as below the range and clipped to the same
+    -32,768. A result of exactly 32,767 or -32,768 otherwise is not clipped.
+    """
+    return (int(total) >> shift) < -32768 or rounded(total, shift) > 32767
 
 
 def coefficients(codes, samples, victim, shift):
@@ -111,6 +125,22 @@ def coefficients(codes, samples, victim, shift):
         for tap in range(TAPS):
             result[response][tap] = normalize(totals[pair][tap], shift)
     return result
+
+
+def clips(codes, samples, victim, shift):
+    """Clipped coefficients as 0 or 1, indexed [response][tap]."""
+    totals = sums(codes, samples, victim)
+    result = np.zeros((PAIRS, TAPS), dtype=np.int64)
+    for response in range(PAIRS):
+        pair = disturber(victim, response)
+        for tap in range(TAPS):
+            result[response][tap] = int(clipped(totals[pair][tap], shift))
+    return result
+
+
+def saturated(codes, samples, victim, shift):
+    """STATUS.saturated after an identification of one victim."""
+    return int(np.any(clips(codes, samples, victim, shift)))
 
 
 # ----------------------------------------------------------------------------
@@ -143,22 +173,32 @@ def unpack_seed(beat):
     }
 
 
-def identification_beats(words, victim):
+def identification_order():
     """Pass q covers response q div 4 and taps LANES (q mod 4) onward, taps descending.
 
     Taps above 255 are computed by the last pass of a response but not sent.
+    Yields the response, the first tap and the last flag of every beat.
     """
-    beats = []
     for number in range(PASSES):
         response = number // 4
         base = LANES * (number % 4)
         for tap in range(base + LANES - 4, base - 1, -4):
             if tap >= TAPS:
                 continue
-            last = int(number == PASSES - 1 and tap == base)
-            address = response * (TAPS // 4) + tap // 4
-            beats.append(pack_seed(last, victim, response, tap, words[address]))
+            yield response, tap, int(number == PASSES - 1 and tap == base)
+
+
+def identification_beats(words, victim):
+    beats = []
+    for response, tap, last in identification_order():
+        address = response * (TAPS // 4) + tap // 4
+        beats.append(pack_seed(last, victim, response, tap, words[address]))
     return beats
+
+
+def identification_clips(clip_flags):
+    """1 for every beat of an identification that carries a clipped coefficient."""
+    return [int(any(clip_flags[response][tap:tap + 4])) for response, tap, _ in identification_order()]
 
 
 def replay_beats(words, victim):
@@ -196,7 +236,7 @@ def window_words(words):
 # ----------------------------------------------------------------------------
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Reference model of the xei block.")
-    parser.add_argument("what", choices=["sums", "coefs", "words", "seeds", "replay", "window"])
+    parser.add_argument("what", choices=["sums", "coefs", "words", "seeds", "replay", "window", "saturated"])
     parser.add_argument("capture", help="capture file, 2,048 hex beats")
     parser.add_argument("victim", type=int, choices=range(PAIRS))
     parser.add_argument("--shift", type=int, default=0, choices=range(16))
@@ -212,6 +252,10 @@ def main(argv=None):
             pair = disturber(victim, response)
             for tap in range(TAPS):
                 print(f"{response} {tap:3d} {totals[pair][tap]:11d}")
+        return 0
+
+    if arguments.what == "saturated":
+        print(saturated(codes, samples, victim, arguments.shift))
         return 0
 
     coefs = coefficients(codes, samples, victim, arguments.shift)
