@@ -97,6 +97,10 @@ all: gds
 # Synthesis
 # ==============================================================================
 
+# An ECO build has none of these stages: it starts from the frozen routed
+# database, so nothing here may run in its flow variant.
+ifeq ($(ECO),)
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 
 $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)
@@ -138,6 +142,8 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_build.tcl flow/cts_repair.tcl flow/scan_order.tcl \
                            flow/scan_procs.tcl
 	$(FLOW) do-cts
+
+endif
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -272,8 +278,10 @@ clean-flow:
 # DEF of the placed design, which sign-off and the floorplan check read
 placed-def: $(FLOW_BUILD)/placed.def
 
+ifeq ($(ECO),)
 $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 	DESIGN_DB=$< DEF_OUT=$@ $(ROUTER_RUN) flow/write_def.tcl
+endif
 
 # Continuous integration: the testbench, its mutants and coverage in sign-off,
 # the testbench at the 1.25 GHz grade's clock, the four-state reset check,

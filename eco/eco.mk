@@ -4,8 +4,6 @@
 
 ECO_NAME        = eco1
 ECO_SOURCES     = build/$(ECO_NAME)
-ECO_PATCHES     = $(wildcard eco/$(ECO_NAME)_rtl.patch eco/$(ECO_NAME)_tb.patch)
-ECO_STAMP       = $(ECO_SOURCES)/patched
 ECO_SYNTH_DIR   = $(FLOW_BUILD)/$(ECO_NAME)/synth
 ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_NAME)
 
@@ -15,16 +13,22 @@ ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_NAME)
 # Patched sources
 # ==============================================================================
 
-# The frozen RTL and testbench, copied and patched. The copy is made anew
-# whenever a patch or a frozen source changes.
-$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+# The frozen RTL and testbench, each copied and patched anew whenever its
+# patch or a frozen source changes. A testbench change leaves the patched
+# RTL, and so the layout, as it is.
+$(ECO_SOURCES)/%.patched: eco/$(ECO_NAME)_%.patch
+	rm -rf $(ECO_SOURCES)/$*
 	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
+	cp -r $* $(ECO_SOURCES)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $<
 	touch $@
 
-eco-sources: $(ECO_STAMP)
+$(ECO_SOURCES)/rtl.patched: $(wildcard rtl/*.sv)
+$(ECO_SOURCES)/tb.patched: $(wildcard tb/*.sv)
+
+ECO_STAMP       = $(ECO_SOURCES)/rtl.patched
+
+eco-sources: $(ECO_SOURCES)/rtl.patched $(ECO_SOURCES)/tb.patched
 
 # ==============================================================================
 # Synthesis of the patched RTL
@@ -47,7 +51,7 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMP) $(SYNTH_SCRIPT) $(FUNC_SDC)
 # make eco builds the frozen layout of the grade if needed, then the ECO's
 # stages, GDS and views in a flow variant of their own.
 eco: gds
-	$(MAKE) --no-print-directory ECO=$(ECO_NAME) gds views placed-def
+	$(MAKE) --no-print-directory ECO=$(ECO_NAME) gds views
 
 ifneq ($(ECO),)
 

@@ -56,6 +56,32 @@ foreach entry $eco_cells {
     note "cell $name $master ($source)"
 }
 
+# Nets of the start that a new net's cone reads, through new cells only
+proc start_nets_of {net} {
+    set found {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        set driver [$current getFirstOutput]
+        if {$driver eq "NULL" || [lsearch -exact $::new_cells [$driver getInst]] < 0} {
+            lappend found $current
+            continue
+        }
+        foreach pin [[$driver getInst] getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend queue [$pin getNet]
+            }
+        }
+    }
+    return $found
+}
+
 # ==============================================================================
 # New registers on an existing leaf and chain
 # ==============================================================================
@@ -106,7 +132,10 @@ foreach entry $eco_registers {
     lassign $entry name master data output neighbours
     set data_net [net_of $data]
     set output_net [net_of $output]
-    set target [centre_of_nets [list $data_net $output_net] $new_cells]
+    set target [centre_of_nets [start_nets_of $data_net] $new_cells]
+    if {$target eq {}} {
+        error "eco: no placed cell on the cone of $name"
+    }
 
     set best {}
     set best_distance {}
@@ -116,7 +145,7 @@ foreach entry $eco_registers {
             continue
         }
         lassign [centre $flop] fx fy
-        set distance [expr {$target eq {} ? 0 : abs($fx - [lindex $target 0]) + abs($fy - [lindex $target 1])}]
+        set distance [expr {abs($fx - [lindex $target 0]) + abs($fy - [lindex $target 1])}]
         if {$best eq {} || $distance < $best_distance} {
             set best $flop
             set best_distance $distance
@@ -140,7 +169,8 @@ foreach entry $eco_registers {
     dict set touched [$chain_net getName] $chain_net
     lappend new_cells $flop
     lappend new_registers $flop
-    note "register $name $scan_master after [$best getName] on [[[$best findITerm CLK] getNet] getName], before [[$next getInst] getName]"
+    note [format "register %s %s after %s on %s, before %s, %.1f um from the centre of its cone" $name $scan_master \
+              [$best getName] [[[$best findITerm CLK] getNet] getName] [[$next getInst] getName] [expr {$best_distance / 1000.0}]]
 }
 
 # ==============================================================================
@@ -318,7 +348,7 @@ foreach instance [$block getInsts] {
         note "moved or resized $name"
     }
 }
-note "start cells moved or resized $moved"
+note "start cells moved or resized before timing repair $moved"
 close $report
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -298,7 +298,9 @@ class Patch:
     def match(self, net):
         """A database net equal to a new net, or its complement."""
         support = self.new.support(net)
-        if not support:
+        # A net that the reader could not trace, such as a bit of a macro's
+        # concatenated output, is never matched by name.
+        if not support or any(name.startswith("undriven:") for name in support):
             return None, False
         candidates = self.by_support.get(support, [])
         if not candidates:
