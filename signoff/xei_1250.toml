@@ -316,6 +316,35 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Own checks in the modes of a given outline, each on its bad input
+# ----------------------------------------------------------------------------
+# The other own checks run as in signoff/xei.toml, which plants their faults.
+[[fault]]
+name    = "utilization_outline_halo"
+patch   = "tests/faults/utilization_outline_halo.patch"
+command = "make GRADE=xei_1250 check-utilization THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  starting utilization of the floorplan"
+needs   = [
+    "build/flow_1250/results/asap7/xei/g1250/2_floorplan.odb",
+    "build/flow_1250/results/asap7/xei/g1250/3_place.odb",
+    "build/flow_1250/results/asap7/xei/g1250/6_final.def",
+]
+
+[[fault]]
+name    = "floorplan_outline_cells_doubled"
+build   = "awk -f tests/cases/placed_cells_doubled.awk build/flow_1250/placed.def build/flow_1250/placed.def > build/flow_1250/placed_doubled.def && mv build/flow_1250/placed_doubled.def build/flow_1250/placed.def"
+command = "make GRADE=xei_1250 check-floorplan THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  utilization"
+needs   = [
+    "build/flow_1250/placed.def",
+    "build/flow_1250/synth/synth.v",
+    "build/flow_1250/results/asap7/xei/g1250/1_synth.odb",
+    "build/flow_1250/results/asap7/xei/g1250/2_floorplan.odb",
+    "build/flow_1250/results/asap7/xei/g1250/3_3_place_gp.odb",
+    "build/flow_1250/results/asap7/xei/g1250/3_place.odb",
+]
+
+# ----------------------------------------------------------------------------
 # Hand-off views, written by make GRADE=xei_1250 views and copied by
 # make GRADE=xei_1250 handoff
 # ----------------------------------------------------------------------------

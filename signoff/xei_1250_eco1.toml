@@ -1,0 +1,152 @@
+# ============================================================================
+# xei_1250_eco1.toml : sign-off of engineering change 1, 1.25 GHz grade
+# ============================================================================
+
+include = "signoff/xei_1250.limits.toml"
+
+# The planted faults of the flag and of the ECO's equivalence check are in
+# signoff/xei_eco1.toml: both grades build the same patched RTL and testbench
+# and run the same scripts.
+design  = "eco/xei_1250_eco1.json"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow_1250/eco1/synth/synth.v"
+def   = "build/flow_1250/results/asap7/xei/g1250_eco1/6_final.def"
+gds   = "build/flow_1250/results/asap7/xei/g1250_eco1/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# The frozen layout
+# ----------------------------------------------------------------------------
+# The ECO starts from the routed layout of release 1.4 of the grade. Only its
+# new cells were placed, and only the nets on them routed again.
+[frozen]
+start  = "build/flow_1250/results/asap7/xei/g1250/6_final.def"
+keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+    "u_pass_sequencer.saturated$_DFFE_PP_",
+    "_83243_",
+    "_83242_",
+    "_83163_",
+    "_83145_",
+    "_83153_",
+    "_83159_",
+    "_83162_",
+]
+reason = "the new register u_pass_sequencer.saturated is a new sink of the leaf clock net of its neighbours in the pass sequencer, and the gates listed after it drove only the old data input of s_axi_rdata[5], so the ECO removed them as dead"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+# The power goal of the grade holds after the ECO.
+[[goal]]
+figure = "power_mw"
+max    = 56.0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 60
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xei_func.sdc"]
+vars = { XEI_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xei_shift.sdc"]
+vars = { XEI_GRADE = "1250" }
+
+# ----------------------------------------------------------------------------
+# Testbench of pass 3 and the passes around it
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "xei_tail_tb"
+files    = ["build/eco1/tb/xei_tb_pkg.sv", "build/eco1/tb/xei_tb_axi.sv", "build/eco1/tb/xei_tb_capture.sv",
+            "build/eco1/tb/xei_tb_seed.sv", "build/eco1/tb/xei_tail_tb.sv"]
+plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+reason = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock"
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Writes reach only CONFIG bits 2:0 and 11:8 and COMMAND bits 2:0, in the two
+# low byte lanes, so the other data bits and strobes are never read.
+[[allow]]
+what   = "unread_input"
+reason = "write data bits and strobes outside the fields of the register map (Interface Specification, section 6.3)"
+names  = [
+    "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+    "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+    "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+    "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
+
+# The tap index of a seed beat is a multiple of four.
+[[allow]]
+what   = "constant_output"
+reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient is a multiple of 4 (Interface Specification, section 5.1)"
+names  = ["seed_tap[0]", "seed_tap[1]"]
+
+# ----------------------------------------------------------------------------
+# Supply feed points, written by scripts/power_sources.py from the final DEF
+# ----------------------------------------------------------------------------
+# Hand-off views, written by make ECO=eco1 views and copied by make ECO=eco1
+# handoff
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/xei_1250_eco1.lef"
+built     = "build/flow_1250/views_eco1/xei_1250_eco1.lef"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_eco1_ss.lib"
+built     = "build/flow_1250/views_eco1/xei_1250_eco1_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_eco1_tt.lib"
+built     = "build/flow_1250/views_eco1/xei_1250_eco1_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_eco1_ff.lib"
+built     = "build/flow_1250/views_eco1/xei_1250_eco1_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_eco1_func.sdc"
+built     = "build/flow_1250/views_eco1/xei_1250_eco1_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/xei_1250_eco1_shift.sdc"
+built     = "build/flow_1250/views_eco1/xei_1250_eco1_shift.sdc"
