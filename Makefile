@@ -55,7 +55,7 @@ VIEW           = $(GRADE)_$(ECO)
 VIEWS_VARIANT  = views_$(ECO)
 DESIGN_FILE    = eco/$(GRADE)_$(ECO).json
 CHECKS_DIR    := $(CHECKS_DIR)_$(ECO)
-FLOORPLAN_DEF  = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/6_final.def
+FLOORPLAN_DEF  = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/placed.def
 EQUIV_DB       = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/6_final.odb
 EQUIV_SYNTH    = $(FLOW_BUILD)/$(ECO)/synth
 endif
@@ -284,7 +284,8 @@ $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 endif
 
 # Continuous integration: the testbench, its mutants and coverage in sign-off,
-# the testbench at the 1.25 GHz grade's clock, the four-state reset check,
+# the testbench at the 1.25 GHz grade's clock, the patched RTL and testbench
+# of engineering change 1 at both clocks, the four-state reset check,
 # the committed timing models' arcs, then the flow of each grade through
 # placement and its checks
 CI_CHECKS      = lock,design,bench,mutants,coverage
@@ -293,6 +294,9 @@ CI_CHECKS_1250 = lock,design,bench
 ci:
 	signoff run signoff/xei.toml --only $(CI_CHECKS) --out build/signoff_ci
 	signoff run signoff/xei_1250.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/xei_eco1.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_eco1
+	signoff run signoff/xei_1250_eco1.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250_eco1
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory check-liberty-arcs \
 	    LIBERTY_VIEWS="$(foreach view,xei xei_1250,$(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(view)_$(corner).lib))"

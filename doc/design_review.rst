@@ -61,6 +61,18 @@ broadcast paths, the outline and pins against release 1.3, SLVT, power and
 IR drop with the SRAMs at 2.12 mW. None of these failed. The review found
 R29 to R32.
 
+Release 1.5 adds ``STATUS.saturated`` as a functional ECO on the routed
+databases of release 1.4 (Specification, section 12). The specification
+text, the RTL patch, the ECO scripts and the first ECO layout of each grade
+were reviewed before the release. The cases worked through were a set and a
+clear in the same cycle, ABORT with words in each normalizer stage, the queue
+and on offer, REPLAY, a clip in one victim of an all-victims run, each reset
+alone with a STATUS read in the first cycle after it, a read on the edge of a
+START or REPLAY write and while a command is pending, the path from the core
+clock's flag to the AXI read data, hold and scan on the new register, and
+every cone that the ECO copied or swept, traced in both ECO netlists. The
+review found R33 to R42.
+
 2. Findings
 ===========
 
@@ -377,6 +389,94 @@ recorded in ``runs/``.
      - Reading of Interface Specification sections 1 to 3, Integration
        Notes sections 1, 2, 4, 5 and 6, Specification sections 6.1, 7.1, 9.3
        and 10.
+   * - R33
+     - A sum whose shifted value is -32,769 and whose rounding gives
+       -32,768 (for example -131,073 at shift 2) is clipped by the
+       normalizer's range test, which looks at the value before the rounding
+       increment. The flag was set while the specification text, the model
+       and the testbench called the coefficient unclipped.
+     - medium
+     - The definition follows the normalizer: the range is tested on the
+       shifted sum before the rounding increment (Interface Specification,
+       section 6.7, with the example). The model and the testbench take the
+       same rule. An exact test needs a fourth range bit per coefficient. In
+       a trial it made the ECO copy 93 cells, against the bound of 60.
+     - Saturation run, group of ``clip_band_v2_s3`` (13 x -20,165 at shift
+       3): flag 1 with a coefficient of 0x8000.
+   * - R34
+     - The ECO's timing repair, run as the frozen flow runs it with a 6 ps
+       hold margin, resized a start cell far from the change (``hold4527``,
+       BUFx2 to BUFx4) on a scan hop that release 1.4 left at 5.1 ps in the
+       router's extraction. The ECO's own count reported no resized cell,
+       because it counted before that repair.
+     - medium
+     - The resize stays, in place, and is stated in Specification section
+       12.2 and recorded (``cells_resized``). The ECO's count is labelled as
+       taken before the timing repair.
+     - Sign-off ``frozen`` figures of ``xei_eco1`` and ``xei_1250_eco1``.
+   * - R35
+     - The integration notes gave chains of 813 to 815 flops with the same
+       polarities in both grades. The new register lengthens one chain of
+       each grade and inverts it once more.
+     - medium
+     - The notes give each grade's chains after the ECO.
+     - ``make ECO=eco1 check-scan-shift`` in both grades.
+   * - R36
+     - The new register's neighbour on the leaf and chain was the first
+       register of its module by name, because the centre it was measured
+       from had only unplaced new cells.
+     - low
+     - The neighbour is the register nearest the centre of the start cells
+       on the new register's input cone, and the distance is logged.
+     - ``eco_changes.txt`` of each grade.
+   * - R37
+     - STATUS bit 5 was described as a clip of the last identification,
+       while a REPLAY clears it.
+     - low
+     - The field reads "since the last START or REPLAY was accepted".
+     - Saturation run, REPLAY group.
+   * - R38
+     - The table of requests that meet said that a STATUS read on the edge
+       of a START or REPLAY write reads the flag as 0. A write answered
+       SLVERR clears nothing, so that read returns the flag as it was.
+     - low
+     - Two rows, one for a write answered OKAY and one for SLVERR.
+     - Saturation run, group of rejected commands, with a read on the same
+       edge.
+   * - R39
+     - The outcome of words in flight at an ABORT was left free where the
+       RTL is exact, and the edge at which a beat is offered need not be an
+       ``axi_clk`` edge.
+     - low
+     - The exact rule is stated: a word that the normalizer's first stage
+       holds after the accepting edge, and every word further on, sets the
+       flag. Reads count from the first ``axi_clk`` edge at or after the
+       offer.
+     - Saturation run, ABORT group and the group of the setting edge.
+   * - R40
+     - The ECO's cone matching took bits of an SRAM's concatenated read
+       data by net name, and those names are one bit apart between the two
+       netlists. This change reaches no SRAM output.
+     - low
+     - A net whose support holds a net that the reader could not trace is
+       never matched.
+     - ``flow/eco_cones.py``, and the equivalence proof of each ECO netlist
+       against the patched RTL.
+   * - R41
+     - The whole leaf clock net of the new register (32 sinks) was routed
+       again, not only its new branch.
+     - low
+     - None. The router completes whole nets. Insertion and skew are
+       compared before and after the ECO.
+     - ``make ECO=eco1 check-clocks`` against release 1.4's figures.
+   * - R42
+     - The 1.25 GHz ECO configuration plants no fault of the flag.
+     - low
+     - Both grades build the same patched RTL, testbench and scripts, so
+       the faults are planted once, in ``signoff/xei_eco1.toml``, as its
+       comment says.
+     - Sign-off ``faults`` of ``xei_eco1``.
+
 
 3. Testbench checks of release 1.2
 ==================================

@@ -109,6 +109,9 @@ AXI transfers                    None accepted (ready outputs     None accepted,
 Window read already accepted     Ends with SLVERR (section 6.4)   Dropped, late core data is
                                                                   ignored
 Coefficient SRAM contents        Kept                             Kept
+``STATUS.saturated``             Cleared                          Kept, and set by a coefficient
+                                                                  that the running identification
+                                                                  saturates
 ===============================  ===============================  ===============================
 
 The first cycle after a reset ends is the first ``clk`` (core reset) or
@@ -300,11 +303,14 @@ Bits     Field       Meaning
 2        replaying   A replay is running
 3        done        The last command ended normally
 4        aborted     The last command ended by ABORT
+5        saturated   A coefficient was saturated since the last START or
+                     REPLAY was accepted (section 6.7, from release 1.5)
 9:8      victim      Victim of the running or last command
 13:10    pass        Pass of the running or last identification, 0 to 15
 =======  ==========  ========================================================
 
-``done`` and ``aborted`` are cleared when the next START or REPLAY is accepted.
+``done``, ``aborted`` and ``saturated`` are cleared when the next START or
+REPLAY is accepted. A START or REPLAY that gets SLVERR clears nothing.
 
 6.4 Commands
 ------------
@@ -377,9 +383,74 @@ Core reset during an identification             Aborted, ``seed_valid`` low from
                                                 ``clk`` edge after ``rst_n`` falls
 AXI reset during an identification              The identification finishes normally
 Transfer in the first cycle after a reset       Accepted normally (section 3.2)
+STATUS read in the first cycle after a core     ``saturated`` reads 0
+reset
+STATUS read in the first cycle after an AXI     ``saturated`` reads as the core holds it
+reset
+START or REPLAY write answered OKAY and STATUS  The read returns ``saturated`` as 0
+read accepted on the same edge
+START or REPLAY write answered SLVERR and       The read returns ``saturated`` as it was
+STATUS read accepted on the same edge
+ABORT while words are in the normalizer or      Set by every clipped coefficient in the
+the queue                                       normalizer's first stage or further on
+                                                after the edge that accepts the ABORT
+                                                (section 6.7)
 One write channel taken and the other not yet,  The channel is kept, and the write is
 when ``rst_n`` falls                            accepted with the other after the reset
 One write channel taken and the other not yet,  The channel is dropped, no response
 when ``axi_rst_n`` falls
 CONFIG write during a command                   Takes effect at the next command
 ==============================================  ==========================================
+
+6.7 Saturation flag
+-------------------
+
+``STATUS.saturated`` tells firmware whether CONFIG.shift clipped any
+coefficient. It is 1 when at least one coefficient has been saturated by the
+normalizer since the last START or REPLAY was accepted. A coefficient is
+saturated when the normalizer clips it to 0x7FFF or 0x8000 because it leaves
+16 bits (Specification, section 2.2). The normalizer tests the range on the
+sum shifted right by CONFIG.shift, before the rounding increment, and the
+rounding increment once more at 0x7FFF. The three cases are listed below.
+
+=========================  ==========================================  ========
+Case                       Sum shifted right by CONFIG.shift           Result
+=========================  ==========================================  ========
+Above the range            above 32,767                                0x7FFF
+Below the range            below -32,768                               0x8000
+Rounding past 0x7FFF       exactly 32,767, and the rounding adds one   0x7FFF
+=========================  ==========================================  ========
+
+A coefficient that is exactly 0x7FFF or 0x8000 without one of these cases
+does not set the flag. At a shift of 2 or more, a sum whose shifted value is
+-32,769 with a remainder of more than half rounds to -32,768. The normalizer
+takes such a sum as below the range and clips it to the same 0x8000, so it
+sets the flag (for example a sum of -131,073 at shift 2). A negative sum
+never rounds past 0x8000, because rounding half away from zero moves a
+negative quotient toward zero.
+
+Only taps 0 to 255 are normalized, so a tap that the fourth pass of a response
+drops (Specification, section 2.4) never sets the flag. In an identification
+of all victims a coefficient of any victim sets it, and it stays set through
+the later victims.
+
+The normalizer has two stages (Specification, section 2.2). The flag is set
+on the ``clk`` edge at which the word that holds the clipped coefficient
+leaves the second stage, before the word is written to its SRAM or offered
+on the seed link. So a STATUS read accepted at the first ``axi_clk`` edge at
+or after the ``clk`` edge that first offers the beat returns 1. The flag then
+holds until the next START or REPLAY is accepted, or until a core reset. A
+START or REPLAY answered with SLVERR, ABORT and an AXI reset leave it as it
+is. A REPLAY normalizes nothing, so the flag reads 0 during and after a
+replay. The core takes a START or REPLAY only while the normalizer is empty,
+so the flag is never set and cleared in the same cycle. The RTL gives the
+clear priority.
+
+An ABORT clears the normalizer's valid bits on the first ``clk`` edge after
+the edge that accepts it. A word that the normalizer's first stage holds
+after the accepting edge sets the flag on that next edge if it holds a
+clipped coefficient, although the abort drops it before it is written or
+offered. Every word further on has set the flag already. Words that enter the
+normalizer later do not set it.
+
+The flag reads 0 after a core reset. Release 1.4 and earlier read bit 5 as 0.

@@ -83,6 +83,11 @@ s                  shift  out       Note
 -16,384            15     -1        -0.5 rounds away from zero
 =================  =====  ========  ==============================
 
+From release 1.5 the normalizer also tells the sequencer when a word that
+leaves its second stage holds a clipped coefficient, and the sequencer keeps
+that as ``STATUS.saturated`` (Interface Specification, section 6.7, and
+section 12).
+
 2.3 Passes
 ----------
 
@@ -818,3 +823,85 @@ Release 1.4 changes no RTL either. It adds the 1.25 GHz grade of section 6.1,
 whose failing paths at 800 ps all closed once synthesis built the netlist for
 that clock, after a review of the plan (findings R29 to R32). The synthesized
 netlist of the 1.0625 GHz grade is that of release 1.3, byte for byte.
+
+12. Engineering change 1
+========================
+
+12.1 Change
+-----------
+
+Release 1.5 adds ``STATUS.saturated`` (bit 5), so that firmware can see
+whether its CONFIG.shift clipped coefficients (Interface Specification,
+section 6.7). Release 1.4 is frozen, so the change is made as a functional
+ECO on the routed database of each grade, and its RTL and testbench changes
+are patches in ``eco/`` that the build applies to a copy of the frozen
+sources. The RTL change is listed below.
+
+=========================  ===================================================
+Module                     Change
+=========================  ===================================================
+``xei_normalizer``         ``clipped``: the word in the second stage has a
+                           coefficient above or below the range, or at 0x7FFF
+                           with a rounding increment, gated by the stage's
+                           valid bit
+``xei_pass_sequencer``     ``saturated``: one flop, cleared by a core reset and
+                           by a START or REPLAY that the core takes, else set
+                           by ``clipped``
+``xei_axi_regs``           STATUS bit 5 reads ``saturated``, masked like the
+                           other core fields while a command is pending
+``xei``                    the two new nets
+=========================  ===================================================
+
+The flag is a core-domain register read by the AXI register file like the
+other status fields, over a single-cycle path of ``clk`` (section 5.3). The
+register file shows a pending START or REPLAY with bit 5 low, and the core
+clears the flop when it takes the command one ``axi_clk`` cycle later, so the
+flag reads 0 from the edge that accepts the command.
+
+12.2 ECO method
+---------------
+
+The ECO starts from the routed and filled database of release 1.4 of the
+grade, which ``make`` rebuilds byte for byte, and runs as stages of a flow
+variant of its own (``make eco``, or ``make GRADE=xei_1250 eco``):
+
+1. The patched RTL is synthesized with the same synthesis script and
+   constraints as the frozen netlist. This netlist is the ECO's reference.
+2. The changed registers are the new ones and those whose input cone reads a
+   new register. Their cones are copied from the new netlist into the
+   database. A net of the cone is taken from the database instead where a
+   database net computes the same function of the same registers and ports,
+   proved over every value of at most 20 inputs, or its complement through one
+   inverter. Register outputs and ports map by name.
+3. Gates whose outputs load nothing after the reconnection are removed, one
+   level after another.
+4. The new register is a scan flop (SDFHx1). Its neighbour is the register
+   of its module on the same clock that lies nearest to the centre of the
+   start cells on its input cone. It takes the neighbour's leaf clock net and
+   scan enable net, and enters the neighbour's chain right after it. So it is
+   gated like its neighbours and no clock gate or tree cell is added.
+5. The fill is taken out, each new cell is put at the centre of the cells on
+   its nets, and the detailed placer legalizes the new cells while every start
+   cell is held.
+6. The nets of the new cells, the changed nets and the nets of removed gates
+   lose their wires, and global and detailed routing complete them
+   incrementally. The fill is put back.
+7. Timing is repaired on extracted wires as the frozen flow repairs its routed
+   database (shift mode, then functional mode, hold margin 6 ps). This step
+   may resize a start cell in place, on any path below the margin.
+8. The final report, the GDS and the views are written as for the frozen
+   layout.
+
+No tool computes the change from the RTL. The equivalence checker proves the
+ECO's netlist equal to the patched RTL, and sign-off proves it against the
+patched synthesized netlist and simulates the testbench on it. A register
+whose function changed without reading a new register would fail both
+proofs.
+
+The sign-off configurations ``signoff/xei_eco1.toml`` and
+``signoff/xei_1250_eco1.toml`` include the grade's limits unchanged, compare
+the layout with its start (the ``[frozen]`` table keeps ports, placement,
+pins, pin order, outline and clock tree), and bound ``cells_moved`` at 0 and
+``cells_added`` at 60. The new register's clock sink and the removed gates
+are the only exceptions, each listed by name.
+

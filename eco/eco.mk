@@ -82,6 +82,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_eco.odb flow/eco.tcl
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
 	cp $(BASE_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc
 
+# The ECO's cells without fill, as the floorplan check reads a placed design
+$(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/6_final.odb flow/write_placed_def.tcl
+	DESIGN_DB=$< DEF_OUT=$@ $(ROUTER_RUN) flow/write_placed_def.tcl > $(FLOW_RESULTS)/placed_def.log 2>&1 \
+	    || { tail -5 $(FLOW_RESULTS)/placed_def.log; exit 1; }
+
 endif
 
 # ==============================================================================
@@ -99,3 +104,15 @@ CHECK_NETLIST      = $(ECO_SYNTH_DIR)/synth.v
 EQUIV_DIR          = $(realpath build)/$(notdir $(FLOW_BUILD))/equiv_$(ECO)
 OWN_CHECKS        += equiv
 endif
+
+# Layers on which the ECO's changed nets run, start against ECO
+.PHONY: eco-layers
+
+eco-layers:
+	python3 scripts/eco_layers.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+
+# Added cells by the register whose cone they build
+.PHONY: eco-cells
+
+eco-cells:
+	python3 scripts/eco_cells.py $(ECO_RESULTS)/eco_patch.tcl
