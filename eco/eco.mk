@@ -116,3 +116,11 @@ eco-layers:
 
 eco-cells:
 	python3 scripts/eco_cells.py $(ECO_RESULTS)/eco_patch.tcl
+
+# Picture of the ECO's layout with its changes marked. The Python must have
+# the klayout module.
+.PHONY: eco-image
+
+eco-image:
+	cd scripts && $(PYTHON_EXE) eco_image.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	    ../runs/$(GRADE)_$(ECO_NAME)_layout.png 900 "$(GRADE)_$(ECO_NAME)" $(LEFS)

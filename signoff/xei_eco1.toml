@@ -125,14 +125,16 @@ names  = ["seed_tap[0]", "seed_tap[1]"]
 # ----------------------------------------------------------------------------
 # Own check of the ECO's layout, on its bad input
 # ----------------------------------------------------------------------------
-# The patched RTL copy reads ABORTED into STATUS bit 5, so the ECO's netlist
-# no longer equals it. The build is not remade: the damaged copy is not a
+# The patched RTL copy reads the flag inverted into STATUS bit 5, so the ECO's
+# netlist no longer equals it. A copy that drops the flag from STATUS lets
+# synthesis remove the register, and the proof then ends undecided (exit 2),
+# which fails too but names no difference. The build is not remade: the damaged copy is not a
 # prerequisite of the layout.
 [[fault]]
 name    = "equiv_status_bit_5"
-build   = '''sed -i 's/status\[5\]     = saturated;/status[5]     = aborted;/' build/eco1/rtl/xei_axi_regs.sv && grep -q 'status\[5\]     = aborted;' build/eco1/rtl/xei_axi_regs.sv'''
+build   = '''sed -i 's/status\[5\]     = saturated;/status[5]     = !saturated;/' build/eco1/rtl/xei_axi_regs.sv && grep -q 'status\[5\]     = !saturated;' build/eco1/rtl/xei_axi_regs.sv'''
 command = "make ECO=eco1 equiv"
-says    = "NOT-EQUIVALENT"
+says    = "Verdict: NOT-EQUIVALENT"
 needs   = [
     "build/flow/results/asap7/xei/base/6_final.odb",
     "build/flow/results/asap7/xei/base/6_final.v",
