@@ -14,7 +14,7 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-1.4 of the notes, for release 1.4 of the block.
+1.5 of the notes, for release 1.5 of the block.
 
 The block comes in two speed grades, listed below. Both have the same
 function, ports, pin positions, outline, supply pins and bump rule, so
@@ -28,12 +28,30 @@ Grade                      ``xei``                       ``xei_1250``
 =========================  ============================  ============================
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
-Views                      ``handoff/xei*``              ``handoff/xei_1250*``
-Layout of the views        run 38 (release 1.3)          run 47 (release 1.4)
-Setup slack, SS            +24.4 ps                      +19.5 ps
+Views of release 1.5       ``handoff/xei_eco1*``         ``handoff/xei_1250_eco1*``
+Layout of the views        run 59 (ECO of run 38)        run 60 (ECO of run 47)
+Setup slack, SS            +24.5 ps                      +19.3 ps
 Hold slack, FF             +5.4 ps                       +6.2 ps
-Power, TT, workload        43.34 mW                      51.40 mW
+Power, TT, workload        43.35 mW                      51.40 mW
+Views of release 1.4       ``handoff/xei*``              ``handoff/xei_1250*``
 =========================  ============================  ============================
+
+Release 1.5 adds ``STATUS.saturated`` (bit 5 of the STATUS register at
+0x0010), which reads 1 once a coefficient has been clipped by the normalizer
+since the last START or REPLAY was accepted (Interface Specification, section
+6.7). No other register, field, port, pin, clock or budget changes, and bit 5
+read as 0 before. The change is a functional ECO on each grade's routed
+layout of release 1.4. The abstract of each ECO'd grade is that of release
+1.4 of the same grade, byte for byte, so the outline, pins, obstructions and
+supply pins are unchanged. The base layers are not: the ECO places 46 new
+cells (39 in the 1.25 GHz grade) in free sites, removes 7 and resizes one in
+place (none in the 1.25 GHz grade), and the fill around them is placed
+again. The nets that it routed again (157 and 138) run on M1 to M7 and the
+vias V1 to V6 between them. M8, M9 and the vias V7 and V8, the supply mesh,
+are unchanged. A top of release 1.5 uses ``handoff/xei_eco1*`` or
+``handoff/xei_1250_eco1*`` together with the GDS, netlist and SPEF of the
+same ECO'd grade, and none of the release 1.4 views, which stay in
+``handoff/`` for tops that keep release 1.4.
 
 Release 1.4 adds the 1.25 GHz grade and leaves the 1.0625 GHz grade's
 netlist and layout as in release 1.3. Its views are those of release 1.3,
@@ -78,7 +96,11 @@ mean register arrival at SS, inside the block only.
 Each grade is handed off as the views below. ``make views`` writes those of
 the 1.0625 GHz grade into ``build/flow/views``, and ``make GRADE=xei_1250
 views`` those of the 1.25 GHz grade into ``build/flow_1250/views``, with
-``xei_1250`` in place of ``xei`` in every file name. ``make handoff`` (with the
+``xei_1250`` in place of ``xei`` in every file name. The views of release
+1.5, after the ECO, are written by ``make ECO=eco1 views`` into
+``build/flow/views_eco1`` as ``xei_eco1*``, and by ``make GRADE=xei_1250
+ECO=eco1 views`` into ``build/flow_1250/views_eco1`` as ``xei_1250_eco1*``.
+The macro of every abstract is named ``xei``. ``make handoff`` (with the
 same ``GRADE``) copies the abstract, the timing models and the two SDCs into
 ``handoff/``, where they are committed. Each committed view starts with a line that names ``make views`` as
 its writer, and sign-off's ``rebuilt`` check confirms that a rebuild gives the
@@ -332,18 +354,33 @@ reset together with ``axi_rst_n``, never by ``rst_n`` alone.
 7. Test
 =======
 
-Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 813 to 815
+Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 813 to 816
 flops each, with every register but the reset synchronizers in a chain. The
 chains shift at 5 ns with ``scan_mode`` and ``scan_en`` high. The scan flops
 have only an inverting output, so a chain of an odd number of flops delivers
-its pattern inverted. Chains 0, 2, 5 and 7 (813 or 815 flops) invert, and
-chains 1, 3, 4 and 6 (814 flops) do not. In capture (``scan_mode`` high,
+its pattern inverted. The chains of release 1.5 are listed below for both
+grades. The ECO's new register lengthened chain 5 from 815 flops to 816, so
+that chain no longer inverts.
+
+=====  =========  ==========
+Chain  Flops      Pattern
+=====  =========  ==========
+0      813        inverted
+1      814        true
+2      815        inverted
+3      814        true
+4      814        true
+5      816        true
+6      814        true
+7      815        inverted
+=====  =========  ==========
+
+In release 1.4 chain 5 held 815 flops and inverted. In capture (``scan_mode`` high,
 ``scan_en`` low) the AXI registers are clocked through the same clock gate as
 in functional mode, and capture is timed at 5 ns in the shift mode's SDC.
 Both resets must be applied after a scan test, because the shifted state can
 leave a write channel held in the AXI slave. Since release 1.3 each chain is
 ordered by clock arrival once the tree is built, so a chain holds the same
 flops as in release 1.2 in another order. The 1.25 GHz grade has the same
-chains, ports and polarities, with 813 to 815 flops each, in the order of
-its own layout. Scan patterns are made from the netlist of the release and
+chains, lengths and polarities, in the order of its own layout. Scan patterns are made from the netlist of the release and
 grade that they test.

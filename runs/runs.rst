@@ -583,6 +583,66 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - not read
+   * - 56 ECO trial, 1062
+     - 404828f
+     - sign-off, no function
+     - +24.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,644
+   * - 57 ECO trial, 1250
+     - 404828f
+     - routed ECO
+     - +14.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 47,674
+   * - 58 exact range test
+     - trial RTL, not committed
+     - synthesis
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not placed
+   * - 59 ECO sign-off, 1062
+     - ebb446b
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,644
+   * - 60 ECO sign-off, 1250
+     - ebb446b
+     - sign-off
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 47,674
+   * - 61 faults, 1250
+     - ebb446b
+     - sign-off faults
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -606,7 +666,10 @@ left after global routing's last round, which the detailed router cleared
 (0 violations). Runs 38 to 43 were recorded with 0 there, but global routing
 of that layout ends with 6 tracks over, as run 48 shows. Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
-runs 50 to 55 release both grades.
+runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
+engineering change 1 on the routed layouts of release 1.4
+(``runs/56_eco1.rst``). The ECO's detailed routing ends with 0 violations,
+and its overflow is that of the incremental global route.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -656,13 +719,18 @@ Record                            Subject
 ``50_release.rst``                Release 1.4: sign-off of both grades with the
                                   release bars, clean rebuilds and CI (runs 50
                                   to 55)
+``56_eco1.rst``                   Engineering change 1 on both grades: trials,
+                                  review, sign-off and faults (runs 56 to 61)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
-each grade wrote (run 39 for ``xei`` and run 47 for ``xei_1250``), and
+each configuration wrote (run 39 for ``xei``, run 47 for ``xei_1250``, runs
+59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``), and
 ``xei_placed.png`` is the placed layout of run 25, which runs 31 to 39 place
 alike. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
 reports of runs 31 and 39, each with its picture, and
 ``hold_grade_1250.rst`` that of run 47. ``xei_1250_placed.png`` is the placed
 layout of run 47 and ``xei_1250_worst_paths.png`` the worst setup path of
-each class on its routed layout.
+each class on its routed layout. ``xei_eco1_layout.png`` and
+``xei_1250_eco1_layout.png`` are the ECO layouts of runs 59 and 60, with the
+added cells in red, the new register in blue and the removed cells framed.

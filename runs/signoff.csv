@@ -29,3 +29,33 @@ xei_1250,setup_slack_ns,0.019453
 xei_1250,synth_cells,43055
 xei_1250,timed_endpoints,35211
 xei_1250,wire_length_um,256680
+xei_1250_eco1,bench_cycles,7825
+xei_1250_eco1,bench_pass_cycles,2072
+xei_1250_eco1,cell_area_um2,6927.42
+xei_1250_eco1,core_area_um2,19046.8
+xei_1250_eco1,die_area_um2,20274.8
+xei_1250_eco1,excepted_endpoints,24
+xei_1250_eco1,exceptions,9
+xei_1250_eco1,hold_slack_ns,0.006243
+xei_1250_eco1,max_delays_ns,0.8
+xei_1250_eco1,period_ns,0.8
+xei_1250_eco1,power_mw,51.3985
+xei_1250_eco1,setup_slack_ns,0.019334
+xei_1250_eco1,synth_cells,42328
+xei_1250_eco1,timed_endpoints,35216
+xei_1250_eco1,wire_length_um,257225
+xei_eco1,bench_cycles,7825
+xei_eco1,bench_pass_cycles,2072
+xei_eco1,cell_area_um2,6652.14
+xei_eco1,core_area_um2,19046.8
+xei_eco1,die_area_um2,20274.8
+xei_eco1,excepted_endpoints,24
+xei_eco1,exceptions,9
+xei_eco1,hold_slack_ns,0.005388
+xei_eco1,max_delays_ns,0.941
+xei_eco1,period_ns,0.941
+xei_eco1,power_mw,43.3451
+xei_eco1,setup_slack_ns,0.024452
+xei_eco1,synth_cells,41227
+xei_eco1,timed_endpoints,35216
+xei_eco1,wire_length_um,247791

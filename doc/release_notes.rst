@@ -1,0 +1,458 @@
+.. ============================================================================
+.. release_notes.rst : releases of xei and their sign-off
+.. ============================================================================
+
+===========================
+Veszprem-XEI Release Notes
+===========================
+
+``xei`` is the echo and crosstalk channel identifier of one port of a
+multi-gig copper Ethernet PHY, a flat ASAP7 block with 80 correlator lanes
+and eight 256 x 64 SRAMs. It is released in two speed grades of the same
+RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
+
+1. Release 1.5
+==============
+
+1.1 Change
+----------
+
+Release 1.5 adds ``STATUS.saturated`` (bit
+5), so that firmware can see whether CONFIG.shift clipped coefficients
+(Interface Specification, section 6.7). Release 1.4 is frozen, so the change
+is engineering change 1, a functional ECO on the routed layout of each grade
+(Specification, section 12). Release 1.4's RTL, testbench, constraints and
+flow scripts are unchanged. The RTL and testbench changes are the patches
+``eco/eco1_rtl.patch`` and ``eco/eco1_tb.patch``, which the build applies to
+a copy, and the testbench patch only adds checks. ``make`` rebuilds release
+1.4's routed layout of each grade byte for byte, and ``make eco`` (with
+``GRADE=xei_1250`` for the faster grade) builds the ECO from it.
+
+The testbench gains a monitor that compares every STATUS read with the
+model's flag and a twelfth run, ``saturation``, which covers each clip case,
+exact limits without a clip, the band below the range that rounds back to
+-32,768, clearing at START and REPLAY, rejected commands, ABORT, a clip in
+one victim of four and each reset alone with a read in the first cycle after
+it. Fourteen planted faults of the new logic are each caught
+(``signoff/eco1_faults.toml``). The specification text and the ECO plan were
+reviewed on the first ECO layouts (Design Review Record, R33 to R42). R33
+changed the definition of the flag for the band below the range, because an
+exact test costs more cells than the ECO's bound.
+
+The ECO's cells are listed below by the register whose cone they build
+(``make eco-cells``).
+
+=============================  ========================  ========================
+Cells                          ``xei``                   ``xei_1250``
+=============================  ========================  ========================
+Flag register (scan flop)      1                         1
+Cone of the flag               13                        6
+Cone of ``s_axi_rdata[5]``     32                        32
+Added                          46                        39
+Removed (dead gates)           7                         7
+Resized in place               1 (a hold buffer, R34)    0
+Moved                          0                         0
+Nets routed again              157                       138
+=============================  ========================  ========================
+
+1.2 Sign-off
+------------
+
+The sign-off runs of release 1.5 are listed below.
+
+=====  ============================================  ===========================================
+Run    Command                                       Result
+=====  ============================================  ===========================================
+59     ``signoff run signoff/xei_eco1.toml           30 checks passed, the fault of the ECO's
+       --record``                                    equivalence check ended undecided and was
+                                                     replaced (``runs/56_eco1.rst``)
+60     ``signoff run signoff/xei_1250_eco1.toml      SIGNOFF PASS, 30 checks passed
+       --record``
+61     ``signoff run signoff/xei_1250.toml --only    2 of 2 faults caught
+       faults``
+=====  ============================================  ===========================================
+
+The release runs in fresh clones are recorded in ``runs/62_release.rst``.
+
+2. Release 1.4
+==============
+
+2.1 Change
+----------
+
+Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
+without changing the RTL, the function, the pins, the outline or the
+1.0625 GHz grade's layout. That grade keeps the netlist and layout of
+release 1.3 byte for byte. The new grade is synthesized for its own clock
+and placed in the frozen outline of the first grade (Specification,
+section 6.1).
+
+Timed at 800 ps, release 1.3's netlist missed by 70.6 ps at placement, in
+the lane products, the accumulate loops and the seed streamer's beat counter
+behind ``seed_ready`` (run 44). The same RTL synthesized for 800 ps missed by
+18.6 ps at placement and passed sign-off once routed (runs 45 and 47), so no
+RTL change was made (``runs/44_grade_1250_analysis.rst``). The plan was
+reviewed before the grade was signed off (Design Review Record, R29 to R32).
+
+The worst setup slack of each class at SS is listed below, from the
+placement estimate for run 44 and the router's extraction for run 47.
+
+==============================  ===============  ===============
+Class                           Run 44 (before)  Run 47 (after)
+==============================  ===============  ===============
+Lane product                    -70.6 ps         +16.5 ps
+Accumulate loop                 -61.1 ps         +14.8 ps
+Seed port (``seed_ready``)      -55.8 ps         +68.2 ps
+Pass sequencer                  +59.7 ps         +71.8 ps
+Normalizer and seed streamer    +101.0 ps        +73.4 ps
+SRAM inputs                     +188.9 ps        +132.7 ps
+Sample or stall broadcast       +262.0 ps        +149.6 ps
+==============================  ===============  ===============
+
+Sign-off reads the grade's worst setup path, the accumulate loop, at
++19.5 ps. The worst path of each class is drawn in
+``runs/xei_1250_worst_paths.png``, and the record of the grade's sign-off is
+``runs/47_grade_1250_signoff.rst``. The release also gives
+``scripts/hold_report.tcl`` and ``scripts/timing_session.tcl`` one shared
+session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
+at a rail end (run 46).
+
+2.2 Sign-off
+------------
+
+The release was signed off by the runs below (``runs/50_release.rst``).
+
+===  ===============================================  =========================================
+Run  Command                                          Result
+===  ===============================================  =========================================
+50   ``signoff run signoff/xei.toml --release``       SIGNOFF PASS, 31 checks passed
+51   ``signoff run signoff/xei_1250.toml --release``  SIGNOFF PASS, 30 checks passed
+52   ``make signoff``, fresh clone                    SIGNOFF PASS, own checks passed, 23.0 min
+53   ``make GRADE=xei_1250 signoff``, fresh clone     SIGNOFF PASS, own checks passed, 18.5 min
+54   ``.ci/run``, fresh clone                         Passed in 18.2 min, beside run 50
+55   ``.ci/run``, fresh clone of 6767dff              Passed in 9.9 min, alone
+===  ===============================================  =========================================
+
+Runs 50 and 51 ran on commit 363f2fa and left nothing open and no pending
+list. Runs 52 and 53 started from an empty build folder, and each rebuilt its
+final DEF and its six committed views byte for byte. Commit 6767dff has the
+same sources as the release. The release is rebuilt by checking out commit
+363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
+GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
+
+3. Release 1.3
+==============
+
+3.1 Change
+----------
+
+Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
+changing the RTL, the function, pins, outline or clocks (Specification,
+sections 8 and 8.1). Release 1.2's layout held 5,087 hold buffers, 10.7% of
+its placed cells. ``make hold-report`` put each in a class by the path it
+repairs (``runs/31_hold_analysis.rst``). Of those, 3,101 served no sign-off
+check, 1,338 sat on SRAM inputs, 324 on scan hops and 324 on port paths. The
+flow now changes the three things below (``runs/32_hold_fixes.rst``).
+
+* The tree and global-route stages repair hold to just under 0 ps, and the
+  routed ECO closes it on extracted wires to 6 ps. This covers the largest
+  difference between the router's extraction and sign-off's at one endpoint
+  (4.8 ps in this layout). They repaired to 15 and 10 ps before, and the
+  router padded endpoints that met those margins.
+* Each SRAM group's clock gates hang on a buffer of their own from the
+  tree's first branch point, so the SRAMs are clocked ahead of the registers
+  that launch into them. Clocked from a leaf, they arrived 40 to 53 ps after
+  those registers at FF and needed 50 ps of hold more.
+* After the tree each scan chain keeps its flops and takes them leaf net by
+  leaf net from the latest clock arrival to the earliest. No hop then runs
+  into a register clocked much later than its own.
+
+The plan was reviewed before the flow was changed (Design Review Record,
+R24 to R28). The hold repair cells by class are listed below, each from the
+hold report of its run (``runs/hold_release_1_2.rst`` and
+``runs/hold_release_1_3.rst``, with a picture of each).
+
+===============================  =====================  =====================
+Class                            Release 1.2 (run 25)   Release 1.3 (run 38)
+===============================  =====================  =====================
+Scan-in of a chain hop           2,945                  65
+SRAM input pin                   1,365                  8
+Lane product or accumulator      342                    27
+Capture input port               246                    137
+AXI input port                   75                     30
+Delay line, copies, other        114                    31
+Needed in no mode or corner      3,101                  103
+Total (cell area)                5,087 (405.4 um2)      298 (23.7 um2)
+===============================  =====================  =====================
+
+The port paths now hold most of them. Each input carries a minimum delay of
+0 against the mean clock arrival, and the registers that capture from the
+ports are clocked after the mean. The figures that moved are listed below.
+
+==================================  ============  ============  ========
+Figure                              Release 1.2   Release 1.3   Runs
+==================================  ============  ============  ========
+Hold repair cells                   5,087         298           25, 38
+Placed cells                        48,140        43,605        25, 39
+Cell area                           7,019.1 um2   6,648.5 um2   25, 39
+Power, TT, workload                 44.08 mW      43.34 mW      25, 39
+Hold slack, FF                      +13.9 ps      +5.4 ps       25, 39
+Setup slack, func, SS               +28.2 ps      +24.4 ps      25, 39
+clk skew, SS (own check)            44.9 ps       72.6 ps       25, 38
+Static IR drop, worst rail          0.73%         0.86%         25, 39
+==================================  ============  ============  ========
+
+The worst hold path of both modes is now a scan hop between two lane
+clusters (+5.4 ps at FF), where it was a scan hop into the pass sequencer
+(+13.9 ps). The worst setup path of the functional mode is a lane's product
+register (+24.4 ps at SS), where it was a lane's accumulate loop
+(+28.2 ps). That of the shift mode is the 941 ps reset bound (+173.9 ps,
+against +146.2 ps). CI now also builds the tree stage and follows every
+chain in its netlist.
+
+3.2 Sign-off
+------------
+
+The release was signed off by the runs below (``runs/40_release.rst``).
+
+===  ============================================  ========================================
+Run  Command                                       Result
+===  ============================================  ========================================
+40   ``signoff run signoff/xei.toml --release``    SIGNOFF PASS, 31 checks passed
+41   ``make signoff``, fresh clone                 SIGNOFF PASS, own checks passed, 24.0 min
+42   ``.ci/run``, fresh clone of 85cf9d9           Passed in 7.9 min
+===  ============================================  ========================================
+
+Run 40 ran on commit 1d223a6 and left nothing open and no pending list. In
+run 41, which started from an empty build folder, ``make views`` wrote the
+six committed views of ``handoff/`` again byte for byte, and every figure
+equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
+release. The release is rebuilt by checking out commit 1d223a6 and running
+``make signoff`` with an empty build folder.
+
+4. Release 1.2
+==============
+
+4.1 Change
+----------
+
+Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
+output from a register, without changing what the block does, its register
+map, size, outline, pins or clocks. The timing models therefore have no arc
+from an input port to an output port (Specification, section 5.4).
+
+In release 1.1 the write readies followed both write valids through one
+gate. The timing models then held eight arcs from the valids to the readies,
+which the AMBA AXI protocol specification forbids a slave (section A3.1.1),
+and that path was the block's worst setup path. The readies are now
+registers, high while the slave is idle. The write address and data are
+taken apart, and the channel offered first is held until the other arrives.
+Every transfer is accepted and answered on the same ``axi_clk`` edges as in
+release 1.1. Only the first channel of a split write is taken on its own
+first edge instead of waiting for the second (Interface Specification,
+section 6.1, and Integration Notes, section 5). The change was reviewed
+before its RTL was written (Design Review Record, R19 to R23), and the
+testbench checks that changed are listed in section 3 of that record. The
+figures that moved are listed below.
+
+==================================  ============  ============  ========
+Figure                              Release 1.1   Release 1.2   Runs
+==================================  ============  ============  ========
+Port-to-port arcs, each view        8             0             21, 25
+Setup slack, func, SS               +11.4 ps      +28.2 ps      21, 25
+Hold slack, FF                      +12.3 ps      +13.9 ps      21, 25
+Power, TT, workload                 43.48 mW      44.08 mW      21, 25
+Static IR drop, worst rail          0.61%         0.73%         21, 25
+Placed cells                        46,641        48,140        21, 25
+Registers                           6,505         6,520         21, 25
+==================================  ============  ============  ========
+
+The worst setup path was ``s_axi_awvalid`` to ``s_axi_wready`` at
++11.4 ps. It is now the 32-bit accumulate loop of a lane (+28.2 ps), and the
+AXI ports keep +256 ps or more. The layout grew by hold buffers spread over
+the whole array, not by the register file, which gained 15 flops. Of the
+0.60 mW more power, 0.36 mW is drawn by the clock tree (run 27). The records
+of the change are ``runs/23_axi_registers.rst`` (change, layout and
+sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
+array, power by unit and CI).
+
+4.2 Sign-off
+------------
+
+The release was signed off by the runs below (``runs/29_release.rst``).
+
+===  ============================================  ========================================
+Run  Command                                       Result
+===  ============================================  ========================================
+29   ``signoff run signoff/xei.toml --release``    SIGNOFF PASS, 31 checks passed
+30   ``make signoff``, fresh clone                 SIGNOFF PASS, own checks passed, 23.6 min
+28   ``.ci/run``, fresh clone of 0cd6e38           Passed in 9.4 min
+===  ============================================  ========================================
+
+Run 29 ran on commit f875228 and left nothing open and no pending list. In
+run 30, which started from an empty build folder, ``make views`` wrote the
+six committed views of ``handoff/`` again byte for byte, and every figure
+equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
+release is rebuilt by checking out commit f875228 and running ``make
+signoff`` with an empty build folder.
+
+5. Release 1.1
+==============
+
+5.1 Change
+----------
+
+Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
+are dropped, without changing what the block does, its size, outline, pins
+or clocks. The lane count was set by the planned cell count, not by
+throughput. An identification takes 64 passes at 80 lanes as it would at 64,
+and in the fourth pass of every response 64 of the 80 lanes would compute
+taps that are dropped (Specification, section 2.4).
+
+Each lane cluster now registers whether any of its taps lies below 256 at
+the start of a pass, and a cluster that has none takes no clock while the
+pass streams (Specification, section 3.3). The change was reviewed before
+its RTL was written (Design Review Record, R16 to R18), and an extra
+testbench checks the fourth pass and the mode changes around it. Power at TT
+on the workload, by sign-off, is listed below.
+
+==========================  ===========  ===========  ==============
+Part                        Release 1.0  Release 1.1  Runs
+==========================  ===========  ===========  ==============
+Block                       47.47 mW     43.48 mW     13 and 18
+Logic (standard cells)      30.51 mW     26.52 mW     16 and 18
+Lane clusters 2 to 9        19.85 mW     16.47 mW     16 and 18
+Same, in the fourth pass    15.33 mW     0.51 mW      16 and 18
+Clock tree                  2.13 mW      1.77 mW      16 and 18
+SRAMs with 1.8 mW each      16.96 mW     16.96 mW     16 and 18
+==========================  ===========  ===========  ==============
+
+The split by unit comes from ``make power-split`` (runs 16 and 18). The
+records of the change are ``runs/16_power_baseline.rst``,
+``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
+mutants, CI and IR drop at every position of the bump array).
+
+5.2 Sign-off
+------------
+
+The release was signed off by the runs below (``runs/21_release.rst``).
+
+===  ============================================  ========================================
+Run  Command                                       Result
+===  ============================================  ========================================
+21   ``signoff run signoff/xei.toml --release``    SIGNOFF PASS, 31 checks passed
+22   ``make signoff``, fresh clone                 SIGNOFF PASS, own checks passed, 21.6 min
+19   ``.ci/run``, fresh clone of 25b7897           Passed in 9.7 min
+===  ============================================  ========================================
+
+Run 21 ran on commit 98b8f1d and left nothing open and no pending list. In
+run 22, which started from an empty build folder, ``make views`` wrote the
+six committed views of ``handoff/`` again byte for byte, and every figure
+equalled run 18's. Commit 25b7897 has the same sources as the release. The
+release is rebuilt by checking out commit 98b8f1d and running ``make
+signoff`` with an empty build folder.
+
+6. Release 1.0
+==============
+
+Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
+first release of the block at 1.0625 GHz, on the 8 um supply grid and its
+bump array, with the abstract, timing models and SDCs committed in
+``handoff/``. Its main figures are listed below (``runs/13_release.rst``),
+and they equal those of run 11 on the same layout.
+
+===================================  ===========================
+Figure                               Runs 13 and 14
+===================================  ===========================
+Setup slack, func, SS                +15.1 ps
+Hold slack, shift, FF                +10.7 ps
+Power, TT, workload                  47.5 mW (SRAMs 16.9 mW)
+Placed standard cells                47,308 (6,940.1 um2)
+Static IR drop, VDD and VSS          0.70%
+===================================  ===========================
+
+It was signed off by the runs below.
+
+===  ============================================  ========================================
+Run  Command                                       Result
+===  ============================================  ========================================
+13   ``signoff run signoff/xei.toml --release``    SIGNOFF PASS, 31 checks passed
+14   ``make signoff``, fresh clone                 SIGNOFF PASS, own checks passed, 24 min
+===  ============================================  ========================================
+
+CI (``.ci/run``) passed in a fresh clone of commit 77d92d6 in 12 minutes,
+beside run 13. The IR drop was analysed with the bump array as stated only,
+and run 15 measured it afterwards at all 25 positions of the array on the
+grid. The release is rebuilt by checking out commit 77d92d6 and running
+``make signoff`` with an empty build folder.
+
+7. Surviving mutants
+====================
+
+Three mutants of the sign-off mutant check survive the testbench in both
+grades. Each changes an internal register only in a sequence that the
+register file refuses, so no test at the ports can catch them. In the table
+below, cycle t is the ``clk`` cycle in which a coefficient SRAM performs a
+window read, the first cycle after the ``axi_clk`` edge that follows the
+acceptance of the read. The register file takes the window data at the end
+of cycle t+3. Cycle r is the cycle in which a replay reads a word, which
+enters the output queue at the end of cycle r+2.
+
+=====================================  ============================================  ==========================
+Mutant                                 Sequence that would expose it                 Ruled out by
+=====================================  ============================================  ==========================
+``u_coef0.read_pending`` held at 1     A drain word of victim 0 written to           Specification 2.3, 4.1,
+                                       ``u_coef0`` in cycle t or t+1 of a window     4.2, 5.1, Interface
+                                       read of victim 0, or in cycle r of a          Specification 6.2, 6.4,
+                                       replay of victim 0                            6.5, 6.6
+``u_coef2.access`` held at 1 in the    A drain word of victim 2 written to           The same
+read flag                              ``u_coef2`` in cycle t of a window read of
+                                       victim 2
+``take_start`` held at 1 in the logic  A drain step after a REPLAY accepted with     Specification 2.2, 4.1,
+of ``shift``                           another CONFIG.shift, or after a core reset,  5.1, Interface
+                                       with no START in between                      Specification 6.3, 6.4
+=====================================  ============================================  ==========================
+
+The SRAM wrapper loads its output register only in the cycle after a read.
+The first mutant loads it in every cycle, and the second in every cycle after
+one without a write. After a write the macro returns the old contents of the
+written word, so both mutants can replace the read data with that word. The
+first shows a different word at the end of cycle t+3 after a write in cycle t
+or t+1, and in the queue after a write in cycle r. The second shows it only
+after a write in cycle t itself, which takes the address of the window read
+because the window has priority at the SRAM address.
+
+A coefficient SRAM is written only by the seed streamer, with the normalized
+words of a drain (Specification, sections 4.1 and 4.2). A drain happens only
+in a pass of an identification, which the sequencer starts on a START
+(section 5.1), and the first drain word comes after the 2,048 beats of the
+live pass (section 2.3). A window read is served only while the block is
+idle, and gets SLVERR while it is busy (Interface Specification, sections
+6.2, 6.5 and 6.6). Busy lasts from the START until its last seed beat has
+been taken (section 6.4), which is after the last word was written. A REPLAY
+is refused while an identification runs, and a START while a replay runs
+(section 6.4). The nearest legal case is a START accepted one ``axi_clk``
+cycle after a window read (section 6.6), whose first drain word comes more
+than 2,048 cycles after cycle t+3. The register file enforces these refusals
+itself, so no sequence at the ports reaches the collision.
+
+The third mutant loads the sequencer's ``shift`` from the latched command in
+every idle cycle, instead of only when a START is taken. Its ``shift``
+therefore differs after a REPLAY accepted with another CONFIG.shift, or after
+a core reset, which leaves the latched command in the AXI domain unchanged.
+The normalizer uses ``shift`` only on a drain step (Specification, sections
+2.2 and 4.1). Every drain step belongs to an identification that began with a
+START (section 5.1), and both designs load the same CONFIG.shift in the cycle
+in which the sequencer takes it (Interface Specification, sections 6.3 and
+6.4). A REPLAY sends the stored words without the normalizer, and the
+sequencer returns to idle only when the normalizer is empty, so no drain step
+falls in an idle cycle.
+
+This reading was tried in a side-by-side simulation that is not part of the
+project. Each mutant, in a renamed copy of the RTL, ran beside the design on
+the inputs of the eleven testbench runs and of the nearest legal sequences
+(window reads as soon as busy falls, window reads on each edge of a START and
+of a REPLAY of the same victim, and REPLAYs with another shift before a
+START). The mutated registers differed in thousands of cycles, but no output
+port differed in any cycle. Internal nets forced into the sequences of the
+table made the ports differ. No proof of equivalence was run.
