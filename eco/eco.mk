@@ -48,9 +48,10 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMP) $(SYNTH_SCRIPT) $(FUNC_SDC)
 # Layout
 # ==============================================================================
 
-# make eco builds the frozen layout of the grade if needed, then the ECO's
-# stages, GDS and views in a flow variant of their own.
-eco: gds
+# make eco builds the frozen layout of the grade if needed, the patched
+# sources, which the ECO's sign-off and checks read, then the ECO's stages,
+# GDS and views in a flow variant of their own.
+eco: gds eco-sources
 	$(MAKE) --no-print-directory ECO=$(ECO_NAME) gds views
 
 ifneq ($(ECO),)
