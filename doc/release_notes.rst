@@ -17,7 +17,7 @@ RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
 1.1 Change
 ----------
 
-Release 1.5 adds ``STATUS.saturated`` (bit
+Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
 5), so that firmware can see whether CONFIG.shift clipped coefficients
 (Interface Specification, section 6.7). Release 1.4 is frozen, so the change
 is engineering change 1, a functional ECO on the routed layout of each grade

@@ -643,6 +643,56 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - not read
+   * - 62 clean make signoff, 1062
+     - 3191760, from a clean checkout
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,644
+   * - 63 clean build, 1250
+     - 3191760, from a clean checkout
+     - routed ECO
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,046.8
+     - 47,674
+   * - 64 CI
+     - 3191760, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
+   * - 65 clean make signoff, 1062
+     - a39df3f (release 1.5)
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,644
+   * - 66 clean make signoff, 1250
+     - a39df3f (release 1.5)
+     - sign-off
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 47,674
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -669,7 +719,9 @@ check at every position of the bump array on the layout of run 47, and
 runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
 engineering change 1 on the routed layouts of release 1.4
 (``runs/56_eco1.rst``). The ECO's detailed routing ends with 0 violations,
-and its overflow is that of the incremental global route.
+and its overflow is that of the incremental global route. Runs 62 to 66
+release 1.5 from fresh clones (``runs/62_release.rst``); their figures are
+those of the ECO layouts.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -721,6 +773,9 @@ Record                            Subject
                                   to 55)
 ``56_eco1.rst``                   Engineering change 1 on both grades: trials,
                                   review, sign-off and faults (runs 56 to 61)
+``62_release.rst``                Release 1.5: fresh clones, sign-off of the four
+                                  configurations with the release bars, and CI
+                                  (runs 62 to 66)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
