@@ -54,7 +54,7 @@ wrote twelve views equal to those committed in ``handoff/``.
    run 65: SIGNOFF PASS xei: 31 passed; not applicable: frozen, antenna, levels
            SIGNOFF FAIL xei_eco1 (not signed off): 31 passed; failed: faults
              faults: the project could not be copied: [Errno 28] No space left on device
-   run 65, again: every check passed up to faults, which was still running when this record was written
+   run 65, again: SIGNOFF PASS xei_eco1: 32 passed; not applicable: antenna, levels
    run 66: SIGNOFF PASS xei_1250: 31 passed; not applicable: frozen, antenna, levels
            SIGNOFF PASS xei_1250_eco1: 31 passed; not applicable: antenna, levels, faults
 
@@ -62,7 +62,9 @@ In run 65 every check of the ECO passed but ``faults``, whose fifteen copies
 of the project, made side by side, filled the disk while the clones of runs
 62, 63 and 64 were still on it. Those were removed, and the sign-off of the
 ECO was run again in the same clone (``make ECO=eco1 signoff
-SIGNOFF_FLAGS=--release``), on the same build.
+SIGNOFF_FLAGS=--release``), on the same build. It passed, the fifteen
+planted faults caught, and every own check of the ECO's layout passed (exit
+0).
 
 The figures of the four configurations are listed below. Run 66's 44.3
 minutes are its flow (7.2) and its two sign-offs with their own checks
