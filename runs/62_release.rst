@@ -11,7 +11,7 @@ Runs 62 to 66: Release 1.5
 
 Run 62 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
 commit 3191760 with an empty build folder and an empty home, beside
-``../shared`` so that the lock check ran. It rebuilt the 1.0625 GHz grade
+the locked files, so that the lock check ran. It rebuilt the 1.0625 GHz grade
 from the RTL, and ``signoff/xei.toml`` passed with the release bars. Its ECO
 then failed sign-off, because ``make eco`` had patched only the RTL, and the
 ECO's design file names the patched testbench too.
@@ -40,7 +40,7 @@ with the design and testbench checks of both ECO configurations.
 ===========================
 
 Runs 65 and 66 ran in fresh clones of the release commit a39df3f, each with
-an empty build folder and an empty home, beside ``../shared``. Run 65 was
+an empty build folder and an empty home, beside the locked files. Run 65 was
 ``make signoff SIGNOFF_FLAGS=--release``. Run 66 built the 1.25 GHz grade
 with ``make GRADE=xei_1250 gds views placed-def eco`` (7.2 minutes) beside run
 65, and then ran ``make GRADE=xei_1250 signoff SIGNOFF_FLAGS=--release``
