@@ -2,14 +2,13 @@
 # ==============================================================================
 # power_sources.py : supply feed points from the bump array
 # ==============================================================================
-"""Usage: power_sources.py FINAL.def [SHIFT_X_UM SHIFT_Y_UM] [--into CONFIG]
+"""Usage: power_sources.py FINAL.def [SHIFT_X_UM SHIFT_Y_UM]
 
-Prints the [power] sources of signoff/xei.toml for the bump array of the
-specification (section 9), moved by SHIFT_X_UM and SHIFT_Y_UM if given. With
---into, prints the whole of CONFIG with these sources in its [power] table. Each
-bump feeds the M9 straps of its rail whose centre lines lie under its pad, at
-points 2 um apart along each strap. The script fails if a bump centre is not
-on a crossing of an M9 and an M8 strap of its rail.
+Prints the [power] table of sign-off for the bump array of the specification
+(section 9), moved by SHIFT_X_UM and SHIFT_Y_UM if given. Each bump feeds the
+M9 straps of its rail whose centre lines lie under its pad, at points 2 um
+apart along each strap. The script fails if a bump centre is not on a
+crossing of an M9 and an M8 strap of its rail.
 """
 
 import re
@@ -80,24 +79,8 @@ def on_crossing(x, y, straps, rungs):
     return vertical and horizontal
 
 
-def splice(config, table):
-    lines = Path(config).read_text().splitlines()
-    if "[power]" not in lines:
-        sys.exit(f"power_sources.py: {config} has no [power] table")
-    start = lines.index("[power]")
-    end = start + 1
-    while end < len(lines) and not re.match(r"\[|# -", lines[end]):
-        end += 1
-    return "\n".join(lines[:start] + table + [""] + lines[end:])
-
-
 def main():
     arguments = sys.argv[1:]
-    config = None
-    if "--into" in arguments:
-        at = arguments.index("--into")
-        config = arguments[at + 1]
-        del arguments[at:at + 2]
     text = Path(arguments[0]).read_text()
     shift_x = float(arguments[1]) if len(arguments) > 1 else 0.0
     shift_y = float(arguments[2]) if len(arguments) > 2 else 0.0
@@ -133,7 +116,7 @@ def main():
         lines.append(f"sources.{rail} = [")
         lines.extend(f"    {point}," for point in points)
         lines.append("]")
-    print(splice(config, lines) if config else "\n".join(lines))
+    print("\n".join(lines))
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@
 # xei.toml : sign-off configuration of the xei block
 # ============================================================================
 
-include = "signoff/xei.limits.toml"
+include = ["signoff/xei.limits.toml", "signoff/xei.power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -94,226 +94,19 @@ reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient i
 names  = ["seed_tap[0]", "seed_tap[1]"]
 
 # ----------------------------------------------------------------------------
-# Supply feed points, written by scripts/power_sources.py from the final DEF
+# Supply feed points
 # ----------------------------------------------------------------------------
 # The bump array of specification section 9: 40 um apart for each rail in x
 # and y, VDD from (24, 24) um and VSS from (44, 44) um of the die origin, with
 # 14 um square pads. Each bump feeds the M9 straps of its rail under its pad
 # at points 2 um apart. One point for each bump read 4.6% of drop on VDD when
 # it stood 2.8 um off an M8 strap of its rail, against 1.4% on the crossing.
-[power]
-# VDD: 12 bumps, 96 points
-sources.VDD = [
-    ["M9", 24.000, 17.000],
-    ["M9", 24.000, 19.000],
-    ["M9", 24.000, 21.000],
-    ["M9", 24.000, 23.000],
-    ["M9", 24.000, 25.000],
-    ["M9", 24.000, 27.000],
-    ["M9", 24.000, 29.000],
-    ["M9", 24.000, 31.000],
-    ["M9", 24.000, 57.000],
-    ["M9", 24.000, 59.000],
-    ["M9", 24.000, 61.000],
-    ["M9", 24.000, 63.000],
-    ["M9", 24.000, 65.000],
-    ["M9", 24.000, 67.000],
-    ["M9", 24.000, 69.000],
-    ["M9", 24.000, 71.000],
-    ["M9", 24.000, 97.000],
-    ["M9", 24.000, 99.000],
-    ["M9", 24.000, 101.000],
-    ["M9", 24.000, 103.000],
-    ["M9", 24.000, 105.000],
-    ["M9", 24.000, 107.000],
-    ["M9", 24.000, 109.000],
-    ["M9", 24.000, 111.000],
-    ["M9", 64.000, 17.000],
-    ["M9", 64.000, 19.000],
-    ["M9", 64.000, 21.000],
-    ["M9", 64.000, 23.000],
-    ["M9", 64.000, 25.000],
-    ["M9", 64.000, 27.000],
-    ["M9", 64.000, 29.000],
-    ["M9", 64.000, 31.000],
-    ["M9", 64.000, 57.000],
-    ["M9", 64.000, 59.000],
-    ["M9", 64.000, 61.000],
-    ["M9", 64.000, 63.000],
-    ["M9", 64.000, 65.000],
-    ["M9", 64.000, 67.000],
-    ["M9", 64.000, 69.000],
-    ["M9", 64.000, 71.000],
-    ["M9", 64.000, 97.000],
-    ["M9", 64.000, 99.000],
-    ["M9", 64.000, 101.000],
-    ["M9", 64.000, 103.000],
-    ["M9", 64.000, 105.000],
-    ["M9", 64.000, 107.000],
-    ["M9", 64.000, 109.000],
-    ["M9", 64.000, 111.000],
-    ["M9", 104.000, 17.000],
-    ["M9", 104.000, 19.000],
-    ["M9", 104.000, 21.000],
-    ["M9", 104.000, 23.000],
-    ["M9", 104.000, 25.000],
-    ["M9", 104.000, 27.000],
-    ["M9", 104.000, 29.000],
-    ["M9", 104.000, 31.000],
-    ["M9", 104.000, 57.000],
-    ["M9", 104.000, 59.000],
-    ["M9", 104.000, 61.000],
-    ["M9", 104.000, 63.000],
-    ["M9", 104.000, 65.000],
-    ["M9", 104.000, 67.000],
-    ["M9", 104.000, 69.000],
-    ["M9", 104.000, 71.000],
-    ["M9", 104.000, 97.000],
-    ["M9", 104.000, 99.000],
-    ["M9", 104.000, 101.000],
-    ["M9", 104.000, 103.000],
-    ["M9", 104.000, 105.000],
-    ["M9", 104.000, 107.000],
-    ["M9", 104.000, 109.000],
-    ["M9", 104.000, 111.000],
-    ["M9", 144.000, 17.000],
-    ["M9", 144.000, 19.000],
-    ["M9", 144.000, 21.000],
-    ["M9", 144.000, 23.000],
-    ["M9", 144.000, 25.000],
-    ["M9", 144.000, 27.000],
-    ["M9", 144.000, 29.000],
-    ["M9", 144.000, 31.000],
-    ["M9", 144.000, 57.000],
-    ["M9", 144.000, 59.000],
-    ["M9", 144.000, 61.000],
-    ["M9", 144.000, 63.000],
-    ["M9", 144.000, 65.000],
-    ["M9", 144.000, 67.000],
-    ["M9", 144.000, 69.000],
-    ["M9", 144.000, 71.000],
-    ["M9", 144.000, 97.000],
-    ["M9", 144.000, 99.000],
-    ["M9", 144.000, 101.000],
-    ["M9", 144.000, 103.000],
-    ["M9", 144.000, 105.000],
-    ["M9", 144.000, 107.000],
-    ["M9", 144.000, 109.000],
-    ["M9", 144.000, 111.000],
-]
-# VSS: 20 bumps, 110 points
-sources.VSS = [
-    ["M9", 4.000, 3.000],
-    ["M9", 4.000, 5.000],
-    ["M9", 4.000, 7.000],
-    ["M9", 4.000, 9.000],
-    ["M9", 4.000, 11.000],
-    ["M9", 4.000, 37.000],
-    ["M9", 4.000, 39.000],
-    ["M9", 4.000, 41.000],
-    ["M9", 4.000, 43.000],
-    ["M9", 4.000, 45.000],
-    ["M9", 4.000, 47.000],
-    ["M9", 4.000, 49.000],
-    ["M9", 4.000, 51.000],
-    ["M9", 4.000, 77.000],
-    ["M9", 4.000, 79.000],
-    ["M9", 4.000, 81.000],
-    ["M9", 4.000, 83.000],
-    ["M9", 4.000, 85.000],
-    ["M9", 4.000, 87.000],
-    ["M9", 4.000, 89.000],
-    ["M9", 4.000, 91.000],
-    ["M9", 4.000, 117.000],
-    ["M9", 44.000, 3.000],
-    ["M9", 44.000, 5.000],
-    ["M9", 44.000, 7.000],
-    ["M9", 44.000, 9.000],
-    ["M9", 44.000, 11.000],
-    ["M9", 44.000, 37.000],
-    ["M9", 44.000, 39.000],
-    ["M9", 44.000, 41.000],
-    ["M9", 44.000, 43.000],
-    ["M9", 44.000, 45.000],
-    ["M9", 44.000, 47.000],
-    ["M9", 44.000, 49.000],
-    ["M9", 44.000, 51.000],
-    ["M9", 44.000, 77.000],
-    ["M9", 44.000, 79.000],
-    ["M9", 44.000, 81.000],
-    ["M9", 44.000, 83.000],
-    ["M9", 44.000, 85.000],
-    ["M9", 44.000, 87.000],
-    ["M9", 44.000, 89.000],
-    ["M9", 44.000, 91.000],
-    ["M9", 44.000, 117.000],
-    ["M9", 84.000, 3.000],
-    ["M9", 84.000, 5.000],
-    ["M9", 84.000, 7.000],
-    ["M9", 84.000, 9.000],
-    ["M9", 84.000, 11.000],
-    ["M9", 84.000, 37.000],
-    ["M9", 84.000, 39.000],
-    ["M9", 84.000, 41.000],
-    ["M9", 84.000, 43.000],
-    ["M9", 84.000, 45.000],
-    ["M9", 84.000, 47.000],
-    ["M9", 84.000, 49.000],
-    ["M9", 84.000, 51.000],
-    ["M9", 84.000, 77.000],
-    ["M9", 84.000, 79.000],
-    ["M9", 84.000, 81.000],
-    ["M9", 84.000, 83.000],
-    ["M9", 84.000, 85.000],
-    ["M9", 84.000, 87.000],
-    ["M9", 84.000, 89.000],
-    ["M9", 84.000, 91.000],
-    ["M9", 84.000, 117.000],
-    ["M9", 124.000, 3.000],
-    ["M9", 124.000, 5.000],
-    ["M9", 124.000, 7.000],
-    ["M9", 124.000, 9.000],
-    ["M9", 124.000, 11.000],
-    ["M9", 124.000, 37.000],
-    ["M9", 124.000, 39.000],
-    ["M9", 124.000, 41.000],
-    ["M9", 124.000, 43.000],
-    ["M9", 124.000, 45.000],
-    ["M9", 124.000, 47.000],
-    ["M9", 124.000, 49.000],
-    ["M9", 124.000, 51.000],
-    ["M9", 124.000, 77.000],
-    ["M9", 124.000, 79.000],
-    ["M9", 124.000, 81.000],
-    ["M9", 124.000, 83.000],
-    ["M9", 124.000, 85.000],
-    ["M9", 124.000, 87.000],
-    ["M9", 124.000, 89.000],
-    ["M9", 124.000, 91.000],
-    ["M9", 124.000, 117.000],
-    ["M9", 164.000, 3.000],
-    ["M9", 164.000, 5.000],
-    ["M9", 164.000, 7.000],
-    ["M9", 164.000, 9.000],
-    ["M9", 164.000, 11.000],
-    ["M9", 164.000, 37.000],
-    ["M9", 164.000, 39.000],
-    ["M9", 164.000, 41.000],
-    ["M9", 164.000, 43.000],
-    ["M9", 164.000, 45.000],
-    ["M9", 164.000, 47.000],
-    ["M9", 164.000, 49.000],
-    ["M9", 164.000, 51.000],
-    ["M9", 164.000, 77.000],
-    ["M9", 164.000, 79.000],
-    ["M9", 164.000, 81.000],
-    ["M9", 164.000, 83.000],
-    ["M9", 164.000, 85.000],
-    ["M9", 164.000, 87.000],
-    ["M9", 164.000, 89.000],
-    ["M9", 164.000, 91.000],
-    ["M9", 164.000, 117.000],
-]
+# The points stand in signoff/xei.power.toml, which every configuration
+# of the grade includes, and make power-sources writes it from the frozen
+# routed DEF. The committed copy must equal the one that the build writes.
+[[rebuilt]]
+committed = "signoff/xei.power.toml"
+built     = "build/flow/xei.power.toml"
 
 # ----------------------------------------------------------------------------
 # Own checks, each on its bad input of tests/cases

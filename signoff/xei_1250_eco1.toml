@@ -2,7 +2,7 @@
 # xei_1250_eco1.toml : sign-off of engineering change 1, 1.25 GHz grade
 # ============================================================================
 
-include = "signoff/xei_1250.limits.toml"
+include = ["signoff/xei_1250.limits.toml", "signoff/xei_1250.power.toml"]
 
 # The planted faults of the flag and of the ECO's equivalence check are in
 # signoff/xei_eco1.toml: both grades build the same patched RTL and testbench
@@ -121,8 +121,6 @@ what   = "constant_output"
 reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient is a multiple of 4 (Interface Specification, section 5.1)"
 names  = ["seed_tap[0]", "seed_tap[1]"]
 
-# ----------------------------------------------------------------------------
-# Supply feed points, written by scripts/power_sources.py from the final DEF
 # ----------------------------------------------------------------------------
 # Hand-off views, written by make ECO=eco1 views and copied by make ECO=eco1
 # handoff

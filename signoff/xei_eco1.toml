@@ -2,7 +2,7 @@
 # xei_eco1.toml : sign-off of engineering change 1, 1.0625 GHz grade
 # ============================================================================
 
-include = ["signoff/xei.limits.toml", "signoff/eco1_faults.toml"]
+include = ["signoff/xei.limits.toml", "signoff/xei.power.toml", "signoff/eco1_faults.toml"]
 design  = "eco/xei_eco1.json"
 
 # ----------------------------------------------------------------------------
@@ -120,8 +120,6 @@ what   = "constant_output"
 reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient is a multiple of 4 (Interface Specification, section 5.1)"
 names  = ["seed_tap[0]", "seed_tap[1]"]
 
-# ----------------------------------------------------------------------------
-# Supply feed points, written by scripts/power_sources.py from the final DEF
 # ----------------------------------------------------------------------------
 # Own check of the ECO's layout, on its bad input
 # ----------------------------------------------------------------------------
