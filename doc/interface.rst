@@ -408,26 +408,30 @@ CONFIG write during a command                   Takes effect at the next command
 ``STATUS.saturated`` tells firmware whether CONFIG.shift clipped any
 coefficient. It is 1 when at least one coefficient has been saturated by the
 normalizer since the last START or REPLAY was accepted. A coefficient is
-saturated when the normalizer clips it to 0x7FFF or 0x8000 because it leaves
-16 bits (Specification, section 2.2). The normalizer tests the range on the
-sum shifted right by CONFIG.shift, before the rounding increment, and the
-rounding increment once more at 0x7FFF. The three cases are listed below.
+saturated exactly when its value after the shift and the rounding half away
+from zero (Specification, section 2.2) lies outside -32,768 to 32,767, and
+the normalizer then clips it to 0x7FFF or 0x8000. The cases at the edges of
+the range are listed below for a shift s of 1 or more, with the sum given
+as a multiple of 2^s.
 
-=========================  ==========================================  ========
-Case                       Sum shifted right by CONFIG.shift           Result
-=========================  ==========================================  ========
-Above the range            above 32,767                                0x7FFF
-Below the range            below -32,768                               0x8000
-Rounding past 0x7FFF       exactly 32,767, and the rounding adds one   0x7FFF
-=========================  ==========================================  ========
+================================  ===============  ============  ====
+Sum / 2^s                         Rounded          Coefficient   Flag
+================================  ===============  ============  ====
+32,767.25                         32,767           0x7FFF        0
+32,767.5                          32,768           0x7FFF        1
+-32,768                           -32,768          0x8000        0
+-32,768.25 (above -32,768.5)      -32,768          0x8000        0
+-32,768.5                         -32,769          0x8000        1
+-32,768.75 (below -32,768.5)      -32,769 or less  0x8000        1
+================================  ===============  ============  ====
 
-A coefficient that is exactly 0x7FFF or 0x8000 without one of these cases
-does not set the flag. At a shift of 2 or more, a sum whose shifted value is
--32,769 with a remainder of more than half rounds to -32,768. The normalizer
-takes such a sum as below the range and clips it to the same 0x8000, so it
-sets the flag (for example a sum of -131,073 at shift 2). A negative sum
-never rounds past 0x8000, because rounding half away from zero moves a
-negative quotient toward zero.
+At shift 2 the sums -131,072 and -131,073 leave the flag clear, and
+-131,074 and -131,075 set it. At shift 0 no sum rounds, and the flag is set
+by a sum above 32,767 or below -32,768.
+
+Release 1.5 also set the flag for a shifted value between -32,769 and
+-32,768.5, whose coefficient 0x8000 needs no clipping (a sum of -131,073 at
+shift 2, for example). That erratum is corrected in release 1.6.
 
 Only taps 0 to 255 are normalized, so a tap that the fourth pass of a response
 drops (Specification, section 2.4) never sets the flag. In an identification

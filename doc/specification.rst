@@ -61,7 +61,8 @@ zero and saturated to 16 bits:
 
 .. code-block:: text
 
-   h = 2^(shift-1) if shift > 0, else 0
+   y = s                         for shift = 0
+   h = 2^(shift-1)               for shift > 0
    y = (s + h) >> shift          for s >= 0
    y = (s + h - 1) >> shift      for s < 0   (arithmetic shift)
    out = min(max(y, -32768), 32767)
@@ -86,7 +87,8 @@ s                  shift  out       Note
 From release 1.5 the normalizer also tells the sequencer when a word that
 leaves its second stage holds a clipped coefficient, and the sequencer keeps
 that as ``STATUS.saturated`` (Interface Specification, section 6.7, and
-section 12).
+section 12). A coefficient is clipped when y lies outside -32,768 to 32,767.
+Release 1.6 makes the normalizer's test exact at -32,769 (section 13).
 
 2.3 Passes
 ----------
@@ -905,3 +907,79 @@ pins, pin order, outline and clock tree), and bound ``cells_moved`` at 0 and
 ``cells_added`` at 60. The new register's clock sink and the removed gates
 are the only exceptions, each listed by name.
 
+13. Engineering change 2
+========================
+
+13.1 Change
+-----------
+
+Release 1.5 tested the range on the shifted sum before rounding, so a
+shifted value between -32,769 and -32,768.5 set ``STATUS.saturated``
+although it rounds to -32,768 and needs no clipping (for example a sum of
+-131,073 at shift 2). Release 1.6 sets the flag exactly when y of section
+2.2 lies outside -32,768 to 32,767 (Interface Specification, section 6.7).
+The coefficients, the set and clear edges of the flag, ABORT and the resets
+stay as in release 1.5.
+
+A stage-2 word of release 1.5 cannot tell the two cases apart. The sums
+-131,073 and -393,217 at shift 2 leave the same quotient (0x7FFF), the same
+increment (1), below set and above clear, although the first rounds to
+-32,768 and the second to -98,304. So one more bit must cross the stage
+register. No register is added: below the range the output is 0x8000
+whatever the quotient, so bit 15 of the quotient is free there and carries
+it. The change to ``xei_normalizer`` is listed below.
+
+=========================  ===================================================
+Signal                     Change
+=========================  ===================================================
+``far_below``              stage 1, each coefficient: the shifted sum lies
+                           below -65,536 (a bit of 30:16+shift differs from
+                           the sign)
+``quotient`` bit 15        stage 1: the shifted sum's bit 15, or ``far_below``
+``clip``                   stage 2: above the range, or below it unless
+                           rounding carries 0x7FFF into bit 15 (-32,769
+                           rounded up), or 0x7FFF rounded up without below
+=========================  ===================================================
+
+With ``far_below`` clear, a quotient of 0x7FFF below the range is exactly
+-32,769, since the bits above it all equal the sign. Only the flag reads the
+changed bit while the word is below the range, so every coefficient keeps
+its value.
+
+13.2 Reachable cases
+--------------------
+
+The boundary cases of a shift s of 1 or more are the sums -32,768 x 2^s
+(flag 0), that less a quarter of 2^s (-32,768.25, flag 0), less one half
+(-32,768.5, rounds to -32,769, flag 1) and less three quarters (flag 1). The
+largest sum magnitude is 2,048 x 15 x 32,768 = 1,006,632,960 (section 2.1).
+At shift 14 the deepest case is -32,768.75 x 16,384 = -536,883,200, which a
+capture reaches. At shift 15 the shallowest, -32,768 x 32,768 =
+-1,073,741,824, lies beyond it, so 14 is the largest shift that a 2,048-symbol
+capture can test. A shifted value that shares the low 16 bits of -32,769 but
+lies below -65,536 (-393,217 at shift 2, which rounds to -98,304) still sets
+the flag.
+
+13.3 ECO method
+---------------
+
+Engineering change 2 starts from the routed database of engineering change
+1 of the grade, which ``make`` rebuilds from the frozen base, and follows
+the method of section 12.2 with the differences below.
+
+1. Its RTL and testbench patches apply to the sources that engineering
+   change 1 patched, in a copy of their own (``build/eco2``).
+2. No register is added, so no register reads a new one. The registers
+   whose next state changes are named instead: bit 15 of each coefficient's
+   quotient and ``u_pass_sequencer.saturated``. Their cones are copied and
+   matched as in section 12.2.
+3. The gates that drove only their old data inputs are removed as dead.
+   Each net is queued once while gates are removed, since a gate can read
+   one net on two pins.
+
+The rebuild of engineering change 1 by these scripts equals that of release
+1.5 byte for byte. The sign-off configurations ``signoff/xei_eco2.toml`` and
+``signoff/xei_1250_eco2.toml`` include the grade's limits and feed points
+unchanged, start their ``[frozen]`` comparison from the layout of
+engineering change 1, and list only the removed gates as exceptions. They
+bound ``cells_moved`` at 0 and ``cells_added`` at 60.

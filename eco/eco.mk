@@ -1,11 +1,19 @@
 # ==============================================================================
-# eco.mk : engineering change 1 on the routed database of each grade
+# eco.mk : engineering changes on the routed database of each grade
 # ==============================================================================
 
-ECO_NAME        = eco1
+# Each change starts from the routed layout of the one before it, the first
+# from the frozen layout of release 1.4. Its patches apply to the sources of
+# the one before it, the first's to the frozen sources.
+ECO_NAMES       = eco1 eco2
+ECO_BEFORE_eco2 = eco1
+
+ECO_NAME        = $(or $(ECO),eco1)
+ECO_BEFORE      = $(ECO_BEFORE_$(ECO_NAME))
 ECO_SOURCES     = build/$(ECO_NAME)
 ECO_SYNTH_DIR   = $(FLOW_BUILD)/$(ECO_NAME)/synth
 ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_NAME)
+ECO_START       = $(if $(ECO_BEFORE),$(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_BEFORE),$(BASE_RESULTS))
 
 .PHONY: eco eco-sources eco-synth eco-signoff
 
@@ -13,18 +21,22 @@ ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_NAME)
 # Patched sources
 # ==============================================================================
 
-# The frozen RTL and testbench, each copied and patched anew whenever its
-# patch or a frozen source changes. A testbench change leaves the patched
-# RTL, and so the layout, as it is.
-$(ECO_SOURCES)/%.patched: eco/$(ECO_NAME)_%.patch
-	rm -rf $(ECO_SOURCES)/$*
-	mkdir -p $(ECO_SOURCES)
-	cp -r $* $(ECO_SOURCES)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $<
-	touch $@
+# The RTL and testbench of the change before, or the frozen ones, each copied
+# and patched anew whenever its patch or a source before it changes. A
+# testbench change leaves the patched RTL, and so the layout, as it is.
+# build/NAME/KIND.patched stamps the sources of change NAME.
+eco_origin      = $(if $(ECO_BEFORE_$(1)),build/$(ECO_BEFORE_$(1))/$(2),$(2))
+ECO_PATCHED     = $(foreach name,$(ECO_NAMES),build/$(name)/rtl.patched build/$(name)/tb.patched)
 
-$(ECO_SOURCES)/rtl.patched: $(wildcard rtl/*.sv)
-$(ECO_SOURCES)/tb.patched: $(wildcard tb/*.sv)
+.SECONDEXPANSION:
+
+$(ECO_PATCHED): build/%.patched: eco/$$(subst /,_,$$*).patch $$(wildcard $$(notdir $$*)/*.sv) \
+                                 $$(if $$(ECO_BEFORE_$$(*D)),build/$$(ECO_BEFORE_$$(*D))/$$(*F).patched)
+	rm -rf build/$*
+	mkdir -p build/$(*D)
+	cp -r $(call eco_origin,$(*D),$(*F)) build/$(*D)/
+	patch -p1 --no-backup-if-mismatch -d build/$(*D) < eco/$(subst /,_,$*).patch
+	touch $@
 
 ECO_STAMP       = $(ECO_SOURCES)/rtl.patched
 
@@ -48,27 +60,36 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_STAMP) $(SYNTH_SCRIPT) $(FUNC_SDC)
 # Layout
 # ==============================================================================
 
-# make eco builds the frozen layout of the grade if needed, the patched
-# sources, which the ECO's sign-off and checks read, then the ECO's stages,
-# GDS and views in a flow variant of their own.
-eco: gds eco-sources
-	$(MAKE) --no-print-directory ECO=$(ECO_NAME) gds views
+# make eco builds the frozen layout of the grade if needed, then each change
+# in turn: its patched sources, which its sign-off and checks read, its
+# stages, GDS and views in a flow variant of its own.
+eco: gds
+	for name in $(ECO_NAMES); do \
+	    $(MAKE) --no-print-directory ECO=$$name eco-sources gds views || exit 1; \
+	done
 
 ifneq ($(ECO),)
 
 ECO_LIBS        = $(call check_libs,SS)
 
-# Cells and connections that the change needs, from the frozen routed
-# netlist and the patched synthesized one
-$(FLOW_RESULTS)/eco_patch.tcl: $(ECO_SYNTH_DIR)/synth.v $(BASE_RESULTS)/6_final.v flow/eco_cones.py
+# Cells and connections that the change needs, from the routed netlist of
+# its start and the patched synthesized one. Change 1 adds a register and
+# changes the registers that read it. Change 2 adds none, so the registers
+# whose next state it changes are named, by regular expressions.
+ECO_CONES_eco1     = flow/eco_cones.py
+ECO_CONES_eco2     = flow/eco_registers.py
+ECO_REGISTERS_eco2 = u_normalizer\.quotient\[[0-3]\]\[15\].* u_pass_sequencer\.saturated.*
+
+$(FLOW_RESULTS)/eco_patch.tcl: $(ECO_SYNTH_DIR)/synth.v $(ECO_START)/6_final.v $(ECO_CONES_$(ECO)) flow/eco_cones.py
 	mkdir -p $(FLOW_RESULTS)
-	python3 flow/eco_cones.py $(BASE_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBS:%=--lib %) \
-	    --prefix $(ECO) -o $@ | tee $(FLOW_RESULTS)/eco_cones.log
+	python3 $(ECO_CONES_$(ECO)) $(ECO_START)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBS:%=--lib %) \
+	    $(foreach pattern,$(ECO_REGISTERS_$(ECO)),--register '$(pattern)') --prefix $(ECO) -o $@ \
+	    | tee $(FLOW_RESULTS)/eco_cones.log
 
 # New cells placed beside their nets with every start cell held, routed
 # incrementally and filled
-$(FLOW_RESULTS)/5_1_eco.odb: $(FLOW_RESULTS)/eco_patch.tcl $(BASE_RESULTS)/6_final.odb flow/eco_apply.tcl
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl ECO_START=$(BASE_RESULTS)/6_final.odb \
+$(FLOW_RESULTS)/5_1_eco.odb: $(FLOW_RESULTS)/eco_patch.tcl $(ECO_START)/6_final.odb flow/eco_apply.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl ECO_START=$(ECO_START)/6_final.odb \
 	    ECO_PATCH=$(FLOW_RESULTS)/eco_patch.tcl ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_OUTPUT=5_1_eco \
 	    ECO_REPORT=$(FLOW_RESULTS)/eco_changes.txt RUN_LOG_NAME_STEM=5_1_eco
 
@@ -81,7 +102,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_eco.odb flow/eco.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_route \
 	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
-	cp $(BASE_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(ECO_START)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # The ECO's cells without fill, as the floorplan check reads a placed design
 $(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/6_final.odb flow/write_placed_def.tcl
@@ -106,11 +127,11 @@ EQUIV_DIR          = $(realpath build)/$(notdir $(FLOW_BUILD))/equiv_$(ECO)
 OWN_CHECKS        += equiv
 endif
 
-# Layers on which the ECO's changed nets run, start against ECO
+# Layers on which the ECO's changed nets run, start against ECO (ECO=NAME)
 .PHONY: eco-layers
 
 eco-layers:
-	python3 scripts/eco_layers.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+	python3 scripts/eco_layers.py $(ECO_START)/6_final.def $(ECO_RESULTS)/6_final.def
 
 # Added cells by the register whose cone they build
 .PHONY: eco-cells
@@ -123,5 +144,5 @@ eco-cells:
 .PHONY: eco-image
 
 eco-image:
-	cd scripts && $(PYTHON_EXE) eco_image.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	cd scripts && $(PYTHON_EXE) eco_image.py $(ECO_START)/6_final.def $(ECO_RESULTS)/6_final.def \
 	    ../runs/$(GRADE)_$(ECO_NAME)_layout.png 900 "$(GRADE)_$(ECO_NAME)" $(LEFS)

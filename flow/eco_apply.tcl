@@ -185,7 +185,9 @@ foreach entry $eco_reconnect {
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect [net_of $net]
-    lappend dead_nets $old
+    if {[lsearch -exact $dead_nets $old] < 0} {
+        lappend dead_nets $old
+    }
     dict set touched [$old getName] $old
     note "reconnect $name/$pin from [$old getName] to $net"
 }
@@ -237,9 +239,13 @@ while {[llength $dead_nets] > 0} {
     }
     lappend removed "[$gate getName] $master"
     odb::dbInst_destroy $gate
+    # A net that waits already is not queued twice, since it may be
+    # destroyed when it is first looked at.
     foreach input $inputs {
         dict set touched [$input getName] $input
-        lappend dead_nets $input
+        if {[lsearch -exact $dead_nets $input] < 0} {
+            lappend dead_nets $input
+        }
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         dict unset touched [$net getName]
