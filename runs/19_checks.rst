@@ -16,19 +16,19 @@ model's case files, the cases that the fourth pass and the gating bring:
 =================  ==========================================================  ========
 Run                Cases                                                       Cycles
 =================  ==========================================================  ========
-abort_tail     13 ABORTs in the fourth pass and at the turn into the       123,894
+abort_tail         13 ABORTs in the fourth pass and at the turn into the       123,894
                    next (start, clear cycle, first stream cycles, mid-stream,
                    drain steps 0, 13, 16 and 19, a beat held on the link),
                    each followed by a checked START, and a full
                    identification of the impulse case after them
-reset_tail     7 core resets at the same points, then a full START, and    113,331
+reset_tail         7 core resets at the same points, then a full START, and    113,331
                    an identification with four AXI resets alone in passes
                    3, 7, 11 and 15
-stall_tail     backpressure over the drains and turnarounds of passes 3,   177,318
+stall_tail         backpressure over the drains and turnarounds of passes 3,   177,318
                    7, 8, 11 and 15, an all-victims identification with
                    capture gaps after the first and before the last beat,
                    and capture gaps after a fourth pass
-replay_tail    REPLAY refused during a fourth pass, REPLAY after a full    88,604
+replay_tail        REPLAY refused during a fourth pass, REPLAY after a full    88,604
                    identification and after ABORTs inside the fourth pass
 =================  ==========================================================  ========
 
