@@ -73,6 +73,21 @@ clock's flag to the AXI read data, hold and scan on the new register, and
 every cone that the ECO copied or swept, traced in both ECO netlists. The
 review found R33 to R42.
 
+Release 1.6 answers two findings on release 1.5, R43 (the ECO sign-off fed
+its supplies over the block pins) and R44 (the flag of R33 was not the
+defined one), with engineering change 2 on the routed databases of release
+1.5 (Specification, section 13). Its specification text, RTL patch, ECO
+scripts, sign-off configurations and first ECO layout of each grade were
+reviewed before the patch was released. The cases worked through were
+every shift from 0 to 15 against the definition, bit by bit on the RTL
+expressions of both releases (710,642 sums, with every edge value and the
+largest sums), the claim that a stage-2 word of release 1.5 cannot tell
+-131,073 from -393,217 at shift 2, every reader of the quotient, the set,
+clear, ABORT and reset timing of the flag, the derivation of the largest
+testable shift, the cone matching and the dead-gate sweep, the ``[frozen]``
+exceptions, and the build from a clean checkout. The flag and every
+coefficient came out right. The review found R45 to R52.
+
 2. Findings
 ===========
 
@@ -402,7 +417,8 @@ recorded in ``runs/``.
        same rule. An exact test needs a fourth range bit per coefficient. In
        a trial it made the ECO copy 93 cells, against the bound of 60.
      - Saturation run, group of ``clip_band_v2_s3`` (13 x -20,165 at shift
-       3): flag 1 with a coefficient of 0x8000.
+       3): flag 1 with a coefficient of 0x8000. Superseded by R44 in release
+       1.6.
    * - R34
      - The ECO's timing repair, run as the frozen flow runs it with a 6 ps
        hold margin, resized a start cell far from the change (``hold4527``,
@@ -476,6 +492,102 @@ recorded in ``runs/``.
        the faults are planted once, in ``signoff/xei_eco1.toml``, as its
        comment says.
      - Sign-off ``faults`` of ``xei_eco1``.
+   * - R43
+     - The sign-off configurations of engineering change 1 carry the title of
+       the supply feed points but no ``[power]`` table, so sign-off fed each
+       supply over its block pins and not at the bump array of Specification
+       section 9. The static IR drop then read 0.73% for the ECO of the
+       1.0625 GHz grade against 0.86% for its start, and 0.87% against 1.02%
+       in the 1.25 GHz grade.
+     - high
+     - The feed points of each grade stand in ``signoff/GRADE.power.toml``,
+       written by ``make power-sources`` and held to the built copy by
+       ``[[rebuilt]]``. The base and every ECO configuration of the grade
+       include it. Release 1.5's IR figures are corrected where they were
+       given, each with its run.
+     - Run 68 (IR check of both ECO 1 layouts with the feed points) and the
+       ``ir`` check of all six sign-off configurations.
+   * - R44
+     - A sum of -131,073 at shift 2 is -32,768.25, which rounds half away
+       from zero to -32,768, so its coefficient 0x8000 is reached without
+       clipping. Release 1.5 sets ``STATUS.saturated`` for it (R33).
+     - high
+     - Engineering change 2 makes the test exact (Specification, section
+       13). Interface Specification section 6.7 gives the definition again,
+       with one sentence on release 1.5 as its erratum.
+     - Saturation run with the cases at shifts 2 and 14 and the alias case,
+       and the planted faults of ``signoff/eco2_faults.toml``.
+   * - R45
+     - The first commit of engineering change 2 names
+       ``eco/eco2_tb.patch`` and ``signoff/eco2_faults.toml`` but holds
+       neither, nor the model and case files. From a clean checkout
+       ``signoff validate signoff/xei_eco2.toml`` ends in SIGNOFF ERROR and
+       ``make eco`` stops after engineering change 1.
+     - high
+     - The testbench patch, the faults, the model and the case files are
+       committed with the configurations that read them.
+     - The clean-checkout release runs of both grades.
+   * - R46
+     - The planted fault ``equiv_flag_of_release_1_5`` greps for
+       ``(increment``, which the damaged line does not hold, so the fault
+       never plants and sign-off's ``faults`` fails.
+     - medium
+     - The grep looks for ``(rounded[15]``.
+     - Sign-off ``faults`` of ``xei_eco2``.
+   * - R47
+     - No planted fault shows that the testbench sees the alias path. A
+       normalizer without ``far_below`` gives flag 0 for -393,217 at shift 2
+       (rounded -98,304), and the proof of the layout against the same RTL
+       cannot notice.
+     - medium
+     - Planted faults that drop ``far_below`` and that restore release 1.5's
+       flag, each caught by the testbench.
+     - Sign-off ``faults`` of ``xei_eco2``.
+   * - R48
+     - The edge cases were stated for a shift of 1 or more, but at shift 1 a
+       quarter of 2^s is no integer and a negative sum never rounds up, so
+       the cases that release 1.6 changes start at shift 2.
+     - low
+     - Interface Specification section 6.7 and Specification section 13.2
+       say so.
+     - Reading of both sections.
+   * - R49
+     - The flag's rule and its examples stood in Specification sections 2.2,
+       13.1 and 13.2 and in Interface Specification section 6.7.
+     - low
+     - The rule and the table of edge cases stand in Interface
+       Specification section 6.7 alone. Section 13 keeps the reasoning and
+       the derivation of the largest shift.
+     - Reading of both documents.
+   * - R50
+     - The ``[frozen]`` reason and Specification section 13.3 said that each
+       removed gate drove the old data input of a changed register, but only
+       five such inputs exist, against 6 and 8 removed gates. The others lay
+       above them.
+     - low
+     - Both say that each gate lay only in the old input cones and was
+       removed once its last load was gone.
+     - Sign-off ``frozen`` of ``xei_eco2`` and ``xei_1250_eco2``.
+   * - R51
+     - ``flow/eco_registers.py`` stops only when a named register's new input
+       maps to its old net, which needs a support of 20 inputs or fewer. The
+       quotient bits read 21 and the flag far more, so a register named in
+       error would be copied without a word.
+     - low
+     - None in the script. Random vectors would not help either, since the
+       flag changes only at a quotient of 0x7FFF, one value in 65,536. The
+       proof of each ECO netlist against the patched RTL catches a missed
+       register, and ``cells_added`` bounds a needless copy.
+     - ``make ECO=eco2 equiv`` in both grades, sign-off ``equiv``, ``rtl``
+       and ``goals``.
+   * - R52
+     - ``make ECO=eco2 gds`` alone does not build the layout of engineering
+       change 1, and would start from a stale one if ECO 1's patch changed.
+     - low
+     - None in the rules. ECO 1's patches are locked, ``make eco`` and
+       ``make signoff`` build the changes in order, and each clean build
+       compares ECO 1's layout with release 1.5's byte for byte.
+     - Run 67 and the release runs.
 
 
 3. Testbench checks of release 1.2

@@ -411,8 +411,8 @@ normalizer since the last START or REPLAY was accepted. A coefficient is
 saturated exactly when its value after the shift and the rounding half away
 from zero (Specification, section 2.2) lies outside -32,768 to 32,767, and
 the normalizer then clips it to 0x7FFF or 0x8000. The cases at the edges of
-the range are listed below for a shift s of 1 or more, with the sum given
-as a multiple of 2^s.
+the range are listed below, with the sum given as a multiple of 2^s for a
+shift s. The rows with a quarter need a shift of 2 or more.
 
 ================================  ===============  ============  ====
 Sum / 2^s                         Rounded          Coefficient   Flag
@@ -426,8 +426,9 @@ Sum / 2^s                         Rounded          Coefficient   Flag
 ================================  ===============  ============  ====
 
 At shift 2 the sums -131,072 and -131,073 leave the flag clear, and
--131,074 and -131,075 set it. At shift 0 no sum rounds, and the flag is set
-by a sum above 32,767 or below -32,768.
+-131,074 and -131,075 set it, and so does -393,217, which rounds to -98,304.
+At shift 0 no sum rounds, and the flag is set by a sum above 32,767 or below
+-32,768.
 
 Release 1.5 also set the flag for a shifted value between -32,769 and
 -32,768.5, whose coefficient 0x8000 needs no clipping (a sum of -131,073 at

@@ -87,8 +87,8 @@ s                  shift  out       Note
 From release 1.5 the normalizer also tells the sequencer when a word that
 leaves its second stage holds a clipped coefficient, and the sequencer keeps
 that as ``STATUS.saturated`` (Interface Specification, section 6.7, and
-section 12). A coefficient is clipped when y lies outside -32,768 to 32,767.
-Release 1.6 makes the normalizer's test exact at -32,769 (section 13).
+section 12). Release 1.6 makes the normalizer's test exact at -32,769
+(section 13).
 
 2.3 Passes
 ----------
@@ -913,13 +913,12 @@ are the only exceptions, each listed by name.
 13.1 Change
 -----------
 
-Release 1.5 tested the range on the shifted sum before rounding, so a
-shifted value between -32,769 and -32,768.5 set ``STATUS.saturated``
-although it rounds to -32,768 and needs no clipping (for example a sum of
--131,073 at shift 2). Release 1.6 sets the flag exactly when y of section
-2.2 lies outside -32,768 to 32,767 (Interface Specification, section 6.7).
-The coefficients, the set and clear edges of the flag, ABORT and the resets
-stay as in release 1.5.
+Release 1.5 tested the range on the shifted sum before rounding, so it set
+``STATUS.saturated`` for some coefficients of 0x8000 that need no clipping.
+Release 1.6 sets the flag by the definition of the Interface Specification,
+section 6.7, which also lists the cases at the edges of the range. The
+coefficients, the set and clear edges of the flag, ABORT and the resets stay
+as in release 1.5.
 
 A stage-2 word of release 1.5 cannot tell the two cases apart. The sums
 -131,073 and -393,217 at shift 2 leave the same quotient (0x7FFF), the same
@@ -949,16 +948,17 @@ its value.
 13.2 Reachable cases
 --------------------
 
-The boundary cases of a shift s of 1 or more are the sums -32,768 x 2^s
-(flag 0), that less a quarter of 2^s (-32,768.25, flag 0), less one half
-(-32,768.5, rounds to -32,769, flag 1) and less three quarters (flag 1). The
-largest sum magnitude is 2,048 x 15 x 32,768 = 1,006,632,960 (section 2.1).
-At shift 14 the deepest case is -32,768.75 x 16,384 = -536,883,200, which a
-capture reaches. At shift 15 the shallowest, -32,768 x 32,768 =
--1,073,741,824, lies beyond it, so 14 is the largest shift that a 2,048-symbol
-capture can test. A shifted value that shares the low 16 bits of -32,769 but
-lies below -65,536 (-393,217 at shift 2, which rounds to -98,304) still sets
-the flag.
+The cases that release 1.6 changes need a remainder of more than one half
+below -32,768, so they exist from shift 2 on. At shifts 0 and 1 release 1.5
+already gave the exact flag. The largest sum magnitude is 2,048 x 15 x 32,768
+= 1,006,632,960 (section 2.1). At shift 14 the deepest edge case of the
+Interface Specification's table, -32,768.75 x 16,384 = -536,883,200, lies
+within it. At shift 15 the shallowest, -32,768 x 32,768 = -1,073,741,824,
+lies beyond it, so 14 is the largest shift at which a 2,048-symbol capture
+can test the edge. A shifted value that shares the low 16 bits of -32,769
+but lies below -65,536 (the sum -393,217 at shift 2, which rounds to
+-98,304) must still set the flag. Such values exist up to shift 13
+(-98,305 x 8,192).
 
 13.3 ECO method
 ---------------
@@ -973,9 +973,9 @@ the method of section 12.2 with the differences below.
    whose next state changes are named instead: bit 15 of each coefficient's
    quotient and ``u_pass_sequencer.saturated``. Their cones are copied and
    matched as in section 12.2.
-3. The gates that drove only their old data inputs are removed as dead.
-   Each net is queued once while gates are removed, since a gate can read
-   one net on two pins.
+3. The gates that lay only in the old input cones of those registers are
+   removed as dead, each once its last load is gone. Each net is queued once
+   while gates are removed, since a gate can read one net on two pins.
 
 The rebuild of engineering change 1 by these scripts equals that of release
 1.5 byte for byte. The sign-off configurations ``signoff/xei_eco2.toml`` and

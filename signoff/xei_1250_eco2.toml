@@ -42,7 +42,7 @@ except = [
     "eco1_36",
     "eco1_37",
 ]
-reason = "each gate listed drove only the old data input of bit 15 of a quotient register of the normalizer or of u_pass_sequencer.saturated, so the ECO removed it as dead"
+reason = "each gate listed lay only in the old input cones of bit 15 of the quotient registers of the normalizer or of u_pass_sequencer.saturated, and the ECO removed it as dead once its last load was gone"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO

@@ -36,7 +36,7 @@ except = [
     "eco1_44",
     "eco1_45",
 ]
-reason = "each gate listed drove only the old data input of bit 15 of a quotient register of the normalizer or of u_pass_sequencer.saturated, so the ECO removed it as dead"
+reason = "each gate listed lay only in the old input cones of bit 15 of the quotient registers of the normalizer or of u_pass_sequencer.saturated, and the ECO removed it as dead once its last load was gone"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
@@ -128,7 +128,7 @@ names  = ["seed_tap[0]", "seed_tap[1]"]
 # layout.
 [[fault]]
 name    = "equiv_flag_of_release_1_5"
-build   = '''sed -i 's/assign clip\[j\] = above\[j\] | (below\[j\] ^ /assign clip[j] = above[j] | (below[j] | /' build/eco2/rtl/xei_normalizer.sv && grep -q 'above\[j\] | (below\[j\] | (increment' build/eco2/rtl/xei_normalizer.sv'''
+build   = '''sed -i 's/assign clip\[j\] = above\[j\] | (below\[j\] ^ /assign clip[j] = above[j] | (below[j] | /' build/eco2/rtl/xei_normalizer.sv && grep -q 'above\[j\] | (below\[j\] | (rounded\[15\]' build/eco2/rtl/xei_normalizer.sv'''
 command = "make ECO=eco2 equiv"
 says    = "Verdict: NOT-EQUIVALENT"
 needs   = [
