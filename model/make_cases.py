@@ -103,6 +103,60 @@ def exact_capture():
     return codes, samples
 
 
+def limit_capture(code, last, before, first_tap):
+    """Samples last and before[v] at symbols 2,047 and 2,046 of victim v.
+
+    Codes are 8 (level 1) except on pair d at symbol 2,047 - first_tap - d.
+    Tap first_tap + d of the response that takes pair d then sums
+    level(code) x last + before, the tap below it last + level(code) x
+    before and every other tap last + before. The four taps share a beat,
+    one in each lane.
+    """
+    codes = np.full((model.PAIRS, model.SYMBOLS), 8, dtype=np.int64)
+    samples = np.zeros((model.PAIRS, model.SYMBOLS), dtype=np.int64)
+    for pair in range(model.PAIRS):
+        codes[pair][model.SYMBOLS - 1 - first_tap - pair] = code
+        samples[pair][model.SYMBOLS - 1] = last
+        samples[pair][model.SYMBOLS - 2] = before[pair]
+    return codes, samples
+
+
+# The largest sum is 2,048 x 15 x 32,768 = 1,006,632,960. A shifted sum of
+# -32,768.75 needs 32,768.75 x 2^s, which is 536,883,200 at shift 14 and
+# 1,073,766,400 at shift 15, so shift 14 is the largest at which the four
+# values at the low limit can be reached. At shift 14 they are the sums
+# below, -32,768.25 to -32,768 times 16,384.
+LARGEST_SUM = model.SYMBOLS * 15 * 32768
+LARGE_SHIFT = max(shift for shift in range(16) if 32768.75 * 2 ** shift <= LARGEST_SUM)
+LARGE_SUMS = [int(value * 2 ** LARGE_SHIFT) for value in (-32768.25, -32768.5, -32768.75, -32768.0)]
+
+
+def large_capture(totals, first_tap):
+    """Sums totals[v] for victim v on one tap of each response, from about 1,100 symbols.
+
+    Codes are 15 (level 15) except code 1 (level -13) on pair d at symbol
+    2,047 - first_tap - d. Victim v has a block of samples that sum to b on
+    symbols 1,990 and below, all inside every tap, and x at symbol 2,047.
+    Tap first_tap + d of the response that takes pair d sums 15 b - 13 x and
+    every other tap 15 b + 15 x. x is the largest sample that makes b whole,
+    so that the other taps lie about 56 above the limit after the shift.
+    """
+    codes = np.full((model.PAIRS, model.SYMBOLS), 15, dtype=np.int64)
+    samples = np.zeros((model.PAIRS, model.SYMBOLS), dtype=np.int64)
+    for pair in range(model.PAIRS):
+        codes[pair][model.SYMBOLS - 1 - first_tap - pair] = 1
+        last = max(x for x in range(32768 - 15, 32768) if (totals[pair] + 13 * x) % 15 == 0)
+        block = (totals[pair] + 13 * last) // 15
+        full, rest = divmod(-block, 32768)
+        symbol = 1990
+        for _ in range(full):
+            samples[pair][symbol] = -32768
+            symbol -= 1
+        samples[pair][symbol] = -rest
+        samples[pair][model.SYMBOLS - 1] = last
+    return codes, samples
+
+
 CAPTURES = {
     "chan0": lambda: channel_capture(100),
     "chan1": lambda: channel_capture(101),
@@ -120,6 +174,14 @@ CAPTURES = {
     # 13 x -20,165 = -262,145, which is -32,769 at shift 3 before the
     # rounding and -32,768 after it
     "clip_band": lambda: clip_capture(-20165, 2, 123, 14),
+    # 5 x -26,215 = -131,075, plus 2, 1, 0 and 3 for victims 0 to 3, is
+    # -32,768.25, -32,768.5, -32,768.75 and -32,768 at shift 2
+    "low_limit": lambda: limit_capture(10, -26215, [2, 1, 0, 3], 36),
+    "low_limit_large": lambda: large_capture(LARGE_SUMS, 28),
+    # 15 x -26,215 = -393,225, plus 8, 7, 6 and 9, is -98,304.25 to -98,304
+    # at shift 2. The first three have the low 16 bits of -32,769 before the
+    # rounding.
+    "low_alias": lambda: limit_capture(15, -26215, [8, 7, 6, 9], 20),
 }
 
 # ----------------------------------------------------------------------------
@@ -144,14 +206,40 @@ CASES = [
     ("clip_band", 2, 3, ""),
 ]
 
-# Saturation cases: clipped coefficients and whether exact limits occur
-# (32,767 and -32,768 with no clip), from the captures above
+# Cases that only the testbench of engineering change 2 runs. Their flag
+# files, as those of every case, follow the exact rule of release 1.6.
+ECO2_CASES = [
+    ("low_limit", 0, 2, ""), ("low_limit", 1, 2, ""), ("low_limit", 2, 2, ""), ("low_limit", 3, 2, ""),
+    ("low_limit_large", 0, LARGE_SHIFT, ""), ("low_limit_large", 1, LARGE_SHIFT, ""),
+    ("low_limit_large", 2, LARGE_SHIFT, ""), ("low_limit_large", 3, LARGE_SHIFT, ""),
+    ("low_alias", 0, 2, ""), ("low_alias", 1, 2, ""), ("low_alias", 2, 2, ""), ("low_alias", 3, 2, ""),
+    ("clip_above", 2, 0, ""), ("clip_above", 3, 0, ""),
+    ("clip_round", 0, 1, ""), ("clip_round", 1, 1, ""), ("clip_round", 2, 1, ""),
+    ("sat_pos", 1, 0, ""), ("sat_pos", 2, 0, ""), ("sat_pos", 3, 0, ""),
+    ("sat_pos", 1, 14, ""), ("sat_pos", 2, 14, ""), ("sat_pos", 3, 14, ""),
+    ("sat_pos", 1, 15, ""), ("sat_pos", 2, 15, ""), ("sat_pos", 3, 15, ""),
+]
+
+# Sums at the low limit, each on an echo tap of the first pass of its case:
+# capture, victim, shift, sum, saturated under the exact rule
+LIMIT_CASES = [
+    ("low_limit", 0, 2, -131073, 0), ("low_limit", 1, 2, -131074, 1),
+    ("low_limit", 2, 2, -131075, 1), ("low_limit", 3, 2, -131072, 0),
+    ("low_limit_large", 0, LARGE_SHIFT, -536875008, 0), ("low_limit_large", 1, LARGE_SHIFT, -536879104, 1),
+    ("low_limit_large", 2, LARGE_SHIFT, -536883200, 1), ("low_limit_large", 3, LARGE_SHIFT, -536870912, 0),
+    ("low_alias", 0, 2, -393217, 1), ("low_alias", 1, 2, -393218, 1),
+    ("low_alias", 2, 2, -393219, 1), ("low_alias", 3, 2, -393216, 1),
+]
+
+# Saturation cases: clipped coefficients by the rules of release 1.5 and of
+# release 1.6, and whether exact limits occur (32,767 and -32,768 with no
+# clip), from the captures above
 CLIP_CASES = [
-    ("clip_above", 0, 0, 1, False), ("clip_above", 1, 0, 1, False),
-    ("clip_below", 2, 0, 1, False),
-    ("clip_round", 3, 1, 1, False),
-    ("clip_exact", 0, 0, 0, True), ("clip_exact", 2, 0, 0, True), ("clip_exact", 3, 0, 0, True),
-    ("clip_band", 2, 3, 1, False),
+    ("clip_above", 0, 0, 1, 1, False), ("clip_above", 1, 0, 1, 1, False),
+    ("clip_below", 2, 0, 1, 1, False),
+    ("clip_round", 3, 1, 1, 1, False),
+    ("clip_exact", 0, 0, 0, 0, True), ("clip_exact", 2, 0, 0, 0, True), ("clip_exact", 3, 0, 0, 0, True),
+    ("clip_band", 2, 3, 1, 0, False),
 ]
 
 # Worked normalizer extremes that the cases must reach: sum, shift, output
@@ -198,14 +286,36 @@ def reached_extremes(captures):
 
 
 def check_clip_cases(captures):
-    for capture, victim, shift, count, exact in CLIP_CASES:
+    for capture, victim, shift, count_before, count, exact in CLIP_CASES:
         codes, samples = captures[capture]
         coefs = model.coefficients(codes, samples, victim, shift)
-        seen = int(np.sum(model.clips(codes, samples, victim, shift)))
-        if seen != count:
-            raise SystemExit(f"{case_name(capture, victim, shift)}: {seen} clipped coefficients, expected {count}")
+        seen = [int(np.sum(model.clips(codes, samples, victim, shift, rule))) for rule in (False, True)]
+        if seen != [count_before, count]:
+            raise SystemExit(f"{case_name(capture, victim, shift)}: {seen[0]} and {seen[1]} clipped coefficients "
+                             f"by the rules of releases 1.5 and 1.6, expected {count_before} and {count}")
         if exact and not (np.any(coefs == 32767) and np.any(coefs == -32768)):
             raise SystemExit(f"{case_name(capture, victim, shift)}: no coefficient of exactly 32767 and -32768")
+
+
+def check_limit_cases(captures):
+    """Each sum on its tap of every response, nothing else near the limit."""
+    if LARGE_SUMS != [-536875008, -536879104, -536883200, -536870912] or LARGE_SHIFT != 14:
+        raise SystemExit(f"shift {LARGE_SHIFT} and sums {LARGE_SUMS} at the low limit")
+    for capture, victim, shift, total, flag in LIMIT_CASES:
+        codes, samples = captures[capture]
+        totals = model.sums(codes, samples, victim)
+        clip_flags = model.clips(codes, samples, victim, shift)
+        name = case_name(capture, victim, shift)
+        if model.normalize(total, shift) != -32768 or int(model.clipped(total, shift)) != flag:
+            raise SystemExit(f"{name}: sum {total} does not give -32768 with flag {flag}")
+        if total not in totals[victim][:model.LANES]:
+            raise SystemExit(f"{name}: no echo tap of the first pass sums {total}")
+        if int(np.sum(totals == total)) != model.PAIRS or int(np.sum(clip_flags)) != model.PAIRS * flag:
+            raise SystemExit(f"{name}: sum {total} on {int(np.sum(totals == total))} taps, "
+                             f"{int(np.sum(clip_flags))} clipped coefficients")
+        others = totals[totals != total]
+        if np.any(np.abs(others) >= 2 ** shift * 32740):
+            raise SystemExit(f"{name}: other sums near the limit")
 
 
 def main(argv=None):
@@ -223,7 +333,9 @@ def main(argv=None):
         beats = [model.pack_beat(codes, samples, n) for n in range(model.SYMBOLS)]
         write_lines(os.path.join(arguments.folder, f"cap_{name}.hex"), beats, 20)
 
-    for capture, victim, shift, extra in CASES:
+    # The flag files of release 1.5 stay for the testbench of engineering
+    # change 1, and every case has one of the exact rule beside them.
+    for capture, victim, shift, extra in CASES + ECO2_CASES:
         codes, samples = captures[capture]
         coefs = model.coefficients(codes, samples, victim, shift)
         clip_flags = model.clips(codes, samples, victim, shift)
@@ -231,7 +343,10 @@ def main(argv=None):
         name = case_name(capture, victim, shift)
         write_lines(os.path.join(arguments.folder, f"seed_{name}.hex"),
                     model.identification_beats(words, victim), 20)
-        write_lines(os.path.join(arguments.folder, f"flag_{name}.hex"),
+        if (capture, victim, shift, extra) in CASES:
+            write_lines(os.path.join(arguments.folder, f"flag_{name}.hex"),
+                        model.identification_clips(model.clips(codes, samples, victim, shift, exact=False)), 1)
+        write_lines(os.path.join(arguments.folder, f"flag_eco2_{name}.hex"),
                     model.identification_clips(clip_flags), 1)
         if "r" in extra:
             write_lines(os.path.join(arguments.folder, f"rep_{name}.hex"),
@@ -244,6 +359,7 @@ def main(argv=None):
               f"  clipped {int(np.sum(clip_flags)):4d}")
 
     check_clip_cases(captures)
+    check_limit_cases(captures)
 
     reached = reached_extremes(captures)
     missing = [(total, shift) for total, shift, _ in EXTREMES if (total, shift) not in reached]

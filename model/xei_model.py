@@ -105,14 +105,20 @@ def normalize(total, shift):
     return min(max(rounded(total, shift), -32768), 32767)
 
 
-def clipped(total, shift):
-    """True when the normalizer clips the sum, as STATUS.saturated counts it.
+def clipped(total, shift, exact=True):
+    """True when the normalizer saturates the sum, as STATUS.saturated counts it.
 
-    The range is tested on the sum shifted right before the rounding
-    increment, and at 32,767 once more with it. A shifted sum of -32,769 that
-    rounds to -32,768 is taken as below the range and clipped to the same
-    -32,768. A result of exactly 32,767 or -32,768 otherwise is not clipped.
+    From release 1.6 a coefficient is saturated exactly when its rounded value
+    leaves -32,768 to 32,767. A result of exactly 32,767 or -32,768 is not
+    clipped, so a shifted sum of -32,769 that rounds up to -32,768 is not
+    either.
+
+    With exact false the rule of release 1.5 is given, which tests the range
+    on the sum shifted right before the rounding increment, and at 32,767 once
+    more with it. It takes that -32,769 as below the range.
     """
+    if exact:
+        return not -32768 <= rounded(total, shift) <= 32767
     return (int(total) >> shift) < -32768 or rounded(total, shift) > 32767
 
 
@@ -127,20 +133,20 @@ def coefficients(codes, samples, victim, shift):
     return result
 
 
-def clips(codes, samples, victim, shift):
+def clips(codes, samples, victim, shift, exact=True):
     """Clipped coefficients as 0 or 1, indexed [response][tap]."""
     totals = sums(codes, samples, victim)
     result = np.zeros((PAIRS, TAPS), dtype=np.int64)
     for response in range(PAIRS):
         pair = disturber(victim, response)
         for tap in range(TAPS):
-            result[response][tap] = int(clipped(totals[pair][tap], shift))
+            result[response][tap] = int(clipped(totals[pair][tap], shift, exact))
     return result
 
 
-def saturated(codes, samples, victim, shift):
+def saturated(codes, samples, victim, shift, exact=True):
     """STATUS.saturated after an identification of one victim."""
-    return int(np.any(clips(codes, samples, victim, shift)))
+    return int(np.any(clips(codes, samples, victim, shift, exact)))
 
 
 # ----------------------------------------------------------------------------
@@ -241,6 +247,8 @@ def main(argv=None):
     parser.add_argument("victim", type=int, choices=range(PAIRS))
     parser.add_argument("--shift", type=int, default=0, choices=range(16))
     parser.add_argument("--address", type=lambda text: int(text, 0), help="window byte address")
+    parser.add_argument("--release", default="1.6", choices=["1.5", "1.6"],
+                        help="release whose STATUS.saturated rule is given")
     arguments = parser.parse_args(argv)
 
     codes, samples = read_capture(arguments.capture)
@@ -255,7 +263,7 @@ def main(argv=None):
         return 0
 
     if arguments.what == "saturated":
-        print(saturated(codes, samples, victim, arguments.shift))
+        print(saturated(codes, samples, victim, arguments.shift, arguments.release != "1.5"))
         return 0
 
     coefs = coefficients(codes, samples, victim, arguments.shift)
