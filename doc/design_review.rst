@@ -532,7 +532,11 @@ recorded in ``runs/``.
        ``(increment``, which the damaged line does not hold, so the fault
        never plants and sign-off's ``faults`` fails.
      - medium
-     - The grep looks for ``(rounded[15]``.
+     - The grep was mended, and the fault then planted, but the proof of the
+       ECO's netlist against that copy ended undecided after 12 minutes (run
+       72), since the two differ only for a quotient of 0x7FFF below the
+       range. The fault reads the flag inverted into STATUS bit 5 instead,
+       which the proof refutes in a minute.
      - Sign-off ``faults`` of ``xei_eco2``.
    * - R47
      - No planted fault shows that the testbench sees the alias path. A

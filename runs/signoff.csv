@@ -44,6 +44,21 @@ xei_1250_eco1,setup_slack_ns,0.019334
 xei_1250_eco1,synth_cells,42328
 xei_1250_eco1,timed_endpoints,35216
 xei_1250_eco1,wire_length_um,257225
+xei_1250_eco2,bench_cycles,7825
+xei_1250_eco2,bench_pass_cycles,2072
+xei_1250_eco2,cell_area_um2,6932.85
+xei_1250_eco2,core_area_um2,19046.8
+xei_1250_eco2,die_area_um2,20274.8
+xei_1250_eco2,excepted_endpoints,24
+xei_1250_eco2,exceptions,9
+xei_1250_eco2,hold_slack_ns,0.006243
+xei_1250_eco2,max_delays_ns,0.8
+xei_1250_eco2,period_ns,0.8
+xei_1250_eco2,power_mw,51.4016
+xei_1250_eco2,setup_slack_ns,0.019314
+xei_1250_eco2,synth_cells,43012
+xei_1250_eco2,timed_endpoints,35216
+xei_1250_eco2,wire_length_um,257754
 xei_eco1,bench_cycles,7825
 xei_eco1,bench_pass_cycles,2072
 xei_eco1,cell_area_um2,6652.14
@@ -59,3 +74,18 @@ xei_eco1,setup_slack_ns,0.024452
 xei_eco1,synth_cells,41227
 xei_eco1,timed_endpoints,35216
 xei_eco1,wire_length_um,247791
+xei_eco2,bench_cycles,7825
+xei_eco2,bench_pass_cycles,2072
+xei_eco2,cell_area_um2,6657.45
+xei_eco2,core_area_um2,19046.8
+xei_eco2,die_area_um2,20274.8
+xei_eco2,excepted_endpoints,24
+xei_eco2,exceptions,9
+xei_eco2,hold_slack_ns,0.005388
+xei_eco2,max_delays_ns,0.941
+xei_eco2,period_ns,0.941
+xei_eco2,power_mw,43.3476
+xei_eco2,setup_slack_ns,0.024479
+xei_eco2,synth_cells,41998
+xei_eco2,timed_endpoints,35216
+xei_eco2,wire_length_um,248171

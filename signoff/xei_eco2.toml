@@ -122,13 +122,15 @@ names  = ["seed_tap[0]", "seed_tap[1]"]
 # ----------------------------------------------------------------------------
 # Own check of the ECO's layout, on its bad input
 # ----------------------------------------------------------------------------
-# The patched RTL copy takes back the flag of release 1.5, which also counts
-# -32,769 rounded up to -32,768, so the ECO's netlist no longer equals it.
-# The build is not remade: the damaged copy is not a prerequisite of the
-# layout.
+# The patched RTL copy reads the flag inverted into STATUS bit 5, so the ECO's
+# netlist no longer equals it. A copy that takes back the flag of release 1.5
+# ended undecided (exit 2) after 12 minutes, because the two differ only for
+# a quotient of 0x7FFF below the range, which the checker's runs did not
+# reach. The build is not remade: the damaged copy is not a prerequisite of
+# the layout.
 [[fault]]
-name    = "equiv_flag_of_release_1_5"
-build   = '''sed -i 's/assign clip\[j\] = above\[j\] | (below\[j\] ^ /assign clip[j] = above[j] | (below[j] | /' build/eco2/rtl/xei_normalizer.sv && grep -q 'above\[j\] | (below\[j\] | (rounded\[15\]' build/eco2/rtl/xei_normalizer.sv'''
+name    = "equiv_status_bit_5"
+build   = '''sed -i 's/status\[5\]     = saturated;/status[5]     = !saturated;/' build/eco2/rtl/xei_axi_regs.sv && grep -q 'status\[5\]     = !saturated;' build/eco2/rtl/xei_axi_regs.sv'''
 command = "make ECO=eco2 equiv"
 says    = "Verdict: NOT-EQUIVALENT"
 needs   = [
