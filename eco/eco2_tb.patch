@@ -56,7 +56,7 @@ diff -ru a/tb/xei_tb.sv b/tb/xei_tb.sv
      // Live pass of clip_above_v1_s0, ended by ABORT. With aim zero or more a
      // STATUS read is accepted on the first axi_clk edge from that many cycles
      // after the first capture beat. Gives the edge that first offered the
-@@ -2083,17 +2106,30 @@
+@@ -2083,17 +2106,37 @@
        bit          flag;
        bit          hit;
  
@@ -70,6 +70,13 @@ diff -ru a/tb/xei_tb.sv b/tb/xei_tb.sv
 +      // -98,304 in beat 14, all clipped. The first three have the low 16
 +      // bits of -32,769 before the rounding.
 +      limit_cases("low_alias", 2, "far below the range");
++
++      // Victims 0 to 3 reach -32,768.25 at shift 10 in beat 8, where bit 15
++      // of the quotient is bit 25 of the sum, and -98,304.25 at shift 9 in
++      // beat 16, whose only zero bit above the quotient is bit 25. Only the
++      // second clips. Victim v has the sum in coefficient v of the beat.
++      limit_cases("low_limit_bit25", 10, "low limit");
++      limit_cases("low_alias_bit25", 9, "far below the range");
 +
        // Every response of the captures is alike, so one response shows
 -      // each limit. The clips lie in beat 74 (pass 4) above the range, in
@@ -91,7 +98,7 @@ diff -ru a/tb/xei_tb.sv b/tb/xei_tb.sv
        end_group();
  
        begin_group("saturation, clip below the range");
-@@ -2101,16 +2137,24 @@
+@@ -2101,16 +2144,24 @@
        identify_polled(2, 0, 0, pass_start(3), "clip below");
        end_group();
  
@@ -120,12 +127,12 @@ diff -ru a/tb/xei_tb.sv b/tb/xei_tb.sv
        end_group();
  
        // Victim 3 holds the words of the last identification
-@@ -2342,7 +2386,7 @@
+@@ -2342,7 +2393,7 @@
        "all_victims":   cycle_limit = 200_000;
        "normalizer":    cycle_limit = 40_000;
        "capture_gaps":  cycle_limit = 160_000;
 -      "saturation":    cycle_limit = 280_000;
-+      "saturation":    cycle_limit = 480_000;
++      "saturation":    cycle_limit = 530_000;
        default:         cycle_limit = 70_000;
      endcase
  

@@ -139,7 +139,8 @@ def large_capture(totals, first_tap):
     symbols 1,990 and below, all inside every tap, and x at symbol 2,047.
     Tap first_tap + d of the response that takes pair d sums 15 b - 13 x and
     every other tap 15 b + 15 x. x is the largest sample that makes b whole,
-    so that the other taps lie about 56 above the limit after the shift.
+    so that the other taps lie just above the limit after the shift (about 56
+    at shift 14).
     """
     codes = np.full((model.PAIRS, model.SYMBOLS), 15, dtype=np.int64)
     samples = np.zeros((model.PAIRS, model.SYMBOLS), dtype=np.int64)
@@ -156,6 +157,40 @@ def large_capture(totals, first_tap):
         samples[pair][model.SYMBOLS - 1] = last
     return codes, samples
 
+
+def alias_capture(total, first_tap, seed):
+    """Sum total on tap first_tap + d of the response that takes pair d, for every victim.
+
+    Every victim receives a block of about 100 samples of random sign on the
+    last symbols, each of 32,767 but the first and last, and pair d sends
+    the same signs at level 15 (13 on the first), placed so that the two
+    meet at that tap. The signs do not line up at any other tap, whose sum
+    stays well inside the range. Codes are 8 (level 1) elsewhere.
+    """
+    generator = np.random.default_rng(seed)
+    first = max(x for x in range(32768 - 15, 32768) if (-total - 13 * x) % 15 == 0)
+    full, rest = divmod((-total - 13 * first) // 15, 32767)
+    magnitudes = [first] + [32767] * full + ([rest] if rest else [])
+    signs = generator.choice([-1, 1], size=len(magnitudes))
+    levels = 15 * signs
+    levels[0] = 13 * signs[0]
+    start = model.SYMBOLS - len(magnitudes)
+
+    codes = np.full((model.PAIRS, model.SYMBOLS), 8, dtype=np.int64)
+    samples = np.zeros((model.PAIRS, model.SYMBOLS), dtype=np.int64)
+    for pair in range(model.PAIRS):
+        offset = start - first_tap - pair
+        codes[pair][offset:offset + len(levels)] = (levels + 15) // 2
+        samples[pair][start:] = -signs * np.array(magnitudes)
+    return codes, samples
+
+
+# At shift 10 bit 15 of the quotient is bit 25 of the sum, and at shift 9
+# bit 25 is the lowest bit above the quotient. -32,768.25 x 2^10 rounds back
+# into the range. -98,304.25 x 2^9 has the low 16 bits of -32,769, and bit
+# 25 is its only zero above them.
+BIT25_LIMIT = int(-32768.25 * 2 ** 10)
+BIT25_ALIAS = int(-98304.25 * 2 ** 9)
 
 CAPTURES = {
     "chan0": lambda: channel_capture(100),
@@ -182,6 +217,9 @@ CAPTURES = {
     # at shift 2. The first three have the low 16 bits of -32,769 before the
     # rounding.
     "low_alias": lambda: limit_capture(15, -26215, [8, 7, 6, 9], 20),
+    "low_limit_bit25": lambda: large_capture([BIT25_LIMIT] * model.PAIRS, 44),
+    # Seed 301 keeps every other sum below 16,500 at shift 9, clear of the limit.
+    "low_alias_bit25": lambda: alias_capture(BIT25_ALIAS, 12, 301),
 }
 
 # ----------------------------------------------------------------------------
@@ -213,6 +251,10 @@ ECO2_CASES = [
     ("low_limit_large", 0, LARGE_SHIFT, ""), ("low_limit_large", 1, LARGE_SHIFT, ""),
     ("low_limit_large", 2, LARGE_SHIFT, ""), ("low_limit_large", 3, LARGE_SHIFT, ""),
     ("low_alias", 0, 2, ""), ("low_alias", 1, 2, ""), ("low_alias", 2, 2, ""), ("low_alias", 3, 2, ""),
+    ("low_limit_bit25", 0, 10, ""), ("low_limit_bit25", 1, 10, ""),
+    ("low_limit_bit25", 2, 10, ""), ("low_limit_bit25", 3, 10, ""),
+    ("low_alias_bit25", 0, 9, ""), ("low_alias_bit25", 1, 9, ""),
+    ("low_alias_bit25", 2, 9, ""), ("low_alias_bit25", 3, 9, ""),
     ("clip_above", 2, 0, ""), ("clip_above", 3, 0, ""),
     ("clip_round", 0, 1, ""), ("clip_round", 1, 1, ""), ("clip_round", 2, 1, ""),
     ("sat_pos", 1, 0, ""), ("sat_pos", 2, 0, ""), ("sat_pos", 3, 0, ""),
@@ -229,6 +271,10 @@ LIMIT_CASES = [
     ("low_limit_large", 2, LARGE_SHIFT, -536883200, 1), ("low_limit_large", 3, LARGE_SHIFT, -536870912, 0),
     ("low_alias", 0, 2, -393217, 1), ("low_alias", 1, 2, -393218, 1),
     ("low_alias", 2, 2, -393219, 1), ("low_alias", 3, 2, -393216, 1),
+    ("low_limit_bit25", 0, 10, BIT25_LIMIT, 0), ("low_limit_bit25", 1, 10, BIT25_LIMIT, 0),
+    ("low_limit_bit25", 2, 10, BIT25_LIMIT, 0), ("low_limit_bit25", 3, 10, BIT25_LIMIT, 0),
+    ("low_alias_bit25", 0, 9, BIT25_ALIAS, 1), ("low_alias_bit25", 1, 9, BIT25_ALIAS, 1),
+    ("low_alias_bit25", 2, 9, BIT25_ALIAS, 1), ("low_alias_bit25", 3, 9, BIT25_ALIAS, 1),
 ]
 
 # Saturation cases: clipped coefficients by the rules of release 1.5 and of

@@ -89,6 +89,15 @@ name  = "far_below_one_bit_high"
 build = '''make ECO=eco2 eco-sources && sed -i 's/~sum\[30:16\] & range_mask\[14:0\]/~sum[30:17] \& range_mask[13:0]/' build/eco2/rtl/xei_normalizer.sv && grep -q '~sum\[30:17\] & range_mask\[13:0\]' build/eco2/rtl/xei_normalizer.sv'''
 fails = "bench"
 
+# -98,304.25 at shift 9 (low_alias_bit25_v0_s9) and -32,768.25 at shift 10
+# (low_limit_bit25_v0_s10). Bit 9 of the range mask is inverted in the
+# far-below test, which then reads sum bit 25 at shifts of 10 and more and
+# drops it at shifts of 9 and less.
+[[fault]]
+name  = "far_below_mask_bit_9_inverted"
+build = '''make ECO=eco2 eco-sources && sed -i 's/~sum\[30:16\] & range_mask\[14:0\]/~sum[30:16] \& {range_mask[14:10], ~range_mask[9], range_mask[8:0]}/' build/eco2/rtl/xei_normalizer.sv && grep -q '~sum\[30:16\] & {range_mask\[14:10\], ~range_mask\[9\], range_mask\[8:0\]}' build/eco2/rtl/xei_normalizer.sv'''
+fails = "bench"
+
 # ----------------------------------------------------------------------------
 # Above the range
 # ----------------------------------------------------------------------------
