@@ -14,7 +14,7 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-1.5 of the notes, for release 1.5 of the block.
+1.6 of the notes, for release 1.6 of the block.
 
 The block comes in two speed grades, listed below. Both have the same
 function, ports, pin positions, outline, supply pins and bump rule, so
@@ -28,13 +28,31 @@ Grade                      ``xei``                       ``xei_1250``
 =========================  ============================  ============================
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
-Views of release 1.5       ``handoff/xei_eco1*``         ``handoff/xei_1250_eco1*``
-Layout of the views        run 59 (ECO of run 38)        run 60 (ECO of run 47)
+Views of release 1.6       ``handoff/xei_eco2*``         ``handoff/xei_1250_eco2*``
+Layout of the views        run 80 (ECO 2)                run 81 (ECO 2)
 Setup slack, SS            +24.5 ps                      +19.3 ps
 Hold slack, FF             +5.4 ps                       +6.2 ps
 Power, TT, workload        43.35 mW                      51.40 mW
+Views of release 1.5       ``handoff/xei_eco1*``         ``handoff/xei_1250_eco1*``
 Views of release 1.4       ``handoff/xei*``              ``handoff/xei_1250*``
 =========================  ============================  ============================
+
+Release 1.6 sets ``STATUS.saturated`` exactly when a coefficient's rounded
+value leaves 16 bits (Interface Specification, section 6.7). Release 1.5 also
+set it for a shifted value between -32,769 and -32,768.5, whose coefficient
+0x8000 needs no clipping. No other register, field, port, pin, clock, budget
+or coefficient changes. The change is engineering change 2, a functional ECO
+on each grade's layout of release 1.5, and it adds no register, so the scan
+chains of release 1.5 (section 7) stay as they are. The abstract of each
+grade is again that of release 1.4 byte for byte. The ECO places 50 new
+cells (49 in the 1.25 GHz grade) in free sites, removes 6 (8), resizes and
+moves none, and places the fill around them again. The nets that it routed
+again (182 and 217) run on M1 to M7 and the vias V1 to V6 between them. M8,
+M9 and the vias V7 and V8, the supply mesh, are unchanged. A top of release
+1.6 uses ``handoff/xei_eco2*`` or ``handoff/xei_1250_eco2*`` together with
+the GDS, netlist and SPEF of the same grade after ECO 2 (``make ECO=eco2
+views``), and none of the views of releases 1.5 and 1.4, which stay in
+``handoff/`` for tops that keep those releases.
 
 Release 1.5 adds ``STATUS.saturated`` (bit 5 of the STATUS register at
 0x0010), which reads 1 once a coefficient has been clipped by the normalizer
@@ -97,9 +115,11 @@ Each grade is handed off as the views below. ``make views`` writes those of
 the 1.0625 GHz grade into ``build/flow/views``, and ``make GRADE=xei_1250
 views`` those of the 1.25 GHz grade into ``build/flow_1250/views``, with
 ``xei_1250`` in place of ``xei`` in every file name. The views of release
-1.5, after the ECO, are written by ``make ECO=eco1 views`` into
-``build/flow/views_eco1`` as ``xei_eco1*``, and by ``make GRADE=xei_1250
-ECO=eco1 views`` into ``build/flow_1250/views_eco1`` as ``xei_1250_eco1*``.
+1.5 and 1.6, after each ECO, are written by ``make ECO=eco1 views`` and
+``make ECO=eco2 views`` into ``build/flow/views_eco1`` and
+``build/flow/views_eco2`` as ``xei_eco1*`` and ``xei_eco2*``, and with
+``GRADE=xei_1250`` into ``build/flow_1250`` as ``xei_1250_eco1*`` and
+``xei_1250_eco2*``.
 The macro of every abstract is named ``xei``. ``make handoff`` (with the
 same ``GRADE``) copies the abstract, the timing models and the two SDCs into
 ``handoff/``, where they are committed. Each committed view starts with a line that names ``make views`` as
@@ -233,6 +253,18 @@ Moved by (16, 8)    1.11%     0.76%     0.98%     0.67%     1.06%     0.67%     
 Moved by (16, 24)   1.14%     0.71%     0.98%     0.62%     1.17%     0.67%     1.13%     0.91%
 Moved by (32, 8)    0.78%     0.94%     0.69%     0.68%     0.74%     0.86%     0.96%     0.83%
 ==================  ========  ========  ========  ========  ========  ========  ========  ========
+
+The ECOs of releases 1.5 and 1.6 drop as listed below, each with the array as
+stated and at worst over the 25 positions (runs 73, 74, 78 and 79). Release
+1.5 gave 0.73% and 0.87% for its ECO layouts, read with the supplies fed at
+the block pins, which its sign-off configurations did by fault.
+
+======================  ====================  ====================  ====================  ====================
+Bump array              ``xei`` ECO 1         ``xei`` ECO 2         ``xei_1250`` ECO 1    ``xei_1250`` ECO 2
+======================  ====================  ====================  ====================  ====================
+As stated               0.86% (VDD)           0.86% (VDD)           1.02% (VSS)           1.02% (VSS)
+Worst position          1.13% (16, 24)        run 78                1.16% (16, 8)         run 79
+======================  ====================  ====================  ====================  ====================
 
 Wherever the array stands on the 8 um grid, the top's grid and bumps keep
 1.83% or more of the 3% that the whole supply path may drop with release 1.2,

@@ -11,10 +11,139 @@ multi-gig copper Ethernet PHY, a flat ASAP7 block with 80 correlator lanes
 and eight 256 x 64 SRAMs. It is released in two speed grades of the same
 RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 Change
+----------
+
+Release 1.6 is engineering change 2, a functional
+ECO on the routed layout of engineering change 1 of each grade
+(Specification, section 13), and it corrects two faults of release 1.5
+(Design Review Record, R43 and R44).
+
+``STATUS.saturated`` is now set exactly when a coefficient's rounded value
+leaves 16 bits (Interface Specification, section 6.7). Release 1.5 also set
+it for a shifted value between -32,769 and -32,768.5, which rounds to
+-32,768. The normalizer carries "below -65,536" in bit 15 of its stage-1
+quotient, which no output reads below the range, and its stage 2 reads the
+incrementer's carry into bit 15, so no register is added. The frozen RTL,
+testbench, constraints and flow files and ECO 1's files are unchanged but
+for ``flow/eco_apply.tcl``, which now queues each dead net once, and ECO 1's
+two sign-off configurations, which include the feed points. The RTL and
+testbench changes are the patches ``eco/eco2_rtl.patch`` and
+``eco/eco2_tb.patch``, applied after ECO 1's. ``make`` rebuilds release 1.4's
+base and ECO 1 of each grade byte for byte, then ECO 2 on them.
+
+The model takes the exact rule for ECO 2 and keeps release 1.5's for ECO 1's
+locked case files. The saturation run adds the sums -131,072 to -131,075 at
+shift 2, the same four edges at shift 14 (the largest shift that a capture
+reaches, Specification section 13.2), the alias -393,217 at shift 2 and the
+positive cases for every victim. Thirteen planted faults of the normalizer
+are each caught by the testbench (``signoff/eco2_faults.toml``).
+
+The ECO's cells are listed below. The cells and nets are those of sign-off's
+``frozen`` check against ECO 1's layout.
+
+==================================  ===========  ============
+Cells                               ``xei``      ``xei_1250``
+==================================  ===========  ============
+Cones of the four quotient bits 15  32           31
+Cone of the flag                    18           18
+Added                               50           49
+Removed (dead gates)                6            8
+Resized, moved                      0, 0         0, 0
+Nets routed again                   182          217
+==================================  ===========  ============
+
+1.2 Feed points of the ECO sign-off
+-----------------------------------
+
+The sign-off configurations of ECO 1 held the title of the supply feed
+points but no ``[power]`` table, so sign-off fed each supply over its block
+pins, not at the bump array of Specification section 9.2. Release 1.5's IR
+figures for its shipped layouts were read that way, in runs 59, 60 and 62 to
+66, and the fall from release 1.4 that they showed was the feed's. The
+conclusion of ``runs/62_release.rst``, that the fall was the layout's, is
+wrong. The feed points of each grade now stand in
+``signoff/GRADE.power.toml``, written by ``make power-sources``, and every
+configuration of the grade includes it. The corrected figures of ECO 1 are
+listed below.
+
+========================  ========================  ==============================
+Layout                    Release 1.5 gave          With the bump array (run 68)
+========================  ========================  ==============================
+``xei`` with ECO 1        0.73% (VSS, 5.11 mV)      0.86% (VDD, 6.03 mV)
+``xei_1250`` with ECO 1   0.87% (VSS, 6.11 mV)      1.02% (VSS, 7.16 mV)
+========================  ========================  ==============================
+
+Each equals the drop of its release 1.4 start, and the worst of the 25
+positions of the array equals release 1.4's too (runs 73 and 74).
+
+1.3 Sign-off
+------------
+
+The sign-off runs of release 1.6 before its release runs are listed below
+(``runs/67_eco2.rst``).
+
+======  ===================================================  ==============================================
+Run     Command                                              Result
+======  ===================================================  ==============================================
+68      ``signoff run signoff/xei_eco1.toml --only ir``,     0.86% and 1.02%, as release 1.4
+        and the same for ``xei_1250_eco1``
+71      Sign-off of both ECO 2 layouts, every check that     20 of 20 passed in each grade
+        needs no testbench
+72      Whole sign-off of ``signoff/xei_eco2.toml`` on the   All passed but ``faults`` (R46) and
+        development checkout                                 ``record``, mutant 29 survived
+75      ``signoff run signoff/xei_eco2.toml --only ...       Figures recorded in ``runs/signoff.csv``
+        --record``, with the checks that give figures
+76      The same for ``signoff/xei_1250_eco2.toml``          Figures recorded
+77      ``--only mutants`` on the testbench of e00c4bc       Mutant 29 caught, 93.3% and 90.0%
+73, 74  ``make ECO=eco1 -j4 ir-positions``, both grades      1.13% and 1.16% at worst
+78, 79  ``make ECO=eco2 -j3 ir-positions``, both grades      Running at the release
+======  ===================================================  ==============================================
+
+2. Release 1.5's IR
+figures for its shipped layouts were read that way, in runs 59, 60 and 62 to
+66, and the fall from release 1.4 that they showed was the feed's. The
+conclusion of ``runs/62_release.rst``, that the fall was the layout's, is
+wrong. The feed points of each grade now stand in
+``signoff/GRADE.power.toml``, written by ``make power-sources``, and every
+configuration of the grade includes it. The corrected figures of ECO 1 are
+listed below.
+
+========================  ========================  ==============================
+Layout                    Release 1.5 gave          With the bump array (run 68)
+========================  ========================  ==============================
+``xei`` with ECO 1        0.73% (VSS, 5.11 mV)      0.86% (VDD, 6.03 mV)
+``xei_1250`` with ECO 1   0.87% (VSS, 6.11 mV)      1.02% (VSS, 7.16 mV)
+========================  ========================  ==============================
+
+Each equals the drop of its release 1.4 start, and the worst of the 25
+positions of the array equals release 1.4's too (runs 73 and 74).
+
+1.3 Sign-off
+------------
+
+The sign-off runs of release 1.6 are listed below. The release runs in fresh
+clones are recorded in ``runs/80_release.rst``.
+
+=====  ===============================================  ============================================
+Run    Command                                          Result
+=====  ===============================================  ============================================
+68     ``signoff run signoff/xei_eco1.toml --only ir``  0.86%, and 1.02% for ``xei_1250_eco1``
+72     ``make ECO=eco2 signoff`` on the development     Every check passed but ``faults`` (the fault
+       checkout                                         of the ECO's proof ended undecided, R46) and
+                                                        ``record``
+75     ``signoff run signoff/xei_eco2.toml --only       Figures recorded in ``runs/signoff.csv``
+       ... --record``
+76     The same for ``signoff/xei_1250_eco2.toml``      Figures recorded
+=====  ===============================================  ============================================
+
+2. Release 1.5
+==============
+
+2.1 Change
 ----------
 
 Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
@@ -55,7 +184,7 @@ Moved                          0                         0
 Nets routed again              157                       138
 =============================  ========================  ========================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The sign-off runs of release 1.5 are listed below.
@@ -74,10 +203,10 @@ Run    Command                                       Result
 
 The release runs in fresh clones are recorded in ``runs/62_release.rst``.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
@@ -117,7 +246,7 @@ Sign-off reads the grade's worst setup path, the accumulate loop, at
 session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
 at a rail end (run 46).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/50_release.rst``).
@@ -140,10 +269,10 @@ same sources as the release. The release is rebuilt by checking out commit
 363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
 GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
@@ -210,7 +339,7 @@ register (+24.4 ps at SS), where it was a lane's accumulate loop
 against +146.2 ps). CI now also builds the tree stage and follows every
 chain in its netlist.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/40_release.rst``).
@@ -230,10 +359,10 @@ equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
 release. The release is rebuilt by checking out commit 1d223a6 and running
 ``make signoff`` with an empty build folder.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
@@ -276,7 +405,7 @@ of the change are ``runs/23_axi_registers.rst`` (change, layout and
 sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
 array, power by unit and CI).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/29_release.rst``).
@@ -296,10 +425,10 @@ equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
 release is rebuilt by checking out commit f875228 and running ``make
 signoff`` with an empty build folder.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
@@ -332,7 +461,7 @@ records of the change are ``runs/16_power_baseline.rst``,
 ``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
 mutants, CI and IR drop at every position of the bump array).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/21_release.rst``).
@@ -352,7 +481,7 @@ equalled run 18's. Commit 25b7897 has the same sources as the release. The
 release is rebuilt by checking out commit 98b8f1d and running ``make
 signoff`` with an empty build folder.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
@@ -386,7 +515,7 @@ and run 15 measured it afterwards at all 25 positions of the array on the
 grid. The release is rebuilt by checking out commit 77d92d6 and running
 ``make signoff`` with an empty build folder.
 
-7. Surviving mutants
+8. Surviving mutants
 ====================
 
 Three mutants of the sign-off mutant check survive the testbench in both

@@ -693,6 +693,146 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 47,674
+   * - 67 clean make eco, 1062
+     - dcb2d3a, from a clean checkout
+     - routed ECO 1
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,046.8
+     - 43,644
+   * - 68 ECO 1 IR, both grades
+     - 5204ea6
+     - sign-off IR
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - 43,644 and 47,674
+   * - 69 ECO 2 first form, both grades
+     - trial RTL, not committed
+     - ECO cones
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not placed
+   * - 70 ECO 2 forms
+     - trial RTL, not committed
+     - synthesis
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not placed
+   * - 71 ECO 2, 1062
+     - dcb2d3a
+     - sign-off, no function
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,688
+   * - 71 ECO 2, 1250
+     - dcb2d3a
+     - sign-off, no function
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 47,715
+   * - 72 ECO 2 sign-off, 1062
+     - 3b96b47
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,688
+   * - 73 IR positions, ECO 1, 1062
+     - 14454a5
+     - sign-off IR
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - 43,644
+   * - 74 IR positions, ECO 1, 1250
+     - 14454a5
+     - sign-off IR
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - 47,674
+   * - 75 ECO 2 figures, 1062
+     - 3b96b47, fault of R46 mended
+     - sign-off, recorded
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,688
+   * - 76 ECO 2 figures, 1250
+     - 3b96b47, fault of R46 mended
+     - sign-off, recorded
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 47,715
+   * - 77 mutants, ECO 2, 1062
+     - e00c4bc
+     - sign-off mutants
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
+   * - 78 IR positions, ECO 2, 1062
+     - 1aa8d3e
+     - sign-off IR
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - 43,688
+   * - 79 IR positions, ECO 2, 1250
+     - 1aa8d3e
+     - sign-off IR
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - 47,715
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -721,7 +861,12 @@ engineering change 1 on the routed layouts of release 1.4
 (``runs/56_eco1.rst``). The ECO's detailed routing ends with 0 violations,
 and its overflow is that of the incremental global route. Runs 62 to 66
 release 1.5 from fresh clones (``runs/62_release.rst``); their figures are
-those of the ECO layouts.
+those of the ECO layouts. Runs 67 to 79 build and sign off engineering
+change 2 on the routed layouts of release 1.5 and correct the feed points of
+the ECO sign-off (``runs/67_eco2.rst``). Run 71 is sign-off with every check
+that needs no testbench, and runs 75 and 76 the checks whose figures are
+recorded. Run 77 is the mutants check alone, and runs 68, 73, 74, 78 and 79
+sign-off's IR check alone.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -776,11 +921,15 @@ Record                            Subject
 ``62_release.rst``                Release 1.5: fresh clones, sign-off of the four
                                   configurations with the release bars, and CI
                                   (runs 62 to 66)
+``67_eco2.rst``                   Engineering change 2 on both grades and the feed
+                                  points of the ECO sign-off: trials, sign-off and
+                                  IR drop at every position (runs 67 to 79)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
 each configuration wrote (run 39 for ``xei``, run 47 for ``xei_1250``, runs
-59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``), and
+59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``, runs 75 and 76 for
+``xei_eco2`` and ``xei_1250_eco2``), and
 ``xei_placed.png`` is the placed layout of run 25, which runs 31 to 39 place
 alike. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
 reports of runs 31 and 39, each with its picture, and
@@ -789,3 +938,5 @@ layout of run 47 and ``xei_1250_worst_paths.png`` the worst setup path of
 each class on its routed layout. ``xei_eco1_layout.png`` and
 ``xei_1250_eco1_layout.png`` are the ECO layouts of runs 59 and 60, with the
 added cells in red, the new register in blue and the removed cells framed.
+``xei_eco2_layout.png`` and ``xei_1250_eco2_layout.png`` are the layouts of
+engineering change 2 of run 71, marked in the same way against ECO 1's.
