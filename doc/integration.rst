@@ -29,7 +29,7 @@ Grade                      ``xei``                       ``xei_1250``
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
 Views of release 1.6       ``handoff/xei_eco2*``         ``handoff/xei_1250_eco2*``
-Layout of the views        run 80 (ECO 2)                run 81 (ECO 2)
+Layout of the views        run 81 (ECO 2)                run 82 (ECO 2)
 Setup slack, SS            +24.5 ps                      +19.3 ps
 Hold slack, FF             +5.4 ps                       +6.2 ps
 Power, TT, workload        43.35 mW                      51.40 mW
@@ -263,13 +263,14 @@ the block pins, which its sign-off configurations did by fault.
 Bump array              ``xei`` ECO 1         ``xei`` ECO 2         ``xei_1250`` ECO 1    ``xei_1250`` ECO 2
 ======================  ====================  ====================  ====================  ====================
 As stated               0.86% (VDD)           0.86% (VDD)           1.02% (VSS)           1.02% (VSS)
-Worst position          1.13% (16, 24)        run 78                1.16% (16, 8)         run 79
+Worst position          1.13% (16, 24)        1.13% (16, 24)        1.16% (16, 8)         1.16% (16, 8)
 ======================  ====================  ====================  ====================  ====================
 
 Wherever the array stands on the 8 um grid, the top's grid and bumps keep
 1.83% or more of the 3% that the whole supply path may drop with release 1.2,
 2.02% with release 1.1 and 1.86% with release 1.0. With release 1.3 it keeps
-1.87% or more, and with the 1.25 GHz grade 1.84% or more. An array off
+1.87% or more, and with the 1.25 GHz grade 1.84% or more, and so do the
+ECOs of releases 1.5 and 1.6. An array off
 that grid
 lands between the straps and was not analysed.
 

@@ -17,7 +17,7 @@ RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
 1.1 Change
 ----------
 
-Release 1.6 is engineering change 2, a functional
+Release 1.6 is commit cb4eee6. It is engineering change 2, a functional
 ECO on the routed layout of engineering change 1 of each grade
 (Specification, section 13), and it corrects two faults of release 1.5
 (Design Review Record, R43 and R44).
@@ -83,8 +83,9 @@ positions of the array equals release 1.4's too (runs 73 and 74).
 1.3 Sign-off
 ------------
 
-The sign-off runs of release 1.6 before its release runs are listed below
-(``runs/67_eco2.rst``).
+The sign-off runs of release 1.6 are listed below. Runs 68 to 79 are
+recorded in ``runs/67_eco2.rst``, and the release runs in fresh clones, 80
+to 83, in ``runs/80_release.rst``.
 
 ======  ===================================================  ==============================================
 Run     Command                                              Result
@@ -100,45 +101,16 @@ Run     Command                                              Result
 76      The same for ``signoff/xei_1250_eco2.toml``          Figures recorded
 77      ``--only mutants`` on the testbench of e00c4bc       Mutant 29 caught, 93.3% and 90.0%
 73, 74  ``make ECO=eco1 -j4 ir-positions``, both grades      1.13% and 1.16% at worst
-78, 79  ``make ECO=eco2 -j3 ir-positions``, both grades      Running at the release
+78, 79  ``make ECO=eco2 -j3 ir-positions``, both grades      1.13% and 1.16% at worst, as ECO 1
+80      ``make signoff SIGNOFF_FLAGS=--release`` in a fresh  The base failed ``rebuilt``: the feed points
+        clone of 1f627f3                                     were not built (fixed in cb4eee6)
+81      The same in a fresh clone of cb4eee6                 SIGNOFF PASS for ``xei``, ``xei_eco1`` and
+                                                             ``xei_eco2``, every own check passed
+82      ``make GRADE=xei_1250 signoff                        SIGNOFF PASS for ``xei_1250``,
+        SIGNOFF_FLAGS=--release``, fresh clone of cb4eee6    ``xei_1250_eco1`` and ``xei_1250_eco2``, every
+                                                             own check passed
+83      ``.ci/run`` in a fresh clone of cb4eee6              Passed in 17.3 minutes
 ======  ===================================================  ==============================================
-
-2. Release 1.5's IR
-figures for its shipped layouts were read that way, in runs 59, 60 and 62 to
-66, and the fall from release 1.4 that they showed was the feed's. The
-conclusion of ``runs/62_release.rst``, that the fall was the layout's, is
-wrong. The feed points of each grade now stand in
-``signoff/GRADE.power.toml``, written by ``make power-sources``, and every
-configuration of the grade includes it. The corrected figures of ECO 1 are
-listed below.
-
-========================  ========================  ==============================
-Layout                    Release 1.5 gave          With the bump array (run 68)
-========================  ========================  ==============================
-``xei`` with ECO 1        0.73% (VSS, 5.11 mV)      0.86% (VDD, 6.03 mV)
-``xei_1250`` with ECO 1   0.87% (VSS, 6.11 mV)      1.02% (VSS, 7.16 mV)
-========================  ========================  ==============================
-
-Each equals the drop of its release 1.4 start, and the worst of the 25
-positions of the array equals release 1.4's too (runs 73 and 74).
-
-1.3 Sign-off
-------------
-
-The sign-off runs of release 1.6 are listed below. The release runs in fresh
-clones are recorded in ``runs/80_release.rst``.
-
-=====  ===============================================  ============================================
-Run    Command                                          Result
-=====  ===============================================  ============================================
-68     ``signoff run signoff/xei_eco1.toml --only ir``  0.86%, and 1.02% for ``xei_1250_eco1``
-72     ``make ECO=eco2 signoff`` on the development     Every check passed but ``faults`` (the fault
-       checkout                                         of the ECO's proof ended undecided, R46) and
-                                                        ``record``
-75     ``signoff run signoff/xei_eco2.toml --only       Figures recorded in ``runs/signoff.csv``
-       ... --record``
-76     The same for ``signoff/xei_1250_eco2.toml``      Figures recorded
-=====  ===============================================  ============================================
 
 2. Release 1.5
 ==============

@@ -114,6 +114,13 @@ place and placed the fill again, and the cause of the fall was not traced.
 In the 1.25 GHz grade the worst drop moved to ``clkbuf_leaf_32_clk`` at
 0.87% (VSS, 6.11 mV), against 1.02% in release 1.4.
 
+Correction (release 1.6, run 68): the ECO's sign-off configurations had no
+feed points, so these IR figures were read with each supply fed over its
+block pins. With the bump array the ECO drops 0.86% (VDD, 6.03 mV at
+``_49238_``) in the 1.0625 GHz grade and 1.02% (VSS, 7.16 mV at
+``clkbuf_leaf_32_clk``) in the 1.25 GHz grade, as release 1.4 did, and the
+fall above was the feed's (Design Review Record, R43).
+
 Not run here: the IR check at the other positions of the bump array, the
 extra testbench's runs on the ECO's netlist outside sign-off, and a scan
 pattern test beyond the shift check. The figures that touch an SRAM are

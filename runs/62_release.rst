@@ -89,3 +89,9 @@ Nets routed again                           157                         138
 Release 1.4's layouts give the same IR drop in this sign-off version as when
 they were released (0.86% and 1.02%), so the fall with the ECO is the
 layout's, not the command's. Its cause was not traced.
+
+Correction (release 1.6, run 68): that conclusion is wrong. The sign-off
+configurations of the ECO had no feed points, so the ECO's IR figures of
+these runs (0.73% and 0.87%) were read with the supplies fed over the block
+pins, and the base's with the bump array. With the bump array the ECO drops
+0.86% and 1.02%, as release 1.4 does (Design Review Record, R43).

@@ -175,13 +175,49 @@ with the sign-off run of the layout. The worst positions are listed below.
 Layout              As stated                       Worst position
 ==================  ==============================  ==============================
 ``xei`` ECO 1       0.86% VDD, 0.85% VSS            1.13% VDD at (16, 24) um
-``xei`` ECO 2       0.86% VDD, 0.85% VSS            running at commit 1aa8d3e
+``xei`` ECO 2       0.86% VDD, 0.85% VSS            1.13% VDD at (16, 24) um
 ``xei_1250`` ECO 1  0.72% VDD, 1.02% VSS            1.16% VDD at (16, 8) um
-``xei_1250`` ECO 2  0.72% VDD, 1.02% VSS            running at commit 1aa8d3e
+``xei_1250`` ECO 2  0.72% VDD, 1.02% VSS            1.16% VDD at (16, 8) um
 ==================  ==============================  ==============================
+
+The drop at every position is listed below, VDD then VSS in percent of the
+supply, as ``make ir-table`` gives it for each layout.
+
+==========  =============  =============  =============  =============
+Shift um    xei ECO 1      xei ECO 2      1250 ECO 1     1250 ECO 2
+==========  =============  =============  =============  =============
+0, 0        0.86, 0.85     0.86, 0.85     0.72, 1.02     0.72, 1.02
+0, 8        0.93, 0.83     0.94, 0.83     0.83, 1.04     0.83, 1.04
+0, 16       0.87, 0.84     0.87, 0.84     0.75, 1.04     0.75, 1.04
+0, 24       0.85, 0.89     0.85, 0.89     0.87, 1.03     0.87, 1.03
+0, 32       0.84, 0.86     0.84, 0.86     0.74, 1.02     0.74, 1.02
+8, 0        0.81, 0.88     0.81, 0.88     0.88, 1.07     0.88, 1.07
+8, 8        0.89, 0.87     0.89, 0.87     0.98, 1.10     0.98, 1.10
+8, 16       0.85, 0.88     0.85, 0.88     0.87, 1.08     0.87, 1.08
+8, 24       0.96, 0.94     0.96, 0.94     0.94, 1.08     0.94, 1.08
+8, 32       0.86, 0.90     0.86, 0.90     0.85, 1.07     0.85, 1.07
+16, 0       1.01, 0.86     1.01, 0.86     1.07, 1.04     1.07, 1.04
+16, 8       1.02, 0.85     1.02, 0.85     1.16, 1.06     1.16, 1.06
+16, 16      1.04, 0.86     1.04, 0.86     1.07, 1.05     1.07, 1.05
+16, 24      1.13, 0.91     1.13, 0.91     1.14, 1.05     1.14, 1.05
+16, 32      1.04, 0.88     1.04, 0.88     1.05, 1.04     1.05, 1.04
+24, 0       0.89, 0.83     0.89, 0.83     0.99, 0.98     0.99, 0.98
+24, 8       0.98, 0.81     0.98, 0.81     1.01, 1.00     1.01, 1.00
+24, 16      0.91, 0.81     0.91, 0.82     1.03, 1.01     1.03, 1.01
+24, 24      0.88, 0.87     0.88, 0.87     1.15, 1.00     1.15, 1.00
+24, 32      0.86, 0.85     0.87, 0.85     1.04, 0.98     1.04, 0.98
+32, 0       0.89, 0.81     0.89, 0.81     0.77, 0.94     0.77, 0.94
+32, 8       0.96, 0.83     0.96, 0.83     0.79, 0.97     0.79, 0.97
+32, 16      0.89, 0.78     0.89, 0.78     0.81, 1.00     0.81, 1.00
+32, 24      0.87, 0.84     0.87, 0.84     0.97, 0.97     0.97, 0.97
+32, 32      0.86, 0.83     0.86, 0.83     0.85, 0.94     0.85, 0.94
+==========  =============  =============  =============  =============
 
 The extremes of ECO 1 equal those of release 1.3 (run 43: 1.13% on VDD at
 (16, 24) um and 0.94% on VSS at (8, 24) um) and of the 1.25 GHz grade (run
 49: 1.16% on VDD at (16, 8) um), since neither ECO changes the grid or moves
-a cell. Run 73 took 39 minutes for the 24 runs at four at a time, and run 74
-44 minutes.
+a cell. ECO 2 gives the same figure as ECO 1 at every position of the
+1.25 GHz grade, and within 0.01% at three positions of the 1.0625 GHz grade.
+Run 73 took 39 minutes for the 24 runs at four at a time, and run 74 44
+minutes. Runs 78 and 79 ran side by side at three at a time beside the
+release runs, and took 65 minutes each.

@@ -833,6 +833,46 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - 47,715
+   * - 80 clean make signoff, 1062
+     - 1f627f3, from a clean checkout
+     - sign-off, stopped
+     - +24.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,644
+   * - 81 clean make signoff, 1062
+     - cb4eee6 (release 1.6)
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 43,688
+   * - 82 clean make signoff, 1250
+     - cb4eee6 (release 1.6)
+     - sign-off
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 47,715
+   * - 83 CI
+     - cb4eee6, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -866,7 +906,9 @@ change 2 on the routed layouts of release 1.5 and correct the feed points of
 the ECO sign-off (``runs/67_eco2.rst``). Run 71 is sign-off with every check
 that needs no testbench, and runs 75 and 76 the checks whose figures are
 recorded. Run 77 is the mutants check alone, and runs 68, 73, 74, 78 and 79
-sign-off's IR check alone.
+sign-off's IR check alone. Runs 80 to 83 release 1.6 from fresh clones
+(``runs/80_release.rst``). Their figures are those of the ECO 2 layouts, but
+run 80's, which stopped after the base of the 1.0625 GHz grade.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -924,6 +966,9 @@ Record                            Subject
 ``67_eco2.rst``                   Engineering change 2 on both grades and the feed
                                   points of the ECO sign-off: trials, sign-off and
                                   IR drop at every position (runs 67 to 79)
+``80_release.rst``                Release 1.6: fresh clones, sign-off of the six
+                                  configurations with the release bars, and CI
+                                  (runs 80 to 83)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
