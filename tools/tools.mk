@@ -13,6 +13,10 @@ SYNTH_SCRIPT   = tools/synth.tcl
 # SYNTHESIZE OUT_DIR SDC RTL_FILES..
 SYNTHESIZE     = $(SYNTHESIS) $(SYNTH_SCRIPT)
 
+# SPARE_SYNTHESIZE CONE_VERILOG TOP OUT_DIR CELLS..: the cone built from
+# the named cells alone
+SPARE_SYNTHESIZE = $(SYNTHESIS) tools/spare_cones.tcl
+
 # ==============================================================================
 # Router
 # ==============================================================================
