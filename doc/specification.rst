@@ -983,3 +983,298 @@ The rebuild of engineering change 1 by these scripts equals that of release
 unchanged, start their ``[frozen]`` comparison from the layout of
 engineering change 1, and list only the removed gates as exceptions. They
 bound ``cells_moved`` at 0 and ``cells_added`` at 60.
+
+14. Spare cells
+===============
+
+Release 1.7 places groups of spare cells in the routed layout of engineering
+change 2 of each grade, so that a late fix can be made in the metal and via
+layers alone. The function, the netlist of every other cell and the sign-off
+limits stay as in release 1.6. The spares are inserted by a stage of the
+flow (``make spare``, or ``make GRADE=xei_1250 spare``) from the plan of this
+section, which ``flow/spare_plan.py`` computes from the routed DEF of
+engineering change 2 (``make spare-plan``).
+
+14.1 Use
+--------
+
+A spare is used by a change of wires only. Each input that the fix needs
+leaves its group's tie net and joins the nets of the new function, and the
+spare's output, which no net reaches in this release, is routed to the new
+loads. A load pin taken over by the spare leaves its old net. An unused input
+of a used spare stays on the tie net if 0 leaves the function as wanted, or
+moves to the group's TIEHI output, which has no load in this release, if it
+needs 1 (the second input of a NAND2 used as an inverter). A spare flip-flop
+takes its clock from the leaf net of a neighbouring register of the same
+clock gate, its scan enable from that register's net, and enters that
+register's chain, as the new register of engineering change 1 did
+(section 12.2).
+
+Such a change is expected to touch M1 to M7 and the vias V1 to V6, since the
+spares' pins are on M1 and the signals route on M2 to M7. It leaves unchanged
+every layer below M1 (wells, diffusion, gates, implants and the local
+interconnect and contacts of the cells), so that the base masks are reused,
+and M8, M9, V7 and V8, which carry only the supply grid. Every cell keeps
+its place, so the sign-off configuration of such a change keeps
+``base_layers``.
+
+14.2 Mix
+--------
+
+The mix is derived from the cells that engineering changes 1 and 2 added
+(``make eco-cells``) and from the fixes that this design can be expected to
+need. The two changes added 46 and 50 cells in the 1.0625 GHz grade and 39
+and 49 in the 1.25 GHz grade. Reduced to simple functions they are AND and
+OR trees of two to five inputs (AND2 to AND5, OR2 to OR5, and the AND-OR
+forms AO21, AO32, AO221, AO332 and their OR-AND twins), 20 inverters in the
+1.0625 GHz grade, four XOR2 gates of the flag's rounding carry, and one scan
+flip-flop. ECO 2 copied four selection cones of eight-input AO332 gates, so
+the two-way selection is the function that the reduced changes need most. Late fixes
+of this block take the same forms: a decode term of an address or state (an
+AND or NAND tree, and inverters), the next state of a register (a two-way
+selection ahead of a flip-flop), an enable term (AND2 or OR2), an inverted
+sense (an inverter or an XNOR2), and a new status bit (a flip-flop and one
+more input of a read selection). The group is listed below.
+
+================  ====================  =====  ==========================================
+Function          Cell                  Count  Use
+================  ====================  =====  ==========================================
+Tie low           TIELOx1               1      drives every input of the group
+Tie high          TIEHIx1               1      a constant 1 for an unused input
+Inverter          INVx1                 2      inverted sense, decode terms
+Buffer            BUFx2                 1      a longer wire or a larger load
+NAND2, NOR2       NAND2x1, NOR2x1       2, 2   decode terms, any function
+AND2, OR2         AND2x2, OR2x2         1, 1   enable terms
+AND3, OR3         AND3x1, OR3x1         1, 1   wider terms in one level
+AO21, OA21        AO21x1, OA21x2        1, 1   set and clear terms of a next state
+AOI21, OAI21      AOI21x1, OAI21x1      1, 1   the same, inverted
+Two-way select    AO22x1, AOI22x1       2, 1   next state, a read selection
+XOR2, XNOR2       XOR2x1, XNOR2x1       1, 1   compares, carries, inverted sense
+Scan flip-flop    SDFHx1                1      a new register or status bit
+================  ====================  =====  ==========================================
+
+A group has 23 cells and 2.493 um2. The cells are the smallest of each
+function that synthesis may use: the barred ``xp`` and ``x1p`` sizes are left
+out, as in the netlist. The scan flip-flop is the design's own, SDFHx1, with
+an output QN. The group holds a second AO22x1 because the replay of
+section 14.5 found ECO 2 of the 1.0625 GHz grade two AO22x1 short with one.
+A spare is never swapped for a larger size, since that would change the
+base layers.
+
+All spares are LVT. LVT is the flavour of 90% of the cells, of every
+flip-flop and of the clock tree, so a spare placed into a path times like the
+cells around it. A spare's flavour cannot change in a metal-only fix, and an
+SLVT spare would leak ten times as much while idle (NAND2x1 at TT, 10.1 nW
+against 1.0 nW) and count against the 32% SLVT limit.
+
+14.3 Amount and distribution
+----------------------------
+
+The core is divided into a grid of tiles. A late fix lies anywhere in the
+core, so the pitch p is chosen so that four tiles' groups lie within the
+20 um reach of section 14.5 from every point. The worst point lies midway
+along a tile edge, with two tile centres p/2 away and two more at 1.118 p,
+so p must not exceed 17.9 um. The core divides into 10 columns of 16.33 um
+and 7 rows of 16.66 um. Nine columns would give 18.14 um.
+
+Every tile with a standard-cell region gets one group. That is 50 of the 70
+tiles: the other 20 lie wholly over the SRAMs and their halos. The columns
+beside the SRAM groups hold a strip 3.5 um wide between the halo and the
+tile edge, and their groups stand in that strip. A group stands only on
+sites that fill or decap cells hold in the routed layout, outside the SRAMs,
+their 2 um halos and the blocked channels.
+
+One group in each tile takes 124.7 um2, 1.87% of the placed cell area of
+the 1.0625 GHz grade. The amount is set at 2.5% of each grade's placed cell
+area, and the groups beyond one per tile go to the tiles by their logic
+area, the largest remainder first. Utilization lies between 53% and 81% in
+every tile, close to 60% in most, so a tile's logic area follows its
+standard-cell region, and full tiles of the centre and of the strips along
+the north and south edges get two groups. The figures are listed below.
+
+===================================  ==============  ==============
+Figure                               ``xei``         ``xei_1250``
+===================================  ==============  ==============
+Placed cell area of ECO 2            6,657.4 um2     6,932.8 um2
+Groups                               67              70
+Tiles with two groups                17              20
+Spare cells                          1,541           1,610
+Spare area                           167.0 um2       174.5 um2
+Share of the placed cell area        2.51%           2.52%
+Cell area with the spares            6,824.4 um2     7,107.3 um2
+===================================  ==============  ==============
+
+The cell area of the 1.0625 GHz grade stays within its goal of 7,019 um2.
+The spares only leak (1.0 nW for a NAND2x1 at TT), so power changes by a
+few microwatts.
+
+Within a group the cells are placed largest first, each on the free span
+nearest the group's centre. The tiles are taken from the densest, so that
+crowded tiles get the sites nearest their centres. Every cell lies within
+2.5 um of its group's centre, but in the narrow strips beside the SRAM
+halos, where a group can only grow along the strip: there the farthest cell
+lies 6.1 um from the centre in the 1.0625 GHz grade and 8.1 um in the
+1.25 GHz grade.
+
+14.4 Connection and names
+-------------------------
+
+Every input of a spare, the flip-flop's clock, data, scan input and scan
+enable included, is on its group's tie net, which the group's TIELOx1
+drives. Every output of a spare is unconnected, the TIEHIx1's too. So no
+spare is on a clock net or a scan chain, and the clock tree and the eight
+chains stay as they are.
+
+Spares are named ``spare_c<column>_r<row>_g<group>_<function>_<index>``,
+with the tile's column (0 to 9, west to east) and row (0 to 6, south to
+north), the group within the tile from 0, the function of the table in
+section 14.2 in lower case (``nand2``, ``sdff``) and the index within the
+group from 0. The tie net of a group is ``spare_c<column>_r<row>_g<group>_low``.
+A change finds the spares of a tile by ``spare_c4_r3_*``, and those of one
+function by ``spare_*_nand2_*``.
+
+14.5 Replay of engineering changes 1 and 2
+------------------------------------------
+
+Before any spare is placed, each of the two changes of each grade is made
+again from the plan (``make spare-replay``, ``scripts/spare_replay.py``).
+The cells that the change added are written as one module, each cell as the
+function of its Liberty view, and synthesis builds it again with every cell
+but the spare types barred. The cells of each type that it needs are set
+against the spares of the plan whose lower-left corner lies within 20 um of
+a site where the change placed a cell. The new register of ECO 1 counts as
+one SDFHx1. The counts of the 1.0625 GHz grade are listed below.
+
+============  ======  ==========  ======  ==========
+Spare type    ECO 1   ECO 1       ECO 2   ECO 2
+              needed  within 20   needed  within 20
+============  ======  ==========  ======  ==========
+INVx1         6       46          2       40
+BUFx2         0       23          0       20
+NAND2x1       5       46          0       40
+NOR2x1        0       47          0       40
+AND2x2        2       25          4       20
+OR2x2         9       22          0       20
+AND3x1        11      22          9       20
+OR3x1         7       24          13      20
+AO21x1        7       23          15      20
+OA21x2        6       23          0       20
+AOI21x1       0       23          1       20
+OAI21x1       0       24          0       20
+AO22x1        0       46          23      40
+AOI22x1       0       24          0       20
+XOR2x1        0       24          0       20
+XNOR2x1       0       24          4       20
+SDFHx1        1       23          0       20
+Total         54      489         71      420
+============  ======  ==========  ======  ==========
+
+The counts of the 1.25 GHz grade are listed below.
+
+============  ======  ==========  ======  ==========
+Spare type    ECO 1   ECO 1       ECO 2   ECO 2
+              needed  within 20   needed  within 20
+============  ======  ==========  ======  ==========
+INVx1         7       51          2       48
+BUFx2         0       25          0       24
+NAND2x1       3       50          0       48
+NOR2x1        0       50          0       48
+AND2x2        0       25          6       24
+OR2x2         5       24          2       23
+AND3x1        5       25          7       23
+OR3x1         6       25          12      24
+AO21x1        9       26          23      24
+OA21x2        6       25          0       24
+AOI21x1       2       26          0       24
+OAI21x1       0       25          1       24
+AO22x1        0       51          23      48
+AOI22x1       0       25          0       24
+XOR2x1        0       25          2       24
+XNOR2x1       0       25          2       24
+SDFHx1        1       25          0       24
+Total         44      528         80      502
+============  ======  ==========  ======  ==========
+
+Every type that a change needs is within reach in both grades, so both
+changes could have been made in metal with these spares. With one AO22x1 a
+group, ECO 2 of the 1.0625 GHz grade was two AO22x1 short (23 needed, 21
+within reach), so the group holds two. ECO 2 needs 1.4 times its 50 cells in
+the 1.0625 GHz grade and 1.6 times its 49 in the 1.25 GHz grade, since its
+AO332 and OR5 gates split into two or three spares each.
+
+The count is an upper bound of what a change can use. It is measured to the
+cells' lower-left corners, a spare counts if it lies near any cell of the
+change (the cells of ECO 1 spread over about 60 um), routing room is not
+judged, and each change is counted alone. Synthesis maps for area and does
+not weigh the spares near each site, so a shortfall of one type is no proof
+that no other mapping fits. The wiring of a spare flip-flop to a clock leaf
+and a chain is not judged either.
+
+14.6 Insertion stage
+--------------------
+
+The stage starts from the routed and filled database of engineering change 2
+of the grade, which ``make`` rebuilds byte for byte, and runs in a flow
+variant of its own (``base_spare``, ``g1250_spare``):
+
+1. The fill and decap cells are taken out.
+2. Each spare is created on its planned site, in the orientation of its row.
+   The planned sites are free of every start cell, so nothing is legalized
+   and no start cell moves.
+3. Every input of each spare is joined to its group's tie net. Outputs stay
+   unconnected.
+4. Global and detailed routing run incrementally, so only the tie nets get
+   wires. The fill is put back.
+5. The stage fails if a start cell moved, changed or vanished. The final
+   report, DEF, GDS, netlist and parasitics are written as for the other
+   levels, and the views by ``make ECO=spare views``.
+
+No timing repair runs, since no start cell or net but the fill changes.
+``make ECO=spare check-spares`` (``scripts/check_spares.py``) holds the
+final netlist and DEF to the plan: every spare is on its planned site, each
+input is on its group's tie net, which only the group's TIELOx1 drives,
+every output is unconnected, and every other cell has the master and
+connections that it had in engineering change 2, so that the clock tree and
+the scan chains are unchanged.
+
+The sign-off configurations ``signoff/xei_spare.toml`` and
+``signoff/xei_1250_spare.toml`` include the grade's limits and feed points
+unchanged, and compare the layout with engineering change 2. Their
+``[frozen]`` table keeps ports, placement, pins, pin order, outline, clock
+tree and logic, and the wires and vias of M8, M9, V7 and V8. The clock tree
+and logic checks count every new flip-flop as a new clock sink and
+register, although a spare flip-flop's clock is on its tie net, so the
+spare flip-flops are listed as exceptions, one a group. They bound
+``cells_moved``, ``cells_removed`` and ``cells_resized`` at 0 and
+``cells_added`` at the plan's count of the grade.
+
+14.7 Spares of each grade
+-------------------------
+
+The spares of each grade are listed below by type, as the plan places them.
+
+============  =============  =============  =============  =============
+Cell          ``xei``        ``xei``        ``xei_1250``   ``xei_1250``
+              cells          um2            cells          um2
+============  =============  =============  =============  =============
+TIELOx1       67             2.93           70             3.06
+TIEHIx1       67             2.93           70             3.06
+INVx1         134            5.86           140            6.12
+BUFx2         67             4.88           70             5.10
+NAND2x1       134            11.72          140            12.25
+NOR2x1        134            11.72          140            12.25
+AND2x2        67             5.86           70             6.12
+OR2x2         67             5.86           70             6.12
+AND3x1        67             5.86           70             6.12
+OR3x1         67             5.86           70             6.12
+AO21x1        67             5.86           70             6.12
+OA21x2        67             6.84           70             7.14
+AOI21x1       67             7.81           70             8.16
+OAI21x1       67             7.81           70             8.16
+AO22x1        134            17.58          140            18.37
+AOI22x1       67             9.77           70             10.21
+XOR2x1        67             11.72          70             12.25
+XNOR2x1       67             11.72          70             12.25
+SDFHx1        67             24.42          70             25.52
+Total         1,541          167.01         1,610          174.50
+============  =============  =============  =============  =============
