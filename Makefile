@@ -44,8 +44,11 @@ BASE_VARIANT  := $(FLOW_VARIANT)
 
 # ECO=eco1 or ECO=eco2 points the views, checks and sign-off at that change's
 # layout of the grade, which eco/eco.mk builds from the routed database before
-# it. The frozen layout's stages stay as they are.
+# it. ECO=spare points them at the spare layout of eco/spare.mk, which keeps
+# the sources of engineering change 2. The frozen layout's stages stay as
+# they are.
 ECO           ?=
+ECO_SOURCE     = $(if $(filter spare,$(ECO)),eco2,$(ECO))
 
 ifneq ($(ECO),)
 FLOW_VARIANT  := $(BASE_VARIANT)_$(ECO)
@@ -53,11 +56,11 @@ SIGNOFF_CONFIG = signoff/$(GRADE)_$(ECO).toml
 SIGNOFF_OUT    = build/signoff/$(GRADE)_$(ECO)
 VIEW           = $(GRADE)_$(ECO)
 VIEWS_VARIANT  = views_$(ECO)
-DESIGN_FILE    = eco/$(GRADE)_$(ECO).json
+DESIGN_FILE    = eco/$(GRADE)_$(ECO_SOURCE).json
 CHECKS_DIR    := $(CHECKS_DIR)_$(ECO)
 FLOORPLAN_DEF  = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/placed.def
 EQUIV_DB       = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/6_final.odb
-EQUIV_SYNTH    = $(FLOW_BUILD)/$(ECO)/synth
+EQUIV_SYNTH    = $(FLOW_BUILD)/$(ECO_SOURCE)/synth
 endif
 
 include tools/tools.mk
@@ -421,7 +424,8 @@ OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-s
              check-handoff-sdc check-liberty-arcs check-floorplan xcheck
 
 # Without ECO= the frozen layout of the grade is signed off first, then each
-# ECO in turn. SIGNOFF_FLAGS=--release passes the release bars to the command.
+# ECO and the spare layout in turn. SIGNOFF_FLAGS=--release passes the release
+# bars to the command.
 SIGNOFF_FLAGS ?=
 
 signoff: gds views $(POWER_BUILT) $(if $(ECO),,placed-def)
@@ -430,8 +434,8 @@ signoff: gds views $(POWER_BUILT) $(if $(ECO),,placed-def)
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(if $(ECO),,$(MAKE) --no-print-directory eco || status=1; \
-	for name in $(ECO_NAMES); do \
+	$(if $(ECO),,$(MAKE) --no-print-directory spare || status=1; \
+	for name in $(ECO_NAMES) spare; do \
 	    $(MAKE) --no-print-directory ECO=$$name signoff || status=1; \
 	done;) \
 	exit $$status
@@ -468,3 +472,5 @@ ir-table:
 
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/spare.mk
+-include eco/spare_replay.mk

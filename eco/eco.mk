@@ -8,7 +8,7 @@
 ECO_NAMES       = eco1 eco2
 ECO_BEFORE_eco2 = eco1
 
-ECO_NAME        = $(or $(ECO),eco1)
+ECO_NAME        = $(or $(ECO_SOURCE),eco1)
 ECO_BEFORE      = $(ECO_BEFORE_$(ECO_NAME))
 ECO_SOURCES     = build/$(ECO_NAME)
 ECO_SYNTH_DIR   = $(FLOW_BUILD)/$(ECO_NAME)/synth
@@ -68,7 +68,7 @@ eco: gds
 	    $(MAKE) --no-print-directory ECO=$$name eco-sources gds views || exit 1; \
 	done
 
-ifneq ($(ECO),)
+ifneq ($(filter $(ECO),$(ECO_NAMES)),)
 
 ECO_LIBS        = $(call check_libs,SS)
 

@@ -1,0 +1,206 @@
+# ============================================================================
+# xei_spare.toml : sign-off of the spare layout, 1.0625 GHz grade
+# ============================================================================
+
+include = ["signoff/xei.limits.toml", "signoff/xei.power.toml"]
+
+# The spare layout keeps the RTL and testbench of engineering change 2.
+design  = "eco/xei_eco2.json"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/eco2/synth/synth.v"
+def   = "build/flow/results/asap7/xei/base_spare/6_final.def"
+gds   = "build/flow/results/asap7/xei/base_spare/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# The frozen layout
+# ----------------------------------------------------------------------------
+# The spare groups stand in free sites of the routed layout of engineering
+# change 2. No start cell moves or changes, and only the groups' tie nets are
+# routed. The supply layers M8 and M9 and their vias stay as they are.
+[frozen]
+start  = "build/flow/results/asap7/xei/base_eco2/6_final.def"
+keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_*_sdff_*"]
+reason = "the spare scan flops (one in each group) have their clock, data, scan input and scan enable on their group's TIELO net and drive nothing, but the clock_tree and logic checks count every new flip-flop as a new clock sink and register"
+
+# ----------------------------------------------------------------------------
+# Goals of the spare layout
+# ----------------------------------------------------------------------------
+# Every goal of the grade holds with the spares: release 1.3's power and cell
+# area goals. The plan of the grade places 1,541 spare cells.
+[[goal]]
+figure = "power_mw"
+max    = 44.1
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7019
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1541
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xei_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xei_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Testbench of pass 3 and the passes around it
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "xei_tail_tb"
+files    = ["build/eco2/tb/xei_tb_pkg.sv", "build/eco2/tb/xei_tb_axi.sv", "build/eco2/tb/xei_tb_capture.sv",
+            "build/eco2/tb/xei_tb_seed.sv", "build/eco2/tb/xei_tail_tb.sv"]
+plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+reason = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock"
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Writes reach only CONFIG bits 2:0 and 11:8 and COMMAND bits 2:0, in the two
+# low byte lanes, so the other data bits and strobes are never read.
+[[allow]]
+what   = "unread_input"
+reason = "write data bits and strobes outside the fields of the register map (Interface Specification, section 6.3)"
+names  = [
+    "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+    "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+    "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+    "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
+
+# The tap index of a seed beat is a multiple of four.
+[[allow]]
+what   = "constant_output"
+reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient is a multiple of 4 (Interface Specification, section 5.1)"
+names  = ["seed_tap[0]", "seed_tap[1]"]
+
+# ----------------------------------------------------------------------------
+# Own checks of the spare layout, on bad inputs
+# ----------------------------------------------------------------------------
+# One spare's output is joined to its group's tie net in the final netlist,
+# so the spare check must find a loaded spare output.
+[[fault]]
+name    = "spare_output_connected"
+build   = '''sed -i '0,/^ NAND2x1_ASAP7_75t_L spare_c4_r3_g0_nand2_0 (/s//&.Y(spare_c4_r3_g0_low),\n    /' build/flow/results/asap7/xei/base_spare/6_final.v && grep -q '^    .Y(spare_c4_r3_g0_low),$' build/flow/results/asap7/xei/base_spare/6_final.v'''
+command = "make ECO=spare check-spares"
+says    = "FAIL  spare cells"
+needs   = [
+    "build/flow/spare/spare_plan.tsv",
+    "build/flow/results/asap7/xei/base_eco2/6_final.def",
+    "build/flow/results/asap7/xei/base_eco2/6_final.v",
+    "build/flow/results/asap7/xei/base_spare/6_final.v",
+    "build/flow/results/asap7/xei/base_spare/6_final.def",
+]
+
+# The patched RTL copy reads the flag inverted into STATUS bit 5, so the
+# spare layout's netlist no longer equals it. The build is not remade: the
+# damaged copy is not a prerequisite of the layout.
+[[fault]]
+name    = "equiv_spare_status_bit_5"
+build   = '''sed -i 's/status\[5\]     = saturated;/status[5]     = !saturated;/' build/eco2/rtl/xei_axi_regs.sv && grep -q 'status\[5\]     = !saturated;' build/eco2/rtl/xei_axi_regs.sv'''
+command = "make ECO=spare equiv"
+says    = "Verdict: NOT-EQUIVALENT"
+needs   = [
+    "build/flow/eco2/synth/synth.v",
+    "build/flow/eco2/synth/stages/adders.v",
+    "build/flow/eco2/synth/stages/cells.v",
+    "build/flow/eco2/synth/stages/clean.v",
+    "build/flow/eco2/synth/stages/filled.v",
+    "build/flow/eco2/synth/stages/hints.lec",
+    "build/flow/eco2/synth/stages/joined.v",
+    "build/flow/eco2/synth/stages/ladder.txt",
+    "build/flow/eco2/synth/stages/mapped.v",
+    "build/flow/eco2/synth/stages/merged.v",
+    "build/flow/eco2/synth/stages/picked.v",
+    "build/flow/eco2/synth/stages/read.v",
+    "build/flow/eco2/synth/stages/sized.v",
+    "build/flow/eco2/synth/stages/sums.v",
+    "build/flow/eco2/synth/stages/tidied.v",
+    "build/flow/eco2/synth/stages/w1.v",
+    "build/flow/eco2/synth/stages/w2.v",
+    "build/flow/eco2/synth/stages/w3.v",
+    "build/flow/eco2/synth/stages/w4.v",
+    "build/flow/eco2/synth/stages/words.v",
+    "build/flow/spare/spare_plan.tsv",
+    "build/flow/results/asap7/xei/base_eco2/6_final.def",
+    "build/flow/results/asap7/xei/base_eco2/6_final.odb",
+    "build/flow/results/asap7/xei/base_spare/5_route.odb",
+    "build/flow/results/asap7/xei/base_spare/6_final.odb",
+]
+
+# ----------------------------------------------------------------------------
+# Hand-off views, written by make ECO=spare views and copied by make ECO=spare
+# handoff
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/xei_spare.lef"
+built     = "build/flow/views_spare/xei_spare.lef"
+
+[[rebuilt]]
+committed = "handoff/xei_spare_ss.lib"
+built     = "build/flow/views_spare/xei_spare_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_spare_tt.lib"
+built     = "build/flow/views_spare/xei_spare_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_spare_ff.lib"
+built     = "build/flow/views_spare/xei_spare_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_spare_func.sdc"
+built     = "build/flow/views_spare/xei_spare_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/xei_spare_shift.sdc"
+built     = "build/flow/views_spare/xei_spare_shift.sdc"
