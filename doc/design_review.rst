@@ -88,6 +88,19 @@ testable shift, the cone matching and the dead-gate sweep, the ``[frozen]``
 exceptions, and the build from a clean checkout. The flag and every
 coefficient came out right. The review found R45 to R52.
 
+Release 1.7 places spare cells in the routed layouts of engineering change 2
+(Specification, section 14). The plan, with its replay of the two earlier
+changes, was reviewed before any spare was placed, on the plan's own sites
+against the routed DEFs of both grades. The cases worked through were the
+pitch derivation from every point of the standard-cell region, the group
+area and the amount, the counts by type, every planned site against the
+cells, taps, SRAMs, halos and blocked channels of the layout, the
+compactness of each group, the use of a spare gate and a spare flip-flop by
+a metal-only change, the load of a tie net, the replay's count against a
+one-to-one assignment, the names as queries, the ``[frozen]`` table of the
+sign-off configurations, and utilization, power and the flavour. The sites,
+counts, names and tie nets came out right. The review found R53 to R60.
+
 2. Findings
 ===========
 
@@ -592,6 +605,85 @@ recorded in ``runs/``.
        ``make signoff`` build the changes in order, and each clean build
        compares ECO 1's layout with release 1.5's byte for byte.
      - Run 67 and the release runs.
+   * - R53
+     - The replay counted every spare within 20 um of any cell of a change,
+       so one spare counted for many cells. ECO 2's rebuilt cone stands
+       close together: in the 1.25 GHz grade its 23 AO21x1 lie within 6.1 um
+       of (108.2, 40.9), with only 6 AO21x1 spares within 20 um. Matched one
+       to one, ECO 2 was 12 AO21x1 and 3 AO22x1 short in that grade and 12
+       cells short in the other, against the verdict "could be made".
+     - high
+     - The replay also matches each rebuilt cell, placed at the centre of the
+       cells on its nets, to its own spare within 20 um, and its verdict
+       follows that matching. The group holds two AND2x2 and two OR2x2,
+       after one each left ECO 1 two OR2x2 short. ECO 1 is matched in both
+       grades within 15 um. ECO 2 is listed as 19 and 15 AO22x1 short, with
+       its cause (Specification, section 14.5).
+     - ``make spare-replay`` in both grades.
+   * - R54
+     - A spare flip-flop with its clock on a TIELO net is an unclocked
+       register to a stock timer's ``check_setup``, which sign-off's
+       ``constrained`` check requires to be clean. The plan did not say
+       how the 54 and 94 spare flip-flops pass it.
+     - high
+     - Run 85 put two groups into a copy of ECO 2's layout and ran the
+       constrained, sdc and exceptions checks: they passed, since sign-off
+       takes a register clock pin on a constant net as tied. The frozen
+       check failed on ``clock_tree`` and ``logic`` for the two spare
+       flip-flops alone, which the configurations now list as exceptions
+       with their reason (section 14.6).
+     - Runs 85 and 86, sign-off of both spare layouts.
+   * - R55
+     - The spares raise the utilization that the floorplan check bounds. At
+       2.5% of the cell area the 1.0625 GHz grade would reach 57.55%
+       (cells and taps over the core less SRAMs and halos), against 57%.
+     - high
+     - The plan script checks the bound before it writes the plan. The
+       amount of the 1.0625 GHz grade is 1.50% (54 groups, 56.986%), the
+       most whole groups that the bound allows, and the group shrinks to
+       17 cells. The 1.25 GHz grade keeps 2.5% (59.914% against 60%).
+     - ``make spare-plan``, ``make ECO=spare check-floorplan`` in both grades.
+   * - R56
+     - The pitch was derived at the midpoint of a tile edge (1.118 p). The
+       point farthest from its fourth nearest tile centre lies at (p/3, p/3)
+       from a corner, 1.1785 p away, so the bound is 16.97 um, not 17.9 um.
+     - low
+     - Derivation corrected. The grid of 16.33 x 16.66 um puts the fourth
+       centre at most 19.43 um away, and nine columns would not.
+     - Specification, section 14.3.
+   * - R57
+     - "Four groups within 20 um of every point" fails near the core edge and
+       in the strips below and above the SRAM groups, 21% of the free area.
+       At (10, 10) two groups are in reach, at the southwest corner one.
+     - low
+     - The claim is given for the interior, with the share of the region
+       that has four groups in reach in each grade (72% and 96%) and at least
+       one everywhere.
+     - Specification, section 14.3.
+   * - R58
+     - The reason for LVT said that every flip-flop and the clock tree are
+       LVT. 501 of 6,521 flip-flops and 254 of 396 clock gates of the
+       1.0625 GHz grade are SLVT.
+     - low
+     - The reason is now the leakage and the SLVT limit, and a spare in a
+       path of SLVT cells is said to be slower than its neighbours.
+     - Specification, section 14.2.
+   * - R59
+     - A spare flip-flop joined to a neighbour's leaf breaks the limit of 16
+       flip-flops a clock gate: 308 of the 395 gated leaf nets of the
+       1.0625 GHz grade carry 16.
+     - low
+     - A leaf with fewer flip-flops is taken where the function allows,
+       else the change shows that leaf's slew and skew at sign-off.
+     - Specification, section 14.1.
+   * - R60
+     - Group ``spare_c2_r3_g0`` spans 11.3 um, because it had to stay in the
+       3.55 um strip of its tile, which is 79% full.
+     - low
+     - A group may take free sites up to 2 um outside its tile, and a narrow
+       strip takes no second group. Every cell now lies within 5.0 um of its
+       group's centre.
+     - ``make spare-plan`` in both grades.
 
 
 3. Testbench checks of release 1.2

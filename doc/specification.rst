@@ -1004,11 +1004,16 @@ spare's output, which no net reaches in this release, is routed to the new
 loads. A load pin taken over by the spare leaves its old net. An unused input
 of a used spare stays on the tie net if 0 leaves the function as wanted, or
 moves to the group's TIEHI output, which has no load in this release, if it
-needs 1 (the second input of a NAND2 used as an inverter). A spare flip-flop
-takes its clock from the leaf net of a neighbouring register of the same
-clock gate, its scan enable from that register's net, and enters that
-register's chain, as the new register of engineering change 1 did
-(section 12.2).
+needs 1 (the second input of a NAND2 used as an inverter).
+
+A spare flip-flop takes its clock from the leaf net of a neighbouring
+register of the same clock, its scan enable from that register's net, and
+enters that register's chain, as the new register of engineering change 1
+did (section 12.2). Most clock gates already drive 16 flip-flops (308 of the
+395 gated leaf nets of the 1.0625 GHz grade), the most that section 8
+allows, so a leaf with fewer is taken where the function allows. Otherwise
+the change must show the slew and skew of the leaf with 17 loads at
+sign-off.
 
 Such a change is expected to touch M1 to M7 and the vias V1 to V6, since the
 spares' pins are on M1 and the signals route on M2 to M7. It leaves unchanged
@@ -1029,12 +1034,12 @@ OR trees of two to five inputs (AND2 to AND5, OR2 to OR5, and the AND-OR
 forms AO21, AO32, AO221, AO332 and their OR-AND twins), 20 inverters in the
 1.0625 GHz grade, four XOR2 gates of the flag's rounding carry, and one scan
 flip-flop. ECO 2 copied four selection cones of eight-input AO332 gates, so
-the two-way selection is the function that the reduced changes need most. Late fixes
-of this block take the same forms: a decode term of an address or state (an
-AND or NAND tree, and inverters), the next state of a register (a two-way
-selection ahead of a flip-flop), an enable term (AND2 or OR2), an inverted
-sense (an inverter or an XNOR2), and a new status bit (a flip-flop and one
-more input of a read selection). The group is listed below.
+the two-way selection is the function that the reduced changes need most.
+Late fixes of this block take the same forms: a decode term of an address or
+state (an AND or NAND tree, and inverters), the next state of a register (a
+two-way selection ahead of a flip-flop), an enable term (AND2 or OR2), an
+inverted sense (an inverter or an XNOR2), and a new status bit (a flip-flop
+and one more input of a read selection). The group is listed below.
 
 ================  ====================  =====  ==========================================
 Function          Cell                  Count  Use
@@ -1043,78 +1048,93 @@ Tie low           TIELOx1               1      drives every input of the group
 Tie high          TIEHIx1               1      a constant 1 for an unused input
 Inverter          INVx1                 2      inverted sense, decode terms
 Buffer            BUFx2                 1      a longer wire or a larger load
-NAND2, NOR2       NAND2x1, NOR2x1       2, 2   decode terms, any function
-AND2, OR2         AND2x2, OR2x2         1, 1   enable terms
-AND3, OR3         AND3x1, OR3x1         1, 1   wider terms in one level
-AO21, OA21        AO21x1, OA21x2        1, 1   set and clear terms of a next state
-AOI21, OAI21      AOI21x1, OAI21x1      1, 1   the same, inverted
-Two-way select    AO22x1, AOI22x1       2, 1   next state, a read selection
+NAND2, NOR2       NAND2x1, NOR2x1       1, 1   decode terms, any function
+AND2, OR2         AND2x2, OR2x2         2, 2   enable terms, AND and OR trees
+AOI21, OAI21      AOI21x1, OAI21x1      1, 1   set and clear terms of a next state
+Two-way select    AO22x1                1      next state, a read selection
 XOR2, XNOR2       XOR2x1, XNOR2x1       1, 1   compares, carries, inverted sense
 Scan flip-flop    SDFHx1                1      a new register or status bit
 ================  ====================  =====  ==========================================
 
-A group has 23 cells and 2.493 um2. The cells are the smallest of each
-function that synthesis may use: the barred ``xp`` and ``x1p`` sizes are left
-out, as in the netlist. The scan flip-flop is the design's own, SDFHx1, with
-an output QN. The group holds a second AO22x1 because the replay of
-section 14.5 found ECO 2 of the 1.0625 GHz grade two AO22x1 short with one.
-A spare is never swapped for a larger size, since that would change the
-base layers.
+A group has 17 cells and 1.852 um2. The AOI and OAI gates take an AND or OR
+of two inputs and a third. The cells are the smallest of each function that
+synthesis may use: the barred ``xp`` and ``x1p`` sizes are left out, as in
+the netlist. The scan flip-flop is the design's own, SDFHx1, with an output
+QN. Wider terms (AND3, AO21, AO32) are built from two spares. The group is
+kept this small because the amount of the 1.0625 GHz grade is bound by its
+utilization (section 14.3). AND2 and OR2 come twice, because the replay of
+section 14.5 builds both changes mostly from them. A spare is never swapped
+for another size or flavour, since that would change the base layers.
 
-All spares are LVT. LVT is the flavour of 90% of the cells, of every
-flip-flop and of the clock tree, so a spare placed into a path times like the
-cells around it. A spare's flavour cannot change in a metal-only fix, and an
-SLVT spare would leak ten times as much while idle (NAND2x1 at TT, 10.1 nW
-against 1.0 nW) and count against the 32% SLVT limit.
+All spares are LVT, the flavour of 90% of the cells. An idle spare only
+leaks, and an SLVT spare leaks ten times as much as an LVT one (NAND2x1 at
+TT, 10.1 nW against 1.0 nW) and counts against the 32% SLVT limit. A spare
+used in a path of SLVT cells is slower than its neighbours, and the change
+must show its timing at sign-off.
 
 14.3 Amount and distribution
 ----------------------------
 
 The core is divided into a grid of tiles. A late fix lies anywhere in the
-core, so the pitch p is chosen so that four tiles' groups lie within the
-20 um reach of section 14.5 from every point. The worst point lies midway
-along a tile edge, with two tile centres p/2 away and two more at 1.118 p,
-so p must not exceed 17.9 um. The core divides into 10 columns of 16.33 um
-and 7 rows of 16.66 um. Nine columns would give 18.14 um.
+core, so the pitch p is chosen so that four tiles' centres lie within the
+20 um reach of section 14.5 from every interior point. The worst point lies
+at (p/3, p/3) from a tile corner, 1.1785 p from the fourth nearest centre,
+so p must not exceed 16.97 um. The core divides into 10 columns of 16.33 um
+and 7 rows of 16.66 um, which puts the fourth centre at most 19.43 um away.
+Nine columns (18.14 um) would put it 20.56 um away.
 
 Every tile with a standard-cell region gets one group. That is 50 of the 70
 tiles: the other 20 lie wholly over the SRAMs and their halos. The columns
-beside the SRAM groups hold a strip 3.5 um wide between the halo and the
+beside the SRAM groups hold a strip 3.55 um wide between the halo and the
 tile edge, and their groups stand in that strip. A group stands only on
 sites that fill or decap cells hold in the routed layout, outside the SRAMs,
-their 2 um halos and the blocked channels.
+their 2 um halos and the blocked channels, and it may take free sites up to
+2 um outside its tile.
 
-One group in each tile takes 124.7 um2, 1.87% of the placed cell area of
-the 1.0625 GHz grade. The amount is set at 2.5% of each grade's placed cell
-area, and the groups beyond one per tile go to the tiles by their logic
-area, the largest remainder first. Utilization lies between 53% and 81% in
-every tile, close to 60% in most, so a tile's logic area follows its
-standard-cell region, and full tiles of the centre and of the strips along
-the north and south edges get two groups. The figures are listed below.
+The spares count against the floorplan check's bound on utilization (cells
+and taps over the core less the SRAMs and their halos, section 7.1), which
+is 57% in the 1.0625 GHz grade and 60% in the 1.25 GHz grade. ECO 2 of the
+1.0625 GHz grade stands at 56.148%, so its spares may take 101.7 um2 at most,
+1.53% of its placed cell area. The amount is therefore 1.50% in that grade
+(54 groups) and 2.5% in the 1.25 GHz grade (94 groups), whose bound leaves
+room. Fifty groups of one a tile take 92.6 um2, and the groups beyond them
+go to the tiles by their logic area, the largest remainder first. A narrow
+strip beside an SRAM halo takes no second group, which would stretch along
+it. Utilization lies between 53% and 81% in every tile, close to 60% in
+most, so a tile's logic area follows its standard-cell region. The figures
+are listed below.
 
 ===================================  ==============  ==============
 Figure                               ``xei``         ``xei_1250``
 ===================================  ==============  ==============
 Placed cell area of ECO 2            6,657.4 um2     6,932.8 um2
-Groups                               67              70
-Tiles with two groups                17              20
-Spare cells                          1,541           1,610
-Spare area                           167.0 um2       174.5 um2
-Share of the placed cell area        2.51%           2.52%
-Cell area with the spares            6,824.4 um2     7,107.3 um2
+Groups                               54              94
+Tiles with two or three groups       4               40
+Spare cells                          918             1,598
+Spare area                           100.0 um2       174.1 um2
+Share of the placed cell area        1.502%          2.511%
+Cell area with the spares            6,757.4 um2     7,106.9 um2
+Utilization of ECO 2                 56.148%         58.455%
+Utilization with the spares          56.986%         59.914%
+Bound of the floorplan check         57%             60%
 ===================================  ==============  ==============
 
-The cell area of the 1.0625 GHz grade stays within its goal of 7,019 um2.
-The spares only leak (1.0 nW for a NAND2x1 at TT), so power changes by a
-few microwatts.
+The 1.0625 GHz grade sits 1.7 um2 under its bound, which the plan script
+checks before it writes the plan. Its cell area stays within its goal of
+7,019 um2. The spares only leak (1.0 nW for a NAND2x1 at TT), so power
+changes by a few microwatts.
+
+Four groups lie within 20 um of 72% of the standard-cell region of the
+1.0625 GHz grade and of 96% of the 1.25 GHz grade's, and at least one group
+of every point. Fewer lie in reach near the core edge and in the strips
+below and above the SRAM groups, where a tile has one group in the
+1.0625 GHz grade.
 
 Within a group the cells are placed largest first, each on the free span
 nearest the group's centre. The tiles are taken from the densest, so that
-crowded tiles get the sites nearest their centres. Every cell lies within
-2.5 um of its group's centre, but in the narrow strips beside the SRAM
-halos, where a group can only grow along the strip: there the farthest cell
-lies 6.1 um from the centre in the 1.0625 GHz grade and 8.1 um in the
-1.25 GHz grade.
+crowded tiles get the sites nearest their centres. In half of the groups
+every cell lies within 1.5 um of the group's centre, and in every group
+within 5.0 um. The farthest lie in the narrow strips beside the SRAM halos.
 
 14.4 Connection and names
 -------------------------
@@ -1123,7 +1143,8 @@ Every input of a spare, the flip-flop's clock, data, scan input and scan
 enable included, is on its group's tie net, which the group's TIELOx1
 drives. Every output of a spare is unconnected, the TIEHIx1's too. So no
 spare is on a clock net or a scan chain, and the clock tree and the eight
-chains stay as they are.
+chains stay as they are. A tie net has 33 input pins and no timing arc, and
+the TIELOx1 has no capacitance limit in its Liberty view.
 
 Spares are named ``spare_c<column>_r<row>_g<group>_<function>_<index>``,
 with the tile's column (0 to 9, west to east) and row (0 to 6, south to
@@ -1131,7 +1152,7 @@ north), the group within the tile from 0, the function of the table in
 section 14.2 in lower case (``nand2``, ``sdff``) and the index within the
 group from 0. The tie net of a group is ``spare_c<column>_r<row>_g<group>_low``.
 A change finds the spares of a tile by ``spare_c4_r3_*``, and those of one
-function by ``spare_*_nand2_*``.
+function by ``spare_*_nand2_*``. Each such pattern selects one cell type.
 
 14.5 Replay of engineering changes 1 and 2
 ------------------------------------------
@@ -1140,75 +1161,84 @@ Before any spare is placed, each of the two changes of each grade is made
 again from the plan (``make spare-replay``, ``scripts/spare_replay.py``).
 The cells that the change added are written as one module, each cell as the
 function of its Liberty view, and synthesis builds it again with every cell
-but the spare types barred. The cells of each type that it needs are set
-against the spares of the plan whose lower-left corner lies within 20 um of
-a site where the change placed a cell. The new register of ECO 1 counts as
-one SDFHx1. The counts of the 1.0625 GHz grade are listed below.
+but the spare types barred. The new register of ECO 1 counts as one SDFHx1.
+Two counts are set against the cells of each type that the rebuilt change
+needs:
 
-============  ======  ==========  ======  ==========
-Spare type    ECO 1   ECO 1       ECO 2   ECO 2
-              needed  within 20   needed  within 20
-============  ======  ==========  ======  ==========
-INVx1         6       46          2       40
-BUFx2         0       23          0       20
-NAND2x1       5       46          0       40
-NOR2x1        0       47          0       40
-AND2x2        2       25          4       20
-OR2x2         9       22          0       20
-AND3x1        11      22          9       20
-OR3x1         7       24          13      20
-AO21x1        7       23          15      20
-OA21x2        6       23          0       20
-AOI21x1       0       23          1       20
-OAI21x1       0       24          0       20
-AO22x1        0       46          23      40
-AOI22x1       0       24          0       20
-XOR2x1        0       24          0       20
-XNOR2x1       0       24          4       20
-SDFHx1        1       23          0       20
-Total         54      489         71      420
-============  ======  ==========  ======  ==========
+* pooled: the spares of the plan whose lower-left corner lies within 20 um
+  of any site where the change placed a cell;
+* matched: each rebuilt cell is put at the centre of the placed cells on
+  its nets, as the ECO stage placed the change's own (section 12.2), and is
+  matched to its own spare of its type within 20 um of that site, one spare
+  to one cell.
+
+A change could have been made in metal if every rebuilt cell is matched. The
+counts of the 1.0625 GHz grade are listed below.
+
+============  ======  ======  =======  ======  ======  =======
+Spare type    ECO 1   ECO 1   ECO 1    ECO 2   ECO 2   ECO 2
+              needed  pooled  matched  needed  pooled  matched
+============  ======  ======  =======  ======  ======  =======
+AND2x2        15      37      15       14      32      14
+AO22x1        4       19      4        27      16      8
+AOI21x1       7       18      7        12      16      12
+BUFx2         0       18      0        0       16      0
+INVx1         8       38      8        3       32      3
+NAND2x1       3       19      3        3       16      3
+NOR2x1        4       20      4        5       16      5
+OAI21x1       8       18      8        3       16      3
+OR2x2         14      37      14       14      32      14
+SDFHx1        1       18      1        0       16      0
+XNOR2x1       0       19      0        3       16      3
+XOR2x1        0       19      0        1       16      1
+Total         64      280     64       85      240     66
+============  ======  ======  =======  ======  ======  =======
 
 The counts of the 1.25 GHz grade are listed below.
 
-============  ======  ==========  ======  ==========
-Spare type    ECO 1   ECO 1       ECO 2   ECO 2
-              needed  within 20   needed  within 20
-============  ======  ==========  ======  ==========
-INVx1         7       51          2       48
-BUFx2         0       25          0       24
-NAND2x1       3       50          0       48
-NOR2x1        0       50          0       48
-AND2x2        0       25          6       24
-OR2x2         5       24          2       23
-AND3x1        5       25          7       23
-OR3x1         6       25          12      24
-AO21x1        9       26          23      24
-OA21x2        6       25          0       24
-AOI21x1       2       26          0       24
-OAI21x1       0       25          1       24
-AO22x1        0       51          23      48
-AOI22x1       0       25          0       24
-XOR2x1        0       25          2       24
-XNOR2x1       0       25          2       24
-SDFHx1        1       25          0       24
-Total         44      528         80      502
-============  ======  ==========  ======  ==========
+============  ======  ======  =======  ======  ======  =======
+Spare type    ECO 1   ECO 1   ECO 1    ECO 2   ECO 2   ECO 2
+              needed  pooled  matched  needed  pooled  matched
+============  ======  ======  =======  ======  ======  =======
+AND2x2        12      61      12       18      60      18
+AO22x1        4       30      4        30      31      15
+AOI21x1       4       30      4        10      30      10
+BUFx2         0       31      0        0       30      0
+INVx1         7       61      7        3       59      3
+NAND2x1       3       31      3        4       31      4
+NOR2x1        5       30      5        6       30      6
+OAI21x1       6       31      6        3       31      3
+OR2x2         12      60      12       19      59      19
+SDFHx1        1       30      1        0       30      0
+XNOR2x1       0       30      0        0       31      0
+XOR2x1        0       31      0        4       30      4
+Total         54      456     54       97      452     82
+============  ======  ======  =======  ======  ======  =======
 
-Every type that a change needs is within reach in both grades, so both
-changes could have been made in metal with these spares. With one AO22x1 a
-group, ECO 2 of the 1.0625 GHz grade was two AO22x1 short (23 needed, 21
-within reach), so the group holds two. ECO 2 needs 1.4 times its 50 cells in
-the 1.0625 GHz grade and 1.6 times its 49 in the 1.25 GHz grade, since its
-AO332 and OR5 gates split into two or three spares each.
+ECO 1 could have been made in metal in both grades, with every cell matched
+within 15 um. ECO 2 could not: it is short by 19 AO22x1 in the 1.0625 GHz
+grade and by 15 in the 1.25 GHz grade, and would need spares up to 55 um and
+35 um away. The cause is its form. It copied the four selection cones of
+bit 15 of the quotient whole, 32 cells of eight-input AO332 and OR5 gates
+close together in the normalizer, and their reduction needs 27 and 30
+two-way selections there. One AO22x1 a group gives 16 within 20 um in the
+1.0625 GHz grade, and the 57% bound of section 14.3 leaves no area for
+more. A metal-only fix of that size is not planned for: the spares serve
+changes of the size of ECO 1 and smaller.
 
-The count is an upper bound of what a change can use. It is measured to the
-cells' lower-left corners, a spare counts if it lies near any cell of the
-change (the cells of ECO 1 spread over about 60 um), routing room is not
-judged, and each change is counted alone. Synthesis maps for area and does
-not weigh the spares near each site, so a shortfall of one type is no proof
-that no other mapping fits. The wiring of a spare flip-flop to a clock leaf
-and a chain is not judged either.
+The pooled count is the larger, since one spare counts for any number of
+cells. The plan was changed twice on these counts before insertion. A group
+with one AND2 and one OR2 left ECO 1 of the 1.0625 GHz grade two OR2x2
+short, so the group holds two of each and one NAND2x1 fewer. A larger group
+with AND3, OR3, AO21, OA21 and a second AO22 passed the pooled count of both
+changes, but exceeded the utilization bound of the 1.0625 GHz grade.
+
+The matched count rests on estimated sites. A cell whose only placed
+neighbour is far off lands there, and several cells can share a site.
+Routing room, timing and the wiring of a spare flip-flop to a clock leaf and
+a chain are not judged, and each change is matched alone. Synthesis maps for
+area and does not weigh the spares near each site, so a shortfall is no
+proof that no other mapping fits.
 
 14.6 Insertion stage
 --------------------
@@ -1244,9 +1274,11 @@ unchanged, and compare the layout with engineering change 2. Their
 tree and logic, and the wires and vias of M8, M9, V7 and V8. The clock tree
 and logic checks count every new flip-flop as a new clock sink and
 register, although a spare flip-flop's clock is on its tie net, so the
-spare flip-flops are listed as exceptions, one a group. They bound
-``cells_moved``, ``cells_removed`` and ``cells_resized`` at 0 and
-``cells_added`` at the plan's count of the grade.
+spare flip-flops are listed as exceptions, one a group. Sign-off's timing
+takes a register clock pin on a tie net as tied, so the spare flip-flops
+leave no unclocked pin. The configurations bound ``cells_moved``,
+``cells_removed`` and ``cells_resized`` at 0 and ``cells_added`` at the
+plan's count of the grade.
 
 14.7 Spares of each grade
 -------------------------
@@ -1257,24 +1289,19 @@ The spares of each grade are listed below by type, as the plan places them.
 Cell          ``xei``        ``xei``        ``xei_1250``   ``xei_1250``
               cells          um2            cells          um2
 ============  =============  =============  =============  =============
-TIELOx1       67             2.93           70             3.06
-TIEHIx1       67             2.93           70             3.06
-INVx1         134            5.86           140            6.12
-BUFx2         67             4.88           70             5.10
-NAND2x1       134            11.72          140            12.25
-NOR2x1        134            11.72          140            12.25
-AND2x2        67             5.86           70             6.12
-OR2x2         67             5.86           70             6.12
-AND3x1        67             5.86           70             6.12
-OR3x1         67             5.86           70             6.12
-AO21x1        67             5.86           70             6.12
-OA21x2        67             6.84           70             7.14
-AOI21x1       67             7.81           70             8.16
-OAI21x1       67             7.81           70             8.16
-AO22x1        134            17.58          140            18.37
-AOI22x1       67             9.77           70             10.21
-XOR2x1        67             11.72          70             12.25
-XNOR2x1       67             11.72          70             12.25
-SDFHx1        67             24.42          70             25.52
-Total         1,541          167.01         1,610          174.50
+TIELOx1       54             2.36           94             4.11
+TIEHIx1       54             2.36           94             4.11
+INVx1         108            4.72           188            8.22
+BUFx2         54             3.94           94             6.85
+NAND2x1       54             4.72           94             8.22
+NOR2x1        54             4.72           94             8.22
+AND2x2        108            9.45           188            16.45
+OR2x2         108            9.45           188            16.45
+AOI21x1       54             6.30           94             10.96
+OAI21x1       54             6.30           94             10.96
+AO22x1        54             7.09           94             12.33
+XOR2x1        54             9.45           94             16.45
+XNOR2x1       54             9.45           94             16.45
+SDFHx1        54             19.68          94             34.26
+Total         918            99.99          1,598          174.04
 ============  =============  =============  =============  =============

@@ -10,10 +10,18 @@ SPARE_DIR        = $(FLOW_BUILD)/spare
 SPARE_PLAN       = $(SPARE_DIR)/spare_plan.tsv
 SPARE_RESULTS    = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_spare
 
-# Tiles of the grid and the spare area over the placed cell area, in percent
+# Tiles of the grid, the spare area over the placed cell area in percent, and
+# the floorplan check's bound on utilization, which the spares count against
 # (Specification, section 14.3)
 SPARE_TILES      = 10 7
+
+ifeq ($(GRADE),xei)
+SPARE_SHARE      = 1.51
+SPARE_MOST       = 57
+else
 SPARE_SHARE      = 2.5
+SPARE_MOST       = 60
+endif
 
 .PHONY: spare spare-plan check-spares spare-image
 
@@ -23,8 +31,10 @@ SPARE_SHARE      = 2.5
 
 spare-plan: $(SPARE_PLAN)
 
-$(SPARE_PLAN): $(SPARE_START)/6_final.def flow/spare_plan.py scripts/layout_reader.py
-	python3 flow/spare_plan.py $< $(SPARE_DIR) $(LEFS) --tiles $(SPARE_TILES) --share $(SPARE_SHARE)
+$(SPARE_PLAN): $(SPARE_START)/6_final.def flow/spare_plan.py scripts/layout_reader.py scripts/check_floorplan.py \
+               eco/spare.mk
+	python3 flow/spare_plan.py $< $(SPARE_DIR) $(LEFS) --tiles $(SPARE_TILES) --share $(SPARE_SHARE) \
+	    --utilization-most $(SPARE_MOST)
 
 # ==============================================================================
 # Layout

@@ -15,5 +15,5 @@ SPARE_REPLAY_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 # on a missing one, where a prerequisite would start a layout run.
 spare-replay:
 	python3 scripts/spare_replay.py --grade $(GRADE) --plan $(SPARE_REPLAY_PLAN) --out $(SPARE_REPLAY_DIR) \
-	    --synthesize "$(SPARE_SYNTHESIZE)" $(SPARE_REPLAY_LIBS:%=--lib %) \
+	    --synthesize "$(SPARE_SYNTHESIZE)" $(SPARE_REPLAY_LIBS:%=--lib %) $(LEFS:%=--lef %) \
 	    $(foreach name,$(ECO_NAMES),--eco $(name) $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(name))

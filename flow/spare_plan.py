@@ -11,6 +11,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from check_floorplan import union_area  # noqa: E402
 from layout_reader import LayoutError, open_text, read_def, read_masters  # noqa: E402
 
 # ==============================================================================
@@ -25,18 +26,13 @@ MIX = [
     ("tiehi", "TIEHIx1", 1),
     ("inv", "INVx1", 2),
     ("buf", "BUFx2", 1),
-    ("nand2", "NAND2x1", 2),
-    ("nor2", "NOR2x1", 2),
-    ("and2", "AND2x2", 1),
-    ("or2", "OR2x2", 1),
-    ("and3", "AND3x1", 1),
-    ("or3", "OR3x1", 1),
-    ("ao21", "AO21x1", 1),
-    ("oa21", "OA21x2", 1),
+    ("nand2", "NAND2x1", 1),
+    ("nor2", "NOR2x1", 1),
+    ("and2", "AND2x2", 2),
+    ("or2", "OR2x2", 2),
     ("aoi21", "AOI21x1", 1),
     ("oai21", "OAI21x1", 1),
-    ("ao22", "AO22x1", 2),
-    ("aoi22", "AOI22x1", 1),
+    ("ao22", "AO22x1", 1),
     ("xor2", "XOR2x1", 1),
     ("xnor2", "XNOR2x1", 1),
     ("sdff", "SDFHx1", 1),
@@ -47,6 +43,10 @@ FLAVOUR = "_ASAP7_75t_L"
 FILL = re.compile(r"^(FILLER|DECAP)")
 HALO = 2.0
 SITE = "asap7sc7p5t"
+
+# A group may take free sites this far outside its tile, so that a group in
+# a narrow strip beside an SRAM halo need not stretch along the strip.
+REACH = 2.0
 
 
 def mix_masters():
@@ -118,6 +118,7 @@ class Layout:
 
         keepouts = read_blockages(def_path)
         self.cells = []
+        self.halos = []
         for name, master, status, x, y, _ in layout["components"]:
             if master not in masters:
                 raise LayoutError(f"{def_path}: component {name} of unknown master {master}")
@@ -129,6 +130,7 @@ class Layout:
             if kind.startswith("BLOCK"):
                 halo = round(HALO * self.scale)
                 keepouts.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+                self.halos.append(keepouts[-1])
             elif not FILL.match(master):
                 self.cells.append((name, master, box))
         self.keepouts = keepouts
@@ -197,18 +199,22 @@ def tile_figures(layout, columns, rows):
     return pitch_x, pitch_y, region, free, logic
 
 
-def share_groups(tiles, logic, total):
-    """One group in every tile, the rest by logic area, largest remainder first."""
+def share_groups(tiles, wide, logic, total):
+    """One group in every tile, the rest by logic area, largest remainder first.
+
+    Only wide tiles take more than one: in a narrow strip a second group
+    would stretch along it.
+    """
     groups = {tile: 1 for tile in tiles}
     extra = total - len(tiles)
     if extra < 0:
         raise LayoutError(f"{total} groups do not give one to each of {len(tiles)} tiles")
-    weight = sum(logic[tile] for tile in tiles)
-    quotas = {tile: extra * logic[tile] / weight for tile in tiles}
-    for tile in tiles:
+    weight = sum(logic[tile] for tile in wide)
+    quotas = {tile: extra * logic[tile] / weight for tile in wide}
+    for tile in wide:
         groups[tile] += int(quotas[tile])
     remaining = extra - sum(int(quota) for quota in quotas.values())
-    for tile in sorted(tiles, key=lambda tile: (int(quotas[tile]) - quotas[tile], tile))[:remaining]:
+    for tile in sorted(wide, key=lambda tile: (int(quotas[tile]) - quotas[tile], tile))[:remaining]:
         groups[tile] += 1
     return groups
 
@@ -257,7 +263,8 @@ def group_targets(layout, tile, count, pitch_x, pitch_y):
     for index in range(count):
         column, row = index % across, index // across
         targets.append((x0 + (column + 0.5) * (x1 - x0) / across, y0 + (row + 0.5) * (y1 - y0) / down))
-    return targets, (round(x0), round(y0), round(x1), round(y1))
+    reach = REACH * layout.scale
+    return targets, (round(x0 - reach), round(y0 - reach), round(x1 + reach), round(y1 + reach))
 
 
 def place_group(layout, target, box, masters):
@@ -286,6 +293,8 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--tiles", nargs=2, type=int, default=(10, 7), metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--share", type=float, required=True, help="spare area over the placed cell area, percent")
+    parser.add_argument("--utilization-most", type=float, required=True,
+                        help="bound of the floorplan check on cells and taps over the core less SRAMs and halos, percent")
     arguments = parser.parse_args()
 
     try:
@@ -307,8 +316,9 @@ def main():
     tiles = sorted(tile for tile in region if free[tile] >= 2 * group_area)
     skipped = sorted(tile for tile in region if tile not in tiles)
     total = round(arguments.share / 100 * cell_area / group_area)
+    wide = [tile for tile in tiles if region[tile] >= 0.5 * pitch_x * pitch_y / square]
     try:
-        groups = share_groups(tiles, logic, total)
+        groups = share_groups(tiles, wide, logic, total)
     except LayoutError as error:
         sys.exit(f"spare_plan: {error}")
 
@@ -335,6 +345,16 @@ def main():
             for name, master, x, y in placed:
                 plan.append((name, master, x, y, layout.orient[y], prefix, tile[0], tile[1]))
 
+    # Utilization as the floorplan check counts it
+    left, bottom, right, top = layout.core
+    halos = [(max(box[0], left), max(box[1], bottom), min(box[2], right), min(box[3], top)) for box in layout.halos]
+    free_area = ((right - left) * (top - bottom) - union_area(halos)) / square
+    used = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box in layout.cells) / square
+    before = 100 * used / free_area
+    after = 100 * (used + sum(layout.widths[master] * layout.height for _, master, *_ in plan) / square) / free_area
+    if after > arguments.utilization_most:
+        sys.exit(f"spare_plan: utilization {after:.3f}% with the spares, above {arguments.utilization_most:g}%")
+
     out_dir = Path(arguments.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
     with open(out_dir / "spare_plan.tsv", "w") as table:
@@ -348,10 +368,12 @@ def main():
     lines = [
         f"tiles {columns} x {rows}, pitch {pitch_x / layout.scale:.3f} x {pitch_y / layout.scale:.3f} um",
         f"tiles with groups {len(tiles)}, without standard-cell region {columns * rows - len(region)}, "
-        f"too little free area {len(skipped)} {skipped}",
+        f"too little free area {len(skipped)} {skipped}, narrow {len(tiles) - len(wide)}",
         f"group {group_cells} cells, {group_area:.3f} um2",
         f"groups {len(spreads)}, cells {len(plan)}, area {area:.2f} um2, "
         f"{100 * area / cell_area:.2f}% of the placed cell area, {cell_area:.1f} um2",
+        f"utilization {before:.3f}% before, {after:.3f}% with the spares, at most {arguments.utilization_most:g}% "
+        f"(cells and taps over {free_area:.2f} um2)",
         f"largest distance of a cell from its group's centre {max(spreads):.2f} um, "
         f"{sorted(spreads)[len(spreads) // 2]:.2f} um in the median group",
     ]

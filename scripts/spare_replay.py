@@ -3,14 +3,16 @@
 # spare_replay.py : engineering changes made again from spare cells
 # ==============================================================================
 """Usage: spare_replay.py --grade NAME --plan PLAN.tsv --out DIR --synthesize COMMAND
-                       --lib LIBERTY.. --eco NAME FOLDER..
+                       --lib LIBERTY.. --lef LEF.. --eco NAME FOLDER..
 
 Takes the cells that each ECO added from FOLDER/eco_patch.tcl, writes their
 cone as a Verilog module, and has COMMAND build it from the spare types of
 the plan alone. COMMAND is run as COMMAND CONE.v TOP OUT_DIR CELLS.. and
-must leave OUT_DIR/cell_usage.txt. The cells needed are then set against the
-spare cells of the plan near the sites where the ECO placed its own cells
-(FOLDER/eco_changes.txt). The table is printed and written to DIR/replay.rst.
+must leave OUT_DIR/cell_usage.txt and OUT_DIR/netlist.v. The cells needed
+are then set against the spare cells of the plan near the sites where the
+ECO placed its own cells (FOLDER/eco_changes.txt), and each rebuilt cell,
+placed on the routed layout of the ECO (FOLDER/6_final.def), is given a
+spare of its own. The table is printed and written to DIR/replay.rst.
 """
 
 import argparse
@@ -24,8 +26,12 @@ from collections import Counter
 from pathlib import Path
 
 from eco_cells import CELL, PIN, RECONNECT, REGISTER
+from layout_reader import LayoutError, read_def, read_masters, read_nets
 
 RADIUS_NM = 20000
+RADIUS_STEP_NM = 5000
+RADIUS_LIMIT_NM = 100000
+PLACEMENT_ROUNDS = 8
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 PLAN_COLUMNS = ["name", "master", "x_um", "y_um", "orient", "group", "column", "row"]
 TIE = re.compile(r"TIE(HI|LO)")
@@ -382,7 +388,7 @@ def read_plan(path, text, library):
             raise ReplayError(f"{path}:{number}: spare {name} is named twice")
         names.add(name)
         try:
-            spares.append((master, round(float(x) * 1000), round(float(y) * 1000)))
+            spares.append((name, master, round(float(x) * 1000), round(float(y) * 1000)))
         except (ValueError, OverflowError):
             raise ReplayError(f"{path}:{number}: position {x} {y} is no number")
     if not spares:
@@ -392,10 +398,301 @@ def read_plan(path, text, library):
 
 def spares_near(spares, sites):
     found = Counter()
-    for master, x, y in spares:
+    for _, master, x, y in spares:
         if any((x - site_x) ** 2 + (y - site_y) ** 2 <= RADIUS_NM ** 2 for site_x, site_y in sites):
             found[master] += 1
     return found
+
+
+# ==============================================================================
+# Routed layout
+# ==============================================================================
+
+def read_layout(path, masters):
+    """Centres of the placed cells of a DEF in nm, and its nets."""
+    if not Path(path).is_file():
+        raise ReplayError(f"missing DEF {path}")
+    try:
+        layout = read_def(path)
+        nets = read_nets(path)
+    except LayoutError as error:
+        raise ReplayError(f"cannot read DEF: {error}")
+
+    centres = {}
+    for name, master, status, x, y, orientation in layout["components"]:
+        if master not in masters:
+            raise ReplayError(f"{path}: master {master} of {name} is in no LEF")
+        if status not in ("PLACED", "FIXED"):
+            continue
+        _, width, height = masters[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        centres[name] = ((x + width / 2) * 1000, (y + height / 2) * 1000)
+    return centres, nets
+
+
+# ==============================================================================
+# Rebuilt netlist
+# ==============================================================================
+
+NETLIST_TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[bB][01]+)|([().,;=])|(\S)")
+
+
+def read_netlist(path, top, library):
+    """Ports, cells and aliases of the synthesized cone."""
+    text = read_text(path, "rebuilt netlist")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+
+    statements = [[]]
+    for match in NETLIST_TOKEN.finditer(text):
+        escaped, name, constant, mark, other = match.groups()
+        if other:
+            raise ReplayError(f"{path}: unexpected {other!r}")
+        if mark == ";":
+            statements.append([])
+        elif escaped or name:
+            statements[-1].append(("name", escaped or name))
+        else:
+            statements[-1].append(("const" if constant else "mark", constant or mark))
+    if statements[-1] != [("name", "endmodule")]:
+        raise ReplayError(f"{path}: no endmodule at the end")
+    statements.pop()
+
+    def words(statement):
+        return [text for _, text in statement]
+
+    header = words(statements[0]) if statements else []
+    if header[:3] != ["module", top, "("] or header[-1] != ")":
+        raise ReplayError(f"{path}: no module {top}")
+    ports = {}
+    wires = set()
+    aliases = {}
+    cells = []
+    for statement in statements[1:]:
+        items = words(statement)
+        kinds = [kind for kind, _ in statement]
+        if not items:
+            continue
+        if items[0] in ("input", "output", "wire"):
+            names = items[1::2]
+            if any(kind != "name" for kind in kinds[1::2]) or any(mark != "," for mark in items[2::2]):
+                raise ReplayError(f"{path}: unread declaration: {' '.join(items[:6])}")
+            for net in names:
+                if items[0] == "wire":
+                    wires.add(net)
+                else:
+                    ports[net] = items[0]
+        elif items[0] == "assign":
+            if len(items) != 4 or items[2] != "=" or kinds[1] != "name" or kinds[3] != "name":
+                raise ReplayError(f"{path}: unread assign: {' '.join(items)}")
+            aliases[items[1]] = items[3]
+        elif len(items) >= 4 and kinds[:2] == ["name", "name"] and items[2] == "(" and items[-1] == ")":
+            master, name = items[:2]
+            pins_of_cell = library_cell(library, master, f"{path}: cell {name}")
+            connections = {}
+            body = statement[3:-1]
+            while body:
+                if len(body) < 4 or [text for _, text in body[:3:2]] != [".", "("] or body[1][0] != "name":
+                    raise ReplayError(f"{path}: unread connection of {name}: {' '.join(items[:8])}")
+                pin = body[1][1]
+                if body[3][1] == ")":
+                    net, body = None, body[4:]
+                elif len(body) >= 5 and body[4][1] == ")" and body[3][0] in ("name", "const"):
+                    net = body[3][1] if body[3][0] == "name" else None
+                    body = body[5:]
+                else:
+                    raise ReplayError(f"{path}: unread connection {pin} of {name}")
+                if pin not in pins_of_cell or pins_of_cell[pin].get("direction") not in ("input", "output"):
+                    raise ReplayError(f"{path}: {master} has no pin {pin} ({name})")
+                if pin in connections:
+                    raise ReplayError(f"{path}: pin {pin} of {name} is connected twice")
+                connections[pin] = net
+                if body and body[0][1] == ",":
+                    body = body[1:]
+            cells.append((name, master, connections))
+        else:
+            raise ReplayError(f"{path}: unread statement: {' '.join(items[:6])}")
+    return ports, wires, aliases, cells
+
+
+# ==============================================================================
+# Sites of the rebuilt cells
+# ==============================================================================
+
+def mean_site(points):
+    if not points:
+        return None
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def place_cone(eco, path, netlist, library, layout, reconnects, registers, added):
+    """Site in nm of every rebuilt cell, with the round that placed it.
+
+    A placed cell counts once for each of its pins on a net, and a net once
+    for each pin of the cell on it, as in the ECO stage."""
+    ports, wires, aliases, cells = netlist
+    centres, nets = layout
+
+    def resolve(net):
+        seen = set()
+        while net in aliases:
+            if net in seen:
+                raise ReplayError(f"{path}: assign loop on {net}")
+            seen.add(net)
+            net = aliases[net]
+        return net
+
+    def placed_on(net):
+        if net not in nets:
+            raise ReplayError(f"{eco}: net {net} of the rebuilt cone is not in the DEF")
+        points = []
+        for instance, _ in nets[net][1]:
+            if instance == "PIN" or instance in added:
+                continue
+            if instance not in centres:
+                raise ReplayError(f"{eco}: {instance} on net {net} is not placed in the DEF")
+            points.append(centres[instance])
+        return points
+
+    # Nets of each cell, and the cells on each net
+    cell_nets = {}
+    on_net = {}
+    drivers = {}
+    for name, master, connections in cells:
+        pins_of_cell = library_cell(library, master, f"{eco} rebuilt cell {name}")
+        cell_nets[name] = []
+        for pin, net in connections.items():
+            if net is None:
+                continue
+            net = resolve(net)
+            cell_nets[name].append(net)
+            on_net.setdefault(net, []).append(name)
+            if pins_of_cell[pin]["direction"] == "output":
+                if net in drivers:
+                    raise ReplayError(f"{path}: net {net} is driven by {drivers[net]} and {name}")
+                drivers[net] = name
+
+    # Placed cells of the layout on the cone inputs
+    anchors = {}
+    for net in on_net:
+        if net in drivers:
+            if ports.get(net) != "output" and net not in wires:
+                raise ReplayError(f"{path}: net {net} of the rebuilt cone is not declared")
+            anchors[net] = []
+        elif ports.get(net) == "input":
+            anchors[net] = placed_on(net)
+        else:
+            raise ReplayError(f"{path}: net {net} of the rebuilt cone has no driver")
+
+    # Changed registers on the cone outputs
+    for register, _, net in reconnects:
+        net = resolve(net)
+        if net in anchors:
+            anchors[net].append(centres[register])
+
+    # A new register stands at the centre of its data cone. Its own output
+    # is left out, since the ECO stage had not placed the register yet when
+    # it looked at the cone.
+    sites = {}
+    for register, _, data, output in registers:
+        data, output = resolve(data), resolve(output)
+        start = set()
+        seen = set()
+        queue = [data]
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in drivers:
+                queue += cell_nets[drivers[net]]
+            elif net != output:
+                start.add(net)
+        site = mean_site([point for net in sorted(start) for point in placed_on(net)])
+        if site is None:
+            raise ReplayError(f"{eco}: no placed cell on the data cone of {register}")
+        sites[register] = (site, 0)
+        for net in (data, output):
+            if net in anchors:
+                anchors[net].append(site)
+
+    # Cells that only meet other rebuilt cells are taken in later rounds
+    waiting = [name for name, _, _ in cells]
+    for number in range(1, PLACEMENT_ROUNDS + 1):
+        placed = {}
+        for name in waiting:
+            points = []
+            for net in cell_nets[name]:
+                points += anchors[net]
+                points += [sites[other][0] for other in on_net[net] if other != name and other in sites]
+            site = mean_site(points)
+            if site is not None:
+                placed[name] = (site, number)
+        sites.update(placed)
+        waiting = [name for name in waiting if name not in placed]
+        if not waiting:
+            break
+    if waiting:
+        raise ReplayError(f"{eco}: {len(waiting)} rebuilt cells have no placed neighbour after "
+                          f"{PLACEMENT_ROUNDS} rounds: {' '.join(waiting)}")
+    return sites
+
+
+# ==============================================================================
+# Matching
+# ==============================================================================
+
+def rank_spares(cells, spares):
+    """Spares of the type of each cell, nearest first, with squared distances."""
+    ranked = {}
+    for name, master, x, y in cells:
+        ranked[name] = sorted(((spare_x - x) ** 2 + (spare_y - y) ** 2, index)
+                              for index, (_, spare_master, spare_x, spare_y) in enumerate(spares)
+                              if spare_master == master)
+    return ranked
+
+
+def match_spares(ranked, radius):
+    """Spare of each cell, one to one, within the radius.
+
+    A maximum matching by augmenting paths. Cells are taken by name and
+    spares by distance, so that every run gives the same pairs."""
+    owner = {}
+
+    def augment(name, seen):
+        for distance, index in ranked[name]:
+            if distance > radius ** 2:
+                break
+            if index in seen:
+                continue
+            seen.add(index)
+            if index not in owner or augment(owner[index], seen):
+                owner[index] = name
+                return True
+        return False
+
+    for name in sorted(ranked):
+        augment(name, set())
+    return {name: index for index, name in owner.items()}
+
+
+def full_radius(ranked):
+    for radius in range(RADIUS_STEP_NM, RADIUS_LIMIT_NM + 1, RADIUS_STEP_NM):
+        if len(match_spares(ranked, radius)) == len(ranked):
+            return radius
+    return None
+
+
+def write_matching(path, rebuilt, sites, matching, spares):
+    lines = ["cell\tmaster\tx_um\ty_um\tround\tspare\tdistance_um"]
+    for name, master, x, y in rebuilt:
+        spare, distance = "-", "-"
+        if name in matching:
+            spare, _, spare_x, spare_y = spares[matching[name]]
+            distance = f"{((spare_x - x) ** 2 + (spare_y - y) ** 2) ** 0.5 / 1000:.3f}"
+        lines.append(f"{name}\t{master}\t{x / 1000:.3f}\t{y / 1000:.3f}\t{sites[name][1]}\t{spare}\t{distance}")
+    path.write_text("\n".join(lines) + "\n")
 
 
 # ==============================================================================
@@ -408,18 +705,20 @@ def eco_title(eco):
 
 
 def table(grade, results, types):
+    radius = f"{RADIUS_NM / 1000:g} um"
     headings = ["Spare type"]
     for eco, _ in results:
-        headings += [f"{eco_title(eco)} needed", f"{eco_title(eco)} within {RADIUS_NM / 1000:g} um"]
+        headings += [f"{eco_title(eco)} needed", f"{eco_title(eco)} within {radius}", f"{eco_title(eco)} matched"]
+    columns = ("needed", "near", "matched")
     rows = []
     for cell in types:
         row = [cell]
         for _, result in results:
-            row += [str(result["needed"][cell]), str(result["near"][cell])]
+            row += [str(result[column][cell]) for column in columns]
         rows.append(row)
     total = ["Total"]
     for _, result in results:
-        total += [str(sum(result["needed"][cell] for cell in types)), str(sum(result["near"][cell] for cell in types))]
+        total += [str(sum(result[column][cell] for cell in types)) for column in columns]
     rows.append(total)
 
     widths = [max(len(row[column]) for row in [headings] + rows) for column in range(len(headings))]
@@ -432,17 +731,25 @@ def table(grade, results, types):
     text = [title, "=" * len(title), ""]
     text += ["The cells that each change needs when it is built again from the spare",
              "types alone are listed below, beside the spare cells whose lower-left",
-             f"corner lies within {RADIUS_NM / 1000:g} um of a site where the change placed a cell.", ""]
+             f"corner lies within {radius} of a site where the change placed a cell.",
+             "Each rebuilt cell is put at the centre of the placed cells on its nets,",
+             "as the change placed its own, and is matched to a spare of its type within",
+             f"{radius} of that site. A spare serves one cell only, and the verdicts",
+             "below follow this matching.", ""]
     text += [rule, line(headings), rule] + [line(row) for row in rows] + [rule, ""]
     for eco, result in results:
         added = f"{result['size']['cells']} cells"
         if result["size"]["registers"]:
             added += f" and {result['size']['registers']} register" + ("s" if result["size"]["registers"] > 1 else "")
         needed = sum(result["needed"].values())
-        short = [f"{cell} {result['needed'][cell] - result['near'][cell]}" for cell in types
-                 if result["needed"][cell] > result["near"][cell]]
+        short = [f"{cell} {result['needed'][cell] - result['matched'][cell]}" for cell in types
+                 if result["needed"][cell] > result["matched"][cell]]
         verdict = f"is short by {', '.join(short)}" if short else "could be made in metal"
         text.append(f"{eco_title(eco)} added {added} and needs {needed} spare cells, so it {verdict}.")
+        if result["radius"] is None:
+            text.append(f"No radius up to {RADIUS_LIMIT_NM / 1000:g} um matches all of its cells.")
+        else:
+            text.append(f"The smallest radius that matches all of its cells is {result['radius'] / 1000:g} um.")
         text.append("")
     return "\n".join(text)
 
@@ -458,6 +765,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--synthesize", required=True, help="run as COMMAND CONE.v TOP OUT_DIR CELLS..")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--eco", nargs=2, action="append", required=True, metavar=("NAME", "FOLDER"))
     arguments = parser.parse_args()
     command = shlex.split(arguments.synthesize)
@@ -466,6 +774,13 @@ def main():
 
     # Every input is read before anything is written, and the Liberty last
     # because it takes the longest
+    for path in arguments.lef:
+        if not Path(path).is_file():
+            raise ReplayError(f"missing LEF {path}")
+    try:
+        masters = read_masters(arguments.lef)
+    except LayoutError as error:
+        raise ReplayError(f"cannot read LEF: {error}")
     patches = {}
     for eco, folder in arguments.eco:
         if eco in patches:
@@ -476,37 +791,64 @@ def main():
         unplaced = [name for name in placed if name not in sites]
         if unplaced:
             raise ReplayError(f"{folder}/eco_changes.txt places no {' '.join(unplaced)}")
-        patches[eco] = (cells, reconnects, registers, [sites[name] for name in placed])
+        layout = read_layout(Path(folder) / "6_final.def", masters)
+        centres, nets = layout
+        for register, pin, net in reconnects:
+            if register not in centres:
+                raise ReplayError(f"{folder}/6_final.def has no register {register}, which {eco} reconnected")
+            if net not in nets or (register, pin) not in nets[net][1]:
+                raise ReplayError(f"{folder}/6_final.def does not connect {register}/{pin} to {net}")
+        patches[eco] = (cells, reconnects, registers, [sites[name] for name in placed], layout)
     plan_text = read_text(arguments.plan, "spare plan")
     library = read_liberty(arguments.lib)
     spares = read_plan(arguments.plan, plan_text, library)
-    allowed = sorted({master for master, _, _ in spares if not TIE.match(master)})
+    allowed = sorted({master for _, master, _, _ in spares if not TIE.match(master)})
     if not allowed:
         raise ReplayError(f"{arguments.plan}: no spare type but tie cells")
 
     cones = {}
-    for eco, (cells, reconnects, registers, _) in patches.items():
+    for eco, (cells, reconnects, registers, _, _) in patches.items():
         cones[eco] = build_cone(eco, cells, reconnects, registers, library)
 
     # Cones built from the spare types
     out = Path(arguments.out)
     results = []
-    for eco, (_, _, registers, sites) in patches.items():
+    for eco, (cells, reconnects, registers, sites, layout) in patches.items():
         top, verilog, size = cones[eco]
         folder = out / eco
         folder.mkdir(parents=True, exist_ok=True)
         cone_path = folder / "cone.v"
         cone_path.write_text(verilog)
         needed, seconds = synthesize(command, cone_path, top, folder, allowed)
+        netlist = read_netlist(folder / "netlist.v", top, library)
+        built = Counter(master for _, master, _ in netlist[3])
+        if built != needed:
+            raise ReplayError(f"{folder}/netlist.v does not hold the cells of cell_usage.txt")
 
         # The new register is not in the cone, and takes a scan flop
         needed[SCAN_FLOP] += len(registers)
         near = spares_near(spares, sites)
-        results.append((eco, {"needed": needed, "near": near, "size": size}))
+
+        # Rebuilt cells placed on the routed layout and matched to spares
+        added = {name for name, _, _, _ in cells} | {name for name, _, _, _ in registers}
+        rebuilt_sites = place_cone(eco, folder / "netlist.v", netlist, library, layout, reconnects, registers, added)
+        masters_of = {name: master for name, master, _ in netlist[3]}
+        masters_of.update((name, SCAN_FLOP) for name, _, _, _ in registers)
+        rebuilt = [(name, masters_of[name], x, y) for name, ((x, y), _) in sorted(rebuilt_sites.items())]
+        ranked = rank_spares(rebuilt, spares)
+        matching = match_spares(ranked, RADIUS_NM)
+        matched = Counter(masters_of[name] for name in matching)
+        radius = full_radius(ranked)
+        write_matching(folder / "matching.tsv", rebuilt, rebuilt_sites, matching, spares)
+
+        results.append((eco, {"needed": needed, "near": near, "matched": matched, "radius": radius, "size": size}))
         plural = "" if len(registers) == 1 else "s"
         print(f"{eco}: {size['cells']} cells and {len(registers)} new register{plural}, cone of {size['inputs']} "
               f"inputs and {size['outputs']} outputs, {sum(needed.values()) - len(registers)} cells after "
               f"synthesis in {seconds:.2f} s")
+        rounds = max(number for _, number in rebuilt_sites.values())
+        print(f"{eco}: {len(rebuilt)} rebuilt cells placed in {rounds} round{'' if rounds == 1 else 's'}, "
+              f"{len(matching)} matched within {RADIUS_NM / 1000:g} um")
         for net in size["taken"]:
             print(f"{eco}: {net} is read from the start layout and needs no spare")
 

@@ -41,7 +41,7 @@ reason = "the spare scan flops (one in each group) have their clock, data, scan 
 # Goals of the spare layout
 # ----------------------------------------------------------------------------
 # The power goal of the grade holds with the spares. The plan of the grade
-# places 1,610 spare cells.
+# places 1,598 spare cells.
 [[goal]]
 figure = "power_mw"
 max    = 56.0
@@ -60,7 +60,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1610
+max    = 1598
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -38,7 +38,7 @@ reason = "the spare scan flops (one in each group) have their clock, data, scan 
 # Goals of the spare layout
 # ----------------------------------------------------------------------------
 # Every goal of the grade holds with the spares: release 1.3's power and cell
-# area goals. The plan of the grade places 1,541 spare cells.
+# area goals. The plan of the grade places 918 spare cells.
 [[goal]]
 figure = "power_mw"
 max    = 44.1
@@ -61,7 +61,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1541
+max    = 918
 
 # ----------------------------------------------------------------------------
 # Modes
