@@ -1253,13 +1253,16 @@ variant of its own (``base_spare``, ``g1250_spare``):
    and no start cell moves.
 3. Every input of each spare is joined to its group's tie net. Outputs stay
    unconnected.
-4. Global and detailed routing run incrementally, so only the tie nets get
-   wires. The fill is put back.
+4. Global and detailed routing run incrementally. The tie nets get their
+   wires, and the detailed router moves the wires of some existing nets to
+   clear its markers, on M1 to M7 only (67 nets in the 1.0625 GHz grade).
+   The fill is put back.
 5. The stage fails if a start cell moved, changed or vanished. The final
    report, DEF, GDS, netlist and parasitics are written as for the other
    levels, and the views by ``make ECO=spare views``.
 
-No timing repair runs, since no start cell or net but the fill changes.
+No timing repair runs, since no start cell changes, and sign-off confirms
+that the slack of every mode and corner is that of engineering change 2.
 ``make ECO=spare check-spares`` (``scripts/check_spares.py``) holds the
 final netlist and DEF to the plan: every spare is on its planned site, each
 input is on its group's tie net, which only the group's TIELOx1 drives,
@@ -1274,11 +1277,17 @@ unchanged, and compare the layout with engineering change 2. Their
 tree and logic, and the wires and vias of M8, M9, V7 and V8. The clock tree
 and logic checks count every new flip-flop as a new clock sink and
 register, although a spare flip-flop's clock is on its tie net, so the
-spare flip-flops are listed as exceptions, one a group. Sign-off's timing
-takes a register clock pin on a tie net as tied, so the spare flip-flops
-leave no unclocked pin. The configurations bound ``cells_moved``,
-``cells_removed`` and ``cells_resized`` at 0 and ``cells_added`` at the
-plan's count of the grade.
+spare flip-flops are listed as exceptions, one a group, and sign-off's
+``cells_added`` counts the other spares. Sign-off's timing takes a register
+clock pin on a tie net as tied, so the spare flip-flops leave no unclocked
+pin. The configurations bound ``cells_moved``, ``cells_removed`` and
+``cells_resized`` at 0 and ``cells_added`` at the plan's count of the
+grade.
+
+The project's checks of clocks, scan chains and hand-off SDCs list a
+register whose clock pin is on a net driven by a tie cell apart, and fail
+on every other register without a clock or outside a chain. A clock stopped
+by the constraints or a cut clock net therefore still fails them.
 
 14.7 Spares of each grade
 -------------------------

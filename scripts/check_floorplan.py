@@ -373,7 +373,14 @@ def main():
         net_loads[net] = connections
 
     # Repair puts buffers and inverter pairs into the chains and the enable.
+    # A spare scan flop has its clock on a tie net and belongs to no chain.
+    tie_nets = {net for net, connections in nets.items()
+                if any(components.get(instance, ("",))[0].startswith("TIE") for instance, _ in connections)}
     scan_flops = {name for name in flops if components[name][0].startswith("SDFH")}
+    tied = {name for name in scan_flops if pin_net.get((name, "CLK")) in tie_nets}
+    scan_flops -= tied
+    if tied:
+        print(f"INFO  {len(tied)} scan flops with the clock on a tie net, in no chain")
     chained = set()
     lengths = []
     for chain in range(CHAINS):

@@ -236,7 +236,7 @@ check-handoff-sdc: $(HANDOFF_GATES)
 	    REFERENCE_SETUP_PS=$$setup REFERENCE_HOLD_PS=$$hold TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	    timeout 900 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_sdc_check.tcl \
 	        > $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL|constrained)' $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log; \
+	    grep -E '^(PASS|FAIL|INFO|constrained)' $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log; \
 	    grep -q "^handoff sdc $(mode) $(corner): 0 failed" $(CHECKS_DIR)/handoff_sdc/$(mode)_$(corner).log || failed=1;)) \
 	exit $$failed
 

@@ -60,10 +60,31 @@ foreach clock [all_clocks] {
         }
     }
 }
+# A spare flip-flop has its clock pin on a tie net. Such a pin is no sink of
+# any clock, so it is listed apart. A clock stopped otherwise still fails.
+proc on_tie_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set unclocked {}
+set tied {}
 foreach pin $all_pins {
     set name [get_full_name $pin]
-    if {![dict exists $claimed $name] || ![dict exists $rooted $name]} {
+    if {[dict exists $claimed $name] && [dict exists $rooted $name]} {
+        continue
+    }
+    if {[on_tie_net $pin]} {
+        lappend tied $name
+    } else {
         lappend unclocked $name
     }
 }
@@ -136,11 +157,14 @@ foreach instance [[ord::get_db_block] getInsts] {
 
 set failures 0
 puts ""
+if {[llength $tied] > 0} {
+    puts "INFO  [llength $tied] registers with the clock pin on a tie net: [lrange $tied 0 4]"
+}
 if {[llength $unclocked] > 0} {
     puts "FAIL  [llength $unclocked] registers without a clock from a port: [lrange $unclocked 0 4]"
     incr failures
 } else {
-    puts "PASS  every one of [llength $all_pins] registers on a clock from a port"
+    puts "PASS  every one of [expr {[llength $all_pins] - [llength $tied]}] registers on a clock from a port"
 }
 foreach clock $clocks {
     lassign $result($clock) mean most skew

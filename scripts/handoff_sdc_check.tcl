@@ -151,14 +151,58 @@ if {[llength $missing] > 0} {
 # Unconstrained endpoints
 # ==============================================================================
 
+# A spare flip-flop's clock pin is on a tie net, which the timer reports as
+# an unclocked register pin. Pins driven by a tie cell are listed apart.
+# Every other item of check_setup fails, a clock stopped by the constraints
+# too.
+proc on_tie_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 with_output_to_variable listing {check_setup -verbose}
-set listing [string trim $listing]
-if {$listing ne ""} {
-    set lines [split $listing \n]
-    failed "check_setup: [lindex $lines 0] [string trim [lindex $lines 1]]"
-    puts [join [lrange $lines 0 20] \n]
+set kept {}
+set tied {}
+set heading ""
+foreach line [split [string trim $listing] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match " *" $line]} {
+        set heading $line
+        lappend kept $line
+        continue
+    }
+    set name [string trim $line]
+    if {[string match "*unclocked register/latch pin*" $heading] && [llength [get_pins -quiet $name]] == 1 &&
+        [on_tie_net [get_pins $name]]} {
+        lappend tied $name
+        continue
+    }
+    lappend kept $line
+}
+set unclocked_heading [lsearch -glob -all $kept "*unclocked register/latch pin*"]
+foreach index [lreverse $unclocked_heading] {
+    if {$index == [llength $kept] - 1 || ![string match " *" [lindex $kept [expr {$index + 1}]]]} {
+        set kept [lreplace $kept $index $index]
+    }
+}
+if {[llength $tied] > 0} {
+    puts "INFO  $label: [llength $tied] register clock pins on a tie net: [lrange $tied 0 2]"
+}
+if {[llength $kept] > 0} {
+    failed "check_setup: [lindex $kept 0] [string trim [lindex $kept 1]]"
+    puts [join [lrange $kept 0 20] \n]
 } else {
-    puts "constrained $label: check_setup finds nothing"
+    puts "constrained $label: check_setup finds nothing else"
 }
 
 # ==============================================================================

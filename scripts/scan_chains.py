@@ -70,7 +70,7 @@ def read_netlist(path):
             if not net:
                 continue
             net = net_name(net)
-            if pin in ("QN", "Y", "GCLK", "Q"):
+            if pin in ("QN", "Y", "GCLK", "Q", "H", "L"):
                 drivers[(instance, pin)] = net
             else:
                 loads[net].append((instance, pin))
@@ -103,6 +103,14 @@ def main():
     scan_flops = {name for name, master in cells.items() if SCAN_FLOP.match(master)}
     if not scan_flops:
         raise NetlistError(f"{netlist}: no scan flop")
+
+    # A spare scan flop has its clock on a tie net and belongs to no chain.
+    tie_nets = {net for (instance, pin), net in drivers.items() if cells[instance].startswith("TIE")}
+    clock_net = {instance: net for net, pins in loads.items() for instance, pin in pins if pin == "CLK"}
+    tied = {flop for flop in scan_flops if clock_net.get(flop) in tie_nets}
+    scan_flops -= tied
+    if tied:
+        print(f"INFO  {len(tied)} scan flops with the clock on a tie net, in no chain")
 
     # ==========================================================================
     # Chains

@@ -28,8 +28,8 @@ CLASSES = [
     ("tie cells", "#000000", ("tielo", "tiehi")),
     ("inverters, buffers", "#00a000", ("inv", "buf")),
     ("NAND2, NOR2", "#0050e0", ("nand2", "nor2")),
-    ("AND, OR", "#00b0c0", ("and2", "or2", "and3", "or3")),
-    ("AO, OA, AOI, OAI", "#f08000", ("ao21", "oa21", "aoi21", "oai21", "ao22", "aoi22")),
+    ("AND2, OR2", "#00b0c0", ("and2", "or2")),
+    ("AO22, AOI21, OAI21", "#f08000", ("ao22", "aoi21", "oai21")),
     ("XOR2, XNOR2", "#c000c0", ("xor2", "xnor2")),
     ("scan flip-flops", "#e00000", ("sdff",)),
 ]

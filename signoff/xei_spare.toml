@@ -130,7 +130,7 @@ names  = ["seed_tap[0]", "seed_tap[1]"]
 # so the spare check must find a loaded spare output.
 [[fault]]
 name    = "spare_output_connected"
-build   = '''sed -i '0,/^ NAND2x1_ASAP7_75t_L spare_c4_r3_g0_nand2_0 (/s//&.Y(spare_c4_r3_g0_low),\n    /' build/flow/results/asap7/xei/base_spare/6_final.v && grep -q '^    .Y(spare_c4_r3_g0_low),$' build/flow/results/asap7/xei/base_spare/6_final.v'''
+build   = '''sed -i '0,/^ NAND2x1_ASAP7_75t_L spare_c4_r3_g0_nand2_0 (/s//&.Y(spare_c4_r3_g0_low),\n    /' build/flow/results/asap7/xei/base_spare/6_final.v && grep -q 'spare_c4_r3_g0_nand2_0 (.Y(spare_c4_r3_g0_low),$' build/flow/results/asap7/xei/base_spare/6_final.v'''
 command = "make ECO=spare check-spares"
 says    = "FAIL  spare cells"
 needs   = [
