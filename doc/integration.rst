@@ -14,7 +14,7 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-1.6 of the notes, for release 1.6 of the block.
+1.7 of the notes, for release 1.7 of the block.
 
 The block comes in two speed grades, listed below. Both have the same
 function, ports, pin positions, outline, supply pins and bump rule, so
@@ -28,14 +28,29 @@ Grade                      ``xei``                       ``xei_1250``
 =========================  ============================  ============================
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
-Views of release 1.6       ``handoff/xei_eco2*``         ``handoff/xei_1250_eco2*``
-Layout of the views        run 81 (ECO 2)                run 82 (ECO 2)
+Views of release 1.7       ``handoff/xei_spare*``        ``handoff/xei_1250_spare*``
+Layout of the views        run 90 (spares)               run 91 (spares)
 Setup slack, SS            +24.5 ps                      +19.3 ps
 Hold slack, FF             +5.4 ps                       +6.2 ps
-Power, TT, workload        43.35 mW                      51.40 mW
+Power, TT, workload        43.35 mW                      51.41 mW
+Spare cells                918 in 54 groups              1,598 in 94 groups
+Views of release 1.6       ``handoff/xei_eco2*``         ``handoff/xei_1250_eco2*``
 Views of release 1.5       ``handoff/xei_eco1*``         ``handoff/xei_1250_eco1*``
 Views of release 1.4       ``handoff/xei*``              ``handoff/xei_1250*``
 =========================  ============================  ============================
+
+Release 1.7 places spare cells in each grade's layout of release 1.6 for a
+later change in metal layers alone (section 8). The function, registers,
+ports, pins, clocks, budgets and scan chains are those of release 1.6, and
+the abstract of each grade is again that of release 1.4 byte for byte. The
+spares stand in sites that fill and decap cells held, and no cell moves or
+changes. Only the spares' tie nets are new. They and the existing nets whose
+wires the router moved (67, and 135 in the 1.25 GHz grade) run on M1 to M7,
+and M8, M9 and the vias V7 and V8 are unchanged. A top of release 1.7 uses
+``handoff/xei_spare*`` or ``handoff/xei_1250_spare*`` together with the
+GDS, netlist and SPEF of the same grade's spare layout (``make ECO=spare
+views``). The views of releases 1.6, 1.5 and 1.4 stay in ``handoff/`` for
+tops that keep those releases.
 
 Release 1.6 sets ``STATUS.saturated`` exactly when a coefficient's rounded
 value leaves 16 bits (Interface Specification, section 6.7). Release 1.5 also
@@ -119,7 +134,9 @@ views`` those of the 1.25 GHz grade into ``build/flow_1250/views``, with
 ``make ECO=eco2 views`` into ``build/flow/views_eco1`` and
 ``build/flow/views_eco2`` as ``xei_eco1*`` and ``xei_eco2*``, and with
 ``GRADE=xei_1250`` into ``build/flow_1250`` as ``xei_1250_eco1*`` and
-``xei_1250_eco2*``.
+``xei_1250_eco2*``. Those of release 1.7 are written by ``make ECO=spare
+views`` as ``xei_spare*`` and ``xei_1250_spare*``, and their netlists hold
+the spares.
 The macro of every abstract is named ``xei``. ``make handoff`` (with the
 same ``GRADE``) copies the abstract, the timing models and the two SDCs into
 ``handoff/``, where they are committed. Each committed view starts with a line that names ``make views`` as
@@ -219,16 +236,16 @@ the same grid. The centre lines of VSS straps are at 4 + 8k um and those of
 VDD at 8 + 8k um from the block origin, in x (M9) and y (M8). The block is
 signed off with the bump rule below (Specification, section 9.2).
 
-==========================  ==========================================
+==========================  =============================================
 Item                        Value
-==========================  ==========================================
+==========================  =============================================
 Rails                       VDD and VSS, checkerboard
 Bump pitch, each rail       40 um in x and in y
 VDD bumps                   (24 + 40i, 24 + 40j) um from the block origin
 VSS bumps                   (44 + 40i, 44 + 40j) um from the block origin
 Pad                         14 x 14 um, joined to the M9 straps of its
                             rail under it
-==========================  ==========================================
+==========================  =============================================
 
 Every bump of such an array lands on a crossing of an M9 and an M8 strap of
 its rail, and so does the array moved by any multiple of 8 um in x and y.
@@ -313,14 +330,14 @@ carry it. A top that balances its own tree to the block should
 use the arrivals of the grade it places. ``axi_clk`` is given at the AXI
 registers, after the ``clk`` edge at the pin.
 
-======================  ====================  ====================
+======================  ====================  =====================
 Mean arrival            ``xei`` (run 39)      ``xei_1250`` (run 47)
-======================  ====================  ====================
+======================  ====================  =====================
 ``clk``, SS             213.4 ps              210.4 ps
 ``clk``, TT             160.2 ps              158.0 ps
 ``clk``, FF             130.9 ps              129.2 ps
 ``axi_clk``, SS         216.3 ps              217.6 ps
-======================  ====================  ====================
+======================  ====================  =====================
 
 
 The AXI port runs on ``axi_clk``, whose rising edges are every second rising
@@ -417,3 +434,51 @@ ordered by clock arrival once the tree is built, so a chain holds the same
 flops as in release 1.2 in another order. The 1.25 GHz grade has the same
 chains, lengths and polarities, in the order of its own layout. Scan patterns are made from the netlist of the release and
 grade that they test.
+
+The spare flip-flops of release 1.7 (section 8) are in no chain. Their
+clock, data, scan input and scan enable are on their group's tie net.
+
+8. Spare cells
+==============
+
+Each grade of release 1.7 holds groups of spare cells for a later change in
+metal and via layers alone (Specification, section 14). A group has 17
+cells within a few micrometres of each other. Every input of a spare is on
+the group's tie net, which the group's TIELOx1 drives, and every output is
+unconnected. The groups stand on a grid of 10 x 7 tiles of 16.33 x 16.66 um,
+one or more in each tile with standard cells. The spares of each grade are
+listed below by type.
+
+============  =======  ============  ==============================
+Cell          ``xei``  ``xei_1250``  Name
+============  =======  ============  ==============================
+TIELOx1       54       94            ``spare_*_tielo_*``
+TIEHIx1       54       94            ``spare_*_tiehi_*``
+INVx1         108      188           ``spare_*_inv_*``
+BUFx2         54       94            ``spare_*_buf_*``
+NAND2x1       54       94            ``spare_*_nand2_*``
+NOR2x1        54       94            ``spare_*_nor2_*``
+AND2x2        108      188           ``spare_*_and2_*``
+OR2x2         108      188           ``spare_*_or2_*``
+AOI21x1       54       94            ``spare_*_aoi21_*``
+OAI21x1       54       94            ``spare_*_oai21_*``
+AO22x1        54       94            ``spare_*_ao22_*``
+XOR2x1        54       94            ``spare_*_xor2_*``
+XNOR2x1       54       94            ``spare_*_xnor2_*``
+SDFHx1        54       94            ``spare_*_sdff_*``
+Total         918      1,598         ``spare_*``
+============  =======  ============  ==============================
+
+A spare's full name is ``spare_c<column>_r<row>_g<group>_<function>_<index>``
+and a group's tie net ``spare_c<column>_r<row>_g<group>_low``, with the
+tile's column from 0 in the west and row from 0 in the south. All spares
+are LVT.
+
+The chip's own tools must keep the spares, their tie nets and their places:
+an optimization, a netlist clean-up or a fill step that removes cells
+whose outputs drive nothing, or ties and buffers that it did not insert,
+would take away what the next change needs. OpenSTA's ``check_setup``
+lists the spare flip-flops' clock pins as unclocked register pins, because
+they are on a tie net. Sign-off takes them as tied, and the block's checks
+list them apart. The next change is expected to touch only M1 to M7 and
+the vias V1 to V6, and to keep every cell in its place.

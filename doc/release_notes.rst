@@ -11,10 +11,130 @@ multi-gig copper Ethernet PHY, a flat ASAP7 block with 80 correlator lanes
 and eight 256 x 64 SRAMs. It is released in two speed grades of the same
 RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
 
-1. Release 1.6
+1. Release 1.7
 ==============
 
 1.1 Change
+----------
+
+Release 1.7 places spare cells in the routed layout of
+engineering change 2 of each grade, so that a later fix can be made in the
+metal and via layers alone (Specification, section 14). The function, the
+RTL, the testbench, the constraints, the netlist of every other cell and the
+sign-off limits are those of release 1.6. No existing file under ``rtl/``,
+``tb/`` or ``constraints/`` changed, and neither did any patch, case file or
+configuration of ECO 1 and ECO 2. ``make`` rebuilds release 1.6's base, ECO 1
+and ECO 2 of each grade byte for byte, and the spare stage starts from ECO
+2's routed database.
+
+The plan was written and reviewed before any spare was placed (Design
+Review Record, R53 to R60). A group holds 17 LVT cells: two inverters, a
+buffer, a NAND2 and a NOR2, two AND2 and two OR2, an AOI21, an OAI21, an
+AO22, an XOR2, an XNOR2, a scan flip-flop SDFHx1 and a TIEHI and a TIELO.
+Every input is on the group's TIELO net, the flip-flop's clock included, and
+every output is open. The groups stand on a grid of 10 x 7 tiles, one in
+every tile with standard cells and the rest by logic area. The floorplan
+check bounds the utilization of the 1.0625 GHz grade at 57%, so that grade
+takes the least of the 1.5% to 3% that the plan allows. The spares are
+listed below.
+
+===================================  ==============  ==============
+Figure                               ``xei``         ``xei_1250``
+===================================  ==============  ==============
+Groups                               54              94
+Spare cells                          918             1,598
+Spare area                           100.0 um2       174.1 um2
+Share of the placed cell area        1.50%           2.51%
+Inputs tied                          1,782           3,102
+Existing nets routed again           67              135
+Cells moved, removed, resized        0, 0, 0         0, 0, 0
+===================================  ==============  ==============
+
+Before the insertion each earlier change was built again from the spare
+types alone and matched, cell by cell, to the spares within 20 um. ECO 1
+could have been made in metal in both grades. ECO 2 could not: it is 19
+AO22x1 short in the 1.0625 GHz grade and 15 in the 1.25 GHz grade, because
+it copied four eight-input selection cones whole at one spot of the
+normalizer (Specification, section 14.5).
+
+The figures of the shipped layout of each grade before the spares (release
+1.6, ECO 2) and with them are listed below. Setup and hold slack, power and
+IR drop are sign-off's, with the same feed points, the clock and hold cell
+figures the project's own checks.
+
+==================================  =================  =================  =================  ====================
+Figure                              ``xei`` 1.6        ``xei`` 1.7        ``xei_1250`` 1.6   ``xei_1250`` 1.7
+==================================  =================  =================  =================  ====================
+Setup slack, SS                     +24.5 ps           +24.5 ps           +19.3 ps           +19.3 ps
+Hold slack, FF                      +5.4 ps            +5.4 ps            +6.2 ps            +6.2 ps
+Power, TT, workload                 43.35 mW           43.35 mW           51.40 mW           51.41 mW
+Static IR drop, worst rail          0.86% (VDD)        0.86% (VDD)        1.02% (VSS)        1.02% (VSS, 7.16 mV)
+``clk`` insertion delay, SS         245.0 ps           245.0 ps           246.0 ps           246.0 ps
+``clk`` skew, SS (SRAMs counted)    72.6 ps            72.6 ps            74.8 ps            74.8 ps
+``axi_clk`` insertion delay, SS     235.1 ps           235.1 ps           240.3 ps           240.3 ps
+``axi_clk`` skew, SS                3.2 ps             3.2 ps             13.3 ps            13.3 ps
+Cell area                           6,657.4 um2        6,757.4 um2        6,932.8 um2        7,106.9 um2
+SLVT share of cells                 9.57%              9.37%              10.08%             9.76%
+Utilization, placed stage           55.27%             55.27%             57.47%             57.47%
+Utilization, final layout           56.15%             56.99%             58.46%             59.91%
+Hold repair cells                   298                298                353                353
+==================================  =================  =================  =================  ====================
+
+The spares add area and leakage alone. Slack, clock arrivals and IR drop
+stay those of ECO 2. The SLVT share falls because every spare is LVT. The
+placed stage is that of release 1.4, which no ECO changes, and the final
+utilization counts cells and taps over the core less the SRAMs and their
+halos, as the floorplan check does.
+
+1.2 Checks of the spare layout
+------------------------------
+
+The first sign-off of the spare layout of the 1.0625 GHz grade (run 89)
+passed every sign-off check but the planted fault of the spare check, whose
+grep looked for the wrong line, and ``record``, which had no row yet. Three
+own checks failed on the 54 spare flip-flops: the clock check and the
+hand-off SDC check found their clock pins unclocked, and the scan and
+floorplan checks found them in no chain. These checks now list a register
+whose clock pin is on a net driven by a tie cell apart, and still fail on a
+cut clock net (``tests/cases/clock_net_cut.tcl``) and on a clock stopped by
+the constraints. Sign-off itself takes such a clock pin as tied. The
+``[frozen]`` table lists the spare flip-flops as exceptions of its clock
+tree and logic checks, which count every new flip-flop as a new sink and
+register (run 85).
+
+``make ECO=spare check-spares`` holds each spare layout to its plan, and
+``make ECO=spare equiv`` proves each spare layout's netlist equal to the RTL
+of ECO 2. Both join the own checks of ``make signoff``, and each has a
+planted fault in ``signoff/xei_spare.toml``.
+
+1.3 Sign-off
+------------
+
+The sign-off runs of release 1.7 are listed below. Runs 84 to 91 are
+recorded in ``runs/84_spare.rst``.
+
+======  ===================================================  ==============================================
+Run     Command                                              Result
+======  ===================================================  ==============================================
+84      ``make gds views placed-def eco``, both grades       Base, ECO 1 and ECO 2 equal to release 1.6,
+                                                             byte for byte, in 3.9 and 4.0 minutes
+85      Two groups in a copy of ECO 2 of ``xei``,            ``frozen`` failed on the two spare
+        ``--only structure,frozen,equiv,rtl``                flip-flops, the rest passed
+86      The same with the exceptions and held layers,        Passed
+        ``--only frozen,constrained,sdc,exceptions``
+87, 88  ``make spare``, both grades                          918 and 1,598 spares, no start cell moved,
+                                                             no router marker left
+89      ``make ECO=spare signoff SIGNOFF_FLAGS=--release``   ``faults`` and ``record`` failed, and the
+                                                             clock, scan and hand-off SDC checks
+90      ``signoff run signoff/xei_spare.toml --record``      SIGNOFF PASS, 31 passed
+91      ``make GRADE=xei_1250 ECO=spare signoff              SIGNOFF PASS, 30 passed, every own check
+        SIGNOFF_FLAGS=--record``                             passed
+======  ===================================================  ==============================================
+
+2. Release 1.6
+==============
+
+2.1 Change
 ----------
 
 Release 1.6 is commit cb4eee6. It is engineering change 2, a functional
@@ -56,7 +176,7 @@ Resized, moved                      0, 0         0, 0
 Nets routed again                   182          217
 ==================================  ===========  ============
 
-1.2 Feed points of the ECO sign-off
+2.2 Feed points of the ECO sign-off
 -----------------------------------
 
 The sign-off configurations of ECO 1 held the title of the supply feed
@@ -80,7 +200,7 @@ Layout                    Release 1.5 gave          With the bump array (run 68)
 Each equals the drop of its release 1.4 start, and the worst of the 25
 positions of the array equals release 1.4's too (runs 73 and 74).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The sign-off runs of release 1.6 are listed below. Runs 68 to 79 are
@@ -112,10 +232,10 @@ Run     Command                                              Result
 83      ``.ci/run`` in a fresh clone of cb4eee6              Passed in 17.3 minutes
 ======  ===================================================  ==============================================
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
@@ -156,7 +276,7 @@ Moved                          0                         0
 Nets routed again              157                       138
 =============================  ========================  ========================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The sign-off runs of release 1.5 are listed below.
@@ -175,10 +295,10 @@ Run    Command                                       Result
 
 The release runs in fresh clones are recorded in ``runs/62_release.rst``.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
@@ -218,7 +338,7 @@ Sign-off reads the grade's worst setup path, the accumulate loop, at
 session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
 at a rail end (run 46).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/50_release.rst``).
@@ -241,10 +361,10 @@ same sources as the release. The release is rebuilt by checking out commit
 363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
 GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
@@ -311,18 +431,18 @@ register (+24.4 ps at SS), where it was a lane's accumulate loop
 against +146.2 ps). CI now also builds the tree stage and follows every
 chain in its netlist.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/40_release.rst``).
 
-===  ============================================  ========================================
+===  ============================================  =========================================
 Run  Command                                       Result
-===  ============================================  ========================================
+===  ============================================  =========================================
 40   ``signoff run signoff/xei.toml --release``    SIGNOFF PASS, 31 checks passed
 41   ``make signoff``, fresh clone                 SIGNOFF PASS, own checks passed, 24.0 min
 42   ``.ci/run``, fresh clone of 85cf9d9           Passed in 7.9 min
-===  ============================================  ========================================
+===  ============================================  =========================================
 
 Run 40 ran on commit 1d223a6 and left nothing open and no pending list. In
 run 41, which started from an empty build folder, ``make views`` wrote the
@@ -331,10 +451,10 @@ equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
 release. The release is rebuilt by checking out commit 1d223a6 and running
 ``make signoff`` with an empty build folder.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
@@ -377,18 +497,18 @@ of the change are ``runs/23_axi_registers.rst`` (change, layout and
 sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
 array, power by unit and CI).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/29_release.rst``).
 
-===  ============================================  ========================================
+===  ============================================  =========================================
 Run  Command                                       Result
-===  ============================================  ========================================
+===  ============================================  =========================================
 29   ``signoff run signoff/xei.toml --release``    SIGNOFF PASS, 31 checks passed
 30   ``make signoff``, fresh clone                 SIGNOFF PASS, own checks passed, 23.6 min
 28   ``.ci/run``, fresh clone of 0cd6e38           Passed in 9.4 min
-===  ============================================  ========================================
+===  ============================================  =========================================
 
 Run 29 ran on commit f875228 and left nothing open and no pending list. In
 run 30, which started from an empty build folder, ``make views`` wrote the
@@ -397,10 +517,10 @@ equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
 release is rebuilt by checking out commit f875228 and running ``make
 signoff`` with an empty build folder.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
@@ -433,18 +553,18 @@ records of the change are ``runs/16_power_baseline.rst``,
 ``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
 mutants, CI and IR drop at every position of the bump array).
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/21_release.rst``).
 
-===  ============================================  ========================================
+===  ============================================  =========================================
 Run  Command                                       Result
-===  ============================================  ========================================
+===  ============================================  =========================================
 21   ``signoff run signoff/xei.toml --release``    SIGNOFF PASS, 31 checks passed
 22   ``make signoff``, fresh clone                 SIGNOFF PASS, own checks passed, 21.6 min
 19   ``.ci/run``, fresh clone of 25b7897           Passed in 9.7 min
-===  ============================================  ========================================
+===  ============================================  =========================================
 
 Run 21 ran on commit 98b8f1d and left nothing open and no pending list. In
 run 22, which started from an empty build folder, ``make views`` wrote the
@@ -453,7 +573,7 @@ equalled run 18's. Commit 25b7897 has the same sources as the release. The
 release is rebuilt by checking out commit 98b8f1d and running ``make
 signoff`` with an empty build folder.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
@@ -487,7 +607,7 @@ and run 15 measured it afterwards at all 25 positions of the array on the
 grid. The release is rebuilt by checking out commit 77d92d6 and running
 ``make signoff`` with an empty build folder.
 
-8. Surviving mutants
+9. Surviving mutants
 ====================
 
 Three mutants of the sign-off mutant check survive the testbench in both

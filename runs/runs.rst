@@ -873,6 +873,86 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - not read
+   * - 84 rebuild, both grades
+     - a6d4e6d
+     - routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 19,046.8
+     - 43,688 and 47,715
+   * - 85 spare trial, 1062
+     - 4dce161 with a scratch configuration
+     - sign-off, four checks
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,046.8
+     - 43,734
+   * - 86 spare trial, 1062
+     - the same, exceptions added
+     - sign-off, four checks
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,046.8
+     - 43,734
+   * - 87 spare layout, 1062
+     - e9ac2da
+     - routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 88 spare layout, 1250
+     - e9ac2da
+     - routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
+   * - 89 spare sign-off, 1062
+     - e9ac2da
+     - sign-off, failed
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 90 spare sign-off, 1062
+     - d6ac950, recorded
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 91 spare sign-off, 1250
+     - d6ac950, recorded
+     - sign-off
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -908,7 +988,10 @@ that needs no testbench, and runs 75 and 76 the checks whose figures are
 recorded. Run 77 is the mutants check alone, and runs 68, 73, 74, 78 and 79
 sign-off's IR check alone. Runs 80 to 83 release 1.6 from fresh clones
 (``runs/80_release.rst``). Their figures are those of the ECO 2 layouts, but
-run 80's, which stopped after the base of the 1.0625 GHz grade.
+run 80's, which stopped after the base of the 1.0625 GHz grade. Runs 84 to 91 build and sign off the spare layouts of release 1.7 on the
+routed layouts of ECO 2 (``runs/84_spare.rst``). Runs 85 and 86 are four
+sign-off checks each on a scratch layout with two spare groups, and runs 87
+and 88 the spare stage, whose detailed routing ends with 0 violations.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -969,12 +1052,15 @@ Record                            Subject
 ``80_release.rst``                Release 1.6: fresh clones, sign-off of the six
                                   configurations with the release bars, and CI
                                   (runs 80 to 83)
+``84_spare.rst``                  Spare cells in both grades: trial, plan and
+                                  replay, insertion and sign-off (runs 84 to 91)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
 each configuration wrote (run 39 for ``xei``, run 47 for ``xei_1250``, runs
 59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``, runs 75 and 76 for
-``xei_eco2`` and ``xei_1250_eco2``), and
+``xei_eco2`` and ``xei_1250_eco2``, runs 90 and 91 for ``xei_spare`` and
+``xei_1250_spare``), and
 ``xei_placed.png`` is the placed layout of run 25, which runs 31 to 39 place
 alike. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
 reports of runs 31 and 39, each with its picture, and
@@ -985,3 +1071,5 @@ each class on its routed layout. ``xei_eco1_layout.png`` and
 added cells in red, the new register in blue and the removed cells framed.
 ``xei_eco2_layout.png`` and ``xei_1250_eco2_layout.png`` are the layouts of
 engineering change 2 of run 71, marked in the same way against ECO 1's.
+``xei_spare_layout.png`` and ``xei_1250_spare_layout.png`` are the spare
+layouts of runs 87 and 88, with the spares drawn by type over the tile grid.

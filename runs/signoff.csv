@@ -59,6 +59,21 @@ xei_1250_eco2,setup_slack_ns,0.019314
 xei_1250_eco2,synth_cells,43012
 xei_1250_eco2,timed_endpoints,35216
 xei_1250_eco2,wire_length_um,257754
+xei_1250_spare,bench_cycles,7825
+xei_1250_spare,bench_pass_cycles,2072
+xei_1250_spare,cell_area_um2,7106.9
+xei_1250_spare,core_area_um2,19046.8
+xei_1250_spare,die_area_um2,20274.8
+xei_1250_spare,excepted_endpoints,24
+xei_1250_spare,exceptions,9
+xei_1250_spare,hold_slack_ns,0.006239
+xei_1250_spare,max_delays_ns,0.8
+xei_1250_spare,period_ns,0.8
+xei_1250_spare,power_mw,51.4075
+xei_1250_spare,setup_slack_ns,0.019336
+xei_1250_spare,synth_cells,43012
+xei_1250_spare,timed_endpoints,35216
+xei_1250_spare,wire_length_um,258682
 xei_eco1,bench_cycles,7825
 xei_eco1,bench_pass_cycles,2072
 xei_eco1,cell_area_um2,6652.14
@@ -89,3 +104,18 @@ xei_eco2,setup_slack_ns,0.024479
 xei_eco2,synth_cells,41998
 xei_eco2,timed_endpoints,35216
 xei_eco2,wire_length_um,248171
+xei_spare,bench_cycles,7825
+xei_spare,bench_pass_cycles,2072
+xei_spare,cell_area_um2,6757.44
+xei_spare,core_area_um2,19046.8
+xei_spare,die_area_um2,20274.8
+xei_spare,excepted_endpoints,24
+xei_spare,exceptions,9
+xei_spare,hold_slack_ns,0.005388
+xei_spare,max_delays_ns,0.941
+xei_spare,period_ns,0.941
+xei_spare,power_mw,43.3503
+xei_spare,setup_slack_ns,0.024483
+xei_spare,synth_cells,41998
+xei_spare,timed_endpoints,35216
+xei_spare,wire_length_um,248686
