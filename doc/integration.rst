@@ -29,7 +29,7 @@ Grade                      ``xei``                       ``xei_1250``
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
 Views of release 1.7       ``handoff/xei_spare*``        ``handoff/xei_1250_spare*``
-Layout of the views        run 90 (spares)               run 91 (spares)
+Layout of the views        run 92 (spares)               run 93 (spares)
 Setup slack, SS            +24.5 ps                      +19.3 ps
 Hold slack, FF             +5.4 ps                       +6.2 ps
 Power, TT, workload        43.35 mW                      51.41 mW

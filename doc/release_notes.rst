@@ -17,7 +17,7 @@ RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
 1.1 Change
 ----------
 
-Release 1.7 places spare cells in the routed layout of
+Release 1.7 is commit c35c888. It places spare cells in the routed layout of
 engineering change 2 of each grade, so that a later fix can be made in the
 metal and via layers alone (Specification, section 14). The function, the
 RTL, the testbench, the constraints, the netlist of every other cell and the
@@ -111,7 +111,8 @@ planted fault in ``signoff/xei_spare.toml``.
 ------------
 
 The sign-off runs of release 1.7 are listed below. Runs 84 to 91 are
-recorded in ``runs/84_spare.rst``.
+recorded in ``runs/84_spare.rst``, and the release runs in fresh clones, 92
+to 94, in ``runs/92_release.rst``.
 
 ======  ===================================================  ==============================================
 Run     Command                                              Result
@@ -129,6 +130,11 @@ Run     Command                                              Result
 90      ``signoff run signoff/xei_spare.toml --record``      SIGNOFF PASS, 31 passed
 91      ``make GRADE=xei_1250 ECO=spare signoff              SIGNOFF PASS, 30 passed, every own check
         SIGNOFF_FLAGS=--record``                             passed
+92      ``make signoff SIGNOFF_FLAGS=--release`` in a fresh  SIGNOFF PASS for ``xei`` and its ECO 1, ECO 2
+        clone of c35c888                                     and spare layouts, every own check passed
+93      ``make GRADE=xei_1250 signoff                        SIGNOFF PASS for the four levels of
+        SIGNOFF_FLAGS=--release``, fresh clone of c35c888    ``xei_1250``, every own check passed
+94      ``.ci/run`` in a fresh clone of c35c888              Passed in 13.3 minutes
 ======  ===================================================  ==============================================
 
 2. Release 1.6

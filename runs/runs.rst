@@ -953,6 +953,36 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 49,313
+   * - 92 clean make signoff, 1062
+     - c35c888 (release 1.7)
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 93 clean make signoff, 1250
+     - c35c888 (release 1.7)
+     - sign-off
+     - +19.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
+   * - 94 CI
+     - c35c888, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -992,6 +1022,7 @@ run 80's, which stopped after the base of the 1.0625 GHz grade. Runs 84 to 91 bu
 routed layouts of ECO 2 (``runs/84_spare.rst``). Runs 85 and 86 are four
 sign-off checks each on a scratch layout with two spare groups, and runs 87
 and 88 the spare stage, whose detailed routing ends with 0 violations.
+Runs 92 to 94 release 1.7 from fresh clones (``runs/92_release.rst``).
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -1054,6 +1085,9 @@ Record                            Subject
                                   (runs 80 to 83)
 ``84_spare.rst``                  Spare cells in both grades: trial, plan and
                                   replay, insertion and sign-off (runs 84 to 91)
+``92_release.rst``                Release 1.7: fresh clones, sign-off of the eight
+                                  configurations with the release bars, and CI
+                                  (runs 92 to 94)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
