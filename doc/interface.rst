@@ -276,7 +276,8 @@ The registers are listed below. Addresses are byte addresses.
 ==============  ============  ====  ===================================================
 Address         Name          Type  Fields
 ==============  ============  ====  ===================================================
-0x0000          ID            RO    31:0 constant 0x5845_4901
+0x0000          ID            RO    31:8 constant 0x58_4549, 7:0 revision (0x01 up to
+                                    release 1.7, 0x02 from release 1.8)
 0x0004          CAPS          RO    7:0 LANES, 15:8 passes per victim (16)
 0x0008          CONFIG        RW    1:0 victim, 2 all victims, 11:8 shift
 0x000C          COMMAND       WO    0 START, 1 REPLAY, 2 ABORT (reads as zero)
@@ -303,14 +304,16 @@ Bits     Field       Meaning
 2        replaying   A replay is running
 3        done        The last command ended normally
 4        aborted     The last command ended by ABORT
-5        saturated   A coefficient was saturated since the last START or
-                     REPLAY was accepted (section 6.7, from release 1.5)
+5        saturated   A coefficient was saturated since the last START was
+                     accepted (section 6.7, from release 1.5)
 9:8      victim      Victim of the running or last command
 13:10    pass        Pass of the running or last identification, 0 to 15
 =======  ==========  ========================================================
 
-``done``, ``aborted`` and ``saturated`` are cleared when the next START or
-REPLAY is accepted. A START or REPLAY that gets SLVERR clears nothing.
+``done`` and ``aborted`` are cleared when the next START or REPLAY is
+accepted, and ``saturated`` when the next START is accepted. Up to release
+1.7 a REPLAY cleared ``saturated`` too. A START or REPLAY that gets SLVERR
+clears nothing.
 
 6.4 Commands
 ------------
@@ -387,8 +390,10 @@ STATUS read in the first cycle after a core     ``saturated`` reads 0
 reset
 STATUS read in the first cycle after an AXI     ``saturated`` reads as the core holds it
 reset
-START or REPLAY write answered OKAY and STATUS  The read returns ``saturated`` as 0
-read accepted on the same edge
+START write answered OKAY and STATUS read      The read returns ``saturated`` as 0
+accepted on the same edge
+REPLAY write answered OKAY and STATUS read      The read returns ``saturated`` as it was
+accepted on the same edge                       (0 up to release 1.7)
 START or REPLAY write answered SLVERR and       The read returns ``saturated`` as it was
 STATUS read accepted on the same edge
 ABORT while words are in the normalizer or      Set by every clipped coefficient in the
@@ -407,7 +412,7 @@ CONFIG write during a command                   Takes effect at the next command
 
 ``STATUS.saturated`` tells firmware whether CONFIG.shift clipped any
 coefficient. It is 1 when at least one coefficient has been saturated by the
-normalizer since the last START or REPLAY was accepted. A coefficient is
+normalizer since the last START was accepted. A coefficient is
 saturated exactly when its value after the shift and the rounding half away
 from zero (Specification, section 2.2) lies outside -32,768 to 32,767, and
 the normalizer then clips it to 0x7FFF or 0x8000. The cases at the edges of
@@ -444,12 +449,14 @@ on the ``clk`` edge at which the word that holds the clipped coefficient
 leaves the second stage, before the word is written to its SRAM or offered
 on the seed link. So a STATUS read accepted at the first ``axi_clk`` edge at
 or after the ``clk`` edge that first offers the beat returns 1. The flag then
-holds until the next START or REPLAY is accepted, or until a core reset. A
-START or REPLAY answered with SLVERR, ABORT and an AXI reset leave it as it
-is. A REPLAY normalizes nothing, so the flag reads 0 during and after a
-replay. The core takes a START or REPLAY only while the normalizer is empty,
-so the flag is never set and cleared in the same cycle. The RTL gives the
-clear priority.
+holds until the next START is accepted, or until a core reset. A REPLAY, a
+START answered with SLVERR, ABORT and an AXI reset leave it as it is. A
+REPLAY normalizes nothing, so after a replay the flag still gives what the
+identifications since the last START clipped, and firmware can re-seed the
+cancellers and read STATUS afterwards. Up to release 1.7 an accepted REPLAY
+cleared the flag, which then read 0 during and after the replay. The core
+takes a START only while the normalizer is empty, so the flag is never set
+and cleared in the same cycle. The RTL gives the clear priority.
 
 An ABORT clears the normalizer's valid bits on the first ``clk`` edge after
 the edge that accepts it. A word that the normalizer's first stage holds

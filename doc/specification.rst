@@ -1314,3 +1314,214 @@ XNOR2x1       54             9.45           94             16.45
 SDFHx1        54             19.68          94             34.26
 Total         918            99.99          1,598          174.04
 ============  =============  =============  =============  =============
+
+15. Engineering change 3
+========================
+
+15.1 Change
+-----------
+
+Firmware re-seeds the cancellers with REPLAY after a retrain and reads
+STATUS afterwards, so release 1.8 keeps ``STATUS.saturated`` through a
+REPLAY. The flag is cleared only when the core takes a START, and by a core
+reset, and is set as engineering change 2 defines it. The ID register's bits
+7:0 become a revision field, which reads 0x02, so that firmware can tell the
+changed die (ID 0x5845_4902) from earlier ones (Interface Specification,
+sections 6.3, 6.6 and 6.7). The RTL change is listed below.
+
+=========================  ===================================================
+Module                     Change
+=========================  ===================================================
+``xei_pass_sequencer``     ``saturated`` is cleared by a START that the core
+                           takes, no longer by a REPLAY
+``xei_axi_regs``           ``ID`` is 0x5845_4902. While a START or REPLAY is
+                           pending, STATUS bit 5 reads ``saturated`` if the
+                           command is a REPLAY and 0 if it is a START
+=========================  ===================================================
+
+Without the second ``xei_axi_regs`` change, a STATUS read accepted on the
+edge of a REPLAY write, or while the REPLAY waits for the core, would read
+the flag as 0 and the next read as 1. The registers whose next state
+changes are listed below. No register is added, so no spare flip-flop is
+used, and the clock tree and the eight scan chains stay as they are.
+
+========================================  ====================================================
+Register                                  New next state
+========================================  ====================================================
+``u_pass_sequencer.saturated``            0 under core reset or when the core takes a START,
+                                          else 1 if set or a coefficient clips
+``u_axi_regs.s_axi_rdata[0]``             as before, but 0 when a read of ID (0x0000) is taken
+``u_axi_regs.s_axi_rdata[1]``             as before, but 1 when a read of ID is taken
+``u_axi_regs.s_axi_rdata[5]``             as before, or 1 when a read of STATUS (0x0010) is
+                                          taken while a REPLAY is pending and the flag is set
+========================================  ====================================================
+
+15.2 Method
+-----------
+
+The change is made in the metal and via layers alone, on the spare layout of
+each grade (section 14). No cell is added, moved, removed or resized, only
+spares take the new logic, and a cell that the change leaves without a load
+stays where it is. The cones are derived from the spare layout before it is
+changed (``make ECO=eco3 spare-patch``, ``flow/spare_patch.py``):
+
+1. The patched RTL is synthesized as for engineering changes 1 and 2.
+2. The input cone of ``saturated`` is copied from that netlist as in section
+   12.2. A net of the cone is taken from the layout where a layout net
+   computes the same function or its complement, proved over every value of
+   at most 20 inputs, or, over more inputs, found by 4,096 samples of the
+   inputs and then proved by a solver (z3). Samples set the bits of one bus
+   or register alike, so that decodes of all zeros and all ones are reached.
+3. The read data bits are patched at their next state by
+   ``flow/eco3_cones.v``, which keeps the old next state of each bit and adds
+   the ID revision and the flag. Its kept wires (a taken read, the decodes of
+   0x0000 and 0x0010, and a pending REPLAY) are taken from the layout in the
+   same way. All four are found in both grades.
+4. A layout net whose wiring uses M6 or M7 is never joined to a cone, since
+   a new load would change its wiring on those layers. An equal net on lower
+   layers, or the gates below it, is taken instead.
+5. Synthesis builds what the layout lacks from the spare types alone
+   (``tools/spare_cones.tcl``), and each cell is placed at the centre of the
+   placed cells on its nets and given the nearest spare of its type, one
+   spare to one cell (section 14.5).
+
+The spares that each grade uses are listed below with the nets of their pins
+and the distance from the spare to the farthest pin that its output drives.
+Nets named ``eco3_*`` are new. In the 1.0625 GHz grade, ``_45433_`` is the
+taken read, ``_45430_`` and ``_45422_`` the decodes of 0x0000 and 0x0010,
+``_45406_`` the complement of a pending REPLAY, ``_45434_``, ``_45448_`` and
+``eco1_net_1`` the old next states of read data bits 0, 1 and 5, and
+``eco1_net_q0`` the flag's inverted output. ``_06186_`` and ``_08890_`` give
+the clear, and ``_06193_`` and ``eco2_net_35`` the clip terms of engineering
+change 2.
+
+==========================  =======  ==============================================  ========
+Spare                       Type     Pins                                            Loads
+==========================  =======  ==============================================  ========
+``spare_c5_r3_g0_and2_0``   AND2     A ``_45433_``, B ``_45430_``,                   12.5 um
+                                     Y ``eco3_spare_net_1``
+``spare_c6_r3_g0_inv_1``    INV      A ``eco3_spare_net_1``, Y ``eco3_spare_net_2``  0.3 um
+``spare_c6_r3_g0_and2_0``   AND2     A ``_45434_``, B ``eco3_spare_net_2``,          8.1 um
+                                     Y ``eco3_data_0_after``
+``spare_c6_r3_g0_or2_0``    OR2      A ``eco3_spare_net_1``, B ``_45448_``,          7.3 um
+                                     Y ``eco3_data_1_after``
+``spare_c6_r3_g0_and2_1``   AND2     A ``_45422_``, B ``_45433_``,                   17.6 um
+                                     Y ``eco3_spare_net_5``
+``spare_c6_r3_g0_nor2_0``   NOR2     A ``_45406_``, B ``eco1_net_q0``,               17.1 um
+                                     Y ``eco3_spare_net_6``
+``spare_c6_r4_g0_aoi21_0``  AOI21    A1 ``eco3_spare_net_5``, A2                     17.0 um
+                                     ``eco3_spare_net_6``, B ``eco1_net_1``,
+                                     Y ``eco3_spare_net_7``
+``spare_c6_r3_g0_inv_0``    INV      A ``eco3_spare_net_7``, Y ``eco3_data_5_after``  4.7 um
+``spare_c5_r3_g0_or2_1``    OR2      A ``_06186_``, B ``_08890_``,                   10.2 um
+                                     Y ``eco3_spare_net_4``
+``spare_c6_r3_g0_or2_1``    OR2      A ``eco2_net_35``, B ``_06193_``,               2.2 um
+                                     Y ``eco3_spare_net_3``
+``spare_c6_r3_g0_aoi21_0``  AOI21    A1 ``eco1_net_q0``, A2 ``eco3_spare_net_3``,    12.0 um
+                                     B ``eco3_spare_net_4``, Y ``eco3_net_1``
+==========================  =======  ==============================================  ========
+
+In the 1.25 GHz grade, ``_47112_`` is the taken read, ``_47034_`` and
+``_46999_`` the decodes of 0x0000 and 0x0010, ``_46981_`` a pending REPLAY,
+``_47045_``, ``_47060_`` and ``eco1_net_1`` the old next states of read data
+bits 0, 1 and 5, and ``eco1_net_q0`` the flag's inverted output. ``net2631``
+and ``_08877_`` give the clear, and ``_06193_`` and ``eco2_net_36``,
+``eco2_net_40``, ``eco2_net_44`` and ``eco2_net_48`` the clip terms. The
+equal nets ``net2630`` and ``eco2_net_35``, which run on M6 and M7, are not
+used.
+
+==========================  =======  ==============================================  ========
+Spare                       Type     Pins                                            Loads
+==========================  =======  ==============================================  ========
+``spare_c5_r4_g0_and2_1``   AND2     A ``_47112_``, B ``_47034_``,                   8.9 um
+                                     Y ``eco3_spare_net_1``
+``spare_c5_r4_g1_inv_0``    INV      A ``eco3_spare_net_1``, Y ``eco3_spare_net_2``  1.7 um
+``spare_c5_r4_g1_and2_0``   AND2     A ``_47045_``, B ``eco3_spare_net_2``,          2.8 um
+                                     Y ``eco3_data_0_after``
+``spare_c5_r4_g1_or2_0``    OR2      A ``eco3_spare_net_1``, B ``_47060_``,          2.2 um
+                                     Y ``eco3_data_1_after``
+``spare_c5_r4_g0_and2_0``   AND2     A ``_46981_``, B ``_46999_``,                   6.8 um
+                                     Y ``eco3_spare_net_8``
+``spare_c5_r4_g1_nand2_0``  NAND2    A ``_47112_``, B ``eco3_spare_net_8``,          15.7 um
+                                     Y ``eco3_spare_net_9``
+``spare_c5_r4_g1_inv_1``    INV      A ``eco1_net_1``, Y ``eco3_spare_net_10``       17.6 um
+``spare_c5_r3_g1_oai21_0``  OAI21    A1 ``eco1_net_q0``, A2 ``eco3_spare_net_9``,    18.1 um
+                                     B ``eco3_spare_net_10``,
+                                     Y ``eco3_data_5_after``
+``spare_c6_r3_g1_and2_1``   AND2     A ``eco2_net_40``, B ``eco2_net_44``,           12.8 um
+                                     Y ``eco3_spare_net_3``
+``spare_c6_r2_g2_and2_0``   AND2     A ``eco2_net_36``, B ``eco3_spare_net_3``,      14.8 um
+                                     Y ``eco3_spare_net_4``
+``spare_c5_r3_g1_aoi21_0``  AOI21    A1 ``eco2_net_48``, A2 ``eco3_spare_net_4``,    2.0 um
+                                     B ``_06193_``, Y ``eco3_spare_net_5``
+``spare_c5_r3_g1_inv_1``    INV      A ``eco3_spare_net_5``, Y ``eco3_spare_net_6``  7.7 um
+``spare_c5_r3_g0_aoi21_0``  AOI21    A1 ``eco1_net_q0``, A2 ``eco3_spare_net_6``,    0.4 um
+                                     B ``_08877_``, Y ``eco3_spare_net_7``
+``spare_c5_r3_g0_and2_0``   AND2     A ``eco3_spare_net_7``, B ``net2631``,          12.5 um
+                                     Y ``eco3_net_1``
+==========================  =======  ==============================================  ========
+
+The 1.0625 GHz grade uses 11 spares (3 AND2, 3 OR2, 2 INV, 2 AOI21, 1 NOR2)
+and the 1.25 GHz grade 14 (6 AND2, 3 INV, 2 AOI21, 1 OR2, 1 NAND2, 1 OAI21),
+each within 15 um of the site estimated for it. No AO22, XOR2, XNOR2, BUF,
+tie or flip-flop spare is used, and no input of a used spare is left over,
+so no input moves to a TIEHI. The estimated sites rest on the placed cells
+around them and do not judge routing room.
+
+15.3 Nets and layers
+--------------------
+
+The nets that the change touches are the following:
+
+* new nets: the spares' outputs, 11 in the 1.0625 GHz grade and 14 in the
+  1.25 GHz grade, four of which drive the changed registers;
+* layout nets that gain a spare input: 12 in the 1.0625 GHz grade and 15 in
+  the 1.25 GHz grade, as the tables list;
+* the old next states of the read data bits, which lose their register and
+  gain a spare input;
+* the old next state of the flag (``eco2_net_33`` and ``eco2_net_32``),
+  which loses its only load, the driving gate staying in place;
+* the tie nets of the groups whose spares are used, which lose those
+  spares' inputs.
+
+The change is routed on M1 to M5 with the vias V1 to V4. M6, M7, M8, M9 and
+the vias V5 to V8 are held as in the spare layout, and so are the base
+layers, since no cell moves. The masks that may change are therefore M1 to
+M5 and V1 to V4. A held net keeps its wiring, and a net that loses a pin
+keeps its wiring on the held layers. In the 1.25 GHz grade the old next
+state of the flag runs on M6 and M7, so those pieces and their vias stay,
+joined to the gate that drives them, and only its pieces below M6 that led
+to the register are taken out.
+
+15.4 Stage
+----------
+
+The stage starts from the routed and filled database of the spare layout of
+the grade, which ``make`` rebuilds byte for byte, and runs in a flow variant
+of its own (``base_eco3``, ``g1250_eco3``):
+
+1. Each used spare's inputs leave the group's tie net and join the nets of
+   the patch, its output drives its new net, and the data input of each
+   changed register moves to the output of its cone. The fill stays.
+2. The held nets and the held pieces of the changed nets are written as
+   fixed shapes in a scratch session from the DEF, and only the changed nets
+   are routed there, on M1 to M5. Their new wiring is spliced back into the
+   layout.
+3. The stage fails if a cell moved, changed or vanished, if a wire of a net
+   outside the patch changed, or if a shape on M6 to M9 or V5 to V8 changed.
+   Timing may be repaired only by other spares and wiring.
+4. The final report, DEF, GDS, netlist, parasitics and views are written as
+   for the other levels.
+
+``make ECO=eco3 check-spares`` holds the final netlist to the plan and the
+patch: every used spare is connected as the patch gives it, every other spare
+is still tied and unloaded, and every other cell has the connections of the
+spare layout, but for the moved data inputs. The equivalence checker proves
+each layout against the patched RTL (``make ECO=eco3 equiv``).
+
+The sign-off configurations ``signoff/xei_eco3.toml`` and
+``signoff/xei_1250_eco3.toml`` include the grade's limits and feed points
+unchanged. Their ``[frozen]`` table starts from the spare layout's DEF and
+keeps ports, base layers, pins, pin order, outline and clock tree, and the
+wires and vias of M6 to M9 and V5 to V8. They bound ``cells_added``,
+``cells_moved``, ``cells_removed`` and ``cells_resized`` at 0.
