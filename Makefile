@@ -45,8 +45,9 @@ BASE_VARIANT  := $(FLOW_VARIANT)
 # ECO=eco1 or ECO=eco2 points the views, checks and sign-off at that change's
 # layout of the grade, which eco/eco.mk builds from the routed database before
 # it. ECO=spare points them at the spare layout of eco/spare.mk, which keeps
-# the sources of engineering change 2. The frozen layout's stages stay as
-# they are.
+# the sources of engineering change 2, and ECO=eco3 at the change that
+# eco/eco3.mk makes from its spares. The frozen layout's stages stay as they
+# are.
 ECO           ?=
 ECO_SOURCE     = $(if $(filter spare,$(ECO)),eco2,$(ECO))
 
@@ -424,7 +425,7 @@ OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-s
              check-handoff-sdc check-liberty-arcs check-floorplan xcheck
 
 # Without ECO= the frozen layout of the grade is signed off first, then each
-# ECO and the spare layout in turn. SIGNOFF_FLAGS=--release passes the release
+# ECO, the spare layout and the change made from its spares in turn. SIGNOFF_FLAGS=--release passes the release
 # bars to the command.
 SIGNOFF_FLAGS ?=
 
@@ -434,8 +435,8 @@ signoff: gds views $(POWER_BUILT) $(if $(ECO),,placed-def)
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(if $(ECO),,$(MAKE) --no-print-directory spare || status=1; \
-	for name in $(ECO_NAMES) spare; do \
+	$(if $(ECO),,$(MAKE) --no-print-directory eco3 || status=1; \
+	for name in $(ECO_NAMES) spare eco3; do \
 	    $(MAKE) --no-print-directory ECO=$$name signoff || status=1; \
 	done;) \
 	exit $$status
@@ -474,3 +475,4 @@ ir-table:
 -include eco/eco.mk
 -include eco/spare.mk
 -include eco/spare_replay.mk
+-include eco/eco3.mk

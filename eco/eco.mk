@@ -8,12 +8,18 @@
 ECO_NAMES       = eco1 eco2
 ECO_BEFORE_eco2 = eco1
 
+# Change 3 is made in metal from the spares of the spare layout (eco/eco3.mk).
+# Its patches apply to the sources of change 2.
+ECO_BEFORE_eco3 = eco2
+ECO_PATCH_NAMES = $(ECO_NAMES) eco3
+ECO_START_eco3  = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_spare
+
 ECO_NAME        = $(or $(ECO_SOURCE),eco1)
 ECO_BEFORE      = $(ECO_BEFORE_$(ECO_NAME))
 ECO_SOURCES     = build/$(ECO_NAME)
 ECO_SYNTH_DIR   = $(FLOW_BUILD)/$(ECO_NAME)/synth
 ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_NAME)
-ECO_START       = $(if $(ECO_BEFORE),$(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_BEFORE),$(BASE_RESULTS))
+ECO_START       = $(or $(ECO_START_$(ECO_NAME)),$(if $(ECO_BEFORE),$(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_$(ECO_BEFORE),$(BASE_RESULTS)))
 
 .PHONY: eco eco-sources eco-synth eco-signoff
 
@@ -26,7 +32,7 @@ ECO_START       = $(if $(ECO_BEFORE),$(FLOW_BUILD)/results/asap7/xei/$(BASE_VARI
 # testbench change leaves the patched RTL, and so the layout, as it is.
 # build/NAME/KIND.patched stamps the sources of change NAME.
 eco_origin      = $(if $(ECO_BEFORE_$(1)),build/$(ECO_BEFORE_$(1))/$(2),$(2))
-ECO_PATCHED     = $(foreach name,$(ECO_NAMES),build/$(name)/rtl.patched build/$(name)/tb.patched)
+ECO_PATCHED     = $(foreach name,$(ECO_PATCH_NAMES),build/$(name)/rtl.patched build/$(name)/tb.patched)
 
 .SECONDEXPANSION:
 

@@ -70,11 +70,16 @@ endif
 # ==============================================================================
 
 # Every spare of the plan in the final netlist, tied and unloaded, on no
-# clock net and no scan chain
+# clock net and no scan chain. A change made from the spares sets the
+# layout, its start and its patch, whose spares it then checks as connected.
+SPARE_CHECK_RESULTS = $(SPARE_RESULTS)
+SPARE_CHECK_START   = $(SPARE_START)
+SPARE_CHECK_PATCH   =
+
 check-spares: $(SPARE_PLAN)
-	@$(call require,$(SPARE_RESULTS)/6_final.v $(SPARE_RESULTS)/6_final.def)
-	python3 scripts/check_spares.py $(SPARE_PLAN) $(SPARE_RESULTS)/6_final.v $(SPARE_RESULTS)/6_final.def \
-	    $(SPARE_START)/6_final.v
+	@$(call require,$(SPARE_CHECK_RESULTS)/6_final.v $(SPARE_CHECK_RESULTS)/6_final.def $(SPARE_CHECK_PATCH))
+	python3 scripts/check_spares.py $(SPARE_PLAN) $(SPARE_CHECK_RESULTS)/6_final.v $(SPARE_CHECK_RESULTS)/6_final.def \
+	    $(SPARE_CHECK_START)/6_final.v $(SPARE_CHECK_PATCH)
 
 # Picture of the spare layout with the spares marked by type. The Python must
 # have the klayout module.
