@@ -289,20 +289,21 @@ endif
 
 # Continuous integration: the testbench, its mutants and coverage in sign-off,
 # the testbench at the 1.25 GHz grade's clock, the patched RTL and testbench
-# of engineering change 2 at both clocks, the four-state reset check,
+# of engineering change 3 at both clocks, the four-state reset check,
 # the committed timing models' arcs, then the flow of each grade through
-# placement and its checks. Engineering change 1's design and testbench
-# checks left CI with release 1.6 to keep it within 20 minutes. The patches
-# of change 2 apply on top of them, and make signoff runs them.
+# placement and its checks. The design and testbench checks of engineering
+# changes 1 and 2 left CI with releases 1.6 and 1.8 to keep it within 20
+# minutes. The patches of change 3 apply on top of theirs, and make signoff
+# runs them all.
 CI_CHECKS      = lock,design,bench,mutants,coverage
 CI_CHECKS_1250 = lock,design,bench
 
 ci:
 	signoff run signoff/xei.toml --only $(CI_CHECKS) --out build/signoff_ci
 	signoff run signoff/xei_1250.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250
-	$(MAKE) --no-print-directory ECO=eco2 eco-sources
-	signoff run signoff/xei_eco2.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_eco2
-	signoff run signoff/xei_1250_eco2.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250_eco2
+	$(MAKE) --no-print-directory ECO=eco3 eco-sources
+	signoff run signoff/xei_eco3.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_eco3
+	signoff run signoff/xei_1250_eco3.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250_eco3
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory check-liberty-arcs \
 	    LIBERTY_VIEWS="$(foreach view,xei xei_1250,$(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(view)_$(corner).lib))"
