@@ -101,6 +101,21 @@ one-to-one assignment, the names as queries, the ``[frozen]`` table of the
 sign-off configurations, and utilization, power and the flavour. The sites,
 counts, names and tie nets came out right. The review found R53 to R60.
 
+Release 1.8 makes engineering change 3 from those spares (Specification,
+section 15). Its section of the specification and the requests that meet
+(Interface Specification, section 6.6) were reviewed before the layout was
+changed, on the cones that the patch script derived from the spare layouts
+of both grades and on trial layouts of the stage. The cases worked through
+were the next state of each changed register against the patched
+synthesized netlist, proved with a solver in both grades, the role of every
+layout net that a cone reads, the completeness of the list of changed
+registers over the 282 registers of the sequencer and the register file,
+every meeting case of REPLAY, START, SLVERR and the resets against the RTL,
+the layers of every net that the change touches, the spares against the
+plan, the ``[frozen]`` table on the trial layouts, and the timing of the
+flag's and read data bit 5's new cones. The function came out right in
+both grades. The review found R61 to R65.
+
 2. Findings
 ===========
 
@@ -684,6 +699,50 @@ recorded in ``runs/``.
        strip takes no second group. Every cell now lies within 5.0 um of its
        group's centre.
      - ``make spare-plan`` in both grades.
+   * - R61
+     - The spare check compared every cell of its start with the final
+       netlist, and the start of engineering change 3 is the spare layout,
+       so each used spare differed from its tied self: 11 faults on a
+       correct layout of the 1.0625 GHz grade and 14 on the other.
+     - high
+     - The spares are left out of that comparison, since they are checked
+       against the plan and the patch before it.
+     - ``make ECO=eco3 check-spares`` in both grades, and the planted fault
+       of a used spare's input taken back to its tie net.
+   * - R62
+     - Two new tables did not render: a row of the requests that meet and a
+       row of the spare table of the 1.0625 GHz grade ran past their column.
+     - low
+     - Both rows realigned. Every document is read with docutils, which
+       reports no error.
+     - Interface Specification, section 6.6, and Specification, section
+       15.2.
+   * - R63
+     - The old next state of the flag was named as two nets of one grade.
+       ``eco2_net_33`` is that net in the 1.0625 GHz grade and
+       ``eco2_net_32`` in the 1.25 GHz grade, and each name is another net
+       in the other grade.
+     - low
+     - Each net is named with its grade.
+     - Specification, section 15.3.
+   * - R64
+     - The text said that the held net's pieces below M6 are taken out, but
+       in the trial layout of the 1.25 GHz grade ``eco2_net_32`` keeps its
+       M5 piece and patch at the V5 via near the register.
+     - low
+     - The text now says that the M5 piece that lands the last V5 via stays
+       and the pieces from there down to the register go. The stage keeps it
+       so that the via keeps its landing.
+     - Specification, section 15.3, and run 97.
+   * - R65
+     - The requests that meet gave no outcome for a STATUS read while a
+       START or REPLAY waits for the core, the case that the change alters
+       most. It read the flag as 0 after a REPLAY and now returns it.
+     - low
+     - A row gives that outcome, 0 after a START and the flag as it was
+       after a REPLAY.
+     - Interface Specification, section 6.6, and the saturation run, which
+       reads STATUS one edge before, on and one edge after the REPLAY.
 
 
 3. Testbench checks of release 1.2

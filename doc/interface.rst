@@ -390,10 +390,13 @@ STATUS read in the first cycle after a core     ``saturated`` reads 0
 reset
 STATUS read in the first cycle after an AXI     ``saturated`` reads as the core holds it
 reset
-START write answered OKAY and STATUS read      The read returns ``saturated`` as 0
+START write answered OKAY and STATUS read       The read returns ``saturated`` as 0
 accepted on the same edge
 REPLAY write answered OKAY and STATUS read      The read returns ``saturated`` as it was
 accepted on the same edge                       (0 up to release 1.7)
+START or REPLAY write answered OKAY and STATUS  ``saturated`` reads 0 after a START and
+read accepted one ``axi_clk`` cycle later,      as it was after a REPLAY (0 up to
+while the core has not yet taken the command    release 1.7)
 START or REPLAY write answered SLVERR and       The read returns ``saturated`` as it was
 STATUS read accepted on the same edge
 ABORT while words are in the normalizer or      Set by every clipped coefficient in the

@@ -1412,7 +1412,8 @@ Spare                       Type     Pins                                       
 ``spare_c6_r4_g0_aoi21_0``  AOI21    A1 ``eco3_spare_net_5``, A2                     17.0 um
                                      ``eco3_spare_net_6``, B ``eco1_net_1``,
                                      Y ``eco3_spare_net_7``
-``spare_c6_r3_g0_inv_0``    INV      A ``eco3_spare_net_7``, Y ``eco3_data_5_after``  4.7 um
+``spare_c6_r3_g0_inv_0``    INV      A ``eco3_spare_net_7``,                         4.7 um
+                                     Y ``eco3_data_5_after``
 ``spare_c5_r3_g0_or2_1``    OR2      A ``_06186_``, B ``_08890_``,                   10.2 um
                                      Y ``eco3_spare_net_4``
 ``spare_c6_r3_g0_or2_1``    OR2      A ``eco2_net_35``, B ``_06193_``,               2.2 um
@@ -1479,8 +1480,9 @@ The nets that the change touches are the following:
   the 1.25 GHz grade, as the tables list;
 * the old next states of the read data bits, which lose their register and
   gain a spare input;
-* the old next state of the flag (``eco2_net_33`` and ``eco2_net_32``),
-  which loses its only load, the driving gate staying in place;
+* the old next state of the flag (``eco2_net_33`` in the 1.0625 GHz grade
+  and ``eco2_net_32`` in the 1.25 GHz grade), which loses its only load,
+  the driving gate staying in place;
 * the tie nets of the groups whose spares are used, which lose those
   spares' inputs.
 
@@ -1490,8 +1492,10 @@ layers, since no cell moves. The masks that may change are therefore M1 to
 M5 and V1 to V4. A held net keeps its wiring, and a net that loses a pin
 keeps its wiring on the held layers. In the 1.25 GHz grade the old next
 state of the flag runs on M6 and M7, so those pieces and their vias stay,
-joined to the gate that drives them, and only its pieces below M6 that led
-to the register are taken out.
+joined to the gate that drives them. Of its pieces below them that led to
+the register, the M5 piece that lands the last V5 via stays, so that the
+via keeps its landing, and the pieces from there down to the register are
+taken out.
 
 15.4 Stage
 ----------

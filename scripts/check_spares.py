@@ -156,7 +156,7 @@ def main():
 
     # Every other cell as in the start: masters and connections, so the
     # clock tree and the scan chains are unchanged
-    for name in sorted(set(start) | (set(cells) - spares)):
+    for name in sorted((set(start) | set(cells)) - spares):
         if name not in cells:
             failures.append(f"{name} of the start is missing")
         elif name not in start:
