@@ -122,6 +122,80 @@ reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient i
 names  = ["seed_tap[0]", "seed_tap[1]"]
 
 # ----------------------------------------------------------------------------
+# Own checks of the change's layout, on bad inputs
+# ----------------------------------------------------------------------------
+# A used spare's input is taken back to its group's tie net in the final
+# netlist, so the spare check must find it off the net that the patch gives.
+[[fault]]
+name    = "used_spare_input_tied"
+build   = '''sed -i 's/^ AND2x2_ASAP7_75t_L spare_c6_r3_g0_and2_0 (.A(_45434_),$/ AND2x2_ASAP7_75t_L spare_c6_r3_g0_and2_0 (.A(spare_c6_r3_g0_low),/' build/flow/results/asap7/xei/base_eco3/6_final.v && grep -q 'spare_c6_r3_g0_and2_0 (.A(spare_c6_r3_g0_low),$' build/flow/results/asap7/xei/base_eco3/6_final.v'''
+command = "make ECO=eco3 check-spares"
+says    = "FAIL  spare cells"
+needs   = [
+    "build/flow/spare/spare_plan.tsv",
+    "build/flow/results/asap7/xei/base_eco2/6_final.def",
+    "build/flow/results/asap7/xei/base_spare/6_final.v",
+    "build/flow/results/asap7/xei/base_spare/6_final.def",
+    "build/flow/results/asap7/xei/base_eco3/6_final.v",
+    "build/flow/results/asap7/xei/base_eco3/6_final.def",
+    "build/flow/eco3/spare/patch.tcl",
+]
+
+# A net outside the patch gets a V6 via where its V5 via stood, so the check
+# of the held layers must find a changed net and changed shapes on M6, M7, V5
+# and V6.
+[[fault]]
+name    = "held_via_changed"
+build   = '''sed -i '0,/^      NEW M5 ( 147132 106704 ) VIA56$/s//      NEW M5 ( 147132 106704 ) VIA67/' build/flow/results/asap7/xei/base_eco3/6_final.def && grep -q '^      NEW M5 ( 147132 106704 ) VIA67$' build/flow/results/asap7/xei/base_eco3/6_final.def'''
+command = "make ECO=eco3 check-eco3-layers"
+says    = "FAIL  1 nets outside the changed list differ"
+needs   = [
+    "build/flow/results/asap7/xei/base_spare/6_final.def",
+    "build/flow/results/asap7/xei/base_eco3/6_final.def",
+    "build/flow/results/asap7/xei/base_eco3/eco3_nets.tsv",
+]
+
+# The patched RTL copy reads ID revision 1, so the change's netlist no longer
+# equals it. The build is not remade: the damaged copy is not a prerequisite
+# of the layout.
+[[fault]]
+name    = "equiv_eco3_revision"
+build   = '''sed -i "s/32'h5845_4902/32'h5845_4901/" build/eco3/rtl/xei_axi_regs.sv && grep -q "32'h5845_4901" build/eco3/rtl/xei_axi_regs.sv'''
+command = "make ECO=eco3 equiv"
+says    = "Verdict: NOT-EQUIVALENT"
+needs   = [
+    "build/flow/eco3/synth/synth.v",
+    "build/flow/eco3/synth/stages/adders.v",
+    "build/flow/eco3/synth/stages/cells.v",
+    "build/flow/eco3/synth/stages/clean.v",
+    "build/flow/eco3/synth/stages/filled.v",
+    "build/flow/eco3/synth/stages/hints.lec",
+    "build/flow/eco3/synth/stages/joined.v",
+    "build/flow/eco3/synth/stages/ladder.txt",
+    "build/flow/eco3/synth/stages/mapped.v",
+    "build/flow/eco3/synth/stages/merged.v",
+    "build/flow/eco3/synth/stages/picked.v",
+    "build/flow/eco3/synth/stages/read.v",
+    "build/flow/eco3/synth/stages/sized.v",
+    "build/flow/eco3/synth/stages/sums.v",
+    "build/flow/eco3/synth/stages/tidied.v",
+    "build/flow/eco3/synth/stages/w1.v",
+    "build/flow/eco3/synth/stages/w2.v",
+    "build/flow/eco3/synth/stages/w3.v",
+    "build/flow/eco3/synth/stages/w4.v",
+    "build/flow/eco3/synth/stages/words.v",
+    "build/flow/spare/spare_plan.tsv",
+    "build/flow/results/asap7/xei/base_eco2/6_final.def",
+    "build/flow/results/asap7/xei/base_spare/6_final.v",
+    "build/flow/results/asap7/xei/base_spare/6_final.def",
+    "build/flow/results/asap7/xei/base_spare/6_final.odb",
+    "build/flow/eco3/spare/patch.tcl",
+    "build/flow/results/asap7/xei/base_eco3/5_1_eco3.odb",
+    "build/flow/results/asap7/xei/base_eco3/5_route.odb",
+    "build/flow/results/asap7/xei/base_eco3/6_final.odb",
+]
+
+# ----------------------------------------------------------------------------
 # Hand-off views, written by make ECO=eco3 views and copied by make ECO=eco3
 # handoff
 # ----------------------------------------------------------------------------
