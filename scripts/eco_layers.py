@@ -28,6 +28,33 @@ def layers(route):
     return found
 
 
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+def shapes(route):
+    """Wire segments, vias and patches of a route, each keyed by its layer."""
+    found = Counter()
+    body = route.split("+ ROUTED", 1)[1] if "+ ROUTED" in route else ""
+    for element in re.split(r"\bNEW\b", body):
+        words = element.split()
+        if not words or not re.fullmatch(r"M\d", words[0]):
+            continue
+        layer = words[0]
+        points = []
+        for x, y in POINT.findall(element.split("RECT")[0]):
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == "*" else x, last[1] if y == "*" else y))
+        for start, end in zip(points, points[1:]):
+            found[(layer, "wire", start, end)] += 1
+        patch = re.search(r"RECT\s*\(([^)]*)\)", element)
+        if patch and points:
+            found[(layer, "patch", points[-1], patch.group(1).strip())] += 1
+        via = re.search(r"\bVIA(\d)(\d)\b", element)
+        if via and points:
+            found[("V" + via.group(1), "via", points[-1], via.group(0))] += 1
+    return found
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("Usage: eco_layers.py START.def ECO.def")
@@ -45,6 +72,20 @@ def main():
     order = sorted(used, key=lambda layer: (layer[0], int(re.sub(r"\D", "", layer) or 0)))
     for layer in order:
         print(f"{layer:6s} {used[layer]:5d} nets")
+
+    # Shapes that the changed nets lost and gained on each layer
+    gone = Counter()
+    new = Counter()
+    for name in changed + removed:
+        old_shapes = shapes(before.get(name, ""))
+        new_shapes = shapes(after.get(name, ""))
+        for shape, count in (old_shapes - new_shapes).items():
+            gone[shape[0]] += count
+        for shape, count in (new_shapes - old_shapes).items():
+            new[shape[0]] += count
+    print("layer  shapes removed  shapes added")
+    for layer in sorted(set(gone) | set(new), key=lambda layer: (layer[0], int(layer[1:]))):
+        print(f"{layer:6s} {gone[layer]:14d} {new[layer]:13d}")
     return 0
 
 
