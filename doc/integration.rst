@@ -14,7 +14,7 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-1.7 of the notes, for release 1.7 of the block.
+1.8 of the notes, for release 1.8 of the block.
 
 The block comes in two speed grades, listed below. Both have the same
 function, ports, pin positions, outline, supply pins and bump rule, so
@@ -28,16 +28,34 @@ Grade                      ``xei``                       ``xei_1250``
 =========================  ============================  ============================
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
-Views of release 1.7       ``handoff/xei_spare*``        ``handoff/xei_1250_spare*``
-Layout of the views        run 92 (spares)               run 93 (spares)
-Setup slack, SS            +24.5 ps                      +19.3 ps
+Views of release 1.8       ``handoff/xei_eco3*``         ``handoff/xei_1250_eco3*``
+Layout of the views        run 98 (ECO 3)                run 99 (ECO 3)
+Setup slack, SS            +24.5 ps                      +19.4 ps
 Hold slack, FF             +5.4 ps                       +6.2 ps
 Power, TT, workload        43.35 mW                      51.41 mW
-Spare cells                918 in 54 groups              1,598 in 94 groups
+Spare cells, used          918 in 54 groups, 11          1,598 in 94 groups, 14
+Views of release 1.7       ``handoff/xei_spare*``        ``handoff/xei_1250_spare*``
 Views of release 1.6       ``handoff/xei_eco2*``         ``handoff/xei_1250_eco2*``
 Views of release 1.5       ``handoff/xei_eco1*``         ``handoff/xei_1250_eco1*``
 Views of release 1.4       ``handoff/xei*``              ``handoff/xei_1250*``
 =========================  ============================  ============================
+
+Release 1.8 keeps ``STATUS.saturated`` through a REPLAY: the flag is
+cleared only when the core takes a START, and by a core reset. ID reads
+0x5845_4902, whose bits 7:0 are a revision field, 0x01 up to release 1.7
+and 0x02 from this release, so that firmware can tell the two apart
+(Interface Specification, sections 6.3, 6.6 and 6.7). No other register,
+field, port, pin, clock, budget or scan chain changes. The change is
+engineering change 3, made in metal and via layers alone from the spares of
+release 1.7 (section 8): 11 spares in the 1.0625 GHz grade and 14 in the
+1.25 GHz grade, with no cell added, moved, removed or resized. The masks
+that change from release 1.7 are M1 to M5 and the vias V1 to V4, M1 only
+under new V1 vias. The base layers, M6 to M9 and the vias V5 to V8 are
+identical to release 1.7's, and so is the abstract of each grade, byte for
+byte. A top of release 1.8 uses ``handoff/xei_eco3*`` or
+``handoff/xei_1250_eco3*`` together with the GDS, netlist and SPEF of the
+same grade's ECO 3 layout (``make ECO=eco3 views``). The views of releases
+1.7 to 1.4 stay in ``handoff/`` for tops that keep those releases.
 
 Release 1.7 places spare cells in each grade's layout of release 1.6 for a
 later change in metal layers alone (section 8). The function, registers,
@@ -136,7 +154,8 @@ views`` those of the 1.25 GHz grade into ``build/flow_1250/views``, with
 ``GRADE=xei_1250`` into ``build/flow_1250`` as ``xei_1250_eco1*`` and
 ``xei_1250_eco2*``. Those of release 1.7 are written by ``make ECO=spare
 views`` as ``xei_spare*`` and ``xei_1250_spare*``, and their netlists hold
-the spares.
+the spares. Those of release 1.8 are written by ``make ECO=eco3 views`` as
+``xei_eco3*`` and ``xei_1250_eco3*``.
 The macro of every abstract is named ``xei``. ``make handoff`` (with the
 same ``GRADE``) copies the abstract, the timing models and the two SDCs into
 ``handoff/``, where they are committed. Each committed view starts with a line that names ``make views`` as
@@ -480,5 +499,10 @@ whose outputs drive nothing, or ties and buffers that it did not insert,
 would take away what the next change needs. OpenSTA's ``check_setup``
 lists the spare flip-flops' clock pins as unclocked register pins, because
 they are on a tie net. Sign-off takes them as tied, and the block's checks
-list them apart. The next change is expected to touch only M1 to M7 and
-the vias V1 to V6, and to keep every cell in its place.
+list them apart.
+
+Release 1.8 uses 11 spares of the 1.0625 GHz grade and 14 of the 1.25 GHz
+grade, named with their nets in the Specification, section 15.2. They are
+part of the logic now and no longer spares. The others stay tied and
+unloaded for a later change, which keeps every cell in its place and, like
+engineering change 3, may hold M6 and above.

@@ -11,10 +11,112 @@ multi-gig copper Ethernet PHY, a flat ASAP7 block with 80 correlator lanes
 and eight 256 x 64 SRAMs. It is released in two speed grades of the same
 RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
 
-1. Release 1.7
+1. Release 1.8
 ==============
 
 1.1 Change
+----------
+
+Release 1.8 is engineering change 3, made in the metal and via layers alone
+from the spare cells of release 1.7 (Specification, section 15).
+``STATUS.saturated`` is now cleared only when the core takes a START, so it
+survives a REPLAY, and a STATUS read while a REPLAY is accepted or waits for
+the core returns it as it was. ID reads 0x5845_4902: its bits 7:0 are a
+revision field, 0x01 up to release 1.7 and 0x02 from this release
+(Interface Specification, sections 6.3, 6.6 and 6.7). The RTL and testbench
+changes are the patches ``eco/eco3_rtl.patch`` and ``eco/eco3_tb.patch``,
+applied after ECO 2's. No existing file under ``rtl/``, ``tb/`` or
+``constraints/`` changed, and neither did any patch, case file or
+configuration of ECO 1, ECO 2 or the spare layouts. ``make`` rebuilds
+release 1.7's levels of each grade byte for byte, then ECO 3 on the spare
+layout.
+
+The cones were derived from the spare layouts and reviewed before the
+layout changed (Design Review Record, R61 to R65). The flag's cone is
+copied from the synthesized patched RTL, and the read data bits 0, 1 and 5
+are patched at their next state over nets that the layout already holds.
+Synthesis builds what the layout lacks from the spare types alone, and each
+cell takes the nearest spare of its type. The change is listed below.
+
+=========================================  ==============  ==============
+Figure                                     ``xei``         ``xei_1250``
+=========================================  ==============  ==============
+Registers whose next state changed         4               4
+Spares used                                11 of 918       14 of 1,598
+Cells added, moved, removed, resized       0, 0, 0, 0      0, 0, 0, 0
+Nets routed again                          27              36
+Of them new                                11              14
+Layers of the new wires                    M1 to M5        M1 to M5
+=========================================  ==============  ==============
+
+The masks that change from release 1.7 are M1 to M5 and the vias V1 to V4.
+M1 changes only under new V1 vias. The base layers, M6 to M9 and the vias
+V5 to V8 are identical to release 1.7's, which sign-off's ``frozen`` check
+confirms. Every net outside the change keeps its wires.
+
+The figures of the shipped layout of each grade before the change (release
+1.7, the spare layout) and after it are listed below, from runs 98 and 99
+(``runs/95_eco3.rst``).
+
+==================================  =================  =================  =================  =================
+Figure                              ``xei`` 1.7        ``xei`` 1.8        ``xei_1250`` 1.7   ``xei_1250`` 1.8
+==================================  =================  =================  =================  =================
+Setup slack, SS                     +24.5 ps           +24.5 ps           +19.3 ps           +19.4 ps
+Hold slack, FF                      +5.4 ps            +5.4 ps            +6.2 ps            +6.2 ps
+Power, TT, workload                 43.35 mW           43.35 mW           51.41 mW           51.41 mW
+Static IR drop, worst rail          0.86% (VDD)        0.86% (VDD)        1.02% (VSS)        1.02% (VSS)
+``clk`` insertion delay, SS         245.0 ps           245.0 ps           246.0 ps           246.1 ps
+``clk`` skew, SS (SRAMs counted)    72.6 ps            72.6 ps            74.8 ps            74.8 ps
+``axi_clk`` insertion delay, SS     235.1 ps           235.1 ps           240.3 ps           240.3 ps
+``axi_clk`` skew, SS                3.2 ps             3.1 ps             13.3 ps            13.3 ps
+Cell area                           6,757.4 um2        6,757.4 um2        7,106.9 um2        7,106.9 um2
+SLVT share of cells                 9.37%              9.37%              9.76%              9.76%
+==================================  =================  =================  =================  =================
+
+The used spares now switch, which adds less than a microwatt in each grade.
+
+1.2 Checks of the change
+------------------------
+
+``make ECO=eco3 check-spares`` holds each layout to the plan and the patch,
+``make ECO=eco3 check-eco3-layers`` compares every net outside the patch,
+every cell and every shape of the held layers with the spare layout, and
+``make ECO=eco3 equiv`` proves each layout equal to the patched RTL. Each
+has a planted fault in ``signoff/xei_eco3.toml``, and the testbench patch
+has three in ``signoff/eco3_faults.toml``: a REPLAY that clears the flag, a
+STATUS read on a REPLAY's edge that reads it as 0, and the old revision. All
+six were caught.
+
+The mutants check of ECO 3 left four survivors, the three of section 10
+and one in the clock gate of a lane cluster's stall copy (``!rst_n``
+inverted in ``busy | !rst_n``). That gate then clocks the copy also while
+the block is idle, when ``stall_next`` is low, and the copy is read only
+while a pass runs or drains. No test at the ports shows it, and it survived the
+ECO 2 and spare configurations of release 1.7 too, where it was not listed.
+
+1.3 Sign-off
+------------
+
+The sign-off runs of release 1.8 are listed below. Runs 95 to 99 are
+recorded in ``runs/95_eco3.rst``.
+
+======  ===================================================  ==============================================
+Run     Command                                              Result
+======  ===================================================  ==============================================
+95, 96  Stage on the patch of each grade in a scratch        No router violation, no cell or held shape
+        variant, ``--only frozen,electrical,slack``          changed, passed
+97      ``make ECO=eco3 eco-sources gds views``, both        11 and 14 spares joined, DEFs equal to the
+        grades                                               trials', proved equal to the patched RTL
+98      ``make ECO=eco3 signoff SIGNOFF_FLAGS=--record``     SIGNOFF PASS, 31 passed, every own check
+                                                             passed
+99      ``make GRADE=xei_1250 ECO=eco3 signoff               SIGNOFF PASS, 30 passed, every own check
+        SIGNOFF_FLAGS=--record``
+======  ===================================================  ==============================================
+
+2. Release 1.7
+==============
+
+2.1 Change
 ----------
 
 Release 1.7 is commit c35c888. It places spare cells in the routed layout of
@@ -86,7 +188,7 @@ placed stage is that of release 1.4, which no ECO changes, and the final
 utilization counts cells and taps over the core less the SRAMs and their
 halos, as the floorplan check does.
 
-1.2 Checks of the spare layout
+2.2 Checks of the spare layout
 ------------------------------
 
 The first sign-off of the spare layout of the 1.0625 GHz grade (run 89)
@@ -107,7 +209,7 @@ register (run 85).
 of ECO 2. Both join the own checks of ``make signoff``, and each has a
 planted fault in ``signoff/xei_spare.toml``.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The sign-off runs of release 1.7 are listed below. Runs 84 to 91 are
@@ -137,10 +239,10 @@ Run     Command                                              Result
 94      ``.ci/run`` in a fresh clone of c35c888              Passed in 13.3 minutes
 ======  ===================================================  ==============================================
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.6 is commit cb4eee6. It is engineering change 2, a functional
@@ -182,7 +284,7 @@ Resized, moved                      0, 0         0, 0
 Nets routed again                   182          217
 ==================================  ===========  ============
 
-2.2 Feed points of the ECO sign-off
+3.2 Feed points of the ECO sign-off
 -----------------------------------
 
 The sign-off configurations of ECO 1 held the title of the supply feed
@@ -206,7 +308,7 @@ Layout                    Release 1.5 gave          With the bump array (run 68)
 Each equals the drop of its release 1.4 start, and the worst of the 25
 positions of the array equals release 1.4's too (runs 73 and 74).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The sign-off runs of release 1.6 are listed below. Runs 68 to 79 are
@@ -238,10 +340,10 @@ Run     Command                                              Result
 83      ``.ci/run`` in a fresh clone of cb4eee6              Passed in 17.3 minutes
 ======  ===================================================  ==============================================
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
@@ -282,7 +384,7 @@ Moved                          0                         0
 Nets routed again              157                       138
 =============================  ========================  ========================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The sign-off runs of release 1.5 are listed below.
@@ -301,10 +403,10 @@ Run    Command                                       Result
 
 The release runs in fresh clones are recorded in ``runs/62_release.rst``.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
@@ -344,7 +446,7 @@ Sign-off reads the grade's worst setup path, the accumulate loop, at
 session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
 at a rail end (run 46).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/50_release.rst``).
@@ -367,10 +469,10 @@ same sources as the release. The release is rebuilt by checking out commit
 363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
 GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
@@ -437,7 +539,7 @@ register (+24.4 ps at SS), where it was a lane's accumulate loop
 against +146.2 ps). CI now also builds the tree stage and follows every
 chain in its netlist.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/40_release.rst``).
@@ -457,10 +559,10 @@ equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
 release. The release is rebuilt by checking out commit 1d223a6 and running
 ``make signoff`` with an empty build folder.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
@@ -503,7 +605,7 @@ of the change are ``runs/23_axi_registers.rst`` (change, layout and
 sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
 array, power by unit and CI).
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/29_release.rst``).
@@ -523,10 +625,10 @@ equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
 release is rebuilt by checking out commit f875228 and running ``make
 signoff`` with an empty build folder.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
@@ -559,7 +661,7 @@ records of the change are ``runs/16_power_baseline.rst``,
 ``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
 mutants, CI and IR drop at every position of the bump array).
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/21_release.rst``).
@@ -579,7 +681,7 @@ equalled run 18's. Commit 25b7897 has the same sources as the release. The
 release is rebuilt by checking out commit 98b8f1d and running ``make
 signoff`` with an empty build folder.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
@@ -613,8 +715,8 @@ and run 15 measured it afterwards at all 25 positions of the array on the
 grid. The release is rebuilt by checking out commit 77d92d6 and running
 ``make signoff`` with an empty build folder.
 
-9. Surviving mutants
-====================
+10. Surviving mutants
+=====================
 
 Three mutants of the sign-off mutant check survive the testbench in both
 grades. Each changes an internal register only in a sequence that the

@@ -1464,7 +1464,7 @@ Spare                       Type     Pins                                       
 
 The 1.0625 GHz grade uses 11 spares (3 AND2, 3 OR2, 2 INV, 2 AOI21, 1 NOR2)
 and the 1.25 GHz grade 14 (6 AND2, 3 INV, 2 AOI21, 1 OR2, 1 NAND2, 1 OAI21),
-each within 15 um of the site estimated for it. No AO22, XOR2, XNOR2, BUF,
+each within 11.3 um of the site estimated for it. No AO22, XOR2, XNOR2, BUF,
 tie or flip-flop spare is used, and no input of a used spare is left over,
 so no input moves to a TIEHI. The estimated sites rest on the placed cells
 around them and do not judge routing room.

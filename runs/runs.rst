@@ -983,6 +983,56 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - not read
+   * - 95 ECO 3 trial, 1062
+     - 54e9001
+     - sign-off, partial
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 96 ECO 3 trial, 1250
+     - 54e9001
+     - sign-off, partial
+     - +19.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
+   * - 97 ECO 3 layout, both grades
+     - fa048f6
+     - routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606 and 49,313
+   * - 98 ECO 3 sign-off, 1062
+     - dd4e4f6, recorded
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 99 ECO 3 sign-off, 1250
+     - dd4e4f6, recorded
+     - sign-off
+     - +19.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1088,13 +1138,17 @@ Record                            Subject
 ``92_release.rst``                Release 1.7: fresh clones, sign-off of the eight
                                   configurations with the release bars, and CI
                                   (runs 92 to 94)
+``95_eco3.rst``                   Engineering change 3 from the spares in both
+                                  grades: cones, trials, review, layout and
+                                  sign-off (runs 95 to 99)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
 each configuration wrote (run 39 for ``xei``, run 47 for ``xei_1250``, runs
 59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``, runs 75 and 76 for
 ``xei_eco2`` and ``xei_1250_eco2``, runs 90 and 91 for ``xei_spare`` and
-``xei_1250_spare``), and
+``xei_1250_spare``, runs 98 and 99 for ``xei_eco3`` and
+``xei_1250_eco3``), and
 ``xei_placed.png`` is the placed layout of run 25, which runs 31 to 39 place
 alike. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
 reports of runs 31 and 39, each with its picture, and
@@ -1107,3 +1161,7 @@ added cells in red, the new register in blue and the removed cells framed.
 engineering change 2 of run 71, marked in the same way against ECO 1's.
 ``xei_spare_layout.png`` and ``xei_1250_spare_layout.png`` are the spare
 layouts of runs 87 and 88, with the spares drawn by type over the tile grid.
+``xei_eco3_layout.png`` and ``xei_1250_eco3_layout.png`` are the layouts of
+engineering change 3 of run 97, with the used spares ringed red, the moved
+registers blue and the wires of the changed nets in the colour of their
+layer.

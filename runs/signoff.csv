@@ -59,6 +59,21 @@ xei_1250_eco2,setup_slack_ns,0.019314
 xei_1250_eco2,synth_cells,43012
 xei_1250_eco2,timed_endpoints,35216
 xei_1250_eco2,wire_length_um,257754
+xei_1250_eco3,bench_cycles,7825
+xei_1250_eco3,bench_pass_cycles,2072
+xei_1250_eco3,cell_area_um2,7106.9
+xei_1250_eco3,core_area_um2,19046.8
+xei_1250_eco3,die_area_um2,20274.8
+xei_1250_eco3,excepted_endpoints,24
+xei_1250_eco3,exceptions,9
+xei_1250_eco3,hold_slack_ns,0.006239
+xei_1250_eco3,max_delays_ns,0.8
+xei_1250_eco3,period_ns,0.8
+xei_1250_eco3,power_mw,51.4081
+xei_1250_eco3,setup_slack_ns,0.019368
+xei_1250_eco3,synth_cells,42615
+xei_1250_eco3,timed_endpoints,35216
+xei_1250_eco3,wire_length_um,258921
 xei_1250_spare,bench_cycles,7825
 xei_1250_spare,bench_pass_cycles,2072
 xei_1250_spare,cell_area_um2,7106.9
@@ -104,6 +119,21 @@ xei_eco2,setup_slack_ns,0.024479
 xei_eco2,synth_cells,41998
 xei_eco2,timed_endpoints,35216
 xei_eco2,wire_length_um,248171
+xei_eco3,bench_cycles,7825
+xei_eco3,bench_pass_cycles,2072
+xei_eco3,cell_area_um2,6757.44
+xei_eco3,core_area_um2,19046.8
+xei_eco3,die_area_um2,20274.8
+xei_eco3,excepted_endpoints,24
+xei_eco3,exceptions,9
+xei_eco3,hold_slack_ns,0.005388
+xei_eco3,max_delays_ns,0.941
+xei_eco3,period_ns,0.941
+xei_eco3,power_mw,43.3507
+xei_eco3,setup_slack_ns,0.024509
+xei_eco3,synth_cells,40953
+xei_eco3,timed_endpoints,35216
+xei_eco3,wire_length_um,248882
 xei_spare,bench_cycles,7825
 xei_spare,bench_pass_cycles,2072
 xei_spare,cell_area_um2,6757.44
