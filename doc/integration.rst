@@ -29,7 +29,7 @@ Grade                      ``xei``                       ``xei_1250``
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
 Views of release 1.8       ``handoff/xei_eco3*``         ``handoff/xei_1250_eco3*``
-Layout of the views        run 98 (ECO 3)                run 99 (ECO 3)
+Layout of the views        run 100 (ECO 3)               run 101 (ECO 3)
 Setup slack, SS            +24.5 ps                      +19.4 ps
 Hold slack, FF             +5.4 ps                       +6.2 ps
 Power, TT, workload        43.35 mW                      51.41 mW

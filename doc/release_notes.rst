@@ -17,8 +17,9 @@ RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
 1.1 Change
 ----------
 
-Release 1.8 is engineering change 3, made in the metal and via layers alone
-from the spare cells of release 1.7 (Specification, section 15).
+Release 1.8 is commit eb32102. It is engineering change 3, made in the
+metal and via layers alone from the spare cells of release 1.7
+(Specification, section 15).
 ``STATUS.saturated`` is now cleared only when the core takes a START, so it
 survives a REPLAY, and a STATUS read while a REPLAY is accepted or waits for
 the core returns it as it was. ID reads 0x5845_4902: its bits 7:0 are a
@@ -98,7 +99,8 @@ ECO 2 and spare configurations of release 1.7 too, where it was not listed.
 ------------
 
 The sign-off runs of release 1.8 are listed below. Runs 95 to 99 are
-recorded in ``runs/95_eco3.rst``.
+recorded in ``runs/95_eco3.rst``, and the release runs in fresh clones, 100
+to 102, in ``runs/100_release.rst``.
 
 ======  ===================================================  ==============================================
 Run     Command                                              Result
@@ -111,6 +113,11 @@ Run     Command                                              Result
                                                              passed
 99      ``make GRADE=xei_1250 ECO=eco3 signoff               SIGNOFF PASS, 30 passed, every own check
         SIGNOFF_FLAGS=--record``
+100     ``make signoff SIGNOFF_FLAGS=--release`` in a fresh  SIGNOFF PASS for ``xei`` and its ECO 1, ECO 2,
+        clone of eb32102                                     spare and ECO 3 layouts, every own check passed
+101     ``make GRADE=xei_1250 signoff                        SIGNOFF PASS for the five levels of
+        SIGNOFF_FLAGS=--release``, fresh clone of eb32102    ``xei_1250``, every own check passed
+102     ``.ci/run`` in a fresh clone of eb32102              Passed in 11.1 minutes
 ======  ===================================================  ==============================================
 
 2. Release 1.7

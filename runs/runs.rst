@@ -1033,6 +1033,36 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 49,313
+   * - 100 clean make signoff, 1062
+     - eb32102 (release 1.8)
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 101 clean make signoff, 1250
+     - eb32102 (release 1.8)
+     - sign-off
+     - +19.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
+   * - 102 CI
+     - eb32102, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1141,6 +1171,9 @@ Record                            Subject
 ``95_eco3.rst``                   Engineering change 3 from the spares in both
                                   grades: cones, trials, review, layout and
                                   sign-off (runs 95 to 99)
+``100_release.rst``               Release 1.8: fresh clones, sign-off of the ten
+                                  configurations with the release bars, and CI
+                                  (runs 100 to 102)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
