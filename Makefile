@@ -10,7 +10,10 @@
 
 # GRADE=xei_1250 builds the 1.25 GHz grade in a build folder and flow variant
 # of its own. Its core is the frozen outline of the 1.0625 GHz grade, so that
-# either grade fits the same place in the PHY.
+# either grade fits the same place in the PHY. GRADE=xei_square builds the
+# square derivative of release 1.8's function at 1.0625 GHz, from the sources
+# of engineering change 3. Each grade's design file gives its outline and
+# spare plan under floorplan.
 GRADE         ?= xei
 
 ifeq ($(GRADE),xei)
@@ -18,18 +21,36 @@ FLOW_BUILD     = $(CURDIR)/build/flow
 FLOW_VARIANT   = base
 DESIGN_FILE    = design.json
 CHECKS_DIR     = build/checks
-FLOORPLAN_CORE =
 unexport XEI_GRADE
 else ifeq ($(GRADE),xei_1250)
 FLOW_BUILD     = $(CURDIR)/build/flow_1250
 FLOW_VARIANT   = g1250
 DESIGN_FILE    = design_1250.json
 CHECKS_DIR     = build/checks_1250
-FLOORPLAN_CORE = --core 163.296 116.640
 export XEI_GRADE = 1250
+else ifeq ($(GRADE),xei_square)
+FLOW_BUILD     = $(CURDIR)/build/flow_square
+FLOW_VARIANT   = square
+DESIGN_FILE    = design_square.json
+CHECKS_DIR     = build/checks_square
+unexport XEI_GRADE
 else
-$(error GRADE must be xei or xei_1250)
+$(error GRADE must be xei, xei_1250 or xei_square)
 endif
+
+# The grade's own design file, which an ECO's does not replace for the outline
+GRADE_DESIGN  := $(DESIGN_FILE)
+floorplan_field = $(shell python3 -c 'import json; value = json.load(open("$(GRADE_DESIGN)"))["floorplan"]$(1); \
+                      print(" ".join(map(str, value)) if isinstance(value, list) else value)')
+
+# A grade in the outline of another (a core without its own bounds) is held
+# to the released die and pins of the 1.0625 GHz grade. One with bounds of
+# its own, such as the square derivative, is held to those.
+OUTLINE_BOUNDS = $(call floorplan_field,.get("die_area_most", ""))
+# OUTLINE_CHECK_DESIGN gives the checks another file's bounds, as a planted
+# fault does.
+OUTLINE_CHECK_DESIGN ?= $(GRADE_DESIGN)
+FLOORPLAN_CORE = $(if $(OUTLINE_BOUNDS),,$(if $(call floorplan_field,.get("core", "")),--core $(call floorplan_field,.get("core", ""))))
 
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_LIMITS = signoff/$(GRADE).limits.toml
@@ -93,7 +114,8 @@ LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: all synth floorplan global-place place cts route route-eco eco eco-sources finish gds views placed-def \
-        ci ci-flow check-floorplan check-chains-cts equiv clean-flow stage-timing endpoint-classes images unit-image signoff ir-shifted ir-positions ir-table
+        ci ci-flow check-floorplan check-chains-cts equiv clean-flow stage-timing endpoint-classes images floorplan-image unit-image \
+        signoff ir-shifted ir-positions ir-table
 
 all: gds
 
@@ -106,6 +128,12 @@ all: gds
 ifeq ($(ECO),)
 
 synth: $(FLOW_RESULTS)/1_synth.odb
+
+# The square derivative is synthesized from the sources of engineering
+# change 3, which eco/eco.mk patches into build/eco3.
+ifeq ($(GRADE),xei_square)
+$(filter build/eco3/%,$(RTL_FILES)): build/eco3/rtl.patched ;
+endif
 
 $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)
 	mkdir -p $(SYNTH_DIR)
@@ -123,9 +151,9 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_DIR)/synth.v flow/config.mk flow/parasitics
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/synth.v flow/floorplan.py
+$(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/synth.v flow/floorplan.py $(GRADE_DESIGN)
 	mkdir -p $(FLOORPLAN_DIR)
-	python3 flow/floorplan.py $(FLOORPLAN_CORE) $(SYNTH_DIR)/synth.v $(FLOORPLAN_DIR) $(LEFS) | tee $(FLOORPLAN_DIR)/floorplan.log
+	python3 flow/floorplan.py $(GRADE_DESIGN) $(SYNTH_DIR)/synth.v $(FLOORPLAN_DIR) $(LEFS) | tee $(FLOORPLAN_DIR)/floorplan.log
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.mk \
                                  flow/scan_replace.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
@@ -152,9 +180,10 @@ endif
 route: $(FLOW_RESULTS)/5_route.odb
 
 ifeq ($(ECO),)
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl $(ROUTE_SPARE_INPUTS)
 	$(FLOW) do-route
 	$(MAKE) route-eco
+	$(if $(ROUTE_SPARES),$(MAKE) route-spares)
 endif
 
 # Timing repair of the routed design on extracted wires, once for each mode,
@@ -171,9 +200,31 @@ route-eco:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco_shift \
 	    ECO_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_route \
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=$(ROUTE_ECO_OUTPUT) \
 	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
+
+# The square derivative places its spare groups in the routed and repaired
+# layout, as the spare layouts of the grades do, on the tiles of its design
+# file, and routes their tie nets. Its route stage ends there.
+ROUTE_SPARES       = $(filter xei_square,$(GRADE))
+ROUTE_ECO_OUTPUT   = $(if $(ROUTE_SPARES),5_4_eco_func,5_route)
+ROUTE_SPARE_INPUTS = $(if $(ROUTE_SPARES),flow/spare_plan.py flow/spare_insert.tcl $(GRADE_DESIGN))
+ROUTE_SPARE_DIR    = $(FLOW_BUILD)/spare
+
+.PHONY: route-spares
+
+route-spares:
+	mkdir -p $(ROUTE_SPARE_DIR) $(FLOW_BUILD)/logs
+	DESIGN_DB=$(FLOW_RESULTS)/5_4_eco_func.odb DEF_OUT=$(ROUTE_SPARE_DIR)/5_4_eco_func.def \
+	    $(ROUTER_RUN) flow/write_def.tcl > $(FLOW_BUILD)/logs/spare_def.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/spare_def.log; exit 1; }
+	python3 flow/spare_plan.py $(ROUTE_SPARE_DIR)/5_4_eco_func.def $(ROUTE_SPARE_DIR) $(LEFS) $(SPARE_PLAN_ARGS)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_insert.tcl SPARE_START=$(FLOW_RESULTS)/5_4_eco_func.odb \
+	    SPARE_PLAN=$(ROUTE_SPARE_DIR)/spare_plan.tsv SPARE_OUTPUT=5_route SPARE_REPORT=$(FLOW_RESULTS)/spare_changes.txt \
+	    RUN_LOG_NAME_STEM=5_5_spare
+	DESIGN_DB=$(FLOW_RESULTS)/5_4_eco_func.odb VERILOG_OUT=$(ROUTE_SPARE_DIR)/5_4_eco_func.v \
+	    $(ROUTER_RUN) flow/write_verilog.tcl > $(FLOW_BUILD)/logs/spare_verilog.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/logs/spare_verilog.log; exit 1; }
 
 finish: $(FLOW_RESULTS)/6_final.odb
 
@@ -294,7 +345,9 @@ endif
 # placement and its checks. The design and testbench checks of engineering
 # changes 1 and 2 left CI with releases 1.6 and 1.8 to keep it within 20
 # minutes. The patches of change 3 apply on top of theirs, and make signoff
-# runs them all.
+# runs them all. The square derivative runs on the sources of change 3,
+# whose testbench CI runs already, so only its design file and its flow
+# through placement are added.
 CI_CHECKS      = lock,design,bench,mutants,coverage
 CI_CHECKS_1250 = lock,design,bench
 
@@ -309,6 +362,8 @@ ci:
 	    LIBERTY_VIEWS="$(foreach view,xei xei_1250,$(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(view)_$(corner).lib))"
 	$(MAKE) --no-print-directory ci-flow GRADE=xei
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_1250
+	signoff run signoff/xei_square.toml --only lock,design --out build/signoff_ci_square
+	$(MAKE) --no-print-directory ci-flow GRADE=xei_square
 
 # Through placement, then the checks that CI holds the placed design to
 ci-flow: $(FLOW_BUILD)/placed.def
@@ -316,7 +371,7 @@ ci-flow: $(FLOW_BUILD)/placed.def
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl CI_STAGE=3_place CI_SDC=$(CURDIR)/$$sdc \
 	        RUN_LOG_NAME_STEM=ci_checks_$$(basename $$sdc .sdc) || exit 1; \
 	done
-	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(if $(FLOORPLAN_CORE),--outline-given) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) $(FLOW_BUILD)/placed.def flow/config.mk $(LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)_early
 	$(MAKE) equiv
 	$(MAKE) check-chains-cts
@@ -347,11 +402,13 @@ equiv: $(EQUIV_DB) $(EQUIV_SYNTH)/synth.v
 # Both grades keep the die and pins of the released abstract of the
 # 1.0625 GHz grade, so that either fits the same place in the PHY.
 FLOORPLAN_REFERENCE = handoff/xei.lef
+FLOORPLAN_CHECK_ARGS = $(if $(OUTLINE_BOUNDS),--design $(OUTLINE_CHECK_DESIGN),--reference $(FLOORPLAN_REFERENCE) \
+                           $(if $(FLOORPLAN_CORE),--outline-given))
 
 FLOORPLAN_DEF ?= $(FLOW_BUILD)/placed.def
 
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py --reference $(FLOORPLAN_REFERENCE) $(if $(FLOORPLAN_CORE),--outline-given) $(FLOORPLAN_DEF) flow/config.mk $(LEFS)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) $(FLOORPLAN_DEF) flow/config.mk $(LEFS)
 
 # Setup and hold of one stage in both modes at one corner, one session each:
 # make stage-timing STAGE=4_cts TIMING_CORNER=fast
@@ -385,6 +442,13 @@ images: $(FLOW_BUILD)/placed.def $(FLOW_RESULTS)/6_final.def
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_BUILD)/placed.def IMAGE_WIDTH=1000 IMAGE_OUT=runs/$(VIEW)_placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_WIDTH=640 IMAGE_OUT=doc/$(VIEW)_layout.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
+
+# Picture of the floorplan: SRAMs, blocked channels, taps and pins
+floorplan-image: $(FLOW_RESULTS)/2_floorplan.odb
+	DESIGN_DB=$< DEF_OUT=$(FLOORPLAN_DIR)/floorplan.def $(ROUTER_RUN) flow/write_def.tcl > $(FLOORPLAN_DIR)/floorplan_def.log 2>&1 \
+	    || { tail -5 $(FLOORPLAN_DIR)/floorplan_def.log; exit 1; }
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(FLOORPLAN_DIR)/floorplan.def IMAGE_WIDTH=800 IMAGE_OUT=runs/$(VIEW)_floorplan.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
 
 # Cells of the final layout coloured by unit, with each unit's extent printed.
@@ -423,20 +487,21 @@ RULE           = ===============================================================
 # the project's own checks, which cover what sign-off does not measure. Every
 # check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams \
-             check-handoff-sdc check-liberty-arcs check-floorplan xcheck
+             check-handoff-sdc check-liberty-arcs check-floorplan xcheck $(if $(ROUTE_SPARES),check-spares)
 
 # Without ECO= the frozen layout of the grade is signed off first, then each
 # ECO, the spare layout and the change made from its spares in turn. SIGNOFF_FLAGS=--release passes the release
 # bars to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views $(POWER_BUILT) $(if $(ECO),,placed-def)
+signoff: $(if $(ROUTE_SPARES),build/eco3/rtl.patched build/eco3/tb.patched) gds views $(POWER_BUILT) \
+         $(if $(ECO),,placed-def)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(if $(ECO),,$(MAKE) --no-print-directory eco3 || status=1; \
+	$(if $(ECO)$(ROUTE_SPARES),,$(MAKE) --no-print-directory eco3 || status=1; \
 	for name in $(ECO_NAMES) spare eco3; do \
 	    $(MAKE) --no-print-directory ECO=$$name signoff || status=1; \
 	done;) \

@@ -50,6 +50,11 @@
   "model": "model/xei_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
+  "floorplan": {
+    "aspect": 1.4,
+    "utilization": 0.54,
+    "spares": {"tiles": [10, 7], "share": 1.51, "utilization_most": 57}
+  },
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/xei_func.sdc"]},
   "goal": {"figure": "bench_pass_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

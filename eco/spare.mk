@@ -12,16 +12,10 @@ SPARE_RESULTS    = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_spare
 
 # Tiles of the grid, the spare area over the placed cell area in percent, and
 # the floorplan check's bound on utilization, which the spares count against
-# (Specification, section 14.3)
-SPARE_TILES      = 10 7
-
-ifeq ($(GRADE),xei)
-SPARE_SHARE      = 1.51
-SPARE_MOST       = 57
-else
-SPARE_SHARE      = 2.5
-SPARE_MOST       = 60
-endif
+# (Specification, section 14.3), from the grade's design file
+SPARE_PLAN_ARGS  = --tiles $(call floorplan_field,["spares"]["tiles"]) \
+                   --share $(call floorplan_field,["spares"]["share"]) \
+                   --utilization-most $(call floorplan_field,["spares"]["utilization_most"])
 
 .PHONY: spare spare-plan check-spares spare-image
 
@@ -31,10 +25,12 @@ endif
 
 spare-plan: $(SPARE_PLAN)
 
+# The square derivative plans its spares in its own route stage.
+ifneq ($(GRADE),xei_square)
 $(SPARE_PLAN): $(SPARE_START)/6_final.def flow/spare_plan.py scripts/layout_reader.py scripts/check_floorplan.py \
                eco/spare.mk
-	python3 flow/spare_plan.py $< $(SPARE_DIR) $(LEFS) --tiles $(SPARE_TILES) --share $(SPARE_SHARE) \
-	    --utilization-most $(SPARE_MOST)
+	python3 flow/spare_plan.py $< $(SPARE_DIR) $(LEFS) $(SPARE_PLAN_ARGS)
+endif
 
 # ==============================================================================
 # Layout
@@ -76,10 +72,21 @@ SPARE_CHECK_RESULTS = $(SPARE_RESULTS)
 SPARE_CHECK_START   = $(SPARE_START)
 SPARE_CHECK_PATCH   =
 
-check-spares: $(SPARE_PLAN)
-	@$(call require,$(SPARE_CHECK_RESULTS)/6_final.v $(SPARE_CHECK_RESULTS)/6_final.def $(SPARE_CHECK_PATCH))
-	python3 scripts/check_spares.py $(SPARE_PLAN) $(SPARE_CHECK_RESULTS)/6_final.v $(SPARE_CHECK_RESULTS)/6_final.def \
-	    $(SPARE_CHECK_START)/6_final.v $(SPARE_CHECK_PATCH)
+SPARE_CHECK_PLAN    = $(SPARE_PLAN)
+SPARE_CHECK_BEFORE  = $(SPARE_CHECK_START)/6_final.v
+
+# The square derivative's spares are placed in its own route stage, after
+# the repair of the routed layout, which is the start.
+ifeq ($(GRADE),xei_square)
+SPARE_CHECK_RESULTS = $(FLOW_RESULTS)
+SPARE_CHECK_PLAN    = $(ROUTE_SPARE_DIR)/spare_plan.tsv
+SPARE_CHECK_BEFORE  = $(ROUTE_SPARE_DIR)/5_4_eco_func.v
+endif
+
+check-spares: $(SPARE_CHECK_PLAN)
+	@$(call require,$(SPARE_CHECK_RESULTS)/6_final.v $(SPARE_CHECK_RESULTS)/6_final.def $(SPARE_CHECK_BEFORE) $(SPARE_CHECK_PATCH))
+	python3 scripts/check_spares.py $(SPARE_CHECK_PLAN) $(SPARE_CHECK_RESULTS)/6_final.v $(SPARE_CHECK_RESULTS)/6_final.def \
+	    $(SPARE_CHECK_BEFORE) $(SPARE_CHECK_PATCH)
 
 # Picture of the spare layout with the spares marked by type. The Python must
 # have the klayout module.

@@ -4,13 +4,18 @@
 # ==============================================================================
 """Size the core from the synthesized netlist and place the eight SRAMs.
 
-Usage: floorplan.py [--core WIDTH HEIGHT] NETLIST OUT_DIR LEF..
+Usage: floorplan.py DESIGN.json NETLIST OUT_DIR LEF..
 
-With --core the outline is given, as for a speed grade that must fit the
-frozen outline of another, and the utilization follows from it. Writes OUT_DIR/floorplan.mk (DIE_AREA, CORE_AREA) and OUT_DIR/macros.tcl
-(place_macro and channel blockages), and prints the derivation.
+The outline comes from the design file's floorplan entry. With aspect and
+utilization the core is sized from the netlist. With core (and optionally
+margin, die to core in x and y) the outline is given, and the utilization
+follows from it. Bounds given there on the starting utilization, the die
+area and a square die are checked. Writes OUT_DIR/floorplan.mk (DIE_AREA,
+CORE_AREA) and OUT_DIR/macros.tcl (place_macro and channel blockages), and
+prints the derivation.
 """
 
+import json
 import math
 import re
 import sys
@@ -20,12 +25,10 @@ from pathlib import Path
 # Targets
 # ==============================================================================
 
-UTILIZATION = 0.54       # cells, scan flops and taps over the core less SRAMs and halos
-ASPECT = 1.4             # core width over core height
 CHANNEL = 10.0           # um between the two columns of an SRAM group
 ROW_GAP = 2.16           # um between the two SRAMs of a column
 HALO = 2.0               # um round every SRAM, as MACRO_PLACE_HALO
-MARGIN = 2.16            # um from die to core on every side
+MARGIN = 2.16            # um from die to core, unless the design file gives it
 TAP_PITCH = 25.0         # um between taps, as tapcell.tcl
 
 ROW = 0.27               # ASAP7 row height
@@ -79,12 +82,13 @@ def read_instances(netlist):
 
 def main():
     arguments = sys.argv[1:]
-    fixed_core = None
-    if arguments[:1] == ["--core"]:
-        fixed_core = (float(arguments[1]), float(arguments[2]))
-        arguments = arguments[3:]
-    netlist, out_dir = arguments[0], Path(arguments[1])
-    sizes = read_lef_sizes(arguments[2:])
+    if len(arguments) < 4:
+        sys.exit(__doc__.strip())
+    outline = json.loads(Path(arguments[0]).read_text())["floorplan"]
+    fixed_core = tuple(outline["core"]) if "core" in outline else None
+    margin_x, margin_y = outline.get("margin", (MARGIN, MARGIN))
+    netlist, out_dir = arguments[1], Path(arguments[2])
+    sizes = read_lef_sizes(arguments[3:])
     instances = [(cell, name) for cell, name in read_instances(netlist) if cell in sizes]
 
     # ==========================================================================
@@ -128,11 +132,12 @@ def main():
     # earlier layouts, a tap every TAP_PITCH on every other row.
     tap_width, tap_height = sizes[TAP_CELL]
     tap_area = 0.0
-    for _ in range(4):
-        free_target = (cell_area + scan_area + tap_area) / UTILIZATION
+    utilization, aspect = outline.get("utilization"), outline.get("aspect")
+    for _ in range(4 if not fixed_core else 0):
+        free_target = (cell_area + scan_area + tap_area) / utilization
         core_target = free_target + blocked_area
-        core_height = snap(math.sqrt(core_target / ASPECT), ROW)
-        core_width = snap(ASPECT * core_height, WIDTH_GRID)
+        core_height = snap(math.sqrt(core_target / aspect), ROW)
+        core_width = snap(aspect * core_height, WIDTH_GRID)
         rows = int(round(core_height / ROW))
         row_length = rows * core_width - blocked_area / ROW
         taps = 2 * rows + row_length / (2 * TAP_PITCH)
@@ -151,15 +156,20 @@ def main():
     if core_height < group_height + 2 * 14.0 or core_width < 2 * group_width + 40.0:
         sys.exit("floorplan.py: the core is too small for the SRAM groups")
 
-    core_x, core_y = MARGIN, MARGIN
-    die_width = core_width + 2 * MARGIN
-    die_height = core_height + 2 * MARGIN
+    # The core origin stays on the site grid and the M4 tracks in x and on the
+    # rows in y, so that the SRAM pins and the power straps keep the die grid.
+    for value, grid in ((margin_x, WIDTH_GRID), (margin_y, ROW)):
+        if abs(value - snap(value, grid)) > 1e-6:
+            sys.exit(f"floorplan.py: margin {value} um is off the {grid} um grid")
+    core_x, core_y = margin_x, margin_y
+    die_width = core_width + 2 * margin_x
+    die_height = core_height + 2 * margin_y
 
     # ==========================================================================
     # SRAM groups
     # ==========================================================================
 
-    group_y = core_y + snap_down((core_height - group_height) / 2, GROUP_GRID)
+    group_y = snap_down(core_y + (core_height - group_height) / 2, GROUP_GRID)
     column_x = {
         ("west", 0): core_x,
         ("west", 1): core_x + sram_width + CHANNEL,
@@ -193,15 +203,26 @@ def main():
     (out_dir / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     used_area = cell_area + scan_area + tap_area
+    failures = []
+    least, most = outline.get("start_utilization", (0.0, 1.0))
+    if not least <= used_area / free_area <= most:
+        failures.append(f"starting utilization {used_area / free_area:.4f} outside {least} to {most}")
+    if die_width * die_height > outline.get("die_area_most", math.inf):
+        failures.append(f"die area {die_width * die_height:.1f} um2 above {outline['die_area_most']}")
+    if outline.get("square") and abs(die_width - die_height) > SITE + 1e-6:
+        failures.append(f"die {die_width:.3f} x {die_height:.3f} um is not square to one site")
+
     print(f"cells      {cell_area:10.1f} um2")
     print(f"scan swap  {scan_area:10.1f} um2")
     print(f"taps       {tap_area:10.1f} um2 (estimate)")
     print(f"SRAMs      {sram_area:10.1f} um2")
     print(f"halos      {blocked_area - sram_area:10.1f} um2")
     print(f"core       {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2 "
-          f"({'fixed' if fixed_core else 'target'} {core_target:.1f})")
+          + ("(given)" if fixed_core else f"(target {core_target:.1f})"))
     print(f"free       {free_area:10.1f} um2, utilization {used_area / free_area:.3f}")
     print(f"die        {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2")
+    if failures:
+        sys.exit("floorplan.py: " + ", ".join(failures))
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@
 # ==============================================================================
 # check_floorplan.py : placed xei against its floorplan and scan targets
 # ==============================================================================
-"""Usage: check_floorplan.py [--reference ABSTRACT.lef [--outline-given]] PLACED.def CONFIG.mk LEF..
+"""Usage: check_floorplan.py [--reference ABSTRACT.lef [--outline-given] | --design DESIGN.json] PLACED.def CONFIG.mk LEF..
 
 With --reference the die and every pin must equal those of a released
 abstract, so that another build or grade fits the same place. With
@@ -11,9 +11,14 @@ outline, and is held only to an upper bound: a start of up to 57%, the
 placed bound of the sized grade, with the 3 points of placement buffers that
 the sized grade is allowed.
 
+With --design the outline has bounds of its own in the design file's
+floorplan entry: a die area, a square die to one site, and the placed
+utilization between the least start and the final bound.
+
 Prints one line for each rule and exits with 1 if any fails.
 """
 
+import json
 import re
 import sys
 from collections import defaultdict
@@ -39,6 +44,7 @@ SUPPLY_LAYERS = ("M8", "M9")
 M4_TRACK = (0.012, 0.048)    # offset and pitch of the SRAM pin tracks
 SRAM_PIN_Y = 0.060           # centre of the lowest SRAM pin over its edge
 ROW = 0.27                   # ASAP7 row height
+SITE = 0.054                 # ASAP7 site width
 EDGE = 0.1                   # um from the die edge to a pin's centre
 
 SRAM_GROUPS = {
@@ -206,10 +212,14 @@ def main():
     arguments = sys.argv[1:]
     reference = None
     outline_given = False
+    bounds = None
     if arguments[:1] == ["--reference"]:
         reference, arguments = arguments[1], arguments[2:]
         if arguments[:1] == ["--outline-given"]:
             outline_given, arguments = True, arguments[1:]
+    elif arguments[:1] == ["--design"]:
+        bounds = json.loads(Path(arguments[1]).read_text())["floorplan"]
+        arguments = arguments[2:]
     def_path, config_path, lef_paths = arguments[0], arguments[1], arguments[2:]
     sizes = read_lef_sizes(lef_paths)
     config = read_config(config_path)
@@ -233,14 +243,30 @@ def main():
     core = (min(e[0] for e in extents), min(e[1] for e in extents),
             max(e[2] for e in extents), max(e[3] for e in extents))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    report("core aspect 1.4", abs(core_width / core_height - ASPECT) < 0.01,
-           f"{core_width:.3f} x {core_height:.3f} um")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    if bounds and bounds.get("square"):
+        report("die width over height 1.0", abs(die_width - die_height) <= SITE + 0.0015,
+               f"{die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
+    else:
+        report("core aspect 1.4", abs(core_width / core_height - ASPECT) < 0.01,
+               f"{core_width:.3f} x {core_height:.3f} um")
+    if bounds:
+        report("die area", die_width * die_height <= bounds["die_area_most"],
+               f"{die_width * die_height:.1f} um2, at most {bounds['die_area_most']:g}")
+        given = [round(value, 3) for value in bounds["core"]] if "core" in bounds else None
+        report("core as the design file gives it", given is None or (near(core_width, given[0]) and
+               near(core_height, given[1])), f"{core_width:.3f} x {core_height:.3f} um")
 
     used = sum((f[2] - f[0]) * (f[3] - f[1]) for f in map(footprint, cells))
     halos = [(max(b[0] - HALO, core[0]), max(b[1] - HALO, core[1]), min(b[2] + HALO, core[2]), min(b[3] + HALO, core[3]))
              for b in map(footprint, macros)]
     utilization = used / (core_width * core_height - union_area(halos))
-    if outline_given:
+    if bounds:
+        least, most = bounds["start_utilization"][0], bounds["final_utilization_most"]
+        report("utilization", least <= utilization <= most,
+               f"{100 * utilization:.1f}% (cells and taps over the core less SRAMs and halos, "
+               f"{100 * least:g}% to {100 * most:g}%)")
+    elif outline_given:
         report("utilization", utilization <= GIVEN_MOST,
                f"{100 * utilization:.1f}% (outline given by {reference}, at most {100 * GIVEN_MOST:g}%)")
     else:

@@ -129,7 +129,7 @@ check-utilization:
 	$(if $(CHECK_PLACED_DEF),,DESIGN_DB=$(CHECK_PLACED_DB) DEF_OUT=$(CHECKS_DIR)/placed.def \
 	    $(ROUTER_RUN) flow/write_def.tcl > $(CHECKS_DIR)/placed_def.log 2>&1 \
 	    || { tail -5 $(CHECKS_DIR)/placed_def.log; exit 1; })
-	python3 scripts/utilization.py $(FLOORPLAN_CORE:--core%=--outline%) flow/config.mk $(or $(CHECK_FLOORPLAN_DEF),$(CHECKS_DIR)/floorplan.def) \
+	python3 scripts/utilization.py $(if $(OUTLINE_BOUNDS),--design $(OUTLINE_CHECK_DESIGN),$(FLOORPLAN_CORE:--core%=--outline%)) flow/config.mk $(or $(CHECK_FLOORPLAN_DEF),$(CHECKS_DIR)/floorplan.def) \
 	    $(or $(CHECK_PLACED_DEF),$(CHECKS_DIR)/placed.def) $(CHECK_DEF) $(LEFS) | tee $(CHECKS_DIR)/utilization.log
 
 # ==============================================================================

@@ -2,7 +2,7 @@
 # ==============================================================================
 # utilization.py : core utilization of the placed and final layouts
 # ==============================================================================
-"""Usage: utilization.py [--outline WIDTH HEIGHT] CONFIG.mk FLOORPLAN.def PLACED.def FINAL.def LEF..
+"""Usage: utilization.py [--outline WIDTH HEIGHT | --design DESIGN.json] CONFIG.mk FLOORPLAN.def PLACED.def FINAL.def LEF..
 
 Utilization is the standard-cell area (taps included, fill and decap cells
 left out) over the core area less the SRAMs and their halos. The floorplan,
@@ -10,9 +10,12 @@ with the scan flops swapped in and the taps inserted, must start within a
 point of 54%. The placed and final figures are printed. With --outline the
 core is given, as for a speed grade placed in the frozen outline of another:
 every stage must then have that core, and the start may lie anywhere up to
-57%, the most that the sized grade may reach once placed.
+57%, the most that the sized grade may reach once placed. With --design the
+core, the bounds of the start and the bound of the final layout, spares
+counted, come from the design file's floorplan entry.
 """
 
+import json
 import re
 import sys
 from pathlib import Path
@@ -104,9 +107,14 @@ def measure(def_path, masters, halo, unplaced_cells=False):
 def main():
     arguments = sys.argv[1:]
     outline = None
+    bounds = None
     if arguments[:1] == ["--outline"]:
         outline = (float(arguments[1]), float(arguments[2]))
         arguments = arguments[3:]
+    elif arguments[:1] == ["--design"]:
+        bounds = json.loads(Path(arguments[1]).read_text())["floorplan"]
+        outline = tuple(bounds["core"])
+        arguments = arguments[2:]
     if len(arguments) < 5:
         sys.exit(__doc__.strip())
     config_path, floorplan_path, placed_path, final_path = arguments[:4]
@@ -144,9 +152,19 @@ def main():
         same_core = abs(width - outline[0]) < 0.0015 and abs(height - outline[1]) < 0.0015
         print(f"{'PASS' if same_core else 'FAIL'}  core of every stage {width:.3f} x {height:.3f} um "
               f"(given outline {outline[0]:.3f} x {outline[1]:.3f} um)")
-        print(f"{'PASS' if start <= GIVEN_MOST else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "
-              f"(outline given, at most {GIVEN_MOST:g}%)")
-        passed = same_core and start <= GIVEN_MOST
+        if bounds:
+            least, most = (100 * value for value in bounds["start_utilization"])
+            final, final_most = figures["final"]["utilization"], 100 * bounds["final_utilization_most"]
+            start_ok, final_ok = least <= start <= most, final <= final_most
+            print(f"{'PASS' if start_ok else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "
+                  f"({least:g}% to {most:g}%)")
+            print(f"{'PASS' if final_ok else 'FAIL'}  final utilization, spares counted, {final:.2f}% "
+                  f"(at most {final_most:g}%)")
+            passed = same_core and start_ok and final_ok
+        else:
+            print(f"{'PASS' if start <= GIVEN_MOST else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "
+                  f"(outline given, at most {GIVEN_MOST:g}%)")
+            passed = same_core and start <= GIVEN_MOST
     else:
         passed = abs(start - TARGET) <= TOLERANCE
         print(f"{'PASS' if passed else 'FAIL'}  starting utilization of the floorplan {start:.2f}% "
