@@ -155,7 +155,10 @@ $(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/synth.v flow/floorplan.py $(GRADE_DE
 	mkdir -p $(FLOORPLAN_DIR)
 	python3 flow/floorplan.py $(GRADE_DESIGN) $(SYNTH_DIR)/synth.v $(FLOORPLAN_DIR) $(LEFS) | tee $(FLOORPLAN_DIR)/floorplan.log
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.mk \
+# floorplan.py writes each of its files only when its text changes.
+$(FLOORPLAN_DIR)/macros.tcl $(FLOORPLAN_DIR)/spares.txt: $(FLOORPLAN_DIR)/floorplan.mk ;
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/macros.tcl \
                                  flow/scan_replace.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 	$(FLOW) do-floorplan
 
@@ -209,7 +212,7 @@ route-eco:
 # file, and routes their tie nets. Its route stage ends there.
 ROUTE_SPARES       = $(filter xei_square,$(GRADE))
 ROUTE_ECO_OUTPUT   = $(if $(ROUTE_SPARES),5_4_eco_func,5_route)
-ROUTE_SPARE_INPUTS = $(if $(ROUTE_SPARES),flow/spare_plan.py flow/spare_insert.tcl $(GRADE_DESIGN))
+ROUTE_SPARE_INPUTS = $(if $(ROUTE_SPARES),flow/spare_plan.py flow/spare_insert.tcl $(FLOORPLAN_DIR)/spares.txt)
 ROUTE_SPARE_DIR    = $(FLOW_BUILD)/spare
 
 .PHONY: route-spares
@@ -487,7 +490,7 @@ RULE           = ===============================================================
 # the project's own checks, which cover what sign-off does not measure. Every
 # check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams \
-             check-handoff-sdc check-liberty-arcs check-floorplan xcheck $(if $(ROUTE_SPARES),check-spares)
+             check-handoff-sdc check-liberty-arcs check-floorplan xcheck check-hold-cells $(if $(ROUTE_SPARES),check-spares)
 
 # Without ECO= the frozen layout of the grade is signed off first, then each
 # ECO, the spare layout and the change made from its spares in turn. SIGNOFF_FLAGS=--release passes the release

@@ -116,6 +116,22 @@ plan, the ``[frozen]`` table on the trial layouts, and the timing of the
 flag's and read data bit 5's new cones. The function came out right in
 both grades. The review found R61 to R65.
 
+The square derivative ``xei_square`` (Specification, section 16) was
+reviewed before its layout was built, on its section of the specification,
+its design file, the scripts that it shares with the rectangle and its
+sign-off configuration, with a trial build of the derivative and the layouts
+of release 1.8 as aids. The cases worked through were the area and
+utilization of the outline, every die on the site, row and SRAM pin grids
+under 20,275 um2, the alignment of core, rows, SRAM pins and power straps,
+the pin ranges against the edge lengths, the landing and feed points of every
+bump, the distance from the clock pin to the farthest register with the
+insertion, skew and SRAM lead at SS and FF, the broadcast and stall
+distances and slacks against run 100, the spare tiles, amount and reach
+against the 57% bound, what each check enforces against the requirements of
+the derivative, and the output of the shared scripts for both rectangle
+grades against release 1.8. The pins, the grid alignment, the clock
+distances and the spare plan came out right. The review found R66 to R75.
+
 2. Findings
 ===========
 
@@ -743,6 +759,152 @@ recorded in ``runs/``.
        after a REPLAY.
      - Interface Specification, section 6.6, and the saturation run, which
        reads STATUS one edge before, on and one edge after the REPLAY.
+   * - R66
+     - Section 16.1 finds no die under 20,275 um2 that is exactly square and
+       takes 141.696 x 141.750 um, one site apart. The width lies on the
+       0.432 um grid and the height on the 0.27 um row, so every multiple of
+       2.16 um lies on both. A die of 140.400 x 140.400 um holds a core of
+       137.808 x 138.240 um at (1.296, 1.080) um, 512 rows of 2,552 sites,
+       which ``flow/floorplan.py`` accepts with a start of 54.0% on
+       19,712.2 um2, 373 um2 less.
+     - medium
+     - The die of one site is kept. The exact square has 22.4 um2 less free
+       area, which raises every utilization by about 0.11 points. The trial
+       layout with its spares would then stand at about 56.97%, 3.6 um2 of
+       cells under the final bound of 57%, against 16.7 um2 with the planned
+       die, so a few more hold or repair cells would break the bound.
+       Section 16.1 now gives the exact square and this reason.
+     - Specification, section 16.1, and
+       ``make GRADE=xei_square check-utilization`` (final utilization).
+   * - R67
+     - The planted faults ``square_die_area_bound`` and
+       ``square_final_utilization_bound`` of ``signoff/xei_square.toml``
+       give a command alone. Sign-off needs a patch or a build for every
+       fault, so the trial sign-off reported both as errors, ``faults``
+       passed 4 of 6 items, and ``make GRADE=xei_square signoff`` cannot
+       pass.
+     - high
+     - Each fault is a patch that points ``OUTLINE_CHECK_DESIGN`` at its
+       case in ``tests/cases``, since a build step alone leaves the clean
+       run without the file.
+     - Sign-off ``faults`` of ``xei_square``, 6 of 6.
+   * - R68
+     - The derivative must use 2,575 hold repair cells or fewer. The comment
+       of ``signoff/xei_square.toml`` says that it carries that goal, but the
+       file has no such goal and no own check compares the count with it.
+       ``make hold-report`` only prints the count (412 in the trial layout),
+       so a layout with 3,000 hold cells would sign off.
+     - medium
+     - An own check, ``check-hold-cells``, counts the cells named
+       ``hold<N>`` in the final database with ``scripts/hold_cells.tcl`` and
+       fails above 2,575. ``OWN_CHECKS`` runs it in every grade and ECO,
+       and section 16 names the goal and the check.
+     - ``make GRADE=xei_square check-hold-cells``, and a planted fault with a
+       bound of 300, under the layout's 319 (412 in the trial layout).
+   * - R69
+     - Section 16.6 sets its cost of about 10 ps against +50.6 ps of
+       broadcast slack and +522.0 ps of stall slack in the rectangle at SS.
+       In the flat timing of run 100, +50.6 ps is the broadcast root's worst
+       hold slack and +522.0 ps the setup slack of the active copy of
+       cluster 1. The broadcast's setup slack is +562.0 ps and the worst
+       stall copy's +559.1 ps (cluster 5). The tightest margin of these
+       paths is the broadcast hold at FF, +18.3 ps, which more wire raises.
+     - medium
+     - The estimate is set against the setup slack of each group at SS
+       (broadcast +562.0 ps, stall copies +559.1 ps, active copies
+       +522.0 ps), and the hold of the broadcast at FF is given as the
+       tightest margin, which longer wires do not reduce.
+     - ``make GRADE=xei_square check-flat-timing`` at SS and FF.
+   * - R70
+     - Section 16.6 measures from a root at (30.4, 26.6) um, the mean of the
+       16 sample bits near (27.9, 18.8) um and of ``sample_valid`` and
+       ``sample_first`` near (50.3, 88.7) um. That point lies inside
+       ``u_rx0`` (28.448 to 45.168 um by 25.920 to 67.920 um), and the
+       distances end at the centroids of whole clusters. From the sample bits
+       to the sample copy of cluster 2 the placed layouts give 202.5 um
+       against 171.2 um, and 213.2 um against 186.3 um for the farthest
+       pair, so the square adds 27 to 31 um, not 19 um.
+     - low
+     - The distances run from the sample bits to each cluster's sample copy
+       and from ``sample_valid`` and ``sample_first`` to their copies. At
+       the section's own 10 ps for 20 um, 31 um costs about 16 ps.
+     - Specification, section 16.6, and
+       ``make GRADE=xei_square check-flat-timing``.
+   * - R71
+     - Section 16.5 says that the SRAMs stand at the same distance from the
+       core centre in x as in the rectangle, so the SRAM branch keeps its
+       place. The inner columns face the centre from 25.68 um against
+       38.21 um, 12.5 um nearer. The section gives no SRAM lead, and in the
+       trial layout the lead at FF over the mean register arrival fell from
+       28.0 to 35.5 ps in run 100 to 19.9 to 28.0 ps (``u_coef3`` at
+       119.6 ps against 139.5 ps), at the 20 ps that section 8 asks for.
+     - low
+     - The text gives both distances and the lead measured in the layout.
+       No own bound on the lead is added: the 20 ps of section 8 is the
+       lead that spares the SRAM inputs hold repair, and their hold is
+       judged by sign-off at every corner.
+     - Sign-off ``slack`` (hold at FF), and ``make GRADE=xei_square
+       check-clocks`` at FF, which prints each SRAM's arrival.
+   * - R72
+     - Section 16.2 says that each SRAM group is centred on the core height.
+       ``flow/floorplan.py`` snaps the lower edge down to the 2.16 um grid,
+       to 25.920 um, so the groups' centre lies at 69.000 um against the
+       core's 70.875 um, with strips of 24.0 um below and 27.8 um above. The
+       nearest step, 28.080 um, is 0.285 um off centre. The rectangle's lane
+       region is given as 76.3 um wide and is 76.4 um (45.600 to
+       122.016 um).
+     - low
+     - ``flow/floorplan.py`` snaps the lower edge to the nearest step, which
+       leaves both rectangles at 17.280 um. Section 16.2 gives the sites at
+       28.080 and 72.240 um, strips of 26.2 and 25.6 um and the
+       rectangle's 76.4 um.
+     - ``flow/floorplan.py`` on the three design files, with the
+       rectangles' ``macros.tcl`` unchanged.
+   * - R73
+     - Section 16.4 says that each bump carries about the rectangle's
+       current. Of the 16 VDD bumps, the four at x = 144 um feed no point,
+       since their pads (137 to 151 um) cover no VDD strap inside the die,
+       and the three at y = 144 um feed two points each. The 78 VDD points
+       against 96 carry 23% more current each, and the rectangle's 0.86%
+       scales to about 1.06%.
+     - low
+     - The estimate counts feed points rather than bumps (78 against 96 on
+       VDD, 116 against 110 on VSS) and gives about 1.1% on VDD, under the
+       1.2% stated. The trial sign-off read 0.87%.
+     - Sign-off ``ir`` of ``xei_square``.
+   * - R74
+     - The rule of ``floorplan.mk`` now depends on the whole design file,
+       which also holds the sources and the testbench. ``design.json``
+       changed for its floorplan entry, so ``make -n gds`` lists every flow
+       step from ``do-floorplan`` to ``do-gds`` for both released rectangles,
+       although ``flow/floorplan.py`` writes the same ``floorplan.mk`` and
+       ``macros.tcl`` as release 1.8 for both. A change to a test list would
+       do the same.
+     - low
+     - ``flow/floorplan.py`` writes ``floorplan.mk`` and ``macros.tcl`` only
+       when their text changes, so an edit of the design file that leaves
+       the outline alone rebuilds nothing after the floorplan. The
+       derivative's route stage depends on ``spares.txt``, the spare entry
+       that ``flow/floorplan.py`` writes the same way.
+     - ``make gds`` in a built checkout after ``touch design.json`` runs
+       ``flow/floorplan.py`` and no flow step (run 105).
+   * - R75
+     - Section 16.1 says that the floorplan check bounds the start between
+       53.5% and 54.5%. With ``--design``, ``scripts/check_floorplan.py``
+       holds the placed DEF between 53.5% and 57%, so a start of 55% (placed
+       near 56.3%) passes it. The start is bounded by ``flow/floorplan.py``
+       and ``scripts/utilization.py``, and no planted fault of the derivative
+       tests that bound. No check holds the spares to 1.5% to 3% of the cell
+       area either.
+     - low
+     - The text names ``make GRADE=xei_square check-utilization`` as the
+       check of the start, and ``signoff/xei_square.toml`` plants a design
+       file whose start bounds (54.0% to 54.5%) exclude the floorplan's
+       53.89%, which must fail with ``starting utilization``.
+       ``flow/spare_plan.py`` fails when the asked or the planned share lies
+       outside 1.5% to 3%, which leaves the rectangles' plans as they were.
+     - ``make GRADE=xei_square check-utilization`` and the planted fault,
+       ``make GRADE=xei_square route-spares``.
 
 
 3. Testbench checks of release 1.2

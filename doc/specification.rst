@@ -1529,3 +1529,231 @@ unchanged. Their ``[frozen]`` table starts from the spare layout's DEF and
 keeps ports, base layers, pins, pin order, outline and clock tree, and the
 wires and vias of M6 to M9 and V5 to V8. They bound ``cells_added``,
 ``cells_moved``, ``cells_removed`` and ``cells_resized`` at 0.
+
+16. Square derivative
+=====================
+
+The derivative ``xei_square`` serves a PHY that stacks its four ports, so
+that each port's identifier gets a square slot of the same area as the
+rectangle's. It has the function of release 1.8, the RTL with engineering
+changes 1, 2 and 3, synthesized afresh from that RTL, and the ports, clocks,
+modes, port budgets and goals of the 1.0625 GHz grade. Its layout is new:
+floorplan, pins, power grid, clock tree and spares are derived below for
+the square from the same data flow, by the same scripts as the rectangle,
+which take the outline and its numbers from the design file
+``design_square.json`` (``make GRADE=xei_square``).
+
+16.1 Outline
+------------
+
+The die must be as wide as it is tall, to within one step of the placement
+grid, and no larger than the rectangle's die (20,275 um2). Starting
+utilization, counted as in section 7.1 with the spares left out, must be
+54%, and the floorplan check bounds it between 53.5% and 54.5%. The area to
+be placed is that of the netlist of release 1.8, listed below.
+
+=============================  ===============
+Item                           Value
+=============================  ===============
+Standard cells (synthesis)     5,918.2 um2
+Scan flop swap                 474.9 um2
+Taps (estimate)                55.6 um2
+Placed area at the start       6,448.7 um2
+Free area for 54%              11,942 um2
+SRAMs and halos                7,111.8 um2
+Core area for 54%              19,054 um2
+=============================  ===============
+
+A square core of that area has sides of 138.03 um. The core width is a
+multiple of 0.432 um and its origin lies on that grid, so that sites and
+SRAM pins keep their tracks. The height and the origin in y are multiples
+of the 0.27 um row. The die's width therefore lies on the 0.432 um grid and
+its height on the 0.27 um grid, and the two can differ by a multiple of one
+site (0.054 um). Under 20,275 um2 each side is at most 142.39 um. The
+sides that lie on both grids are multiples of 2.16 um, and the largest such
+square, 140.400 um, holds a core of 137.808 x 138.240 um with 22.4 um2 less
+free area than the die taken here. Its layout would stand about 0.11 points
+higher, with only about 4 um2 of cells left under the final bound of 57%
+once the spares are in. The pairs closest to square above it are
+142.128 x 142.020 um (two sites apart) and 141.696 x 141.750 um (one site
+apart). The second is taken, which leaves about 17 um2 under the bound.
+
+=============================  ====================================
+Item                           Value
+=============================  ====================================
+Die                            141.696 x 141.750 um, 20,085.4 um2
+Core                           138.240 x 137.970 um, 19,073.0 um2
+Core origin                    (1.728, 1.890) um
+Rows                           511 of 0.27 um, 2,560 sites wide
+Free area                      11,961.2 um2
+Starting utilization           53.9% (estimate of the floorplan
+                               script), 53.5% to 54.5% allowed
+Final utilization              57% at most, spares counted
+=============================  ====================================
+
+The margins of 1.728 um and 1.890 um are 0.432 um and one row narrower than
+the rectangle's 2.16 um. ``make GRADE=xei_square check-utilization`` holds
+the floorplan's start to 53.5% to 54.5% and the final layout, spares
+counted, to 57%, both from the design file, and the floorplan check holds
+the placed layout between 53.5% and 57%, the die area and the square. The power straps are given by their
+die coordinates (section 16.4), so the grid keeps its bump landings.
+
+16.2 SRAM groups
+----------------
+
+The data still flows west to east: the capture enters on the west edge and
+the seeds leave on the east edge, so the groups keep the rectangle's plan
+(section 7.2). The transmit and receive SRAMs stand flush with the west core
+edge, mirrored so that their pins face the capture writer and the delay-line
+head, and the coefficient SRAMs stand flush with the east edge, pins facing
+the normalizer and the seed streamer. Each group is centred on the core
+height, to the nearest step of the 2.16 um grid of the die, which keeps the
+SRAM pins on M4 tracks. A 10 um channel between its columns is blocked for
+cells, the SRAMs of a column stand 2.16 um apart, and each has a 2 um halo.
+
+===========  ============  ===========  =========================
+SRAM         Column        Orientation  Lower-left corner (um)
+===========  ============  ===========  =========================
+``u_rx1``    west, outer   MY           (1.728, 28.080)
+``u_tx1``    west, outer   MY           (1.728, 72.240)
+``u_rx0``    west, inner   MY           (28.448, 28.080)
+``u_tx0``    west, inner   MY           (28.448, 72.240)
+``u_coef1``  east, inner   R0           (96.528, 28.080)
+``u_coef0``  east, inner   R0           (96.528, 72.240)
+``u_coef3``  east, outer   R0           (123.248, 28.080)
+``u_coef2``  east, outer   R0           (123.248, 72.240)
+===========  ============  ===========  =========================
+
+The channels run from (18.448, 28.080) to (28.448, 114.240) um in the west
+group and from (113.248, 28.080) to (123.248, 114.240) um in the east group.
+
+Between the groups the lane array gets a region 51.4 um wide over the full
+core height, against 76.4 um by 116.6 um in the rectangle, and strips of
+26.2 um below and 25.6 um above the groups span the whole core width. The
+sequencer and the AXI register file are left to the placer, as in the
+rectangle (section 7.4).
+
+16.3 Pins
+---------
+
+The pins keep the edges, layers and pitches of section 7.3, and each group
+is centred on its edge by ``flow/pins.tcl``, which reads the die from the
+database. Each edge is 141.696 um (north and south) or 141.750 um (west and
+east) long. The ranges are the pin centres' coordinates along the edge.
+
+===================================  =====  =====  =====  ===================
+Ports                                Edge   Layer  Count  Range (um)
+===================================  =====  =====  =====  ===================
+``cap_valid``, ``cap_tx``,           west   M6     81     y 50.192 to 91.152
+``cap_rx``
+``seed_*``                           east   M6     79     y 50.704 to 90.640
+``s_axi_*``, ``axi_rst_n``,          north  M5     116    x 43.020 to 98.220
+``axi_phase``
+``clk``                              south  M7     1      x 4.048
+``rst_n``, ``scan_mode``,            south  M5     3      x 14.028 to 15.948
+``scan_en``
+``scan_in``, ``scan_out``            south  M5     16     x 8.364 to 133.308
+===================================  =====  =====  =====  ===================
+
+The clock pin is 4.05 um from the southwest corner, as in the rectangle.
+The capture and seed pins lie level with the SRAM groups and route over
+them on M5 to M7, as in the rectangle.
+
+16.4 Power grid
+---------------
+
+The grid has the layers, widths and pitches of section 9.1. Every strap is
+placed by the die coordinate of its first centre line (M5 2.460 um, M6
+2.673 um, M7 9.160 um, M8 and M9 4.000 um), from which ``flow/pdn.tcl``
+takes off the core origin. The M8 and M9 straps of each rail therefore stand
+on the same 8 um grid from the die origin as in the rectangle, and the bump
+array of section 9.2 lands on crossings of its rail. On the square die the
+array has 16 VDD and 16 VSS bumps over the block, which
+``scripts/power_sources.py`` turns into 78 and 116 feed points, against 12
+and 20 bumps (96 and 110 points) on the rectangle.
+
+The die area, the cells and the SRAMs are those of the rectangle, so the
+power density is about the same. The feed points differ: the four VDD
+bumps at x = 144 um feed no point, since their pads cover no VDD strap
+inside the die, so the 78 VDD points carry about 23% more current each than
+the rectangle's 96. The rectangle dropped 0.86% (6.04 mV) on VDD with each
+SRAM at 1.8 mW, which scales to about 1.1% for the square, against the limit
+of 3%. The worst point is expected where it was in the rectangle, at a clock
+leaf buffer at the end of a row beside an SRAM halo. Sign-off measures the
+drop on the routed layout.
+
+16.5 Clock tree
+---------------
+
+The clock enters at the southwest corner and the tree is built as in
+section 8, by the same script, which finds the SRAM gates, the SRAM edges
+and the core centre by query. The farthest register from the clock pin
+lies 273.2 um away (Manhattan, placed layout), against 277.1 um in the
+rectangle, because the square's far corner is 135.9 + 139.9 um from the pin
+and the rectangle's 161.4 + 118.8 um. Insertion delay should therefore stay
+near the rectangle's 245 ps at SS, under the limit of 350 ps (420 ps for
+``axi_clk``), and skew near its 73 ps, under 80 ps. The inner SRAM columns
+face the core centre from 25.7 um, against 38.2 um in the rectangle, so the
+SRAM branch, which starts at the first branch point near the centre, is
+shorter, and the SRAMs lead the mean register arrival at FF by less than
+the rectangle's 28 to 36 ps. The trial layout gave 20 to 28 ps, about the
+20 ps that section 8 asks for the SRAM inputs to need no hold repair. Hold
+at the SRAM inputs is judged by sign-off at every corner.
+
+16.6 Stall and broadcast
+------------------------
+
+The stall copies and the broadcast root reach the 653 lane endpoints of
+section 3.2. The longest nets run from the 16 sample bits of the broadcast
+root, beside the receive read path in the southwest, to the sample copy of
+the farthest cluster. The narrower lane region stacks the clusters higher,
+so in the trial placement (run 103) the sample bits lie 202.5 um from the
+sample copy of cluster 2 and at most 213.2 um from any of its flops,
+against 171.2 um and 186.3 um in the rectangle. About 31 um more wire costs
+about 16 ps at SS with a BUFx12 every 40 um. The rectangle's setup slack at
+SS (run 100) is +562.0 ps for the broadcast, +559.1 ps for the worst stall
+copy and +522.0 ps for the worst active copy, so the cost is small against
+it. The tightest margin of these paths is the hold of the broadcast at FF,
++18.3 ps in the rectangle, which a longer wire does not reduce. The stall
+copies drive only their own cluster's gate enables, whose farthest lane
+register lies 96.1 um from the copy in the square against 102.0 um in the
+rectangle. Flat timing is measured on the routed layout by ``make
+GRADE=xei_square check-flat-timing`` at SS and FF.
+
+16.7 Spares
+-----------
+
+The spares follow section 14: groups of the same 17 cells, placed in the
+routed and repaired layout on fill and decap sites, inputs on the group's
+tie net and outputs open. The square places them in its own route stage,
+after the routed repair, and signs off the layout with them. The tile pitch
+must not exceed 16.97 um (section 14.3), so the 138.24 um core takes 9 x 9
+tiles of 15.36 x 15.33 um, which puts the fourth nearest centre at most
+18.1 um from any interior point. Every tile with a standard-cell region and
+room for two groups gets one, the rest by logic area. The design file asks
+for 1.6% of the placed cell area, and the plan script fails when the asked
+or the planned share lies outside 1.5% to 3% or the layout with the spares
+exceeds the final bound of 57%.
+
+16.8 Goals
+----------
+
+The derivative carries the goals of the 1.0625 GHz grade: 44.1 mW at TT on
+the workload, 7,019 um2 of cells and 2,575 hold repair cells at most. The
+first two are sign-off goals of ``signoff/xei_square.toml``, and ``make
+check-hold-cells`` counts the hold cells of the final layout in every grade.
+
+16.9 Expected cost and gain
+---------------------------
+
+The square keeps the die area, the cells and the SRAMs of the rectangle, so
+area, power and IR drop should stay within a few percent of it. Its
+perimeter is 566.9 um against 577.2 um, and the edges that hold pins are
+shorter, which costs nothing at these pin counts (at most 55 um of a 141.7 um
+edge). The lane region is narrower and taller, so the serpentine of clusters
+folds more and the broadcast nets lengthen by up to about 31 um
+(section 16.6), costing slack on those paths but not their closure. The far
+corner is slightly nearer the clock pin, so the tree should not lose
+insertion delay or skew. The strips above and below the SRAM groups are
+wider than in the rectangle, which gives the sequencer, the register file
+and the normalizer more room near the groups that they serve.

@@ -11,7 +11,9 @@ utilization the core is sized from the netlist. With core (and optionally
 margin, die to core in x and y) the outline is given, and the utilization
 follows from it. Bounds given there on the starting utilization, the die
 area and a square die are checked. Writes OUT_DIR/floorplan.mk (DIE_AREA,
-CORE_AREA) and OUT_DIR/macros.tcl (place_macro and channel blockages), and
+CORE_AREA), OUT_DIR/macros.tcl (place_macro and channel blockages) and
+OUT_DIR/spares.txt (the spare plan's entry, which the route stage of a grade
+that places its own spares depends on), each only when its text changes, and
 prints the derivation.
 """
 
@@ -59,6 +61,13 @@ def snap(value, grid):
 
 def snap_down(value, grid):
     return math.floor(round(value / grid, 6)) * grid
+
+
+def write_changed(path, text):
+    """Writes only a new text, so that the stages after the floorplan are not
+    run again for an edit of the design file that keeps the outline."""
+    if not path.is_file() or path.read_text() != text:
+        path.write_text(text)
 
 
 def read_lef_sizes(paths):
@@ -169,7 +178,7 @@ def main():
     # SRAM groups
     # ==========================================================================
 
-    group_y = snap_down(core_y + (core_height - group_height) / 2, GROUP_GRID)
+    group_y = snap(core_y + (core_height - group_height) / 2, GROUP_GRID)
     column_x = {
         ("west", 0): core_x,
         ("west", 1): core_x + sram_width + CHANNEL,
@@ -184,7 +193,7 @@ def main():
     }
 
     out_dir.mkdir(parents=True, exist_ok=True)
-    (out_dir / "floorplan.mk").write_text(
+    write_changed(out_dir / "floorplan.mk", 
         f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n"
         f"export CORE_AREA = {core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}\n"
     )
@@ -200,7 +209,9 @@ def main():
         x = channel_x[group]
         lines.append(f"create_blockage -region {{{x:.3f} {group_y:.3f} {x + CHANNEL:.3f} "
                      f"{group_y + group_height:.3f}}}")
-    (out_dir / "macros.tcl").write_text("\n".join(lines) + "\n")
+    write_changed(out_dir / "macros.tcl", "\n".join(lines) + "\n")
+    spares = outline.get("spares", {})
+    write_changed(out_dir / "spares.txt", "".join(f"{key} {spares[key]}\n" for key in sorted(spares)))
 
     used_area = cell_area + scan_area + tap_area
     failures = []

@@ -48,6 +48,10 @@ SITE = "asap7sc7p5t"
 # a narrow strip beside an SRAM halo need not stretch along the strip.
 REACH = 2.0
 
+# Spare area over the placed cell area, percent, by the policy of section 14
+SHARE_LEAST = 1.5
+SHARE_MOST = 3.0
+
 
 def mix_masters():
     return [(function, cell + FLAVOUR, count) for function, cell, count in MIX]
@@ -316,6 +320,8 @@ def main():
     tiles = sorted(tile for tile in region if free[tile] >= 2 * group_area)
     skipped = sorted(tile for tile in region if tile not in tiles)
     total = round(arguments.share / 100 * cell_area / group_area)
+    if not SHARE_LEAST <= arguments.share <= SHARE_MOST:
+        sys.exit(f"spare_plan: share {arguments.share:g}% outside {SHARE_LEAST:g}% to {SHARE_MOST:g}%")
     wide = [tile for tile in tiles if region[tile] >= 0.5 * pitch_x * pitch_y / square]
     try:
         groups = share_groups(tiles, wide, logic, total)
@@ -352,6 +358,10 @@ def main():
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box in layout.cells) / square
     before = 100 * used / free_area
     after = 100 * (used + sum(layout.widths[master] * layout.height for _, master, *_ in plan) / square) / free_area
+    share = 100 * sum(layout.widths[master] * layout.height for _, master, *_ in plan) / square / cell_area
+    if not SHARE_LEAST <= share <= SHARE_MOST:
+        sys.exit(f"spare_plan: spares take {share:.3f}% of the placed cell area, outside "
+                 f"{SHARE_LEAST:g}% to {SHARE_MOST:g}%")
     if after > arguments.utilization_most:
         sys.exit(f"spare_plan: utilization {after:.3f}% with the spares, above {arguments.utilization_most:g}%")
 

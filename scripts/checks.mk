@@ -354,3 +354,27 @@ hold-report:
 	        --eco-margin $(ECO_HOLD_MARGIN)) \
 	    $(HOLD_DIR)/hold_report.rst $(HOLD_DIR)/stages.tsv $(HOLD_LOG_DIR) \
 	    $(foreach session,$(HOLD_SESSIONS),$(HOLD_DIR)/$(subst :,_,$(session)).tsv)
+
+# ==============================================================================
+# Hold repair cells
+# ==============================================================================
+
+# The repair names its hold buffers hold<N>. The count of the final layout is
+# held to the goal of release 1.3, which every grade carries.
+HOLD_CELLS_MOST  = 2575
+
+.PHONY: check-hold-cells
+
+check-hold-cells: THREADS = $(CHECK_THREADS)
+check-hold-cells:
+	@$(call require,$(CHECK_DB))
+	mkdir -p $(CHECKS_DIR)
+	DESIGN_DB=$(CHECK_DB) $(ROUTER_RUN) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells.log 2>&1 \
+	    || { tail -3 $(CHECKS_DIR)/hold_cells.log; exit 1; }
+	@count=$$(awk -F '\t' '$$1 == "stage_cells" { print $$3 }' $(CHECKS_DIR)/hold_cells.log); \
+	test -n "$$count" || { echo "FAIL  no count in $(CHECKS_DIR)/hold_cells.log"; exit 1; }; \
+	if [ "$$count" -le $(HOLD_CELLS_MOST) ]; then \
+	    echo "PASS  hold repair cells $$count (at most $(HOLD_CELLS_MOST))"; \
+	else \
+	    echo "FAIL  hold repair cells $$count (at most $(HOLD_CELLS_MOST))"; exit 1; \
+	fi
