@@ -1063,6 +1063,46 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8
      - not read
+   * - 103 square, trial
+     - 3785942, development checkout
+     - sign-off
+     - +29.2
+     - 0
+     - +4.9
+     - 1
+     - 0
+     - 19,073.0
+     - 44,699
+   * - 104 square, faults
+     - 3785942, development checkout
+     - sign-off
+     - +29.2
+     - 0
+     - +4.9
+     - 1
+     - 0
+     - 19,073.0
+     - 44,699
+   * - 105 scripts, both grades
+     - 3785942, scratch checkout
+     - routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 106 square, SRAMs centred
+     - development checkout
+     - sign-off
+     - +25.3
+     - 0
+     - +5.5
+     - 1
+     - 0
+     - 19,073.0
+     - 44,427
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1103,6 +1143,11 @@ routed layouts of ECO 2 (``runs/84_spare.rst``). Runs 85 and 86 are four
 sign-off checks each on a scratch layout with two spare groups, and runs 87
 and 88 the spare stage, whose detailed routing ends with 0 violations.
 Runs 92 to 94 release 1.7 from fresh clones (``runs/92_release.rst``).
+Runs 103 to 106 build and sign off the square derivative ``xei_square``
+(``runs/103_square.rst``). Its cells include the 969 spares, and its
+overflow is that left after global routing's last round, which the detailed
+router cleared. Run 105 rebuilt every released layout of both grades with
+the shared scripts and compared their DEFs with release 1.8's.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -1174,6 +1219,9 @@ Record                            Subject
 ``100_release.rst``               Release 1.8: fresh clones, sign-off of the ten
                                   configurations with the release bars, and CI
                                   (runs 100 to 102)
+``103_square.rst``                Square derivative: trial, faults, the released
+                                  layouts with the shared scripts, and the layout
+                                  of the release (runs 103 to 106)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
@@ -1181,7 +1229,7 @@ each configuration wrote (run 39 for ``xei``, run 47 for ``xei_1250``, runs
 59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``, runs 75 and 76 for
 ``xei_eco2`` and ``xei_1250_eco2``, runs 90 and 91 for ``xei_spare`` and
 ``xei_1250_spare``, runs 98 and 99 for ``xei_eco3`` and
-``xei_1250_eco3``), and
+``xei_1250_eco3``, run 106 for ``xei_square``), and
 ``xei_placed.png`` is the placed layout of run 25, which runs 31 to 39 place
 alike. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
 reports of runs 31 and 39, each with its picture, and
@@ -1198,3 +1246,8 @@ layouts of runs 87 and 88, with the spares drawn by type over the tile grid.
 engineering change 3 of run 97, with the used spares ringed red, the moved
 registers blue and the wires of the changed nets in the colour of their
 layer.
+``xei_square_floorplan.png``, ``xei_square_placed.png`` and
+``xei_square_worst_paths.png`` are the floorplan, the placed layout and the
+worst setup path of each class of run 106, whose routed layout and
+placement by unit are ``doc/xei_square_layout.png`` and
+``doc/xei_square_units.png``.

@@ -149,3 +149,18 @@ xei_spare,setup_slack_ns,0.024483
 xei_spare,synth_cells,41998
 xei_spare,timed_endpoints,35216
 xei_spare,wire_length_um,248686
+xei_square,bench_cycles,7825
+xei_square,bench_pass_cycles,2072
+xei_square,cell_area_um2,6757.67
+xei_square,core_area_um2,19073
+xei_square,die_area_um2,20085.4
+xei_square,excepted_endpoints,24
+xei_square,exceptions,9
+xei_square,hold_slack_ns,0.005519
+xei_square,max_delays_ns,0.941
+xei_square,period_ns,0.941
+xei_square,power_mw,43.1289
+xei_square,setup_slack_ns,0.025252
+xei_square,synth_cells,40953
+xei_square,timed_endpoints,35216
+xei_square,wire_length_um,248648

@@ -1,0 +1,199 @@
+# ============================================================================
+# xei_square.toml : sign-off configuration of the square derivative
+# ============================================================================
+
+include = ["signoff/xei_square.limits.toml", "signoff/xei_square.power.toml", "signoff/eco3_faults.toml"]
+design  = "design_square.json"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow_square/results/asap7/xei/square/1_2_yosys.v"
+def   = "build/flow_square/results/asap7/xei/square/6_final.def"
+gds   = "build/flow_square/results/asap7/xei/square/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Goals of the 1.0625 GHz grade
+# ----------------------------------------------------------------------------
+# The derivative carries the goals of release 1.3 of the grade: 44.1 mW at
+# TT on the workload, SRAMs counted as the limits count them, and 7,019 um2
+# of cells. Its third goal, 2,575 hold repair cells at most, is held by
+# make GRADE=xei_square check-hold-cells.
+[[goal]]
+figure = "power_mw"
+max    = 44.1
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7019
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xei_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xei_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Testbench of pass 3 and the passes around it
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "xei_tail_tb"
+files    = ["build/eco3/tb/xei_tb_pkg.sv", "build/eco3/tb/xei_tb_axi.sv", "build/eco3/tb/xei_tb_capture.sv",
+            "build/eco3/tb/xei_tb_seed.sv", "build/eco3/tb/xei_tail_tb.sv"]
+plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+reason = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock"
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Writes reach only CONFIG bits 2:0 and 11:8 and COMMAND bits 2:0, in the two
+# low byte lanes, so the other data bits and strobes are never read.
+[[allow]]
+what   = "unread_input"
+reason = "write data bits and strobes outside the fields of the register map (Interface Specification, section 6.3)"
+names  = [
+    "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+    "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+    "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+    "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
+
+# The tap index of a seed beat is a multiple of four.
+[[allow]]
+what   = "constant_output"
+reason = "seed_tap bits 1:0 are zero, as the tap of a beat's first coefficient is a multiple of 4 (Interface Specification, section 5.1)"
+names  = ["seed_tap[0]", "seed_tap[1]"]
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# The bump array of specification section 9.2 on the square die, written by
+# make GRADE=xei_square power-sources from the routed DEF. The committed
+# copy must equal the one that the build writes.
+[[rebuilt]]
+committed = "signoff/xei_square.power.toml"
+built     = "build/flow_square/xei_square.power.toml"
+
+# ----------------------------------------------------------------------------
+# Own checks of the derivative's layout, on bad inputs
+# ----------------------------------------------------------------------------
+# The bounds of the outline come from the design file. Each fault points the
+# checks at a copy of its floorplan entry with one bound moved. A die area
+# bound under the square's die must fail the floorplan check.
+[[fault]]
+name    = "square_die_area_bound"
+patch   = "tests/faults/square_die_area_20000.patch"
+command = "make GRADE=xei_square check-floorplan"
+says    = "FAIL  die area"
+needs   = [
+    "build/flow_square/placed.def",
+    "build/flow_square/floorplan/floorplan.mk",
+    "build/flow_square/synth/synth.v",
+    "build/flow_square/results/asap7/xei/square/1_synth.odb",
+    "build/flow_square/results/asap7/xei/square/2_floorplan.odb",
+    "build/flow_square/results/asap7/xei/square/3_3_place_gp.odb",
+    "build/flow_square/results/asap7/xei/square/3_place.odb",
+]
+
+# A final bound of 56% lies under the layout with its spares.
+[[fault]]
+name    = "square_final_utilization_bound"
+patch   = "tests/faults/square_final_utilization_56.patch"
+command = "make GRADE=xei_square check-utilization THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  final utilization"
+needs   = [
+    "build/flow_square/results/asap7/xei/square/2_floorplan.odb",
+    "build/flow_square/results/asap7/xei/square/3_place.odb",
+    "build/flow_square/results/asap7/xei/square/6_final.def",
+]
+
+# A start bounded at 54.0% to 54.5% lies above the floorplan's start.
+[[fault]]
+name    = "square_start_utilization_bound"
+patch   = "tests/faults/square_start_utilization_54.patch"
+command = "make GRADE=xei_square check-utilization THREADS=4 CHECK_THREADS=4"
+says    = "FAIL  starting utilization"
+needs   = [
+    "build/flow_square/results/asap7/xei/square/2_floorplan.odb",
+    "build/flow_square/results/asap7/xei/square/3_place.odb",
+    "build/flow_square/results/asap7/xei/square/6_final.def",
+]
+
+# The goal of 2,575 hold repair cells is set under the layout's count.
+[[fault]]
+name    = "square_hold_cells_bound"
+patch   = "tests/faults/hold_cells_bound_300.patch"
+command = "make GRADE=xei_square check-hold-cells"
+says    = "FAIL  hold repair cells"
+needs   = ["build/flow_square/results/asap7/xei/square/6_final.odb"]
+
+# A spare's input is taken off its group's tie net in the final netlist.
+[[fault]]
+name    = "square_spare_input_loose"
+build   = '''sed -i 's/^ AND2x2_ASAP7_75t_L spare_c4_r4_g0_and2_0 (.A(spare_c4_r4_g0_low),$/ AND2x2_ASAP7_75t_L spare_c4_r4_g0_and2_0 (.A(clk),/' build/flow_square/results/asap7/xei/square/6_final.v && grep -q 'spare_c4_r4_g0_and2_0 (.A(clk),$' build/flow_square/results/asap7/xei/square/6_final.v'''
+command = "make GRADE=xei_square check-spares"
+says    = "FAIL  spare cells"
+needs   = [
+    "build/flow_square/spare/spare_plan.tsv",
+    "build/flow_square/spare/5_4_eco_func.v",
+    "build/flow_square/results/asap7/xei/square/6_final.v",
+    "build/flow_square/results/asap7/xei/square/6_final.def",
+]
+
+# ----------------------------------------------------------------------------
+# Hand-off views, written by make GRADE=xei_square views and copied by
+# make GRADE=xei_square handoff
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/xei_square.lef"
+built     = "build/flow_square/views/xei_square.lef"
+
+[[rebuilt]]
+committed = "handoff/xei_square_ss.lib"
+built     = "build/flow_square/views/xei_square_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_square_tt.lib"
+built     = "build/flow_square/views/xei_square_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_square_ff.lib"
+built     = "build/flow_square/views/xei_square_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/xei_square_func.sdc"
+built     = "build/flow_square/views/xei_square_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/xei_square_shift.sdc"
+built     = "build/flow_square/views/xei_square_shift.sdc"
