@@ -120,10 +120,13 @@ def main():
         ring(register_ring, after[name][1])
 
     text = layer("#000000")
-    label = db.DText(f"{title}: {len(used)} spares used (red), {len(moved)} registers (blue), "
-                     f"{len(changed)} nets routed again", db.DTrans(db.DVector(die[0], die[1] - 5.0)))
-    label.size = TEXT_SIZE
-    top.shapes(text).insert(label)
+    # Two lines, so that the caption of either grade fits the picture's width
+    lines = (f"{title}: {len(used)} spares used (red), {len(moved)} registers (blue),",
+             f"{len(changed)} nets routed again")
+    for number, line in enumerate(lines):
+        label = db.DText(line, db.DTrans(db.DVector(die[0], die[1] - 5.0 - 5.0 * number)))
+        label.size = TEXT_SIZE
+        top.shapes(text).insert(label)
 
     cellview.cell = top
     for node in nodes:
@@ -133,7 +136,7 @@ def main():
                        ("cell-box-visible", "false"), ("text-font", "2"),
                        ("apply-text-trans", "true"), ("text-color", "#000000")):
         view.set_config(key, value)
-    target = db.DBox(die[0] - 3.0, die[1] - 9.0, die[2] + 3.0, die[3] + 3.0)
+    target = db.DBox(die[0] - 3.0, die[1] - 14.0, die[2] + 3.0, die[3] + 3.0)
     pixels = int(width)
     view.save_image_with_options(image_path, pixels, round(pixels * target.height() / target.width()),
                                  0, 2, 0, target, False)
