@@ -14,7 +14,8 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-1.8 of the notes, for release 1.8 of the block.
+1.9 of the notes, for release 1.9 of the block, which adds the square
+derivative ``xei_square`` of section 9.
 
 The block comes in two speed grades, listed below. Both have the same
 function, ports, pin positions, outline, supply pins and bump rule, so
@@ -506,3 +507,47 @@ grade, named with their nets in the Specification, section 15.2. They are
 part of the logic now and no longer spares. The others stay tied and
 unloaded for a later change, which keeps every cell in its place and, like
 engineering change 3, may hold M6 and above.
+
+9. Square derivative
+====================
+
+``xei_square`` is the function of release 1.8 at 1.0625 GHz in a square
+outline of 141.696 x 141.750 um (20,085.4 um2), for a PHY that stacks its
+four ports so that each identifier gets a square slot (Specification,
+section 16). Its ports, clocks, modes, port budgets, scan chains, supply
+pins on M9 and bump rule (section 3) are those of the 1.0625 GHz grade.
+Its netlist is synthesized afresh from the RTL of release 1.8, so it is not
+the netlist of ``xei_eco3``, and its registers are laid out anew. The macro
+of its abstract is named ``xei`` as well. A top uses the views of one
+outline only.
+
+The pins stand on the same edges and layers as in the rectangle, each group
+centred on its edge. Their centres are listed below in um from the die's
+lower-left corner, along the edge. The abstract ``handoff/xei_square.lef``
+gives every pin's shape.
+
+===================================  =====  =====  =====  =====================================
+Ports                                Edge   Layer  Count  Centres (um)
+===================================  =====  =====  =====  =====================================
+``cap_valid``, ``cap_tx``,           west   M6     81     y = 50.192 to 91.152, 0.512 apart
+``cap_rx``
+``seed_*``                           east   M6     79     y = 50.704 to 90.640, 0.512 apart
+``axi_rst_n``, ``axi_phase``,        north  M5     116    x = 43.020 to 98.220, 0.480 apart
+``s_axi_*``
+``clk``                              south  M7     1      x = 4.048
+``rst_n``, ``scan_mode``,            south  M5     3      x = 14.028, 14.988, 15.948
+``scan_en``
+``scan_in[k]``, ``scan_out[k]``      south  M5     16     x = 8.364 + 17.712 k and 0.960 more
+===================================  =====  =====  =====  =====================================
+
+The order of the ports within an edge is that of the rectangle. The
+derivative's views are written by ``make GRADE=xei_square views`` into
+``build/flow_square/views`` as ``xei_square*`` (GDS, abstract, Liberty SS,
+TT and FF, netlist, SPEF and the SDC of each mode), and ``make
+GRADE=xei_square handoff`` copies the abstract, the timing models and the
+SDCs into ``handoff/``. They differ from the grade's views in the die, the
+pin coordinates, the obstructions and the arcs' delays. The supply straps
+stand on the same 8 um grid from the die origin, so the bump array lands on
+crossings of its rails as in the rectangle. The spares of the derivative
+are 969 cells in 57 groups on a grid of 9 x 9 tiles of 15.36 x 15.33 um, of
+the types and names of section 8, placed in its own layout with none used.

@@ -9,12 +9,80 @@ Veszprem-XEI Release Notes
 ``xei`` is the echo and crosstalk channel identifier of one port of a
 multi-gig copper Ethernet PHY, a flat ASAP7 block with 80 correlator lanes
 and eight 256 x 64 SRAMs. It is released in two speed grades of the same
-RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz.
+RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz,
+and from release 1.9 as the square derivative ``xei_square`` at 1.0625 GHz.
 
-1. Release 1.8
+1. Release 1.9
 ==============
 
 1.1 Change
+----------
+
+Release 1.9 adds ``xei_square``, the function of release 1.8 at 1.0625 GHz
+in an outline as wide as it is tall, for a PHY that stacks its four ports
+(Specification, section 16). It is synthesized afresh from the RTL of
+release 1.8, the sources of engineering change 3 that ``make`` patches, and
+laid out anew with its own floorplan, pins, power grid, clock tree and
+spares. Its ports, clocks, modes, port budgets and goals are those of the
+1.0625 GHz grade, and its locked limits are those of that grade with a die
+of at most 20,275 um2. ``make GRADE=xei_square signoff`` builds and signs it
+off, and its views are ``handoff/xei_square*``.
+
+The floorplan, pin, power grid, tap, clock tree and spare scripts serve
+both outlines. They take the outline, its margins and bounds and the spare
+plan from the ``floorplan`` entry of each design file and find the SRAMs,
+gates and edges by query. The power straps are given by their die
+coordinates. ``make`` rebuilds every released layout of both grades byte
+for byte with them (run 105). The own checks gain ``check-hold-cells``,
+which holds every layout to the 2,575 hold repair cells of the goal. The
+section of the specification was reviewed before the layout of the release
+was built (Design Review Record, R66 to R75). The figures of the derivative
+against the base layout of the 1.0625 GHz grade are listed below, from run
+106 (``runs/103_square.rst``).
+
+==================================  =====================  =====================
+Figure                              ``xei`` base (1.4)     ``xei_square``
+==================================  =====================  =====================
+Die                                 167.616 x 120.960 um   141.696 x 141.750 um
+Setup slack, SS                     +24.4 ps               +25.3 ps
+Hold slack, FF                      +5.4 ps                +5.5 ps
+Power, TT, workload                 43.34 mW               43.13 mW
+Static IR drop, worst rail          0.86% (VDD)            0.85% (VDD)
+``clk`` insertion delay / skew, SS  245.0 / 72.6 ps        233.2 / 66.6 ps
+Routed wire length                  247,179 um             248,648 um
+Hold repair cells                   298                    319
+Cell area                           6,648.5 um2            6,757.7 um2, spares
+                                                           counted
+Utilization, start and final        53.96%, 56.07%         53.89%, 56.90%
+==================================  =====================  =====================
+
+The caption of the ECO 3 pictures now fits their width, and the README
+names the patches of all three changes.
+
+1.2 Sign-off
+------------
+
+The sign-off runs of release 1.9 are listed below. Runs 103 to 106 are
+recorded in ``runs/103_square.rst``.
+
+======  ===================================================  ==============================================
+Run     Command                                              Result
+======  ===================================================  ==============================================
+103     ``make GRADE=xei_square signoff``, trial layout      Every check passed but ``faults``: two planted
+                                                             faults without a patch or build
+104     ``signoff run signoff/xei_square.toml --record``     Two faults failed without the fault, since
+                                                             their case was built, not patched
+105     ``make eco3`` and ``make GRADE=xei_1250 eco3`` in a  Every DEF of both grades equal to release
+        scratch checkout                                     1.8's by MD5
+106     ``make GRADE=xei_square signoff                      Every check passed but the hold cell fault,
+        SIGNOFF_FLAGS=--record``, SRAMs centred              whose bound of 400 lay above the 319 cells;
+                                                             every own check passed
+======  ===================================================  ==============================================
+
+2. Release 1.8
+==============
+
+2.1 Change
 ----------
 
 Release 1.8 is commit eb32102. It is engineering change 3, made in the
@@ -76,7 +144,7 @@ SLVT share of cells                 9.37%              9.37%              9.76% 
 
 The used spares now switch, which adds less than a microwatt in each grade.
 
-1.2 Checks of the change
+2.2 Checks of the change
 ------------------------
 
 ``make ECO=eco3 check-spares`` holds each layout to the plan and the patch,
@@ -88,14 +156,14 @@ has three in ``signoff/eco3_faults.toml``: a REPLAY that clears the flag, a
 STATUS read on a REPLAY's edge that reads it as 0, and the old revision. All
 six were caught.
 
-The mutants check of ECO 3 left four survivors, the three of section 10
+The mutants check of ECO 3 left four survivors, the three of section 11
 and one in the clock gate of a lane cluster's stall copy (``!rst_n``
 inverted in ``busy | !rst_n``). That gate then clocks the copy also while
 the block is idle, when ``stall_next`` is low, and the copy is read only
 while a pass runs or drains. No test at the ports shows it, and it survived the
 ECO 2 and spare configurations of release 1.7 too, where it was not listed.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The sign-off runs of release 1.8 are listed below. Runs 95 to 99 are
@@ -120,10 +188,10 @@ Run     Command                                              Result
 102     ``.ci/run`` in a fresh clone of eb32102              Passed in 11.1 minutes
 ======  ===================================================  ==============================================
 
-2. Release 1.7
+3. Release 1.7
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.7 is commit c35c888. It places spare cells in the routed layout of
@@ -195,7 +263,7 @@ placed stage is that of release 1.4, which no ECO changes, and the final
 utilization counts cells and taps over the core less the SRAMs and their
 halos, as the floorplan check does.
 
-2.2 Checks of the spare layout
+3.2 Checks of the spare layout
 ------------------------------
 
 The first sign-off of the spare layout of the 1.0625 GHz grade (run 89)
@@ -216,7 +284,7 @@ register (run 85).
 of ECO 2. Both join the own checks of ``make signoff``, and each has a
 planted fault in ``signoff/xei_spare.toml``.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The sign-off runs of release 1.7 are listed below. Runs 84 to 91 are
@@ -246,10 +314,10 @@ Run     Command                                              Result
 94      ``.ci/run`` in a fresh clone of c35c888              Passed in 13.3 minutes
 ======  ===================================================  ==============================================
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.6 is commit cb4eee6. It is engineering change 2, a functional
@@ -291,7 +359,7 @@ Resized, moved                      0, 0         0, 0
 Nets routed again                   182          217
 ==================================  ===========  ============
 
-3.2 Feed points of the ECO sign-off
+4.2 Feed points of the ECO sign-off
 -----------------------------------
 
 The sign-off configurations of ECO 1 held the title of the supply feed
@@ -315,7 +383,7 @@ Layout                    Release 1.5 gave          With the bump array (run 68)
 Each equals the drop of its release 1.4 start, and the worst of the 25
 positions of the array equals release 1.4's too (runs 73 and 74).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The sign-off runs of release 1.6 are listed below. Runs 68 to 79 are
@@ -347,10 +415,10 @@ Run     Command                                              Result
 83      ``.ci/run`` in a fresh clone of cb4eee6              Passed in 17.3 minutes
 ======  ===================================================  ==============================================
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
@@ -391,7 +459,7 @@ Moved                          0                         0
 Nets routed again              157                       138
 =============================  ========================  ========================
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The sign-off runs of release 1.5 are listed below.
@@ -410,10 +478,10 @@ Run    Command                                       Result
 
 The release runs in fresh clones are recorded in ``runs/62_release.rst``.
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
@@ -453,7 +521,7 @@ Sign-off reads the grade's worst setup path, the accumulate loop, at
 session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
 at a rail end (run 46).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/50_release.rst``).
@@ -476,10 +544,10 @@ same sources as the release. The release is rebuilt by checking out commit
 363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
 GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
@@ -546,7 +614,7 @@ register (+24.4 ps at SS), where it was a lane's accumulate loop
 against +146.2 ps). CI now also builds the tree stage and follows every
 chain in its netlist.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/40_release.rst``).
@@ -566,10 +634,10 @@ equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
 release. The release is rebuilt by checking out commit 1d223a6 and running
 ``make signoff`` with an empty build folder.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
@@ -612,7 +680,7 @@ of the change are ``runs/23_axi_registers.rst`` (change, layout and
 sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
 array, power by unit and CI).
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/29_release.rst``).
@@ -632,10 +700,10 @@ equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
 release is rebuilt by checking out commit f875228 and running ``make
 signoff`` with an empty build folder.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
@@ -668,7 +736,7 @@ records of the change are ``runs/16_power_baseline.rst``,
 ``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
 mutants, CI and IR drop at every position of the bump array).
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/21_release.rst``).
@@ -688,8 +756,8 @@ equalled run 18's. Commit 25b7897 has the same sources as the release. The
 release is rebuilt by checking out commit 98b8f1d and running ``make
 signoff`` with an empty build folder.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
 first release of the block at 1.0625 GHz, on the 8 um supply grid and its
@@ -722,7 +790,7 @@ and run 15 measured it afterwards at all 25 positions of the array on the
 grid. The release is rebuilt by checking out commit 77d92d6 and running
 ``make signoff`` with an empty build folder.
 
-10. Surviving mutants
+11. Surviving mutants
 =====================
 
 Three mutants of the sign-off mutant check survive the testbench in both
