@@ -95,3 +95,6 @@ export EQUIV_JOB
 
 # PROVE JOB_FILE
 PROVE          = $(EQUIVALENCE) --config
+
+# Sequential proofs of sign-off mutants
+include tools/mutant_proof.mk
