@@ -57,7 +57,10 @@ Utilization, start and final        53.96%, 56.07%         53.89%, 56.90%
 ==================================  =====================  =====================
 
 The caption of the ECO 3 pictures now fits their width, and the README
-names the patches of all three changes.
+names the patches of all three changes. Every configuration gains the
+extra testbench ``tests/xei_mutant_tb.sv``, which catches two of the four
+surviving mutants, and the other two were given to the equivalence checker
+without a verdict (section 11.1).
 
 1.2 Sign-off
 ------------
@@ -162,6 +165,7 @@ inverted in ``busy | !rst_n``). That gate then clocks the copy also while
 the block is idle, when ``stall_next`` is low, and the copy is read only
 while a pass runs or drains. No test at the ports shows it, and it survived the
 ECO 2 and spare configurations of release 1.7 too, where it was not listed.
+Release 1.9 gives the outcome of all four (section 11.1).
 
 2.3 Sign-off
 ------------
@@ -860,3 +864,59 @@ of a REPLAY of the same victim, and REPLAYs with another shift before a
 START). The mutated registers differed in thousands of cycles, but no output
 port differed in any cycle. Internal nets forced into the sequences of the
 table made the ports differ. No proof of equivalence was run.
+
+11.1 Outcome in release 1.9
+---------------------------
+
+Release 1.9 answered each survivor with a test or a proof from the reset.
+A fourth survivor belongs to the list: in the configurations on the
+sources of engineering change 2 and 3 (``xei_eco2``, ``xei_spare``,
+``xei_eco3``, their 1.25 GHz twins, and the derivative), mutant 30 inverts
+``!rst_n`` in ``busy | !rst_n``, the enable of the clock gate of cluster 1's
+stall copy. It survived the ECO 2 and spare configurations of release 1.7
+too, whose records did not list it. The outcome of each survivor is listed
+below.
+
+=======  ==============================================  ==================================================
+Mutant   Change                                          Outcome
+=======  ==============================================  ==================================================
+7        ``u_coef0.read_pending`` held at 1              Caught by run ``coef_window`` of
+                                                         ``tests/xei_mutant_tb.sv``, with every clock gate
+                                                         opened for one edge
+105      ``u_coef2.access`` held at 1 in the read flag   Caught by the same run
+106      ``take_start`` held at 1 in the logic of        Survives: the sequential proof from the reset
+         ``shift``                                       ends without a verdict
+30       ``!rst_n`` inverted in the enable of the        Survives: the sequential proof from the reset
+         stall copy's clock gate, cluster 1              ends without a verdict
+=======  ==============================================  ==================================================
+
+Mutants 7 and 105 change no output while ``scan_en`` is low. They differ at
+the ports when the clock gates open outside an access: the RTL wires every
+gate's test enable to ``scan_en``, and one edge of ``scan_en`` between the
+SRAM read of a window access and its response clocks the macro without an
+access, so that its data output is lost. The design's output register loads
+only in the cycle after a read and keeps the word, while the mutated one
+loads again and returns the lost output. Run ``coef_window`` identifies
+victims 0 and 2, then reads two window words of each victim's buffer, once
+plainly and once with the pulse on each of the eight edges after the read is
+accepted, and checks every word. It holds the RTL to clock gating that only
+saves power. In the netlist ``scan_en`` also shifts the scan flops, so the
+run is a test of the RTL alone, and sign-off runs extra testbenches on the
+RTL only. It is an extra testbench of every configuration, and the mutants
+check of ECO 3 caught 29 of the 30 mutants drawn over all modules and 19 of
+the 20 in control logic with it. At a release sign-off counts the design's
+own testbench alone, which catches 28 of 30 and 18 of 20.
+
+Mutants 106 and 30 were given to the equivalence checker as the mutated RTL
+against the RTL, from the reset of both clock domains, with a relation
+between the two designs' registers as its hints (``make mutant-proof``,
+``tests/mutant_proofs``). For mutant 106 the relation is that both copies of
+``shift`` agree in every state but IDLE, REPLAY and ABORT, and that a drain
+step comes only in DRAIN. Its induction step was proved, but the checker
+then searched for a pairing of its own and ended without a verdict after
+12 minutes. For mutant 30 the relation is that both stall copies agree
+unless neither ``run`` nor ``drain`` is high, with ``busy`` high outside
+IDLE. The checker proved 23,215 of its 27,586 goals and ended without a
+verdict. Runs with other modes, budgets and start values ended the same
+way. Both remain survivors. ``make mutant-proof-fault`` gives the checker
+mutant 9, which the testbench catches, and it answers not equivalent.

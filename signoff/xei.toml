@@ -54,6 +54,19 @@ files    = ["tb/xei_tb_pkg.sv", "tb/xei_tb_axi.sv", "tb/xei_tb_capture.sv", "tb/
 plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
 
 # ----------------------------------------------------------------------------
+# Testbench of the coefficient windows with every clock gate opened
+# ----------------------------------------------------------------------------
+# One edge of scan_en opens every clock gate of the RTL between a window
+# read and its response, so that a register whose own load condition is
+# wrong shows at the port. In the netlist scan_en also shifts the scan
+# flops, so this bench is a test of the RTL alone, as extra benches are.
+[[extra_bench]]
+top      = "xei_mutant_tb"
+files    = ["tb/xei_tb_pkg.sv", "tb/xei_tb_axi.sv", "tb/xei_tb_capture.sv", "tb/xei_tb_seed.sv",
+            "tests/xei_mutant_tb.sv"]
+plusargs = ["+test=coef_window"]
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 [[crossing]]
