@@ -20,7 +20,9 @@ each.
 The block is one flat level, ``xei``, in the ASAP7 kit at 1.0625 GHz (941 ps)
 at the SS corner (0.63 V, 100 C) with 5% on-chip variation. It holds eight
 256 x 64 SRAMs. A second speed grade, ``xei_1250``, runs the same RTL at
-1.25 GHz (800 ps) in the same outline with the same pins (section 6.1). Its ports, registers and the outcome of every conflict are
+1.25 GHz (800 ps) in the same outline with the same pins (section 6.1), and
+a derivative, ``xei_square``, runs the RTL of release 1.8 at 1.0625 GHz in a
+square outline of the same area (section 16). Its ports, registers and the outcome of every conflict are
 given in the interface specification. This document gives the function, the
 internal pipeline and the physical plan.
 
