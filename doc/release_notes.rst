@@ -65,8 +65,9 @@ without a verdict (section 11.1).
 1.2 Sign-off
 ------------
 
-The sign-off runs of release 1.9 are listed below. Runs 103 to 106 are
-recorded in ``runs/103_square.rst``.
+Release 1.9 is commit 5d75b6d. The sign-off runs of release 1.9 are listed
+below. Runs 103 to 106 are recorded in ``runs/103_square.rst``, and the
+release runs in fresh clones, 107 to 110, in ``runs/107_release.rst``.
 
 ======  ===================================================  ==============================================
 Run     Command                                              Result
@@ -80,6 +81,13 @@ Run     Command                                              Result
 106     ``make GRADE=xei_square signoff                      Every check passed but the hold cell fault,
         SIGNOFF_FLAGS=--record``, SRAMs centred              whose bound of 400 lay above the 319 cells;
                                                              every own check passed
+107     ``make signoff SIGNOFF_FLAGS=--release`` in a fresh  SIGNOFF PASS for ``xei`` and its ECO 1, ECO 2,
+        clone of 5d75b6d                                     spare and ECO 3 layouts, every own check passed
+108     ``make GRADE=xei_1250 signoff                        SIGNOFF PASS for the five levels of
+        SIGNOFF_FLAGS=--release``, fresh clone of 5d75b6d    ``xei_1250``, every own check passed
+109     ``make GRADE=xei_square signoff                      SIGNOFF PASS for ``xei_square``, every own
+        SIGNOFF_FLAGS=--release``, fresh clone of 5d75b6d    check passed
+110     ``.ci/run`` in a fresh clone of 5d75b6d              Passed in 14.9 minutes
 ======  ===================================================  ==============================================
 
 2. Release 1.8

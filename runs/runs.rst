@@ -1103,6 +1103,46 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,073.0
      - 44,427
+   * - 107 clean make signoff, 1062
+     - 5d75b6d (release 1.9)
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 108 clean make signoff, 1250
+     - 5d75b6d (release 1.9)
+     - sign-off
+     - +19.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
+   * - 109 clean make signoff, square
+     - 5d75b6d (release 1.9)
+     - sign-off
+     - +25.3
+     - 0
+     - +5.5
+     - 1
+     - 0
+     - 19,073.0
+     - 44,427
+   * - 110 CI
+     - 5d75b6d, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8 and 19,073.0
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1147,7 +1187,9 @@ Runs 103 to 106 build and sign off the square derivative ``xei_square``
 (``runs/103_square.rst``). Its cells include the 969 spares, and its
 overflow is that left after global routing's last round, which the detailed
 router cleared. Run 105 rebuilt every released layout of both grades with
-the shared scripts and compared their DEFs with release 1.8's.
+the shared scripts and compared their DEFs with release 1.8's. Runs 107
+to 110 release 1.9 from fresh clones (``runs/107_release.rst``). Their
+figures are those of the ECO 3 layouts and of the derivative.
 Run 10 is ``make signoff`` in a fresh clone of commit 97c2d03, which rebuilt
 the block from the sources and ran the whole sign-off (SIGNOFF PASS) and the
 project's own checks (all passed) in 19.5 minutes, with every figure equal to
@@ -1222,6 +1264,9 @@ Record                            Subject
 ``103_square.rst``                Square derivative: trial, faults, the released
                                   layouts with the shared scripts, and the layout
                                   of the release (runs 103 to 106)
+``107_release.rst``               Release 1.9: fresh clones, sign-off of the eleven
+                                  configurations with the release bars, and CI
+                                  (runs 107 to 110)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
