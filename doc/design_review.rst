@@ -132,6 +132,21 @@ the derivative, and the output of the shared scripts for both rectangle
 grades against release 1.8. The pins, the grid alignment, the clock
 distances and the spare plan came out right. The review found R66 to R75.
 
+Release 2.0 adds the wide-word derivative ``xei_w128``, with four
+256 x 128 SRAMs in place of eight 256 x 64 (Specification, section 17). Its
+section of the specification was reviewed before its RTL was written,
+against the requirements, the plan, the rest of the specification, the
+interface specification and the RTL of release 1.8. The cases worked
+through were the reads of every pass base with the 8:1 select, the drain
+order and the pairing of coefficient words in every pass with the dropped
+taps, a stall and backpressure between the two halves of a word, ABORT and
+a core reset during a gather and what a window read or a replay then
+returns, the replay of each victim with the output register holding the
+even beat's word, window reads of each 32-bit part, every access that can
+meet on one SRAM, the queue depth, the access counts, the floorplan sites,
+channels and areas against the macro's size, the utilization band, and the
+IR and power estimates. These came out right. The review found R76 to R79.
+
 2. Findings
 ===========
 
@@ -906,6 +921,61 @@ recorded in ``runs/``.
      - ``make GRADE=xei_square check-utilization`` and the planted fault,
        ``make GRADE=xei_square route-spares``.
 
+   * - R76
+     - Section 17.1 gave the victim of ``u_coef0`` word w as
+       2 (w div 128) + 0 and of ``u_coef1`` as 2 (w div 128) + 2. Word 130
+       of ``u_coef0`` then holds victim 2, which that SRAM does not hold,
+       and word 130 of ``u_coef1`` victim 4. The text below the table puts
+       victim v at word 128 (v mod 2) + 32r + t div 8 of ``u_coef``
+       v div 2, so table and text disagreed for words 128 to 255.
+     - medium
+     - The table gives victim w div 128 for ``u_coef0`` and 2 + w div 128
+       for ``u_coef1``, as the text and the RTL have it.
+     - The released testbench's ``all_victims`` run, whose replays and
+       window reads cover victims 1 and 3, and the window and replay runs
+       of ``tests/xei_w128_tb.sv``.
+   * - R77
+     - Section 17 said that every other section holds as written. Sections
+       7.1 and 7.2 (eight SRAMs, 2.16 um between the SRAMs of a column), 8
+       (four SRAM gates a group), 9.3 (eight SRAMs at 1.8 mW) and 14.3 do
+       not. The macro's clock pin lies 83.568 um above its lower edge, so
+       all four SRAM clock pins stand at y = 103.01 um, 42.5 um above the
+       core centre where the SRAM branch starts, and the SRAM lead of 20 ps
+       at FF that section 8 needs was measured on the grade's pins.
+     - low
+     - Section 17 lists the sections that it replaces, and section 17.9
+       gives the SRAM clock pins, the two gates of each group and the lead
+       that the tree must give. Hold at the SRAM inputs is left to sign-off.
+     - Sign-off ``slack`` (hold at FF) and ``clocks`` of ``xei_w128``, and
+       ``make GRADE=xei_w128 check-hold-cells``.
+   * - R78
+     - The channel blockages end at the SRAM edges (y 19.44 to 103.44 um),
+       while the halos reach 17.44 to 105.44 um. A pocket 6 um wide and
+       2 um tall stays open at each channel's south end and crosses into the
+       second tile row, so tiles (1, 1) and (8, 1), wholly blocked in the
+       grade, get about 3.2 um2 of cell region each. A spare group there
+       would sit in the mouth of a pin channel.
+     - low
+     - Section 17.8 states the pockets. The plan gives a tile a group only
+       where it has room for two groups, which these pockets lack. The
+       blockages are kept as in the grade, so that one script serves every
+       level.
+     - The tile list of ``make GRADE=xei_w128 route-spares``
+       (``spare_plan.txt``).
+   * - R79
+     - Section 17.4 rests the outcome of a core reset between the two halves
+       of a coefficient word on the interface specification's ABORT rule
+       (section 6.4). Section 3.2 of that document says only that a core
+       reset aborts the identification and keeps the SRAM contents, so the
+       old high half that the derivative leaves, where the grade wrote the
+       new one, had no stated outcome.
+     - low
+     - Interface section 3.2 states that a core reset that cuts an
+       identification leaves its victim's coefficients an undefined mix of
+       old and new words, as an ABORT does, and every other victim's words
+       kept. Section 17.4 cites both rules.
+     - The gather abort run of ``tests/xei_w128_tb.sv``, which resets the
+       core between two halves and checks the other victim of the SRAM.
 
 3. Testbench checks of release 1.2
 ==================================

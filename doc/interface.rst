@@ -114,6 +114,10 @@ Coefficient SRAM contents        Kept                             Kept
                                                                   saturates
 ===============================  ===============================  ===============================
 
+A core reset that cuts an identification leaves the coefficient SRAM of
+its victim with an undefined mix of old and new words, as an ABORT does
+(section 6.4). Every other victim's words are kept.
+
 The first cycle after a reset ends is the first ``clk`` (core reset) or
 ``axi_clk`` (AXI reset) rising edge at which the synchronizer output is high.
 A transfer offered in that cycle is accepted normally. While the core reset is

@@ -1759,3 +1759,334 @@ corner is slightly nearer the clock pin, so the tree should not lose
 insertion delay or skew. The strips above and below the SRAM groups are
 wider than in the rectangle, which gives the sequencer, the register file
 and the normalizer more room near the groups that they serve.
+
+17. Wide-word derivative
+========================
+
+The derivative ``xei_w128`` holds the words of the block in four
+``fakeram_256x128`` SRAMs in place of eight ``fakeram_256x64``. The kit's
+256 x 128 macro (16.72 x 84.0 um, pins on its west edge on M4, the same
+1.345 pJ a clock edge, 218 ps clock to output and 128.9 uW of leakage as the
+256 x 64 macro) holds the words of two of the smaller macros, so the block
+needs half the macros, wrappers, SRAM clock gates, halos and channel ends,
+and reads each SRAM once in eight stream steps instead of four. It drops
+into the place of the 1.0625 GHz grade: it has that grade's die, pins,
+clocks, modes and port budgets and the function of release 1.8 (the RTL
+with engineering changes 1, 2 and 3), bit for bit at the ports. Its design
+file is ``design_w128.json`` (``make GRADE=xei_w128``). Its changed units
+stand whole in ``w128/rtl/``, and the design file takes every other unit
+from the sources of engineering change 3. The sections below replace the
+memories of section 2.5, the stored pass reads of section 3.1, the
+coefficient writes and replay reads of section 4, the SRAM groups and free
+area of sections 7.1 and 7.2, the SRAM clock branch of section 8 and the
+SRAM count of the power figures of section 9.3. The function, the pass
+pipeline, the stall, the clocks, the pins and the grid hold as written.
+
+17.1 Word layouts
+-----------------
+
+The contents of the four SRAMs are listed below. Bits 16j+15:16j of a word
+hold one 16-bit field, j = 0 to 7.
+
+===============  ======================================  ==================================
+Instance         Contents                                Word w, bits 16j+15:16j
+===============  ======================================  ==================================
+``u_tx``         transmit codes, symbols 0 to 2,047      symbol 8w+j, pair p in 4p+3:4p
+``u_rx``         victim samples, samples 0 to 2,047      sample 8w+j
+``u_coef0``      coefficients of victims 0 and 1         victim w div 128,
+                                                         response (w mod 128) div 32,
+                                                         tap 8 (w mod 32) + j
+``u_coef1``      coefficients of victims 2 and 3         victim 2 + w div 128, the
+                                                         same response and tap
+===============  ======================================  ==================================
+
+A coefficient of victim v, response r and tap t thus lies in ``u_coef``
+v div 2, word 128 (v mod 2) + 32r + t div 8, field t mod 8. Bits 63:0 of a
+word hold taps t to t+3 and bits 127:64 taps t+4 to t+7, which are the two
+64-bit words (seed beats) of the 1.0625 GHz grade at addresses 2k and
+2k+1 of the victim.
+
+17.2 Capture writes
+-------------------
+
+The capture writer keeps the second capture register of section 3.1 and
+packs seven beats in front of it. Beat n (n = 0 to 2,047) is written
+together with beats 8 (n div 8) to n-1 when n mod 8 = 7. The transmit and
+receive SRAMs are written in the same cycle, each at word n div 8, as listed
+below for one group of eight valid beats. A capture gap delays the group
+and changes nothing else, since the pack registers load only with a taken
+beat.
+
+========================  ==========================================
+Beat of the group         Action of the capture writer
+========================  ==========================================
+0 to 6                    Loads pack register n mod 8
+7                         Writes word n div 8 of ``u_tx`` and ``u_rx``
+                          from the seven pack registers and the
+                          second capture register
+========================  ==========================================
+
+A live pass writes 256 words into each of the two SRAMs, against 512 into
+each pair of the grade. No stored pass runs while the capture writes, so
+no read meets a write on these SRAMs.
+
+17.3 Stored pass reads
+----------------------
+
+A stored pass with base b streams samples n = b to 2,047. Stream step k
+reads nothing unless k mod 8 = 0, when it reads word (b+k) div 8 of
+``u_rx`` and word k div 8 of ``u_tx``. The base is a multiple of 80 and
+thus of 8, so the two SRAMs are read in the same cycle and both select
+fields are k mod 8. The pipeline is listed below, one row a cycle. It has
+the depth of section 3.1, six cycles from the receive read address to the
+accumulator update.
+
+=====  ==============================================  =========================================
+Cycle  Receive path                                    Transmit path
+=====  ==============================================  =========================================
+1      address register, read of ``u_rx`` word         same, ``u_tx`` word k div 8
+       (b+k) div 8 when k mod 8 = 0
+2      output register of the wrapper, loaded only     same
+       in the cycle after a read
+3      8:1 select of sample (b+k) mod 8 to the         8:1 select of symbol k mod 8, then
+       broadcast root                                  pair d's code to the delay-line head
+4      root to the sample copy of every lane cluster   head into stage 0, every stage shifts
+5      product register in every lane
+6      accumulator update
+=====  ==============================================  =========================================
+
+The output register of each wrapper holds a word for eight stream steps,
+and the select, two cycles behind the read address, walks its eight fields.
+The 8:1 select stands where the grade has a 2:1 select of the SRAM half
+and a 4:1 select of the field, so the logic depth of cycle 3 is unchanged.
+A stored pass never stalls while it streams (section 3.2), so the output
+register is never asked to hold a word longer.
+
+17.4 Coefficient writes
+-----------------------
+
+The drain gives the words of a pass in descending tap order, four taps a
+word (section 4.1). Each pass base is a multiple of 8 and the first word
+of a pass carries taps b+76 to b+79, so the words of every pass come in
+pairs: first taps 8m+4 to 8m+7 (the high half), then taps 8m to 8m+3
+(the low half) of the same SRAM word. In the fourth pass of a response the
+words with taps above 255 are dropped before the streamer (section 2.4),
+and the first word that passes carries taps 252 to 255, a high half too.
+
+The streamer pushes every word into the output queue as in section 4.2,
+and the SRAM write takes the pairs as listed below.
+
+======================  ===================================================
+Word from the drain     Action of the seed streamer
+======================  ===================================================
+High half, taps 8m+4    Loads the 64-bit gather register, pushes the word
+to 8m+7                 into the queue, writes nothing
+Low half, taps 8m       Writes word 128 (v mod 2) + 32r + m of ``u_coef``
+to 8m+3                 v div 2 with the gather register in bits 127:64
+                        and the word in bits 63:0, and pushes the word into
+                        the queue
+======================  ===================================================
+
+A stall or backpressure freezes the drain between the two halves, and the
+gather register holds the high half until the low half arrives. Nothing
+else changes, since the write and the push of the low half take place in
+the same cycle as in the grade. An ABORT stops every push and write from
+the edge that accepts it, and a core reset clears the pipeline. A
+half-gathered word is then never written, and the SRAM word keeps all eight
+of its old taps. The grade had written the high half in that case. The
+interface specification (sections 3.2 and 6.4) leaves the coefficients of
+a victim whose identification was aborted or cut by a core reset
+undefined, old or new word by word, so the outcome is within it. Both
+halves of an SRAM word belong to one victim, so the other victim of the
+SRAM keeps every word. The next pass of the victim starts a new pair. The
+gather register holds data only, with no valid bit and no reset.
+
+17.5 Replay and window reads
+----------------------------
+
+A replay sends the 256 beats of its victim in the grade's order, response 0
+tap 0 first. Its issue logic is that of section 4.3, one beat a cycle while
+the queue has room for every beat in flight. Beat 2k reads word
+128 (v mod 2) + k of ``u_coef`` v div 2 and takes bits 63:0. Beat 2k+1
+reads nothing and takes bits 127:64 from the wrapper's output register,
+which holds the word of beat 2k, because no other access reaches that SRAM
+while the block is busy (no window read is served, and no identification
+writes). A window read of 32-bit part h of 64-bit word a of victim v
+(section 6.5 of the interface specification) reads word
+128 (v mod 2) + a div 2 of ``u_coef`` v div 2 and returns bits
+64 (a mod 2) + 32h + 31 to 64 (a mod 2) + 32h of it, with the timing of the
+grade.
+
+The accesses that can meet on one SRAM are listed below with their outcome.
+
+=========================================  ===================================================
+Accesses                                   Outcome
+=========================================  ===================================================
+Capture write and stored read,             Never in the same cycle: a live pass reads
+``u_tx`` or ``u_rx``                       nothing, a stored pass writes nothing
+Coefficient writes of two victims that     Never: one identification runs at a time
+share a ``u_coef``
+Window read and a coefficient write due    The window read gets SLVERR, since the block is
+(busy, with or without a half-gathered     busy. The gather register is not read
+word)
+Window read and replay, same SRAM          SLVERR while the replay runs. A REPLAY write and a
+                                           window read on the same ``axi_clk`` edge are taken
+                                           write first, as in the grade
+Replay beat 2k+1 and any other access      Never: the block is busy, so the output register
+                                           still holds the word of beat 2k
+Window read of either half of a word,      Independent reads of the same SRAM word, each of
+one read after another                     its own part
+=========================================  ===================================================
+
+17.6 Output queue
+-----------------
+
+The loop of section 4.3 is unchanged: a word still leaves the array, passes
+the two normalizer stages and enters the queue in the cycle it did, and the
+stall still takes one register. The gather register sits beside the queue
+input and adds no cycle to the loop. The replay issues one beat a cycle as
+before, and a beat that takes its data from the output register is in
+flight for the same two cycles as one that reads the SRAM. The depth and
+threshold therefore stay as derived there.
+
+===============  =====  ======================================================
+Item             Value  Reason
+===============  =====  ======================================================
+Threshold        2      above the count of one at full rate
+Words in flight  3      drain steps t-2 to t, not yet counted, as in the grade
+Depth            5      threshold plus words in flight
+Replay bound     5      count plus beats in flight, whether a beat reads the
+                        SRAM or the output register
+===============  =====  ======================================================
+
+17.7 SRAM accesses
+------------------
+
+The accesses of one victim's identification, sixteen passes with bases 0,
+80, 160 and 240, are listed below against the grade's. A stored pass of
+base b reads the transmit and receive SRAMs (2,048 - b)/8 times each,
+against (2,048 - b)/4 in the grade. Each access clocks one macro once.
+
+==================================  ==========  ================
+Accesses of one victim              ``xei``     ``xei_w128``
+==================================  ==========  ================
+Live pass, capture writes           1,024       512
+Stored passes, reads                14,400      7,200
+Coefficient writes                  256         128
+Total                               15,680      7,840
+Replay of one victim, reads         256         128
+Window read, 32 bits                1           1
+==================================  ==========  ================
+
+A full identification of four victims makes 31,360 accesses against 62,720.
+At 2.69 pJ a cycle of the macro clock the SRAM clocks draw about half the
+grade's energy, and the leakage of four macros is 0.52 mW against 1.03 mW.
+
+17.8 Floorplan
+--------------
+
+The die (167.616 x 120.960 um), the core (163.296 x 116.640 um at 2.16,
+2.16 um) and every pin are those of the 1.0625 GHz grade (sections 7.1 and
+7.3). Each group keeps two columns, one SRAM a column, with the grade's
+10 um channel between them and a 2 um halo round each SRAM. Each group is
+centred on the core height to the nearest step of the 2.16 um grid, which
+keeps the pins on M4 tracks. The receive SRAM is the inner column, next to
+the broadcast root, and the transmit SRAM the outer one, whose pins reach
+the delay-line head through the channel. The coefficient SRAMs face the
+normalizer and the seed streamer.
+
+===========  ============  ===========  =========================
+SRAM         Column        Orientation  Lower-left corner (um)
+===========  ============  ===========  =========================
+``u_tx``     west, outer   MY           (2.160, 19.440)
+``u_rx``     west, inner   MY           (28.880, 19.440)
+``u_coef0``  east, inner   R0           (122.016, 19.440)
+``u_coef1``  east, outer   R0           (148.736, 19.440)
+===========  ============  ===========  =========================
+
+The channels run from (18.880, 19.440) to (28.880, 103.440) um and from
+(138.736, 19.440) to (148.736, 103.440) um. The areas that the SRAMs block
+are listed below against the grade's.
+
+=============================  ==============  ==============
+Item                           ``xei``         ``xei_w128``
+=============================  ==============  ==============
+SRAMs                          5,617.9 um2     5,617.9 um2
+Halos                          1,493.9 um2     1,323.5 um2
+Channels, blocked              1,723.2 um2     1,680.0 um2
+Blocked, SRAMs and halos       7,111.8 um2     6,941.4 um2
+Free area of the core          11,935.0 um2    12,105.4 um2
+=============================  ==============  ==============
+
+The free area is counted as in section 7.1, the core less the SRAMs and
+their halos. Each channel is blocked for cells over its whole width, of
+which 4 um lies within the halos of its two columns. The free area is
+170.4 um2 larger than the grade's, because the gap between the two SRAMs of
+a column and its halos disappear. Starting utilization, spares left out, must lie between 53.5%
+and 54.5%, that is 6,476 to 6,597 um2 of placed cells. The netlist of
+release 1.8 placed 6,448.7 um2 at the start (section 16.1), and the
+derivative adds about 200 flops of packing and gathering, so it is expected
+near 54%. Final utilization, spares counted, must be 57% or less.
+
+Spares follow section 14 and are placed in the derivative's own route stage
+as in the square derivative (section 16.7): 10 x 7 tiles of the core, as in
+the grade, at 1.5% to 3% of the placed cell area. The channel blockages end
+at the SRAM edges, so a pocket 6 um wide and 2 um tall stays open between
+the halos at each channel's south end (y 17.44 to 19.44 um). It crosses the
+boundary of the second tile row, whose tiles in columns 1 and 8 were wholly
+blocked in the grade. The plan gives a tile a group only where it has room
+for two groups, which these pockets (about 3.2 um2 each) do not have.
+
+The power grid is that of section 9.1, with the macro grid over each SRAM's
+M4 stripes. The bump array and feed points are those of the grade, since
+the die and the straps are. Sign-off counts each 256 x 128 SRAM at 3.6 mW
+for IR drop, the 1.8 mW of each of the two macros it replaces, so the SRAM
+power density and its total (14.4 mW) are the grade's. The grade dropped
+0.86% (6.04 mV) on VDD, and the derivative is estimated at the same, against
+3%. The drop of one macro is spread over a column of 84 um fed by the same
+straps as the two macros of the grade, so no new hot spot is expected.
+
+17.9 Clock tree
+---------------
+
+The tree is built as in section 8 by the same script, which finds the SRAM
+gates and edges by query. Each group now has two SRAM gates, fed by one
+BUFx12f. The macro's clock pin lies 83.568 um above its lower edge, so the
+four SRAM clock pins all stand at y = 103.01 um, 42.5 um above the core
+centre where the SRAM branch starts, against two at 58.9 um and two at
+103.1 um in the grade. The branch to the SRAMs is thus longer on average,
+which moves their arrival later, toward the registers. Section 8 asks for
+the SRAM clock to lead its launch registers by about 20 ps at FF, which the
+grade met with 30 ps and the square with 20 to 28 ps. The lead of the
+derivative is measured on its tree, and hold at the SRAM inputs is judged
+by sign-off at every corner. A lead below 20 ps costs hold buffers on the
+SRAM inputs, which ``make GRADE=xei_w128 check-hold-cells`` counts against
+the goal of 2,575.
+
+17.10 Goals
+-----------
+
+The derivative carries the goals of the 1.0625 GHz grade: 44.1 mW at TT on
+the workload with each SRAM counted at 3.6 mW, 7,019 um2 of cells and 2,575
+hold repair cells at most. The released testbench, the testbench of pass 3
+and the coefficient-window testbench pass unchanged on its RTL and netlist.
+Its own testbench (``tests/xei_w128_tb.sv``) drives the new schedules at the
+ports. ``make GRADE=xei_w128 check-abstract`` holds its abstract to the
+released abstract of the grade's engineering change 3: the die and every
+pin's name, layer and rectangle.
+
+17.11 Expected cost and gain
+----------------------------
+
+The wider macro halves the SRAM clock energy and leakage (section 17.7) and
+gives 170 um2 of free area back. Sign-off's SRAM allowance is the same
+14.4 mW, so power should fall by about 1 mW from the grade's 43.35 mW, less
+what the new flops draw. The cost is about 200 flops: seven pack registers
+of 32 bits in the capture writer where the grade has three, and the 64-bit
+gather register, partly offset by the four wrappers that replace eight. The
+output registers keep 512 flops in all. Each macro has 267 pins on one 84 um
+edge against 139 on 42 um, so the pin density on the edge is about the same,
+and the write data of a capture word now fans out to one macro instead of
+two. The read data of ``u_rx`` and ``u_tx`` is 128 bits wide, and the 8:1
+select keeps cycle 3 at its depth. The wrappers hold their words for eight
+cycles, so their output registers toggle half as often.
