@@ -5,7 +5,7 @@
 # extra testbench), sim-4state and sim-4state-RUN (the same in poppy), cases,
 # xcheck and xcheck-bad.
 
-SIM_DIR        = build/sim
+SIM_DIR        = build/sim$(GRADE:xei%=%)
 SIM_THREADS    = 4
 SIM_VERILATOR  = verilator
 SIM_POPPY      = poppy
@@ -20,13 +20,13 @@ SIM_PERIOD    := $(shell $(DESIGN_FIELD) 'd["clocks"][0]["period_ns"]')
 
 # Run-time copies: the kit's SRAM model with its OR of writes removed, and
 # own models of the kit cells that the RTL instantiates
-SIM_SRAM       = $(SIM_DIR)/fakeram_256x64.v
+SIM_SRAM       = $(SIM_DIR)/$(SRAM_CELL).v
 SIM_MODELS     = $(SIM_SRAM) tb/cell_models.sv
 SIM_BINARY     = $(SIM_DIR)/obj/Vxei_tb
 
 .PHONY: sim sim-build sim-4state cases xcheck xcheck-bad
 
-$(SIM_SRAM): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+$(SIM_SRAM): $(FLOW_HOME)/platforms/asap7/verilog/$(SRAM_CELL).v
 	mkdir -p $(SIM_DIR)
 	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' $< > $@
 	grep -q 'mem\[addr_in\] <= (wd_in);' $@

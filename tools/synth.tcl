@@ -22,7 +22,12 @@ foreach vt {LVT SLVT} {
     }
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
-read_liberty $lib_dir/fakeram_256x64.lib
+# XEI_SRAM names the 256 x 128 SRAM of the wide-word derivative.
+if {[info exists ::env(XEI_SRAM)]} {
+    read_liberty $lib_dir/$::env(XEI_SRAM).lib
+} else {
+    read_liberty $lib_dir/fakeram_256x64.lib
+}
 
 # Every flop must have a scan twin (SDFH for DFFHQN), so DFFHQx4, falling-edge
 # flops and latches are barred. Scan flops are swapped in after the floorplan.

@@ -63,7 +63,7 @@ EQUIVALENCE    = eqcheck
 
 EQUIV_LIBS     = $(filter-out %SRAM%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
                                             $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)) \
-                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(SRAM_CELL).lib
 
 # REFERENCE -o FILE RTL_FILES: the RTL as word-level cells, without the
 # scan outputs, which the RTL ties low and the layout drives.
