@@ -12,8 +12,10 @@
 # of its own. Its core is the frozen outline of the 1.0625 GHz grade, so that
 # either grade fits the same place in the PHY. GRADE=xei_square builds the
 # square derivative of release 1.8's function at 1.0625 GHz, from the sources
-# of engineering change 3. Each grade's design file gives its outline and
-# spare plan under floorplan.
+# of engineering change 3, and GRADE=xei_w128 the wide-word derivative of the
+# same function in the 1.0625 GHz grade's outline, with four 256 x 128 SRAMs.
+# Each grade's design file gives its outline, SRAM slots and spare plan under
+# floorplan.
 GRADE         ?= xei
 
 ifeq ($(GRADE),xei)
@@ -22,21 +24,35 @@ FLOW_VARIANT   = base
 DESIGN_FILE    = design.json
 CHECKS_DIR     = build/checks
 unexport XEI_GRADE
+unexport XEI_SRAM
 else ifeq ($(GRADE),xei_1250)
 FLOW_BUILD     = $(CURDIR)/build/flow_1250
 FLOW_VARIANT   = g1250
 DESIGN_FILE    = design_1250.json
 CHECKS_DIR     = build/checks_1250
 export XEI_GRADE = 1250
+unexport XEI_SRAM
 else ifeq ($(GRADE),xei_square)
 FLOW_BUILD     = $(CURDIR)/build/flow_square
 FLOW_VARIANT   = square
 DESIGN_FILE    = design_square.json
 CHECKS_DIR     = build/checks_square
 unexport XEI_GRADE
+unexport XEI_SRAM
+else ifeq ($(GRADE),xei_w128)
+FLOW_BUILD     = $(CURDIR)/build/flow_w128
+FLOW_VARIANT   = w128
+DESIGN_FILE    = design_w128.json
+CHECKS_DIR     = build/checks_w128
+unexport XEI_GRADE
+export XEI_SRAM = fakeram_256x128
 else
-$(error GRADE must be xei, xei_1250 or xei_square)
+$(error GRADE must be xei, xei_1250, xei_square or xei_w128)
 endif
+
+# The SRAM cell of the grade, which the constraints, the flow settings and
+# synthesis take from XEI_SRAM
+SRAM_CELL      = $(or $(XEI_SRAM),fakeram_256x64)
 
 # The grade's own design file, which an ECO's does not replace for the outline
 GRADE_DESIGN  := $(DESIGN_FILE)
@@ -111,7 +127,7 @@ FLOW           = $(ROUTER_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 LEFS           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+                 $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
 
 .PHONY: all synth floorplan global-place place cts route route-eco eco eco-sources finish gds views placed-def \
         ci ci-flow check-floorplan check-chains-cts equiv clean-flow stage-timing endpoint-classes images floorplan-image unit-image \
@@ -129,9 +145,10 @@ ifeq ($(ECO),)
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-# The square derivative is synthesized from the sources of engineering
-# change 3, which eco/eco.mk patches into build/eco3.
-ifeq ($(GRADE),xei_square)
+# The derivatives are synthesized from the sources of engineering change 3,
+# which eco/eco.mk patches into build/eco3, the wide-word one with its own
+# units from w128/rtl in place of the units that it changes.
+ifneq ($(filter xei_square xei_w128,$(GRADE)),)
 $(filter build/eco3/%,$(RTL_FILES)): build/eco3/rtl.patched ;
 endif
 
@@ -207,10 +224,10 @@ route-eco:
 	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
 
-# The square derivative places its spare groups in the routed and repaired
-# layout, as the spare layouts of the grades do, on the tiles of its design
-# file, and routes their tie nets. Its route stage ends there.
-ROUTE_SPARES       = $(filter xei_square,$(GRADE))
+# The derivatives place their spare groups in the routed and repaired
+# layout, as the spare layouts of the grades do, on the tiles of their design
+# file, and route their tie nets. Their route stage ends there.
+ROUTE_SPARES       = $(filter xei_square xei_w128,$(GRADE))
 ROUTE_ECO_OUTPUT   = $(if $(ROUTE_SPARES),5_4_eco_func,5_route)
 ROUTE_SPARE_INPUTS = $(if $(ROUTE_SPARES),flow/spare_plan.py flow/spare_insert.tcl $(FLOORPLAN_DIR)/spares.txt)
 ROUTE_SPARE_DIR    = $(FLOW_BUILD)/spare
@@ -251,7 +268,7 @@ views: $(VIEWS_DIR)/$(VIEW).lef $(VIEWS_DIR)/$(VIEW)_func.sdc $(VIEWS_DIR)/$(VIE
 # 2.7 ps from sign-off's. The timing models are written from this SPEF too.
 EXTRACT_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+                  $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
 
 $(VIEWS_DIR)/$(VIEW).spef: $(FLOW_RESULTS)/6_final.def flow/extract_spef.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -350,7 +367,8 @@ endif
 # minutes. The patches of change 3 apply on top of theirs, and make signoff
 # runs them all. The square derivative runs on the sources of change 3,
 # whose testbench CI runs already, so only its design file and its flow
-# through placement are added.
+# through placement are added. The wide-word derivative has units of its
+# own, so its testbench runs too.
 CI_CHECKS      = lock,design,bench,mutants,coverage
 CI_CHECKS_1250 = lock,design,bench
 
@@ -367,6 +385,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_1250
 	signoff run signoff/xei_square.toml --only lock,design --out build/signoff_ci_square
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_square
+	signoff run signoff/xei_w128.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_w128
+	$(MAKE) --no-print-directory ci-flow GRADE=xei_w128
 
 # Through placement, then the checks that CI holds the placed design to
 ci-flow: $(FLOW_BUILD)/placed.def
@@ -402,11 +422,14 @@ equiv: $(EQUIV_DB) $(EQUIV_SYNTH)/synth.v
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PROVE) job.yaml
 
-# Both grades keep the die and pins of the released abstract of the
-# 1.0625 GHz grade, so that either fits the same place in the PHY.
+# Both grades and the wide-word derivative keep the die and pins of the
+# released abstract of the 1.0625 GHz grade, so that each fits the same place
+# in the PHY. A design file with utilization bounds of its own adds them.
 FLOORPLAN_REFERENCE = handoff/xei.lef
+UTILIZATION_BOUNDS = $(call floorplan_field,.get("start_utilization", ""))
 FLOORPLAN_CHECK_ARGS = $(if $(OUTLINE_BOUNDS),--design $(OUTLINE_CHECK_DESIGN),--reference $(FLOORPLAN_REFERENCE) \
-                           $(if $(FLOORPLAN_CORE),--outline-given))
+                           $(if $(FLOORPLAN_CORE),--outline-given) \
+                           $(if $(UTILIZATION_BOUNDS),--design $(OUTLINE_CHECK_DESIGN)))
 
 FLOORPLAN_DEF ?= $(FLOW_BUILD)/placed.def
 
@@ -490,7 +513,8 @@ RULE           = ===============================================================
 # the project's own checks, which cover what sign-off does not measure. Every
 # check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams \
-             check-handoff-sdc check-liberty-arcs check-floorplan xcheck check-hold-cells $(if $(ROUTE_SPARES),check-spares)
+             check-handoff-sdc check-liberty-arcs check-floorplan xcheck check-hold-cells $(if $(ROUTE_SPARES),check-spares) \
+             $(if $(filter xei_w128,$(GRADE)),check-abstract)
 
 # Without ECO= the frozen layout of the grade is signed off first, then each
 # ECO, the spare layout and the change made from its spares in turn. SIGNOFF_FLAGS=--release passes the release

@@ -53,8 +53,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM has a typical view only, so its arcs get twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# XEI_SRAM in the environment names the 256 x 128 SRAM of the wide-word
+# derivative.
+if {[info exists ::env(XEI_SRAM)] && $::env(XEI_SRAM) eq "fakeram_256x128"} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+} else {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+}
 
 # ==============================================================================
 # Port drivers and loads

@@ -28,8 +28,10 @@ export ASAP7_USE_VT            = LVT SLVT
 export CORNER                  = WC
 export CORNERS                 = slow fast
 
-SRAM_LEF                       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-SRAM_LIB                       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# XEI_SRAM names the SRAM of the wide-word derivative.
+export SRAM_CELL               = $(or $(XEI_SRAM),fakeram_256x64)
+SRAM_LEF                       = $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
+SRAM_LIB                       = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_CELL).lib
 DRIVER_SLOW_LIB                = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 DRIVER_TYPICAL_LIB             = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 DRIVER_FAST_LIB                = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz

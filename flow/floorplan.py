@@ -2,7 +2,7 @@
 # ==============================================================================
 # floorplan.py : core outline and SRAM placement of xei
 # ==============================================================================
-"""Size the core from the synthesized netlist and place the eight SRAMs.
+"""Size the core from the synthesized netlist and place the SRAMs.
 
 Usage: floorplan.py DESIGN.json NETLIST OUT_DIR LEF..
 
@@ -10,7 +10,11 @@ The outline comes from the design file's floorplan entry. With aspect and
 utilization the core is sized from the netlist. With core (and optionally
 margin, die to core in x and y) the outline is given, and the utilization
 follows from it. Bounds given there on the starting utilization, the die
-area and a square die are checked. Writes OUT_DIR/floorplan.mk (DIE_AREA,
+area and a square die are checked. The SRAM cell and the slot of each
+wrapper (group, column, row) come from its srams entry, by default the eight
+256 x 64 SRAMs of the grade, and its align entry sets the groups flush with
+the south core edge ("south") in place of centred on the core height.
+Writes OUT_DIR/floorplan.mk (DIE_AREA,
 CORE_AREA), OUT_DIR/macros.tcl (place_macro and channel blockages) and
 OUT_DIR/spares.txt (the spare plan's entry, which the route stage of a grade
 that places its own spares depends on), each only when its text changes, and
@@ -99,6 +103,8 @@ def main():
     netlist, out_dir = arguments[1], Path(arguments[2])
     sizes = read_lef_sizes(arguments[3:])
     instances = [(cell, name) for cell, name in read_instances(netlist) if cell in sizes]
+    sram_cell = outline.get("srams", {}).get("cell", SRAM_CELL)
+    sram_slots = {name: tuple(slot) for name, slot in outline.get("srams", {}).get("slots", SRAM_SLOTS).items()}
 
     # ==========================================================================
     # Measured area
@@ -109,7 +115,7 @@ def main():
     srams = {}
     for cell, name in instances:
         width, height = sizes[cell]
-        if cell == SRAM_CELL:
+        if cell == sram_cell:
             srams[name.split(".")[0]] = name
             continue
         cell_area += width * height
@@ -118,22 +124,24 @@ def main():
             scan_width, scan_height = sizes[f"SDFHx{match.group(1)}_{match.group(2)}"]
             scan_area += scan_width * scan_height - width * height
 
-    if sorted(srams) != sorted(SRAM_SLOTS):
-        sys.exit(f"floorplan.py: SRAM wrappers {sorted(srams)} differ from {sorted(SRAM_SLOTS)}")
+    if sorted(srams) != sorted(sram_slots):
+        sys.exit(f"floorplan.py: SRAM wrappers {sorted(srams)} differ from {sorted(sram_slots)}")
 
-    sram_width, sram_height = sizes[SRAM_CELL]
+    sram_width, sram_height = sizes[sram_cell]
     sram_area = len(srams) * sram_width * sram_height
 
     # ==========================================================================
     # Core and die
     # ==========================================================================
 
-    # Each group blocks its SRAMs and their halos. The two SRAMs of a column
+    # Each group blocks its SRAMs and their halos. The SRAMs of a column
     # stand closer than two halos, so their halos merge, and the outer
     # column's halo ends at the core edge.
-    group_height = 2 * sram_height + ROW_GAP
+    column_rows = 1 + max(row for _, _, row in sram_slots.values())
+    group_height = column_rows * sram_height + (column_rows - 1) * ROW_GAP
     group_width = 2 * sram_width + CHANNEL
-    blocked_height = group_height + 2 * HALO
+    flush_south = outline.get("srams", {}).get("align", "centre") == "south"
+    blocked_height = group_height + (1 if flush_south else 2) * HALO
     blocked_area = 2 * blocked_height * ((sram_width + HALO) + (sram_width + 2 * HALO))
 
     # Taps depend on the rows, so the outline is found in a few rounds. The
@@ -178,7 +186,7 @@ def main():
     # SRAM groups
     # ==========================================================================
 
-    group_y = snap(core_y + (core_height - group_height) / 2, GROUP_GRID)
+    group_y = core_y if flush_south else snap(core_y + (core_height - group_height) / 2, GROUP_GRID)
     column_x = {
         ("west", 0): core_x,
         ("west", 1): core_x + sram_width + CHANNEL,
@@ -199,7 +207,7 @@ def main():
     )
 
     lines = []
-    for wrapper, (group, column, row) in sorted(SRAM_SLOTS.items()):
+    for wrapper, (group, column, row) in sorted(sram_slots.items()):
         x = column_x[(group, column)]
         y = group_y + row * (sram_height + ROW_GAP)
         lines.append(f"place_macro -macro_name {{{srams[wrapper]}}} -location {{{x:.3f} {y:.3f}}} "

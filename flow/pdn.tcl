@@ -62,5 +62,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ==============================================================================
 
 # The core's M5 straps cross every SRAM's M4 supply stripes and join them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo 2.0
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_CELL) -halo 2.0
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -2,7 +2,7 @@
 # ==============================================================================
 # check_floorplan.py : placed xei against its floorplan and scan targets
 # ==============================================================================
-"""Usage: check_floorplan.py [--reference ABSTRACT.lef [--outline-given] | --design DESIGN.json] PLACED.def CONFIG.mk LEF..
+"""Usage: check_floorplan.py [--reference ABSTRACT.lef [--outline-given]] [--design DESIGN.json] PLACED.def CONFIG.mk LEF..
 
 With --reference the die and every pin must equal those of a released
 abstract, so that another build or grade fits the same place. With
@@ -13,7 +13,10 @@ the sized grade is allowed.
 
 With --design the outline has bounds of its own in the design file's
 floorplan entry: a die area, a square die to one site, and the placed
-utilization between the least start and the final bound.
+utilization between the least start and the final bound. Given with
+--reference, the design file adds its utilization bounds to the released
+die and pins. The SRAM groups come from the design file's srams entry, by
+default the eight 256 x 64 SRAMs of the grade in two groups of 2 x 2.
 
 Prints one line for each rule and exits with 1 if any fails.
 """
@@ -217,9 +220,15 @@ def main():
         reference, arguments = arguments[1], arguments[2:]
         if arguments[:1] == ["--outline-given"]:
             outline_given, arguments = True, arguments[1:]
-    elif arguments[:1] == ["--design"]:
+    if arguments[:1] == ["--design"]:
         bounds = json.loads(Path(arguments[1]).read_text())["floorplan"]
         arguments = arguments[2:]
+    sram_groups = SRAM_GROUPS
+    column_rows = 2
+    if bounds and "srams" in bounds:
+        slots = bounds["srams"]["slots"]
+        sram_groups = {group: sorted(name for name, slot in slots.items() if slot[0] == group) for group in ("west", "east")}
+        column_rows = 1 + max(slot[2] for slot in slots.values())
     def_path, config_path, lef_paths = arguments[0], arguments[1], arguments[2:]
     sizes = read_lef_sizes(lef_paths)
     config = read_config(config_path)
@@ -250,9 +259,10 @@ def main():
     else:
         report("core aspect 1.4", abs(core_width / core_height - ASPECT) < 0.01,
                f"{core_width:.3f} x {core_height:.3f} um")
-    if bounds:
+    if bounds and "die_area_most" in bounds:
         report("die area", die_width * die_height <= bounds["die_area_most"],
                f"{die_width * die_height:.1f} um2, at most {bounds['die_area_most']:g}")
+    if bounds:
         given = [round(value, 3) for value in bounds["core"]] if "core" in bounds else None
         report("core as the design file gives it", given is None or (near(core_width, given[0]) and
                near(core_height, given[1])), f"{core_width:.3f} x {core_height:.3f} um")
@@ -261,7 +271,7 @@ def main():
     halos = [(max(b[0] - HALO, core[0]), max(b[1] - HALO, core[1]), min(b[2] + HALO, core[2]), min(b[3] + HALO, core[3]))
              for b in map(footprint, macros)]
     utilization = used / (core_width * core_height - union_area(halos))
-    if bounds:
+    if bounds and "start_utilization" in bounds:
         least, most = bounds["start_utilization"][0], bounds["final_utilization_most"]
         report("utilization", least <= utilization <= most,
                f"{100 * utilization:.1f}% (cells and taps over the core less SRAMs and halos, "
@@ -278,7 +288,7 @@ def main():
     # ==========================================================================
 
     placed = {}
-    for group, wrappers in SRAM_GROUPS.items():
+    for group, wrappers in sram_groups.items():
         for wrapper in wrappers:
             name = f"{wrapper}.u_macro"
             if name not in macros:
@@ -293,21 +303,22 @@ def main():
             track_offset = (y + SRAM_PIN_Y - M4_TRACK[0]) / M4_TRACK[1]
             report(f"{name} pins on M4 tracks", near(track_offset, round(track_offset)))
 
-    for group, wrappers in SRAM_GROUPS.items():
+    for group, wrappers in sram_groups.items():
         boxes = [footprint(f"{wrapper}.u_macro") for wrapper in wrappers if f"{wrapper}.u_macro" in macros]
-        if len(boxes) != 4:
+        if len(boxes) != 2 * column_rows:
             continue
         columns = sorted({round(b[0], 3) for b in boxes})
         lows = sorted({round(b[1], 3) for b in boxes})
-        report(f"{group} group is 2 x 2", len(columns) == 2 and len(lows) == 2)
+        report(f"{group} group is 2 x {column_rows}", len(columns) == 2 and len(lows) == column_rows)
         if len(columns) != 2:
             continue
         width = boxes[0][2] - boxes[0][0]
         gap = columns[1] - columns[0] - width
         report(f"{group} channel {CHANNEL:g} um", near(gap, CHANNEL), f"{gap:.3f} um")
         height = boxes[0][3] - boxes[0][1]
-        row_gap = lows[-1] - lows[0] - height
-        report(f"{group} SRAMs {ROW_GAP:g} um apart in a column", row_gap >= ROW_GAP - 0.0015, f"{row_gap:.3f} um")
+        if column_rows > 1:
+            row_gap = lows[-1] - lows[0] - height
+            report(f"{group} SRAMs {ROW_GAP:g} um apart in a column", row_gap >= ROW_GAP - 0.0015, f"{row_gap:.3f} um")
         edge = core[0] if group == "west" else core[2]
         flush = near(columns[0], edge) if group == "west" else near(columns[1] + width, edge)
         report(f"{group} group flush with the core edge", flush)

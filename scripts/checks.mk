@@ -22,7 +22,7 @@ SLVT_LIMIT       = 32
 SCAN_CHAINS      = 8
 
 # Each SRAM is held to the power that the sign-off limits give it for IR drop.
-SRAM_LIMIT_MW    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_LIMITS)", "rb"))["power"]["macro_mw"]["fakeram_256x64"])')
+SRAM_LIMIT_MW    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_LIMITS)", "rb"))["power"]["macro_mw"]["$(SRAM_CELL)"])')
 
 # Bad inputs of tests/cases, given on the command line to see a check fail
 CLOCK_PATCH     ?=
@@ -47,7 +47,7 @@ CHECK_LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
 check_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
              $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*) \
-             $(CHECK_LIB_DIR)/fakeram_256x64.lib
+             $(CHECK_LIB_DIR)/$(SRAM_CELL).lib
 
 # $(call require,FILES): fails on the first that is missing or empty
 require = for file in $(1); do test -s $$file || { echo "FAIL  missing input $$file"; exit 1; }; done
@@ -66,7 +66,7 @@ timing_env = CORNER=$(1) LIB_FILES="$(strip $(call check_libs,$(1)))" DESIGN_DB=
 CHECK_MODELS_DIR = $(CHECKS_DIR)/models
 CHECK_STDCELL    = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 CHECK_MODELS     = $(foreach flavour,L SL,$(CHECK_STDCELL:$(PLATFORM_DIR)/verilog/stdcell/%=$(CHECK_MODELS_DIR)/$(flavour)_%)) \
-                   $(CHECK_MODELS_DIR)/fakeram_256x64.v
+                   $(CHECK_MODELS_DIR)/$(SRAM_CELL).v
 
 $(CHECK_MODELS_DIR)/L_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
 	mkdir -p $(@D)
@@ -76,7 +76,7 @@ $(CHECK_MODELS_DIR)/SL_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-$(CHECK_MODELS_DIR)/fakeram_256x64.v: $(PLATFORM_DIR)/verilog/fakeram_256x64.v
+$(CHECK_MODELS_DIR)/$(SRAM_CELL).v: $(PLATFORM_DIR)/verilog/$(SRAM_CELL).v
 	mkdir -p $(@D)
 	sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
 	    -e '/\$$display("warning: ce_in=1/d' $< > $@
@@ -129,7 +129,7 @@ check-utilization:
 	$(if $(CHECK_PLACED_DEF),,DESIGN_DB=$(CHECK_PLACED_DB) DEF_OUT=$(CHECKS_DIR)/placed.def \
 	    $(ROUTER_RUN) flow/write_def.tcl > $(CHECKS_DIR)/placed_def.log 2>&1 \
 	    || { tail -5 $(CHECKS_DIR)/placed_def.log; exit 1; })
-	python3 scripts/utilization.py $(if $(OUTLINE_BOUNDS),--design $(OUTLINE_CHECK_DESIGN),$(FLOORPLAN_CORE:--core%=--outline%)) flow/config.mk $(or $(CHECK_FLOORPLAN_DEF),$(CHECKS_DIR)/floorplan.def) \
+	python3 scripts/utilization.py $(if $(OUTLINE_BOUNDS)$(UTILIZATION_BOUNDS),--design $(OUTLINE_CHECK_DESIGN),$(FLOORPLAN_CORE:--core%=--outline%)) flow/config.mk $(or $(CHECK_FLOORPLAN_DEF),$(CHECKS_DIR)/floorplan.def) \
 	    $(or $(CHECK_PLACED_DEF),$(CHECKS_DIR)/placed.def) $(CHECK_DEF) $(LEFS) | tee $(CHECKS_DIR)/utilization.log
 
 # ==============================================================================
@@ -184,11 +184,14 @@ CHECK_POWER_DIR  = $(CHECKS_DIR)/power
 CHECK_PERIOD_NS  = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 CHECK_BENCH      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 
+# The wrapper names the SRAM instances of the grade.
+ACTIVITY_BENCH   = $(if $(filter xei_w128,$(GRADE)),w128/tb/workload_activity.sv,tb/workload_activity.sv)
+
 power-srams: $(CHECK_MODELS)
 	@$(call require,$(CHECK_NETLIST))
 	mkdir -p $(CHECK_POWER_DIR)
 	if [ -z "$(SRAM_ACTIVITY)" ]; then \
-	    printf '%s\n' $(abspath $(CHECK_BENCH) tb/workload_activity.sv $(CHECK_NETLIST) $(CHECK_MODELS)) \
+	    printf '%s\n' $(abspath $(CHECK_BENCH) $(ACTIVITY_BENCH) $(CHECK_NETLIST) $(CHECK_MODELS)) \
 	        > $(CHECK_POWER_DIR)/files.f; \
 	    timeout 900 $(call SIMULATE_NETLIST,$(CHECK_POWER_DIR)/files.f,workload_activity) \
 	        +test=workload +period_ns=$(CHECK_PERIOD_NS) +activity=$(CHECK_POWER_DIR)/workload.vcd \
@@ -271,9 +274,9 @@ POWER_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 
 .PHONY: power-windows power-split
 
-$(POWER_DIR)/windows.log: $(POWER_RTL) $(CHECK_BENCH) tb/pass_windows.sv $(CHECK_MODELS_DIR)/fakeram_256x64.v
+$(POWER_DIR)/windows.log: $(POWER_RTL) $(CHECK_BENCH) tb/pass_windows.sv $(CHECK_MODELS_DIR)/$(SRAM_CELL).v
 	mkdir -p $(POWER_DIR)
-	printf '%s\n' $(abspath $(CHECK_BENCH) tb/pass_windows.sv $(CHECK_MODELS_DIR)/fakeram_256x64.v tb/cell_models.sv $(POWER_RTL)) \
+	printf '%s\n' $(abspath $(CHECK_BENCH) tb/pass_windows.sv $(CHECK_MODELS_DIR)/$(SRAM_CELL).v tb/cell_models.sv $(POWER_RTL)) \
 	    > $(POWER_DIR)/windows.f
 	timeout 300 $(SIMULATE) -f $(POWER_DIR)/windows.f --timescale 1ns/1ps --top pass_windows \
 	    +test=workload +period_ns=$(CHECK_PERIOD_NS) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
@@ -378,3 +381,19 @@ check-hold-cells:
 	else \
 	    echo "FAIL  hold repair cells $$count (at most $(HOLD_CELLS_MOST))"; exit 1; \
 	fi
+
+# ==============================================================================
+# Abstract against the released abstract of the grade
+# ==============================================================================
+
+# The wide-word derivative takes the place of the 1.0625 GHz grade in the
+# PHY, so its abstract must have that grade's die and every pin's name,
+# layer and rectangle.
+ABSTRACT_REFERENCE ?= handoff/xei_eco3.lef
+
+.PHONY: check-abstract
+
+check-abstract:
+	@$(call require,$(VIEWS_DIR)/$(VIEW).lef $(ABSTRACT_REFERENCE))
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_abstract.py $(VIEWS_DIR)/$(VIEW).lef $(ABSTRACT_REFERENCE) | tee $(CHECKS_DIR)/abstract.log

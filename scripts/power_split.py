@@ -50,7 +50,7 @@ NAMED = {
     "u_axi_reset_sync": "clock divider and resets",
     "u_core_reset_axi_sync": "clock divider and resets",
 }
-SRAMS = {"u_tx0", "u_tx1", "u_rx0", "u_rx1", "u_coef0", "u_coef1", "u_coef2", "u_coef3"}
+SRAMS = re.compile(r"u_(tx|rx|coef)\d?$")
 PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_|DECAP)")
 PHYSICAL_MASTER = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
@@ -74,7 +74,7 @@ def named_unit(instance, master):
     if top == "u_delay_line" and "." in instance:
         group = re.match(r"u_delay_line\.g_group\[(\d+)\]\.", instance)
         return f"delay line group {group.group(1)}" if group else "delay line head"
-    if top in SRAMS and "." in instance:
+    if SRAMS.match(top) and "." in instance:
         return "SRAM macros" if instance == f"{top}.u_macro" else "SRAM wrappers"
     if top in NAMED and "." in instance:
         return NAMED[top]
@@ -259,11 +259,13 @@ def main():
     windows = [item.split("=", 1) for item in positional[3:]]
 
     limits = tomllib.loads(Path(limits_path).read_text())
-    allowance_mw = len(SRAMS) * limits["power"]["macro_mw"]["fakeram_256x64"]
+    macro_mw = limits["power"]["macro_mw"]
     try:
         shares = map_units(def_path, lefs)
+        masters = [master for _, master, *_ in read_def(def_path)["components"]]
     except LayoutError as error:
         fail(str(error))
+    allowance_mw = sum(macro_mw[master] for master in masters if master in macro_mw)
 
     layout_hash = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()
     runs = [("whole run", read_run(whole, shares, allowance_mw, layout_hash))]
