@@ -1,0 +1,54 @@
+# ============================================================================
+# w128_faults.toml : planted faults of the wide-word derivative's RTL
+# ============================================================================
+# Each fault damages one line of a unit that the derivative takes from the
+# sources of engineering change 3, or of its own units in w128/rtl, and the
+# grep shows that the line was changed. The comment above each names the
+# runs and groups that it is aimed at.
+
+# ----------------------------------------------------------------------------
+# Saturation flag, REPLAY and ID, as in engineering change 3
+# ----------------------------------------------------------------------------
+# An accepted REPLAY clears the flag, as in release 1.7. Aimed at the
+# replays of the saturation run, of all_victims and of command_edges.
+[[fault]]
+name  = "replay_clears_flag"
+build = '''sed -i 's/end else if (take_start) begin/end else if (take_start || take_replay) begin/' w128/rtl/xei_pass_sequencer.sv && grep -q 'take_start || take_replay' w128/rtl/xei_pass_sequencer.sv'''
+fails = "bench"
+
+# A STATUS read on the edge of an accepted REPLAY returns the flag as 0.
+[[fault]]
+name  = "replay_edge_reads_zero"
+build = '''make ECO=eco3 eco-sources && sed -i "s/status\[5\]     = pending_replay & saturated;/status[5]     = 1'b0;/" build/eco3/rtl/xei_axi_regs.sv && grep -q "status\[5\]     = 1'b0;" build/eco3/rtl/xei_axi_regs.sv'''
+fails = "bench"
+
+# ID reads the revision of release 1.7.
+[[fault]]
+name  = "revision_of_release_1_7"
+build = '''make ECO=eco3 eco-sources && sed -i "s/32'h5845_4902/32'h5845_4901/" build/eco3/rtl/xei_axi_regs.sv && grep -q "32'h5845_4901" build/eco3/rtl/xei_axi_regs.sv'''
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Word layouts of the 256 x 128 SRAMs
+# ----------------------------------------------------------------------------
+# A stored pass reads every fourth step, as the grade does, so the words of
+# the receive SRAM are taken twice and half of them never. Aimed at every
+# stored pass of the workload and all_victims.
+[[fault]]
+name  = "read_every_fourth_step"
+build = '''sed -i "s/(rx_index\[2:0\] == 3'd0)/(rx_index[1:0] == 2'd0)/" w128/rtl/xei_pass_sequencer.sv && grep -q "(rx_index\[1:0\] == 2'd0)" w128/rtl/xei_pass_sequencer.sv'''
+fails = "bench"
+
+# The two halves of a coefficient word are written swapped. Aimed at the
+# replays and window reads of all_victims and axi_access.
+[[fault]]
+name  = "coefficient_halves_swapped"
+build = '''sed -i 's/assign coef_write_data = {coef_read_data\[128\*in_pair\[1\] + 64 +: 64\], in_data};/assign coef_write_data = {in_data, coef_read_data[128*in_pair[1] + 64 +: 64]};/' w128/rtl/xei_seed_streamer.sv && grep -q 'assign coef_write_data = {in_data, ' w128/rtl/xei_seed_streamer.sv'''
+fails = "bench"
+
+# A replay takes the halves of each word in the wrong order. Aimed at the
+# replays of all_victims and command_edges.
+[[fault]]
+name  = "replay_halves_swapped"
+build = '''sed -i 's/+ 64\*second_address\[0\] +: 64\]/+ 64*!second_address[0] +: 64]/' w128/rtl/xei_seed_streamer.sv && grep -q '64\*!second_address\[0\]' w128/rtl/xei_seed_streamer.sv'''
+fails = "bench"
