@@ -80,16 +80,45 @@ Every check passed but one planted fault: the hold cell bound of 400 lay
 above this layout's 319 hold cells, so the bound of the fault is now 300.
 The figures are recorded in ``runs/signoff.csv``.
 
-The worst setup paths of each class at SS on the routed layout are listed
-below (``make GRADE=xei_square endpoint-classes STAGE=6_final``, the router's
-extraction) and drawn in ``xei_square_worst_paths.png``.
+The worst setup path of each class at SS on the final layout of run 106 is
+listed below and drawn in ``xei_square_worst_paths.png`` (``make
+GRADE=xei_square endpoint-classes STAGE=6_final ENDPOINT_SLACK_PS=100``, the
+router's extraction). The endpoint table holds only the 619 endpoints with
+at most 100 ps of setup slack, and these fall in three of the fifteen
+classes. The other twelve classes have no endpoint within 100 ps, so the
+table lists them with none and the picture names them above its legend.
+The picture of the 1.25 GHz grade (run 47) shows nine classes, down to
++149.6 ps, because that grade's period is 141 ps shorter and its table was
+taken with a higher cut-off. Nine was also the most that the script could
+draw at the time, and it now draws every class that has an endpoint.
 
 .. code-block:: text
 
-   class             endpoints   WNS ps  worst path
-   seed port                 2     64.7  seed_ready -> u_seed_streamer.count[2]
-   accumulate loop         320     27.5  g_cluster[1]...g_lane[7].u_lane.product_low[0] -> sum_high[14]
-   lane product            297     19.5  u_delay_line.g_group[1].g_code[0].code_half[6] -> g_cluster[1]...product_high[3]
+   cut-off: setup slack at or below 100 ps (ENDPOINT_SLACK_PS)
+
+   class                         endpoints   WNS ps  worst path
+   capture port                          0        -
+   seed port                             2     64.7  seed_ready -> u_seed_streamer.count[2]
+   AXI port                              0        -
+   SRAM input                            0        -
+   SRAM output                           0        -
+   accumulate loop                     320     27.5  g_cluster[1]...g_lane[7].u_lane.product_low[0] -> sum_high[14]
+   lane product                        297     19.5  u_delay_line.g_group[1].g_code[0].code_half[6] -> g_cluster[1]...product_high[3]
+   sample or stall broadcast             0        -
+   delay line                            0        -
+   pass sequencer                        0        -
+   normalizer and seed streamer          0        -
+   register file                         0        -
+   capture writer                        0        -
+   SRAM wrapper                          0        -
+   other                                 0        -
+   all                                 619
+
+The endpoint and point tables were written from the final layout of run 106
+(the SRAM groups stand at 28.080 um in them) and were not written again.
+The picture was drawn anew from them, with the cut-off stated under the die
+and the long path names wrapped so that the legend fits the picture's
+width.
 
 The derivative is compared below with the released base layout of the
 1.0625 GHz grade (release 1.4, rebuilt in run 100) at the same stages.

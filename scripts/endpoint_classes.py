@@ -4,15 +4,21 @@
 # ==============================================================================
 """Usage: endpoint_classes.py ENDPOINTS.tsv [--rst OUT.txt] [--image OUT.png POINTS.tsv TITLE]
 
-Reads the table of scripts/endpoint_paths.tcl and prints, for each class of
+Reads the table of scripts/endpoint_paths.tcl and prints, for every class of
 the analysis, the endpoints, worst slack, total negative slack and the worst
-path. Fails on an unreadable row or on an endpoint of no class. With
---image it draws the worst path of each class from the points that the same
-script wrote; the Python must then have the klayout module.
+path. The table holds only the endpoints at or below ENDPOINT_SLACK_PS (0 ps
+unless set, as in that script), and the same variable must be set here, so
+that the table and the picture can state the cut-off. A class with no
+endpoint within it is listed as such. Fails on an empty table, an unreadable
+row, an endpoint of no class or a slack above the cut-off. With --image it
+draws the worst path of every class from the points that the same script
+wrote; the Python must then have the klayout module.
 """
 
+import os
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 # Class, then patterns on the endpoint and on the startpoint. The first class
@@ -50,9 +56,35 @@ def classify(endpoint, startpoint):
     return None
 
 
-COLOURS = ["#d62728", "#1f77b4", "#2ca02c", "#ff7f0e", "#9467bd", "#8c564b", "#e377c2", "#17becf", "#bcbd22"]
+CLASS_NAMES = list(dict.fromkeys(name for name, _, _ in CLASSES))
+
+# One colour a class, given in order of slack
+COLOURS = ["#d62728", "#1f77b4", "#2ca02c", "#ff7f0e", "#9467bd", "#8c564b", "#e377c2", "#17becf", "#bcbd22",
+           "#7f7f7f", "#000080", "#808000", "#00a087", "#f781bf", "#6a3d9a"]
+assert len(COLOURS) >= len(CLASS_NAMES)
+
 PATH_WIDTH = 0.5         # um, drawn width of a path
 END_SIZE = 1.6           # um, drawn size of a start or end point
+TITLE_SIZE = 2.0         # um
+LEGEND_SIZE = 1.5        # um
+LINE_PITCH = 2.4         # um, between wrapped lines of one legend entry
+ENTRY_PITCH = 3.6        # um, between legend entries
+
+# Measured on the viewer's font 2 at 0.82 of the text size, with a margin.
+# Legend lines are wrapped to the die width by this estimate.
+WIDTH_PER_CHAR = 0.88
+
+
+def cut_off():
+    value = os.environ.get("ENDPOINT_SLACK_PS", "0")
+    try:
+        return float(value)
+    except ValueError:
+        sys.exit(f"FAIL  ENDPOINT_SLACK_PS={value} is not a number")
+
+
+def cut_off_text(limit):
+    return f"setup slack at or below {limit:g} ps (ENDPOINT_SLACK_PS)"
 
 
 def short(pin):
@@ -78,7 +110,20 @@ def read_points(path):
     return die, macros, paths
 
 
-def draw(image_path, points_path, title, worst):
+def wrap(text, width, indent="    "):
+    """Lines of at most width characters, broken at spaces, then after dots."""
+    lines = []
+    for line in textwrap.wrap(text, width, break_long_words=False, break_on_hyphens=False,
+                              subsequent_indent=indent):
+        while len(line) > width:
+            cut = line.rfind(".", 0, width) + 1 or width
+            lines.append(line[:cut])
+            line = indent + line[cut:]
+        lines.append(line)
+    return lines
+
+
+def draw(image_path, points_path, title, worst, limit, empty):
     sys.path.insert(0, str(Path(__file__).resolve().parent))
     import klayout.db as db
     from unit_image import Picture
@@ -105,13 +150,26 @@ def draw(image_path, points_path, title, worst):
     for name, box in macros:
         picture.text(text, name.replace(".u_macro", ""), (box[0] + box[2]) / 2, (box[1] + box[3]) / 2,
                      size=2.4, align="centre")
-    top = die[1] - 5.0
-    picture.text(text, title, die[0], top, size=2.0)
-    for number, (label, colour) in enumerate(legend):
-        y = top - 5.0 - number * 3.6
+    # Title, cut-off and legend below the die
+    columns = int((die[2] - die[0] - 3.6) / (WIDTH_PER_CHAR * LEGEND_SIZE))
+    y = die[1] - 5.0
+    for line in wrap(title, int((die[2] - die[0]) / (WIDTH_PER_CHAR * TITLE_SIZE))):
+        picture.text(text, line, die[0], y, size=TITLE_SIZE)
+        y -= 3.0
+    note = f"Endpoints with {cut_off_text(limit)}, the worst path of every class."
+    if empty:
+        note += f" Classes with none: {', '.join(empty)}."
+    for line in wrap(note, columns + 4, indent=""):
+        picture.text(text, line, die[0], y, size=LEGEND_SIZE)
+        y -= LINE_PITCH
+    y -= ENTRY_PITCH - LINE_PITCH
+    for label, colour in legend:
         picture.box(picture.layer(colour), (die[0], y, die[0] + 2.4, y + 2.4))
-        picture.text(text, label, die[0] + 3.6, y + 0.2, size=1.5)
-    bottom = top - 5.0 - (len(legend) - 1) * 3.6 - 2.0
+        for line in wrap(label, columns):
+            picture.text(text, line, die[0] + 3.6, y + 0.2, size=LEGEND_SIZE)
+            y -= LINE_PITCH
+        y -= ENTRY_PITCH - LINE_PITCH
+    bottom = y + ENTRY_PITCH - 2.0
     picture.save(image_path, 1000, db.DBox(die[0] - 3.0, bottom, die[2] + 3.0, die[3] + 3.0))
 
 
@@ -130,6 +188,7 @@ def main():
     if len(arguments) != 1:
         sys.exit(__doc__)
 
+    limit = cut_off()
     rows = {}
     with open(arguments[0]) as table:
         header = table.readline().rstrip("\n").split("\t")
@@ -142,14 +201,24 @@ def main():
                 endpoint, startpoint = fields[1], fields[2]
             except (ValueError, IndexError):
                 sys.exit(f"FAIL  unparsed line {number}: {line.strip()}")
+            if slack > limit:
+                sys.exit(f"FAIL  slack {slack} ps at line {number} lies above the cut-off of {limit:g} ps, "
+                         f"set ENDPOINT_SLACK_PS as for the table")
             name = classify(endpoint, startpoint)
+            if name is None:
+                sys.exit(f"FAIL  endpoint of no class at line {number}: {endpoint}")
             rows.setdefault(name, []).append((slack, endpoint, startpoint))
+    if not rows:
+        sys.exit(f"FAIL  no endpoint in {arguments[0]} with {cut_off_text(limit)}")
 
-    lines = []
+    # Every class, in the order of the analysis
+    lines = [f"cut-off: {cut_off_text(limit)}", ""]
     total = sum(len(members) for members in rows.values())
     lines.append(f"{'class':<30} {'endpoints':>9} {'WNS ps':>9} {'TNS ps':>11}  worst path")
-    order = [name for name, _, _ in CLASSES]
-    for name in sorted(rows, key=lambda item: order.index(item)):
+    for name in CLASS_NAMES:
+        if name not in rows:
+            lines.append(f"{name:<30} {0:>9} {'-':>9} {'-':>11}  none within the cut-off")
+            continue
         members = sorted(rows[name])
         worst = members[0]
         tns = sum(min(slack, 0.0) for slack, _, _ in members)
@@ -160,9 +229,10 @@ def main():
     if image:
         worst = sorted((min(rows[name])[0], name, min(rows[name])[1], min(rows[name])[2]) for name in rows)
         worst = [(name, slack, endpoint, startpoint) for slack, name, endpoint, startpoint in worst]
-        draw(image[0], image[1], image[2], worst[:len(COLOURS)])
-        print(f"written    {image[0]}, the worst path of the {min(len(worst), len(COLOURS))} classes "
-              f"with the least slack")
+        empty = [name for name in CLASS_NAMES if name not in rows]
+        draw(image[0], image[1], image[2], worst, limit, empty)
+        print(f"written    {image[0]}, the worst path of each of the {len(worst)} classes with endpoints, "
+              f"{len(empty)} classes with none")
 
     if rst:
         with open(rst, "w") as out:
