@@ -31,12 +31,13 @@ fails = "bench"
 # ----------------------------------------------------------------------------
 # Word layouts of the 256 x 128 SRAMs
 # ----------------------------------------------------------------------------
-# A stored pass reads every fourth step, as the grade does, so the words of
-# the receive SRAM are taken twice and half of them never. Aimed at every
-# stored pass of the workload and all_victims.
+# A stored pass reads the transmit SRAM at the receive SRAM's word, as one
+# address register for both would. The two agree only in the passes of
+# base 0. Aimed at every stored pass of bases 80, 160 and 240 in the
+# workload and all_victims.
 [[fault]]
-name  = "read_every_fourth_step"
-build = '''sed -i "s/(rx_index\[2:0\] == 3'd0)/(rx_index[1:0] == 2'd0)/" w128/rtl/xei_pass_sequencer.sv && grep -q "(rx_index\[1:0\] == 2'd0)" w128/rtl/xei_pass_sequencer.sv'''
+name  = "transmit_read_at_receive_word"
+build = '''sed -i 's/assign tx_read_address = tx_index\[10:3\];/assign tx_read_address = rx_index[10:3];/' w128/rtl/xei_pass_sequencer.sv && grep -q 'assign tx_read_address = rx_index\[10:3\];' w128/rtl/xei_pass_sequencer.sv'''
 fails = "bench"
 
 # The two halves of a coefficient word are written swapped. Aimed at the
