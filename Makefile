@@ -367,8 +367,8 @@ endif
 # minutes. The patches of change 3 apply on top of theirs, and make signoff
 # runs them all. The square derivative runs on the sources of change 3,
 # whose testbench CI runs already, so only its design file and its flow
-# through placement are added. The wide-word derivative has units of its
-# own, so its testbench runs too.
+# through placement are added. The wide-word derivative gets the same, to
+# keep CI within 20 minutes. Its testbenches run in make signoff.
 CI_CHECKS      = lock,design,bench,mutants,coverage
 CI_CHECKS_1250 = lock,design,bench
 
@@ -385,7 +385,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_1250
 	signoff run signoff/xei_square.toml --only lock,design --out build/signoff_ci_square
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_square
-	signoff run signoff/xei_w128.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_w128
+	signoff run signoff/xei_w128.toml --only lock,design --out build/signoff_ci_w128
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_w128
 
 # Through placement, then the checks that CI holds the placed design to

@@ -146,6 +146,17 @@ even beat's word, window reads of each 32-bit part, every access that can
 meet on one SRAM, the queue depth, the access counts, the floorplan sites,
 channels and areas against the macro's size, the utilization band, and the
 IR and power estimates. These came out right. The review found R76 to R79.
+The first layout of the derivative (run 111) then missed both utilization
+bounds, and the gathering of capture beats and coefficient halves moved into
+the wrappers' output registers, with the SRAM groups flush with the south
+core edge. That change was reviewed in the same way before its RTL was
+committed. The cases worked through were capture gaps at each place of a
+word, the first live pass after a stored pass, ABORT and a core reset in a
+word or between two coefficient halves, window reads just before START and
+just after the block turns idle, the odd beat of a replay, a pulse of the
+test enable during a window read and during a live pass, random start
+states, the south pins and the clock root below the SRAM columns, and the
+areas and utilization. The review found R80 to R83.
 
 2. Findings
 ===========
@@ -976,6 +987,44 @@ recorded in ``runs/``.
        kept. Section 17.4 cites both rules.
      - The gather abort run of ``tests/xei_w128_tb.sv``, which resets the
        core between two halves and checks the other victim of the SRAM.
+   * - R80
+     - Section 17.8 bounds the start between 53.5% and 54.5%. With the
+       groups flush south the free area is 12,263.2 um2, and the netlist with
+       the gathering in the output registers places 6,538.0 um2 of cells,
+       scan swap and taps at the start, which is 53.3%. The design file
+       already bounds the start at 53.0%, so text and file disagree.
+     - medium
+     - Section 17.8 lists the three layouts (runs 111 to 113), each of which
+       misses one bound, takes run 112, which keeps the final bound, and
+       states its start of 53.29% as open. ``signoff/pending`` lists it.
+     - ``make GRADE=xei_w128 check-utilization`` and the pending row.
+   * - R81
+     - Section 17.8 said that the south pins route over the transmit SRAM.
+       The grade's pins put ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``
+       and the scan pins of chain 0 below ``u_tx``, those of chain 1 below
+       ``u_rx`` and those of chains 6 and 7 below the coefficient SRAMs.
+     - medium
+     - Section 17.8 lists every pin below an SRAM and its route over the
+       macro on M5 or M7. Sign-off times the reset and scan ports in both
+       modes.
+     - Sign-off ``slack`` and ``sdc`` (port budgets) of ``xei_w128`` in
+       both modes, and the scan shift check.
+   * - R82
+     - The root buffer of the grade's tree stands 5 um from the clock pin.
+       That site lies inside ``u_tx`` once the groups are flush south, so the
+       wire from the pin to the root grows by about 45 um, which adds to the
+       insertion delay and moves the port budgets' reference.
+     - medium
+     - Section 17.9 states it. The insertion delay is held to 350 ps and
+       420 ps by the clock check, and the port budgets count from the mean
+       arrival, which includes that wire.
+     - ``make GRADE=xei_w128 check-clocks`` and sign-off ``clocks``.
+   * - R83
+     - The strip above the groups is 118.80 - 88.16 = 30.64 um tall, not
+       30.5 um.
+     - low
+     - Section 17.8 gives 30.6 um.
+     - Specification, section 17.8.
 
 3. Testbench checks of release 1.2
 ==================================

@@ -14,7 +14,8 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-1.9 of the notes, for release 1.9 of the block, which adds the square
+2.0 of the notes, for release 2.0 of the block, which adds the wide-word
+derivative ``xei_w128`` of section 10. Release 1.9 added the square
 derivative ``xei_square`` of section 9.
 
 The block comes in two speed grades, listed below. Both have the same
@@ -551,3 +552,59 @@ stand on the same 8 um grid from the die origin, so the bump array lands on
 crossings of its rails as in the rectangle. The spares of the derivative
 are 969 cells in 57 groups on a grid of 9 x 9 tiles of 15.36 x 15.33 um, of
 the types and names of section 8, placed in its own layout with none used.
+
+10. Wide-word derivative
+========================
+
+``xei_w128`` is the function of release 1.8 at 1.0625 GHz with four
+256 x 128 SRAMs (``fakeram_256x128``) in place of the grade's eight
+256 x 64 (Specification, section 17). It keeps the grade's outline and
+pins: the die of 167.616 x 120.960 um and every pin's name, layer and
+rectangle equal those of ``handoff/xei_eco3.lef``, which ``make
+GRADE=xei_w128 check-abstract`` checks, so it drops into the place of the
+1.0625 GHz grade in the PHY's floorplan. Its ports, registers, ID, clocks,
+modes, port budgets, scan chains, supply pins on M9 and bump rule (section
+3) are those of that grade, and its feed points equal the grade's
+(``signoff/xei_w128.power.toml``). The macro of its abstract is named
+``xei``.
+
+Its SRAMs are listed below. They stand flush with the south core edge, the
+transmit and receive SRAMs in the southwest corner and the coefficient
+SRAMs in the southeast corner, each with its pins facing the core.
+
+===========  =========================================  =========================
+SRAM         Contents                                   Lower-left corner (um)
+===========  =========================================  =========================
+``u_tx``     transmit codes, eight symbol times a word  (2.160, 2.160), MY
+``u_rx``     victim samples, eight a word               (28.880, 2.160), MY
+``u_coef0``  coefficients of victims 0 and 1            (122.016, 2.160), R0
+``u_coef1``  coefficients of victims 2 and 3            (148.736, 2.160), R0
+===========  =========================================  =========================
+
+The views are written by ``make GRADE=xei_w128 views`` into
+``build/flow_w128/views`` as ``xei_w128*`` (GDS, abstract, Liberty SS, TT
+and FF, netlist, SPEF and the SDC of each mode), and ``make GRADE=xei_w128
+handoff`` copies the abstract, the timing models and the SDCs into
+``handoff/``. They differ from the grade's views as follows:
+
+* The abstract has the same die and pins, with the obstructions of the new
+  layout: the SRAM blocks in the two south corners instead of centred on
+  the core height.
+* The netlist is synthesized afresh from the derivative's RTL, so it is not
+  the netlist of ``xei_eco3``, and its scan chains hold 801 to 803 flops in
+  another order. Scan patterns must be made from it.
+* The SDCs derate the 256 x 128 SRAM's arcs, as the grade's derate the
+  256 x 64 SRAM's, and their port delays count from this layout's clock
+  arrivals.
+* The timing models give this layout's arc delays. The spares are 952 cells
+  in 56 groups, of the types and names of section 8, none used.
+
+A top takes the GDS, netlist, SPEF and views of one layout together. The
+derivative counts each SRAM at 3.6 mW for static IR drop, the 1.8 mW of the
+two macros that it replaces, so the block's share of the drop is budgeted as
+for the grade. It dropped 0.67% on VDD at the grade's bump array (run 115).
+A coefficient half that waits for its write is lost on ABORT or a core
+reset, where the grade had written it. The Interface Specification leaves
+the coefficients of an aborted victim undefined either way (sections 3.2
+and 6.4).
+

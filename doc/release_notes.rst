@@ -10,12 +10,93 @@ Veszprem-XEI Release Notes
 multi-gig copper Ethernet PHY, a flat ASAP7 block with 80 correlator lanes
 and eight 256 x 64 SRAMs. It is released in two speed grades of the same
 RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz,
-and from release 1.9 as the square derivative ``xei_square`` at 1.0625 GHz.
+from release 1.9 as the square derivative ``xei_square`` at 1.0625 GHz, and
+from release 2.0 as the wide-word derivative ``xei_w128`` at 1.0625 GHz,
+with four 256 x 128 SRAMs.
 
-1. Release 1.9
+1. Release 2.0
 ==============
 
 1.1 Change
+----------
+
+Release 2.0 adds ``xei_w128``, the function of release 1.8 at 1.0625 GHz
+with four ``fakeram_256x128`` in place of eight ``fakeram_256x64``, in the
+die and pins of the 1.0625 GHz grade (Specification, section 17). One
+transmit and one receive SRAM hold eight symbol times a word, and each of
+two coefficient SRAMs holds two victims, eight taps a word. The capture
+writer writes every eighth beat, a stored pass reads every eighth step with
+an 8:1 select in the cycle of the grade's 4:1 select, the seed streamer
+writes each pair of normalized words together, and a replay reads once for
+two beats. The beats and halves that wait for their write stand in the
+wrappers' output registers. The changed units stand whole in ``w128/rtl``,
+and the others are those of engineering change 3. The ports, registers, ID
+(0x5845_4902), pass length (2,072 cycles), queue depth and clocks are those
+of release 1.8, and the released testbench passes unchanged on the RTL and
+both netlists. A new testbench, ``tests/xei_w128_tb.sv``, drives the new
+schedules at the ports, and the interface specification now states what a
+core reset leaves in the coefficients of the victim that it cuts (section
+3.2). The section was reviewed before the RTL was written (Design Review
+Record, R76 to R79), and the change of the gathering and of the groups'
+place before its RTL was committed (R80 to R83).
+
+The scripts of every level take the SRAM cell, its slots and the groups'
+alignment from the design file, and the SDCs select the derate of the
+256 x 128 SRAM by ``XEI_SRAM``. ``make`` rebuilds every released layout
+byte for byte with them, and the hand-off SDCs of the released levels are
+unchanged. The own checks gain ``check-abstract``, which holds the
+derivative's abstract to the die and every pin of ``handoff/xei_eco3.lef``.
+The picture of the worst path of each class now lists every class with the
+cut-off of its table, and its legend fits the picture.
+
+The figures of the derivative against the base layout of the 1.0625 GHz
+grade are listed below, from runs 114 and 115 (``runs/111_w128.rst``).
+
+==================================  =====================  =====================
+Figure                              ``xei`` base (1.4)     ``xei_w128``
+==================================  =====================  =====================
+SRAMs                               8 x 256 x 64           4 x 256 x 128
+Setup slack, SS                     +24.4 ps               +29.8 ps
+Hold slack, FF                      +5.4 ps                +5.9 ps
+Power, TT, workload                 43.34 mW               42.12 mW
+Static IR drop, worst rail          0.86% (VDD)            0.67% (VDD)
+``clk`` insertion delay / skew, SS  245.0 / 72.6 ps        244.3 / 56.9 ps
+Routed wire length                  247,179 um             263,221 um
+Hold repair cells                   298                    544
+Cell area                           6,648.5 um2            6,930.2 um2, spares
+                                                           counted
+Utilization, start and final        53.96%, 56.07%         53.29%, 56.88%
+==================================  =====================  =====================
+
+The derivative's start lies under the band of 53.5% to 54.5% that the
+specification asks. Three layouts each missed one utilization bound in the
+fixed outline, and the one that keeps the final bound of 57% is released,
+with the start open in ``signoff/pending`` (Specification, section 17.8).
+
+1.2 Sign-off
+------------
+
+The sign-off runs of release 2.0 are listed below. Runs 111 to 115 are
+recorded in ``runs/111_w128.rst``.
+
+======  ===================================================  ==============================================
+Run     Command                                              Result
+======  ===================================================  ==============================================
+111     ``make GRADE=xei_w128 gds``, groups centred,          Start 54.51%, final 58.0% with spares; timing
+        separate pack and gather registers                   met
+112     The same with gathering in the output registers,     Start 53.29%, final 56.88%; timing met
+        groups flush south
+113     Gathering in the output registers, groups centred    Start 54.01%, final 57.44%
+114     ``signoff run signoff/xei_w128.toml --release`` on   Every check passed but ``faults`` (one planted
+        run 112's layout, built again byte for byte          fault changed nothing) and ``record``
+115     ``signoff run signoff/xei_w128.toml --record``       SIGNOFF PASS, every own check passed
+======  ===================================================  ==============================================
+
+
+2. Release 1.9
+==============
+
+2.1 Change
 ----------
 
 Release 1.9 adds ``xei_square``, the function of release 1.8 at 1.0625 GHz
@@ -60,9 +141,9 @@ The caption of the ECO 3 pictures now fits their width, and the README
 names the patches of all three changes. Every configuration gains the
 extra testbench ``tests/xei_mutant_tb.sv``, which catches two of the four
 surviving mutants, and the other two were given to the equivalence checker
-without a verdict (section 11.1).
+without a verdict (section 12.1).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.9 is commit 5d75b6d. The sign-off runs of release 1.9 are listed
@@ -90,10 +171,10 @@ Run     Command                                              Result
 110     ``.ci/run`` in a fresh clone of 5d75b6d              Passed in 14.9 minutes
 ======  ===================================================  ==============================================
 
-2. Release 1.8
+3. Release 1.8
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.8 is commit eb32102. It is engineering change 3, made in the
@@ -155,7 +236,7 @@ SLVT share of cells                 9.37%              9.37%              9.76% 
 
 The used spares now switch, which adds less than a microwatt in each grade.
 
-2.2 Checks of the change
+3.2 Checks of the change
 ------------------------
 
 ``make ECO=eco3 check-spares`` holds each layout to the plan and the patch,
@@ -173,9 +254,9 @@ inverted in ``busy | !rst_n``). That gate then clocks the copy also while
 the block is idle, when ``stall_next`` is low, and the copy is read only
 while a pass runs or drains. No test at the ports shows it, and it survived the
 ECO 2 and spare configurations of release 1.7 too, where it was not listed.
-Release 1.9 gives the outcome of all four (section 11.1).
+Release 1.9 gives the outcome of all four (section 12.1).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The sign-off runs of release 1.8 are listed below. Runs 95 to 99 are
@@ -200,10 +281,10 @@ Run     Command                                              Result
 102     ``.ci/run`` in a fresh clone of eb32102              Passed in 11.1 minutes
 ======  ===================================================  ==============================================
 
-3. Release 1.7
+4. Release 1.7
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.7 is commit c35c888. It places spare cells in the routed layout of
@@ -275,7 +356,7 @@ placed stage is that of release 1.4, which no ECO changes, and the final
 utilization counts cells and taps over the core less the SRAMs and their
 halos, as the floorplan check does.
 
-3.2 Checks of the spare layout
+4.2 Checks of the spare layout
 ------------------------------
 
 The first sign-off of the spare layout of the 1.0625 GHz grade (run 89)
@@ -296,7 +377,7 @@ register (run 85).
 of ECO 2. Both join the own checks of ``make signoff``, and each has a
 planted fault in ``signoff/xei_spare.toml``.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The sign-off runs of release 1.7 are listed below. Runs 84 to 91 are
@@ -326,10 +407,10 @@ Run     Command                                              Result
 94      ``.ci/run`` in a fresh clone of c35c888              Passed in 13.3 minutes
 ======  ===================================================  ==============================================
 
-4. Release 1.6
+5. Release 1.6
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.6 is commit cb4eee6. It is engineering change 2, a functional
@@ -371,7 +452,7 @@ Resized, moved                      0, 0         0, 0
 Nets routed again                   182          217
 ==================================  ===========  ============
 
-4.2 Feed points of the ECO sign-off
+5.2 Feed points of the ECO sign-off
 -----------------------------------
 
 The sign-off configurations of ECO 1 held the title of the supply feed
@@ -395,7 +476,7 @@ Layout                    Release 1.5 gave          With the bump array (run 68)
 Each equals the drop of its release 1.4 start, and the worst of the 25
 positions of the array equals release 1.4's too (runs 73 and 74).
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The sign-off runs of release 1.6 are listed below. Runs 68 to 79 are
@@ -427,10 +508,10 @@ Run     Command                                              Result
 83      ``.ci/run`` in a fresh clone of cb4eee6              Passed in 17.3 minutes
 ======  ===================================================  ==============================================
 
-5. Release 1.5
+6. Release 1.5
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
@@ -471,7 +552,7 @@ Moved                          0                         0
 Nets routed again              157                       138
 =============================  ========================  ========================
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The sign-off runs of release 1.5 are listed below.
@@ -490,10 +571,10 @@ Run    Command                                       Result
 
 The release runs in fresh clones are recorded in ``runs/62_release.rst``.
 
-6. Release 1.4
+7. Release 1.4
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
@@ -533,7 +614,7 @@ Sign-off reads the grade's worst setup path, the accumulate loop, at
 session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
 at a rail end (run 46).
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/50_release.rst``).
@@ -556,10 +637,10 @@ same sources as the release. The release is rebuilt by checking out commit
 363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
 GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
 
-7. Release 1.3
+8. Release 1.3
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
@@ -626,7 +707,7 @@ register (+24.4 ps at SS), where it was a lane's accumulate loop
 against +146.2 ps). CI now also builds the tree stage and follows every
 chain in its netlist.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/40_release.rst``).
@@ -646,10 +727,10 @@ equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
 release. The release is rebuilt by checking out commit 1d223a6 and running
 ``make signoff`` with an empty build folder.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
@@ -692,7 +773,7 @@ of the change are ``runs/23_axi_registers.rst`` (change, layout and
 sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
 array, power by unit and CI).
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/29_release.rst``).
@@ -712,11 +793,11 @@ equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
 release is rebuilt by checking out commit f875228 and running ``make
 signoff`` with an empty build folder.
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
-9.1 Change
-----------
+10.1 Change
+-----------
 
 Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
 are dropped, without changing what the block does, its size, outline, pins
@@ -748,8 +829,8 @@ records of the change are ``runs/16_power_baseline.rst``,
 ``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
 mutants, CI and IR drop at every position of the bump array).
 
-9.2 Sign-off
-------------
+10.2 Sign-off
+-------------
 
 The release was signed off by the runs below (``runs/21_release.rst``).
 
@@ -768,7 +849,7 @@ equalled run 18's. Commit 25b7897 has the same sources as the release. The
 release is rebuilt by checking out commit 98b8f1d and running ``make
 signoff`` with an empty build folder.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
@@ -802,7 +883,7 @@ and run 15 measured it afterwards at all 25 positions of the array on the
 grid. The release is rebuilt by checking out commit 77d92d6 and running
 ``make signoff`` with an empty build folder.
 
-11. Surviving mutants
+12. Surviving mutants
 =====================
 
 Three mutants of the sign-off mutant check survive the testbench in both
@@ -873,7 +954,7 @@ START). The mutated registers differed in thousands of cycles, but no output
 port differed in any cycle. Internal nets forced into the sequences of the
 table made the ports differ. No proof of equivalence was run.
 
-11.1 Outcome in release 1.9
+12.1 Outcome in release 1.9
 ---------------------------
 
 Release 1.9 answered each survivor with a test or a proof from the reset.
@@ -928,3 +1009,73 @@ IDLE. The checker proved 23,215 of its 27,586 goals and ended without a
 verdict. Runs with other modes, budgets and start values ended the same
 way. Both remain survivors. ``make mutant-proof-fault`` gives the checker
 mutant 9, which the testbench catches, and it answers not equivalent.
+
+13. Open points of releases 1.5 to 1.9
+======================================
+
+The open points of the ECO and spare layouts and of the square derivative,
+as the README of release 1.9 gave them, are listed below. They still hold.
+
+* The spares of ``xei`` take 1.50% of its cell area, the least that the
+  plan allows, because the floorplan check bounds its utilization at 57%
+  and the spares bring it to 56.99%.
+* ECO 2 would be 19 AO22x1 short of these spares in ``xei`` and 15 in
+  ``xei_1250`` (Specification, section 14.5). The spares serve changes of
+  the size of ECO 1 and smaller. ECO 3 took 11 and 14.
+* The read data bits of ECO 3 are patched by a next state written by hand
+  over nets of the layout (``flow/eco3_cones.v``), which the equivalence
+  checker proves. In ``xei_1250`` the flag's old next state keeps its M5 to
+  M7 wire, joined to its driver alone, because M6 and M7 are held.
+* Sign-off's ``[frozen]`` checks of the spare layouts list the spare
+  flip-flops as exceptions. Most clock gates already drive 16 flip-flops.
+* The spare stage's detailed route moved the wires of 67 existing nets of
+  ``xei`` and 135 of ``xei_1250``, on M1 to M7, to clear its markers.
+* The 1.25 GHz grade starts placement at 55.18%, not the 54% for which the
+  outline was sized, and is placed at 57.47%. Its checks record both and
+  bound them at 57% and 60% (Specification, section 7.1, and Design Review
+  Record, R29). With the spares it stands at 59.91%.
+* ``clk`` skew at SS is 74.8 ps in the 1.25 GHz grade and 72.6 ps in the
+  1.0625 GHz grade, against 80 ps, because the SRAMs are counted and clocked
+  ahead of the mean. Little room is left for a change of the tree.
+* The accumulate loop (+19.5 ps) and the lane product (+22.8 ps) are the
+  worst setup paths of the 1.25 GHz grade in sign-off and limit its period.
+  No shorter period was tried.
+* Mutants 106 (every configuration) and 30 (sources of ECO 2 and 3, and the
+  derivative) survive. The equivalence checker gave no verdict on them from
+  the reset. Mutants 7 and 105 are caught only by an extra testbench of the
+  RTL that opens the clock gates through ``scan_en`` (section 12.1).
+* Sign-off's ``rtl`` check is not a full proof of the RTL against the
+  synthesized netlist. In each grade 1,361 of the registers' next states,
+  most of them lane product bits, are left undecided and rest on random
+  cycles. They are covered by the full proof of each placed netlist against
+  the RTL (``make equiv``, in CI for both grades, and ``make ECO=spare
+  equiv`` on each spare layout), by sign-off's ``equiv`` proof of the
+  synthesized netlist against the final one, and by gate-level simulation
+  of every testbench run on both netlists from four start states.
+* Every figure that touches an SRAM rests on its typical-only view and is an
+  estimate. Sign-off's power counts each SRAM at its typical Liberty power
+  plus the allowance of the specification for IR drop (1.8 mW, or 2.12 mW in
+  the 1.25 GHz grade). ``make power-srams`` gives the Liberty part alone
+  (Integration Notes, section 4).
+* The worst static IR drop of both grades sits where a clock leaf buffer
+  stands at the end of a row beside an SRAM halo, fed from one side
+  (``runs/46_ir_rise.rst``). Bump arrays off the 8 um grid were not
+  analysed.
+* Scan patterns must be made from the netlist of the release and grade that
+  they test, because each layout orders its chains by clock arrival.
+* ECO 1 copies 32 cells for the read path of STATUS bit 5, where a few
+  would do, because synthesis of the patched RTL builds the AXI read
+  multiplexer in other gates than release 1.4 (R34).
+* The alias of -32,769 far below the range is tested at shifts 2 and 9: at
+  shift 14 no capture reaches below -65,536 after the shift. The planted
+  fault of ECO 2's own proof reads the flag inverted, since a copy with
+  release 1.5's flag left the proof undecided after 12 minutes (R46).
+* CI runs the design and testbench checks of ECO 3 in both grades. Those
+  of ECO 1 and 2, and the spare and ECO 3 layouts, which start from routed
+  layouts, run only in ``make signoff``.
+* The derivative's die is one site (0.054 um) wider than tall. An exact
+  square of 140.4 um would leave about 4 um2 of cells under the final
+  utilization bound of 57% (R66). The derivative stands 0.10 points under it,
+  so a change of its layout has little room.
+* The derivative's IR drop at other positions of the bump array, its power
+  by unit and its hold cells by class were not analysed.

@@ -22,7 +22,9 @@ at the SS corner (0.63 V, 100 C) with 5% on-chip variation. It holds eight
 256 x 64 SRAMs. A second speed grade, ``xei_1250``, runs the same RTL at
 1.25 GHz (800 ps) in the same outline with the same pins (section 6.1), and
 a derivative, ``xei_square``, runs the RTL of release 1.8 at 1.0625 GHz in a
-square outline of the same area (section 16). Its ports, registers and the outcome of every conflict are
+square outline of the same area (section 16). A second derivative,
+``xei_w128``, holds the same function in four 256 x 128 SRAMs in the
+outline and pins of the 1.0625 GHz grade (section 17). Its ports, registers and the outcome of every conflict are
 given in the interface specification. This document gives the function, the
 internal pipeline and the physical plan.
 
@@ -1810,25 +1812,34 @@ word hold taps t to t+3 and bits 127:64 taps t+4 to t+7, which are the two
 -------------------
 
 The capture writer keeps the second capture register of section 3.1 and
-packs seven beats in front of it. Beat n (n = 0 to 2,047) is written
-together with beats 8 (n div 8) to n-1 when n mod 8 = 7. The transmit and
-receive SRAMs are written in the same cycle, each at word n div 8, as listed
-below for one group of eight valid beats. A capture gap delays the group
-and changes nothing else, since the pack registers load only with a taken
-beat.
+gathers the seven beats in front of it in the output registers of the
+transmit and receive wrappers, which no read uses during a live pass. Each
+wrapper's output register is eight parts of 16 bits, and part j loads
+either the macro's read data, in the cycle after a read, or the wrapper's
+store input, when its store enable is high. Beat n (n = 0 to 2,047) is
+written together with beats 8 (n div 8) to n-1 when n mod 8 = 7. The
+transmit and receive SRAMs are written in the same cycle, each at word
+n div 8, as listed below for one group of eight valid beats. A capture gap
+delays the group and changes nothing else, since a part loads only with a
+taken beat.
 
 ========================  ==========================================
 Beat of the group         Action of the capture writer
 ========================  ==========================================
-0 to 6                    Loads pack register n mod 8
-7                         Writes word n div 8 of ``u_tx`` and ``u_rx``
-                          from the seven pack registers and the
-                          second capture register
+0 to 6                    Stores the codes in part n mod 8 of the
+                          ``u_tx`` output register and the sample in
+                          part n mod 8 of the ``u_rx`` output register
+7                         Writes word n div 8 of ``u_tx`` and ``u_rx``,
+                          parts 0 to 6 from the output registers and
+                          part 7 from the second capture register
 ========================  ==========================================
 
 A live pass writes 256 words into each of the two SRAMs, against 512 into
 each pair of the grade. No stored pass runs while the capture writes, so
-no read meets a write on these SRAMs.
+no read meets a write or a store on these SRAMs. A read always has the
+priority over a store, and the test enable opens the part gates to load
+read data, as in the grade. The output registers thus replace 224 flops
+of separate pack registers and their 14 clock gates.
 
 17.3 Stored pass reads
 ----------------------
@@ -1879,16 +1890,22 @@ and the SRAM write takes the pairs as listed below.
 ======================  ===================================================
 Word from the drain     Action of the seed streamer
 ======================  ===================================================
-High half, taps 8m+4    Loads the 64-bit gather register, pushes the word
-to 8m+7                 into the queue, writes nothing
+High half, taps 8m+4    Stores the word in parts 4 to 7 of the output
+to 8m+7                 register of ``u_coef`` v div 2, pushes it into the
+                        queue, writes nothing
 Low half, taps 8m       Writes word 128 (v mod 2) + 32r + m of ``u_coef``
-to 8m+3                 v div 2 with the gather register in bits 127:64
-                        and the word in bits 63:0, and pushes the word into
-                        the queue
+to 8m+3                 v div 2 with parts 4 to 7 of the output register in
+                        bits 127:64 and the word in bits 63:0, and pushes
+                        the word into the queue
 ======================  ===================================================
 
+The output register of a coefficient wrapper is free while an
+identification runs, because window reads are served and replays run only
+while the block is idle (section 17.5), and it serves as the gather
+register.
+
 A stall or backpressure freezes the drain between the two halves, and the
-gather register holds the high half until the low half arrives. Nothing
+output register holds the high half until the low half arrives. Nothing
 else changes, since the write and the push of the low half take place in
 the same cycle as in the grade. An ABORT stops every push and write from
 the edge that accepts it, and a core reset clears the pipeline. A
@@ -1899,7 +1916,8 @@ a victim whose identification was aborted or cut by a core reset
 undefined, old or new word by word, so the outcome is within it. Both
 halves of an SRAM word belong to one victim, so the other victim of the
 SRAM keeps every word. The next pass of the victim starts a new pair. The
-gather register holds data only, with no valid bit and no reset.
+stored half is data only, with no valid bit and no reset, and the next
+window read or replay loads the output register afresh.
 
 17.5 Replay and window reads
 ----------------------------
@@ -1927,8 +1945,8 @@ Capture write and stored read,             Never in the same cycle: a live pass 
 Coefficient writes of two victims that     Never: one identification runs at a time
 share a ``u_coef``
 Window read and a coefficient write due    The window read gets SLVERR, since the block is
-(busy, with or without a half-gathered     busy. The gather register is not read
-word)
+(busy, with or without a half-gathered     busy, and the stored half stays in the output
+word)                                      register
 Window read and replay, same SRAM          SLVERR while the replay runs. A REPLAY write and a
                                            window read on the same ``axi_clk`` edge are taken
                                            write first, as in the grade
@@ -1943,8 +1961,8 @@ one read after another                     its own part
 
 The loop of section 4.3 is unchanged: a word still leaves the array, passes
 the two normalizer stages and enters the queue in the cycle it did, and the
-stall still takes one register. The gather register sits beside the queue
-input and adds no cycle to the loop. The replay issues one beat a cycle as
+stall still takes one register. The store of a high half takes place in
+the cycle of its push and adds no cycle to the loop. The replay issues one beat a cycle as
 before, and a beat that takes its data from the output register is in
 flight for the same two cycles as one that reads the SRAM. The depth and
 threshold therefore stay as derived there.
@@ -1981,6 +1999,10 @@ Window read, 32 bits                1           1
 A full identification of four victims makes 31,360 accesses against 62,720.
 At 2.69 pJ a cycle of the macro clock the SRAM clocks draw about half the
 grade's energy, and the leakage of four macros is 0.52 mW against 1.03 mW.
+The gathering of capture beats and coefficient halves in the wrappers'
+output registers adds no flop to the grade's: the output registers keep
+their 512 flops, and 2:1 selects at their inputs take the place of 288
+flops that separate gather registers would need.
 
 17.8 Floorplan
 --------------
@@ -1988,54 +2010,103 @@ grade's energy, and the leakage of four macros is 0.52 mW against 1.03 mW.
 The die (167.616 x 120.960 um), the core (163.296 x 116.640 um at 2.16,
 2.16 um) and every pin are those of the 1.0625 GHz grade (sections 7.1 and
 7.3). Each group keeps two columns, one SRAM a column, with the grade's
-10 um channel between them and a 2 um halo round each SRAM. Each group is
-centred on the core height to the nearest step of the 2.16 um grid, which
-keeps the pins on M4 tracks. The receive SRAM is the inner column, next to
-the broadcast root, and the transmit SRAM the outer one, whose pins reach
-the delay-line head through the channel. The coefficient SRAMs face the
-normalizer and the seed streamer.
+10 um channel between them and a 2 um halo round each SRAM. The groups
+stand flush with the south core edge, in the southwest and southeast
+corners. The receive SRAM is the inner column, next to the broadcast root,
+and the transmit SRAM the outer one, whose pins reach the delay-line head
+through the channel. The coefficient SRAMs face the normalizer and the seed
+streamer.
 
 ===========  ============  ===========  =========================
 SRAM         Column        Orientation  Lower-left corner (um)
 ===========  ============  ===========  =========================
-``u_tx``     west, outer   MY           (2.160, 19.440)
-``u_rx``     west, inner   MY           (28.880, 19.440)
-``u_coef0``  east, inner   R0           (122.016, 19.440)
-``u_coef1``  east, outer   R0           (148.736, 19.440)
+``u_tx``     west, outer   MY           (2.160, 2.160)
+``u_rx``     west, inner   MY           (28.880, 2.160)
+``u_coef0``  east, inner   R0           (122.016, 2.160)
+``u_coef1``  east, outer   R0           (148.736, 2.160)
 ===========  ============  ===========  =========================
 
-The channels run from (18.880, 19.440) to (28.880, 103.440) um and from
-(138.736, 19.440) to (148.736, 103.440) um. The areas that the SRAMs block
+The channels run from (18.880, 2.160) to (28.880, 86.160) um and from
+(138.736, 2.160) to (148.736, 86.160) um. The areas that the SRAMs block
 are listed below against the grade's.
 
 =============================  ==============  ==============
 Item                           ``xei``         ``xei_w128``
 =============================  ==============  ==============
 SRAMs                          5,617.9 um2     5,617.9 um2
-Halos                          1,493.9 um2     1,323.5 um2
+Halos                          1,493.9 um2     1,165.8 um2
 Channels, blocked              1,723.2 um2     1,680.0 um2
-Blocked, SRAMs and halos       7,111.8 um2     6,941.4 um2
-Free area of the core          11,935.0 um2    12,105.4 um2
+Blocked, SRAMs and halos       7,111.8 um2     6,783.7 um2
+Free area of the core          11,935.0 um2    12,263.2 um2
 =============================  ==============  ==============
 
 The free area is counted as in section 7.1, the core less the SRAMs and
 their halos. Each channel is blocked for cells over its whole width, of
-which 4 um lies within the halos of its two columns. The free area is
-170.4 um2 larger than the grade's, because the gap between the two SRAMs of
-a column and its halos disappear. Starting utilization, spares left out, must lie between 53.5%
-and 54.5%, that is 6,476 to 6,597 um2 of placed cells. The netlist of
-release 1.8 placed 6,448.7 um2 at the start (section 16.1), and the
-derivative adds about 200 flops of packing and gathering, so it is expected
-near 54%. Final utilization, spares counted, must be 57% or less.
+which 4 um lies within the halos of its two columns.
+
+The derivative must start between 53.5% and 54.5%, spares left out, and
+end at 57% or less, spares counted. In the grade's outline no layout of the
+derivative met both. Three layouts were built, listed below.
+
+=====  =============================================  ========  ==============  ==========
+Run    Layout                                         Start     Before spares   Final
+=====  =============================================  ========  ==============  ==========
+111    Groups centred, separate pack and gather       54.51%    57.15%          58.0%
+       registers (free area 12,105.4 um2)
+112    Groups flush south, gathering in the output    53.29%    56.03%          56.88%
+       registers (free area 12,263.2 um2)
+113    Groups centred, gathering in the output        54.01%    56.57%          57.44%
+       registers (free area 12,105.4 um2)
+=====  =============================================  ========  ==============  ==========
+
+The derivative grows 2.6 to 2.7 points from its start to its routed and
+repaired layout, against 2.2 points in the grade, because repair adds about
+970 more buffers on its wider SRAM buses and hold repair about 250 more
+cells. With spares of at least 1.5% of the cell area (0.85 points) the
+start must then lie below about 53.6% for the final bound to hold, which
+only the lower end of the band allows, and no outline change is open to
+the derivative. The layout of run 112 is taken, since it keeps the final
+bound, which leaves room for a change, and misses the start band on the
+side of more free area. Its start of 53.29% stands open in
+``signoff/pending``, and ``design_w128.json`` records it with a lower bound
+of 53.0%, as the 1.25 GHz grade records its own start (section 7.1).
+
+In run 111 the derivative had 186 more registers than release 1.8, in
+separate pack and gather registers. The capture beats and coefficient
+halves are now gathered in the wrappers' output registers (sections 17.2
+and 17.4), which takes 288 flops and 14 clock gates out. The groups stand
+flush with the south core edge, where a halo is not needed, which gives
+157.8 um2 of free area back, and their clock pins then stand at
+y = 85.73 um, 25.2 um above the core centre against 42.5 um when centred
+(section 17.9). The groups leave a strip 30.6 um tall above them over the
+whole core width, for the lane array, the sequencer and the register file.
+
+The pins of the south edge keep the grade's places, so some now lie below
+an SRAM column, as listed below. Their nets rise on M5 or M7 over the
+macro, whose obstructions end at M4, to the first free rows at y = 88.16 um
+or beside the group. The reset and scan nets are timed by sign-off in both
+modes.
+
+=================================================  ============  ==================
+Pins                                               x (um)        Below
+=================================================  ============  ==================
+``clk`` (M7)                                       4.048         ``u_tx``
+``scan_in[0]``, ``scan_out[0]``                    9.996, 10.956 ``u_tx``
+``rst_n``, ``scan_mode``, ``scan_en``              14.0 to 16.0  ``u_tx``
+``scan_in[1]``, ``scan_out[1]``                    30.972,       ``u_rx``
+                                                   31.932
+``scan_in[6]``, ``scan_out[6]``                    135.708,      ``u_coef0``
+                                                   136.668
+``scan_in[7]``, ``scan_out[7]``                    156.684,      ``u_coef1``
+                                                   157.644
+=================================================  ============  ==================
 
 Spares follow section 14 and are placed in the derivative's own route stage
 as in the square derivative (section 16.7): 10 x 7 tiles of the core, as in
-the grade, at 1.5% to 3% of the placed cell area. The channel blockages end
-at the SRAM edges, so a pocket 6 um wide and 2 um tall stays open between
-the halos at each channel's south end (y 17.44 to 19.44 um). It crosses the
-boundary of the second tile row, whose tiles in columns 1 and 8 were wholly
-blocked in the grade. The plan gives a tile a group only where it has room
-for two groups, which these pockets (about 3.2 um2 each) do not have.
+the grade, at 1.5% to 3% of the placed cell area. The plan gives a tile a
+group only where it has room for two groups, so the pocket 6 um wide and
+2 um tall between the halos at each channel's north end (y 86.16 to
+88.16 um), which the channel blockage leaves open, gets none of its own.
 
 The power grid is that of section 9.1, with the macro grid over each SRAM's
 M4 stripes. The bump array and feed points are those of the grade, since
@@ -2052,10 +2123,12 @@ straps as the two macros of the grade, so no new hot spot is expected.
 The tree is built as in section 8 by the same script, which finds the SRAM
 gates and edges by query. Each group now has two SRAM gates, fed by one
 BUFx12f. The macro's clock pin lies 83.568 um above its lower edge, so the
-four SRAM clock pins all stand at y = 103.01 um, 42.5 um above the core
+four SRAM clock pins all stand at y = 85.73 um, 25.2 um above the core
 centre where the SRAM branch starts, against two at 58.9 um and two at
-103.1 um in the grade. The branch to the SRAMs is thus longer on average,
-which moves their arrival later, toward the registers. Section 8 asks for
+103.1 um in the grade. The branch to the SRAMs is about as long on average
+as the grade's. The clock pin lies below ``u_tx``, so the root buffer, which
+stood 5 um from the pin in the grade, stands beside the west group, and the
+wire from the pin to it adds the same delay to every register and SRAM. Section 8 asks for
 the SRAM clock to lead its launch registers by about 20 ps at FF, which the
 grade met with 30 ps and the square with 20 to 28 ps. The lead of the
 derivative is measured on its tree, and hold at the SRAM inputs is judged
@@ -2079,12 +2152,12 @@ pin's name, layer and rectangle.
 ----------------------------
 
 The wider macro halves the SRAM clock energy and leakage (section 17.7) and
-gives 170 um2 of free area back. Sign-off's SRAM allowance is the same
-14.4 mW, so power should fall by about 1 mW from the grade's 43.35 mW, less
-what the new flops draw. The cost is about 200 flops: seven pack registers
-of 32 bits in the capture writer where the grade has three, and the 64-bit
-gather register, partly offset by the four wrappers that replace eight. The
-output registers keep 512 flops in all. Each macro has 267 pins on one 84 um
+gives 328 um2 of free area back with the groups in the corners. Sign-off's
+SRAM allowance is the same 14.4 mW, so power should fall by about 1 mW from
+the grade's 43.35 mW. The gathering costs no flop, since the wrappers'
+output registers (512 flops, as in the grade) hold the beats and halves
+that wait for their write, behind 2:1 selects. The grade's three pack
+registers of the capture writer (96 flops) go. Each macro has 267 pins on one 84 um
 edge against 139 on 42 um, so the pin density on the edge is about the same,
 and the write data of a capture word now fans out to one macro instead of
 two. The read data of ``u_rx`` and ``u_tx`` is 128 bits wide, and the 8:1

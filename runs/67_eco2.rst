@@ -146,7 +146,7 @@ quotient is sum bit 25. The saturation run gained such cases and a planted
 fault of this mutant (commit e00c4bc). Run 77, the mutants check alone on that
 testbench, caught mutant 29 in the same draw, with 28 of 30 and 18 of 20
 (93.3% and 90.0%). The other four survivors lie outside the change and
-survived release 1.5 too (Release Notes, section 11).
+survived release 1.5 too (Release Notes, section 12).
 
 5. Figures recorded (runs 75 and 76)
 ====================================

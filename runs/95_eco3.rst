@@ -165,4 +165,4 @@ in the 1.25 GHz grade 182 AND2x2, 185 INVx1, 187 OR2x2, 92 AOI21x1,
 Not run on the ECO 3 layouts: the IR drop at other bump positions, the power
 split by unit, and the hold report by class, which needs the frozen flow's
 stages. The mutants check of the 1.0625 GHz grade left four survivors, all
-outside the change (Release Notes, section 2.2).
+outside the change (Release Notes, section 3.2).

@@ -1143,6 +1143,56 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8 and 19,073.0
      - not read
+   * - 111 w128, centred
+     - development checkout
+     - routed
+     - +22.0
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 112 w128, flush south
+     - development checkout
+     - routed
+     - +24.1
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 19,046.8
+     - 46,673
+   * - 113 w128, centred
+     - development checkout
+     - routed
+     - +20.9
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 114 w128, release bars
+     - development checkout
+     - sign-off
+     - +29.8
+     - 0
+     - +5.9
+     - 1
+     - 0
+     - 19,046.8
+     - 46,673
+   * - 115 w128, record
+     - development checkout
+     - sign-off
+     - +29.8
+     - 0
+     - +5.9
+     - 1
+     - 0
+     - 19,046.8
+     - 46,673
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1164,7 +1214,9 @@ figures with ideal clocks at SS. Run 45 is sign-off's slack, clocks,
 electrical and sdc checks alone. The overflow of runs 45, 47 and 48 is that
 left after global routing's last round, which the detailed router cleared
 (0 violations). Runs 38 to 43 were recorded with 0 there, but global routing
-of that layout ends with 6 tracks over, as run 48 shows. Run 49 is the IR
+of that layout ends with 6 tracks over, as run 48 shows. Runs 111 to 113 give the router's own slack after its routed ECO, and
+their overflow is that of global routing's last round (``runs/111_w128.rst``).
+Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
 runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
 engineering change 1 on the routed layouts of release 1.4
@@ -1296,3 +1348,8 @@ layer.
 worst setup path of each class of run 106, whose routed layout and
 placement by unit are ``doc/xei_square_layout.png`` and
 ``doc/xei_square_units.png``.
+``xei_w128_floorplan.png``, ``xei_w128_placed.png`` and
+``xei_w128_worst_paths.png`` are the floorplan, the placed layout and the
+worst setup path of each class of runs 112 and 115 (the same layout), whose
+routed layout and placement by unit are ``doc/xei_w128_layout.png`` and
+``doc/xei_w128_units.png``.

@@ -164,3 +164,18 @@ xei_square,setup_slack_ns,0.025252
 xei_square,synth_cells,40953
 xei_square,timed_endpoints,35216
 xei_square,wire_length_um,248648
+xei_w128,bench_cycles,7825
+xei_w128,bench_pass_cycles,2072
+xei_w128,cell_area_um2,6930.15
+xei_w128,core_area_um2,19046.8
+xei_w128,die_area_um2,20274.8
+xei_w128,excepted_endpoints,24
+xei_w128,exceptions,9
+xei_w128,hold_slack_ns,0.005896
+xei_w128,max_delays_ns,0.941
+xei_w128,period_ns,0.941
+xei_w128,power_mw,42.1224
+xei_w128,setup_slack_ns,0.029757
+xei_w128,synth_cells,42060
+xei_w128,timed_endpoints,34596
+xei_w128,wire_length_um,263221

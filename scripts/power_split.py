@@ -237,11 +237,16 @@ def write_config(config_path, windows_path, label):
         fail(f"unknown window {label}")
     start, stop = bounds[label]
 
+    # The feed points stand in an included file, so the window may need a
+    # [power] table of its own, which sign-off adds to the included one.
     text = Path(config_path).read_text()
-    if not re.search(r"^\[power\]$", text, re.MULTILINE) or re.search(r"^(from|to)_ns\b", text, re.MULTILINE):
-        fail(f"{config_path}: no [power] table, or a window already set")
+    if re.search(r"^(from|to)_ns\b", text, re.MULTILINE):
+        fail(f"{config_path}: a window is already set")
     window = f"[power]\n# window {label} of the workload run\nfrom_ns = {start:.3f}\nto_ns = {stop:.3f}"
-    print(re.sub(r"^\[power\]$", window, text, count=1, flags=re.MULTILINE), end="")
+    if re.search(r"^\[power\]$", text, re.MULTILINE):
+        print(re.sub(r"^\[power\]$", window, text, count=1, flags=re.MULTILINE), end="")
+    else:
+        print(text.rstrip("\n") + "\n\n" + window)
 
 
 def main():
