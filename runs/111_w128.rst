@@ -193,7 +193,40 @@ hold repair took 246 more cells, which together cost 0.5 points of
 utilization. The clock tree came out with 16 ps less skew at SS, since the
 SRAM clock pins stand level with each other 25 um above the core centre.
 
-6. Not run
+6. Power by unit
+================
+
+``make power-split`` ran sign-off's power check at TT on the workload's
+three windows and split the whole run by unit, on the final layout of the
+derivative (``make GRADE=xei_w128 power-split``, run 115's sign-off as the
+whole run) and of the grade's base (``make power-split``, with a power run
+of ``signoff/xei.toml`` on the base layout of release 1.4). In both the
+units add up to sign-off's figure, and the windows' energy to the whole
+run's within 0.2%. The whole run is listed below in mW. The lanes are the
+ten clusters, the rest the sequencer, normalizer, seed streamer, capture
+writer, register file, clock tree, divider and ports.
+
+=========================  ============  ============  ========
+Unit                       ``xei`` base  ``xei_w128``  Change
+=========================  ============  ============  ========
+SRAMs, Liberty             2.511         1.287         -1.224
+SRAMs, allowance           14.400        14.400        0
+SRAM wrappers              0.120         0.225         +0.105
+Lane clusters 0 to 9       21.386        21.595        +0.209
+Delay line                 1.363         0.998         -0.365
+The rest                   3.562         3.617         +0.055
+Sign-off ``power_mw``      43.342        42.122        -1.220
+=========================  ============  ============  ========
+
+The SRAM macros draw half, since four macros clock half as often as eight
+and leak half as much. The wrappers draw more, because their output
+registers now also take every waiting capture beat and coefficient half,
+while the capture writer drew 0.248 mW against 0.294 mW. The delay line
+lost 0.37 mW, and the lane clusters gained 0.21 mW on their longer wires.
+The fourth pass still holds clusters 2 to 9 at 0.48 mW (0.53 mW in the
+grade).
+
+7. Not run
 ==========
 
 The IR check at other positions of the bump array and the hold report by
