@@ -2134,7 +2134,9 @@ grade met with 30 ps and the square with 20 to 28 ps. The lead of the
 derivative is measured on its tree, and hold at the SRAM inputs is judged
 by sign-off at every corner. A lead below 20 ps costs hold buffers on the
 SRAM inputs, which ``make GRADE=xei_w128 check-hold-cells`` counts against
-the goal of 2,575.
+the goal of 2,575. On the released layout the SRAM inputs took 166 hold
+cells, against 8 in the grade, so the lead was not reached, and the block
+holds 544 hold cells in all (``runs/hold_w128.rst``).
 
 17.10 Goals
 -----------

@@ -226,11 +226,26 @@ lost 0.37 mW, and the lane clusters gained 0.21 mW on their longer wires.
 The fourth pass still holds clusters 2 to 9 at 0.48 mW (0.53 mW in the
 grade).
 
-7. Not run
+7. Hold repair cells by class
+=============================
+
+``make GRADE=xei_w128 hold-report`` classed the 544 hold repair cells of
+the final layout (``runs/hold_w128.rst`` and ``runs/hold_w128.png``, both
+written by it). Against the grade's release 1.3 (``runs/hold_release_1_3.rst``)
+the SRAM inputs take 166 cells against 8, and the capture input ports 214
+against 137. The SRAM branch thus clocks the 256 x 128 SRAMs too late for
+their 50 ps of hold at FF, as finding R77 warned: the lead of 20 ps that
+section 8 asks for is not reached, and hold repair makes it up at the SRAM
+inputs, within the goal of 2,575 cells. The other classes are near the
+grade's. Sign-off's extraction reads ``u_coef0.u_macro/wd_in[14]`` 4.82 ps
+worse than the router's, under the routed ECO's margin of 6 ps.
+
+8. Not run
 ==========
 
-The IR check at other positions of the bump array and the hold report by
-class were not run on the derivative. The cause of the extra buffering in
+The IR check at other positions of the bump array was not run on the
+derivative, and the SRAM branch of its clock tree was not changed to give
+the SRAMs their lead. The cause of the extra buffering in
 global placement was not analysed beyond its spread and the worst placed
 endpoints. The derivative was signed off from the development checkout in
 runs 114 and 115, and from a fresh clone in the release runs.
