@@ -77,7 +77,8 @@ with the start open in ``signoff/pending`` (Specification, section 17.8).
 ------------
 
 The sign-off runs of release 2.0 are listed below. Runs 111 to 115 are
-recorded in ``runs/111_w128.rst``.
+recorded in ``runs/111_w128.rst``, with the derivative's power by unit and
+hold repair cells by class.
 
 ======  ===================================================  ==============================================
 Run     Command                                              Result
@@ -90,7 +91,20 @@ Run     Command                                              Result
 114     ``signoff run signoff/xei_w128.toml --release`` on   Every check passed but ``faults`` (one planted
         run 112's layout, built again byte for byte          fault changed nothing) and ``record``
 115     ``signoff run signoff/xei_w128.toml --record``       SIGNOFF PASS, every own check passed
+116     ``make GRADE=xei_w128 signoff                        SIGNOFF PASS for ``xei_w128``, every own check
+        SIGNOFF_FLAGS=--release``, fresh clone of 3392f03    passed, layout equal to run 115's
+117     ``make signoff SIGNOFF_FLAGS=--release`` in a fresh  SIGNOFF PASS for ``xei`` and its ECO 1, ECO 2,
+        clone of 3392f03                                     spare and ECO 3 layouts, every own check passed
+118     ``make GRADE=xei_square signoff                      SIGNOFF PASS for ``xei_square``, every own
+        SIGNOFF_FLAGS=--release``, fresh clone of 3392f03    check passed
+119     ``make GRADE=xei_1250 signoff                        SIGNOFF PASS for the five levels of
+        SIGNOFF_FLAGS=--release``, fresh clone of 3392f03    ``xei_1250``, every own check passed
+120     ``.ci/run`` in a fresh clone of 3392f03              Passed in 18.1 minutes
 ======  ===================================================  ==============================================
+
+Release 2.0 is commit 3392f03. Runs 116 to 120 are recorded in
+``runs/116_release.rst``. Every released DEF of both grades and of the
+square derivative equals release 1.9's by MD5.
 
 
 2. Release 1.9

@@ -1193,6 +1193,56 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 46,673
+   * - 116 clean make signoff, w128
+     - 3392f03 (release 2.0)
+     - sign-off
+     - +29.8
+     - 0
+     - +5.9
+     - 1
+     - 0
+     - 19,046.8
+     - 46,673
+   * - 117 clean make signoff, 1062
+     - 3392f03 (release 2.0)
+     - sign-off
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 19,046.8
+     - 44,606
+   * - 118 clean make signoff, square
+     - 3392f03 (release 2.0)
+     - sign-off
+     - +25.3
+     - 0
+     - +5.5
+     - 1
+     - 0
+     - 19,073.0
+     - 44,427
+   * - 119 clean make signoff, 1250
+     - 3392f03 (release 2.0)
+     - sign-off
+     - +19.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,046.8
+     - 49,313
+   * - 120 CI
+     - 3392f03, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8 and 19,073.0
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1216,6 +1266,7 @@ left after global routing's last round, which the detailed router cleared
 (0 violations). Runs 38 to 43 were recorded with 0 there, but global routing
 of that layout ends with 6 tracks over, as run 48 shows. Runs 111 to 113 give the router's own slack after its routed ECO, and
 their overflow is that of global routing's last round (``runs/111_w128.rst``).
+Runs 116 to 120 release 2.0 from fresh clones (``runs/116_release.rst``).
 Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
 runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
