@@ -1,8 +1,8 @@
 # ==============================================================================
 # sim.mk : testbench runs, case files and the four-state check
 # ==============================================================================
-# Targets: sim (every run in Verilator), sim-RUN (one run), sim-tail (the
-# extra testbench), sim-4state and sim-4state-RUN (the same in poppy), cases,
+# Targets: sim (every run in Verilator), sim-RUN (one run), sim-tail and
+# sim-reset (extra testbenches), sim-4state and sim-4state-RUN (the same in poppy), cases,
 # xcheck and xcheck-bad.
 
 SIM_DIR        = build/sim$(GRADE:xei%=%)
@@ -78,6 +78,31 @@ sim-tail: $(SIM_TAIL)
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/tail_$$run.log | tail -1); \
 	    printf '%-16s %s\n' $$run "$${verdict:-NO VERDICT}"; \
 	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# Testbench of core resets against a running AXI port, with the runs that
+# sign-off takes from the grade's configuration
+RESET_FIELD    = python3 -c 'import sys, tomllib; b = [e for e in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"] if e["top"] == "xei_reset_tb"][0]; print(eval(sys.argv[1], {}, {"b": b}))'
+SIM_RESET_BENCH := $(shell $(RESET_FIELD) '" ".join(b["files"])')
+SIM_RESET_RUNS  := $(shell $(RESET_FIELD) '" ".join(a.split("=", 1)[1] for a in b["plusargs"])')
+SIM_RESET      = $(SIM_DIR)/obj_reset/Vxei_reset_tb
+
+.PHONY: sim-reset
+
+$(SIM_RESET): $(SIM_RTL) $(SIM_RESET_BENCH) $(SIM_MODELS)
+	$(SIM_VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -j $(SIM_THREADS) --top-module xei_reset_tb -Mdir $(SIM_DIR)/obj_reset -o Vxei_reset_tb \
+	    $(SIM_RESET_BENCH) $(SIM_MODELS) $(SIM_RTL) > $(SIM_DIR)/build_reset.log 2>&1 \
+	    || (tail -40 $(SIM_DIR)/build_reset.log; exit 1)
+
+sim-reset: $(SIM_RESET)
+	@failed=0; \
+	for run in $(SIM_RESET_RUNS); do \
+	    timeout $(SIM_TIMEOUT) $(SIM_RESET) +test=$$run +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/reset_$$run.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/reset_$$run.log | tail -1); \
+	    printf '%-16s %s\n' $$run "$${verdict:-NO VERDICT}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m 3 '^ERROR' $(SIM_DIR)/reset_$$run.log; }; \
 	done; \
 	exit $$failed
 

@@ -36,6 +36,12 @@ ROUTER_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # -hold_missed_only leaves such endpoints as they are.
 ECO_HOLD_OPTIONS = -hold_missed_only
 
+# Options of laypnr's repair_timing after the clock tree. By default it sizes
+# every cell for slack and area together (RSZ-9969), which upsized 1,326 cells
+# on paths that met for 16 failing endpoints in the 1.0625 GHz grade's first
+# layout of change 4. -few_cells changes the cells of failing paths alone.
+export CTS_REPAIR_OPTIONS = -few_cells
+
 # ROUTER_RUN SCRIPT, with arguments in the environment
 ROUTER_RUN     = $(ROUTER) -exit -no_init -threads $(THREADS)
 
