@@ -12,6 +12,11 @@ ECO_BEFORE_eco2 = eco1
 # Its patches apply to the sources of change 2.
 ECO_BEFORE_eco3 = eco2
 ECO_PATCH_NAMES = $(ECO_NAMES) eco3
+
+# Change 4 takes the core reset into the AXI side at an axi_clk edge and sets
+# the phase of axi_clk only at power-up. Its patches apply to the sources of
+# change 3, and every level is laid out anew from them.
+ECO_BEFORE_eco4 = eco3
 ECO_START_eco3  = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_spare
 
 ECO_NAME        = $(or $(ECO_SOURCE),eco1)
@@ -32,7 +37,8 @@ ECO_START       = $(or $(ECO_START_$(ECO_NAME)),$(if $(ECO_BEFORE),$(FLOW_BUILD)
 # testbench change leaves the patched RTL, and so the layout, as it is.
 # build/NAME/KIND.patched stamps the sources of change NAME.
 eco_origin      = $(if $(ECO_BEFORE_$(1)),build/$(ECO_BEFORE_$(1))/$(2),$(2))
-ECO_PATCHED     = $(foreach name,$(ECO_PATCH_NAMES),build/$(name)/rtl.patched build/$(name)/tb.patched)
+ECO_PATCHED     = $(foreach name,$(ECO_PATCH_NAMES),build/$(name)/rtl.patched build/$(name)/tb.patched) \
+                  build/eco4/rtl.patched build/eco4/tb.patched
 
 .SECONDEXPANSION:
 

@@ -2,7 +2,7 @@
 # xei_1250.toml : sign-off configuration of the 1.25 GHz grade
 # ============================================================================
 
-include = ["signoff/xei_1250.limits.toml", "signoff/xei_1250.power.toml"]
+include = ["signoff/xei_1250.limits.toml", "signoff/xei_1250.power.toml", "signoff/eco4_faults.toml"]
 design  = "design_1250.json"
 
 # ----------------------------------------------------------------------------
@@ -49,8 +49,8 @@ vars = { XEI_GRADE = "1250" }
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top      = "xei_tail_tb"
-files    = ["tb/xei_tb_pkg.sv", "tb/xei_tb_axi.sv", "tb/xei_tb_capture.sv", "tb/xei_tb_seed.sv",
-            "tb/xei_tail_tb.sv"]
+files    = ["build/eco4/tb/xei_tb_pkg.sv", "build/eco4/tb/xei_tb_axi.sv", "build/eco4/tb/xei_tb_capture.sv",
+            "build/eco4/tb/xei_tb_seed.sv", "build/eco4/tb/xei_tail_tb.sv"]
 plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
 
 # ----------------------------------------------------------------------------
@@ -62,17 +62,29 @@ plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=r
 # flops, so this bench is a test of the RTL alone, as extra benches are.
 [[extra_bench]]
 top      = "xei_mutant_tb"
-files    = ["tb/xei_tb_pkg.sv", "tb/xei_tb_axi.sv", "tb/xei_tb_capture.sv", "tb/xei_tb_seed.sv",
-            "tests/xei_mutant_tb.sv"]
+files    = ["build/eco4/tb/xei_tb_pkg.sv", "build/eco4/tb/xei_tb_axi.sv", "build/eco4/tb/xei_tb_capture.sv",
+            "build/eco4/tb/xei_tb_seed.sv", "tests/xei_mutant_tb.sv"]
 plusargs = ["+test=coef_window"]
+
+# ----------------------------------------------------------------------------
+# Testbench of core resets against a running AXI port
+# ----------------------------------------------------------------------------
+# Its master runs on a divider of its own, set in step at power-up, so a
+# moved axi_clk phase or a ready that falls between axi_clk edges shows as
+# a lost or doubled handshake.
+[[extra_bench]]
+top      = "xei_reset_tb"
+files    = ["tests/xei_reset_tb.sv"]
+plusargs = ["+test=reset_lengths", "+test=reset_points"]
 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axi_rst_n"]
-reason = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock"
+scheme   = "reset"
+from     = ["rst_n", "axi_rst_n"]
+gated_by = ["u_core_reset_axi_sync.data_sync*"]
+reason   = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock; the core's own synchronizer releases only once the AXI side has taken the core reset"
 
 # ----------------------------------------------------------------------------
 # Scan, inserted after synthesis
@@ -114,9 +126,9 @@ names  = ["seed_tap[0]", "seed_tap[1]"]
 # 14 um square pads. Each bump feeds the M9 straps of its rail under its pad
 # at points 2 um apart. One point for each bump read 4.6% of drop on VDD when
 # it stood 2.8 um off an M8 strap of its rail, against 1.4% on the crossing.
-# The points stand in signoff/xei_1250.power.toml, which every configuration
-# of the grade includes, and make power-sources writes it from the frozen
-# routed DEF. The committed copy must equal the one that the build writes.
+# The points stand in signoff/xei_1250.power.toml, which make power-sources writes
+# from the routed DEF. The committed copy must equal the one that the build
+# writes.
 [[rebuilt]]
 committed = "signoff/xei_1250.power.toml"
 built     = "build/flow_1250/xei_1250.power.toml"

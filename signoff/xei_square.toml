@@ -2,7 +2,7 @@
 # xei_square.toml : sign-off configuration of the square derivative
 # ============================================================================
 
-include = ["signoff/xei_square.limits.toml", "signoff/xei_square.power.toml", "signoff/eco3_faults.toml"]
+include = ["signoff/xei_square.limits.toml", "signoff/xei_square.power.toml", "signoff/eco4_faults.toml"]
 design  = "design_square.json"
 
 # ----------------------------------------------------------------------------
@@ -50,8 +50,8 @@ sdc  = ["constraints/xei_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top      = "xei_tail_tb"
-files    = ["build/eco3/tb/xei_tb_pkg.sv", "build/eco3/tb/xei_tb_axi.sv", "build/eco3/tb/xei_tb_capture.sv",
-            "build/eco3/tb/xei_tb_seed.sv", "build/eco3/tb/xei_tail_tb.sv"]
+files    = ["build/eco4/tb/xei_tb_pkg.sv", "build/eco4/tb/xei_tb_axi.sv", "build/eco4/tb/xei_tb_capture.sv",
+            "build/eco4/tb/xei_tb_seed.sv", "build/eco4/tb/xei_tail_tb.sv"]
 plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
 
 # ----------------------------------------------------------------------------
@@ -63,17 +63,29 @@ plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=r
 # flops, so this bench is a test of the RTL alone, as extra benches are.
 [[extra_bench]]
 top      = "xei_mutant_tb"
-files    = ["build/eco3/tb/xei_tb_pkg.sv", "build/eco3/tb/xei_tb_axi.sv", "build/eco3/tb/xei_tb_capture.sv", "build/eco3/tb/xei_tb_seed.sv",
+files    = ["build/eco4/tb/xei_tb_pkg.sv", "build/eco4/tb/xei_tb_axi.sv", "build/eco4/tb/xei_tb_capture.sv", "build/eco4/tb/xei_tb_seed.sv",
             "tests/xei_mutant_tb.sv"]
 plusargs = ["+test=coef_window"]
+
+# ----------------------------------------------------------------------------
+# Testbench of core resets against a running AXI port
+# ----------------------------------------------------------------------------
+# Its master runs on a divider of its own, set in step at power-up, so a
+# moved axi_clk phase or a ready that falls between axi_clk edges shows as
+# a lost or doubled handshake.
+[[extra_bench]]
+top      = "xei_reset_tb"
+files    = ["tests/xei_reset_tb.sv"]
+plusargs = ["+test=reset_lengths", "+test=reset_points"]
 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axi_rst_n"]
-reason = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock"
+scheme   = "reset"
+from     = ["rst_n", "axi_rst_n"]
+gated_by = ["u_core_reset_axi_sync.data_sync*"]
+reason   = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock; the core's own synchronizer releases only once the AXI side has taken the core reset"
 
 # ----------------------------------------------------------------------------
 # Scan, inserted after synthesis

@@ -53,8 +53,8 @@ vars = { XEI_SRAM = "fakeram_256x128" }
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top      = "xei_tail_tb"
-files    = ["build/eco3/tb/xei_tb_pkg.sv", "build/eco3/tb/xei_tb_axi.sv", "build/eco3/tb/xei_tb_capture.sv",
-            "build/eco3/tb/xei_tb_seed.sv", "build/eco3/tb/xei_tail_tb.sv"]
+files    = ["build/eco4/tb/xei_tb_pkg.sv", "build/eco4/tb/xei_tb_axi.sv", "build/eco4/tb/xei_tb_capture.sv",
+            "build/eco4/tb/xei_tb_seed.sv", "build/eco4/tb/xei_tail_tb.sv"]
 plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=replay_tail"]
 
 # ----------------------------------------------------------------------------
@@ -66,16 +66,27 @@ plusargs = ["+test=abort_tail", "+test=reset_tail", "+test=stall_tail", "+test=r
 # flops, so this bench is a test of the RTL alone, as extra benches are.
 [[extra_bench]]
 top      = "xei_mutant_tb"
-files    = ["build/eco3/tb/xei_tb_pkg.sv", "build/eco3/tb/xei_tb_axi.sv", "build/eco3/tb/xei_tb_capture.sv", "build/eco3/tb/xei_tb_seed.sv",
+files    = ["build/eco4/tb/xei_tb_pkg.sv", "build/eco4/tb/xei_tb_axi.sv", "build/eco4/tb/xei_tb_capture.sv", "build/eco4/tb/xei_tb_seed.sv",
             "tests/xei_mutant_tb.sv"]
 plusargs = ["+test=coef_window"]
+
+# ----------------------------------------------------------------------------
+# Testbench of core resets against a running AXI port
+# ----------------------------------------------------------------------------
+# Its master runs on a divider of its own, set in step at power-up, so a
+# moved axi_clk phase or a ready that falls between axi_clk edges shows as
+# a lost or doubled handshake.
+[[extra_bench]]
+top      = "xei_reset_tb"
+files    = ["tests/xei_reset_tb.sv"]
+plusargs = ["+test=reset_lengths", "+test=reset_points"]
 
 # ----------------------------------------------------------------------------
 # Testbench of the derivative's write, read and replay schedules
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top      = "xei_w128_tb"
-files    = ["build/eco3/tb/xei_tb_pkg.sv", "build/eco3/tb/xei_tb_axi.sv", "build/eco3/tb/xei_tb_capture.sv", "build/eco3/tb/xei_tb_seed.sv",
+files    = ["build/eco4/tb/xei_tb_pkg.sv", "build/eco4/tb/xei_tb_axi.sv", "build/eco4/tb/xei_tb_capture.sv", "build/eco4/tb/xei_tb_seed.sv",
             "tests/xei_w128_tb.sv"]
 plusargs = ["+test=capture_gather", "+test=gather_backpressure", "+test=gather_abort", "+test=replay_parts",
             "+test=window_parts"]
@@ -84,9 +95,10 @@ plusargs = ["+test=capture_gather", "+test=gather_backpressure", "+test=gather_a
 # Resets
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axi_rst_n"]
-reason = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock"
+scheme   = "reset"
+from     = ["rst_n", "axi_rst_n"]
+gated_by = ["u_core_reset_axi_sync.data_sync*"]
+reason   = "asynchronous assertion at the pins, released by a two-stage synchronizer on each clock; the core's own synchronizer releases only once the AXI side has taken the core reset"
 
 # ----------------------------------------------------------------------------
 # Scan, inserted after synthesis

@@ -54,6 +54,8 @@ module xei #(
 
   // Clocks and resets
   logic                  core_rst_n;
+  logic                  core_rst_n_clk;
+  logic                  axi_rst_n_clk;
   logic                  axi_clk;
   logic                  axi_domain_rst_n;
   logic                  core_rst_n_axi;
@@ -162,7 +164,7 @@ module xei #(
   xei_reset_sync u_core_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_rst_n_clk)
   );
 
   xei_reset_sync u_axi_reset_sync (
@@ -171,21 +173,38 @@ module xei #(
     .rst_n_sync (axi_domain_rst_n)
   );
 
-  // The core reset also closes the AXI port, on the port's own clock
-  xei_reset_sync u_core_reset_axi_sync (
-    .clk        (axi_clk),
+  xei_reset_sync u_axi_reset_clk_sync (
+    .clk        (clk),
+    .rst_n      (axi_rst_n),
+    .rst_n_sync (axi_rst_n_clk)
+  );
+
+  // The core reset reaches the AXI side at an axi_clk edge, so that the
+  // readies and every other AXI output change only on that clock. The core
+  // leaves its reset only after the AXI side has, so a command taken on the
+  // edges before the readies fall finds the core in reset.
+  xei_synchronizer u_core_reset_axi_sync (
+    .clk       (axi_clk),
+    .data      (core_rst_n_clk),
+    .data_sync (core_rst_n_axi)
+  );
+
+  xei_reset_sync_held u_core_reset_held_sync (
+    .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_rst_n_axi)
+    .hold_n     (core_rst_n_axi),
+    .rst_n_sync (core_rst_n)
   );
 
   // AXI clock
   xei_clock_divider u_clock_divider (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
-    .axi_clk   (axi_clk),
-    .phase     (phase),
-    .axi_phase (axi_phase)
+    .clk        (clk),
+    .core_rst_n (core_rst_n_clk),
+    .axi_rst_n  (axi_rst_n_clk),
+    .scan_mode  (scan_mode),
+    .axi_clk    (axi_clk),
+    .phase      (phase),
+    .axi_phase  (axi_phase)
   );
 
   // Register file
