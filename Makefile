@@ -8,14 +8,14 @@
 # Speed grade
 # ==============================================================================
 
-# GRADE=xei_1250 builds the 1.25 GHz grade in a build folder and flow variant
-# of its own. Its core is the frozen outline of the 1.0625 GHz grade, so that
-# either grade fits the same place in the PHY. GRADE=xei_square builds the
-# square derivative of release 1.8's function at 1.0625 GHz, from the sources
-# of engineering change 3, and GRADE=xei_w128 the wide-word derivative of the
-# same function in the 1.0625 GHz grade's outline, with four 256 x 128 SRAMs.
-# Each grade's design file gives its outline, SRAM slots and spare plan under
-# floorplan.
+# Every level is laid out from the sources of engineering change 4, which
+# make patches into build/eco4. GRADE=xei_1250 builds the 1.25 GHz grade in a
+# build folder and flow variant of its own, in the frozen outline of the
+# 1.0625 GHz grade, so that either grade fits the same place in the PHY.
+# GRADE=xei_square builds the square derivative at 1.0625 GHz, and
+# GRADE=xei_w128 the wide-word derivative in the 1.0625 GHz grade's outline,
+# with four 256 x 128 SRAMs and units of its own from w128/rtl. Each grade's
+# design file gives its outline, SRAM slots and spare plan under floorplan.
 GRADE         ?= xei
 
 ifeq ($(GRADE),xei)
@@ -76,29 +76,14 @@ VIEWS_VARIANT  = views
 BASE_VARIANT  := $(FLOW_VARIANT)
 
 # ==============================================================================
-# Engineering change
+# Engineering changes
 # ==============================================================================
 
-# ECO=eco1 or ECO=eco2 points the views, checks and sign-off at that change's
-# layout of the grade, which eco/eco.mk builds from the routed database before
-# it. ECO=spare points them at the spare layout of eco/spare.mk, which keeps
-# the sources of engineering change 2, and ECO=eco3 at the change that
-# eco/eco3.mk makes from its spares. The frozen layout's stages stay as they
-# are.
-ECO           ?=
-ECO_SOURCE     = $(if $(filter spare,$(ECO)),eco2,$(ECO))
-
+# The ECO and spare layouts of releases 1.5 to 2.0 were made on the routed
+# databases of the frozen RTL. Their scripts in eco/ run at the commit of
+# release 2.0's records (Release Notes, section 13).
 ifneq ($(ECO),)
-FLOW_VARIANT  := $(BASE_VARIANT)_$(ECO)
-SIGNOFF_CONFIG = signoff/$(GRADE)_$(ECO).toml
-SIGNOFF_OUT    = build/signoff/$(GRADE)_$(ECO)
-VIEW           = $(GRADE)_$(ECO)
-VIEWS_VARIANT  = views_$(ECO)
-DESIGN_FILE    = eco/$(GRADE)_$(ECO_SOURCE).json
-CHECKS_DIR    := $(CHECKS_DIR)_$(ECO)
-FLOORPLAN_DEF  = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/placed.def
-EQUIV_DB       = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)/6_final.odb
-EQUIV_SYNTH    = $(FLOW_BUILD)/$(ECO_SOURCE)/synth
+$(error ECO layouts are built at commit c56ebf2 of release 2.0)
 endif
 
 include tools/tools.mk
@@ -106,6 +91,10 @@ include tools/sim.mk
 
 SHELL          = /bin/bash
 .SHELLFLAGS    = -o pipefail -c
+
+# A stage that fails part-way leaves no database that a later make takes as
+# done (the route stage writes 5_route.odb before its repair and spares).
+.DELETE_ON_ERROR:
 
 THREADS        = 8
 FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/xei/$(FLOW_VARIANT)
@@ -139,18 +128,12 @@ all: gds
 # Synthesis
 # ==============================================================================
 
-# An ECO build has none of these stages: it starts from the frozen routed
-# database, so nothing here may run in its flow variant.
-ifeq ($(ECO),)
-
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-# The derivatives are synthesized from the sources of engineering change 3,
-# which eco/eco.mk patches into build/eco3, the wide-word one with its own
-# units from w128/rtl in place of the units that it changes.
-ifneq ($(filter xei_square xei_w128,$(GRADE)),)
-$(filter build/eco3/%,$(RTL_FILES)): build/eco3/rtl.patched ;
-endif
+# The sources of engineering change 4, which eco/eco.mk patches into
+# build/eco4, the wide-word derivative with its own units from w128/rtl in
+# place of the units that it changes
+$(filter build/eco4/%,$(RTL_FILES)): build/eco4/rtl.patched ;
 
 $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)
 	mkdir -p $(SYNTH_DIR)
@@ -195,16 +178,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_build.tcl flow/c
                            flow/scan_procs.tcl
 	$(FLOW) do-cts
 
-endif
-
 route: $(FLOW_RESULTS)/5_route.odb
 
-ifeq ($(ECO),)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl $(ROUTE_SPARE_INPUTS)
 	$(FLOW) do-route
 	$(MAKE) route-eco
-	$(if $(ROUTE_SPARES),$(MAKE) route-spares)
-endif
+	$(MAKE) route-spares
 
 # Timing repair of the routed design on extracted wires, once for each mode,
 # from the routed and filled database that the stock route stage leaves. The
@@ -224,12 +203,12 @@ route-eco:
 	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
 
-# The derivatives place their spare groups in the routed and repaired
-# layout, as the spare layouts of the grades do, on the tiles of their design
-# file, and route their tie nets. Their route stage ends there.
-ROUTE_SPARES       = $(filter xei_square xei_w128,$(GRADE))
-ROUTE_ECO_OUTPUT   = $(if $(ROUTE_SPARES),5_4_eco_func,5_route)
-ROUTE_SPARE_INPUTS = $(if $(ROUTE_SPARES),flow/spare_plan.py flow/spare_insert.tcl $(FLOORPLAN_DIR)/spares.txt)
+# Every level places its spare groups in the routed and repaired layout, on
+# the tiles of its design file, and routes their tie nets. The route stage
+# ends there.
+ROUTE_SPARES       = $(GRADE)
+ROUTE_ECO_OUTPUT   = 5_4_eco_func
+ROUTE_SPARE_INPUTS = flow/spare_plan.py flow/spare_insert.tcl $(FLOORPLAN_DIR)/spares.txt
 ROUTE_SPARE_DIR    = $(FLOW_BUILD)/spare
 
 .PHONY: route-spares
@@ -353,39 +332,29 @@ clean-flow:
 # DEF of the placed design, which sign-off and the floorplan check read
 placed-def: $(FLOW_BUILD)/placed.def
 
-ifeq ($(ECO),)
 $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 	DESIGN_DB=$< DEF_OUT=$@ $(ROUTER_RUN) flow/write_def.tcl
-endif
 
 # Continuous integration: the testbench, its mutants and coverage in sign-off,
-# the testbench at the 1.25 GHz grade's clock, the patched RTL and testbench
-# of engineering change 3 at both clocks, the four-state reset check,
-# the committed timing models' arcs, then the flow of each grade through
-# placement and its checks. The design and testbench checks of engineering
-# changes 1 and 2 left CI with releases 1.6 and 1.8 to keep it within 20
-# minutes. The patches of change 3 apply on top of theirs, and make signoff
-# runs them all. The square derivative runs on the sources of change 3,
-# whose testbench CI runs already, so only its design file and its flow
-# through placement are added. The wide-word derivative gets the same, to
-# keep CI within 20 minutes. Its testbenches run in make signoff.
+# the testbench at the 1.25 GHz grade's clock and with the wide-word
+# derivative's own units, the four-state reset check, the committed timing
+# models' arcs, then the flow of each level through placement and its
+# checks. The square derivative has the sources and testbench of the
+# 1.0625 GHz grade, so only its design file is added.
 CI_CHECKS      = lock,design,bench,mutants,coverage
-CI_CHECKS_1250 = lock,design,bench
+CI_CHECKS_MORE = lock,design,bench
 
-ci:
+ci: build/eco4/rtl.patched build/eco4/tb.patched
 	signoff run signoff/xei.toml --only $(CI_CHECKS) --out build/signoff_ci
-	signoff run signoff/xei_1250.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250
-	$(MAKE) --no-print-directory ECO=eco3 eco-sources
-	signoff run signoff/xei_eco3.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_eco3
-	signoff run signoff/xei_1250_eco3.toml --only $(CI_CHECKS_1250) --out build/signoff_ci_1250_eco3
+	signoff run signoff/xei_1250.toml --only $(CI_CHECKS_MORE) --out build/signoff_ci_1250
+	signoff run signoff/xei_w128.toml --only $(CI_CHECKS_MORE) --out build/signoff_ci_w128
+	signoff run signoff/xei_square.toml --only lock,design --out build/signoff_ci_square
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory check-liberty-arcs \
 	    LIBERTY_VIEWS="$(foreach view,xei xei_1250,$(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(view)_$(corner).lib))"
 	$(MAKE) --no-print-directory ci-flow GRADE=xei
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_1250
-	signoff run signoff/xei_square.toml --only lock,design --out build/signoff_ci_square
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_square
-	signoff run signoff/xei_w128.toml --only lock,design --out build/signoff_ci_w128
 	$(MAKE) --no-print-directory ci-flow GRADE=xei_w128
 
 # Through placement, then the checks that CI holds the placed design to
@@ -488,18 +457,16 @@ unit-image: $(FLOW_RESULTS)/6_final.def
 # Sign-off
 # ==============================================================================
 
-# Supply feed points of the grade, which the sign-off configuration of its
-# frozen layout and of each ECO include, so that every level of a grade is fed
-# alike. They are written from the frozen routed DEF, whose grid no ECO
-# changes. make power-sources copies them into signoff/, and sign-off holds
-# the committed file to the built one.
+# Supply feed points of the level, written from its routed DEF. make
+# power-sources copies them into signoff/, and sign-off holds the committed
+# file to the built one.
 POWER_SOURCES  = signoff/$(GRADE).power.toml
 POWER_BUILT    = $(FLOW_BUILD)/$(GRADE).power.toml
 
 $(POWER_BUILT): $(BASE_RESULTS)/6_final.def scripts/power_sources.py
 	{ printf '%s\n' '# $(RULE)' '# $(GRADE).power.toml : supply feed points of the $(GRADE) grade' '# $(RULE)' \
 	      '# Generated by make power-sources with scripts/power_sources.py from the' \
-	      '# frozen routed DEF of the grade. Do not edit.' ''; \
+	      '# routed DEF of the level. Do not edit.' ''; \
 	  python3 scripts/power_sources.py $<; } > $@
 
 .PHONY: power-sources
@@ -513,25 +480,18 @@ RULE           = ===============================================================
 # the project's own checks, which cover what sign-off does not measure. Every
 # check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-scan-shift power-srams \
-             check-handoff-sdc check-liberty-arcs check-floorplan xcheck check-hold-cells $(if $(ROUTE_SPARES),check-spares) \
-             $(if $(filter xei_w128,$(GRADE)),check-abstract)
+             check-handoff-sdc check-liberty-arcs check-floorplan xcheck check-hold-cells check-spares \
+             $(if $(filter xei_1250 xei_w128,$(GRADE)),check-abstract)
 
-# Without ECO= the frozen layout of the grade is signed off first, then each
-# ECO, the spare layout and the change made from its spares in turn. SIGNOFF_FLAGS=--release passes the release
-# bars to the command.
+# SIGNOFF_FLAGS=--release passes the release bars to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: $(if $(ROUTE_SPARES),build/eco3/rtl.patched build/eco3/tb.patched) gds views $(POWER_BUILT) \
-         $(if $(ECO),,placed-def)
+signoff: build/eco4/rtl.patched build/eco4/tb.patched gds views $(POWER_BUILT) placed-def
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(if $(ECO)$(ROUTE_SPARES),,$(MAKE) --no-print-directory eco3 || status=1; \
-	for name in $(ECO_NAMES) spare eco3; do \
-	    $(MAKE) --no-print-directory ECO=$$name signoff || status=1; \
-	done;) \
 	exit $$status
 
 # IR drop with the bump array moved by one strap pitch of its rail in x and y,
@@ -567,5 +527,3 @@ ir-table:
 -include scripts/checks.mk
 -include eco/eco.mk
 -include eco/spare.mk
--include eco/spare_replay.mk
--include eco/eco3.mk

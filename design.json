@@ -1,19 +1,21 @@
 {
   "top": "xei",
   "files": [
-    "rtl/xei_reset_sync.sv",
-    "rtl/xei_clock_gate.sv",
-    "rtl/xei_clock_divider.sv",
-    "rtl/xei_sram_256x64.sv",
-    "rtl/xei_capture_writer.sv",
-    "rtl/xei_pass_sequencer.sv",
-    "rtl/xei_delay_line.sv",
-    "rtl/xei_lane.sv",
-    "rtl/xei_lane_cluster.sv",
-    "rtl/xei_normalizer.sv",
-    "rtl/xei_seed_streamer.sv",
-    "rtl/xei_axi_regs.sv",
-    "rtl/xei.sv"
+    "build/eco4/rtl/xei_reset_sync.sv",
+    "build/eco4/rtl/xei_reset_sync_held.sv",
+    "build/eco4/rtl/xei_synchronizer.sv",
+    "build/eco4/rtl/xei_clock_gate.sv",
+    "build/eco4/rtl/xei_clock_divider.sv",
+    "build/eco4/rtl/xei_sram_256x64.sv",
+    "build/eco4/rtl/xei_capture_writer.sv",
+    "build/eco4/rtl/xei_pass_sequencer.sv",
+    "build/eco4/rtl/xei_delay_line.sv",
+    "build/eco4/rtl/xei_lane.sv",
+    "build/eco4/rtl/xei_lane_cluster.sv",
+    "build/eco4/rtl/xei_normalizer.sv",
+    "build/eco4/rtl/xei_seed_streamer.sv",
+    "build/eco4/rtl/xei_axi_regs.sv",
+    "build/eco4/rtl/xei.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
@@ -22,11 +24,11 @@
   "bench": {
     "top": "xei_tb",
     "files": [
-      "tb/xei_tb_pkg.sv",
-      "tb/xei_tb_axi.sv",
-      "tb/xei_tb_capture.sv",
-      "tb/xei_tb_seed.sv",
-      "tb/xei_tb.sv"
+      "build/eco4/tb/xei_tb_pkg.sv",
+      "build/eco4/tb/xei_tb_axi.sv",
+      "build/eco4/tb/xei_tb_capture.sv",
+      "build/eco4/tb/xei_tb_seed.sv",
+      "build/eco4/tb/xei_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
@@ -43,7 +45,8 @@
       "+test=abort",
       "+test=normalizer",
       "+test=back_to_back",
-      "+test=command_edges"
+      "+test=command_edges",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",
@@ -51,9 +54,10 @@
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "floorplan": {
-    "aspect": 1.4,
-    "utilization": 0.54,
-    "spares": {"tiles": [10, 7], "share": 1.51, "utilization_most": 57}
+    "core": [163.296, 116.64],
+    "start_utilization": [0.535, 0.545],
+    "final_utilization_most": 0.57,
+    "spares": {"tiles": [10, 7], "share": 1.52, "utilization_most": 57.5}
   },
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/xei_func.sdc"]},
   "goal": {"figure": "bench_pass_cycles", "claimed": null},

@@ -25,8 +25,8 @@ SPARE_PLAN_ARGS  = --tiles $(call floorplan_field,["spares"]["tiles"]) \
 
 spare-plan: $(SPARE_PLAN)
 
-# The derivatives plan their spares in their own route stage.
-ifeq ($(filter xei_square xei_w128,$(GRADE)),)
+# Levels that plan their spares in their own route stage skip this rule.
+ifeq ($(ROUTE_SPARES),)
 $(SPARE_PLAN): $(SPARE_START)/6_final.def flow/spare_plan.py scripts/layout_reader.py scripts/check_floorplan.py \
                eco/spare.mk
 	python3 flow/spare_plan.py $< $(SPARE_DIR) $(LEFS) $(SPARE_PLAN_ARGS)
@@ -75,9 +75,9 @@ SPARE_CHECK_PATCH   =
 SPARE_CHECK_PLAN    = $(SPARE_PLAN)
 SPARE_CHECK_BEFORE  = $(SPARE_CHECK_START)/6_final.v
 
-# The derivatives' spares are placed in their own route stage, after the
+# Spares placed in the route stage of the level, after the
 # repair of the routed layout, which is the start.
-ifneq ($(filter xei_square xei_w128,$(GRADE)),)
+ifneq ($(ROUTE_SPARES),)
 SPARE_CHECK_RESULTS = $(FLOW_RESULTS)
 SPARE_CHECK_PLAN    = $(ROUTE_SPARE_DIR)/spare_plan.tsv
 SPARE_CHECK_BEFORE  = $(ROUTE_SPARE_DIR)/5_4_eco_func.v

@@ -103,7 +103,8 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
-repair_timing_helper
+set options [expr {[info exists ::env(CTS_REPAIR_OPTIONS)] ? $::env(CTS_REPAIR_OPTIONS) : ""}]
+repair_timing_helper {*}$options
 detailed_placement
 check_placement -verbose
 

@@ -120,7 +120,8 @@ def main():
             continue
         cell_area += width * height
         match = re.match(r"DFFHQNx(\d)_(ASAP7_75t_\w+)$", cell)
-        if match and "reset_sync" not in name:
+        # The reset synchronizers stay plain, as the scan swap leaves them
+        if match and not re.match(r"u_\w*reset\w*_sync\.", name):
             scan_width, scan_height = sizes[f"SDFHx{match.group(1)}_{match.group(2)}"]
             scan_area += scan_width * scan_height - width * height
 
