@@ -158,6 +158,19 @@ test enable during a window read and during a live pass, random start
 states, the south pins and the clock root below the SRAM columns, and the
 areas and utilization. The review found R80 to R83.
 
+Release 2.1 takes the core reset into the AXI side at an ``axi_clk`` edge,
+holds the core in reset until the AXI side has left it, and sets the phase of
+``axi_clk`` only while both resets are asserted (Specification, section
+5.2). The change was reviewed on its sections of the specification, the
+interface specification and the integration notes and on its RTL, before
+any layout was kept. The cases worked through were core resets of one to
+eight cycles from either ``clk`` cycle of an ``axi_clk`` cycle with a read,
+a write, a START and a window read offered around them, a fall of ``rst_n``
+in each cycle of a pending window read, the continuity of the core's reset
+for short pulses, power-up from unknown states with either reset released
+first, resets that overlap after power-up, scan, and the timing of the
+synchronizers. The review found R84 to R90.
+
 2. Findings
 ===========
 
@@ -1025,6 +1038,77 @@ recorded in ``runs/``.
      - low
      - Section 17.8 gives 30.6 um.
      - Specification, section 17.8.
+   * - R84
+     - The core's synchronizer released when ``hold_n`` was high at its
+       second stage, and ``hold_n`` still held its value from before the
+       reset. After a reset of one cycle, or of two that falls just after an
+       ``axi_clk`` edge, the core ran for one or two edges between two reset
+       periods and took a START accepted on the edge before the readies fell,
+       which the next reset period then cut.
+     - high
+     - The first stage sets only once ``hold_n`` has been low since the
+       reset began (``xei_reset_sync_held``), so the core's reset is one
+       period that ends when the AXI side has left its own.
+     - The core reset stays one period for every length of one to eight
+       cycles in either alignment (run record 121, section 2), and
+       ``make sim-reset`` (``reset_lengths``, STATUS idle after every START
+       around a reset).
+   * - R85
+     - The phase is set whenever both synchronizer outputs are low. An AXI
+       reset inside a core reset, or the reverse, therefore moves
+       ``axi_clk`` after power-up, and a master on its own divider falls out
+       of step, although the notes called both resets free at any time.
+     - high
+     - Interface section 3.1 and Integration Notes, sections 5 and 6, state
+       that both resets asserted together set the phase again, and that a
+       master on its own divider must then take it from ``axi_phase`` again.
+       A reset of one domain alone, which does not meet the other, never
+       moves it.
+     - ``make sim-reset`` (``reset_lengths`` runs AXI resets alone between
+       core resets and checks the phase throughout).
+   * - R86
+     - The table said that no transfer is accepted from the second
+       ``axi_clk`` edge after ``rst_n`` falls. A START written on that edge
+       was accepted with OKAY. The readies fall on that edge, so transfers
+       are accepted on the first two edges and none after.
+     - low
+     - Interface section 3.2 says so and gives the outcome of the transfers
+       on those two edges.
+     - ``make sim-reset`` (``reset_points``, a START on the edge before and
+       after each fall of ``rst_n``).
+   * - R87
+     - The first divided ``axi_clk`` edge after a release lies a fixed number
+       of ``clk`` edges after it only if the release meets the
+       synchronizer's setup. The reset pins have a delay bound but no
+       recovery check, so in silicon it can come one edge later.
+     - low
+     - Interface section 3.1 gives the edge in simulation and one later, and
+       the integration notes require a master's divider to be set from
+       ``axi_phase``.
+     - Interface Specification, section 3.1.
+   * - R88
+     - A scan test leaves pattern data in the divider, and the phase is set
+       again only when both resets are asserted together.
+     - low
+     - Integration Notes, section 7, require both resets together after a
+       scan test. The chain lengths are read again from the new layouts.
+     - Integration Notes, section 7, and ``make check-scan-shift``.
+   * - R89
+     - ``flow/floorplan.py`` left a flop out of the scan swap's area only if
+       its name held ``reset_sync``, so the two plain flops of
+       ``u_core_reset_axi_sync`` were counted as scan flops.
+     - low
+     - The script uses the scan swap's own pattern of the synchronizer
+       names.
+     - The floorplan log of each level (scan swap area).
+   * - R90
+     - The divider's ``started`` flop sampled the meeting of two
+       asynchronously asserted synchronizer outputs, and its output reaches
+       the enable of the ``axi_clk`` gate through one flop.
+     - low
+     - The meeting passes two flops (``both_released`` and ``started``)
+       before it reaches the gate's enable.
+     - ``make sim-reset`` and ``make xcheck``.
 
 3. Testbench checks of release 1.2
 ==================================

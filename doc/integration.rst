@@ -14,9 +14,12 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-2.0 of the notes, for release 2.0 of the block, which adds the wide-word
-derivative ``xei_w128`` of section 10. Release 1.9 added the square
-derivative ``xei_square`` of section 9.
+2.1 of the notes, for release 2.1 of the block, which takes the core reset
+into the AXI side at an ``axi_clk`` edge and sets the phase of ``axi_clk``
+only while both resets are asserted (sections 5 and 6). Every level of
+release 2.1 is laid out anew. Release 2.0 added the wide-word derivative
+``xei_w128`` of section 10, and release 1.9 the square derivative
+``xei_square`` of section 9.
 
 The block comes in two speed grades, listed below. Both have the same
 function, ports, pin positions, outline, supply pins and bump rule, so
@@ -30,17 +33,29 @@ Grade                      ``xei``                       ``xei_1250``
 =========================  ============================  ============================
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
-Views of release 1.8       ``handoff/xei_eco3*``         ``handoff/xei_1250_eco3*``
-Layout of the views        run 100 (ECO 3)               run 101 (ECO 3)
-Setup slack, SS            +24.5 ps                      +19.4 ps
-Hold slack, FF             +5.4 ps                       +6.2 ps
-Power, TT, workload        43.35 mW                      51.41 mW
-Spare cells, used          918 in 54 groups, 11          1,598 in 94 groups, 14
-Views of release 1.7       ``handoff/xei_spare*``        ``handoff/xei_1250_spare*``
-Views of release 1.6       ``handoff/xei_eco2*``         ``handoff/xei_1250_eco2*``
-Views of release 1.5       ``handoff/xei_eco1*``         ``handoff/xei_1250_eco1*``
-Views of release 1.4       ``handoff/xei*``              ``handoff/xei_1250*``
+Views of release 2.1       ``handoff/xei*``              ``handoff/xei_1250*``
+Layout of the views        run 134, not signed off       run 135
+Setup slack, SS            +15.3 ps                      +45.8 ps
+Hold slack, FF             +1.95 ps                      +2.85 ps
+Power, TT, workload        43.74 mW                      51.41 mW
+Spare cells                935 in 55 groups, none used   1,564 in 92 groups, none used
 =========================  ============================  ============================
+
+Release 2.1 takes the core reset into the AXI side at an ``axi_clk`` edge, so
+that the readies fall on the second ``axi_clk`` edge after ``rst_n`` falls
+and no AXI output changes between ``axi_clk`` edges while ``axi_rst_n`` is
+high. The core leaves its reset only after the AXI side has, and the phase of
+``axi_clk`` is set only while both resets are asserted (Interface
+Specification, sections 3.1 and 3.2). No register, field, port, pin, clock,
+budget or ID changes. The change needs new flops, so every level is laid out
+anew from its RTL (engineering change 4), with the spares placed by its own
+route stage (section 8). The abstract of each level keeps the die and every
+pin of release 2.0, and the views, GDS, netlist and SPEF of a level go
+together. The 1.0625 GHz grade stands at 57.19% of utilization with its
+spares, against the specification's 57%, and is not signed off (README,
+section 3). The views of releases 1.4 to 2.0 are no longer in ``handoff/``.
+Each stands at the commit of its release (README, section 2), with the
+layouts that ``make`` builds there.
 
 Release 1.8 keeps ``STATUS.saturated`` through a REPLAY: the flag is
 cleared only when the core takes a START, and by a core reset. ID reads
@@ -56,8 +71,7 @@ under new V1 vias. The base layers, M6 to M9 and the vias V5 to V8 are
 identical to release 1.7's, and so is the abstract of each grade, byte for
 byte. A top of release 1.8 uses ``handoff/xei_eco3*`` or
 ``handoff/xei_1250_eco3*`` together with the GDS, netlist and SPEF of the
-same grade's ECO 3 layout (``make ECO=eco3 views``). The views of releases
-1.7 to 1.4 stay in ``handoff/`` for tops that keep those releases.
+same grade's ECO 3 layout (``make ECO=eco3 views`` at its commit).
 
 Release 1.7 places spare cells in each grade's layout of release 1.6 for a
 later change in metal layers alone (section 8). The function, registers,
@@ -69,8 +83,7 @@ wires the router moved (67, and 135 in the 1.25 GHz grade) run on M1 to M7,
 and M8, M9 and the vias V7 and V8 are unchanged. A top of release 1.7 uses
 ``handoff/xei_spare*`` or ``handoff/xei_1250_spare*`` together with the
 GDS, netlist and SPEF of the same grade's spare layout (``make ECO=spare
-views``). The views of releases 1.6, 1.5 and 1.4 stay in ``handoff/`` for
-tops that keep those releases.
+views`` at its commit).
 
 Release 1.6 sets ``STATUS.saturated`` exactly when a coefficient's rounded
 value leaves 16 bits (Interface Specification, section 6.7). Release 1.5 also
@@ -86,8 +99,7 @@ again (182 and 217) run on M1 to M7 and the vias V1 to V6 between them. M8,
 M9 and the vias V7 and V8, the supply mesh, are unchanged. A top of release
 1.6 uses ``handoff/xei_eco2*`` or ``handoff/xei_1250_eco2*`` together with
 the GDS, netlist and SPEF of the same grade after ECO 2 (``make ECO=eco2
-views``), and none of the views of releases 1.5 and 1.4, which stay in
-``handoff/`` for tops that keep those releases.
+views`` at its commit), and none of the views of releases 1.5 and 1.4.
 
 Release 1.5 adds ``STATUS.saturated`` (bit 5 of the STATUS register at
 0x0010), which reads 1 once a coefficient has been clipped by the normalizer
@@ -103,8 +115,7 @@ again. The nets that it routed again (157 and 138) run on M1 to M7 and the
 vias V1 to V6 between them. M8, M9 and the vias V7 and V8, the supply mesh,
 are unchanged. A top of release 1.5 uses ``handoff/xei_eco1*`` or
 ``handoff/xei_1250_eco1*`` together with the GDS, netlist and SPEF of the
-same ECO'd grade, and none of the release 1.4 views, which stay in
-``handoff/`` for tops that keep release 1.4.
+same ECO'd grade, and none of the release 1.4 views.
 
 Release 1.4 adds the 1.25 GHz grade and leaves the 1.0625 GHz grade's
 netlist and layout as in release 1.3. Its views are those of release 1.3,
@@ -149,15 +160,11 @@ mean register arrival at SS, inside the block only.
 Each grade is handed off as the views below. ``make views`` writes those of
 the 1.0625 GHz grade into ``build/flow/views``, and ``make GRADE=xei_1250
 views`` those of the 1.25 GHz grade into ``build/flow_1250/views``, with
-``xei_1250`` in place of ``xei`` in every file name. The views of release
-1.5 and 1.6, after each ECO, are written by ``make ECO=eco1 views`` and
-``make ECO=eco2 views`` into ``build/flow/views_eco1`` and
-``build/flow/views_eco2`` as ``xei_eco1*`` and ``xei_eco2*``, and with
-``GRADE=xei_1250`` into ``build/flow_1250`` as ``xei_1250_eco1*`` and
-``xei_1250_eco2*``. Those of release 1.7 are written by ``make ECO=spare
-views`` as ``xei_spare*`` and ``xei_1250_spare*``, and their netlists hold
-the spares. Those of release 1.8 are written by ``make ECO=eco3 views`` as
-``xei_eco3*`` and ``xei_1250_eco3*``.
+``xei_1250`` in place of ``xei`` in every file name, and with
+``GRADE=xei_square`` and ``GRADE=xei_w128`` those of the derivatives. The
+views of the ECO and spare layouts of releases 1.5 to 2.0 were written by
+``make ECO=eco1``, ``eco2``, ``spare`` or ``eco3`` ``views`` at their
+commits.
 The macro of every abstract is named ``xei``. ``make handoff`` (with the
 same ``GRADE``) copies the abstract, the timing models and the two SDCs into
 ``handoff/``, where they are committed. Each committed view starts with a line that names ``make views`` as
@@ -205,15 +212,13 @@ is least is taken. The late arrival counts for setup and the early one for
 hold, and two registers at the same midway arrival can differ by a picosecond
 in each. Release 1.1 chose by the midway arrival alone. The name is the RTL
 register with the suffix that synthesis adds, and it is chosen again for
-every layout, so it changes from release to release. Release 1.3 uses
-``g_cluster[5].u_cluster.g_lane[0].u_lane.sum_high[9]$_DFF_P_/CLK`` for
-``clk`` and ``u_axi_regs.s_axi_rdata[1]$_DFFE_PP_/CLK`` for ``axi_clk`` in
-the functional SDC, and
-``g_cluster[5].u_cluster.g_lane[0].u_lane.sum_high[11]$_DFF_P_/CLK`` in the
-shift SDC, each within 0.18 ps of the means at every corner. The 1.25 GHz
-grade uses ``u_rx0.g_output[0].output_part[12]$_DFF_P_/CLK`` for ``clk`` and
-``u_axi_regs.s_axi_rdata[4]$_DFFE_PP_/CLK`` for ``axi_clk`` in the functional
-SDC, and ``u_rx0.g_output[0].output_part[8]$_DFF_P_/CLK`` in the shift SDC,
+every layout, so it changes from release to release. Release 2.1 uses
+``g_cluster[4].u_cluster.g_lane[3].u_lane.sum_low[12]$_DFF_P_/CLK`` for
+``clk`` and ``u_axi_regs.abort$_DFF_P_/CLK`` for ``axi_clk`` in the
+functional SDC, and ``u_pass_sequencer.base[0]$_DFFE_PP_/CLK`` in the shift
+SDC, each within 0.49 ps of the means at every corner. The 1.25 GHz grade
+uses ``u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK`` for ``clk`` in both
+SDCs and ``u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK`` for ``axi_clk``,
 each within 0.5 ps of the means at every corner. An integrator
 uses each SDC only with the netlist and SPEF of the same release, and takes
 the SDCs of a new release with its netlist rather than editing the names.
@@ -352,12 +357,12 @@ use the arrivals of the grade it places. ``axi_clk`` is given at the AXI
 registers, after the ``clk`` edge at the pin.
 
 ======================  ====================  =====================
-Mean arrival            ``xei`` (run 39)      ``xei_1250`` (run 47)
+Mean arrival            ``xei`` (run 134)     ``xei_1250`` (run 135)
 ======================  ====================  =====================
-``clk``, SS             213.4 ps              210.4 ps
-``clk``, TT             160.2 ps              158.0 ps
-``clk``, FF             130.9 ps              129.2 ps
-``axi_clk``, SS         216.3 ps              217.6 ps
+``clk``, SS             205.9 ps              217.6 ps
+``clk``, TT             155.1 ps              163.6 ps
+``clk``, FF             127.7 ps              134.1 ps
+``axi_clk``, SS         221.9 ps              216.0 ps
 ======================  ====================  =====================
 
 
@@ -365,6 +370,10 @@ The AXI port runs on ``axi_clk``, whose rising edges are every second rising
 edge of ``clk``. ``axi_phase`` is high in the ``clk`` cycle that ends on an
 ``axi_clk`` edge. The AXI master must run on the same ``clk`` and use
 ``axi_phase`` as its clock enable, or be clocked by a divider in step with it.
+The phase is set only while both resets are asserted together, as at
+power-up (Interface Specification, section 3.1), so a divider must be set
+from ``axi_phase`` after such a reset. It then stays in step through any
+reset of one domain alone.
 Its inputs must arrive within 850 ps of the ``axi_clk`` edge (720 ps in the
 1.25 GHz grade) and it receives the block's outputs 850 ps (720 ps) before
 the next one, as the port budgets state.
@@ -417,77 +426,78 @@ Others          ``clk``    470 ps, 400 ps      470 ps, 400 ps      5 fF
 ``rst_n`` and ``axi_rst_n`` are asynchronous. They are bounded at one
 ``clk`` period to their synchronizers (941 ps, or 800 ps in the 1.25 GHz
 grade) and have no hold requirement. Either may be asserted at
-any time. The outcome of each reset alone is given in section 3.2 of the
-Interface Specification. A write channel that the slave has taken is kept
+any time. ``rst_n`` must be held low for at least one ``clk`` cycle, and
+``axi_rst_n`` over at least one rising edge of ``axi_clk``. At power-up both
+must be low together. Both low together at any later time set the phase of
+``axi_clk`` again, so a master on its own divider must then be set from
+``axi_phase`` again (section 5). The outcome of each reset alone is given in section
+3.2 of the Interface Specification. A write channel that the slave has taken is kept
 through a core reset and dropped by an AXI reset, so the AXI master must be
 reset together with ``axi_rst_n``, never by ``rst_n`` alone.
 
 7. Test
 =======
 
-Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 813 to 816
+Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 814 to 815
 flops each, with every register but the reset synchronizers in a chain. The
 chains shift at 5 ns with ``scan_mode`` and ``scan_en`` high. The scan flops
-have only an inverting output, so a chain of an odd number of flops delivers
-its pattern inverted. The chains of release 1.5 are listed below for both
-grades. The ECO's new register lengthened chain 5 from 815 flops to 816, so
-that chain no longer inverts.
+have only an inverting output, so a chain delivers its pattern true or
+inverted by the number of its flops and inverters. The chains of release 2.1
+are listed below, the same in both grades.
 
 =====  =========  ==========
 Chain  Flops      Pattern
 =====  =========  ==========
-0      813        inverted
+0      814        true
 1      814        true
 2      815        inverted
 3      814        true
 4      814        true
-5      816        true
+5      815        inverted
 6      814        true
 7      815        inverted
 =====  =========  ==========
 
-In release 1.4 chain 5 held 815 flops and inverted. In capture (``scan_mode`` high,
-``scan_en`` low) the AXI registers are clocked through the same clock gate as
-in functional mode, and capture is timed at 5 ns in the shift mode's SDC.
-Both resets must be applied after a scan test, because the shifted state can
-leave a write channel held in the AXI slave. Since release 1.3 each chain is
-ordered by clock arrival once the tree is built, so a chain holds the same
-flops as in release 1.2 in another order. The 1.25 GHz grade has the same
-chains, lengths and polarities, in the order of its own layout. Scan patterns are made from the netlist of the release and
-grade that they test.
+In capture (``scan_mode`` high, ``scan_en`` low) the AXI registers are
+clocked through the same clock gate as in functional mode, and capture is
+timed at 5 ns in the shift mode's SDC. Both resets must be asserted together
+after a scan test, because the shifted state can leave a write channel held
+in the AXI slave and the divider in any phase. Each chain is ordered by clock
+arrival once the tree is built, so the order follows each layout. Scan
+patterns are made from the netlist of the release and grade that they test.
 
-The spare flip-flops of release 1.7 (section 8) are in no chain. Their
+The spare flip-flops (section 8) are in no chain. Their
 clock, data, scan input and scan enable are on their group's tie net.
 
 8. Spare cells
 ==============
 
-Each grade of release 1.7 holds groups of spare cells for a later change in
-metal and via layers alone (Specification, section 14). A group has 17
-cells within a few micrometres of each other. Every input of a spare is on
-the group's tie net, which the group's TIELOx1 drives, and every output is
-unconnected. The groups stand on a grid of 10 x 7 tiles of 16.33 x 16.66 um,
-one or more in each tile with standard cells. The spares of each grade are
-listed below by type.
+Each level of release 2.1 holds groups of spare cells for a later change in
+metal and via layers alone (Specification, sections 14 and 18.1), placed by
+its own route stage. A group has 17 cells within a few micrometres of each
+other. Every input of a spare is on the group's tie net, which the group's
+TIELOx1 drives, and every output is unconnected. In both grades the groups
+stand on a grid of 10 x 7 tiles of 16.33 x 16.66 um, one or more in each
+tile with standard cells. The spares of each grade are listed below by type.
 
 ============  =======  ============  ==============================
 Cell          ``xei``  ``xei_1250``  Name
 ============  =======  ============  ==============================
-TIELOx1       54       94            ``spare_*_tielo_*``
-TIEHIx1       54       94            ``spare_*_tiehi_*``
-INVx1         108      188           ``spare_*_inv_*``
-BUFx2         54       94            ``spare_*_buf_*``
-NAND2x1       54       94            ``spare_*_nand2_*``
-NOR2x1        54       94            ``spare_*_nor2_*``
-AND2x2        108      188           ``spare_*_and2_*``
-OR2x2         108      188           ``spare_*_or2_*``
-AOI21x1       54       94            ``spare_*_aoi21_*``
-OAI21x1       54       94            ``spare_*_oai21_*``
-AO22x1        54       94            ``spare_*_ao22_*``
-XOR2x1        54       94            ``spare_*_xor2_*``
-XNOR2x1       54       94            ``spare_*_xnor2_*``
-SDFHx1        54       94            ``spare_*_sdff_*``
-Total         918      1,598         ``spare_*``
+TIELOx1       55       92            ``spare_*_tielo_*``
+TIEHIx1       55       92            ``spare_*_tiehi_*``
+INVx1         110      184           ``spare_*_inv_*``
+BUFx2         55       92            ``spare_*_buf_*``
+NAND2x1       55       92            ``spare_*_nand2_*``
+NOR2x1        55       92            ``spare_*_nor2_*``
+AND2x2        110      184           ``spare_*_and2_*``
+OR2x2         110      184           ``spare_*_or2_*``
+AOI21x1       55       92            ``spare_*_aoi21_*``
+OAI21x1       55       92            ``spare_*_oai21_*``
+AO22x1        55       92            ``spare_*_ao22_*``
+XOR2x1        55       92            ``spare_*_xor2_*``
+XNOR2x1       55       92            ``spare_*_xnor2_*``
+SDFHx1        55       92            ``spare_*_sdff_*``
+Total         935      1,564         ``spare_*``
 ============  =======  ============  ==============================
 
 A spare's full name is ``spare_c<column>_r<row>_g<group>_<function>_<index>``
@@ -503,22 +513,19 @@ lists the spare flip-flops' clock pins as unclocked register pins, because
 they are on a tie net. Sign-off takes them as tied, and the block's checks
 list them apart.
 
-Release 1.8 uses 11 spares of the 1.0625 GHz grade and 14 of the 1.25 GHz
-grade, named with their nets in the Specification, section 15.2. They are
-part of the logic now and no longer spares. The others stay tied and
-unloaded for a later change, which keeps every cell in its place and, like
-engineering change 3, may hold M6 and above.
+No spare is used in release 2.1. A later change keeps every cell in its
+place and, like engineering change 3 of release 1.8, may hold M6 and above.
 
 9. Square derivative
 ====================
 
-``xei_square`` is the function of release 1.8 at 1.0625 GHz in a square
+``xei_square`` is the function of the grades at 1.0625 GHz in a square
 outline of 141.696 x 141.750 um (20,085.4 um2), for a PHY that stacks its
 four ports so that each identifier gets a square slot (Specification,
 section 16). Its ports, clocks, modes, port budgets, scan chains, supply
 pins on M9 and bump rule (section 3) are those of the 1.0625 GHz grade.
-Its netlist is synthesized afresh from the RTL of release 1.8, so it is not
-the netlist of ``xei_eco3``, and its registers are laid out anew. The macro
+Its netlist is that of the 1.0625 GHz grade, synthesized from the same
+sources, and its registers are laid out anew in its outline. The macro
 of its abstract is named ``xei`` as well. A top uses the views of one
 outline only.
 
@@ -550,17 +557,17 @@ SDCs into ``handoff/``. They differ from the grade's views in the die, the
 pin coordinates, the obstructions and the arcs' delays. The supply straps
 stand on the same 8 um grid from the die origin, so the bump array lands on
 crossings of its rails as in the rectangle. The spares of the derivative
-are 969 cells in 57 groups on a grid of 9 x 9 tiles of 15.36 x 15.33 um, of
+are 986 cells in 58 groups on a grid of 9 x 9 tiles of 15.36 x 15.33 um, of
 the types and names of section 8, placed in its own layout with none used.
 
 10. Wide-word derivative
 ========================
 
-``xei_w128`` is the function of release 1.8 at 1.0625 GHz with four
+``xei_w128`` is the function of the grades at 1.0625 GHz with four
 256 x 128 SRAMs (``fakeram_256x128``) in place of the grade's eight
 256 x 64 (Specification, section 17). It keeps the grade's outline and
 pins: the die of 167.616 x 120.960 um and every pin's name, layer and
-rectangle equal those of ``handoff/xei_eco3.lef``, which ``make
+rectangle equal those of ``handoff/xei.lef``, which ``make
 GRADE=xei_w128 check-abstract`` checks, so it drops into the place of the
 1.0625 GHz grade in the PHY's floorplan. Its ports, registers, ID, clocks,
 modes, port budgets, scan chains, supply pins on M9 and bump rule (section
@@ -590,19 +597,19 @@ handoff`` copies the abstract, the timing models and the SDCs into
 * The abstract has the same die and pins, with the obstructions of the new
   layout: the SRAM blocks in the two south corners instead of centred on
   the core height.
-* The netlist is synthesized afresh from the derivative's RTL, so it is not
-  the netlist of ``xei_eco3``, and its scan chains hold 801 to 803 flops in
-  another order. Scan patterns must be made from it.
+* The netlist is synthesized from the derivative's RTL, so it is not the
+  netlist of ``xei``, and its scan chains hold 801 to 803 flops in another
+  order. Scan patterns must be made from it.
 * The SDCs derate the 256 x 128 SRAM's arcs, as the grade's derate the
   256 x 64 SRAM's, and their port delays count from this layout's clock
   arrivals.
-* The timing models give this layout's arc delays. The spares are 952 cells
-  in 56 groups, of the types and names of section 8, none used.
+* The timing models give this layout's arc delays. The spares are 935 cells
+  in 55 groups, of the types and names of section 8, none used.
 
 A top takes the GDS, netlist, SPEF and views of one layout together. The
 derivative counts each SRAM at 3.6 mW for static IR drop, the 1.8 mW of the
 two macros that it replaces, so the block's share of the drop is budgeted as
-for the grade. It dropped 0.67% on VDD at the grade's bump array (run 115).
+for the grade. It dropped 0.63% on VDD at the grade's bump array (run 137).
 A coefficient half that waits for its write is lost on ABORT or a core
 reset, where the grade had written it. The Interface Specification leaves
 the coefficients of an aborted victim undefined either way (sections 3.2

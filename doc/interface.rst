@@ -87,11 +87,24 @@ cycle that ends on an ``axi_clk`` rising edge, so a neighbour on ``clk`` can
 sample the AXI port without a synchronizer. The two clocks are synchronous and
 every path between them is a single-cycle path of ``clk``.
 
+The phase of ``axi_clk`` is set only while both resets are asserted together,
+as at power-up. ``axi_clk`` then rises on every rising edge of ``clk`` and
+``axi_phase`` is high. When the first of the two resets is released,
+``axi_clk`` still rises on each of the first five rising edges of ``clk``
+after the release (six when the release misses the synchronizer's setup) and
+on every second edge after that. Both resets asserted together at any later
+time set the phase again. A reset of one domain alone never moves it.
+
 3.2 Resets
 ----------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. The effect of each reset alone is given below.
+synchronizer on its own clock. The core reset also reaches the AXI side
+through a two-stage synchronizer on ``axi_clk``, so the readies fall on the
+second ``axi_clk`` edge after ``rst_n`` falls, and the core leaves its reset
+only when the AXI side has. ``rst_n`` must be held low for at least one ``clk``
+cycle, and ``axi_rst_n`` over at least one rising edge of ``axi_clk``. The
+effect of each reset alone is given below.
 
 ===============================  ===============================  ===============================
 Item                             ``rst_n`` low (core reset)       ``axi_rst_n`` low (AXI reset)
@@ -103,11 +116,14 @@ CONFIG                           Kept                             Returns to its
 Seed link                        ``seed_valid`` low, queue        Runs normally, a beat on offer
                                  emptied                          stays on offer
 Capture beats                    Ignored                          Taken normally
-AXI transfers                    None accepted (ready outputs     None accepted, every
-                                 low)                             transaction in progress is
-                                                                  dropped without a response
-Window read already accepted     Ends with SLVERR (section 6.4)   Dropped, late core data is
-                                                                  ignored
+AXI transfers                    Accepted on the first two        None accepted, every
+                                 ``axi_clk`` edges after          transaction in progress is
+                                 ``rst_n`` falls, none after      dropped without a response
+                                 (ready outputs low)
+Window read already accepted     SLVERR with read data zero, or   Dropped, late core data is
+                                 OKAY with the stored word if     ignored
+                                 ``rst_n`` falls in the ``clk``
+                                 cycle before the response edge
 Coefficient SRAM contents        Kept                             Kept
 ``STATUS.saturated``             Cleared                          Kept, and set by a coefficient
                                                                   that the running identification
@@ -118,13 +134,24 @@ A core reset that cuts an identification leaves the coefficient SRAM of
 its victim with an undefined mix of old and new words, as an ABORT does
 (section 6.4). Every other victim's words are kept.
 
-The first cycle after a reset ends is the first ``clk`` (core reset) or
-``axi_clk`` (AXI reset) rising edge at which the synchronizer output is high.
-A transfer offered in that cycle is accepted normally. While the core reset is
-active ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
-they rise no later than 4 ``axi_clk`` cycles after ``rst_n`` is released,
-except the ready of a write channel that the slave still holds and a ready
-that a pending response or a waiting window read keeps low (section 6.1).
+The first cycle after a reset ends is the first ``axi_clk`` rising edge at
+which the readies are high again, and after a core reset the core leaves its
+reset on that edge too. A transfer offered in that cycle is accepted
+normally. While either reset is seen on the AXI side ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low, and they rise no later than
+4 ``axi_clk`` cycles after either reset is released, except the ready of a
+write channel that the slave still holds and a ready that a pending response
+or a waiting window read keeps low (section 6.1).
+
+A transfer accepted on the first two ``axi_clk`` edges after ``rst_n`` falls,
+before the readies fall, ends as one accepted just before the core reset. A
+register read returns OKAY with the register as it stands at its accepting
+edge. A CONFIG write takes effect. A write to COMMAND gets its usual
+response, and a command that it starts or aborts is cut by the reset. A
+window read, like one accepted earlier and still waiting, ends with SLVERR
+and read data zero on the third ``axi_clk`` edge after ``rst_n`` falls,
+unless ``rst_n`` falls in the ``clk`` cycle before its response edge.
+
 A write channel taken before a core reset is kept through it, and its write
 is accepted when the other channel is taken after the reset. A write channel
 taken before an AXI reset is dropped with the rest of its write. The AXI
@@ -151,8 +178,9 @@ after ``s_axi_bvalid`` of the START write rises, and ``STATUS.capturing`` is
 then high. The armed capture takes the next 2,048 valid beats as symbols 0 to
 2,047. Beats before arming and after the 2,048th are not taken. Gaps of any
 length are allowed and only stretch the capture. In an identification of all
-four victims the capture is armed again for each victim after the previous
-victim's last pass has drained, which ``STATUS.capturing`` shows.
+four victims the capture is armed again for each victim before the previous
+victim's last beat (``seed_last``) is first offered, which
+``STATUS.capturing`` shows.
 
 5. Seed link
 ============
@@ -209,10 +237,11 @@ part of a pass.
 -------------
 
 Every AXI output comes from a register. The ready registers pass through one
-AND with the outputs of the two reset synchronizers (section 3.2), so a reset
-asserted at its pin lowers the readies at once. No other AXI input moves an
-AXI output before the next ``axi_clk`` edge, and the timing views of the block
-have no arc from an input port to an output port.
+AND with the output of the AXI reset synchronizer and with the register that
+takes the core reset on ``axi_clk`` (section 3.2). An AXI reset lowers the
+readies at once. While ``axi_rst_n`` is high every AXI output changes only on
+an ``axi_clk`` edge, and the timing views of the block have no arc from an
+input port to an output port.
 
 The slave takes one write and one read at a time. The write address and the
 write data are taken apart. While no write is in progress ``s_axi_awready``
@@ -287,16 +316,19 @@ Address         Name          Type  Fields
 0x000C          COMMAND       WO    0 START, 1 REPLAY, 2 ABORT (reads as zero)
 0x0010          STATUS        RO    see below
 0x0014          PASS_CYCLES   RO    15:0 cycles of the last pass, 31:16 largest
-                                    since START
+                                    since START, each counted from the first
+                                    stream cycle of a pass to its last drain
+                                    step, stall cycles included. Each field
+                                    saturates at 65,535.
 0x0018          STALL_CYCLES  RO    31:0 stall cycles since START, saturating
 0x001C          PASS_COUNT    RO    31:0 passes completed since START
 0x2000-0x3FFF   COEF          RO    coefficient window (section 6.5)
 ==============  ============  ====  ===================================================
 
-CONFIG resets to zero. Its writes follow ``s_axi_wstrb`` byte by byte, and
-bits not listed read as zero. CONFIG may be written at any time. A command
-latches CONFIG when it is accepted, and a change afterwards does not reach a
-running command.
+In every register, bits that no table lists read as zero. CONFIG resets to
+zero, and its writes follow ``s_axi_wstrb`` byte by byte. CONFIG may be
+written at any time. A command latches CONFIG when it is accepted, and a
+change afterwards does not reach a running command.
 
 The fields of STATUS are listed below. After a core reset every field is zero.
 
@@ -314,10 +346,12 @@ Bits     Field       Meaning
 13:10    pass        Pass of the running or last identification, 0 to 15
 =======  ==========  ========================================================
 
-``done`` and ``aborted`` are cleared when the next START or REPLAY is
-accepted, and ``saturated`` when the next START is accepted. Up to release
-1.7 a REPLAY cleared ``saturated`` too. A START or REPLAY that gets SLVERR
-clears nothing.
+From the edge that accepts a START or REPLAY, STATUS shows the accepted
+command: busy, its victim (0 for all victims), replaying for a REPLAY and
+pass 0 for a START. ``done`` and ``aborted`` are cleared when the next START
+or REPLAY is accepted, and ``saturated`` when the next START is accepted. Up
+to release 1.7 a REPLAY cleared ``saturated`` too. A START or REPLAY that gets
+SLVERR clears nothing.
 
 6.4 Commands
 ------------
@@ -336,7 +370,9 @@ START and REPLAY       SLVERR, no effect        SLVERR, no effect
 =====================  =======================  ===========================================
 
 ``busy`` reads as one from the ``axi_clk`` cycle after a START or REPLAY write
-is accepted. It falls when the last seed beat of the command has been taken.
+is accepted. It falls one ``clk`` cycle after the edge that takes the last seed
+beat of the command, so a STATUS read accepted two or more ``clk`` cycles
+after that edge returns 0.
 
 START identifies victim CONFIG.victim, or all four victims in turn when
 CONFIG.all is set, with the normalizer shift CONFIG.shift. Each identified
@@ -346,11 +382,13 @@ REPLAY sends the 256 stored words of victim CONFIG.victim. CONFIG.all is
 ignored. A replay of a victim that was never identified since power-up sends
 undefined data.
 
-ABORT stops the running command. A beat on offer stays on offer until it is
-taken, no further beat is offered, and ``busy`` falls once that beat is taken
-and the pipeline is empty (within 64 cycles of ``seed_valid`` falling). The
-coefficient SRAM of an aborted victim then holds an undefined mix of old and
-new words.
+ABORT stops the running command. The beat on offer after the edge that
+accepts the ABORT stays on offer until it is taken and completes, and no beat
+is offered after it. ``busy`` falls once that beat is taken and the pipeline
+is empty (within 64 cycles of ``seed_valid`` falling). An ABORT accepted
+after the last seed beat of the command has been taken has no effect, and the
+command ends done. The coefficient SRAM of an aborted victim holds an
+undefined mix of old and new words.
 
 6.5 Coefficient window
 ----------------------
@@ -382,9 +420,17 @@ START or REPLAY write accepted one ``axi_clk``  The read is served with the stor
 cycle after a window read                       (OKAY)
 Window read while busy                          SLVERR
 START or REPLAY while busy                      SLVERR, the running command is unchanged
-ABORT and a beat on offer                       The beat completes, nothing more is sent
-Window read pending when ``rst_n`` falls        SLVERR with read data zero, within 8
-                                                ``axi_clk`` cycles after ``rst_n`` rises
+ABORT and a beat on offer                       The beat on offer after the edge that
+                                                accepts the ABORT completes, and no beat
+                                                is offered after it
+ABORT after the last seed beat is taken         No effect, the command ends done
+Window read pending when ``rst_n`` falls        SLVERR with read data zero on the third
+                                                ``axi_clk`` edge after ``rst_n`` falls,
+                                                or OKAY with the stored word if ``rst_n``
+                                                falls in the ``clk`` cycle before the
+                                                response edge
+Transfer accepted on the first two ``axi_clk``  Ends as one accepted just before the
+edges after ``rst_n`` falls                     core reset (section 3.2)
 Window read pending when ``axi_rst_n`` falls    Dropped, no response
 Core reset during an identification             Aborted, ``seed_valid`` low from the first
                                                 ``clk`` edge after ``rst_n`` falls

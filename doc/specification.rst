@@ -365,7 +365,16 @@ through the register file.
 Each clock domain has its own reset, asserted asynchronously at its pin and
 released through a two-stage synchronizer (``xei_reset_sync``). Control
 flops use a synchronous reset from the synchronizer output, because no ASAP7
-scan flop has an asynchronous reset. Data registers that a valid bit
+scan flop has an asynchronous reset. The core reset reaches the AXI side
+through a two-stage synchronizer on ``axi_clk`` (``xei_synchronizer``) that
+samples the core's synchronizer output, so it arrives at an ``axi_clk`` edge
+and is never missed, since that output stays low over at least three ``clk``
+edges when ``rst_n`` is low for one cycle. The core's own synchronizer
+(``xei_reset_sync_held``) releases only when the AXI side has, so a command
+that the AXI side took before its readies fell finds the core in reset. The
+divider sets the phase of ``axi_clk`` only while the synchronizer outputs of
+both resets on ``clk`` are low, as at power-up. It then passes every edge of
+``clk``, so that the AXI side takes the core reset before the core leaves it. Data registers that a valid bit
 qualifies carry no reset: the capture registers, the root sample, lane
 products and accumulators, delay-line codes, the SRAM output registers, the
 normalizer data, the queue entries and ``seed_data``. The tag fields of the
@@ -389,9 +398,12 @@ sees it.
 The AXI register file answers the AXI4-Lite port with no combinational path
 from an input to an output, as the AMBA AXI protocol specification requires
 of a slave (section A3.1.1). Its ready outputs are registers, each ANDed with
-the two reset synchronizer outputs so that no transfer is taken while either
-domain is in reset. A reset is the only input that reaches a ready without a
-clock edge, and it only lowers it.
+the output of the AXI reset synchronizer and with the core reset as the
+synchronizer on ``axi_clk`` gives it, so that no transfer is taken while
+either domain is in reset. The AXI reset is the only input that reaches a
+ready without an ``axi_clk`` edge, and it only lowers it. The core reset
+lowers the readies at the second ``axi_clk`` edge after ``rst_n`` falls, where
+the master sees them fall too.
 
 The readies are high while the slave is idle, and the write address and the
 write data are taken apart. The channel that arrives first is held in the
@@ -459,7 +471,7 @@ Seed link and other ports  470 ps (50%)       400 ps (50%)
 AXI4-Lite ports            850 ps (45%)       720 ps (45%)
 Reset bound                941 ps             800 ps
 SRAM power for IR drop     1.8 mW each        2.12 mW each
-Synthesized cells          41,119, 5,913 um2  43,055, 6,059 um2
+Synthesized cells          41,178, 5,922 um2  42,617, 6,028 um2
 Design file                ``design.json``    ``design_1250.json``
 Sign-off configuration     ``xei.toml``       ``xei_1250.toml``
 Build                      ``make``           ``make GRADE=xei_1250``
@@ -475,19 +487,21 @@ of its own (``build/flow`` and ``build/flow_1250``).
 7.1 Outline
 -----------
 
-The core is sized from the synthesized netlist by ``flow/floorplan.py`` for a
-starting utilization of 54% and a width 1.4 times the height. Utilization is
+The core was sized from the synthesized netlist of the RTL freeze by
+``flow/floorplan.py`` for a starting utilization of 54% and a width 1.4 times
+the height, and the grade's design file has given it since. Utilization is
 counted over the area where cells can be placed: the standard cells, the area
 that the scan flops add when they replace plain flops, and the taps, over the
 core less the SRAMs and their 2 um halos. The SRAMs themselves are not
 counted, so the figure is the density that the placer starts from. The
-figures of the 80-lane design are listed below.
+figures of the 80-lane design are listed below, those of the cells for the
+sources of engineering change 4 (run 130).
 
 ===========================  ===========================
 Item                         Value
 ===========================  ===========================
-Standard cells (synthesis)   5,935.2 um2
-Scan flop swap               473.8 um2
+Standard cells (synthesis)   5,922.3 um2
+Scan flop swap               474.9 um2
 Taps (estimate)              51.0 um2
 SRAMs, eight                 5,617.9 um2
 SRAM halos                   1,493.9 um2
@@ -502,8 +516,8 @@ The core height is a multiple of the 0.27 um row and the width a multiple of
 0.432 um, the common grid of the site and the SRAM pin tracks.
 
 The 1.25 GHz grade takes this outline as given (``floorplan.py --core``). Its
-netlist has 146 um2 more standard cells, so it starts placement at 55.18%
-and is placed at 57.47% (run 47). The outline is frozen, so its utilization
+netlist has 106 um2 more standard cells, so it starts placement at 54.93%
+(run 131). The outline is frozen, so its utilization
 is recorded and bounded rather than held to 54%: the start may reach 57%,
 the placed bound of the sized grade, and the placed design 60%, with the same
 3 points for placement buffers. The floorplan check holds the die and every
@@ -2087,19 +2101,19 @@ macro, whose obstructions end at M4, to the first free rows at y = 88.16 um
 or beside the group. The reset and scan nets are timed by sign-off in both
 modes.
 
-=================================================  ============  ==================
-Pins                                               x (um)        Below
-=================================================  ============  ==================
-``clk`` (M7)                                       4.048         ``u_tx``
-``scan_in[0]``, ``scan_out[0]``                    9.996, 10.956 ``u_tx``
-``rst_n``, ``scan_mode``, ``scan_en``              14.0 to 16.0  ``u_tx``
-``scan_in[1]``, ``scan_out[1]``                    30.972,       ``u_rx``
+=================================================  ==============  ==================
+Pins                                               x (um)          Below
+=================================================  ==============  ==================
+``clk`` (M7)                                       4.048           ``u_tx``
+``scan_in[0]``, ``scan_out[0]``                    9.996, 10.956   ``u_tx``
+``rst_n``, ``scan_mode``, ``scan_en``              14.0 to 16.0    ``u_tx``
+``scan_in[1]``, ``scan_out[1]``                    30.972,         ``u_rx``
                                                    31.932
-``scan_in[6]``, ``scan_out[6]``                    135.708,      ``u_coef0``
+``scan_in[6]``, ``scan_out[6]``                    135.708,        ``u_coef0``
                                                    136.668
-``scan_in[7]``, ``scan_out[7]``                    156.684,      ``u_coef1``
+``scan_in[7]``, ``scan_out[7]``                    156.684,        ``u_coef1``
                                                    157.644
-=================================================  ============  ==================
+=================================================  ==============  ==================
 
 Spares follow section 14 and are placed in the derivative's own route stage
 as in the square derivative (section 16.7): 10 x 7 tiles of the core, as in
@@ -2165,3 +2179,50 @@ and the write data of a capture word now fans out to one macro instead of
 two. The read data of ``u_rx`` and ``u_tx`` is 128 bits wide, and the 8:1
 select keeps cycle 3 at its depth. The wrappers hold their words for eight
 cycles, so their output registers toggle half as often.
+
+18. Engineering change 4
+========================
+
+Engineering change 4 takes the core reset into the AXI side at an
+``axi_clk`` edge and sets the phase of ``axi_clk`` only while both resets
+are asserted (sections 5.2 and 5.4, Interface Specification, sections 3.1
+and 3.2). A core reset alone had moved ``axi_clk`` by one ``clk`` cycle after
+an odd number of cycles, and had lowered the readies at the moment ``rst_n``
+fell, between ``axi_clk`` edges. Its RTL is a patch on the sources of
+engineering change 3 (``eco/eco4_rtl.patch``), with the same reset section in
+the wide-word derivative's own top. It adds two units, ``xei_synchronizer``
+and ``xei_reset_sync_held``, and four flops: a synchronizer of ``axi_rst_n``
+on ``clk`` and the core's held release. The synchronizer of the core reset on
+``axi_clk`` loses its clear, and the divider's alignment flop becomes the
+second stage of its reset term. The registers of the function, the ports,
+pins, clocks, budgets and ID (0x5845_4902) are those of release 1.8.
+
+18.1 Layouts
+------------
+
+The change needs new flops, and ``xei_reset_sync_held`` an asynchronous
+clear that no spare has, so it is not made in metal. Every level is laid out
+anew from the patched sources instead: both grades in their frozen outline
+and pins, and both derivatives in theirs. The route stage of every level
+places its spares as the derivatives' stage did (section 16.6), on the tile
+grid and share of its design file. The ECO and spare layouts of releases 1.5
+to 2.0 are built at the commit of release 2.0's records (c56ebf2). The
+figures of the layouts are listed below, from runs 130 to 133
+(``runs/121_eco4.rst``).
+
+===============================  =============  =============  =============  =============
+Figure                           ``xei``        ``xei_1250``   square         ``xei_w128``
+===============================  =============  =============  =============  =============
+Synthesized area, SRAMs in       11,430.2       11,536.3       11,430.2       11,482.0
+Registers                        6,525          6,525          6,525          6,423
+Starting utilization             54.0%          54.9%          53.9%          52.9%
+Spares, share of the cell area   1.52%          2.49%          1.61%          1.51%
+Utilization with the spares      57.19%         59.06%         56.98%         56.06%
+Bound with the spares            57%            60%            57%            57%
+===============================  =============  =============  =============  =============
+
+The 1.0625 GHz grade misses its bound by 0.19 points. Its netlist holds the
+logic of engineering changes 1 to 3, which its frozen layout of release 1.4
+did not, and the spares take the least share of 1.5%. Three layouts in the
+frozen outline missed it (``signoff/pending``). The square derivative places
+the same netlist under its bound.

@@ -386,10 +386,10 @@ check-hold-cells:
 # Abstract against the released abstract of the grade
 # ==============================================================================
 
-# The wide-word derivative takes the place of the 1.0625 GHz grade in the
-# PHY, so its abstract must have that grade's die and every pin's name,
-# layer and rectangle.
-ABSTRACT_REFERENCE ?= handoff/xei_eco3.lef
+# The 1.25 GHz grade and the wide-word derivative take the place of the
+# 1.0625 GHz grade in the PHY, so their abstracts must have its die and every
+# pin's name, layer and rectangle.
+ABSTRACT_REFERENCE ?= handoff/xei.lef
 
 .PHONY: check-abstract
 

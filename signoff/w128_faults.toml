@@ -62,7 +62,7 @@ fails   = "bench"
 # testbench of core resets, which sign-off runs with the extra testbenches.
 [[fault]]
 name    = "w128_phase_set_by_core_reset"
-build   = '''make build/eco4/rtl.patched && sed -i 's/if (!core_rst_n \&\& !axi_rst_n) begin/if (!core_rst_n) begin/' build/eco4/rtl/xei_clock_divider.sv && grep -q 'if (!core_rst_n) begin' build/eco4/rtl/xei_clock_divider.sv'''
+build   = '''make build/eco4/rtl.patched && sed -i 's/both_released <= core_rst_n | axi_rst_n;/both_released <= core_rst_n;/' build/eco4/rtl/xei_clock_divider.sv && grep -q 'both_released <= core_rst_n;' build/eco4/rtl/xei_clock_divider.sv'''
 command = "make GRADE=xei_w128 sim-reset"
 says    = "BENCH FAIL"
 
