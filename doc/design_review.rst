@@ -1050,7 +1050,7 @@ recorded in ``runs/``.
        reset began (``xei_reset_sync_held``), so the core's reset is one
        period that ends when the AXI side has left its own.
      - The core reset stays one period for every length of one to eight
-       cycles in either alignment (run record 121, section 2), and
+       cycles in either alignment (``runs/121_eco4.rst``, section 1), and
        ``make sim-reset`` (``reset_lengths``, STATUS idle after every START
        around a reset).
    * - R85

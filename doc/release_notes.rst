@@ -12,12 +12,91 @@ and eight 256 x 64 SRAMs. It is released in two speed grades of the same
 RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz,
 from release 1.9 as the square derivative ``xei_square`` at 1.0625 GHz, and
 from release 2.0 as the wide-word derivative ``xei_w128`` at 1.0625 GHz,
-with four 256 x 128 SRAMs.
+with four 256 x 128 SRAMs. From release 2.1 every level is laid out anew
+from the sources of engineering change 4.
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Change
+----------
+
+Release 2.1 is engineering change 4. A core reset alone no longer disturbs
+the AXI port. The core reset reaches the AXI side through a two-stage
+synchronizer on ``axi_clk``, so the readies fall on the second ``axi_clk``
+edge after ``rst_n`` falls and every AXI output changes only on an
+``axi_clk`` edge while ``axi_rst_n`` is high. The core leaves its reset only
+once the AXI side has, so a command accepted on those two edges finds the
+core in reset. The divider sets the phase of ``axi_clk`` only while both
+resets are asserted, where an odd-length core reset had moved it by one
+``clk`` cycle (Specification, sections 5.2, 5.4 and 18, Interface
+Specification, sections 3.1, 3.2, 6.1 and 6.6). The registers, ports, pins,
+clocks, budgets and ID (0x5845_4902) are unchanged, and ``rst_n`` must be
+low for one ``clk`` cycle at least.
+
+The RTL is a patch on the sources of engineering change 3
+(``eco/eco4_rtl.patch``), and the wide-word derivative's own top takes the
+same reset section. The change's testbench patch lets the readies stay high
+for the first two ``axi_clk`` edges of a core reset, the one expectation of
+the released testbench that the change moves. A new testbench
+(``tests/xei_reset_tb.sv``, ``make sim-reset``) runs core resets of one to
+eight cycles from either phase and falls of ``rst_n`` at 22 points of an
+``axi_clk`` cycle against a master on its own divider. It fails on the RTL
+of release 2.0 and passes on this one. The change was reviewed on its RTL
+and documents (Design Review Record, R84 to R90), and two of the review's
+findings changed the RTL: the core's release waits for the AXI side's
+synchronizer to have fallen (R84), and the divider's reset term passes two
+flops (R90).
+
+The change needs new flops, so every level is laid out anew from its
+sources, and each route stage places its own spares. The ECO and spare
+layouts of releases 1.5 to 2.0 leave the build and CI; their scripts stay in
+``eco/`` and run at commit c56ebf2. The tree stage's timing repair now
+changes the cells of failing paths alone. CI runs the testbench of the
+wide-word derivative again. The interface specification also gives the
+outcomes that it had left open or stated wrongly: a window read pending when
+``rst_n`` falls, the least widths of both resets, ABORT on the edge of a
+beat and after the last beat, the fall of ``busy``, PASS_CYCLES, STATUS
+while a command waits for the core, the arming for the next victim, the
+readies after an AXI reset, and unlisted register bits.
+
+1.2 Sign-off
+------------
+
+The sign-off runs of release 2.1 are listed below. Runs 121 to 137 are
+recorded in ``runs/121_eco4.rst``, and the release runs in
+``runs/138_release.rst``.
+
+======  ===================================================  ==============================================
+Run     Command                                              Result
+======  ===================================================  ==============================================
+121     ``make gds``, core held by an AND of two             Final utilization 57.33% with the spares, the
+        synchronizer outputs                                 spare plan stopped above 57%
+125     The same with the core held by its own               57.40%, stopped
+        synchronizer
+127     The same with the tree stage's repair held to        57.22%, stopped
+        failing paths
+130     ``make gds`` on the RTL of the release               57.19%, plan allowed to 57.5%, open
+131     ``make GRADE=xei_1250 gds``                          59.06% against 60%
+132     ``make GRADE=xei_square gds``                        56.98% against 57%
+133     ``make GRADE=xei_w128 gds``                          Start 52.9%, final 56.06%
+134     ``make signoff SIGNOFF_FLAGS=--record``              FAIL on ``rebuilt`` (views copied late) and
+                                                             ``faults`` (a stale fault, and the open
+                                                             utilization under ``utilization_sparse``);
+                                                             +15.3 ps, +1.95 ps, 43.74 mW
+135     ``make GRADE=xei_1250 signoff``                      FAIL on the stale fault alone; +45.8 ps,
+                                                             +2.85 ps, 51.41 mW
+136     ``make GRADE=xei_square signoff``                    SIGNOFF PASS, every own check passed
+137     ``make GRADE=xei_w128 signoff``                      SIGNOFF PASS, every own check passed
+======  ===================================================  ==============================================
+
+Release 2.1 is signed off by the runs of ``runs/138_release.rst``, from
+fresh clones of its commit.
+
+2. Release 2.0
+==============
+
+2.1 Change
 ----------
 
 Release 2.0 adds ``xei_w128``, the function of release 1.8 at 1.0625 GHz
@@ -73,7 +152,7 @@ specification asks. Three layouts each missed one utilization bound in the
 fixed outline, and the one that keeps the final bound of 57% is released,
 with the start open in ``signoff/pending`` (Specification, section 17.8).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The sign-off runs of release 2.0 are listed below. Runs 111 to 115 are
@@ -83,7 +162,7 @@ hold repair cells by class.
 ======  ===================================================  ==============================================
 Run     Command                                              Result
 ======  ===================================================  ==============================================
-111     ``make GRADE=xei_w128 gds``, groups centred,          Start 54.51%, final 58.0% with spares; timing
+111     ``make GRADE=xei_w128 gds``, groups centred,         Start 54.51%, final 58.0% with spares; timing
         separate pack and gather registers                   met
 112     The same with gathering in the output registers,     Start 53.29%, final 56.88%; timing met
         groups flush south
@@ -107,10 +186,10 @@ Release 2.0 is commit 3392f03. Runs 116 to 120 are recorded in
 square derivative equals release 1.9's by MD5.
 
 
-2. Release 1.9
+3. Release 1.9
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.9 adds ``xei_square``, the function of release 1.8 at 1.0625 GHz
@@ -155,9 +234,9 @@ The caption of the ECO 3 pictures now fits their width, and the README
 names the patches of all three changes. Every configuration gains the
 extra testbench ``tests/xei_mutant_tb.sv``, which catches two of the four
 surviving mutants, and the other two were given to the equivalence checker
-without a verdict (section 12.1).
+without a verdict (section 13.1).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.9 is commit 5d75b6d. The sign-off runs of release 1.9 are listed
@@ -185,10 +264,10 @@ Run     Command                                              Result
 110     ``.ci/run`` in a fresh clone of 5d75b6d              Passed in 14.9 minutes
 ======  ===================================================  ==============================================
 
-3. Release 1.8
+4. Release 1.8
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.8 is commit eb32102. It is engineering change 3, made in the
@@ -250,7 +329,7 @@ SLVT share of cells                 9.37%              9.37%              9.76% 
 
 The used spares now switch, which adds less than a microwatt in each grade.
 
-3.2 Checks of the change
+4.2 Checks of the change
 ------------------------
 
 ``make ECO=eco3 check-spares`` holds each layout to the plan and the patch,
@@ -262,15 +341,15 @@ has three in ``signoff/eco3_faults.toml``: a REPLAY that clears the flag, a
 STATUS read on a REPLAY's edge that reads it as 0, and the old revision. All
 six were caught.
 
-The mutants check of ECO 3 left four survivors, the three of section 11
+The mutants check of ECO 3 left four survivors, the three of section 12
 and one in the clock gate of a lane cluster's stall copy (``!rst_n``
 inverted in ``busy | !rst_n``). That gate then clocks the copy also while
 the block is idle, when ``stall_next`` is low, and the copy is read only
 while a pass runs or drains. No test at the ports shows it, and it survived the
 ECO 2 and spare configurations of release 1.7 too, where it was not listed.
-Release 1.9 gives the outcome of all four (section 12.1).
+Release 1.9 gives the outcome of all four (section 13.1).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The sign-off runs of release 1.8 are listed below. Runs 95 to 99 are
@@ -295,10 +374,10 @@ Run     Command                                              Result
 102     ``.ci/run`` in a fresh clone of eb32102              Passed in 11.1 minutes
 ======  ===================================================  ==============================================
 
-4. Release 1.7
+5. Release 1.7
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.7 is commit c35c888. It places spare cells in the routed layout of
@@ -370,7 +449,7 @@ placed stage is that of release 1.4, which no ECO changes, and the final
 utilization counts cells and taps over the core less the SRAMs and their
 halos, as the floorplan check does.
 
-4.2 Checks of the spare layout
+5.2 Checks of the spare layout
 ------------------------------
 
 The first sign-off of the spare layout of the 1.0625 GHz grade (run 89)
@@ -391,7 +470,7 @@ register (run 85).
 of ECO 2. Both join the own checks of ``make signoff``, and each has a
 planted fault in ``signoff/xei_spare.toml``.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The sign-off runs of release 1.7 are listed below. Runs 84 to 91 are
@@ -421,10 +500,10 @@ Run     Command                                              Result
 94      ``.ci/run`` in a fresh clone of c35c888              Passed in 13.3 minutes
 ======  ===================================================  ==============================================
 
-5. Release 1.6
+6. Release 1.6
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.6 is commit cb4eee6. It is engineering change 2, a functional
@@ -466,7 +545,7 @@ Resized, moved                      0, 0         0, 0
 Nets routed again                   182          217
 ==================================  ===========  ============
 
-5.2 Feed points of the ECO sign-off
+6.2 Feed points of the ECO sign-off
 -----------------------------------
 
 The sign-off configurations of ECO 1 held the title of the supply feed
@@ -490,7 +569,7 @@ Layout                    Release 1.5 gave          With the bump array (run 68)
 Each equals the drop of its release 1.4 start, and the worst of the 25
 positions of the array equals release 1.4's too (runs 73 and 74).
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The sign-off runs of release 1.6 are listed below. Runs 68 to 79 are
@@ -522,10 +601,10 @@ Run     Command                                              Result
 83      ``.ci/run`` in a fresh clone of cb4eee6              Passed in 17.3 minutes
 ======  ===================================================  ==============================================
 
-6. Release 1.5
+7. Release 1.5
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
@@ -566,7 +645,7 @@ Moved                          0                         0
 Nets routed again              157                       138
 =============================  ========================  ========================
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The sign-off runs of release 1.5 are listed below.
@@ -585,10 +664,10 @@ Run    Command                                       Result
 
 The release runs in fresh clones are recorded in ``runs/62_release.rst``.
 
-7. Release 1.4
+8. Release 1.4
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
@@ -628,7 +707,7 @@ Sign-off reads the grade's worst setup path, the accumulate loop, at
 session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
 at a rail end (run 46).
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/50_release.rst``).
@@ -651,10 +730,10 @@ same sources as the release. The release is rebuilt by checking out commit
 363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
 GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
 
-8. Release 1.3
+9. Release 1.3
 ==============
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
@@ -721,7 +800,7 @@ register (+24.4 ps at SS), where it was a lane's accumulate loop
 against +146.2 ps). CI now also builds the tree stage and follows every
 chain in its netlist.
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/40_release.rst``).
@@ -741,11 +820,11 @@ equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
 release. The release is rebuilt by checking out commit 1d223a6 and running
 ``make signoff`` with an empty build folder.
 
-9. Release 1.2
-==============
+10. Release 1.2
+===============
 
-9.1 Change
-----------
+10.1 Change
+-----------
 
 Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
 output from a register, without changing what the block does, its register
@@ -787,8 +866,8 @@ of the change are ``runs/23_axi_registers.rst`` (change, layout and
 sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
 array, power by unit and CI).
 
-9.2 Sign-off
-------------
+10.2 Sign-off
+-------------
 
 The release was signed off by the runs below (``runs/29_release.rst``).
 
@@ -807,10 +886,10 @@ equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
 release is rebuilt by checking out commit f875228 and running ``make
 signoff`` with an empty build folder.
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
-10.1 Change
+11.1 Change
 -----------
 
 Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
@@ -843,7 +922,7 @@ records of the change are ``runs/16_power_baseline.rst``,
 ``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
 mutants, CI and IR drop at every position of the bump array).
 
-10.2 Sign-off
+11.2 Sign-off
 -------------
 
 The release was signed off by the runs below (``runs/21_release.rst``).
@@ -863,7 +942,7 @@ equalled run 18's. Commit 25b7897 has the same sources as the release. The
 release is rebuilt by checking out commit 98b8f1d and running ``make
 signoff`` with an empty build folder.
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
 Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
@@ -897,7 +976,7 @@ and run 15 measured it afterwards at all 25 positions of the array on the
 grid. The release is rebuilt by checking out commit 77d92d6 and running
 ``make signoff`` with an empty build folder.
 
-12. Surviving mutants
+13. Surviving mutants
 =====================
 
 Three mutants of the sign-off mutant check survive the testbench in both
@@ -968,7 +1047,7 @@ START). The mutated registers differed in thousands of cycles, but no output
 port differed in any cycle. Internal nets forced into the sequences of the
 table made the ports differ. No proof of equivalence was run.
 
-12.1 Outcome in release 1.9
+13.1 Outcome in release 1.9
 ---------------------------
 
 Release 1.9 answered each survivor with a test or a proof from the reset.
@@ -1024,7 +1103,7 @@ verdict. Runs with other modes, budgets and start values ended the same
 way. Both remain survivors. ``make mutant-proof-fault`` gives the checker
 mutant 9, which the testbench catches, and it answers not equivalent.
 
-13. Open points of releases 1.5 to 1.9
+14. Open points of releases 1.5 to 1.9
 ======================================
 
 The open points of the ECO and spare layouts and of the square derivative,
@@ -1057,7 +1136,7 @@ as the README of release 1.9 gave them, are listed below. They still hold.
 * Mutants 106 (every configuration) and 30 (sources of ECO 2 and 3, and the
   derivative) survive. The equivalence checker gave no verdict on them from
   the reset. Mutants 7 and 105 are caught only by an extra testbench of the
-  RTL that opens the clock gates through ``scan_en`` (section 12.1).
+  RTL that opens the clock gates through ``scan_en`` (section 13.1).
 * Sign-off's ``rtl`` check is not a full proof of the RTL against the
   synthesized netlist. In each grade 1,361 of the registers' next states,
   most of them lane product bits, are left undecided and rest on random

@@ -1243,6 +1243,176 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8 and 19,073.0
      - not read
+   * - 121 xei, reset hold by an AND
+     - development checkout
+     - routed
+     - +20.9
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 122 1250, reset hold by an AND
+     - development checkout
+     - routed
+     - +20.7
+     - 0
+     - +6.4
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 123 square, reset hold by an AND
+     - development checkout
+     - routed
+     - +22.4
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,073.0
+     - not counted
+   * - 124 w128, reset hold by an AND
+     - development checkout
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19,046.8
+     - not counted
+   * - 125 xei, held synchronizer
+     - development checkout
+     - routed
+     - +21.3
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 126 square, held synchronizer
+     - development checkout
+     - routed
+     - +18.6
+     - 0
+     - +6.4
+     - not read
+     - 0
+     - 19,073.0
+     - not counted
+   * - 127 xei, repair of failing paths
+     - development checkout
+     - routed
+     - +15.6
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 128 w128, repair of failing paths
+     - development checkout
+     - routed
+     - +20.5
+     - 0
+     - +6.4
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 129 xei, held release, 1.51%
+     - development checkout
+     - routed
+     - +8.8
+     - 0
+     - +6.0
+     - not read
+     - 0
+     - 19,046.8
+     - not counted
+   * - 130 xei, change 4
+     - development checkout
+     - routed
+     - +8.8
+     - 0
+     - +6.0
+     - not read
+     - 0
+     - 19,046.8
+     - 45,018
+   * - 131 1250, change 4
+     - development checkout
+     - routed
+     - +38.7
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - 19,046.8
+     - 47,559
+   * - 132 square, change 4
+     - development checkout
+     - routed
+     - +30.4
+     - 0
+     - +6.2
+     - not read
+     - 0
+     - 19,073.0
+     - 45,044
+   * - 133 w128, change 4
+     - development checkout
+     - routed
+     - +32.6
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,046.8
+     - 45,876
+   * - 134 xei, sign-off
+     - development checkout
+     - sign-off
+     - +15.3
+     - 0
+     - +1.95
+     - not read
+     - 0
+     - 19,046.8
+     - 45,018
+   * - 135 1250, sign-off
+     - development checkout
+     - sign-off
+     - +45.8
+     - 0
+     - +2.85
+     - not read
+     - 0
+     - 19,046.8
+     - 47,559
+   * - 136 square, sign-off
+     - development checkout
+     - sign-off
+     - +33.6
+     - 0
+     - +1.21
+     - not read
+     - 0
+     - 19,073.0
+     - 45,044
+   * - 137 w128, sign-off
+     - development checkout
+     - sign-off
+     - +43.7
+     - 0
+     - +5.22
+     - not read
+     - 0
+     - 19,046.8
+     - 45,876
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1267,6 +1437,10 @@ left after global routing's last round, which the detailed router cleared
 of that layout ends with 6 tracks over, as run 48 shows. Runs 111 to 113 give the router's own slack after its routed ECO, and
 their overflow is that of global routing's last round (``runs/111_w128.rst``).
 Runs 116 to 120 release 2.0 from fresh clones (``runs/116_release.rst``).
+Runs 121 to 133 lay out every level from the sources of engineering change
+4 and give the router's own slack after its routed ECO, and runs 134 to 137
+sign them off (``runs/121_eco4.rst``). Run 124 stopped at the floorplan and
+runs 121, 123, 125, 127 and 129 at the spare plan, on a utilization bound.
 Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
 runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
@@ -1370,20 +1544,34 @@ Record                            Subject
 ``107_release.rst``               Release 1.9: fresh clones, sign-off of the eleven
                                   configurations with the release bars, and CI
                                   (runs 107 to 110)
+``111_w128.rst``                  Wide-word derivative: layouts and sign-off
+                                  (runs 111 to 115)
+``116_release.rst``               Release 2.0: fresh clones and CI (runs 116 to 120)
+``121_eco4.rst``                  Engineering change 4: cause, layouts of every
+                                  level, utilization of the 1.0625 GHz grade and
+                                  sign-off (runs 121 to 137)
+``138_release.rst``               Release 2.1: fresh clones, sign-off of the four
+                                  levels with the release bars, and CI (runs 138
+                                  to 142)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
-each configuration wrote (run 39 for ``xei``, run 47 for ``xei_1250``, runs
+each configuration wrote (runs 134 to 137 for ``xei``, ``xei_1250``,
+``xei_square`` and ``xei_w128``, and for the configurations that run at
+commit c56ebf2 runs
 59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``, runs 75 and 76 for
 ``xei_eco2`` and ``xei_1250_eco2``, runs 90 and 91 for ``xei_spare`` and
 ``xei_1250_spare``, runs 98 and 99 for ``xei_eco3`` and
-``xei_1250_eco3``, run 106 for ``xei_square``), and
-``xei_placed.png`` is the placed layout of run 25, which runs 31 to 39 place
-alike. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
+``xei_1250_eco3``). ``xei_placed.png``, ``xei_1250_placed.png``,
+``xei_square_placed.png`` and ``xei_w128_placed.png`` are the placed layouts
+of runs 130 to 133, whose routed layouts are ``doc/xei_layout.png``,
+``doc/xei_1250_layout.png``, ``doc/xei_square_layout.png`` and
+``doc/xei_w128_layout.png``, with the placement by unit of three of them in
+``doc/xei_units.png``, ``doc/xei_square_units.png`` and
+``doc/xei_w128_units.png``. ``hold_release_1_2.rst`` and ``hold_release_1_3.rst`` are the hold
 reports of runs 31 and 39, each with its picture, and
-``hold_grade_1250.rst`` that of run 47. ``xei_1250_placed.png`` is the placed
-layout of run 47 and ``xei_1250_worst_paths.png`` the worst setup path of
-each class on its routed layout. ``xei_eco1_layout.png`` and
+``hold_grade_1250.rst`` that of run 47. ``xei_1250_worst_paths.png`` is the
+worst setup path of each class on the routed layout of run 47. ``xei_eco1_layout.png`` and
 ``xei_1250_eco1_layout.png`` are the ECO layouts of runs 59 and 60, with the
 added cells in red, the new register in blue and the removed cells framed.
 ``xei_eco2_layout.png`` and ``xei_1250_eco2_layout.png`` are the layouts of
@@ -1394,13 +1582,7 @@ layouts of runs 87 and 88, with the spares drawn by type over the tile grid.
 engineering change 3 of run 97, with the used spares ringed red, the moved
 registers blue and the wires of the changed nets in the colour of their
 layer.
-``xei_square_floorplan.png``, ``xei_square_placed.png`` and
-``xei_square_worst_paths.png`` are the floorplan, the placed layout and the
-worst setup path of each class of run 106, whose routed layout and
-placement by unit are ``doc/xei_square_layout.png`` and
-``doc/xei_square_units.png``.
-``xei_w128_floorplan.png``, ``xei_w128_placed.png`` and
-``xei_w128_worst_paths.png`` are the floorplan, the placed layout and the
-worst setup path of each class of runs 112 and 115 (the same layout), whose
-routed layout and placement by unit are ``doc/xei_w128_layout.png`` and
-``doc/xei_w128_units.png``.
+``xei_square_floorplan.png`` and ``xei_square_worst_paths.png`` are the
+floorplan and the worst setup path of each class of run 106, and
+``xei_w128_floorplan.png`` and ``xei_w128_worst_paths.png`` those of runs
+112 and 115.
