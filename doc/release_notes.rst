@@ -88,10 +88,23 @@ Run     Command                                              Result
                                                              +2.85 ps, 51.41 mW
 136     ``make GRADE=xei_square signoff``                    SIGNOFF PASS, every own check passed
 137     ``make GRADE=xei_w128 signoff``                      SIGNOFF PASS, every own check passed
+138     ``make signoff SIGNOFF_FLAGS=--release``, fresh      SIGNOFF FAIL for ``xei`` on the open
+        clone of 2532875                                     ``utilization_sparse`` alone; every own
+                                                             check passed but the final utilization
+139     ``make GRADE=xei_1250 signoff                        SIGNOFF PASS, every own check passed
+        SIGNOFF_FLAGS=--release``, fresh clone
+140     ``make GRADE=xei_square signoff                      SIGNOFF PASS, every own check passed
+        SIGNOFF_FLAGS=--release``, fresh clone
+141     ``make GRADE=xei_w128 signoff                        SIGNOFF PASS, every own check passed
+        SIGNOFF_FLAGS=--release``, fresh clone
+142     ``.ci/run`` in a fresh clone of 2532875              Passed in 15.6 minutes alone (25.3 beside the
+                                                             release runs)
 ======  ===================================================  ==============================================
 
-Release 2.1 is signed off by the runs of ``runs/138_release.rst``, from
-fresh clones of its commit.
+Release 2.1 is commit 2532875. Runs 138 to 142 are recorded in
+``runs/138_release.rst``, and every layout of the release runs equals that of
+runs 130 to 133 by MD5. Three of the four levels are signed off. ``xei`` is
+not, with its final utilization of 57.19% open.
 
 2. Release 2.0
 ==============

@@ -1413,6 +1413,56 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 45,876
+   * - 138 clean make signoff, 1062
+     - 2532875 (release 2.1)
+     - sign-off
+     - +15.3
+     - 0
+     - +1.95
+     - not read
+     - 0
+     - 19,046.8
+     - 45,018
+   * - 139 clean make signoff, 1250
+     - 2532875 (release 2.1)
+     - sign-off
+     - +45.8
+     - 0
+     - +2.85
+     - not read
+     - 0
+     - 19,046.8
+     - 47,559
+   * - 140 clean make signoff, square
+     - 2532875 (release 2.1)
+     - sign-off
+     - +33.6
+     - 0
+     - +1.21
+     - not read
+     - 0
+     - 19,073.0
+     - 45,044
+   * - 141 clean make signoff, w128
+     - 2532875 (release 2.1)
+     - sign-off
+     - +43.7
+     - 0
+     - +5.22
+     - not read
+     - 0
+     - 19,046.8
+     - 45,876
+   * - 142 CI
+     - 2532875, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8 and 19,073.0
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1441,6 +1491,7 @@ Runs 121 to 133 lay out every level from the sources of engineering change
 4 and give the router's own slack after its routed ECO, and runs 134 to 137
 sign them off (``runs/121_eco4.rst``). Run 124 stopped at the floorplan and
 runs 121, 123, 125, 127 and 129 at the spare plan, on a utilization bound.
+Runs 138 to 142 release 2.1 from fresh clones (``runs/138_release.rst``).
 Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
 runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
