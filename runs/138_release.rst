@@ -66,7 +66,7 @@ testbenches of engineering change 3, whose sources no level builds.
    xei_w128   lock, design, bench                              PASS
    xei_square lock, design                                     PASS
    xcheck, check-liberty-arcs                                  PASS
-   ci-flow of each level, eqcheck on the placed netlist         EQUIVALENT (exit 0), four times
+   ci-flow of each level, equivalence of the placed netlist     EQUIVALENT (exit 0), four times
    early sign-off and chains of the tree stage, each level     PASS
 
 The first run, beside the builds and the first sign-off of the release
