@@ -8,8 +8,8 @@
 # Speed grade
 # ==============================================================================
 
-# Every level is laid out from the sources of engineering change 4, which
-# make patches into build/eco4. GRADE=xei_1250 builds the 1.25 GHz grade in a
+# Every level is laid out from the sources of engineering change 5, which
+# make patches into build/eco5. GRADE=xei_1250 builds the 1.25 GHz grade in a
 # build folder and flow variant of its own, in the frozen outline of the
 # 1.0625 GHz grade, so that either grade fits the same place in the PHY.
 # GRADE=xei_square builds the square derivative at 1.0625 GHz, and
@@ -130,10 +130,12 @@ all: gds
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-# The sources of engineering change 4, which eco/eco.mk patches into
-# build/eco4, the wide-word derivative with its own units from w128/rtl in
-# place of the units that it changes
-$(filter build/eco4/%,$(RTL_FILES)): build/eco4/rtl.patched ;
+# The sources of engineering change 5, which eco/eco.mk patches into
+# build/eco5 over those of change 4, the wide-word derivative with its own
+# units from w128/rtl, its top patched into build/eco5/w128, in place of the
+# units that it changes
+$(filter build/eco5/rtl/%,$(RTL_FILES)): build/eco5/rtl.patched ;
+$(filter build/eco5/w128/%,$(RTL_FILES)): build/eco5/w128.patched ;
 
 $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC)
 	mkdir -p $(SYNTH_DIR)
@@ -344,7 +346,7 @@ $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 CI_CHECKS      = lock,design,bench,mutants,coverage
 CI_CHECKS_MORE = lock,design,bench
 
-ci: build/eco4/rtl.patched build/eco4/tb.patched
+ci: build/eco5/rtl.patched build/eco5/w128.patched build/eco4/tb.patched
 	signoff run signoff/xei.toml --only $(CI_CHECKS) --out build/signoff_ci
 	signoff run signoff/xei_1250.toml --only $(CI_CHECKS_MORE) --out build/signoff_ci_1250
 	signoff run signoff/xei_w128.toml --only $(CI_CHECKS_MORE) --out build/signoff_ci_w128
@@ -486,7 +488,7 @@ OWN_CHECKS = check-clocks check-slvt check-utilization check-flat-timing check-s
 # SIGNOFF_FLAGS=--release passes the release bars to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: build/eco4/rtl.patched build/eco4/tb.patched gds views $(POWER_BUILT) placed-def
+signoff: build/eco5/rtl.patched build/eco5/w128.patched build/eco4/tb.patched gds views $(POWER_BUILT) placed-def
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

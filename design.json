@@ -1,21 +1,21 @@
 {
   "top": "xei",
   "files": [
-    "build/eco4/rtl/xei_reset_sync.sv",
-    "build/eco4/rtl/xei_reset_sync_held.sv",
-    "build/eco4/rtl/xei_synchronizer.sv",
-    "build/eco4/rtl/xei_clock_gate.sv",
-    "build/eco4/rtl/xei_clock_divider.sv",
-    "build/eco4/rtl/xei_sram_256x64.sv",
-    "build/eco4/rtl/xei_capture_writer.sv",
-    "build/eco4/rtl/xei_pass_sequencer.sv",
-    "build/eco4/rtl/xei_delay_line.sv",
-    "build/eco4/rtl/xei_lane.sv",
-    "build/eco4/rtl/xei_lane_cluster.sv",
-    "build/eco4/rtl/xei_normalizer.sv",
-    "build/eco4/rtl/xei_seed_streamer.sv",
-    "build/eco4/rtl/xei_axi_regs.sv",
-    "build/eco4/rtl/xei.sv"
+    "build/eco5/rtl/xei_reset_sync.sv",
+    "build/eco5/rtl/xei_reset_sync_held.sv",
+    "build/eco5/rtl/xei_synchronizer.sv",
+    "build/eco5/rtl/xei_clock_gate.sv",
+    "build/eco5/rtl/xei_clock_divider.sv",
+    "build/eco5/rtl/xei_sram_256x64.sv",
+    "build/eco5/rtl/xei_capture_writer.sv",
+    "build/eco5/rtl/xei_pass_sequencer.sv",
+    "build/eco5/rtl/xei_delay_line.sv",
+    "build/eco5/rtl/xei_lane.sv",
+    "build/eco5/rtl/xei_lane_cluster.sv",
+    "build/eco5/rtl/xei_normalizer.sv",
+    "build/eco5/rtl/xei_seed_streamer.sv",
+    "build/eco5/rtl/xei_axi_regs.sv",
+    "build/eco5/rtl/xei.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],

@@ -17,6 +17,12 @@ ECO_PATCH_NAMES = $(ECO_NAMES) eco3
 # the phase of axi_clk only at power-up. Its patches apply to the sources of
 # change 3, and every level is laid out anew from them.
 ECO_BEFORE_eco4 = eco3
+
+# Change 5 keeps the readies low after both resets until axi_clk divides.
+# Its patch applies to the sources of change 4, a second one to the top of
+# the wide-word derivative in w128/rtl, and every level is laid out anew
+# from them.
+ECO_BEFORE_eco5 = eco4
 ECO_START_eco3  = $(FLOW_BUILD)/results/asap7/xei/$(BASE_VARIANT)_spare
 
 ECO_NAME        = $(or $(ECO_SOURCE),eco1)
@@ -38,7 +44,7 @@ ECO_START       = $(or $(ECO_START_$(ECO_NAME)),$(if $(ECO_BEFORE),$(FLOW_BUILD)
 # build/NAME/KIND.patched stamps the sources of change NAME.
 eco_origin      = $(if $(ECO_BEFORE_$(1)),build/$(ECO_BEFORE_$(1))/$(2),$(2))
 ECO_PATCHED     = $(foreach name,$(ECO_PATCH_NAMES),build/$(name)/rtl.patched build/$(name)/tb.patched) \
-                  build/eco4/rtl.patched build/eco4/tb.patched
+                  build/eco4/rtl.patched build/eco4/tb.patched build/eco5/rtl.patched
 
 .SECONDEXPANSION:
 
@@ -48,6 +54,14 @@ $(ECO_PATCHED): build/%.patched: eco/$$(subst /,_,$$*).patch $$(wildcard $$(notd
 	mkdir -p build/$(*D)
 	cp -r $(call eco_origin,$(*D),$(*F)) build/$(*D)/
 	patch -p1 --no-backup-if-mismatch -d build/$(*D) < eco/$(subst /,_,$*).patch
+	touch $@
+
+# The wide-word derivative's units of change 5, copied from w128 and patched
+build/eco5/w128.patched: eco/eco5_w128.patch $(wildcard w128/rtl/*.sv)
+	rm -rf build/eco5/w128
+	mkdir -p build/eco5
+	cp -r w128 build/eco5/
+	patch -p1 --no-backup-if-mismatch -d build/eco5 < eco/eco5_w128.patch
 	touch $@
 
 ECO_STAMP       = $(ECO_SOURCES)/rtl.patched

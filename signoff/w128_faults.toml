@@ -19,13 +19,13 @@ fails   = "bench"
 # A STATUS read on the edge of an accepted REPLAY returns the flag as 0.
 [[fault]]
 name    = "replay_edge_reads_zero"
-build   = '''make build/eco4/rtl.patched && sed -i "s/status\[5\]     = pending_replay & saturated;/status[5]     = 1'b0;/" build/eco4/rtl/xei_axi_regs.sv && grep -q "status\[5\]     = 1'b0;" build/eco4/rtl/xei_axi_regs.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i "s/status\[5\]     = pending_replay & saturated;/status[5]     = 1'b0;/" build/eco5/rtl/xei_axi_regs.sv && grep -q "status\[5\]     = 1'b0;" build/eco5/rtl/xei_axi_regs.sv'''
 fails   = "bench"
 
 # ID reads the revision of release 1.7.
 [[fault]]
 name    = "revision_of_release_1_7"
-build   = '''make build/eco4/rtl.patched && sed -i "s/32'h5845_4902/32'h5845_4901/" build/eco4/rtl/xei_axi_regs.sv && grep -q "32'h5845_4901" build/eco4/rtl/xei_axi_regs.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i "s/32'h5845_4902/32'h5845_4901/" build/eco5/rtl/xei_axi_regs.sv && grep -q "32'h5845_4901" build/eco5/rtl/xei_axi_regs.sv'''
 fails   = "bench"
 
 # ----------------------------------------------------------------------------
@@ -62,7 +62,7 @@ fails   = "bench"
 # testbench of core resets, which sign-off runs with the extra testbenches.
 [[fault]]
 name    = "w128_phase_set_by_core_reset"
-build   = '''make build/eco4/rtl.patched && sed -i 's/both_released <= core_rst_n | axi_rst_n;/both_released <= core_rst_n;/' build/eco4/rtl/xei_clock_divider.sv && grep -q 'both_released <= core_rst_n;' build/eco4/rtl/xei_clock_divider.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i 's/both_released <= core_rst_n | axi_rst_n;/both_released <= core_rst_n;/' build/eco5/rtl/xei_clock_divider.sv && grep -q 'both_released <= core_rst_n;' build/eco5/rtl/xei_clock_divider.sv'''
 command = "make GRADE=xei_w128 sim-reset"
 says    = "BENCH FAIL"
 
@@ -71,6 +71,15 @@ says    = "BENCH FAIL"
 # rst_n inside an axi_clk cycle of reset_points in the same testbench.
 [[fault]]
 name    = "w128_readies_fall_with_rst_n"
-build   = '''sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' w128/rtl/xei.sv && grep -q '(core_rst_n_clk),$' w128/rtl/xei.sv'''
+build   = '''make build/eco5/w128.patched && sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' build/eco5/w128/rtl/xei.sv && grep -q '(core_rst_n_clk),$' build/eco5/w128/rtl/xei.sv'''
+command = "make GRADE=xei_w128 sim-reset"
+says    = "BENCH FAIL"
+
+# The readies wait only for the resets, so that after both resets a
+# transfer is taken on the last undivided axi_clk edge, as in release 2.1.
+# Aimed at the releases of reset_release in the same testbench.
+[[fault]]
+name    = "w128_readies_on_undivided_edge"
+build   = '''make build/eco5/rtl.patched && sed -i "s/axi_divided <= started;/axi_divided <= 1'b1;/" build/eco5/rtl/xei_clock_divider.sv && grep -q "axi_divided <= 1'b1;" build/eco5/rtl/xei_clock_divider.sv'''
 command = "make GRADE=xei_w128 sim-reset"
 says    = "BENCH FAIL"

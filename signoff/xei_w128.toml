@@ -75,11 +75,13 @@ plusargs = ["+test=coef_window"]
 # ----------------------------------------------------------------------------
 # Its master runs on a divider of its own, set in step at power-up, so a
 # moved axi_clk phase or a ready that falls between axi_clk edges shows as
-# a lost or doubled handshake.
+# a lost or doubled handshake. In reset_release a master that takes
+# axi_phase as its clock enable meets both resets released in each order,
+# and a handshake on an undivided axi_clk edge fails the run.
 [[extra_bench]]
 top      = "xei_reset_tb"
 files    = ["tests/xei_reset_tb.sv"]
-plusargs = ["+test=reset_lengths", "+test=reset_points"]
+plusargs = ["+test=reset_lengths", "+test=reset_points", "+test=reset_release"]
 
 # ----------------------------------------------------------------------------
 # Testbench of the derivative's write, read and replay schedules

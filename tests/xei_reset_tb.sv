@@ -74,6 +74,7 @@ module xei_reset_tb;
   // ==========================================================================
   // Outputs are sampled 1 ps before each rising edge of clk. The master's
   // divider is set from axi_phase once, at power-up, and runs free after.
+  // In reset_release the master takes axi_phase as its clock enable instead.
   real     period_ns = 0.941;
   real     high_ns;
   real     low_ns;
@@ -84,6 +85,8 @@ module xei_reset_tb;
 
   bit      divider_set = 0;
   bit      master_next = 0;
+  bit      enable_from_phase = 0;
+  bit      phase_high = 0;
   bit      master_edge = 0;
   longint  axi_edges = 0;
   realtime master_edge_time = -1.0;
@@ -94,7 +97,7 @@ module xei_reset_tb;
       #(low_ns - 0.001);
       ->sample_point;
       #0.001;
-      master_edge = divider_set && master_next;
+      master_edge = enable_from_phase ? phase_high : divider_set && master_next;
       if (master_edge)
         master_edge_time = $realtime;
       if (divider_set)
@@ -178,6 +181,66 @@ module xei_reset_tb;
     if (axi_phase !== master_next)
       fail($sformatf("axi_phase %b in clk cycle %0d, expected %b: axi_clk phase moved (rst_n %b, axi_rst_n %b)",
                      axi_phase, cycle + 1, master_next, rst_n, axi_rst_n));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Phase around both resets
+  // ---------------------------------------------------------------------------
+  localparam int PHASE_SET_EDGE  = 4;
+  localparam int UNDIVIDED_EDGES = 5;
+
+  bit     both_low = 0;
+  bit     both_high = 0;
+  bit     undivided = 0;
+  bit     phase_last = 0;
+  longint both_low_cycle = 0;
+  longint first_release_cycle = 0;
+  longint later_release_cycle = 0;
+
+  // Every release is driven early in its clk cycle and meets the
+  // synchronizer's setup, so axi_clk must run undivided for five edges, not six.
+  function automatic void watch_release_phase();
+    longint edge_number;
+    if (rst_n === 1'b0 && axi_rst_n === 1'b0) begin
+      if (!both_low) begin
+        both_low       = 1;
+        both_high      = 0;
+        both_low_cycle = cycle;
+      end
+      edge_number = cycle + 1 - both_low_cycle;
+      if (edge_number >= PHASE_SET_EDGE) begin
+        checks++;
+        if (axi_phase !== 1'b1)
+          fail($sformatf("axi_phase %b before clk edge %0d after both resets fell", axi_phase, edge_number));
+      end
+      return;
+    end
+
+    if (both_low) begin
+      both_low            = 0;
+      undivided           = 1;
+      first_release_cycle = cycle;
+    end
+    if (!both_high && rst_n === 1'b1 && axi_rst_n === 1'b1) begin
+      both_high           = 1;
+      later_release_cycle = cycle;
+    end
+    edge_number = cycle + 1 - first_release_cycle;
+    checks++;
+    if (undivided && edge_number <= UNDIVIDED_EDGES) begin
+      if (axi_phase !== 1'b1)
+        fail($sformatf("axi_phase %b before clk edge %0d after the first release (rst_n %b, axi_rst_n %b), expected high",
+                       axi_phase, edge_number, rst_n, axi_rst_n));
+    end else if (undivided) begin
+      undivided = 0;
+      if (axi_phase !== 1'b0)
+        fail($sformatf("axi_phase %b before clk edge %0d after the first release: axi_clk still undivided",
+                       axi_phase, edge_number));
+    end else if (axi_phase !== !phase_last) begin
+      fail($sformatf("axi_phase %b before clk edges %0d and %0d after the first release, expected to alternate",
+                     axi_phase, edge_number - 1, edge_number));
+    end
+    phase_last = axi_phase === 1'b1;
   endfunction
 
   // ==========================================================================
@@ -269,6 +332,7 @@ module xei_reset_tb;
     bit          done;
     longint      offer_edge;
     longint      accept_edge;
+    longint      accept_cycle;
 
     function new(kind_t kind, logic [15:0] address, logic [31:0] data = '0, logic [3:0] strobe = 4'hF);
       this.kind    = kind;
@@ -376,8 +440,12 @@ module xei_reset_tb;
     return t;
   endfunction
 
+  // Drawn before new(), because Verilator passes zero for a function call
+  // placed among the arguments of a constructor
   function automatic Transfer random_write();
-    Transfer t = new(WRITE_CONFIG, ADDR_CONFIG, random_below(32'hFFFF_FFFF), 4'(random_below(16)));
+    logic [31:0] data   = random_below(32'hFFFF_FFFF);
+    logic [3:0]  strobe = 4'(random_below(16));
+    Transfer     t      = new(WRITE_CONFIG, ADDR_CONFIG, data, strobe);
     return t;
   endfunction
 
@@ -388,6 +456,7 @@ module xei_reset_tb;
     Transfer t = write_now;
     write_accepted = 1;
     t.accept_edge  = axi_edges;
+    t.accept_cycle = cycle + 1;
     if (fall_recent(axi_edges))
       accepted_after_fall++;
     case (t.kind)
@@ -416,6 +485,7 @@ module xei_reset_tb;
     Transfer t = read_now;
     read_accepted    = 1;
     t.accept_edge    = axi_edges;
+    t.accept_cycle   = cycle + 1;
     t.busy_at_accept = busy_model;
     if (fall_recent(axi_edges))
       accepted_after_fall++;
@@ -648,6 +718,30 @@ module xei_reset_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Handshakes on undivided edges
+  // ---------------------------------------------------------------------------
+  longint edge_cycle = -2;
+
+  function automatic void watch_handshakes();
+    bit [2:0] ready_now = {s_axi_awready === 1'b1, s_axi_wready === 1'b1, s_axi_arready === 1'b1};
+    bit [2:0] handshake = ready_now & {s_axi_awvalid === 1'b1, s_axi_wvalid === 1'b1, s_axi_arvalid === 1'b1};
+    longint   spacing   = cycle - edge_cycle;
+    string    gap       = spacing == 1 ? "one clk cycle" : $sformatf("%0d clk cycles", spacing);
+    string    place     = both_high ? $sformatf("clk edge %0d after the later release", cycle + 1 - later_release_cycle)
+                                    : $sformatf("rst_n %b, axi_rst_n %b", rst_n, axi_rst_n);
+    edge_cycle = cycle;
+    if (handshake != 0) begin
+      checks++;
+      if (spacing != 2)
+        fail($sformatf("handshake with %s on an axi_clk edge %s after the last (%s)", ready_list(handshake), gap, place));
+    end else if (spacing == 1) begin
+      checks++;
+      if (ready_now != 0)
+        fail($sformatf("%s high on an axi_clk edge one clk cycle after the last (%s)", ready_list(ready_now), place));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // One axi_clk edge
   // ---------------------------------------------------------------------------
   function automatic void master_step();
@@ -697,20 +791,33 @@ module xei_reset_tb;
   endfunction
 
   always @(sample_point) begin
-    watch_phase();
-    watch_seeds();
-    if (divider_set && master_next) begin
-      axi_edges++;
-      if (axi_rst_n === 1'b1)
-        master_step();
+    if (!enable_from_phase) begin
+      watch_phase();
+      watch_seeds();
+      if (divider_set && master_next) begin
+        axi_edges++;
+        if (axi_rst_n === 1'b1)
+          master_step();
+      end
+    end else begin
+      phase_high = axi_phase === 1'b1;
+      watch_release_phase();
+      watch_seeds();
+      if (phase_high) begin
+        watch_handshakes();
+        axi_edges++;
+        if (axi_rst_n === 1'b1)
+          master_step();
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Resets seen by the master
   // ---------------------------------------------------------------------------
+  // Armed for a core reset alone. In reset_release both resets fall together.
   always @(negedge rst_n) begin
-    if (powered) begin
+    if (powered && !enable_from_phase) begin
       fall_seen     = 1;
       released      = 0;
       fall_count    = axi_edges;
@@ -955,6 +1062,129 @@ module xei_reset_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_release
+  // ==========================================================================
+  // Both resets fall together and are released in each order. The master is
+  // enabled by axi_phase and offers a STATUS read and a CONFIG write from its
+  // first edge after axi_rst_n rises. A transfer taken on one of the
+  // undivided axi_clk edges after the release cannot meet the port budgets.
+  localparam int ORDERS                 = 7;
+  localparam int RELEASE_LEADS [ORDERS] = '{0, 1, 2, 3, -1, -2, -3};
+  localparam int RELEASE_ROUNDS         = 4;
+  localparam int HOLD_CYCLES            = 6;
+  localparam int ACCEPT_CYCLES          = 8;
+  localparam int RESPONSE_CYCLES        = 24;
+
+  function automatic string order_name(int lead);
+    if (lead > 0)
+      return $sformatf("rst_n first by %0d", lead);
+    if (lead < 0)
+      return $sformatf("axi_rst_n first by %0d", -lead);
+    return "together";
+  endfunction
+
+  // Clk edge of the acceptance, counted from the later release
+  function automatic string acceptance_edge(Transfer t, longint later);
+    longint edge_number = t.accept_cycle - later;
+    checks++;
+    if (t.accept_cycle == 0) begin
+      fail($sformatf("%s not accepted by clk edge %0d after the later release", t.name(), RESPONSE_CYCLES));
+      return " none";
+    end
+    if (edge_number < 1 || edge_number > ACCEPT_CYCLES)
+      fail($sformatf("%s accepted on clk edge %0d after the later release, expected 1 to %0d",
+                     t.name(), edge_number, ACCEPT_CYCLES));
+    else if (!t.done)
+      fail($sformatf("%s accepted on clk edge %0d after the later release: no response", t.name(), edge_number));
+    return $sformatf(" %0d", edge_number);
+  endfunction
+
+  task automatic run_reset_release();
+    Transfer     status;
+    Transfer     write;
+    Transfer     readback;
+    int          lead;
+    longint      later;
+    logic [31:0] data;
+    logic [31:0] written;
+    string       read_edges [ORDERS];
+    string       write_edges [ORDERS];
+    int          completed [ORDERS];
+    string       coverage = "";
+
+    enable_from_phase = 1;
+    powered           = 1;
+    judging_ports     = 1;
+
+    for (int round = 0; round < RELEASE_ROUNDS; round++)
+      for (int order = 0; order < ORDERS; order++) begin
+        lead = RELEASE_LEADS[order];
+
+        // Both resets together, from time zero in the first sequence
+        if (round > 0 || order > 0) begin
+          wait_cycle((round + order) % 2);
+          #(drive_ns);
+          rst_n     = 0;
+          axi_rst_n = 0;
+        end
+        repeat (2)
+          @(posedge clk);
+        // Drawn before new(), because Verilator passes zero for a function
+        // call placed among the arguments of a constructor
+        data   = random_below(32'hFFFF_FFFF) | 32'h0000_0101;
+        status = new(READ_STATUS, ADDR_STATUS);
+        write  = new(WRITE_CONFIG, ADDR_CONFIG, data);
+        read_queue.push_back(status);
+        write_queue.push_back(write);
+        repeat (HOLD_CYCLES + round - 2)
+          @(posedge clk);
+
+        // Release
+        #(drive_ns);
+        if (lead >= 0)
+          rst_n = 1;
+        if (lead <= 0)
+          axi_rst_n = 1;
+        if (lead != 0) begin
+          repeat (lead > 0 ? lead : -lead)
+            @(posedge clk);
+          #(drive_ns);
+          rst_n     = 1;
+          axi_rst_n = 1;
+        end
+        later = cycle;
+
+        // First transfers
+        while (!(status.done && write.done) && cycle - later < RESPONSE_CYCLES)
+          @(posedge clk);
+        read_edges[order]  = {read_edges[order], acceptance_edge(status, later)};
+        write_edges[order] = {write_edges[order], acceptance_edge(write, later)};
+
+        // CONFIG as written
+        readback = new(READ_CONFIG, ADDR_CONFIG);
+        run_transfer(readback);
+        written = config_after('0, write.data, write.strobe);
+        check(readback.read_data == written,
+              $sformatf("%s: CONFIG read back as %08h after writing %08h, expected %08h", order_name(lead),
+                        readback.read_data, write.data, written));
+        if (status.done && write.done && readback.done)
+          completed[order]++;
+        wait_axi_edges(4);
+      end
+
+    for (int order = 0; order < ORDERS; order++)
+      $display("INFO %s: %s, STATUS read accepted on clk edge%s, CONFIG write on%s, after the later release",
+               test_name, order_name(RELEASE_LEADS[order]), read_edges[order], write_edges[order]);
+    for (int order = 0; order < ORDERS; order++) begin
+      coverage = {coverage, order == 0 ? "" : ", ", $sformatf("%s %0d", order_name(RELEASE_LEADS[order]), completed[order])};
+      check(completed[order] == RELEASE_ROUNDS,
+            $sformatf("%s: %0d of %0d sequences done", order_name(RELEASE_LEADS[order]), completed[order], RELEASE_ROUNDS));
+    end
+    $display("RUN %s: %0d transfers, %0d dropped by AXI reset", test_name, transfers_done, dropped_by_axi_reset);
+    $display("RUN %s: sequences done by order: %s", test_name, coverage);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
   always @(posedge clk) begin
@@ -985,27 +1215,34 @@ module xei_reset_tb;
     case (test_name)
       "reset_lengths": cycle_limit = 52_000;
       "reset_points":  cycle_limit = 55_000;
+      "reset_release": cycle_limit = 1_400;
       default:         cycle_limit = 1_000;
     endcase
 
-    power_up();
-    identify();
+    // Both resets from time zero, with no power-up or identification
+    if (test_name == "reset_release") begin
+      run_reset_release();
+      wait_axi_edges(10);
+    end else begin
+      power_up();
+      identify();
 
-    case (test_name)
-      "reset_lengths": run_reset_lengths();
-      "reset_points":  run_reset_points();
-      default:         fail($sformatf("no run named %s", test_name));
-    endcase
+      case (test_name)
+        "reset_lengths": run_reset_lengths();
+        "reset_points":  run_reset_points();
+        default:         fail($sformatf("no run named %s", test_name));
+      endcase
 
-    wait_axi_edges(10);
-    $display("RUN %s: %0d transfers, falls with a window read %0d, a register read %0d, a write %0d",
-             test_name, transfers_done, falls_on_window, falls_on_register, falls_on_write);
-    $display("RUN %s: %0d accepted after rst_n fell, %0d windows cut, %0d windows busy, %0d STARTs cut, %0d dropped by AXI reset",
-             test_name, accepted_after_fall, windows_cut, windows_busy, starts_cut, dropped_by_axi_reset);
-    $display("RUN %s: readies fell on axi_clk edge %0d to %0d after rst_n fell, rose by edge %0d after it rose",
-             test_name, fall_edge_min, fall_edge_max, rise_max - 1);
-    check(falls_on_window > 0 && falls_on_register > 0 && accepted_after_fall > 0,
-          "core resets missed the transfers they were aimed at");
+      wait_axi_edges(10);
+      $display("RUN %s: %0d transfers, falls with a window read %0d, a register read %0d, a write %0d",
+               test_name, transfers_done, falls_on_window, falls_on_register, falls_on_write);
+      $display("RUN %s: %0d accepted after rst_n fell, %0d windows cut, %0d windows busy, %0d STARTs cut, %0d dropped by AXI reset",
+               test_name, accepted_after_fall, windows_cut, windows_busy, starts_cut, dropped_by_axi_reset);
+      $display("RUN %s: readies fell on axi_clk edge %0d to %0d after rst_n fell, rose by edge %0d after it rose",
+               test_name, fall_edge_min, fall_edge_max, rise_max - 1);
+      check(falls_on_window > 0 && falls_on_register > 0 && accepted_after_fall > 0,
+            "core resets missed the transfers they were aimed at");
+    end
     $display("RUN %s: %0d checks, %0d errors, %0d cycles", test_name, checks, errors, cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -1,8 +1,8 @@
 # ============================================================================
-# eco4_faults.toml : planted faults of the RTL of every level
+# eco5_faults.toml : planted faults of the RTL of every level
 # ============================================================================
 # Each fault damages one line of the patched copy that make writes into
-# build/eco4, and the grep shows that the line was changed. The comment
+# build/eco5, and the grep shows that the line was changed. The comment
 # above each names the runs and groups that it is aimed at.
 
 # ----------------------------------------------------------------------------
@@ -14,7 +14,7 @@
 # flag set).
 [[fault]]
 name    = "replay_clears_flag"
-build   = '''make build/eco4/rtl.patched && sed -i 's/end else if (take_start) begin/end else if (take_start || take_replay) begin/' build/eco4/rtl/xei_pass_sequencer.sv && grep -q 'take_start || take_replay' build/eco4/rtl/xei_pass_sequencer.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i 's/end else if (take_start) begin/end else if (take_start || take_replay) begin/' build/eco5/rtl/xei_pass_sequencer.sv && grep -q 'take_start || take_replay' build/eco5/rtl/xei_pass_sequencer.sv'''
 fails   = "bench"
 
 # A STATUS read on the edge of an accepted REPLAY returns the flag as 0.
@@ -22,7 +22,7 @@ fails   = "bench"
 # with a clip) and of command_edges (STATUS read with a REPLAY, flag set).
 [[fault]]
 name    = "replay_edge_reads_zero"
-build   = '''make build/eco4/rtl.patched && sed -i "s/status\[5\]     = pending_replay & saturated;/status[5]     = 1'b0;/" build/eco4/rtl/xei_axi_regs.sv && grep -q "status\[5\]     = 1'b0;" build/eco4/rtl/xei_axi_regs.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i "s/status\[5\]     = pending_replay & saturated;/status[5]     = 1'b0;/" build/eco5/rtl/xei_axi_regs.sv && grep -q "status\[5\]     = 1'b0;" build/eco5/rtl/xei_axi_regs.sv'''
 fails   = "bench"
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,7 @@ fails   = "bench"
 # beat on offer) and axi_reset (AXI reset during an identification).
 [[fault]]
 name    = "revision_of_release_1_7"
-build   = '''make build/eco4/rtl.patched && sed -i "s/32'h5845_4902/32'h5845_4901/" build/eco4/rtl/xei_axi_regs.sv && grep -q "32'h5845_4901" build/eco4/rtl/xei_axi_regs.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i "s/32'h5845_4902/32'h5845_4901/" build/eco5/rtl/xei_axi_regs.sv && grep -q "32'h5845_4901" build/eco5/rtl/xei_axi_regs.sv'''
 fails   = "bench"
 
 # ----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ fails   = "bench"
 # testbench of core resets, which sign-off runs with the extra testbenches.
 [[fault]]
 name    = "phase_set_by_core_reset"
-build   = '''make build/eco4/rtl.patched && sed -i 's/both_released <= core_rst_n | axi_rst_n;/both_released <= core_rst_n;/' build/eco4/rtl/xei_clock_divider.sv && grep -q 'both_released <= core_rst_n;' build/eco4/rtl/xei_clock_divider.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i 's/both_released <= core_rst_n | axi_rst_n;/both_released <= core_rst_n;/' build/eco5/rtl/xei_clock_divider.sv && grep -q 'both_released <= core_rst_n;' build/eco5/rtl/xei_clock_divider.sv'''
 command = "make sim-reset"
 says    = "BENCH FAIL"
 
@@ -53,6 +53,15 @@ says    = "BENCH FAIL"
 # rst_n inside an axi_clk cycle of reset_points in the same testbench.
 [[fault]]
 name    = "readies_fall_with_rst_n"
-build   = '''make build/eco4/rtl.patched && sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' build/eco4/rtl/xei.sv && grep -q '(core_rst_n_clk),$' build/eco4/rtl/xei.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' build/eco5/rtl/xei.sv && grep -q '(core_rst_n_clk),$' build/eco5/rtl/xei.sv'''
+command = "make sim-reset"
+says    = "BENCH FAIL"
+
+# The readies wait only for the resets, so that after both resets a
+# transfer is taken on the last undivided axi_clk edge, as in release 2.1.
+# Aimed at the releases of reset_release in the same testbench.
+[[fault]]
+name    = "readies_on_undivided_edge"
+build   = '''make build/eco5/rtl.patched && sed -i "s/axi_divided <= started;/axi_divided <= 1'b1;/" build/eco5/rtl/xei_clock_divider.sv && grep -q "axi_divided <= 1'b1;" build/eco5/rtl/xei_clock_divider.sv'''
 command = "make sim-reset"
 says    = "BENCH FAIL"
