@@ -1,9 +1,9 @@
 # ==============================================================================
 # sim.mk : testbench runs, case files and the four-state check
 # ==============================================================================
-# Targets: sim (every run in Verilator), sim-RUN (one run), sim-tail and
-# sim-reset (extra testbenches), sim-4state and sim-4state-RUN (the same in poppy), cases,
-# xcheck and xcheck-bad.
+# Targets: sim (every run in Verilator), sim-RUN (one run), sim-tail,
+# sim-reset and sim-reset-split (extra testbenches), sim-4state and
+# sim-4state-RUN (the same in poppy), cases, xcheck and xcheck-bad.
 
 SIM_DIR        = build/sim$(GRADE:xei%=%)
 SIM_THREADS    = 4
@@ -105,6 +105,26 @@ sim-reset: $(SIM_RESET)
 	    [ "$$verdict" = "BENCH PASS" ] || { failed=1; grep -m 3 '^ERROR' $(SIM_DIR)/reset_$$run.log; }; \
 	done; \
 	exit $$failed
+
+# Testbench of a release of axi_rst_n that its two synchronizers take on
+# different edges. It holds one synchronizer's reset input inside the block,
+# so it runs apart from sign-off's testbenches, and sign-off's planted faults
+# call it.
+SIM_SPLIT      = $(SIM_DIR)/obj_split/Vxei_reset_split_tb
+
+.PHONY: sim-reset-split
+
+$(SIM_SPLIT): $(SIM_RTL) tests/xei_reset_split_tb.sv $(SIM_MODELS)
+	$(SIM_VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -j $(SIM_THREADS) --top-module xei_reset_split_tb -Mdir $(SIM_DIR)/obj_split -o Vxei_reset_split_tb \
+	    tests/xei_reset_split_tb.sv $(SIM_MODELS) $(SIM_RTL) > $(SIM_DIR)/build_split.log 2>&1 \
+	    || (tail -40 $(SIM_DIR)/build_split.log; exit 1)
+
+sim-reset-split: $(SIM_SPLIT)
+	@timeout $(SIM_TIMEOUT) $(SIM_SPLIT) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/reset_split.log 2>&1; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/reset_split.log | tail -1); \
+	printf '%-16s %s\n' reset_split "$${verdict:-NO VERDICT}"; \
+	[ "$$verdict" = "BENCH PASS" ] || { grep -m 3 '^ERROR' $(SIM_DIR)/reset_split.log; exit 1; }
 
 sim-%: $(SIM_BINARY)
 	timeout $(SIM_TIMEOUT) $(SIM_BINARY) +test=$* +period_ns=$(SIM_PERIOD) 2>&1 | tee $(SIM_DIR)/$*.log
