@@ -3,6 +3,7 @@
   "files": [
     "build/eco5/rtl/xei_reset_sync.sv",
     "build/eco5/rtl/xei_reset_sync_held.sv",
+    "build/eco5/rtl/xei_reset_sync_gated.sv",
     "build/eco5/rtl/xei_synchronizer.sv",
     "build/eco5/rtl/xei_clock_gate.sv",
     "build/eco5/rtl/xei_clock_divider.sv",

@@ -9,7 +9,22 @@ diff -ruN a/rtl/xei.sv b/rtl/xei.sv
    logic                  phase;
  
    // Register file to core
-@@ -199,13 +200,14 @@
+@@ -168,9 +169,13 @@
+     .rst_n_sync (core_rst_n_clk)
+   );
+ 
+-  xei_reset_sync u_axi_reset_sync (
++  // The AXI side leaves its reset only after the copy of axi_rst_n on clk
++  // has, so that while the divider can still see both resets, and set the
++  // phase, the AXI side is held in reset.
++  xei_reset_sync_gated u_axi_reset_sync (
+     .clk        (axi_clk),
+     .rst_n      (axi_rst_n),
++    .hold_n     (axi_rst_n_clk),
+     .rst_n_sync (axi_domain_rst_n)
+   );
+ 
+@@ -199,13 +204,14 @@
  
    // AXI clock
    xei_clock_divider u_clock_divider (
@@ -31,7 +46,7 @@ diff -ruN a/rtl/xei.sv b/rtl/xei.sv
    );
  
    // Register file
-@@ -215,6 +217,7 @@
+@@ -215,6 +221,7 @@
      .axi_clk             (axi_clk),
      .axi_rst_n           (axi_domain_rst_n),
      .core_rst_n          (core_rst_n_axi),
@@ -108,11 +123,11 @@ diff -ruN a/rtl/xei_clock_divider.sv b/rtl/xei_clock_divider.sv
 +  // The AXI side takes no transfer on an edge of axi_clk that follows the
 +  // one before it by a single clk cycle. This register on axi_clk rises on
 +  // the first axi_clk edge after started, the last undivided one, and falls
-+  // on the first after started falls, while both resets hold the AXI side
-+  // in reset. The readies wait for it, so the first transfer after both
-+  // resets falls on a divided edge. Like the divider's other registers it
-+  // has no reset: axi_clk runs on every clk edge while both resets are low,
-+  // which sets it.
++  // on the first after started falls, while the AXI side is in reset. The
++  // readies wait for it, so the first transfer after both resets falls on a
++  // divided edge. Like the divider's other registers it has no reset:
++  // axi_clk runs on every clk edge while both resets are low, which clears
++  // it.
 +  always_ff @(posedge axi_clk) begin
 +    axi_divided <= started;
 +  end
@@ -120,3 +135,34 @@ diff -ruN a/rtl/xei_clock_divider.sv b/rtl/xei_clock_divider.sv
    // The divided clock is clk gated in the phase cycle, not the register
    // itself. Its edges then come from clk as the core's do, so registers on
    // both clocks take values from before a shared edge in simulation too.
+diff -ruN a/rtl/xei_reset_sync_gated.sv b/rtl/xei_reset_sync_gated.sv
+--- a/rtl/xei_reset_sync_gated.sv
++++ b/rtl/xei_reset_sync_gated.sv
+@@ -0,0 +1,27 @@
++// ============================================================================
++// xei_reset_sync_gated.sv : reset synchronizer with a gated release
++// ============================================================================
++
++module xei_reset_sync_gated (
++  input  logic clk,
++  input  logic rst_n,
++  input  logic hold_n,
++  output logic rst_n_sync
++);
++
++  logic first_stage;
++
++  // Asynchronous assert. The release also waits for hold_n, a copy of the
++  // same reset on another clock that the same pin clears, so the output
++  // rises only once both copies have left the reset, in either order.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      first_stage <= 1'b0;
++      rst_n_sync  <= 1'b0;
++    end else begin
++      first_stage <= 1'b1;
++      rst_n_sync  <= first_stage & hold_n;
++    end
++  end
++
++endmodule

@@ -9,7 +9,22 @@ diff -ruN a/w128/rtl/xei.sv b/w128/rtl/xei.sv
    logic                  phase;
  
    // Register file to core
-@@ -198,13 +199,14 @@
+@@ -167,9 +168,13 @@
+     .rst_n_sync (core_rst_n_clk)
+   );
+ 
+-  xei_reset_sync u_axi_reset_sync (
++  // The AXI side leaves its reset only after the copy of axi_rst_n on clk
++  // has, so that while the divider can still see both resets, and set the
++  // phase, the AXI side is held in reset.
++  xei_reset_sync_gated u_axi_reset_sync (
+     .clk        (axi_clk),
+     .rst_n      (axi_rst_n),
++    .hold_n     (axi_rst_n_clk),
+     .rst_n_sync (axi_domain_rst_n)
+   );
+ 
+@@ -198,13 +203,14 @@
  
    // AXI clock
    xei_clock_divider u_clock_divider (
@@ -31,7 +46,7 @@ diff -ruN a/w128/rtl/xei.sv b/w128/rtl/xei.sv
    );
  
    // Register file
-@@ -214,6 +216,7 @@
+@@ -214,6 +220,7 @@
      .axi_clk             (axi_clk),
      .axi_rst_n           (axi_domain_rst_n),
      .core_rst_n          (core_rst_n_axi),

@@ -53,7 +53,7 @@ says    = "BENCH FAIL"
 # rst_n inside an axi_clk cycle of reset_points in the same testbench.
 [[fault]]
 name    = "readies_fall_with_rst_n"
-build   = '''make build/eco5/rtl.patched && sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' build/eco5/rtl/xei.sv && grep -q '(core_rst_n_clk),$' build/eco5/rtl/xei.sv'''
+build   = '''make build/eco5/rtl.patched && sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' build/eco5/rtl/xei.sv && grep -q '\.core_rst_n          (core_rst_n_clk),' build/eco5/rtl/xei.sv'''
 command = "make sim-reset"
 says    = "BENCH FAIL"
 
@@ -64,4 +64,13 @@ says    = "BENCH FAIL"
 name    = "readies_on_undivided_edge"
 build   = '''make build/eco5/rtl.patched && sed -i "s/axi_divided <= started;/axi_divided <= 1'b1;/" build/eco5/rtl/xei_clock_divider.sv && grep -q "axi_divided <= 1'b1;" build/eco5/rtl/xei_clock_divider.sv'''
 command = "make sim-reset"
+says    = "BENCH FAIL"
+
+# The AXI side leaves its reset without waiting for the synchronizer of
+# axi_rst_n on clk, as in the first form of change 5. Aimed at the split
+# releases of the testbench of split resets.
+[[fault]]
+name    = "axi_released_before_clk_copy"
+build   = '''make build/eco5/rtl.patched && sed -i "s/\.hold_n     (axi_rst_n_clk),/.hold_n     (1'b1),/" build/eco5/rtl/xei.sv && grep -q "\.hold_n     (1'b1)," build/eco5/rtl/xei.sv'''
+command = "make sim-reset-split"
 says    = "BENCH FAIL"

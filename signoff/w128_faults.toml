@@ -2,8 +2,8 @@
 # w128_faults.toml : planted faults of the wide-word derivative's RTL
 # ============================================================================
 # Each fault damages one line of a unit that the derivative takes from the
-# sources of engineering change 4, or of its own units in w128/rtl, and the
-# grep shows that the line was changed. The comment above each names the
+# sources of engineering change 5, of its top as change 5 patches it, or of
+# its own units in w128/rtl, and the grep shows that the line was changed. The comment above each names the
 # runs and groups that it is aimed at.
 
 # ----------------------------------------------------------------------------
@@ -71,7 +71,7 @@ says    = "BENCH FAIL"
 # rst_n inside an axi_clk cycle of reset_points in the same testbench.
 [[fault]]
 name    = "w128_readies_fall_with_rst_n"
-build   = '''make build/eco5/w128.patched && sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' build/eco5/w128/rtl/xei.sv && grep -q '(core_rst_n_clk),$' build/eco5/w128/rtl/xei.sv'''
+build   = '''make build/eco5/w128.patched && sed -i 's/\.core_rst_n          (core_rst_n_axi),/.core_rst_n          (core_rst_n_clk),/' build/eco5/w128/rtl/xei.sv && grep -q '\.core_rst_n          (core_rst_n_clk),' build/eco5/w128/rtl/xei.sv'''
 command = "make GRADE=xei_w128 sim-reset"
 says    = "BENCH FAIL"
 
@@ -82,4 +82,22 @@ says    = "BENCH FAIL"
 name    = "w128_readies_on_undivided_edge"
 build   = '''make build/eco5/rtl.patched && sed -i "s/axi_divided <= started;/axi_divided <= 1'b1;/" build/eco5/rtl/xei_clock_divider.sv && grep -q "axi_divided <= 1'b1;" build/eco5/rtl/xei_clock_divider.sv'''
 command = "make GRADE=xei_w128 sim-reset"
+says    = "BENCH FAIL"
+
+# The derivative's top leaves the readies' wait for axi_clk to divide
+# unconnected, so that after both resets a transfer is taken on the last
+# undivided axi_clk edge. Aimed at the releases of reset_release.
+[[fault]]
+name    = "w128_ready_wait_unconnected"
+build   = '''make build/eco5/w128.patched && sed -i "s/\.axi_divided         (axi_divided),/.axi_divided         (1'b1),/" build/eco5/w128/rtl/xei.sv && grep -q "\.axi_divided         (1'b1)," build/eco5/w128/rtl/xei.sv'''
+command = "make GRADE=xei_w128 sim-reset"
+says    = "BENCH FAIL"
+
+# The AXI side leaves its reset without waiting for the synchronizer of
+# axi_rst_n on clk, as in the first form of change 5. Aimed at the split
+# releases of the testbench of split resets.
+[[fault]]
+name    = "w128_axi_released_before_clk_copy"
+build   = '''make build/eco5/w128.patched && sed -i "s/\.hold_n     (axi_rst_n_clk),/.hold_n     (1'b1),/" build/eco5/w128/rtl/xei.sv && grep -q "\.hold_n     (1'b1)," build/eco5/w128/rtl/xei.sv'''
+command = "make GRADE=xei_w128 sim-reset-split"
 says    = "BENCH FAIL"

@@ -77,7 +77,7 @@ plusargs = ["+test=coef_window"]
 [[extra_bench]]
 top      = "xei_reset_tb"
 files    = ["tests/xei_reset_tb.sv"]
-plusargs = ["+test=reset_lengths", "+test=reset_points", "+test=reset_release"]
+plusargs = ["+test=reset_lengths", "+test=reset_points", "+test=reset_release", "+test=reset_overlap"]
 
 # ----------------------------------------------------------------------------
 # Resets

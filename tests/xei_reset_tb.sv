@@ -111,8 +111,8 @@ module xei_reset_tb;
   // ==========================================================================
   // Block
   // ==========================================================================
-  logic        rst_n = 0;
-  logic        axi_rst_n = 0;
+  logic        rst_n = 1;
+  logic        axi_rst_n = 1;
   logic        axi_phase;
   logic        cap_valid = 0;
   logic [15:0] cap_tx = '0;
@@ -157,8 +157,9 @@ module xei_reset_tb;
 
   function automatic void watch_phase();
     if (!divider_set) begin
-      // Judged from the fourth cycle, because a four-state simulator holds
-      // axi_phase at x for the first three edges. Reported once.
+      // Judged from the fourth cycle. The resets fall 1 ps after time zero
+      // and axi_phase is set on the third clk edge after that, so a
+      // four-state simulator shows it as x before. Reported once.
       if (rst_n === 1'b0 && axi_rst_n === 1'b0) begin
         checks++;
         if (cycle >= SETTLE_CYCLES && axi_phase !== 1'b1) begin
@@ -241,6 +242,63 @@ module xei_reset_tb;
                      axi_phase, edge_number - 1, edge_number));
     end
     phase_last = axi_phase === 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Phase from the resets as the divider sees them
+  // ---------------------------------------------------------------------------
+  // Each reset passes a two-stage synchronizer on clk. When both outputs are
+  // low before a clk edge, axi_clk must rise on the third edge after it.
+  // Otherwise it rises on every second edge.
+  bit       phase_model = 0;
+  bit       core_stage = 0;
+  bit       core_seen = 0;
+  bit       axi_stage = 0;
+  bit       axi_seen = 0;
+  bit [2:0] both_seen_low = '0;
+  bit       phase_expected = 0;
+  bit       expected_last = 0;
+  bit       observed_last = 0;
+
+  // Undivided edges in one case, past those its release gives anyway
+  bit       case_open = 0;
+  longint   own_undivided_cycle = 0;
+  bit       model_moved = 0;
+  bit       seen_moved = 0;
+
+  always @(negedge rst_n) begin
+    core_stage = 0;
+    core_seen  = 0;
+  end
+
+  always @(negedge axi_rst_n) begin
+    axi_stage = 0;
+    axi_seen  = 0;
+  end
+
+  function automatic void watch_phase_model();
+    bit observed = axi_phase === 1'b1;
+    phase_expected = both_seen_low[2] || !phase_expected;
+    both_seen_low  = {both_seen_low[1:0], !core_seen && !axi_seen};
+    core_seen      = rst_n === 1'b1 && core_stage;
+    core_stage     = rst_n === 1'b1;
+    axi_seen       = axi_rst_n === 1'b1 && axi_stage;
+    axi_stage      = axi_rst_n === 1'b1;
+    if (cycle < SETTLE_CYCLES)
+      return;
+
+    checks++;
+    if (axi_phase !== phase_expected)
+      fail($sformatf("axi_phase %b before clk edge %0d, expected %b (%s, rst_n %b, axi_rst_n %b)", axi_phase,
+                     cycle + 1, phase_expected, case_name == "" ? "power-up" : case_name, rst_n, axi_rst_n));
+    if (case_open && cycle + 1 > own_undivided_cycle) begin
+      if (phase_expected && expected_last)
+        model_moved = 1;
+      if (observed && observed_last)
+        seen_moved = 1;
+    end
+    expected_last = phase_expected;
+    observed_last = observed;
   endfunction
 
   // ==========================================================================
@@ -360,6 +418,8 @@ module xei_reset_tb;
   bit      read_accepted;
   bit      write_traffic = 0;
   bit      read_traffic = 0;
+  bit      offer_always = 0;
+  bit      register_reads = 0;
 
   // Values driven after the coming axi_clk edge
   logic        next_awvalid = 0;
@@ -392,6 +452,10 @@ module xei_reset_tb;
   int          windows_busy = 0;
   int          starts_cut = 0;
   int          dropped_by_axi_reset = 0;
+
+  // First acceptance on each channel since the last mark
+  longint      write_accepted_cycle = 0;
+  longint      read_accepted_cycle = 0;
 
   always @(posedge clk) begin
     #(drive_ns);
@@ -440,6 +504,18 @@ module xei_reset_tb;
     return t;
   endfunction
 
+  function automatic Transfer register_read();
+    Transfer t;
+    int      pick = random_below(3);
+    if (pick == 0)
+      t = new(READ_STATUS, ADDR_STATUS);
+    else if (pick == 1)
+      t = new(READ_ID, ADDR_ID);
+    else
+      t = new(READ_CONFIG, ADDR_CONFIG);
+    return t;
+  endfunction
+
   // Drawn before new(), because Verilator passes zero for a function call
   // placed among the arguments of a constructor
   function automatic Transfer random_write();
@@ -457,6 +533,8 @@ module xei_reset_tb;
     write_accepted = 1;
     t.accept_edge  = axi_edges;
     t.accept_cycle = cycle + 1;
+    if (write_accepted_cycle == 0)
+      write_accepted_cycle = cycle + 1;
     if (fall_recent(axi_edges))
       accepted_after_fall++;
     case (t.kind)
@@ -487,6 +565,8 @@ module xei_reset_tb;
     t.accept_edge    = axi_edges;
     t.accept_cycle   = cycle + 1;
     t.busy_at_accept = busy_model;
+    if (read_accepted_cycle == 0)
+      read_accepted_cycle = cycle + 1;
     if (fall_recent(axi_edges))
       accepted_after_fall++;
     t.expected_resp = OKAY;
@@ -605,7 +685,7 @@ module xei_reset_tb;
   // ---------------------------------------------------------------------------
   function automatic void offer_next();
     if (write_now == null) begin
-      if (write_queue.size() == 0 && write_traffic && random_below(4) != 0)
+      if (write_queue.size() == 0 && write_traffic && (offer_always || random_below(4) != 0))
         write_queue.push_back(random_write());
       if (write_queue.size() > 0) begin
         write_now            = write_queue.pop_front();
@@ -620,8 +700,8 @@ module xei_reset_tb;
       end
     end
     if (read_now == null) begin
-      if (read_queue.size() == 0 && read_traffic && random_below(4) != 0)
-        read_queue.push_back(random_read());
+      if (read_queue.size() == 0 && read_traffic && (offer_always || random_below(4) != 0))
+        read_queue.push_back(register_reads ? register_read() : random_read());
       if (read_queue.size() > 0) begin
         read_now            = read_queue.pop_front();
         read_now.offer_edge = axi_edges;
@@ -721,15 +801,25 @@ module xei_reset_tb;
   // Handshakes on undivided edges
   // ---------------------------------------------------------------------------
   longint edge_cycle = -2;
+  string  case_name = "";
 
   function automatic void watch_handshakes();
     bit [2:0] ready_now = {s_axi_awready === 1'b1, s_axi_wready === 1'b1, s_axi_arready === 1'b1};
     bit [2:0] handshake = ready_now & {s_axi_awvalid === 1'b1, s_axi_wvalid === 1'b1, s_axi_arvalid === 1'b1};
+    bit [1:0] response  = {s_axi_bvalid === 1'b1 && s_axi_bready, s_axi_rvalid === 1'b1 && s_axi_rready};
     longint   spacing   = cycle - edge_cycle;
     string    gap       = spacing == 1 ? "one clk cycle" : $sformatf("%0d clk cycles", spacing);
-    string    place     = both_high ? $sformatf("clk edge %0d after the later release", cycle + 1 - later_release_cycle)
-                                    : $sformatf("rst_n %b, axi_rst_n %b", rst_n, axi_rst_n);
+    string    place     = case_name != "" ? $sformatf("%s, rst_n %b, axi_rst_n %b", case_name, rst_n, axi_rst_n)
+                        : both_high       ? $sformatf("clk edge %0d after the later release", cycle + 1 - later_release_cycle)
+                                          : $sformatf("rst_n %b, axi_rst_n %b", rst_n, axi_rst_n);
     edge_cycle = cycle;
+    if (response != 0 && axi_rst_n === 1'b1) begin
+      checks++;
+      if (spacing != 2)
+        fail($sformatf("%s on an axi_clk edge %s after the last (%s)",
+                       response == 2'b11 ? "s_axi_bvalid and s_axi_rvalid" : response[1] ? "s_axi_bvalid" : "s_axi_rvalid",
+                       gap, place));
+    end
     if (handshake != 0) begin
       checks++;
       if (spacing != 2)
@@ -801,7 +891,10 @@ module xei_reset_tb;
       end
     end else begin
       phase_high = axi_phase === 1'b1;
-      watch_release_phase();
+      if (phase_model)
+        watch_phase_model();
+      else
+        watch_release_phase();
       watch_seeds();
       if (phase_high) begin
         watch_handshakes();
@@ -1068,12 +1161,15 @@ module xei_reset_tb;
   // enabled by axi_phase and offers a STATUS read and a CONFIG write from its
   // first edge after axi_rst_n rises. A transfer taken on one of the
   // undivided axi_clk edges after the release cannot meet the port budgets.
+  // Each order has its own acceptance edge, counted from the first release,
+  // and every order must also be accepted within eight edges of the later.
   localparam int ORDERS                 = 7;
   localparam int RELEASE_LEADS [ORDERS] = '{0, 1, 2, 3, -1, -2, -3};
   localparam int RELEASE_ROUNDS         = 4;
   localparam int HOLD_CYCLES            = 6;
   localparam int ACCEPT_CYCLES          = 8;
   localparam int RESPONSE_CYCLES        = 24;
+  localparam int FIRST_ACCEPT [ORDERS]  = '{7, 7, 7, 9, 7, 9, 11};
 
   function automatic string order_name(int lead);
     if (lead > 0)
@@ -1083,10 +1179,11 @@ module xei_reset_tb;
     return "together";
   endfunction
 
-  // Clk edge of the acceptance, counted from the later release
-  function automatic string acceptance_edge(Transfer t, longint later);
+  // Clk edge of the acceptance, counted from the later release, and checked
+  // exactly from the first
+  function automatic string acceptance_edge(Transfer t, int lead, longint first, longint later, int expected);
     longint edge_number = t.accept_cycle - later;
-    checks++;
+    checks += 2;
     if (t.accept_cycle == 0) begin
       fail($sformatf("%s not accepted by clk edge %0d after the later release", t.name(), RESPONSE_CYCLES));
       return " none";
@@ -1096,6 +1193,9 @@ module xei_reset_tb;
                      t.name(), edge_number, ACCEPT_CYCLES));
     else if (!t.done)
       fail($sformatf("%s accepted on clk edge %0d after the later release: no response", t.name(), edge_number));
+    if (t.accept_cycle - first != expected)
+      fail($sformatf("%s: %s accepted on clk edge %0d after the first release, expected %0d", order_name(lead),
+                     t.name(), t.accept_cycle - first, expected));
     return $sformatf(" %0d", edge_number);
   endfunction
 
@@ -1104,6 +1204,7 @@ module xei_reset_tb;
     Transfer     write;
     Transfer     readback;
     int          lead;
+    longint      first;
     longint      later;
     logic [31:0] data;
     logic [31:0] written;
@@ -1120,7 +1221,7 @@ module xei_reset_tb;
       for (int order = 0; order < ORDERS; order++) begin
         lead = RELEASE_LEADS[order];
 
-        // Both resets together, from time zero in the first sequence
+        // Both resets together, already low in the first sequence
         if (round > 0 || order > 0) begin
           wait_cycle((round + order) % 2);
           #(drive_ns);
@@ -1145,6 +1246,7 @@ module xei_reset_tb;
           rst_n = 1;
         if (lead <= 0)
           axi_rst_n = 1;
+        first = cycle;
         if (lead != 0) begin
           repeat (lead > 0 ? lead : -lead)
             @(posedge clk);
@@ -1157,8 +1259,8 @@ module xei_reset_tb;
         // First transfers
         while (!(status.done && write.done) && cycle - later < RESPONSE_CYCLES)
           @(posedge clk);
-        read_edges[order]  = {read_edges[order], acceptance_edge(status, later)};
-        write_edges[order] = {write_edges[order], acceptance_edge(write, later)};
+        read_edges[order]  = {read_edges[order], acceptance_edge(status, lead, first, later, FIRST_ACCEPT[order])};
+        write_edges[order] = {write_edges[order], acceptance_edge(write, lead, first, later, FIRST_ACCEPT[order])};
 
         // CONFIG as written
         readback = new(READ_CONFIG, ADDR_CONFIG);
@@ -1182,6 +1284,193 @@ module xei_reset_tb;
     end
     $display("RUN %s: %0d transfers, %0d dropped by AXI reset", test_name, transfers_done, dropped_by_axi_reset);
     $display("RUN %s: sequences done by order: %s", test_name, coverage);
+  endtask
+
+  // ==========================================================================
+  // Run: reset_overlap
+  // ==========================================================================
+  // One reset is released and the other is asserted 0.2, 0.5 or 0.8 of a clk
+  // cycle after one of the four clk edges that follow. Before that, both
+  // resets were low and the other was released up to three cycles earlier or
+  // later, or the released one was low alone. In the last setup the same
+  // reset is asserted again. The phase may be set only by an assertion before
+  // the second edge, while the released reset is still in its synchronizer.
+  localparam int  MOST_LEAD              = 3;
+  localparam int  ALONE                  = 2 * MOST_LEAD + 1;
+  localparam int  SAME                   = ALONE + 1;
+  localparam int  OVERLAP_SETUPS         = SAME + 1;
+  localparam int  OVERLAP_EDGES          = 4;
+  localparam int  FRACTIONS              = 3;
+  localparam real OVERLAP_FRACTIONS [FRACTIONS] = '{0.2, 0.5, 0.8};
+  localparam int  BOTH_CYCLES            = 6;
+  localparam int  PULSE_CYCLES           = 4;
+  localparam int  RECOVERY_EDGES         = 14;
+  localparam int  LIVE_CYCLES            = 10;
+
+  function automatic string reset_name(bit core);
+    return core ? "rst_n" : "axi_rst_n";
+  endfunction
+
+  function automatic string setup_name(bit released_core, int setup);
+    if (setup >= ALONE)
+      return $sformatf("%s low alone before", reset_name(released_core));
+    if (setup == MOST_LEAD)
+      return "both low, released together";
+    if (setup < MOST_LEAD)
+      return $sformatf("both low, %s released %0d earlier", reset_name(!released_core), MOST_LEAD - setup);
+    return $sformatf("both low, %s released %0d later", reset_name(!released_core), setup - MOST_LEAD);
+  endfunction
+
+  task automatic drive_reset(bit core, logic value);
+    if (core)
+      rst_n = value;
+    else
+      axi_rst_n = value;
+  endtask
+
+  // Traffic again after the last release. The readies rise within eight clk
+  // cycles, and the waiting transfer is accepted on the axi_clk edge after.
+  task automatic recover();
+    longint released = cycle;
+    write_accepted_cycle = 0;
+    read_accepted_cycle  = 0;
+    wait_axi_edges(RECOVERY_EDGES);
+    check(read_accepted_cycle != 0 && read_accepted_cycle - released <= LIVE_CYCLES,
+          $sformatf("%s: no read accepted by clk edge %0d after the last release", case_name, LIVE_CYCLES));
+    check(write_accepted_cycle != 0 && write_accepted_cycle - released <= LIVE_CYCLES,
+          $sformatf("%s: no write accepted by clk edge %0d after the last release", case_name, LIVE_CYCLES));
+  endtask
+
+  task automatic overlap_case(bit released_core, int setup, int edge_number, int fraction, bit parity,
+                              output bit moved, output bit unchanged);
+    bit      asserted_core = setup == SAME ? released_core : !released_core;
+    int      lead          = setup - MOST_LEAD;
+    bit      should_set    = setup != SAME && edge_number == 1;
+    realtime edge_time;
+
+    case_name = $sformatf("%s released, %s asserted %0.1f cycle after clk edge %0d, %s",
+                          reset_name(released_core), reset_name(asserted_core), OVERLAP_FRACTIONS[fraction],
+                          edge_number, setup_name(released_core, setup));
+
+    // Setup
+    wait_cycle(parity);
+    #(drive_ns);
+    if (setup < ALONE) begin
+      rst_n     = 0;
+      axi_rst_n = 0;
+      repeat (BOTH_CYCLES)
+        @(posedge clk);
+      #(drive_ns);
+      if (lead < 0) begin
+        drive_reset(!released_core, 1);
+        repeat (-lead)
+          @(posedge clk);
+        #(drive_ns);
+      end
+      drive_reset(released_core, 1);
+      if (lead == 0)
+        drive_reset(!released_core, 1);
+      own_undivided_cycle = cycle + (lead < 0 ? lead : 0) + UNDIVIDED_EDGES;
+    end else begin
+      drive_reset(released_core, 0);
+      repeat (PULSE_CYCLES)
+        @(posedge clk);
+      // Released just after an axi_clk edge. An axi_clk edge forced on the
+      // fifth clk edge then falls between two of the old ones, so a set phase
+      // shows.
+      wait_cycle(0);
+      #(drive_ns);
+      drive_reset(released_core, 1);
+      own_undivided_cycle = cycle;
+    end
+    case_open   = 1;
+    model_moved = 0;
+    seen_moved  = 0;
+
+    // Assertion
+    for (int count = 1; count <= edge_number; count++) begin
+      @(posedge clk);
+      edge_time = $realtime;
+      if (setup < ALONE && count == lead) begin
+        #(drive_ns);
+        drive_reset(!released_core, 1);
+      end
+    end
+    #(edge_time + OVERLAP_FRACTIONS[fraction] * period_ns - $realtime);
+    drive_reset(asserted_core, 0);
+    repeat (PULSE_CYCLES)
+      @(posedge clk);
+    #(drive_ns);
+    drive_reset(asserted_core, 1);
+
+    recover();
+    case_open = 0;
+
+    // Phase
+    check(!seen_moved || should_set, $sformatf("%s: axi_clk phase moved", case_name));
+    check(seen_moved || !(should_set && model_moved), $sformatf("%s: axi_clk phase not set", case_name));
+    check(!model_moved || should_set, $sformatf("%s: phase expected to move with no reset before the second edge", case_name));
+    if (setup == ALONE && should_set)
+      check(model_moved, $sformatf("%s: case cannot show a set phase", case_name));
+    moved     = seen_moved;
+    unchanged = should_set && !model_moved;
+  endtask
+
+  task automatic run_reset_overlap();
+    int    cases = 0;
+    int    moves = 0;
+    int    unchanged_sets = 0;
+    int    group_cases;
+    bit    moved;
+    bit    unchanged;
+    string moved_list;
+
+    enable_from_phase = 1;
+    phase_model       = 1;
+    powered           = 1;
+    judging_ports     = 1;
+    register_reads    = 1;
+    offer_always      = 1;
+
+    // Power-up
+    repeat (8)
+      @(posedge clk);
+    #(drive_ns);
+    rst_n     = 1;
+    axi_rst_n = 1;
+    traffic(1);
+    case_name = "power-up";
+    recover();
+
+    for (int order = 0; order < 2; order++)
+      for (int setup = 0; setup < OVERLAP_SETUPS; setup++) begin
+        group_cases = 0;
+        moved_list  = "";
+        for (int edge_number = 1; edge_number <= OVERLAP_EDGES; edge_number++)
+          for (int fraction = 0; fraction < FRACTIONS; fraction++) begin
+            // The other reset must be high before it is asserted
+            if (setup < ALONE && setup - MOST_LEAD > edge_number)
+              continue;
+            overlap_case(order == 1, setup, edge_number, fraction, cases % 2, moved, unchanged);
+            cases++;
+            group_cases++;
+            moves          += moved;
+            unchanged_sets += unchanged;
+            if (moved)
+              moved_list = {moved_list, $sformatf(" %0d+%0.1f", edge_number, OVERLAP_FRACTIONS[fraction])};
+          end
+        $display("INFO %s: %s released, %s asserted, %s: %0d cases, phase moved on%s", test_name,
+                 reset_name(order == 1), reset_name(setup == SAME ? order == 1 : order != 1),
+                 setup_name(order == 1, setup), group_cases, moved_list == "" ? " none" : moved_list);
+      end
+    case_name = "";
+
+    traffic(0);
+    read_register(READ_ID, ADDR_ID);
+    read_register(READ_CONFIG, ADDR_CONFIG);
+    $display("RUN %s: %0d cases, %0d moved the phase, %0d set it without a change of phase",
+             test_name, cases, moves, unchanged_sets);
+    $display("RUN %s: %0d transfers, %0d dropped by AXI reset", test_name, transfers_done, dropped_by_axi_reset);
   endtask
 
   // ==========================================================================
@@ -1216,12 +1505,22 @@ module xei_reset_tb;
       "reset_lengths": cycle_limit = 52_000;
       "reset_points":  cycle_limit = 55_000;
       "reset_release": cycle_limit = 1_400;
+      "reset_overlap": cycle_limit = 12_500;
       default:         cycle_limit = 1_000;
     endcase
 
-    // Both resets from time zero, with no power-up or identification
-    if (test_name == "reset_release") begin
-      run_reset_release();
+    // Asserted 1 ps after time zero, so that a four-state simulator sees the
+    // asynchronous assertion
+    #0.001;
+    rst_n     = 0;
+    axi_rst_n = 0;
+
+    // Both resets from 1 ps, with no power-up or identification
+    if (test_name == "reset_release" || test_name == "reset_overlap") begin
+      if (test_name == "reset_release")
+        run_reset_release();
+      else
+        run_reset_overlap();
       wait_axi_edges(10);
     end else begin
       power_up();
