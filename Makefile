@@ -187,22 +187,30 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/eco.tcl $(ROUTE_SPAR
 	$(MAKE) route-eco
 	$(MAKE) route-spares
 
-# Timing repair of the routed design on extracted wires, once for each mode,
-# from the routed and filled database that the stock route stage leaves. The
-# shift mode goes first: its hold buffers on the AXI inputs can share a gate
-# with a port-to-port path whose setup only the functional mode sees. The
-# ECO times the router's extraction, which read hold up to 5.0 ps better
-# than sign-off's at one endpoint (an output port), so it repairs to 6 ps.
-# make hold-report fails if the difference reaches the margin.
+# Timing repair of the routed design on extracted wires, from the routed and
+# filled database that the stock route stage leaves: hold of the shift mode,
+# setup of the functional mode, then its hold. The shift mode goes first: its
+# hold buffers on the AXI inputs can share a gate with a port-to-port path
+# whose setup only the functional mode sees. Each run loads one corner, the
+# slow one for setup and the fast one for hold, because with both loaded the
+# session's hold figure is neither corner's: it read +6.4 ps where the fast
+# corner alone read -2.6 ps, on an input port of the 1.0625 GHz grade's
+# layout of change 5. The ECO times the router's extraction, which read hold
+# up to 5.0 ps better than sign-off's at one endpoint (an output port), so it
+# repairs to 6 ps. make hold-report fails if the difference reaches the
+# margin.
 ECO_HOLD_MARGIN  = 6
 ECO_SETUP_MARGIN = 5
 
 route-eco:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco_shift \
-	    ECO_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 \
+	    ECO_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 CORNERS=fast \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=$(ROUTE_ECO_OUTPUT) \
-	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_4_eco_setup \
+	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CORNERS=slow \
+	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_setup
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT=5_4_eco_setup ECO_OUTPUT=$(ROUTE_ECO_OUTPUT) \
+	    ECO_SDC=$(CURDIR)/$(FUNC_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=0 CORNERS=fast \
 	    ECO_REPAIR_OPTIONS="$(ECO_HOLD_OPTIONS)" RUN_LOG_NAME_STEM=5_4_eco_func
 
 # Every level places its spare groups in the routed and repaired layout, on
