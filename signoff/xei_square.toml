@@ -83,6 +83,16 @@ plusargs = ["+test=reset_lengths", "+test=reset_points", "+test=reset_release", 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
+# The AXI side's synchronizer gates its second stage with the copy of
+# axi_rst_n on clk. That copy falls with the pin, at the same time as the
+# clear of the flop that it reaches, and rises at a clk edge, where the path
+# into axi_clk is timed as every path between the two clocks is.
+[[crossing]]
+scheme   = "other"
+from     = ["axi_rst_n"]
+to       = ["u_axi_reset_sync.rst_n_sync*"]
+reason   = "the release of the AXI side waits for the synchronizer of axi_rst_n on clk; that synchronizer's output falls only with the pin, which clears the flop that it reaches at the same time, and rises at a clk edge on a timed single-cycle path into axi_clk"
+
 [[crossing]]
 scheme   = "reset"
 from     = ["rst_n", "axi_rst_n"]
