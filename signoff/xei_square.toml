@@ -177,7 +177,7 @@ needs   = [
 # A start bounded at 54.0% to 54.5% lies above the floorplan's start.
 [[fault]]
 name    = "square_start_utilization_bound"
-patch   = "tests/faults/square_start_utilization_54.patch"
+patch   = "tests/faults/square_start_utilization_545.patch"
 command = "make GRADE=xei_square check-utilization THREADS=4 CHECK_THREADS=4"
 says    = "FAIL  starting utilization"
 needs   = [
