@@ -161,7 +161,7 @@ built     = "build/flow_w128/xei_w128.power.toml"
 # checks at a copy of its floorplan entry with one bound moved.
 [[fault]]
 name    = "w128_final_utilization_bound"
-patch   = "tests/faults/w128_final_utilization_56.patch"
+patch   = "tests/faults/w128_final_utilization_555.patch"
 command = "make GRADE=xei_w128 check-utilization THREADS=4 CHECK_THREADS=4"
 says    = "FAIL  final utilization"
 needs   = [
