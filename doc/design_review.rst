@@ -171,6 +171,16 @@ for short pulses, power-up from unknown states with either reset released
 first, resets that overlap after power-up, scan, and the timing of the
 synchronizers. The review found R84 to R90.
 
+Release 2.2 keeps the readies low after both resets until ``axi_clk``
+divides (Specification, section 19). The change was reviewed on its RTL,
+constraints, testbench runs, planted faults and its sections of the three
+documents, before any layout was kept. The cases worked through were
+power-up, both resets overlapping later, one reset asserted within a few
+cycles of the other's release, releases that the two synchronizers of
+``axi_rst_n`` take on different edges, resets of one domain alone, scan,
+four-state simulation and the timing of the new flop. The review found R91
+to R96, and the testbench written for R91 to R94 found R97 and R98.
+
 2. Findings
 ===========
 
@@ -1109,6 +1119,83 @@ recorded in ``runs/``.
      - The meeting passes two flops (``both_released`` and ``started``)
        before it reaches the gate's enable.
      - ``make sim-reset`` and ``make xcheck``.
+   * - R91
+     - When the two synchronizers of ``axi_rst_n`` took its release on
+       different edges, the AXI side on ``axi_clk`` first, and ``rst_n``
+       fell within the next two cycles, the divider set the phase with the
+       AXI side out of reset, so responses were taken on an undivided
+       ``axi_clk`` edge. The same happened in plain simulation with
+       ``rst_n`` released three cycles before ``axi_rst_n`` and asserted
+       again 1.2 to 1.8 cycles after it.
+     - high
+     - The AXI side's synchronizer releases only once the one on ``clk``
+       has (``xei_reset_sync_gated``).
+     - ``make sim-reset-split`` (a testbench that holds one synchronizer's
+       flops over one more edge), run ``reset_overlap`` of ``make
+       sim-reset``, and the planted faults ``axi_released_before_clk_copy``
+       and ``w128_axi_released_before_clk_copy``.
+   * - R92
+     - The phase is also set when one reset is asserted before the second
+       ``clk`` edge after the other's release, because their synchronizer
+       outputs on ``clk`` then overlap, though the interface specification
+       said that a reset of one domain alone never moves it.
+     - high
+     - Interface Specification, section 3.1, and Integration Notes, section
+       6, state the window. A master on its own divider takes the phase
+       from ``axi_phase`` again after it.
+     - Run ``reset_overlap``, which checks that the phase moves exactly in
+       that window.
+   * - R93
+     - The testbench of resets started with both resets at zero, so a
+       four-state simulator saw no asynchronous assertion and every run
+       failed its phase check there.
+     - low
+     - Both resets are asserted 1 ps after time zero.
+     - The four runs and the split testbench passed in the four-state
+       simulator (``runs/143_eco5.rst``).
+   * - R94
+     - ``reset_release`` checked the first acceptance only against a bound,
+       not against the edges that the interface specification gives, and
+       did not check the B and R channels on undivided edges.
+     - low
+     - The exact edge of each order is checked, and a response on an
+       undivided edge fails.
+     - ``make sim-reset``.
+   * - R95
+     - The grep of the planted fault ``readies_fall_with_rst_n`` also
+       matched unchanged lines, and no fault was aimed at the derivative's
+       own patch.
+     - low
+     - The grep is anchored on the changed port, and
+       ``w128_ready_wait_unconnected`` damages the derivative's top.
+     - Sign-off's faults check.
+   * - R96
+     - Wording: ``axi_divided`` said to be set where it is cleared, the
+       divider called unchanged where a flop is added, a sentence of
+       Specification, section 5.2 repeating 5.4, the missed-setup edges
+       left out of Interface Specification, section 3.2, and the release
+       of both resets after scan not tied to ``scan_mode``.
+     - low
+     - Each is corrected, and Integration Notes, section 7 asks for both
+       resets to be released with ``scan_mode`` low.
+     - Reading of the documents.
+   * - R97
+     - The first fix of R91 used the held synchronizer of the core, whose
+       first stage sets only on an edge where its hold input is still low.
+       When the AXI side's synchronizer took the release one edge after the
+       one on ``clk``, it never set, and the AXI port stayed closed until
+       the next ``axi_rst_n``.
+     - high
+     - ``xei_reset_sync_gated`` has a plain first stage and gates only the
+       second, so it releases in either order.
+     - Run ``split_axi_sync`` of ``make sim-reset-split``.
+   * - R98
+     - The random CONFIG writes of ``reset_lengths`` and ``reset_points``
+       wrote nothing, since the simulator passed zero for a function call
+       among the arguments of a constructor.
+     - low
+     - The values are drawn before the constructor is called.
+     - ``make sim-reset``, with 503 CONFIG writes made in ``reset_lengths``.
 
 3. Testbench checks of release 1.2
 ==================================

@@ -14,10 +14,11 @@ ASAP7 kit, with eight 256 x 64 SRAMs inside. It is clocked by ``clk`` and
 makes its AXI clock inside by dividing ``clk`` by two. Signals are routed on
 M2 to M7 inside the block, and the supply mesh is on M8 and M9. The ports and
 their timing are specified in the Interface Specification. This is version
-2.1 of the notes, for release 2.1 of the block, which takes the core reset
-into the AXI side at an ``axi_clk`` edge and sets the phase of ``axi_clk``
-only while both resets are asserted (sections 5 and 6). Every level of
-release 2.1 is laid out anew. Release 2.0 added the wide-word derivative
+2.2 of the notes, for release 2.2 of the block, which keeps the readies low
+after both resets until ``axi_clk`` divides (sections 5 and 6). Every level
+of release 2.2 is laid out anew. Release 2.1 took the core reset into the
+AXI side at an ``axi_clk`` edge and set the phase of ``axi_clk`` only while
+both resets are asserted, release 2.0 added the wide-word derivative
 ``xei_w128`` of section 10, and release 1.9 the square derivative
 ``xei_square`` of section 9.
 
@@ -33,29 +34,35 @@ Grade                      ``xei``                       ``xei_1250``
 =========================  ============================  ============================
 ``clk``                    1.0625 GHz, 941 ps            1.25 GHz, 800 ps
 ``axi_clk``                531.25 MHz, 1,882 ps          625 MHz, 1,600 ps
-Views of release 2.1       ``handoff/xei*``              ``handoff/xei_1250*``
-Layout of the views        run 134, not signed off       run 135
-Setup slack, SS            +15.3 ps                      +45.8 ps
-Hold slack, FF             +1.95 ps                      +2.85 ps
-Power, TT, workload        43.74 mW                      51.41 mW
-Spare cells                935 in 55 groups, none used   1,564 in 92 groups, none used
+Views of release 2.2       ``handoff/xei*``              ``handoff/xei_1250*``
+Layout of the views        run 163, not signed off       run 164
+Setup slack, SS            +43.0 ps                      +20.7 ps
+Hold slack, FF             +5.94 ps                      +3.38 ps
+Power, TT, workload        43.81 mW                      50.96 mW
+Spare cells                935 in 55 groups, none used   1,547 in 91 groups, none used
 =========================  ============================  ============================
 
-Release 2.1 takes the core reset into the AXI side at an ``axi_clk`` edge, so
+Release 2.2 keeps the readies low after both resets until ``axi_clk``
+divides, so that the first transfer after a power-up is accepted on an
+``axi_clk`` edge two ``clk`` cycles after the one before it, which the port
+budgets cover (Interface Specification, sections 3.1 and 3.2). No register,
+field, port, pin, clock, budget or ID changes, and the phase of ``axi_clk``
+after both resets is that of release 2.1. The change needs a new flop, so
+every level is laid out anew from its RTL (engineering change 5), with the
+spares placed by its own route stage (section 8). The abstract of each level
+keeps the die and every pin of release 2.0, and the views, GDS, netlist and
+SPEF of a level go together. The 1.0625 GHz grade stands at 57.47% of
+utilization with its spares, against the specification's 57%, and is not
+signed off (README, section 3), nor is the square derivative (section 9). The views of earlier releases are no longer
+in ``handoff/``. Each stands at the commit of its release (README, section
+2), with the layouts that ``make`` builds there.
+
+Release 2.1 took the core reset into the AXI side at an ``axi_clk`` edge, so
 that the readies fall on the second ``axi_clk`` edge after ``rst_n`` falls
 and no AXI output changes between ``axi_clk`` edges while ``axi_rst_n`` is
 high. The core leaves its reset only after the AXI side has, and the phase of
-``axi_clk`` is set only while both resets are asserted (Interface
-Specification, sections 3.1 and 3.2). No register, field, port, pin, clock,
-budget or ID changes. The change needs new flops, so every level is laid out
-anew from its RTL (engineering change 4), with the spares placed by its own
-route stage (section 8). The abstract of each level keeps the die and every
-pin of release 2.0, and the views, GDS, netlist and SPEF of a level go
-together. The 1.0625 GHz grade stands at 57.19% of utilization with its
-spares, against the specification's 57%, and is not signed off (README,
-section 3). The views of releases 1.4 to 2.0 are no longer in ``handoff/``.
-Each stands at the commit of its release (README, section 2), with the
-layouts that ``make`` builds there.
+``axi_clk`` is set only while both resets are asserted (engineering change
+4).
 
 Release 1.8 keeps ``STATUS.saturated`` through a REPLAY: the flag is
 cleared only when the core takes a START, and by a core reset. ID reads
@@ -212,14 +219,15 @@ is least is taken. The late arrival counts for setup and the early one for
 hold, and two registers at the same midway arrival can differ by a picosecond
 in each. Release 1.1 chose by the midway arrival alone. The name is the RTL
 register with the suffix that synthesis adds, and it is chosen again for
-every layout, so it changes from release to release. Release 2.1 uses
-``g_cluster[4].u_cluster.g_lane[3].u_lane.sum_low[12]$_DFF_P_/CLK`` for
-``clk`` and ``u_axi_regs.abort$_DFF_P_/CLK`` for ``axi_clk`` in the
-functional SDC, and ``u_pass_sequencer.base[0]$_DFFE_PP_/CLK`` in the shift
-SDC, each within 0.49 ps of the means at every corner. The 1.25 GHz grade
-uses ``u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK`` for ``clk`` in both
-SDCs and ``u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK`` for ``axi_clk``,
-each within 0.5 ps of the means at every corner. An integrator
+every layout, so it changes from release to release. Release 2.2 uses
+``g_cluster[0].u_cluster.g_lane[3].u_lane.product_low[6]$_DFF_P_/CLK`` for
+``clk`` in both SDCs and ``u_axi_regs.window_request$_SDFF_PP0_/CLK`` for
+``axi_clk``, each within 0.39 ps of the means at every corner. The 1.25 GHz
+grade uses ``g_cluster[4].u_cluster.g_lane[1].u_lane.sum_high[2]$_DFF_P_/CLK``
+for ``clk`` and ``u_axi_regs.s_axi_bresp[0]$_DFFE_PP_/CLK`` for ``axi_clk``
+in the functional SDC, and
+``g_cluster[4].u_cluster.g_lane[1].u_lane.sum_high[13]$_DFF_P_/CLK`` in the
+shift SDC, each within 0.12 ps of the means at every corner. An integrator
 uses each SDC only with the netlist and SPEF of the same release, and takes
 the SDCs of a new release with its netlist rather than editing the names.
 A top that times the block through its Liberty views needs no reference pin,
@@ -357,12 +365,12 @@ use the arrivals of the grade it places. ``axi_clk`` is given at the AXI
 registers, after the ``clk`` edge at the pin.
 
 ======================  ====================  =====================
-Mean arrival            ``xei`` (run 134)     ``xei_1250`` (run 135)
+Mean arrival            ``xei`` (run 163)     ``xei_1250`` (run 164)
 ======================  ====================  =====================
-``clk``, SS             205.9 ps              217.6 ps
-``clk``, TT             155.1 ps              163.6 ps
-``clk``, FF             127.7 ps              134.1 ps
-``axi_clk``, SS         221.9 ps              216.0 ps
+``clk``, SS             217.9 ps              211.1 ps
+``clk``, TT             164.9 ps              159.3 ps
+``clk``, FF             135.6 ps              131.1 ps
+``axi_clk``, SS         221.7 ps              222.0 ps
 ======================  ====================  =====================
 
 
@@ -429,8 +437,9 @@ grade) and have no hold requirement. Either may be asserted at
 any time. ``rst_n`` must be held low for at least one ``clk`` cycle, and
 ``axi_rst_n`` over at least one rising edge of ``axi_clk``. At power-up both
 must be low together. Both low together at any later time set the phase of
-``axi_clk`` again, so a master on its own divider must then be set from
-``axi_phase`` again (section 5). The outcome of each reset alone is given in section
+``axi_clk`` again, as does one asserted within two ``clk`` cycles of the
+other's release (Interface Specification, section 3.1), so a master on its
+own divider must then be set from ``axi_phase`` again (section 5). The outcome of each reset alone is given in section
 3.2 of the Interface Specification. A write channel that the slave has taken is kept
 through a core reset and dropped by an AXI reset, so the AXI master must be
 reset together with ``axi_rst_n``, never by ``rst_n`` alone.
@@ -442,16 +451,16 @@ Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of 814 to 815
 flops each, with every register but the reset synchronizers in a chain. The
 chains shift at 5 ns with ``scan_mode`` and ``scan_en`` high. The scan flops
 have only an inverting output, so a chain delivers its pattern true or
-inverted by the number of its flops and inverters. The chains of release 2.1
+inverted by the number of its flops and inverters. The chains of release 2.2
 are listed below, the same in both grades.
 
 =====  =========  ==========
 Chain  Flops      Pattern
 =====  =========  ==========
 0      814        true
-1      814        true
-2      815        inverted
-3      814        true
+1      815        inverted
+2      814        true
+3      815        inverted
 4      814        true
 5      815        inverted
 6      814        true
@@ -461,8 +470,10 @@ Chain  Flops      Pattern
 In capture (``scan_mode`` high, ``scan_en`` low) the AXI registers are
 clocked through the same clock gate as in functional mode, and capture is
 timed at 5 ns in the shift mode's SDC. Both resets must be asserted together
-after a scan test, because the shifted state can leave a write channel held
-in the AXI slave and the divider in any phase. Each chain is ordered by clock
+after a scan test and released with ``scan_mode`` low, because the shifted
+state can leave a write channel held in the AXI slave and the divider in any
+phase, and ``axi_clk`` passes every edge of ``clk`` while ``scan_mode`` is
+high. Each chain is ordered by clock
 arrival once the tree is built, so the order follows each layout. Scan
 patterns are made from the netlist of the release and grade that they test.
 
@@ -472,7 +483,7 @@ clock, data, scan input and scan enable are on their group's tie net.
 8. Spare cells
 ==============
 
-Each level of release 2.1 holds groups of spare cells for a later change in
+Each level of release 2.2 holds groups of spare cells for a later change in
 metal and via layers alone (Specification, sections 14 and 18.1), placed by
 its own route stage. A group has 17 cells within a few micrometres of each
 other. Every input of a spare is on the group's tie net, which the group's
@@ -483,21 +494,21 @@ tile with standard cells. The spares of each grade are listed below by type.
 ============  =======  ============  ==============================
 Cell          ``xei``  ``xei_1250``  Name
 ============  =======  ============  ==============================
-TIELOx1       55       92            ``spare_*_tielo_*``
-TIEHIx1       55       92            ``spare_*_tiehi_*``
-INVx1         110      184           ``spare_*_inv_*``
-BUFx2         55       92            ``spare_*_buf_*``
-NAND2x1       55       92            ``spare_*_nand2_*``
-NOR2x1        55       92            ``spare_*_nor2_*``
-AND2x2        110      184           ``spare_*_and2_*``
-OR2x2         110      184           ``spare_*_or2_*``
-AOI21x1       55       92            ``spare_*_aoi21_*``
-OAI21x1       55       92            ``spare_*_oai21_*``
-AO22x1        55       92            ``spare_*_ao22_*``
-XOR2x1        55       92            ``spare_*_xor2_*``
-XNOR2x1       55       92            ``spare_*_xnor2_*``
-SDFHx1        55       92            ``spare_*_sdff_*``
-Total         935      1,564         ``spare_*``
+TIELOx1       55       91            ``spare_*_tielo_*``
+TIEHIx1       55       91            ``spare_*_tiehi_*``
+INVx1         110      182           ``spare_*_inv_*``
+BUFx2         55       91            ``spare_*_buf_*``
+NAND2x1       55       91            ``spare_*_nand2_*``
+NOR2x1        55       91            ``spare_*_nor2_*``
+AND2x2        110      182           ``spare_*_and2_*``
+OR2x2         110      182           ``spare_*_or2_*``
+AOI21x1       55       91            ``spare_*_aoi21_*``
+OAI21x1       55       91            ``spare_*_oai21_*``
+AO22x1        55       91            ``spare_*_ao22_*``
+XOR2x1        55       91            ``spare_*_xor2_*``
+XNOR2x1       55       91            ``spare_*_xnor2_*``
+SDFHx1        55       91            ``spare_*_sdff_*``
+Total         935      1,547         ``spare_*``
 ============  =======  ============  ==============================
 
 A spare's full name is ``spare_c<column>_r<row>_g<group>_<function>_<index>``
@@ -513,7 +524,7 @@ lists the spare flip-flops' clock pins as unclocked register pins, because
 they are on a tie net. Sign-off takes them as tied, and the block's checks
 list them apart.
 
-No spare is used in release 2.1. A later change keeps every cell in its
+No spare is used in release 2.2. A later change keeps every cell in its
 place and, like engineering change 3 of release 1.8, may hold M6 and above.
 
 9. Square derivative
@@ -559,6 +570,8 @@ stand on the same 8 um grid from the die origin, so the bump array lands on
 crossings of its rails as in the rectangle. The spares of the derivative
 are 986 cells in 58 groups on a grid of 9 x 9 tiles of 15.36 x 15.33 um, of
 the types and names of section 8, placed in its own layout with none used.
+The layout of release 2.2 stands at 57.29% of utilization with its spares,
+against the specification's 57%, and is not signed off (README, section 3).
 
 10. Wide-word derivative
 ========================
@@ -609,7 +622,7 @@ handoff`` copies the abstract, the timing models and the SDCs into
 A top takes the GDS, netlist, SPEF and views of one layout together. The
 derivative counts each SRAM at 3.6 mW for static IR drop, the 1.8 mW of the
 two macros that it replaces, so the block's share of the drop is budgeted as
-for the grade. It dropped 0.63% on VDD at the grade's bump array (run 137).
+for the grade. It dropped 0.64% on VDD at the grade's bump array (run 166).
 A coefficient half that waits for its write is lost on ABORT or a core
 reset, where the grade had written it. The Interface Specification leaves
 the coefficients of an aborted victim undefined either way (sections 3.2

@@ -87,13 +87,17 @@ cycle that ends on an ``axi_clk`` rising edge, so a neighbour on ``clk`` can
 sample the AXI port without a synchronizer. The two clocks are synchronous and
 every path between them is a single-cycle path of ``clk``.
 
-The phase of ``axi_clk`` is set only while both resets are asserted together,
-as at power-up. ``axi_clk`` then rises on every rising edge of ``clk`` and
-``axi_phase`` is high. When the first of the two resets is released,
-``axi_clk`` still rises on each of the first five rising edges of ``clk``
-after the release (six when the release misses the synchronizer's setup) and
-on every second edge after that. Both resets asserted together at any later
-time set the phase again. A reset of one domain alone never moves it.
+The phase of ``axi_clk`` is set whenever both resets are asserted together,
+as at power-up. Each reset reaches the divider through its synchronizer on
+``clk``, so the phase is also set when one reset is asserted before the
+second rising edge of ``clk`` after the other is released (third when that
+release misses the synchronizer's setup). From the fourth rising edge of
+``clk`` after both resets are seen asserted together until the fifth after
+the first of them is released (sixth when the release misses the
+synchronizer's setup), ``axi_clk`` rises on every rising edge of ``clk`` and
+``axi_phase`` is high. After that it rises on every second edge. No transfer
+is accepted on these undivided edges (section 3.2). A reset of one domain
+asserted later than that never moves the phase.
 
 3.2 Resets
 ----------
@@ -139,9 +143,18 @@ which the readies are high again, and after a core reset the core leaves its
 reset on that edge too. A transfer offered in that cycle is accepted
 normally. While either reset is seen on the AXI side ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low, and they rise no later than
-4 ``axi_clk`` cycles after either reset is released, except the ready of a
-write channel that the slave still holds and a ready that a pending response
-or a waiting window read keeps low (section 6.1).
+4 ``axi_clk`` cycles (8 ``clk`` cycles) after either reset is released, except
+the ready of a write channel that the slave still holds and a ready that a
+pending response or a waiting window read keeps low (section 6.1).
+
+After both resets the readies also stay low until ``axi_clk`` divides. They
+rise on the last undivided ``axi_clk`` edge at the earliest, so the first
+transfer is accepted on an edge two ``clk`` cycles after the one before it.
+When both resets are released in the same ``clk`` cycle, or ``rst_n`` up to
+two cycles before ``axi_rst_n`` or one cycle after it, the readies rise on the
+fifth rising edge of ``clk`` after the first release, and a transfer offered
+from the release is accepted on the seventh (the sixth and the eighth when
+the first release misses the synchronizer's setup).
 
 A transfer accepted on the first two ``axi_clk`` edges after ``rst_n`` falls,
 before the readies fall, ends as one accepted just before the core reset. A

@@ -374,7 +374,11 @@ edges when ``rst_n`` is low for one cycle. The core's own synchronizer
 that the AXI side took before its readies fell finds the core in reset. The
 divider sets the phase of ``axi_clk`` only while the synchronizer outputs of
 both resets on ``clk`` are low, as at power-up. It then passes every edge of
-``clk``, so that the AXI side takes the core reset before the core leaves it. Data registers that a valid bit
+``clk``, so that the AXI side takes the core reset before the core leaves it.
+The AXI side's own synchronizer (``xei_reset_sync_gated``) releases only when
+the synchronizer of ``axi_rst_n`` on ``clk`` has, so the AXI side is in reset
+whenever the divider can still see both resets and set the phase, even when
+the two synchronizers take a release on different edges. Data registers that a valid bit
 qualifies carry no reset: the capture registers, the root sample, lane
 products and accumulators, delay-line codes, the SRAM output registers, the
 normalizer data, the queue entries and ``seed_data``. The tag fields of the
@@ -398,9 +402,10 @@ sees it.
 The AXI register file answers the AXI4-Lite port with no combinational path
 from an input to an output, as the AMBA AXI protocol specification requires
 of a slave (section A3.1.1). Its ready outputs are registers, each ANDed with
-the output of the AXI reset synchronizer and with the core reset as the
-synchronizer on ``axi_clk`` gives it, so that no transfer is taken while
-either domain is in reset. The AXI reset is the only input that reaches a
+the output of the AXI reset synchronizer, with the core reset as the
+synchronizer on ``axi_clk`` gives it and with ``axi_divided``, so that no
+transfer is taken while either domain is in reset or on an ``axi_clk`` edge
+one ``clk`` cycle after the one before it. The AXI reset is the only input that reaches a
 ready without an ``axi_clk`` edge, and it only lowers it. The core reset
 lowers the readies at the second ``axi_clk`` edge after ``rst_n`` falls, where
 the master sees them fall too.
@@ -495,13 +500,13 @@ that the scan flops add when they replace plain flops, and the taps, over the
 core less the SRAMs and their 2 um halos. The SRAMs themselves are not
 counted, so the figure is the density that the placer starts from. The
 figures of the 80-lane design are listed below, those of the cells for the
-sources of engineering change 4 (run 130).
+sources of engineering change 5 (run 156).
 
 ===========================  ===========================
 Item                         Value
 ===========================  ===========================
-Standard cells (synthesis)   5,922.3 um2
-Scan flop swap               474.9 um2
+Standard cells (synthesis)   5,928.8 um2
+Scan flop swap               475.0 um2
 Taps (estimate)              51.0 um2
 SRAMs, eight                 5,617.9 um2
 SRAM halos                   1,493.9 um2
@@ -516,8 +521,8 @@ The core height is a multiple of the 0.27 um row and the width a multiple of
 0.432 um, the common grid of the site and the SRAM pin tracks.
 
 The 1.25 GHz grade takes this outline as given (``floorplan.py --core``). Its
-netlist has 106 um2 more standard cells, so it starts placement at 54.93%
-(run 131). The outline is frozen, so its utilization
+netlist has 101 um2 more standard cells, so it starts placement at 54.91%
+(run 157). The outline is frozen, so its utilization
 is recorded and bounded rather than held to 54%: the start may reach 57%,
 the placed bound of the sized grade, and the placed design 60%, with the same
 3 points for placement buffers. The floorplan check holds the die and every
@@ -644,7 +649,10 @@ The scan inputs drive the latest flops of their chains.
 
 Hold is repaired to just under 0 ps at the tree and at global route, on
 estimated wires, and closed in the routed ECO on extracted wires to 6 ps in
-each mode. The ECO's margin covers the largest difference between the
+each mode, at the fast corner in a session that loads that corner alone
+(setup at the slow corner in one of its own), since with both corners loaded
+the session's hold figure was neither corner's (``runs/143_eco5.rst``). The ECO's
+margin covers the largest difference between the
 router's extraction and sign-off's at one endpoint, 5.0 ps at an output port
 and 3.5 ps at registers. Up to release 1.2 the tree and global route
 repaired to 15 ps and the ECO to 10 ps, and 3,101 of the 5,087 hold buffers
@@ -2079,11 +2087,13 @@ repaired layout, against 2.2 points in the grade, because repair adds about
 cells. With spares of at least 1.5% of the cell area (0.85 points) the
 start must then lie below about 53.6% for the final bound to hold, which
 only the lower end of the band allows, and no outline change is open to
-the derivative. The layout of run 112 is taken, since it keeps the final
+the derivative. The layout of run 112 was taken, since it keeps the final
 bound, which leaves room for a change, and misses the start band on the
-side of more free area. Its start of 53.29% stands open in
-``signoff/pending``, and ``design_w128.json`` records it with a lower bound
-of 53.0%, as the 1.25 GHz grade records its own start (section 7.1).
+side of more free area, as every layout of the derivative since has done.
+The released layout starts at 52.85% (run 159, section 19.1), which stands
+open in ``signoff/pending``, and ``design_w128.json`` records the start with
+a lower bound of 52.5%, as the 1.25 GHz grade records its own start
+(section 7.1).
 
 In run 111 the derivative had 186 more registers than release 1.8, in
 separate pack and gather registers. The capture beats and coefficient
@@ -2207,22 +2217,59 @@ and pins, and both derivatives in theirs. The route stage of every level
 places its spares as the derivatives' stage did (section 16.6), on the tile
 grid and share of its design file. The ECO and spare layouts of releases 1.5
 to 2.0 are built at the commit of release 2.0's records (c56ebf2). The
-figures of the layouts are listed below, from runs 130 to 133
-(``runs/121_eco4.rst``).
+layouts of this change are those of release 2.1 (commit 2532875), and those
+of engineering change 5 replace them (section 19.1).
+
+19. Engineering change 5
+========================
+
+Engineering change 5 keeps the readies low after both resets until
+``axi_clk`` divides (sections 5.2 and 5.4, Interface Specification, sections
+3.1 and 3.2). With both resets released together, or ``rst_n`` up to two
+cycles before ``axi_rst_n``, the readies of change 4 were high for the last
+of the undivided ``axi_clk`` edges, so a transfer offered from the release
+was accepted 941 ps after the edge before it, which neither 850 ps budget of
+the port covers. The same could happen to a response when the two
+synchronizers of ``axi_rst_n`` took its release on different edges and
+``rst_n`` fell within the next two cycles, since the divider then set the
+phase with the AXI side out of reset. The RTL of the change is a patch on the
+sources of engineering change 4 (``eco/eco5_rtl.patch``), and a second patch
+makes the same change in the wide-word derivative's top
+(``eco/eco5_w128.patch``). It adds one flop on ``axi_clk`` in the divider
+(``axi_divided``), which takes the divider's ``started`` flop, and one term
+of the ready gate in ``xei_axi_regs``. The AXI side's reset synchronizer
+becomes a unit of its own, ``xei_reset_sync_gated``, whose release waits for
+the one on ``clk`` (section 5.2). The divider's phase logic, the
+phase of ``axi_clk``, the registers of the function, the ports, pins,
+clocks, budgets and ID (0x5845_4902) are those of release 2.1.
+
+19.1 Layouts
+------------
+
+The change adds a flop and a reset synchronizer with an asynchronous clear,
+which no spare has, so every level is laid out anew from the patched sources
+with the flow and design files of release 2.1, as for change 4 (section
+18.1). The figures of the layouts are listed below, from runs 156 to 159
+(``runs/143_eco5.rst``).
 
 ===============================  =============  =============  =============  =============
 Figure                           ``xei``        ``xei_1250``   square         ``xei_w128``
 ===============================  =============  =============  =============  =============
-Synthesized area, SRAMs in       11,430.2       11,536.3       11,430.2       11,482.0
-Registers                        6,525          6,525          6,525          6,423
-Starting utilization             54.0%          54.9%          53.9%          52.9%
-Spares, share of the cell area   1.52%          2.49%          1.61%          1.51%
-Utilization with the spares      57.19%         59.06%         56.98%         56.06%
+Synthesized area, SRAMs in       11,436.7       11,538.1       11,436.7       11,472.1
+Registers                        6,526          6,526          6,526          6,424
+Starting utilization             54.1%          54.9%          54.0%          52.9%
+Spares, share of the cell area   1.52%          2.49%          1.60%          1.52%
+Utilization with the spares      57.47%         58.56%         57.29%         55.97%
 Bound with the spares            57%            60%            57%            57%
 ===============================  =============  =============  =============  =============
 
-The 1.0625 GHz grade misses its bound by 0.19 points. Its netlist holds the
-logic of engineering changes 1 to 3, which its frozen layout of release 1.4
-did not, and the spares take the least share of 1.5%. Three layouts in the
-frozen outline missed it (``signoff/pending``). The square derivative places
-the same netlist under its bound.
+The 1.0625 GHz grade misses its bound by 0.47 points and the square
+derivative by 0.29 points, with the same netlist. Both layouts missed setup
+on lane paths after the tree stage, by 12 ps in the grade and 67 ps in the
+derivative, which the repair on global routes closed by sizing 3,301 and
+1,753 cells, most on paths that met. The routed ECO now also repairs hold at
+the fast corner alone, which adds buffers on input ports in the shift mode
+(``runs/143_eco5.rst``). Both misses are open in
+``signoff/pending``. The netlist of the grade also holds the logic of
+engineering changes 1 to 3, which its frozen layout of release 1.4 did
+not, and the spares take the least share of 1.5%.
