@@ -347,9 +347,9 @@ $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 
 # Continuous integration: the testbench, its mutants and coverage in sign-off,
 # the testbench at the 1.25 GHz grade's clock and with the wide-word
-# derivative's own units, the four-state reset check, the committed timing
-# models' arcs, then the flow of each level through placement and its
-# checks. The square derivative has the sources and testbench of the
+# derivative's own units, the four-state reset check, the testbench of split
+# releases of axi_rst_n, the committed timing models' arcs, then the flow of
+# each level through placement and its checks. The square derivative has the sources and testbench of the
 # 1.0625 GHz grade, so only its design file is added.
 CI_CHECKS      = lock,design,bench,mutants,coverage
 CI_CHECKS_MORE = lock,design,bench
@@ -360,6 +360,7 @@ ci: build/eco5/rtl.patched build/eco5/w128.patched build/eco4/tb.patched
 	signoff run signoff/xei_w128.toml --only $(CI_CHECKS_MORE) --out build/signoff_ci_w128
 	signoff run signoff/xei_square.toml --only lock,design --out build/signoff_ci_square
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory sim-reset-split
 	$(MAKE) --no-print-directory check-liberty-arcs \
 	    LIBERTY_VIEWS="$(foreach view,xei xei_1250,$(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(view)_$(corner).lib))"
 	$(MAKE) --no-print-directory ci-flow GRADE=xei

@@ -13,12 +13,90 @@ RTL, pins and outline, ``xei`` at 1.0625 GHz and ``xei_1250`` at 1.25 GHz,
 from release 1.9 as the square derivative ``xei_square`` at 1.0625 GHz, and
 from release 2.0 as the wide-word derivative ``xei_w128`` at 1.0625 GHz,
 with four 256 x 128 SRAMs. From release 2.1 every level is laid out anew
-from the sources of engineering change 4.
+from the sources of its engineering change, 5 from release 2.2.
 
-1. Release 2.1
+1. Release 2.2
 ==============
 
 1.1 Change
+----------
+
+Release 2.2 is engineering change 5. After both resets the readies stay low
+until ``axi_clk`` divides, so the first transfer is accepted on an
+``axi_clk`` edge two ``clk`` cycles after the one before it. Release 2.1
+accepted a read and a write offered from the release on the last of the
+five undivided edges, 941 ps after the edge before, when both resets were
+released together or ``rst_n`` up to two cycles first. A flop on
+``axi_clk`` in the divider (``axi_divided``) takes the divider's start and
+gates the readies. The AXI side also leaves its reset only once the
+synchronizer of ``axi_rst_n`` on ``clk`` has (``xei_reset_sync_gated``), so
+it is in reset whenever the divider can set the phase, even when the two
+synchronizers take a release on different edges. The registers, ports,
+pins, clocks, budgets, ID (0x5845_4902) and the phase of ``axi_clk`` are
+unchanged (Specification, sections 5.2, 5.4 and 19, Interface
+Specification, sections 3.1 and 3.2).
+
+The RTL is a patch on the sources of engineering change 4
+(``eco/eco5_rtl.patch``), and a second patch changes the wide-word
+derivative's top (``eco/eco5_w128.patch``). The testbench of resets gains
+``reset_release``, against both resets released in seven orders, and
+``reset_overlap``, against one reset asserted within four cycles of the
+other's release, each with a master that takes ``axi_phase`` as its clock
+enable, and a separate testbench holds one synchronizer of ``axi_rst_n``
+over one more edge (``make sim-reset-split``). Both fail on the RTL of
+release 2.1 and pass on this one. The interface specification now also
+states that a reset asserted within two ``clk`` cycles of the other's
+release sets the phase of ``axi_clk`` (section 3.1). The change was
+reviewed on its RTL, testbench and documents (Design Review Record, R91 to
+R98), and two findings changed the RTL: the release of the AXI side waits
+for the copy on ``clk`` (R91), in a form that releases in either order
+(R97).
+
+Every level is laid out anew from the patched sources. The routed ECO now
+repairs each corner in a session of its own, since with both corners
+loaded its hold figure was neither corner's and sign-off's hold slack of
+the 1.0625 GHz grade fell to +0.04 ps on one layout. The square derivative
+now misses its final utilization bound, as the 1.0625 GHz grade does
+(``runs/143_eco5.rst``).
+
+1.2 Sign-off
+------------
+
+The sign-off runs of release 2.2 are listed below. Runs 143 to 166 are
+recorded in ``runs/143_eco5.rst``.
+
+======  ===================================================  ==============================================
+Run     Command                                              Result
+======  ===================================================  ==============================================
+143     ``make gds`` on the first form of the change         57.18% with the spares; every level met timing
+        (``axi_divided`` alone), every level                 (runs 143 to 146)
+147     ``make signoff SIGNOFF_FLAGS=--record``              SIGNOFF OPEN on the listed utilization;
+                                                             superseded by R91
+149     ``make gds`` with the held AXI release               Spare plans of ``xei`` and the square
+                                                             derivative stopped above their limits
+153     Sign-off's slack check of run 149                    Hold +0.04 ps, where the routed ECO read
+                                                             +6.4 ps with both corners loaded
+155     The same after the routed ECO by corner              Hold +5.37 ps
+156     ``make gds`` on the released RTL, every level        57.47%, 58.56%, 57.29%, 55.97% (runs 156 to
+                                                             159)
+162     ``make signoff SIGNOFF_FLAGS=--record``              FAIL on ``crossings`` (the gated release);
+                                                             listed with its reason
+163     The same                                             SIGNOFF OPEN on the listed fault; +43.0 ps,
+                                                             +5.94 ps, 43.81 mW; final utilization open
+164     ``make GRADE=xei_1250 signoff``                      SIGNOFF PASS, every own check passed
+165     ``make GRADE=xei_square signoff``                    FAIL on two utilization faults (listed since)
+                                                             and its final utilization
+166     ``make GRADE=xei_w128 signoff``                      FAIL on a stale fault (mended); every own check
+                                                             passed
+======  ===================================================  ==============================================
+
+Release 2.2 is the commit after these runs. Two of the four levels, ``xei``
+and ``xei_square``, are not signed off, with their final utilization open.
+
+2. Release 2.1
+==============
+
+2.1 Change
 ----------
 
 Release 2.1 is engineering change 4. A core reset alone no longer disturbs
@@ -60,7 +138,7 @@ beat and after the last beat, the fall of ``busy``, PASS_CYCLES, STATUS
 while a command waits for the core, the arming for the next victim, the
 readies after an AXI reset, and unlisted register bits.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The sign-off runs of release 2.1 are listed below. Runs 121 to 137 are
@@ -106,10 +184,10 @@ Release 2.1 is commit 2532875. Runs 138 to 142 are recorded in
 runs 130 to 133 by MD5. Three of the four levels are signed off. ``xei`` is
 not, with its final utilization of 57.19% open.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.0 adds ``xei_w128``, the function of release 1.8 at 1.0625 GHz
@@ -165,7 +243,7 @@ specification asks. Three layouts each missed one utilization bound in the
 fixed outline, and the one that keeps the final bound of 57% is released,
 with the start open in ``signoff/pending`` (Specification, section 17.8).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The sign-off runs of release 2.0 are listed below. Runs 111 to 115 are
@@ -199,10 +277,10 @@ Release 2.0 is commit 3392f03. Runs 116 to 120 are recorded in
 square derivative equals release 1.9's by MD5.
 
 
-3. Release 1.9
+4. Release 1.9
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.9 adds ``xei_square``, the function of release 1.8 at 1.0625 GHz
@@ -247,9 +325,9 @@ The caption of the ECO 3 pictures now fits their width, and the README
 names the patches of all three changes. Every configuration gains the
 extra testbench ``tests/xei_mutant_tb.sv``, which catches two of the four
 surviving mutants, and the other two were given to the equivalence checker
-without a verdict (section 13.1).
+without a verdict (section 14.1).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.9 is commit 5d75b6d. The sign-off runs of release 1.9 are listed
@@ -277,10 +355,10 @@ Run     Command                                              Result
 110     ``.ci/run`` in a fresh clone of 5d75b6d              Passed in 14.9 minutes
 ======  ===================================================  ==============================================
 
-4. Release 1.8
+5. Release 1.8
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.8 is commit eb32102. It is engineering change 3, made in the
@@ -342,7 +420,7 @@ SLVT share of cells                 9.37%              9.37%              9.76% 
 
 The used spares now switch, which adds less than a microwatt in each grade.
 
-4.2 Checks of the change
+5.2 Checks of the change
 ------------------------
 
 ``make ECO=eco3 check-spares`` holds each layout to the plan and the patch,
@@ -354,15 +432,15 @@ has three in ``signoff/eco3_faults.toml``: a REPLAY that clears the flag, a
 STATUS read on a REPLAY's edge that reads it as 0, and the old revision. All
 six were caught.
 
-The mutants check of ECO 3 left four survivors, the three of section 12
+The mutants check of ECO 3 left four survivors, the three of section 14
 and one in the clock gate of a lane cluster's stall copy (``!rst_n``
 inverted in ``busy | !rst_n``). That gate then clocks the copy also while
 the block is idle, when ``stall_next`` is low, and the copy is read only
 while a pass runs or drains. No test at the ports shows it, and it survived the
 ECO 2 and spare configurations of release 1.7 too, where it was not listed.
-Release 1.9 gives the outcome of all four (section 13.1).
+Release 1.9 gives the outcome of all four (section 14.1).
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The sign-off runs of release 1.8 are listed below. Runs 95 to 99 are
@@ -387,10 +465,10 @@ Run     Command                                              Result
 102     ``.ci/run`` in a fresh clone of eb32102              Passed in 11.1 minutes
 ======  ===================================================  ==============================================
 
-5. Release 1.7
+6. Release 1.7
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.7 is commit c35c888. It places spare cells in the routed layout of
@@ -462,7 +540,7 @@ placed stage is that of release 1.4, which no ECO changes, and the final
 utilization counts cells and taps over the core less the SRAMs and their
 halos, as the floorplan check does.
 
-5.2 Checks of the spare layout
+6.2 Checks of the spare layout
 ------------------------------
 
 The first sign-off of the spare layout of the 1.0625 GHz grade (run 89)
@@ -483,7 +561,7 @@ register (run 85).
 of ECO 2. Both join the own checks of ``make signoff``, and each has a
 planted fault in ``signoff/xei_spare.toml``.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The sign-off runs of release 1.7 are listed below. Runs 84 to 91 are
@@ -513,10 +591,10 @@ Run     Command                                              Result
 94      ``.ci/run`` in a fresh clone of c35c888              Passed in 13.3 minutes
 ======  ===================================================  ==============================================
 
-6. Release 1.6
+7. Release 1.6
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.6 is commit cb4eee6. It is engineering change 2, a functional
@@ -558,7 +636,7 @@ Resized, moved                      0, 0         0, 0
 Nets routed again                   182          217
 ==================================  ===========  ============
 
-6.2 Feed points of the ECO sign-off
+7.2 Feed points of the ECO sign-off
 -----------------------------------
 
 The sign-off configurations of ECO 1 held the title of the supply feed
@@ -582,7 +660,7 @@ Layout                    Release 1.5 gave          With the bump array (run 68)
 Each equals the drop of its release 1.4 start, and the worst of the 25
 positions of the array equals release 1.4's too (runs 73 and 74).
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 The sign-off runs of release 1.6 are listed below. Runs 68 to 79 are
@@ -614,10 +692,10 @@ Run     Command                                              Result
 83      ``.ci/run`` in a fresh clone of cb4eee6              Passed in 17.3 minutes
 ======  ===================================================  ==============================================
 
-7. Release 1.5
+8. Release 1.5
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.5 is commit a39df3f. It adds ``STATUS.saturated`` (bit
@@ -658,7 +736,7 @@ Moved                          0                         0
 Nets routed again              157                       138
 =============================  ========================  ========================
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The sign-off runs of release 1.5 are listed below.
@@ -677,10 +755,10 @@ Run    Command                                       Result
 
 The release runs in fresh clones are recorded in ``runs/62_release.rst``.
 
-8. Release 1.4
+9. Release 1.4
 ==============
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.4 is commit 363f2fa. It adds the 1.25 GHz grade, ``xei_1250``,
@@ -720,7 +798,7 @@ Sign-off reads the grade's worst setup path, the accumulate loop, at
 session setup, and traces release 1.3's IR drop rise to a clock leaf buffer
 at a rail end (run 46).
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The release was signed off by the runs below (``runs/50_release.rst``).
@@ -743,11 +821,11 @@ same sources as the release. The release is rebuilt by checking out commit
 363f2fa and running ``make signoff`` (1.0625 GHz grade) and ``make
 GRADE=xei_1250 signoff`` (1.25 GHz grade) with an empty build folder.
 
-9. Release 1.3
-==============
+10. Release 1.3
+===============
 
-9.1 Change
-----------
+10.1 Change
+-----------
 
 Release 1.3 is commit 1d223a6. It repairs hold at its causes, without
 changing the RTL, the function, pins, outline or clocks (Specification,
@@ -813,8 +891,8 @@ register (+24.4 ps at SS), where it was a lane's accumulate loop
 against +146.2 ps). CI now also builds the tree stage and follows every
 chain in its netlist.
 
-9.2 Sign-off
-------------
+10.2 Sign-off
+-------------
 
 The release was signed off by the runs below (``runs/40_release.rst``).
 
@@ -833,10 +911,10 @@ equalled those of runs 38 and 39. Commit 85cf9d9 has the same sources as the
 release. The release is rebuilt by checking out commit 1d223a6 and running
 ``make signoff`` with an empty build folder.
 
-10. Release 1.2
+11. Release 1.2
 ===============
 
-10.1 Change
+11.1 Change
 -----------
 
 Release 1.2 is commit f875228. It makes the AXI4-Lite slave drive every
@@ -879,7 +957,7 @@ of the change are ``runs/23_axi_registers.rst`` (change, layout and
 sign-off) and ``runs/26_checks.rst`` (IR drop at every position of the bump
 array, power by unit and CI).
 
-10.2 Sign-off
+11.2 Sign-off
 -------------
 
 The release was signed off by the runs below (``runs/29_release.rst``).
@@ -899,10 +977,10 @@ equalled run 25's. Commit 0cd6e38 has the same sources as the release. The
 release is rebuilt by checking out commit f875228 and running ``make
 signoff`` with an empty build folder.
 
-11. Release 1.1
+12. Release 1.1
 ===============
 
-11.1 Change
+12.1 Change
 -----------
 
 Release 1.1 is commit 98b8f1d. It recovers the power of the lanes whose taps
@@ -935,7 +1013,7 @@ records of the change are ``runs/16_power_baseline.rst``,
 ``runs/18_tail_gating.rst`` and ``runs/19_checks.rst`` (extra testbench,
 mutants, CI and IR drop at every position of the bump array).
 
-11.2 Sign-off
+12.2 Sign-off
 -------------
 
 The release was signed off by the runs below (``runs/21_release.rst``).
@@ -955,7 +1033,7 @@ equalled run 18's. Commit 25b7897 has the same sources as the release. The
 release is rebuilt by checking out commit 98b8f1d and running ``make
 signoff`` with an empty build folder.
 
-12. Release 1.0
+13. Release 1.0
 ===============
 
 Release 1.0 is commit 77d92d6, with the RTL frozen at 93d20fc. It is the
@@ -989,7 +1067,7 @@ and run 15 measured it afterwards at all 25 positions of the array on the
 grid. The release is rebuilt by checking out commit 77d92d6 and running
 ``make signoff`` with an empty build folder.
 
-13. Surviving mutants
+14. Surviving mutants
 =====================
 
 Three mutants of the sign-off mutant check survive the testbench in both
@@ -1060,7 +1138,7 @@ START). The mutated registers differed in thousands of cycles, but no output
 port differed in any cycle. Internal nets forced into the sequences of the
 table made the ports differ. No proof of equivalence was run.
 
-13.1 Outcome in release 1.9
+14.1 Outcome in release 1.9
 ---------------------------
 
 Release 1.9 answered each survivor with a test or a proof from the reset.
@@ -1116,7 +1194,7 @@ verdict. Runs with other modes, budgets and start values ended the same
 way. Both remain survivors. ``make mutant-proof-fault`` gives the checker
 mutant 9, which the testbench catches, and it answers not equivalent.
 
-14. Open points of releases 1.5 to 1.9
+15. Open points of releases 1.5 to 1.9
 ======================================
 
 The open points of the ECO and spare layouts and of the square derivative,
@@ -1149,7 +1227,7 @@ as the README of release 1.9 gave them, are listed below. They still hold.
 * Mutants 106 (every configuration) and 30 (sources of ECO 2 and 3, and the
   derivative) survive. The equivalence checker gave no verdict on them from
   the reset. Mutants 7 and 105 are caught only by an extra testbench of the
-  RTL that opens the clock gates through ``scan_en`` (section 13.1).
+  RTL that opens the clock gates through ``scan_en`` (section 14.1).
 * Sign-off's ``rtl`` check is not a full proof of the RTL against the
   synthesized netlist. In each grade 1,361 of the registers' next states,
   most of them lane product bits, are left undecided and rest on random

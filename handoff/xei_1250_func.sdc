@@ -64,28 +64,28 @@ set_propagated_clock [all_clocks]
 # ==============================================================================
 
 # Capture stream, west edge
-set_input_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -max 320 [get_ports cap_*]
-set_input_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -min 0   [get_ports cap_*]
+set_input_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -max 320 [get_ports cap_*]
+set_input_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -min 0   [get_ports cap_*]
 
 # Seed link, east edge
-set_input_delay  -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -max 400 [get_ports seed_ready]
-set_input_delay  -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -min 0   [get_ports seed_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -max 400 [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -min 0   [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last}]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -max 400 [get_ports seed_ready]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -min 0   [get_ports seed_ready]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -max 400 [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last}]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -min 0   [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last}]
 
 # AXI clock phase, north edge
-set_output_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -max 400 [get_ports axi_phase]
-set_output_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -min 0   [get_ports axi_phase]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -max 400 [get_ports axi_phase]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -min 0   [get_ports axi_phase]
 
 # Scan ports, held or idle in this mode
-set_input_delay  -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -max 400 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -min 0   [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -min 0   [get_ports {scan_out[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -max 400 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -min 0   [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -min 0   [get_ports {scan_out[*]}]
 
 # Core reset
-set_input_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -max 400 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_tx1.g_output[2].output_part[0]$_DFF_P_/CLK}] -min 0   [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -max 400 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {g_cluster[1].u_cluster.g_lane[5].u_lane.product_high[1]$_DFF_P_/CLK}] -min 0   [get_ports rst_n]
 
 # rst_n is asserted asynchronously and released through u_core_reset_sync.
 # Its paths get a bound on their length in place of recovery and removal.
@@ -97,14 +97,14 @@ set_false_path -hold -from [get_ports rst_n]
 # ==============================================================================
 
 # AXI4-Lite slave, north edge
-set_input_delay  -clock axi_clk -reference_pin [get_pins {u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK}] -max 720 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_input_delay  -clock axi_clk -reference_pin [get_pins {u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK}] -min 0   [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_output_delay -clock axi_clk -reference_pin [get_pins {u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK}] -max 720 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_output_delay -clock axi_clk -reference_pin [get_pins {u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK}] -min 0   [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay  -clock axi_clk -reference_pin [get_pins {u_core_reset_axi_sync.data_sync$_DFF_P_/CLK}] -max 720 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay  -clock axi_clk -reference_pin [get_pins {u_core_reset_axi_sync.data_sync$_DFF_P_/CLK}] -min 0   [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_output_delay -clock axi_clk -reference_pin [get_pins {u_core_reset_axi_sync.data_sync$_DFF_P_/CLK}] -max 720 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay -clock axi_clk -reference_pin [get_pins {u_core_reset_axi_sync.data_sync$_DFF_P_/CLK}] -min 0   [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 
 # AXI reset
-set_input_delay -clock axi_clk -reference_pin [get_pins {u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK}] -max 400 [get_ports axi_rst_n]
-set_input_delay -clock axi_clk -reference_pin [get_pins {u_axi_regs.s_axi_rdata[30]$_DFFE_PP_/CLK}] -min 0   [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -reference_pin [get_pins {u_core_reset_axi_sync.data_sync$_DFF_P_/CLK}] -max 400 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -reference_pin [get_pins {u_core_reset_axi_sync.data_sync$_DFF_P_/CLK}] -min 0   [get_ports axi_rst_n]
 
 # axi_rst_n is asserted asynchronously and released through u_axi_reset_sync.
 # Its paths get a bound on their length in place of recovery and removal.

@@ -56,22 +56,22 @@ set_propagated_clock [all_clocks]
 # ==============================================================================
 
 # Scan chains
-set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -max 1500 [get_ports {scan_in[*]}]
-set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -min 0    [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -max 1500 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -min 0    [get_ports {scan_out[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -max 1500 [get_ports {scan_in[*]}]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -min 0    [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -max 1500 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -min 0    [get_ports {scan_out[*]}]
 
 # Every other port, held by the tester while the chains shift
-set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -max 1500 [get_ports {cap_* seed_ready s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_en scan_mode}]
-set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -min 0    [get_ports {cap_* seed_ready s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_en scan_mode}]
-set_output_delay -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -max 1500 [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] axi_phase}]
-set_output_delay -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -min 0    [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] axi_phase}]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -max 1500 [get_ports {cap_* seed_ready s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_en scan_mode}]
+set_input_delay  -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -min 0    [get_ports {cap_* seed_ready s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_en scan_mode}]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -max 1500 [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] axi_phase}]
+set_output_delay -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -min 0    [get_ports {seed_valid seed_data[*] seed_pair[*] seed_resp[*] seed_tap[*] seed_last s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] axi_phase}]
 
 # Both resets are asserted asynchronously and released through their
 # synchronizers. Their paths get a bound in place of recovery and removal.
 # The bound is the functional one, so the resets keep their functional input
 # delay too. The tester's 1500 ps would exceed the bound by itself.
-set_input_delay -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -max 470 [get_ports {rst_n axi_rst_n}]
-set_input_delay -clock clk -reference_pin [get_pins {g_cluster[8].u_cluster.g_lane[1].u_lane.product_high[0]$_DFF_P_/CLK}] -min 0   [get_ports {rst_n axi_rst_n}]
+set_input_delay -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -max 470 [get_ports {rst_n axi_rst_n}]
+set_input_delay -clock clk -reference_pin [get_pins {g_cluster[2].u_cluster.g_lane[3].u_lane.sum_high[3]$_DFF_P_/CLK}] -min 0   [get_ports {rst_n axi_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1463,6 +1463,246 @@ Area is the core area and cells are standard cells without taps and fill.
      - not run
      - 19,046.8 and 19,073.0
      - not read
+   * - 143 xei, change 5 first form
+     - development checkout (RTL of 31c8983)
+     - routed
+     - +17.6
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 144 1250, first form
+     - development checkout (RTL of 31c8983)
+     - routed
+     - +18.0
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 145 square, first form
+     - development checkout (RTL of 31c8983)
+     - routed
+     - +18.1
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - 19,073.0
+     - not read
+   * - 146 w128, first form
+     - development checkout (RTL of 31c8983)
+     - routed
+     - +20.8
+     - 0
+     - +6.9
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 147 xei, sign-off, first form
+     - development checkout
+     - sign-off
+     - +23.3
+     - 0
+     - +5.10
+     - not read
+     - 0
+     - 19,046.8
+     - 44,804
+   * - 148 1250, sign-off, first form
+     - development checkout
+     - stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 19,046.8
+     - not read
+   * - 149 xei, held AXI release
+     - development checkout
+     - routed
+     - +33.8
+     - 0
+     - -2.5
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 150 1250, held AXI release
+     - development checkout
+     - routed
+     - +27.2
+     - 0
+     - +6.2
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 151 square, held AXI release
+     - development checkout
+     - routed
+     - +17.2
+     - 0
+     - +6.5
+     - not read
+     - 0
+     - 19,073.0
+     - not read
+   * - 152 w128, held AXI release
+     - development checkout
+     - routed
+     - +29.8
+     - 0
+     - +6.4
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 153 xei, slack check
+     - development checkout
+     - sign-off slack
+     - +42.6
+     - 0
+     - +0.04
+     - not read
+     - not run
+     - 19,046.8
+     - not read
+   * - 154 xei, ECO by corner
+     - development checkout
+     - routed
+     - +33.8
+     - 0
+     - +6.4
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 155 xei, slack check
+     - development checkout
+     - sign-off slack
+     - +42.6
+     - 0
+     - +5.37
+     - not read
+     - not run
+     - 19,046.8
+     - not read
+   * - 156 xei, change 5
+     - development checkout (RTL of 2470195)
+     - routed
+     - +35.3
+     - 0
+     - +6.2
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 157 1250, change 5
+     - development checkout (RTL of 2470195)
+     - routed
+     - +18.2
+     - 0
+     - +6.2
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 158 square, change 5
+     - development checkout (RTL of 2470195)
+     - routed
+     - +24.0
+     - 0
+     - +6.6
+     - not read
+     - 0
+     - 19,073.0
+     - not read
+   * - 159 w128, change 5
+     - development checkout (RTL of 2470195)
+     - routed
+     - +28.3
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 19,046.8
+     - not read
+   * - 160 square, slack check
+     - development checkout
+     - sign-off slack
+     - +29.7
+     - 0
+     - +4.65
+     - not read
+     - not run
+     - 19,073.0
+     - not read
+   * - 161 xei and square, hold margin 4 ps
+     - development checkout
+     - routed
+     - +35.4 / +23.9
+     - 0
+     - +4.1
+     - not read
+     - 0
+     - 19,046.8 and 19,073.0
+     - not read
+   * - 162 xei, sign-off
+     - development checkout
+     - sign-off, crossings failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 19,046.8
+     - not read
+   * - 163 xei, sign-off
+     - development checkout
+     - sign-off
+     - +43.0
+     - 0
+     - +5.94
+     - not read
+     - 0
+     - 19,046.8
+     - 45,555
+   * - 164 1250, sign-off
+     - development checkout
+     - sign-off
+     - +20.7
+     - 0
+     - +3.38
+     - not read
+     - 0
+     - 19,046.8
+     - 46,993
+   * - 165 square, sign-off
+     - development checkout
+     - sign-off
+     - +29.7
+     - 0
+     - +4.65
+     - not read
+     - 0
+     - 19,073.0
+     - 45,558
+   * - 166 w128, sign-off
+     - development checkout
+     - sign-off
+     - +35.9
+     - 0
+     - +5.99
+     - not read
+     - 0
+     - 19,046.8
+     - 45,465
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1492,6 +1732,13 @@ Runs 121 to 133 lay out every level from the sources of engineering change
 sign them off (``runs/121_eco4.rst``). Run 124 stopped at the floorplan and
 runs 121, 123, 125, 127 and 129 at the spare plan, on a utilization bound.
 Runs 138 to 142 release 2.1 from fresh clones (``runs/138_release.rst``).
+Runs 143 to 161 lay out every level from the sources of engineering change
+5 in three forms and give the router's figures of the routed layout at SS
+and FF (``make stage-timing``), runs 153, 155 and 160 are sign-off's slack
+check alone, and runs 162 to 166 sign them off (``runs/143_eco5.rst``). Run
+148 was stopped, and runs 149 and 151 first stopped at the spare plan, on a
+utilization bound. Run 149's hold is that of the fast corner alone, which
+the routed ECO of that flow did not see.
 Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
 runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
@@ -1604,10 +1851,13 @@ Record                            Subject
 ``138_release.rst``               Release 2.1: fresh clones, sign-off of the four
                                   levels with the release bars, and CI (runs 138
                                   to 142)
+``143_eco5.rst``                  Engineering change 5: cause, the three forms of
+                                  the RTL, the routed ECO by corner, layouts and
+                                  sign-off (runs 143 to 166)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
-each configuration wrote (runs 134 to 137 for ``xei``, ``xei_1250``,
+each configuration wrote (runs 163 to 166 for ``xei``, ``xei_1250``,
 ``xei_square`` and ``xei_w128``, and for the configurations that run at
 commit c56ebf2 runs
 59 and 60 for ``xei_eco1`` and ``xei_1250_eco1``, runs 75 and 76 for
@@ -1615,7 +1865,7 @@ commit c56ebf2 runs
 ``xei_1250_spare``, runs 98 and 99 for ``xei_eco3`` and
 ``xei_1250_eco3``). ``xei_placed.png``, ``xei_1250_placed.png``,
 ``xei_square_placed.png`` and ``xei_w128_placed.png`` are the placed layouts
-of runs 130 to 133, whose routed layouts are ``doc/xei_layout.png``,
+of runs 156 to 159, whose routed layouts are ``doc/xei_layout.png``,
 ``doc/xei_1250_layout.png``, ``doc/xei_square_layout.png`` and
 ``doc/xei_w128_layout.png``, with the placement by unit of three of them in
 ``doc/xei_units.png``, ``doc/xei_square_units.png`` and

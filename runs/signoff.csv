@@ -1,34 +1,34 @@
 name,figure,value
 xei,bench_cycles,7825
 xei,bench_pass_cycles,2072
-xei,cell_area_um2,6781.93
+xei,cell_area_um2,6815.17
 xei,core_area_um2,19046.8
 xei,die_area_um2,20274.8
 xei,excepted_endpoints,32
 xei,exceptions,9
-xei,hold_slack_ns,0.001952
+xei,hold_slack_ns,0.005945
 xei,max_delays_ns,0.941
 xei,period_ns,0.941
-xei,power_mw,43.7391
-xei,setup_slack_ns,0.015337
-xei,synth_cells,41178
-xei,timed_endpoints,35228
-xei,wire_length_um,263949
+xei,power_mw,43.8118
+xei,setup_slack_ns,0.042955
+xei,synth_cells,41243
+xei,timed_endpoints,35233
+xei,wire_length_um,252505
 xei_1250,bench_cycles,7825
 xei_1250,bench_pass_cycles,2072
-xei_1250,cell_area_um2,7004.47
+xei_1250,cell_area_um2,6944.88
 xei_1250,core_area_um2,19046.8
 xei_1250,die_area_um2,20274.8
 xei_1250,excepted_endpoints,32
 xei_1250,exceptions,9
-xei_1250,hold_slack_ns,0.002849
+xei_1250,hold_slack_ns,0.003385
 xei_1250,max_delays_ns,0.8
 xei_1250,period_ns,0.8
-xei_1250,power_mw,51.4094
-xei_1250,setup_slack_ns,0.045832
-xei_1250,synth_cells,42617
-xei_1250,timed_endpoints,35228
-xei_1250,wire_length_um,259730
+xei_1250,power_mw,50.9616
+xei_1250,setup_slack_ns,0.020713
+xei_1250,synth_cells,42461
+xei_1250,timed_endpoints,35233
+xei_1250,wire_length_um,256958
 xei_1250_eco1,bench_cycles,7825
 xei_1250_eco1,bench_pass_cycles,2072
 xei_1250_eco1,cell_area_um2,6927.42
@@ -151,31 +151,31 @@ xei_spare,timed_endpoints,35216
 xei_spare,wire_length_um,248686
 xei_square,bench_cycles,7825
 xei_square,bench_pass_cycles,2072
-xei_square,cell_area_um2,6767.99
+xei_square,cell_area_um2,6805.03
 xei_square,core_area_um2,19073
 xei_square,die_area_um2,20085.4
 xei_square,excepted_endpoints,32
 xei_square,exceptions,9
-xei_square,hold_slack_ns,0.001214
+xei_square,hold_slack_ns,0.004652
 xei_square,max_delays_ns,0.941
 xei_square,period_ns,0.941
-xei_square,power_mw,43.2007
-xei_square,setup_slack_ns,0.0336
-xei_square,synth_cells,41178
-xei_square,timed_endpoints,35228
-xei_square,wire_length_um,254887
+xei_square,power_mw,43.2762
+xei_square,setup_slack_ns,0.029746
+xei_square,synth_cells,41243
+xei_square,timed_endpoints,35233
+xei_square,wire_length_um,255360
 xei_w128,bench_cycles,7825
 xei_w128,bench_pass_cycles,2072
-xei_w128,cell_area_um2,6830.19
+xei_w128,cell_area_um2,6818.6
 xei_w128,core_area_um2,19046.8
 xei_w128,die_area_um2,20274.8
 xei_w128,excepted_endpoints,32
 xei_w128,exceptions,9
-xei_w128,hold_slack_ns,0.005224
+xei_w128,hold_slack_ns,0.005987
 xei_w128,max_delays_ns,0.941
 xei_w128,period_ns,0.941
-xei_w128,power_mw,41.3797
-xei_w128,setup_slack_ns,0.04367
-xei_w128,synth_cells,41626
-xei_w128,timed_endpoints,34608
-xei_w128,wire_length_um,259575
+xei_w128,power_mw,41.4372
+xei_w128,setup_slack_ns,0.035873
+xei_w128,synth_cells,41382
+xei_w128,timed_endpoints,34613
+xei_w128,wire_length_um,252420
