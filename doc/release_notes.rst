@@ -88,10 +88,23 @@ Run     Command                                              Result
                                                              and its final utilization
 166     ``make GRADE=xei_w128 signoff``                      FAIL on a stale fault (mended); every own check
                                                              passed
+167     ``make signoff SIGNOFF_FLAGS=--release``, fresh      SIGNOFF FAIL for ``xei`` on the open
+        clone of 8b2a8aa                                     ``utilization_sparse`` alone; every own
+                                                             check passed but the final utilization
+168     ``make GRADE=xei_1250 signoff                        SIGNOFF PASS, every own check passed
+        SIGNOFF_FLAGS=--release``, fresh clone
+169     ``make GRADE=xei_square signoff                      SIGNOFF FAIL on its two open utilization
+        SIGNOFF_FLAGS=--release``, fresh clone               faults; every own check passed but the final
+                                                             utilization
+170     ``make GRADE=xei_w128 signoff                        SIGNOFF PASS, every own check passed
+        SIGNOFF_FLAGS=--release``, fresh clone
+171     ``.ci/run`` in a fresh clone of 8b2a8aa              Passed in 18.6 minutes beside the release runs
 ======  ===================================================  ==============================================
 
-Release 2.2 is the commit after these runs. Two of the four levels, ``xei``
-and ``xei_square``, are not signed off, with their final utilization open.
+Release 2.2 is commit 8b2a8aa. Runs 167 to 171 are recorded in
+``runs/167_release.rst``, and every layout of the release runs equals that of
+runs 156 to 159 by MD5. Two of the four levels are signed off. ``xei`` and
+``xei_square`` are not, with their final utilization open.
 
 2. Release 2.1
 ==============

@@ -1703,6 +1703,56 @@ Area is the core area and cells are standard cells without taps and fill.
      - 0
      - 19,046.8
      - 45,465
+   * - 167 clean make signoff, 1062
+     - 8b2a8aa, from a clean checkout
+     - sign-off
+     - +43.0
+     - 0
+     - +5.94
+     - not read
+     - 0
+     - 19,046.8
+     - 45,555
+   * - 168 clean make signoff, 1250
+     - 8b2a8aa, from a clean checkout
+     - sign-off
+     - +20.7
+     - 0
+     - +3.38
+     - not read
+     - 0
+     - 19,046.8
+     - 46,993
+   * - 169 clean make signoff, square
+     - 8b2a8aa, from a clean checkout
+     - sign-off
+     - +29.7
+     - 0
+     - +4.65
+     - not read
+     - 0
+     - 19,073.0
+     - 45,558
+   * - 170 clean make signoff, w128
+     - 8b2a8aa, from a clean checkout
+     - sign-off
+     - +35.9
+     - 0
+     - +5.99
+     - not read
+     - 0
+     - 19,046.8
+     - 45,465
+   * - 171 CI
+     - 8b2a8aa, from a clean checkout
+     - placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,046.8 and 19,073.0
+     - not read
 
 Runs 03 and 04 read timing with a script that saw no wires, so their timing
 figures are void. Runs 31 to 36 and 38 give the router's own slack after its
@@ -1738,7 +1788,8 @@ and FF (``make stage-timing``), runs 153, 155 and 160 are sign-off's slack
 check alone, and runs 162 to 166 sign them off (``runs/143_eco5.rst``). Run
 148 was stopped, and runs 149 and 151 first stopped at the spare plan, on a
 utilization bound. Run 149's hold is that of the fast corner alone, which
-the routed ECO of that flow did not see.
+the routed ECO of that flow did not see. Runs 167 to 171 release 2.2 from
+fresh clones (``runs/167_release.rst``).
 Run 49 is the IR
 check at every position of the bump array on the layout of run 47, and
 runs 50 to 55 release both grades. Runs 56 to 61 build and sign off
@@ -1854,6 +1905,9 @@ Record                            Subject
 ``143_eco5.rst``                  Engineering change 5: cause, the three forms of
                                   the RTL, the routed ECO by corner, layouts and
                                   sign-off (runs 143 to 166)
+``167_release.rst``               Release 2.2: fresh clones, sign-off of the four
+                                  levels with the release bars, and CI (runs 167
+                                  to 171)
 ================================  ===================================================
 
 ``signoff.csv`` holds the figures that the last ``signoff run --record`` of
